@@ -1,0 +1,365 @@
+Fribourg-FBM interface
+======================
+
+Fribourg-FBM (top module ``fbm``) buffers the frames of four detector quarters and sends out the rows that region-of-interest (ROI) requests select. This page gives what is seen at its ports and registers, enough to verify the block from. The floorplan, the pipeline and the derived sizes are in the plan.
+
+Every functional interface is valid/ready. A transfer happens on a rising edge of the interface's clock where valid and ready are both 1. A source holds valid, and every field, stable from the cycle that it raises valid until the transfer. Words are 64 bits and beats are 128 bits. Bit 0 is the first pixel.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 100 MHz
+   * - ``axi_clk``
+     - in
+     - AXI4-Lite clock, 50 MHz. It is ``clk`` divided by two outside the block, and its rising edges coincide with every other rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously and released through a two-stage synchronizer on ``clk``
+   * - ``axi_rst_n``
+     - in
+     - AXI reset, active low, asserted asynchronously and released through a two-stage synchronizer on ``axi_clk``
+
+``rst_n`` resets the ROI intake, the page table, the free-page maps, the gather sequencer, the output merge, the register file and all four quarters. The SRAM contents are not cleared. ``axi_rst_n`` resets only the AXI4-Lite slave. The register file keeps its values through an AXI reset.
+
+The minimum lengths are:
+
+* ``rst_n`` low for at least 4 cycles of ``clk`` (two cycles of ``axi_clk``), so that the AXI slave always sees a core reset.
+* ``axi_rst_n`` low for at least 4 cycles of ``axi_clk``, so that a response from the core that was already on its way has ended before the slave leaves reset.
+
+No port accepts a transfer while the logic behind it is in reset. ``fsN_ready``, ``roi_ready`` and ``go_valid`` are 0 while the core is in reset and in the cycles that the synchronizer adds. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 while either domain is in reset. The first transfer after a reset can be accepted in the first cycle in which the ready is 1.
+
+In scan shift (``test_mode`` = 1) both synchronizers are bypassed, so the resets act directly, and every clock gate is open.
+
+Frame streams
+-------------
+
+There are four frame streams, ``fs0_`` to ``fs3_``, one for each quarter. Stream N is written only into quarter N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``fsN_valid``
+     - in
+     - Beat offered
+   * - ``fsN_ready``
+     - out
+     - Beat accepted
+   * - ``fsN_data[63:0]``
+     - in
+     - Frame word. Beat w of a frame is word w of its page
+   * - ``fsN_event[15:0]``
+     - in
+     - Event number, taken from the first beat of a frame. It is ignored on the other beats
+   * - ``fsN_last``
+     - in
+     - Last beat of the frame. A correct frame has exactly 128 beats, with ``last`` on beat 127 only
+
+A quarter starts a frame only when it holds a free page and an entry credit, so ``fsN_ready`` is 0 before the first beat of a frame until both are there, and it is never 0 inside a frame. Under full load a new frame can start in the cycle after the previous one's last beat. A frame ends at its beat with ``last`` or at beat 127, whichever comes first.
+
+Framing errors are handled as follows, and each is counted once in ``FRAME_ERRORS``:
+
+* ``last`` before beat 127. The frame ends at that beat and its page is freed. The event keeps no page of that quarter. The next beat starts a new frame, whose event is read again.
+* No ``last`` on beat 127. The frame ends at beat 127 and its page is freed. Later beats are accepted and dropped, up to and including the next beat with ``last``. The beat after that starts a new frame.
+
+A frame whose event already has a page of the same quarter (the event number was sent twice) is written into its own page and freed when it ends. The page that the event already had is kept. It is counted in ``DUPLICATE_FRAMES``.
+
+ROI requests
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``roi_valid``
+     - in
+     - Request offered
+   * - ``roi_ready``
+     - out
+     - Request accepted
+   * - ``roi_event[15:0]``
+     - in
+     - Event number
+   * - ``roi_quarter_mask[3:0]``
+     - in
+     - Bit N selects quarter N
+   * - ``roi_row_mask[15:0]``
+     - in
+     - Bit R selects row R of each selected quarter
+
+ROIs arrive in any event order, up to 30 us after the event's frames. Each accepted request is looked up by its event number in the page table and has exactly one of these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Counter
+   * - No entry holds the event
+     - Dropped
+     - ``ROI_UNMATCHED``
+   * - The entry is already claimed
+     - Dropped. A second ROI and a release are treated alike
+     - ``ROI_DROPPED``
+   * - Quarter mask or row mask is 0 (release)
+     - Every page of the entry is freed and the entry is freed. A page still being written is freed at the end of its frame
+     - ``ROI_RELEASES``
+   * - Otherwise (claim)
+     - The entry is claimed and its rows are sent
+     - ``ROI_CLAIMS``
+
+At a claim, each quarter is treated on its own:
+
+* Outside the quarter mask: its page is freed (at the end of its frame if it is still being written).
+* Named, with a complete page: the selected rows of that page are sent.
+* Named, with a frame in progress: the selected rows are sent after the frame ends. Other quarters and later ROIs are not held up.
+* Named, with no page: nothing is sent for that quarter, and ``QUARTERS_MISSED`` counts it. A frame of the event that starts in that quarter after the claim is written and freed when it ends.
+
+A page is freed as soon as the last of its selected rows has been read from the SRAM. An entry is freed when none of its pages is held and no row of it is still to be read.
+
+Gather output
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``go_valid``
+     - out
+     - Beat offered
+   * - ``go_ready``
+     - in
+     - Beat accepted
+   * - ``go_data[127:0]``
+     - out
+     - Beat b of row r carries words 8r+2b (bits 63:0) and 8r+2b+1 (bits 127:64) of the page
+   * - ``go_event[15:0]``
+     - out
+     - Event number of the ROI
+   * - ``go_quarter[1:0]``
+     - out
+     - Quarter that the row comes from
+   * - ``go_row[3:0]``
+     - out
+     - Row within the page
+   * - ``go_beat[1:0]``
+     - out
+     - Beat within the row, 0 to 3
+
+Every selected row of every served quarter leaves exactly once, as four beats in beat order. Beats of different rows may interleave, and the order of rows is free. A beat that is offered stays offered, unchanged, until it is taken.
+
+Throughput and latency, under full write load on all four frame streams and with ``go_ready`` held at 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bound
+   * - Rows spread over the quarters
+     - One row every 4 cycles (the output's own rate)
+   * - All rows in one quarter
+     - One row every 6 cycles or better
+   * - First word of the first selected row, with nothing contending
+     - Leaves within 14 cycles of the ROI handshake, counted from the handshake edge to the ``go_`` handshake edge
+
+AXI4-Lite slave
+---------------
+
+The slave has a 12-bit address and 32-bit data, and runs on ``axi_clk``. It takes one access at a time. When a write (address and data both present) and a read are waiting in the same cycle, the write goes first. Byte strobes are honoured on every writable register. The address bits 1:0 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     - in, out, in
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     - in, out, in
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+
+The response is OKAY (0) for a mapped address, SLVERR (2) for an unmapped one (read data 0, write ignored), and SLVERR for an access that a core reset ended. A write to a read-only register is ignored and answered OKAY.
+
+The registers live in the core domain. The slave passes each access to the core as a request of exactly one ``axi_clk`` cycle, which the core takes once, and the core answers with a response of two ``clk`` cycles, which the slave sees exactly once. A reset of one domain alone has these outcomes:
+
+* ``rst_n`` alone, with no access in progress: no response is produced. Accesses are refused (ready 0) until the core is out of reset.
+* ``rst_n`` alone while the slave holds an accepted access: the access is ended with SLVERR. A write may or may not have reached the register file, which the core reset clears in any case. It is never performed after the reset.
+* ``axi_rst_n`` alone, with no access in progress: nothing changes in the core.
+* ``axi_rst_n`` alone while the slave holds an accepted access: the response is dropped. A write whose request had already been raised is performed exactly once, otherwise not at all. No response comes after the reset for an access from before it.
+
+Every access accepted by the slave gets exactly one response, unless ``axi_rst_n`` is asserted before the response is taken.
+
+Register map
+~~~~~~~~~~~~
+
+Counters are 32 bits and wrap. A write loads a counter with the written bytes. An event counted in the same cycle as the write is added to the written value, so no event is lost. The core reset clears every register to its reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4642_4D01
+     - Block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0000_0001
+     - Bit 0 ``TIMEOUT_ENABLE``. Other bits read 0
+   * - 0x008
+     - ``PRESCALE``
+     - RW
+     - 0x0000_003F
+     - Bits 15:0. The age of every entry advances once every ``PRESCALE`` + 1 cycles
+   * - 0x00C
+     - ``TIMEOUT``
+     - RW
+     - 0x0000_0032
+     - Bits 5:0. An unclaimed entry whose age has reached ``TIMEOUT`` is reclaimed while ``TIMEOUT_ENABLE`` is 1
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0
+     - Bits 5:0 entries holding an event. Bits 17:8 rows claimed and not yet read from the SRAM
+   * - 0x014
+     - ``FREE_PAGES``
+     - RO
+     - 32 in each byte after the credits settle
+     - Byte N is the number of pages of quarter N that belong to no event (free map and the page held by the writer)
+   * - 0x020
+     - ``FRAMES``
+     - RW
+     - 0
+     - Frames ended without error, all quarters
+   * - 0x024
+     - ``FRAME_ERRORS``
+     - RW
+     - 0
+     - Framing errors
+   * - 0x028
+     - ``DUPLICATE_FRAMES``
+     - RW
+     - 0
+     - Frames whose event already had a page of that quarter
+   * - 0x02C
+     - ``ROI_CLAIMS``
+     - RW
+     - 0
+     - ROIs that claimed an entry
+   * - 0x030
+     - ``ROI_RELEASES``
+     - RW
+     - 0
+     - Releases that freed an entry
+   * - 0x034
+     - ``ROI_DROPPED``
+     - RW
+     - 0
+     - ROIs and releases for an entry that was already claimed
+   * - 0x038
+     - ``ROI_UNMATCHED``
+     - RW
+     - 0
+     - ROIs and releases with no entry
+   * - 0x03C
+     - ``QUARTERS_MISSED``
+     - RW
+     - 0
+     - Quarters named by a claim that had no page of the event
+   * - 0x040
+     - ``TIMEOUTS``
+     - RW
+     - 0
+     - Entries reclaimed by the timeout
+   * - 0x044
+     - ``ROWS_SENT``
+     - RW
+     - 0
+     - Rows whose last beat has left on ``go_``
+
+Any other address is unmapped.
+
+With the reset values the age advances every 64 cycles (0.64 us), and an unclaimed entry is reclaimed 49 to 50 ticks after it was allocated, that is between 31.4 and 32.0 us. That is later than the latest ROI (30 us) and earlier than the 41 us that 32 pages hold at full load.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - One SRAM bank in one cycle
+     - The frame write and one or both read lanes
+     - The write is served. The two lanes alternate for the rest
+   * - One page
+     - A frame write and a read of the same page
+     - Cannot meet. A claimed page that is still being written is read only after its frame ends
+   * - One page
+     - A release and the rows of a claimed entry
+     - The release is dropped (``ROI_DROPPED``) and the rows are sent
+   * - One entry
+     - An ROI and the timeout, in the same cycle or with the age one below ``TIMEOUT``
+     - The ROI claims the entry at its lookup, and the timeout does not reclaim a claimed entry
+   * - One event
+     - Frame starts of several quarters, in one cycle or apart
+     - They share one entry. Requests go through the page table one at a time, starts in quarter order within a cycle
+   * - One event
+     - A frame start and an ROI in the same cycle
+     - Taken one at a time, the ROI first. The quarter's page then joins the claimed entry and is freed at its frame end, and the quarter counts as missed
+   * - One register
+     - An AXI write and a counter event in the same cycle
+     - The counter takes the written value plus the event
+   * - The AXI slave
+     - A write and a read waiting together
+     - The write goes first
+
+Scan ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``test_mode``
+     - in
+     - 1 in every test mode. Bypasses the reset synchronizers and opens the clock gates
+   * - ``scan_en``
+     - in
+     - 1 while chains shift
+   * - ``scan_in[7:0]``
+     - in
+     - Chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - Chain outputs
+
+In functional use ``test_mode`` and ``scan_en`` are 0. Chain K runs through the top's own flops and then through chain K mod 2 of quarter K div 2.
