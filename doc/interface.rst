@@ -179,7 +179,7 @@ Throughput and latency, under full write load on all four frame streams and with
 AXI4-Lite slave
 ---------------
 
-The slave has a 12-bit address and 32-bit data, and runs on ``axi_clk``. It takes one access at a time. When a write (address and data both present) and a read are waiting in the same cycle, the write goes first. Byte strobes are honoured on every writable register. The address bits 1:0 are ignored.
+The slave has a 12-bit address and 32-bit data, and runs on ``axi_clk``. It takes one access at a time. A write is accepted when its address and its data are both offered, and ``s_axi_awready`` and ``s_axi_wready`` rise together for it. A read is taken while a lone address or data beat of a write waits. When a write (address and data both present) and a read are waiting in the same cycle, the write goes first. Byte strobes are honoured on every writable register. The address bits 1:0 are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -199,10 +199,10 @@ The slave has a 12-bit address and 32-bit data, and runs on ``axi_clk``. It take
 
 The response is OKAY (0) for a mapped address, SLVERR (2) for an unmapped one (read data 0, write ignored), and SLVERR for an access that a core reset ended. A write to a read-only register is ignored and answered OKAY.
 
-The registers live in the core domain. The slave passes each access to the core as a request of exactly one ``axi_clk`` cycle, which the core takes once, and the core answers with a response of two ``clk`` cycles, which the slave sees exactly once. A reset of one domain alone has these outcomes:
+The registers live in the core domain. The slave passes each access to the core as a request of exactly one ``axi_clk`` cycle, which the core takes once, and the core answers with a response of two ``clk`` cycles, which the slave sees exactly once. A response that has reached the slave before a core reset is given as it came, because AXI does not allow an offered response to change. A reset of one domain alone has these outcomes:
 
 * ``rst_n`` alone, with no access in progress: no response is produced. Accesses are refused (ready 0) until the core is out of reset.
-* ``rst_n`` alone while the slave holds an accepted access: the access is ended with SLVERR. A write may or may not have reached the register file, which the core reset clears in any case. It is never performed after the reset.
+* ``rst_n`` alone while the slave holds an accepted access whose response has not yet come from the core: the access is ended with SLVERR. A write may or may not have reached the register file, which the core reset clears in any case. It is never performed after the reset.
 * ``axi_rst_n`` alone, with no access in progress: nothing changes in the core.
 * ``axi_rst_n`` alone while the slave holds an accepted access: the response is dropped. A write whose request had already been raised is performed exactly once, otherwise not at all. No response comes after the reset for an access from before it.
 
@@ -240,12 +240,12 @@ Counters are 32 bits and wrap. A write loads a counter with the written bytes. A
      - ``TIMEOUT``
      - RW
      - 0x0000_0032
-     - Bits 5:0. An unclaimed entry whose age has reached ``TIMEOUT`` is reclaimed while ``TIMEOUT_ENABLE`` is 1
+     - Bits 5:0. An unclaimed entry whose age has reached ``TIMEOUT`` is reclaimed while ``TIMEOUT_ENABLE`` is 1. Its pages are freed, a page still being written at the end of its frame. With ``TIMEOUT`` at 0 an unclaimed entry is reclaimed as soon as the timeout reaches it
    * - 0x010
      - ``STATUS``
      - RO
      - 0
-     - Bits 5:0 entries holding an event. Bits 17:8 rows claimed and not yet read from the SRAM
+     - Bits 5:0 entries holding an event. Bits 19:8 rows claimed and not yet read from the SRAM
    * - 0x014
      - ``FREE_PAGES``
      - RO
@@ -255,7 +255,7 @@ Counters are 32 bits and wrap. A write loads a counter with the written bytes. A
      - ``FRAMES``
      - RW
      - 0
-     - Frames ended without error, all quarters
+     - Frames ended without a framing error, all quarters, duplicate frames included
    * - 0x024
      - ``FRAME_ERRORS``
      - RW
@@ -332,7 +332,7 @@ Requests that meet
      - They share one entry. Requests go through the page table one at a time, starts in quarter order within a cycle
    * - One event
      - A frame start and an ROI in the same cycle
-     - Taken one at a time, the ROI first. The quarter's page then joins the claimed entry and is freed at its frame end, and the quarter counts as missed
+     - Taken one at a time, the ROI first. The quarter's page then joins the claimed entry and is freed at its frame end, and the quarter counts as missed if the ROI names it
    * - One register
      - An AXI write and a counter event in the same cycle
      - The counter takes the written value plus the event
