@@ -1,0 +1,287 @@
+// Register file of the AXI4-Lite port, in the core clock domain.
+module fbm_regs (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        req_valid,
+    input  logic        req_write,
+    input  logic [9:0]  req_addr,
+    input  logic [31:0] req_wdata,
+    input  logic [3:0]  req_wstrb,
+    output logic        rsp_valid,
+    output logic [31:0] rsp_rdata,
+    output logic        rsp_error,
+
+    output logic        timeout_enable,
+    output logic [15:0] prescale,
+    output logic [5:0]  timeout,
+
+    input  logic [5:0]  entries_used,
+    input  logic [9:0]  rows_outstanding,
+    input  logic [23:0] free_pages,
+
+    input  logic [2:0]  frames_inc,
+    input  logic [2:0]  frame_errors_inc,
+    input  logic [2:0]  duplicate_frames_inc,
+    input  logic        roi_claims_inc,
+    input  logic        roi_releases_inc,
+    input  logic        roi_dropped_inc,
+    input  logic        roi_unmatched_inc,
+    input  logic [2:0]  quarters_missed_inc,
+    input  logic        timeouts_inc,
+    input  logic        rows_sent_inc
+);
+
+    // WORD ADDRESSES
+    localparam logic [9:0] ADDR_ID               = 10'h000;
+    localparam logic [9:0] ADDR_CONTROL          = 10'h001;
+    localparam logic [9:0] ADDR_PRESCALE         = 10'h002;
+    localparam logic [9:0] ADDR_TIMEOUT          = 10'h003;
+    localparam logic [9:0] ADDR_STATUS           = 10'h004;
+    localparam logic [9:0] ADDR_FREE_PAGES       = 10'h005;
+    localparam logic [9:0] ADDR_FRAMES           = 10'h008;
+    localparam logic [9:0] ADDR_FRAME_ERRORS     = 10'h009;
+    localparam logic [9:0] ADDR_DUPLICATE_FRAMES = 10'h00A;
+    localparam logic [9:0] ADDR_ROI_CLAIMS       = 10'h00B;
+    localparam logic [9:0] ADDR_ROI_RELEASES     = 10'h00C;
+    localparam logic [9:0] ADDR_ROI_DROPPED      = 10'h00D;
+    localparam logic [9:0] ADDR_ROI_UNMATCHED    = 10'h00E;
+    localparam logic [9:0] ADDR_QUARTERS_MISSED  = 10'h00F;
+    localparam logic [9:0] ADDR_TIMEOUTS         = 10'h010;
+    localparam logic [9:0] ADDR_ROWS_SENT        = 10'h011;
+
+    localparam logic [31:0] BLOCK_ID = 32'h4642_4D01;
+
+    // REQUEST DETECTION
+    // The request lasts one axi_clk cycle, which is two clk cycles, so only its first cycle is taken.
+    // The follower flop resets to 1, so that a request standing across a core reset is never taken.
+    logic request_seen;
+    logic take;
+    logic take_write;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_seen <= 1'b1;
+        end else begin
+            request_seen <= req_valid;
+        end
+    end
+
+    assign take = req_valid && !request_seen;
+    assign take_write = take && req_write;
+
+    // CONTROL REGISTERS
+    logic        control_timeout_enable;
+    logic [15:0] prescale_value;
+    logic [5:0]  timeout_value;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            control_timeout_enable <= 1'b1;
+        end else if (take_write && req_addr == ADDR_CONTROL && req_wstrb[0]) begin
+            control_timeout_enable <= req_wdata[0];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prescale_value <= 16'h003F;
+        end else if (take_write && req_addr == ADDR_PRESCALE) begin
+            if (req_wstrb[0]) begin
+                prescale_value[7:0] <= req_wdata[7:0];
+            end
+            if (req_wstrb[1]) begin
+                prescale_value[15:8] <= req_wdata[15:8];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            timeout_value <= 6'h32;
+        end else if (take_write && req_addr == ADDR_TIMEOUT && req_wstrb[0]) begin
+            timeout_value <= req_wdata[5:0];
+        end
+    end
+
+    assign timeout_enable = control_timeout_enable;
+    assign prescale = prescale_value;
+    assign timeout = timeout_value;
+
+    // COUNTERS
+    logic [31:0] frames_count;
+    logic [31:0] frame_errors_count;
+    logic [31:0] duplicate_frames_count;
+    logic [31:0] roi_claims_count;
+    logic [31:0] roi_releases_count;
+    logic [31:0] roi_dropped_count;
+    logic [31:0] roi_unmatched_count;
+    logic [31:0] quarters_missed_count;
+    logic [31:0] timeouts_count;
+    logic [31:0] rows_sent_count;
+
+    fbm_regs_counter #(.INCREMENT_WIDTH(3)) u_frames (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .write        (take_write && req_addr == ADDR_FRAMES),
+        .write_data   (req_wdata),
+        .write_strobe (req_wstrb),
+        .increment    (frames_inc),
+        .value        (frames_count)
+    );
+
+    fbm_regs_counter #(.INCREMENT_WIDTH(3)) u_frame_errors (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .write        (take_write && req_addr == ADDR_FRAME_ERRORS),
+        .write_data   (req_wdata),
+        .write_strobe (req_wstrb),
+        .increment    (frame_errors_inc),
+        .value        (frame_errors_count)
+    );
+
+    fbm_regs_counter #(.INCREMENT_WIDTH(3)) u_duplicate_frames (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .write        (take_write && req_addr == ADDR_DUPLICATE_FRAMES),
+        .write_data   (req_wdata),
+        .write_strobe (req_wstrb),
+        .increment    (duplicate_frames_inc),
+        .value        (duplicate_frames_count)
+    );
+
+    fbm_regs_counter #(.INCREMENT_WIDTH(1)) u_roi_claims (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .write        (take_write && req_addr == ADDR_ROI_CLAIMS),
+        .write_data   (req_wdata),
+        .write_strobe (req_wstrb),
+        .increment    (roi_claims_inc),
+        .value        (roi_claims_count)
+    );
+
+    fbm_regs_counter #(.INCREMENT_WIDTH(1)) u_roi_releases (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .write        (take_write && req_addr == ADDR_ROI_RELEASES),
+        .write_data   (req_wdata),
+        .write_strobe (req_wstrb),
+        .increment    (roi_releases_inc),
+        .value        (roi_releases_count)
+    );
+
+    fbm_regs_counter #(.INCREMENT_WIDTH(1)) u_roi_dropped (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .write        (take_write && req_addr == ADDR_ROI_DROPPED),
+        .write_data   (req_wdata),
+        .write_strobe (req_wstrb),
+        .increment    (roi_dropped_inc),
+        .value        (roi_dropped_count)
+    );
+
+    fbm_regs_counter #(.INCREMENT_WIDTH(1)) u_roi_unmatched (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .write        (take_write && req_addr == ADDR_ROI_UNMATCHED),
+        .write_data   (req_wdata),
+        .write_strobe (req_wstrb),
+        .increment    (roi_unmatched_inc),
+        .value        (roi_unmatched_count)
+    );
+
+    fbm_regs_counter #(.INCREMENT_WIDTH(3)) u_quarters_missed (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .write        (take_write && req_addr == ADDR_QUARTERS_MISSED),
+        .write_data   (req_wdata),
+        .write_strobe (req_wstrb),
+        .increment    (quarters_missed_inc),
+        .value        (quarters_missed_count)
+    );
+
+    fbm_regs_counter #(.INCREMENT_WIDTH(1)) u_timeouts (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .write        (take_write && req_addr == ADDR_TIMEOUTS),
+        .write_data   (req_wdata),
+        .write_strobe (req_wstrb),
+        .increment    (timeouts_inc),
+        .value        (timeouts_count)
+    );
+
+    fbm_regs_counter #(.INCREMENT_WIDTH(1)) u_rows_sent (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .write        (take_write && req_addr == ADDR_ROWS_SENT),
+        .write_data   (req_wdata),
+        .write_strobe (req_wstrb),
+        .increment    (rows_sent_inc),
+        .value        (rows_sent_count)
+    );
+
+    // READ MUX
+    logic [31:0] status_word;
+    logic [31:0] free_pages_word;
+    logic [31:0] read_data;
+    logic        unmapped;
+
+    assign status_word = {14'd0, rows_outstanding, 2'd0, entries_used};
+    assign free_pages_word = {2'd0, free_pages[23:18], 2'd0, free_pages[17:12], 2'd0, free_pages[11:6], 2'd0, free_pages[5:0]};
+
+    always_comb begin
+        read_data = '0;
+        unmapped = 1'b0;
+        case (req_addr)
+            ADDR_ID:               read_data = BLOCK_ID;
+            ADDR_CONTROL:          read_data = {31'd0, control_timeout_enable};
+            ADDR_PRESCALE:         read_data = {16'd0, prescale_value};
+            ADDR_TIMEOUT:          read_data = {26'd0, timeout_value};
+            ADDR_STATUS:           read_data = status_word;
+            ADDR_FREE_PAGES:       read_data = free_pages_word;
+            ADDR_FRAMES:           read_data = frames_count;
+            ADDR_FRAME_ERRORS:     read_data = frame_errors_count;
+            ADDR_DUPLICATE_FRAMES: read_data = duplicate_frames_count;
+            ADDR_ROI_CLAIMS:       read_data = roi_claims_count;
+            ADDR_ROI_RELEASES:     read_data = roi_releases_count;
+            ADDR_ROI_DROPPED:      read_data = roi_dropped_count;
+            ADDR_ROI_UNMATCHED:    read_data = roi_unmatched_count;
+            ADDR_QUARTERS_MISSED:  read_data = quarters_missed_count;
+            ADDR_TIMEOUTS:         read_data = timeouts_count;
+            ADDR_ROWS_SENT:        read_data = rows_sent_count;
+            default:               unmapped = 1'b1;
+        endcase
+    end
+
+    // RESPONSE
+    // rsp_valid stays high for two clk cycles, so that the AXI slave samples it at exactly one axi_clk edge.
+    logic response_first;
+    logic response_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            response_first <= 1'b0;
+            response_valid <= 1'b0;
+        end else begin
+            response_first <= take;
+            response_valid <= take || response_first;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rsp_error <= 1'b0;
+        end else if (take) begin
+            rsp_error <= unmapped;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take) begin
+            rsp_rdata <= read_data;
+        end
+    end
+
+    assign rsp_valid = response_valid;
+
+endmodule

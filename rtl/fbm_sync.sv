@@ -1,0 +1,18 @@
+// Two-stage synchronizer for a level signal.
+module fbm_sync (
+    input  logic clk,
+    input  logic d,
+    output logic q
+);
+
+    logic first_stage;
+    logic second_stage;
+
+    always_ff @(posedge clk) begin
+        first_stage <= d;
+        second_stage <= first_stage;
+    end
+
+    assign q = second_stage;
+
+endmodule
