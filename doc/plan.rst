@@ -38,7 +38,7 @@ Quarter units
      - Function
    * - Frame writer
      - ``fbm_frame_writer``
-     - Port register and skid buffer for ``fs_``. Holds one prefetched page and one entry credit and starts a frame only with both. ``fs_ready`` is then known before the first beat. Writes one word per cycle, checks the framing and reports frame start and frame done on ``fe_``
+     - Port register for ``fs_``. Holds one prefetched page and one entry credit and starts a frame only with both. ``fs_ready`` is then known before the first beat. Writes one word per cycle, checks the framing and reports frame start and frame done on ``fe_``. There is no skid buffer, because a skid buffer either lets ``fs_ready`` fall inside a frame or accepts a first beat before a page and a credit are held. ``fs_data`` and ``fs_event`` go straight into flops, and ``fs_valid`` and ``fs_last`` pass a few gates on their way to the ready, state and write registers, within the stream's 4.0 ns budget
    * - Bank arbiter
      - ``fbm_bank_arbiter``
      - For each bank and cycle the write wins, then the two lanes in turn. The decision drives the SRAM enables in the same cycle, from registered requests
