@@ -17,7 +17,7 @@ module fbm_regs (
     output logic [5:0]  timeout,
 
     input  logic [5:0]  entries_used,
-    input  logic [9:0]  rows_outstanding,
+    input  logic [11:0] rows_outstanding,
     input  logic [23:0] free_pages,
 
     input  logic [2:0]  frames_inc,
@@ -226,7 +226,7 @@ module fbm_regs (
     logic [31:0] read_data;
     logic        unmapped;
 
-    assign status_word = {14'd0, rows_outstanding, 2'd0, entries_used};
+    assign status_word = {12'd0, rows_outstanding, 2'd0, entries_used};
     assign free_pages_word = {2'd0, free_pages[23:18], 2'd0, free_pages[17:12], 2'd0, free_pages[11:6], 2'd0, free_pages[5:0]};
 
     always_comb begin
