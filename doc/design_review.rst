@@ -25,7 +25,7 @@ The plan was reviewed before any design work by reviewers who had no part in wri
    * - R3
      - ROI with mask 1111 and rows 0x000F. Four quarters report ``rd_`` for one entry in one cycle while the pipeline takes one update per entry. A report is then lost or overtaken and a count reaches zero early
      - medium
-     - Counts are kept per quarter and page, and each ``rd_`` and command updates them in the same cycle
+     - Counts are kept per quarter and page, outside the entry pipeline, and each ``rd_`` and command updates them in the same cycle. As built, a page's count is its rows not yet commanded (in the quarter's generator) plus its commands in flight (in the lane's flight list)
      - That ROI in the bench, with an assertion that all counts return to zero, and the case in the cycle model
    * - R4
      - ROIs naming one quarter each, in turn, with all 16 rows. A sequencer that serves one ROI at a time leaves three quarters idle, and the spread rate falls to the single-quarter rate

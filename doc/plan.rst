@@ -71,7 +71,7 @@ Top units
      - Port register and a short queue
    * - Page table
      - ``fbm_page_table``
-     - 36 entries, each with event, per quarter a page and a state, a claim flag and a 6-bit saturating age. Matched associatively on the event. Allocation, claim, release and reclaim go through one pipeline. Holds the outstanding row count of every quarter and page, and the age and timeout logic
+     - 36 entries, each with event, per quarter a page and a state, a claim flag and a 6-bit saturating age. Matched associatively on the event. Allocation, claim, release and reclaim go through one pipeline. Holds the age and timeout logic
    * - Free-page lists
      - ``fbm_free_list`` (4)
      - A 32-bit free map per quarter. Takes any number of frees per cycle and hands the lowest free page out on ``pg_``
@@ -163,7 +163,7 @@ A page moves through free, held by a writer, being written, complete, claimed wi
 #. A named quarter whose frame is in progress is served when the frame ends. Its generator waits, and the other quarters and later ROIs go on.
 #. A named quarter with no page at the claim is counted in ``QUARTERS_MISSED``. A page of the event that starts in that quarter after the claim is written and freed at its frame done.
 #. A page of a claimed entry is freed only when its row count reaches zero. The count falls on ``rd_``, which comes after the row's last SRAM read. A new frame therefore cannot overwrite a row that has not been read.
-#. Row counts are kept per quarter and page. Each ``rd_`` and each command updates them in the same cycle, and reports from four quarters in one cycle are not lost.
+#. A page's row count is the number of its selected rows not yet commanded plus its commands in flight. The first part lives in the quarter's generator, and the second in the lane's flight list of four entries, which is also the lane's set of command credits. Every ``rd_`` and every command updates them in the same cycle, in each quarter and lane on its own, so reports from four quarters in one cycle are not lost. This relies on each lane returning ``rd_`` in command order, which the read lane guarantees.
 #. A second ROI or a release for a claimed entry is dropped and counted in ``ROI_DROPPED``. An ROI or release with no entry is dropped and counted in ``ROI_UNMATCHED``.
 #. A release for an unclaimed entry frees all its pages and the entry.
 #. An unclaimed entry whose age reaches ``TIMEOUT`` is reclaimed while ``TIMEOUT_ENABLE`` is 1, and its pages are freed.
@@ -295,7 +295,7 @@ In test mode (``test_mode`` = 1) both synchronizers are bypassed. The reset port
 Scan
 ----
 
-Scan is full. In ``shift`` both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, the reset synchronizers are bypassed and the clock gates are open, because ``test_mode`` drives the test enable of every ``sg13g2_slgcp_1``.
+Scan is full. In ``shift`` both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, the reset synchronizers are bypassed and the clock gates are open, because ``scan_en`` drives the test enable of every ``sg13g2_slgcp_1``.
 
 * The top has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``). Chain K runs through the top's flops and then through chain K mod 2 of quarter K div 2.
 * Each quarter has two chains (``scan_in[1:0]``, ``scan_out[1:0]``). The quarter has one clock and needs no lockup latch inside.
