@@ -1,6 +1,6 @@
 # Fribourg-FBM build
 # Each stage writes its checkpoint under build/, and make reruns a stage when
-# the content of one of its inputs changes (see mk/stamp.mk).
+# the content of one of its inputs changes (see mk/flow.mk).
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help

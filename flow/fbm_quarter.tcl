@@ -1,0 +1,36 @@
+# FLOORPLAN
+set target_utilization 0.56
+set utilization_tolerance 0.03       ;# allowed distance from the target at placement, either way
+set placement_growth 0.085           ;# port buffers, fanout-8 trees and repair, measured at placement
+set end_margin 10.0                  ;# SRAM stack to the north and south edges
+set side_margin 5.0                  ;# SRAM columns to the west and east edges
+set west_orientation R90             ;# pin edge faces east, towards the spine
+set east_orientation R270            ;# pin edge faces west, towards the spine
+set pin_edge_halo 10.0               ;# keep-out in front of every SRAM pin edge
+set end_halo 1.89                    ;# keep-out at the other SRAM edges, half a row
+
+# PINS
+set north_ports {pg_* fe_* gc_* rd_* qr_* scan_* test_mode clk rst_n}
+set south_ports {fs_*}
+set pin_vertical_layers {Metal2 Metal4}
+set pin_horizontal_layers {Metal3}
+
+# ROUTING
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# POWER GRID
+# The TopMetal1 straps cover the SRAMs too, and a VDD strap every 30 um always falls within reach of the
+# VDD! stubs, which end 38.8 um from the pin edge.
+set rail_width 0.44
+set strap_width 2.2
+set strap_spacing 12.8               ;# VSS strap 15 um after each VDD strap
+set strap_pitch 30.0
+set strap_offset 8.0
+set sram_pin_reach 38.0
+
+# PLACEMENT
+set place_density 0.70
+set timing_driven 1
+set scan_chain_count 2
+set scan_port_buffer sg13g2_buf_2

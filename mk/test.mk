@@ -1,0 +1,6 @@
+# LANDING CHECKS
+
+test:
+	scripts/run_tests.sh
+
+.PHONY: test

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order and counts them. A step that cannot run fails.
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# a signoff verdict line must be PASS, OPEN or PARTIAL
+verdict() {
+    local log=$1
+    shift
+    "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+mkdir -p build/ci
+steps=${TEST_STEPS:-lock quarter-function top-function quarter-flow quarter-early top-early floorplan}
+
+for name in $steps; do
+    case $name in
+        lock)
+            step lock signoff lock ;;
+        quarter-function)
+            step quarter-function verdict build/ci/quarter-function.log \
+                signoff run signoff/fbm_quarter.toml --only lock,design,bench --out build/ci/signoff-quarter-function ;;
+        top-function)
+            step top-function verdict build/ci/top-function.log \
+                signoff run signoff/fbm.toml --only lock,design,bench,mutants --out build/ci/signoff-top-function ;;
+        quarter-flow)
+            step quarter-flow make quarter-ci ;;
+        quarter-early)
+            step quarter-early verdict build/ci/quarter-early.log \
+                signoff run signoff/fbm_quarter.toml --early build/fbm_quarter/gpl/gpl.odb --out build/ci/signoff-quarter-early ;;
+        top-early)
+            step top-early verdict build/ci/top-early.log \
+                make top-early ;;
+        floorplan)
+            step floorplan make check-floorplan ;;
+        *)
+            step "$name" false ;;
+    esac
+done
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
