@@ -59,11 +59,22 @@ module fbm_axi_slave (
     logic accept;
     logic finish;
 
-    // The core's own reset also drops ready at once, because the synchronized view lags it by two
-    // edges and no access may be accepted while the register file is in reset.
-    assign s_axi_awready = write_ready && core_running && core_rst_n;
-    assign s_axi_wready = write_ready && core_running && core_rst_n;
-    assign s_axi_arready = read_ready && core_running && core_rst_n;
+    // The core's own reset clears this flop at once, because the synchronized view lags it by two
+    // edges and no access may be accepted while the register file is in reset. Its release is timed
+    // as recovery from the core clock.
+    logic core_open;
+
+    always_ff @(posedge axi_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            core_open <= 1'b0;
+        end else begin
+            core_open <= 1'b1;
+        end
+    end
+
+    assign s_axi_awready = write_ready && core_running && core_open;
+    assign s_axi_wready = write_ready && core_running && core_open;
+    assign s_axi_arready = read_ready && core_running && core_open;
 
     assign idle = !(write_ready || read_ready || waiting || write_response || read_response);
     assign write_present = s_axi_awvalid && s_axi_wvalid;

@@ -115,6 +115,7 @@ module fbm_page_table (
     logic                stage_hit_any;
     logic                stage_was_claimed;
     logic                stage_alloc;
+    logic                stage_alloc_promised;
     logic [5:0]          stage_alloc_index;
     logic                stage_discard;
 
@@ -143,32 +144,35 @@ module fbm_page_table (
     // ------------------------------------------------------------------
     // REQUEST SELECT
     // ------------------------------------------------------------------
+    logic        issue_ready;
     logic        select_roi;
-    logic [3:0]  frame_ready;
+    logic [3:0]  frame_first;
     logic [3:0]  select_frame;
     logic        select_any_frame;
     logic        select_reclaim;
     logic [1:0]  select_quarter;
 
+    // A request is taken only while the second stage is idle, so the match works on registered
+    // entry state instead of the decision of the request ahead. One request every two cycles is
+    // far above the load.
+    assign issue_ready = !stage_valid;
+
     // An ROI waits until every quarter that it names has room for one more work item.
-    assign select_roi = roi_valid && ((roi_quarter_mask & ~work_space) == 4'd0);
+    assign select_roi = issue_ready && roi_valid && ((roi_quarter_mask & ~work_space) == 4'd0);
 
-    // A quarter's next report waits while its frame start is in the second stage, which writes the frame record.
-    for (genvar q = 0; q < 4; q++) begin : gen_frame_ready
-        assign frame_ready[q] = fe_valid[q] && !(stage_valid && (stage_kind == KIND_START) && (stage_quarter == 2'(q)));
-    end
+    assign frame_first[0] = fe_valid[0];
+    assign frame_first[1] = fe_valid[1] && !fe_valid[0];
+    assign frame_first[2] = fe_valid[2] && (fe_valid[1:0] == 2'd0);
+    assign frame_first[3] = fe_valid[3] && (fe_valid[2:0] == 3'd0);
 
-    assign select_frame[0] = !select_roi && frame_ready[0];
-    assign select_frame[1] = !select_roi && frame_ready[1] && !frame_ready[0];
-    assign select_frame[2] = !select_roi && frame_ready[2] && (frame_ready[1:0] == 2'd0);
-    assign select_frame[3] = !select_roi && frame_ready[3] && (frame_ready[2:0] == 3'd0);
+    assign select_frame = (issue_ready && !select_roi) ? frame_first : 4'd0;
     assign select_any_frame = (select_frame != 4'd0);
-    assign select_reclaim = !select_roi && !select_any_frame && reclaim_valid;
+    assign select_reclaim = issue_ready && !select_roi && (fe_valid == 4'd0) && reclaim_valid;
 
     always_comb begin
         select_quarter = 2'd0;
-        for (int q = 3; q >= 0; q--) begin
-            if (frame_ready[q]) begin
+        for (int q = 0; q < 4; q++) begin
+            if (frame_first[q]) begin
                 select_quarter = 2'(q);
             end
         end
@@ -209,7 +213,6 @@ module fbm_page_table (
     logic                hit_any;
     logic                was_claimed;
     logic                alloc;
-    logic [ENTRIES-1:0]  alloc_onehot;
     logic [4:0]          roi_rows;
 
     assign match_start = select_any_frame && fe_start[select_quarter];
@@ -220,11 +223,9 @@ module fbm_page_table (
     for (genvar e = 0; e < ENTRIES; e++) begin : gen_match
         assign event_equal[e] = (entry_event[e] == match_event);
         assign record_hit[e] = !record_discard[select_quarter] && (record_index[select_quarter] == 6'(e));
-        assign alloc_onehot[e] = alloc && promise_valid[select_quarter] && (promise_index[select_quarter] == 6'(e));
     end
 
-    // Entries are matched on their liveness after this cycle's second-stage write, so a request
-    // sees every effect of the one ahead of it.
+    // An entry whose last page is cleared by a row read in this cycle no longer matches.
     always_comb begin
         hit = '0;
         if (select_roi || match_start) begin
@@ -255,6 +256,7 @@ module fbm_page_table (
             stage_hit_any <= 1'b0;
             stage_was_claimed <= 1'b0;
             stage_alloc <= 1'b0;
+            stage_alloc_promised <= 1'b0;
             stage_discard <= 1'b0;
         end else begin
             stage_valid <= select_roi || select_any_frame || select_reclaim;
@@ -271,6 +273,7 @@ module fbm_page_table (
             stage_hit_any <= hit_any;
             stage_was_claimed <= was_claimed;
             stage_alloc <= alloc;
+            stage_alloc_promised <= alloc && promise_valid[select_quarter];
             stage_discard <= match_done && record_discard[select_quarter];
         end
     end
@@ -431,17 +434,21 @@ module fbm_page_table (
     // ------------------------------------------------------------------
     // ENTRY STORAGE
     // ------------------------------------------------------------------
-    logic [3:0][4:0] page_in;
+    logic                alloc_write;
+    logic [ENTRIES-1:0]  alloc_onehot;
 
-    // Allocation and a join never write the same quarter in one cycle, because a quarter's next
-    // request waits while its start is in the second stage.
-    for (genvar q = 0; q < 4; q++) begin : gen_page_in
-        assign page_in[q] = (alloc && (select_quarter == 2'(q))) ? match_page : stage_page;
+    // A new entry is written by the second stage from registered fields, one edge after its match.
+    // Nothing is matched in that cycle, and the entry is kept out of the next promise until it is live.
+    assign alloc_write = is_start && stage_alloc_promised;
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : gen_alloc
+        assign alloc_onehot[e] = alloc_write && (stage_alloc_index == 6'(e));
     end
 
     for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
         logic [3:0][2:0] state_after;
         logic [3:0][2:0] state_next;
+        logic [3:0]      field_live;
         logic            age_enable;
         logic            age_clk;
         logic            event_clk;
@@ -454,6 +461,7 @@ module fbm_page_table (
             logic [4:0] page_word;
 
             assign read_clear = clear_valid[q] && (entry_state[e][q] == READING) && (entry_page[e][q] == clear_page[q]);
+            assign field_live[q] = (entry_state[e][q] != EMPTY) && !read_clear;
 
             always_comb begin
                 if (stage_hit[e] && write_enable[q]) begin
@@ -467,14 +475,14 @@ module fbm_page_table (
 
             always_comb begin
                 if (alloc_onehot[e]) begin
-                    state_next[q] = (select_quarter == 2'(q)) ? WRITING : EMPTY;
+                    state_next[q] = (stage_quarter == 2'(q)) ? WRITING : EMPTY;
                 end else begin
                     state_next[q] = state_after[q];
                 end
             end
 
             // PAGE
-            assign page_enable = (alloc_onehot[e] && (select_quarter == 2'(q))) || (stage_hit[e] && join_write && (stage_quarter == 2'(q)));
+            assign page_enable = (alloc_onehot[e] || (stage_hit[e] && join_write)) && (stage_quarter == 2'(q));
 
             fbm_clock_gate u_page_gate (
                 .clk         (clk),
@@ -484,14 +492,14 @@ module fbm_page_table (
             );
 
             always_ff @(posedge page_clk) begin
-                page_word <= page_in[q];
+                page_word <= stage_page;
             end
 
             assign entry_page[e][q] = page_word;
         end
 
         assign entry_live[e] = (entry_state[e] != '0);
-        assign entry_live_after[e] = (state_after != '0);
+        assign entry_live_after[e] = (field_live != '0);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -508,6 +516,7 @@ module fbm_page_table (
         end
 
         // AGE
+        // A tick in the cycle between match and write counts, as it would for an entry written at its match.
         assign age_enable = alloc_onehot[e] || (tick && entry_live[e] && (entry_age[e] != 6'd63));
 
         fbm_clock_gate u_age_gate (
@@ -521,7 +530,7 @@ module fbm_page_table (
             if (!rst_n) begin
                 entry_age[e] <= '0;
             end else begin
-                entry_age[e] <= alloc_onehot[e] ? 6'd0 : entry_age[e] + 6'd1;
+                entry_age[e] <= alloc_onehot[e] ? {5'd0, tick} : entry_age[e] + 6'd1;
             end
         end
 
@@ -534,7 +543,7 @@ module fbm_page_table (
         );
 
         always_ff @(posedge event_clk) begin
-            event_word <= match_event;
+            event_word <= stage_event;
         end
 
         assign entry_event[e] = event_word;
@@ -560,7 +569,7 @@ module fbm_page_table (
         end
     end
 
-    assign reservable = ~entry_live & ~promised;
+    assign reservable = ~entry_live & ~promised & ~alloc_onehot;
     assign reserve_onehot = lowest_entry(reservable);
 
     always_comb begin

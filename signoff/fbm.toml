@@ -1,6 +1,7 @@
 include = "signoff/fbm.limits.toml"
 design = "designs/fbm.json"
 patience = 4
+related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/fbm/synth/synth.v"
@@ -15,3 +16,56 @@ name = "fbm_quarter"
 lef = "build/fbm_quarter/views/fbm_quarter.lef"
 gds = "build/fbm_quarter/final/final.gds"
 lib = { slow = "build/fbm_quarter/views/fbm_quarter_slow.lib", typical = "build/fbm_quarter/views/fbm_quarter_typ.lib", fast = "build/fbm_quarter/views/fbm_quarter_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/fbm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/fbm_func.sdc"]
+
+# The requirements set no scan budget. The tester's pins are taken as 4.0 ns away each way.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# In shift the functional ports keep their functional delays, the least of which is 3.5 ns.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between the axi_clk and core_clk segments of scan chain 0"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the lockup latch are added by the flow after synthesis, and the RTL ties the chains straight through"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-stage synchronizers u_core_reset and u_axi_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both synchronizers in shift, and the tester holds the resets high while chains shift"
+
+# West and east ends of the TopMetal2 straps, where the chip grid meets the block (build/fbm/pdn/power_sources.txt).
+[power]
+sources.VDD = [["TopMetal2", 2.000, 2047.700], ["TopMetal2", 4140.880, 2047.700], ["TopMetal2", 2.000, 1972.100], ["TopMetal2", 4140.880, 1972.100], ["TopMetal2", 2.000, 1896.500], ["TopMetal2", 4140.880, 1896.500], ["TopMetal2", 2.000, 1820.900], ["TopMetal2", 4140.880, 1820.900], ["TopMetal2", 2.000, 1745.300], ["TopMetal2", 4140.880, 1745.300], ["TopMetal2", 2.000, 1669.700], ["TopMetal2", 4140.880, 1669.700], ["TopMetal2", 2.000, 1594.100], ["TopMetal2", 4140.880, 1594.100], ["TopMetal2", 2.000, 1518.500], ["TopMetal2", 4140.880, 1518.500], ["TopMetal2", 2.000, 1442.900], ["TopMetal2", 4140.880, 1442.900], ["TopMetal2", 2.000, 1367.300], ["TopMetal2", 4140.880, 1367.300], ["TopMetal2", 2.000, 1291.700], ["TopMetal2", 4140.880, 1291.700], ["TopMetal2", 2.000, 1216.100], ["TopMetal2", 4140.880, 1216.100], ["TopMetal2", 2.000, 1140.500], ["TopMetal2", 4140.880, 1140.500], ["TopMetal2", 2.000, 1064.900], ["TopMetal2", 4140.880, 1064.900], ["TopMetal2", 2.000, 989.300], ["TopMetal2", 4140.880, 989.300], ["TopMetal2", 2.000, 913.700], ["TopMetal2", 4140.880, 913.700], ["TopMetal2", 2.000, 838.100], ["TopMetal2", 4140.880, 838.100], ["TopMetal2", 2.000, 762.500], ["TopMetal2", 4140.880, 762.500], ["TopMetal2", 2.000, 686.900], ["TopMetal2", 4140.880, 686.900], ["TopMetal2", 2.000, 611.300], ["TopMetal2", 4140.880, 611.300], ["TopMetal2", 2.000, 535.700], ["TopMetal2", 4140.880, 535.700], ["TopMetal2", 2.000, 460.100], ["TopMetal2", 4140.880, 460.100], ["TopMetal2", 2.000, 384.500], ["TopMetal2", 4140.880, 384.500], ["TopMetal2", 2.000, 308.900], ["TopMetal2", 4140.880, 308.900], ["TopMetal2", 2.000, 233.300], ["TopMetal2", 4140.880, 233.300], ["TopMetal2", 2.000, 157.700], ["TopMetal2", 4140.880, 157.700], ["TopMetal2", 2.000, 82.100], ["TopMetal2", 4140.880, 82.100], ["TopMetal2", 2.000, 6.500], ["TopMetal2", 4140.880, 6.500]]
+sources.VSS = [["TopMetal2", 2.000, 2057.700], ["TopMetal2", 4140.880, 2057.700], ["TopMetal2", 2.000, 1982.100], ["TopMetal2", 4140.880, 1982.100], ["TopMetal2", 2.000, 1906.500], ["TopMetal2", 4140.880, 1906.500], ["TopMetal2", 2.000, 1830.900], ["TopMetal2", 4140.880, 1830.900], ["TopMetal2", 2.000, 1755.300], ["TopMetal2", 4140.880, 1755.300], ["TopMetal2", 2.000, 1679.700], ["TopMetal2", 4140.880, 1679.700], ["TopMetal2", 2.000, 1604.100], ["TopMetal2", 4140.880, 1604.100], ["TopMetal2", 2.000, 1528.500], ["TopMetal2", 4140.880, 1528.500], ["TopMetal2", 2.000, 1452.900], ["TopMetal2", 4140.880, 1452.900], ["TopMetal2", 2.000, 1377.300], ["TopMetal2", 4140.880, 1377.300], ["TopMetal2", 2.000, 1301.700], ["TopMetal2", 4140.880, 1301.700], ["TopMetal2", 2.000, 1226.100], ["TopMetal2", 4140.880, 1226.100], ["TopMetal2", 2.000, 1150.500], ["TopMetal2", 4140.880, 1150.500], ["TopMetal2", 2.000, 1074.900], ["TopMetal2", 4140.880, 1074.900], ["TopMetal2", 2.000, 999.300], ["TopMetal2", 4140.880, 999.300], ["TopMetal2", 2.000, 923.700], ["TopMetal2", 4140.880, 923.700], ["TopMetal2", 2.000, 848.100], ["TopMetal2", 4140.880, 848.100], ["TopMetal2", 2.000, 772.500], ["TopMetal2", 4140.880, 772.500], ["TopMetal2", 2.000, 696.900], ["TopMetal2", 4140.880, 696.900], ["TopMetal2", 2.000, 621.300], ["TopMetal2", 4140.880, 621.300], ["TopMetal2", 2.000, 545.700], ["TopMetal2", 4140.880, 545.700], ["TopMetal2", 2.000, 470.100], ["TopMetal2", 4140.880, 470.100], ["TopMetal2", 2.000, 394.500], ["TopMetal2", 4140.880, 394.500], ["TopMetal2", 2.000, 318.900], ["TopMetal2", 4140.880, 318.900], ["TopMetal2", 2.000, 243.300], ["TopMetal2", 4140.880, 243.300], ["TopMetal2", 2.000, 167.700], ["TopMetal2", 4140.880, 167.700], ["TopMetal2", 2.000, 92.100], ["TopMetal2", 4140.880, 92.100], ["TopMetal2", 2.000, 16.500], ["TopMetal2", 4140.880, 16.500]]
