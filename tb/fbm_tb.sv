@@ -1,0 +1,2088 @@
+`timescale 1ns/1ps
+
+module fbm_tb;
+    import fbm_tb_pkg::*;
+
+    // SETTINGS AND CLOCKS
+
+    string test_name = "workload";
+    int    seed = 1;
+    real   period_ns = 10.0;
+    int    watchdog_cycles = 40000;
+
+    logic clk = 0;
+    logic axi_clk = 0;
+    int   cycle = 0;
+
+    // axi_clk is clk divided by two. Both edges are made in this one process so that the
+    // two domains see a common edge in the same time step, as they do in the chip.
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever begin
+            #(period_ns / 2.0);
+            clk = 1;
+            axi_clk = ~axi_clk;
+            #(period_ns / 2.0);
+            clk = 0;
+        end
+    end
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    logic [31:0] random_state;
+
+    function automatic logic [31:0] random_word();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 17);
+        random_state = random_state ^ (random_state << 5);
+        return random_state;
+    endfunction
+
+    function automatic int random_range(int low, int high);
+        return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    int failures = 0;
+
+    function automatic void fail(string text);
+        failures++;
+        if (failures <= 25)
+            $display("FAIL %0t ns [%s] %s", $time, test_name, text);
+    endfunction
+
+    // DESIGN
+
+    // Both resets fall at the start of power_on, so that flops with an asynchronous reset
+    // are cleared by an edge and not by the first clock.
+    logic rst_n = 1;
+    logic axi_rst_n = 1;
+
+    logic        fs_valid [4];
+    logic        fs_ready [4];
+    logic [63:0] fs_data [4];
+    logic [15:0] fs_event [4];
+    logic        fs_last [4];
+
+    logic        roi_valid = 0;
+    logic        roi_ready;
+    logic [15:0] roi_event = 0;
+    logic [3:0]  roi_quarter_mask = 0;
+    logic [15:0] roi_row_mask = 0;
+
+    logic         go_valid;
+    logic         go_ready = 1;
+    logic [127:0] go_data;
+    logic [15:0]  go_event;
+    logic [1:0]   go_quarter;
+    logic [3:0]   go_row;
+    logic [1:0]   go_beat;
+
+    logic        aw_offer = 0;
+    logic        w_offer = 0;
+    logic        ar_offer = 0;
+    logic        s_axi_awvalid;
+    logic        s_axi_awready;
+    logic [11:0] s_axi_awaddr = 0;
+    logic        s_axi_wvalid;
+    logic        s_axi_wready;
+    logic [31:0] s_axi_wdata = 0;
+    logic [3:0]  s_axi_wstrb = 0;
+    logic        s_axi_bvalid;
+    logic        s_axi_bready = 1;
+    logic [1:0]  s_axi_bresp;
+    logic        s_axi_arvalid;
+    logic        s_axi_arready;
+    logic [11:0] s_axi_araddr = 0;
+    logic        s_axi_rvalid;
+    logic        s_axi_rready = 1;
+    logic [31:0] s_axi_rdata;
+    logic [1:0]  s_axi_rresp;
+
+    logic [7:0] scan_out;
+
+    // The master drops every offer at once while axi_rst_n is low.
+    assign s_axi_awvalid = aw_offer && axi_rst_n;
+    assign s_axi_wvalid = w_offer && axi_rst_n;
+    assign s_axi_arvalid = ar_offer && axi_rst_n;
+
+    initial
+        for (int q = 0; q < 4; q++) begin
+            fs_valid[q] = 0;
+            fs_data[q] = 0;
+            fs_event[q] = 0;
+            fs_last[q] = 0;
+        end
+
+    fbm dut (
+        .clk              (clk),
+        .axi_clk          (axi_clk),
+        .rst_n            (rst_n),
+        .axi_rst_n        (axi_rst_n),
+        .fs0_valid        (fs_valid[0]),
+        .fs0_ready        (fs_ready[0]),
+        .fs0_data         (fs_data[0]),
+        .fs0_event        (fs_event[0]),
+        .fs0_last         (fs_last[0]),
+        .fs1_valid        (fs_valid[1]),
+        .fs1_ready        (fs_ready[1]),
+        .fs1_data         (fs_data[1]),
+        .fs1_event        (fs_event[1]),
+        .fs1_last         (fs_last[1]),
+        .fs2_valid        (fs_valid[2]),
+        .fs2_ready        (fs_ready[2]),
+        .fs2_data         (fs_data[2]),
+        .fs2_event        (fs_event[2]),
+        .fs2_last         (fs_last[2]),
+        .fs3_valid        (fs_valid[3]),
+        .fs3_ready        (fs_ready[3]),
+        .fs3_data         (fs_data[3]),
+        .fs3_event        (fs_event[3]),
+        .fs3_last         (fs_last[3]),
+        .roi_valid        (roi_valid),
+        .roi_ready        (roi_ready),
+        .roi_event        (roi_event),
+        .roi_quarter_mask (roi_quarter_mask),
+        .roi_row_mask     (roi_row_mask),
+        .go_valid         (go_valid),
+        .go_ready         (go_ready),
+        .go_data          (go_data),
+        .go_event         (go_event),
+        .go_quarter       (go_quarter),
+        .go_row           (go_row),
+        .go_beat          (go_beat),
+        .s_axi_awvalid    (s_axi_awvalid),
+        .s_axi_awready    (s_axi_awready),
+        .s_axi_awaddr     (s_axi_awaddr),
+        .s_axi_wvalid     (s_axi_wvalid),
+        .s_axi_wready     (s_axi_wready),
+        .s_axi_wdata      (s_axi_wdata),
+        .s_axi_wstrb      (s_axi_wstrb),
+        .s_axi_bvalid     (s_axi_bvalid),
+        .s_axi_bready     (s_axi_bready),
+        .s_axi_bresp      (s_axi_bresp),
+        .s_axi_arvalid    (s_axi_arvalid),
+        .s_axi_arready    (s_axi_arready),
+        .s_axi_araddr     (s_axi_araddr),
+        .s_axi_rvalid     (s_axi_rvalid),
+        .s_axi_rready     (s_axi_rready),
+        .s_axi_rdata      (s_axi_rdata),
+        .s_axi_rresp      (s_axi_rresp),
+        .test_mode        (1'b0),
+        .scan_en          (1'b0),
+        .scan_in          (8'h00),
+        .scan_out         (scan_out)
+    );
+
+    // RESET WINDOWS
+
+    // Each port must stay closed while its reset is low and for the two edges that the
+    // synchronizer adds after release.
+    int core_edges = 0;
+    int axi_edges = 0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            core_edges <= 0;
+        else if (core_edges < 2)
+            core_edges <= core_edges + 1;
+
+    always @(posedge axi_clk or negedge axi_rst_n)
+        if (!axi_rst_n)
+            axi_edges <= 0;
+        else if (axi_edges < 2)
+            axi_edges <= axi_edges + 1;
+
+    wire core_quiet = !rst_n || core_edges < 2;
+
+    // A reset that is already low when the simulation starts gives no edge, so flops with
+    // an asynchronous reset only clear at the first clock. Nothing is judged before the
+    // power-on reset has been seen by three clk edges.
+    logic armed = 0;
+    int   power_on_edges = 0;
+
+    always @(posedge clk)
+        if (!rst_n && !armed) begin
+            power_on_edges <= power_on_edges + 1;
+            if (power_on_edges >= 2)
+                armed <= 1;
+        end
+    wire axi_quiet = !axi_rst_n || axi_edges < 2;
+    wire slave_quiet = axi_quiet || core_quiet;
+
+    // LINK RULES
+
+    int link_violations [12];
+
+    localparam string FsNames [4] = '{"fs0", "fs1", "fs2", "fs3"};
+
+    for (genvar q = 0; q < 4; q++) begin : g_fs_check
+        fbm_link_check #(.NAME(FsNames[q]), .WIDTH(81)) u_check (
+            .clk          (clk),
+            .armed        (armed),
+            .quiet        (core_quiet),
+            .source_reset (!rst_n),
+            .valid        (fs_valid[q]),
+            .ready        (fs_ready[q]),
+            .fields       ({fs_data[q], fs_event[q], fs_last[q]}),
+            .violations   (link_violations[q])
+        );
+    end
+
+    fbm_link_check #(.NAME("roi"), .WIDTH(36)) u_check_roi (
+        .clk          (clk),
+        .armed        (armed),
+        .quiet        (core_quiet),
+        .source_reset (!rst_n),
+        .valid        (roi_valid),
+        .ready        (roi_ready),
+        .fields       ({roi_event, roi_quarter_mask, roi_row_mask}),
+        .violations   (link_violations[4])
+    );
+
+    fbm_link_check #(.NAME("go"), .WIDTH(152), .DESIGN_DRIVES(1)) u_check_go (
+        .clk          (clk),
+        .armed        (armed),
+        .quiet        (core_quiet),
+        .source_reset (core_quiet),
+        .valid        (go_valid),
+        .ready        (go_ready),
+        .fields       ({go_data, go_event, go_quarter, go_row, go_beat}),
+        .violations   (link_violations[5])
+    );
+
+    fbm_link_check #(.NAME("s_axi_aw"), .WIDTH(12)) u_check_aw (
+        .clk          (axi_clk),
+        .armed        (armed),
+        .quiet        (slave_quiet),
+        .source_reset (!axi_rst_n),
+        .valid        (s_axi_awvalid),
+        .ready        (s_axi_awready),
+        .fields       (s_axi_awaddr),
+        .violations   (link_violations[6])
+    );
+
+    fbm_link_check #(.NAME("s_axi_w"), .WIDTH(36)) u_check_w (
+        .clk          (axi_clk),
+        .armed        (armed),
+        .quiet        (slave_quiet),
+        .source_reset (!axi_rst_n),
+        .valid        (s_axi_wvalid),
+        .ready        (s_axi_wready),
+        .fields       ({s_axi_wdata, s_axi_wstrb}),
+        .violations   (link_violations[7])
+    );
+
+    fbm_link_check #(.NAME("s_axi_b"), .WIDTH(2), .DESIGN_DRIVES(1)) u_check_b (
+        .clk          (axi_clk),
+        .armed        (armed),
+        .quiet        (axi_quiet),
+        .source_reset (axi_quiet),
+        .valid        (s_axi_bvalid),
+        .ready        (s_axi_bready),
+        .fields       (s_axi_bresp),
+        .violations   (link_violations[8])
+    );
+
+    fbm_link_check #(.NAME("s_axi_ar"), .WIDTH(12)) u_check_ar (
+        .clk          (axi_clk),
+        .armed        (armed),
+        .quiet        (slave_quiet),
+        .source_reset (!axi_rst_n),
+        .valid        (s_axi_arvalid),
+        .ready        (s_axi_arready),
+        .fields       (s_axi_araddr),
+        .violations   (link_violations[9])
+    );
+
+    fbm_link_check #(.NAME("s_axi_r"), .WIDTH(34), .DESIGN_DRIVES(1)) u_check_r (
+        .clk          (axi_clk),
+        .armed        (armed),
+        .quiet        (axi_quiet),
+        .source_reset (axi_quiet),
+        .valid        (s_axi_rvalid),
+        .ready        (s_axi_rready),
+        .fields       ({s_axi_rdata, s_axi_rresp}),
+        .violations   (link_violations[10])
+    );
+
+    assign link_violations[11] = 0;
+
+    // REFERENCE MODEL
+
+    fbm_model model;
+
+    function automatic note_c new_note(int kind);
+        note_c note;
+        note = new();
+        note.kind = kind;
+        note.time_stamp = cycle;
+        return note;
+    endfunction
+
+    always @(posedge clk)
+        if (model != null)
+            model.advance(cycle);
+
+    // Mirror of the registers that the bench sets; counters live in the model.
+    logic [31:0] mirror_control = 32'h1;
+    logic [31:0] mirror_prescale = 32'h3f;
+    logic [31:0] mirror_timeout = 32'h32;
+    int          core_resets = 0;
+
+    always @(negedge rst_n) begin
+        if (model != null)
+            model.push(new_note(NoteReset));
+        mirror_control = 32'h1;
+        mirror_prescale = 32'h3f;
+        mirror_timeout = 32'h32;
+        core_resets++;
+    end
+
+    // FRAME SOURCES
+
+    typedef struct {
+        int event_number;
+        int beats;
+        int last_at;
+        int not_before;
+        int gap_percent;
+    } frame_plan_t;
+
+    frame_plan_t frame_plan [4][$];
+    frame_plan_t frame_now [4];
+    bit          frame_loaded [4];
+    bit          inside_frame [4];
+    int          beat_index [4];
+    int          frame_serial [4];
+    int          next_serial [4];
+    bit          stream_started [4];
+    int          ready_gaps [4];
+    int          frames_sent [4];
+    int          start_of [int];
+    int          end_of [int];
+    int          event_frames [int];
+    int          event_ends [int];
+    int          ready_events [$];
+    int          ready_time [int];
+
+    function automatic void plan_frame(int quarter, int event_number, int last_at = 127, int beats = 128,
+                                       int not_before = 0, int gap_percent = 0);
+        frame_plan_t plan;
+        plan.event_number = event_number;
+        plan.beats = beats;
+        plan.last_at = last_at;
+        plan.not_before = not_before;
+        plan.gap_percent = gap_percent;
+        frame_plan[quarter].push_back(plan);
+        if (event_frames.exists(event_number))
+            event_frames[event_number]++;
+        else
+            event_frames[event_number] = 1;
+    endfunction
+
+    function automatic void plan_event(int event_number, logic [3:0] quarters = 4'b1111, int not_before = 0);
+        for (int q = 0; q < 4; q++)
+            if (quarters[q])
+                plan_frame(q, event_number, 127, 128, not_before);
+    endfunction
+
+    function automatic void forget_frames();
+        for (int q = 0; q < 4; q++) begin
+            frame_plan[q].delete();
+            frame_loaded[q] = 0;
+            inside_frame[q] = 0;
+        end
+        event_frames.delete();
+        event_ends.delete();
+        ready_events.delete();
+    endfunction
+
+    always @(posedge clk)
+        for (int q = 0; q < 4; q++) begin
+            if (!rst_n) begin
+                fs_valid[q] <= 0;
+                frame_loaded[q] = 0;
+                inside_frame[q] = 0;
+                beat_index[q] = 0;
+                continue;
+            end
+
+            if (inside_frame[q] && !core_quiet && fs_ready[q] !== 1'b1)
+                fail($sformatf("fs%0d_ready low inside a frame, before beat %0d of event %0d",
+                               q, beat_index[q], frame_now[q].event_number));
+            if (fs_valid[q] && !fs_ready[q] && !inside_frame[q] && stream_started[q] && !core_quiet)
+                ready_gaps[q]++;
+
+            if (fs_valid[q] && fs_ready[q]) begin
+                int key;
+                int end_beat;
+                key = frame_now[q].event_number * 4 + q;
+                end_beat = (frame_now[q].last_at < 127) ? frame_now[q].last_at : 127;
+                if (beat_index[q] == 0) begin
+                    note_c note;
+                    note = new_note(NoteStart);
+                    note.quarter = q;
+                    note.event_number = frame_now[q].event_number;
+                    note.serial = frame_serial[q];
+                    model.push(note);
+                    start_of[key] = cycle;
+                    inside_frame[q] = 1;
+                    stream_started[q] = 1;
+                end
+                if (beat_index[q] == end_beat) begin
+                    note_c note;
+                    int event_number;
+                    note = new_note(NoteEnd);
+                    note.quarter = q;
+                    note.error = frame_now[q].last_at != 127;
+                    model.push(note);
+                    end_of[key] = cycle;
+                    inside_frame[q] = 0;
+                    frames_sent[q]++;
+                    event_number = frame_now[q].event_number;
+                    event_ends[event_number] = event_ends.exists(event_number) ? event_ends[event_number] + 1 : 1;
+                    if (event_frames.exists(event_number) && event_ends[event_number] == event_frames[event_number]) begin
+                        ready_events.push_back(event_number);
+                        ready_time[event_number] = cycle;
+                    end
+                end
+                beat_index[q]++;
+                if (beat_index[q] == frame_now[q].beats)
+                    frame_loaded[q] = 0;
+            end
+
+            if (!fs_valid[q] || fs_ready[q]) begin
+                if (!frame_loaded[q] && frame_plan[q].size() > 0 && frame_plan[q][0].not_before <= cycle) begin
+                    frame_now[q] = frame_plan[q].pop_front();
+                    frame_loaded[q] = 1;
+                    beat_index[q] = 0;
+                    frame_serial[q] = next_serial[q];
+                    next_serial[q]++;
+                end
+                if (frame_loaded[q] && random_range(0, 99) >= frame_now[q].gap_percent) begin
+                    fs_valid[q] <= 1;
+                    fs_data[q] <= pixel_word(frame_now[q].event_number, q, beat_index[q], frame_serial[q]);
+                    fs_event[q] <= (beat_index[q] == 0) ? frame_now[q].event_number[15:0] : random_word();
+                    fs_last[q] <= beat_index[q] == frame_now[q].last_at;
+                end else begin
+                    fs_valid[q] <= 0;
+                    fs_data[q] <= {random_word(), random_word()};
+                    fs_event[q] <= random_word();
+                    fs_last[q] <= random_word() & 1;
+                end
+            end
+        end
+
+    // ROI SOURCE
+
+    typedef struct {
+        int         event_number;
+        logic [3:0] quarter_mask;
+        logic [15:0] row_mask;
+        int         not_before;
+        int         tag;
+    } roi_plan_t;
+
+    roi_plan_t roi_plan [$];
+    roi_plan_t roi_now;
+    int        roi_time [int];
+    int        roi_tags = 0;
+    int        roi_sent = 0;
+    int        rows_asked = 0;
+
+    function automatic int roi_push(int event_number, logic [3:0] quarter_mask, logic [15:0] row_mask,
+                                    int not_before = 0);
+        roi_plan_t plan;
+        int position;
+        plan.event_number = event_number;
+        plan.quarter_mask = quarter_mask;
+        plan.row_mask = row_mask;
+        plan.not_before = not_before;
+        plan.tag = roi_tags;
+        roi_tags++;
+        position = roi_plan.size();
+        while (position > 0 && roi_plan[position - 1].not_before > not_before)
+            position--;
+        roi_plan.insert(position, plan);
+        rows_asked += $countones(quarter_mask) * $countones(row_mask);
+        return plan.tag;
+    endfunction
+
+    always @(posedge clk)
+        if (!rst_n)
+            roi_valid <= 0;
+        else begin
+            if (roi_valid && roi_ready) begin
+                note_c note;
+                note = new_note(NoteRoi);
+                note.event_number = roi_now.event_number;
+                note.quarter_mask = roi_now.quarter_mask;
+                note.row_mask = roi_now.row_mask;
+                model.push(note);
+                roi_time[roi_now.tag] = cycle;
+                roi_sent++;
+            end
+            if (!roi_valid || roi_ready) begin
+                if (roi_plan.size() > 0 && roi_plan[0].not_before <= cycle) begin
+                    roi_now = roi_plan.pop_front();
+                    roi_valid <= 1;
+                    roi_event <= roi_now.event_number[15:0];
+                    roi_quarter_mask <= roi_now.quarter_mask;
+                    roi_row_mask <= roi_now.row_mask;
+                end else begin
+                    roi_valid <= 0;
+                    roi_event <= random_word();
+                    roi_quarter_mask <= random_word();
+                    roi_row_mask <= random_word();
+                end
+            end
+        end
+
+    // GATHER SINK
+
+    int go_ready_percent = 100;
+    int beats_out = 0;
+    int rows_out = 0;
+    int row_cycles [$];
+    int first_beat_cycle [int];
+    int go_idle_cycles = 0;
+
+    always @(posedge clk) begin
+        if (armed && go_valid === 1'b1 && go_ready) begin
+            note_c note;
+            note = new_note(NoteBeat);
+            note.event_number = go_event;
+            note.quarter = go_quarter;
+            note.row = go_row;
+            note.beat = go_beat;
+            note.data = go_data;
+            model.push(note);
+            beats_out++;
+            if (go_beat == 3) begin
+                rows_out++;
+                row_cycles.push_back(cycle);
+            end
+            if (!first_beat_cycle.exists(go_event))
+                first_beat_cycle[go_event] = cycle;
+        end
+        if (go_valid !== 1'b1 || !armed)
+            go_idle_cycles++;
+        go_ready <= random_range(0, 99) < go_ready_percent;
+    end
+
+    // AXI MASTER
+
+    typedef struct {
+        logic [1:0]  resp;
+        logic [31:0] data;
+        bit          aborted;
+        int          valid_cycle;
+        int          accept_cycle;
+        int          response_cycle;
+    } axi_result_t;
+
+    int bready_percent = 100;
+    int rready_percent = 100;
+
+    always @(posedge axi_clk) begin
+        s_axi_bready <= random_range(0, 99) < bready_percent;
+        s_axi_rready <= random_range(0, 99) < rready_percent;
+    end
+
+    task automatic axi_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobes, output axi_result_t result);
+        bit address_taken;
+        bit data_taken;
+        int waited;
+        result.resp = 0;
+        result.data = 0;
+        result.aborted = 0;
+        result.accept_cycle = -1;
+        result.response_cycle = -1;
+        address_taken = 0;
+        data_taken = !write;
+        waited = 0;
+
+        @(posedge axi_clk);
+        result.valid_cycle = cycle;
+        if (write) begin
+            aw_offer <= 1;
+            s_axi_awaddr <= address;
+            w_offer <= 1;
+            s_axi_wdata <= data;
+            s_axi_wstrb <= strobes;
+        end else begin
+            ar_offer <= 1;
+            s_axi_araddr <= address;
+        end
+
+        while (!(address_taken && data_taken)) begin
+            @(posedge axi_clk);
+            if (!axi_rst_n || waited > 400) begin
+                if (axi_rst_n)
+                    fail($sformatf("access to %03h not accepted in 400 axi_clk cycles", address));
+                aw_offer <= 0;
+                w_offer <= 0;
+                ar_offer <= 0;
+                result.aborted = 1;
+                return;
+            end
+            waited++;
+            if (write) begin
+                if (s_axi_awvalid && s_axi_awready) begin
+                    address_taken = 1;
+                    aw_offer <= 0;
+                end
+                if (s_axi_wvalid && s_axi_wready) begin
+                    data_taken = 1;
+                    w_offer <= 0;
+                end
+            end else if (s_axi_arvalid && s_axi_arready) begin
+                address_taken = 1;
+                ar_offer <= 0;
+            end
+        end
+        result.accept_cycle = cycle;
+
+        waited = 0;
+        forever begin
+            @(posedge axi_clk);
+            if (!axi_rst_n || waited > 400) begin
+                result.aborted = 1;
+                return;
+            end
+            waited++;
+            if (write && s_axi_bvalid && s_axi_bready) begin
+                result.resp = s_axi_bresp;
+                result.response_cycle = cycle;
+                return;
+            end
+            if (!write && s_axi_rvalid && s_axi_rready) begin
+                result.resp = s_axi_rresp;
+                result.data = s_axi_rdata;
+                result.response_cycle = cycle;
+                return;
+            end
+        end
+    endtask
+
+    // Every accepted access gets exactly one response unless axi_rst_n comes first. An
+    // access that a core reset ends must be answered SLVERR, except a response that was
+    // already on its way to the slave when the reset came (up to CutWindow cycles later).
+    localparam int CutWindow = 6;
+
+    int  writes_accepted = 0;
+    int  write_data_accepted = 0;
+    int  writes_answered = 0;
+    int  reads_accepted = 0;
+    int  reads_answered = 0;
+    int  response_wait = 0;
+    bit  write_cut = 0;
+    bit  read_cut = 0;
+    int  write_cut_cycle = 0;
+    int  read_cut_cycle = 0;
+    bit  bvalid_at_cut = 0;
+    bit  rvalid_at_cut = 0;
+    int  slverr_cut = 0;
+
+    function automatic int writes_open();
+        return ((writes_accepted < write_data_accepted) ? writes_accepted : write_data_accepted) - writes_answered;
+    endfunction
+
+    always @(posedge axi_clk or negedge axi_rst_n)
+        if (!axi_rst_n) begin
+            writes_accepted = 0;
+            write_data_accepted = 0;
+            writes_answered = 0;
+            reads_accepted = 0;
+            reads_answered = 0;
+            response_wait = 0;
+            write_cut = 0;
+            read_cut = 0;
+        end else begin
+            if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+                if (writes_open() <= 0)
+                    fail("write response with no write outstanding");
+                else if (write_cut && !bvalid_at_cut && s_axi_bresp != 2'd2 && cycle - write_cut_cycle > CutWindow)
+                    fail($sformatf("write ended by a core reset at cycle %0d answered %0d", write_cut_cycle, s_axi_bresp));
+                if (write_cut && s_axi_bresp == 2'd2)
+                    slverr_cut++;
+                writes_answered++;
+                write_cut = 0;
+            end
+            if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+                if (reads_accepted - reads_answered <= 0)
+                    fail("read response with no read outstanding");
+                else if (read_cut && !rvalid_at_cut && s_axi_rresp != 2'd2 && cycle - read_cut_cycle > CutWindow)
+                    fail($sformatf("read ended by a core reset at cycle %0d answered %0d", read_cut_cycle, s_axi_rresp));
+                if (read_cut && s_axi_rresp == 2'd2)
+                    slverr_cut++;
+                reads_answered++;
+                read_cut = 0;
+            end
+            if (s_axi_awvalid && s_axi_awready)
+                writes_accepted++;
+            if (s_axi_wvalid && s_axi_wready)
+                write_data_accepted++;
+            if (s_axi_arvalid && s_axi_arready)
+                reads_accepted++;
+            if (writes_open() > 0 || reads_accepted > reads_answered)
+                response_wait++;
+            else
+                response_wait = 0;
+            if (response_wait == 200)
+                fail("accepted AXI access has no response after 200 axi_clk cycles");
+        end
+
+    always @(negedge rst_n) begin
+        if (writes_open() > 0) begin
+            write_cut = 1;
+            write_cut_cycle = cycle;
+            bvalid_at_cut = s_axi_bvalid;
+        end
+        if (reads_accepted > reads_answered) begin
+            read_cut = 1;
+            read_cut_cycle = cycle;
+            rvalid_at_cut = s_axi_rvalid;
+        end
+    end
+
+    // REGISTERS
+
+    localparam logic [11:0] AddrId = 12'h000;
+    localparam logic [11:0] AddrControl = 12'h004;
+    localparam logic [11:0] AddrPrescale = 12'h008;
+    localparam logic [11:0] AddrTimeout = 12'h00c;
+    localparam logic [11:0] AddrStatus = 12'h010;
+    localparam logic [11:0] AddrFreePages = 12'h014;
+    localparam logic [11:0] AddrCounters = 12'h020;
+    localparam logic [31:0] IdValue = 32'h4642_4d01;
+
+    function automatic bit mapped(logic [11:0] address);
+        int word;
+        word = address[11:2];
+        return word <= 5 || (word >= 8 && word <= 17);
+    endfunction
+
+    function automatic logic [31:0] writable_bits(logic [11:0] address);
+        int word;
+        word = address[11:2];
+        case (word)
+            1:       return 32'h0000_0001;
+            2:       return 32'h0000_ffff;
+            3:       return 32'h0000_003f;
+            default: return (word >= 8 && word <= 17) ? 32'hffff_ffff : 32'h0;
+        endcase
+    endfunction
+
+    function automatic logic [31:0] byte_mask(logic [3:0] strobes);
+        return {{8{strobes[3]}}, {8{strobes[2]}}, {8{strobes[1]}}, {8{strobes[0]}}};
+    endfunction
+
+    function automatic void push_config();
+        note_c note;
+        note = new_note(NoteConfig);
+        note.value = mirror_control[0];
+        note.row = mirror_prescale[15:0];
+        note.beat = mirror_timeout[5:0];
+        model.push(note);
+    endfunction
+
+    // Applies an accepted write to the mirror and the model. Counters are written only
+    // while nothing is counted, so the model's count is exact.
+    function automatic void apply_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes);
+        logic [31:0] mask;
+        int word;
+        mask = byte_mask(strobes) & writable_bits(address);
+        word = address[11:2];
+        case (word)
+            1: mirror_control = (mirror_control & ~mask) | (data & mask);
+            2: mirror_prescale = (mirror_prescale & ~mask) | (data & mask);
+            3: mirror_timeout = (mirror_timeout & ~mask) | (data & mask);
+            default: ;
+        endcase
+        if (word >= 1 && word <= 3)
+            push_config();
+        if (word >= 8 && word <= 17) begin
+            note_c note;
+            logic [31:0] old;
+            model.flush(cycle);
+            old = model.low[word - 8];
+            note = new_note(NoteCounter);
+            note.row = word - 8;
+            note.value = (old & ~mask) | (data & mask);
+            model.push(note);
+        end
+    endfunction
+
+    task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes = 4'hf);
+        axi_result_t result;
+        axi_access(1, address, data, strobes, result);
+        if (result.aborted)
+            fail($sformatf("write of %03h got no response", address));
+        else if (result.resp != (mapped(address) ? 2'd0 : 2'd2))
+            fail($sformatf("write of %03h answered %0d", address, result.resp));
+        else if (mapped(address))
+            apply_write(address, data, strobes);
+    endtask
+
+    task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+        axi_result_t result;
+        axi_access(0, address, 0, 0, result);
+        data = result.data;
+        if (result.aborted)
+            fail($sformatf("read of %03h got no response", address));
+        else if (result.resp != (mapped(address) ? 2'd0 : 2'd2))
+            fail($sformatf("read of %03h answered %0d", address, result.resp));
+        else if (!mapped(address) && data != 0)
+            fail($sformatf("read of unmapped %03h returned %h", address, data));
+    endtask
+
+    task automatic expect_register(input logic [11:0] address, input logic [31:0] wanted, input string what = "");
+        logic [31:0] value;
+        reg_read(address, value);
+        if (value !== wanted)
+            fail($sformatf("register %03h reads %h, expected %h %s", address, value, wanted, what));
+    endtask
+
+    task automatic check_settings(input string what = "");
+        expect_register(AddrId, IdValue, what);
+        expect_register(AddrControl, mirror_control, what);
+        expect_register(AddrPrescale, mirror_prescale, what);
+        expect_register(AddrTimeout, mirror_timeout, what);
+    endtask
+
+    // Counters against the model, read while nothing is counted.
+    task automatic check_counters(input string what = "");
+        logic [31:0] value [CounterTotal];
+        for (int k = 0; k < CounterTotal; k++) begin
+            reg_read(AddrCounters + 12'(4 * k), value[k]);
+            if (value[k] < model.low[k] || value[k] > model.high[k])
+                fail($sformatf("%s reads %0d, model gives %0d..%0d %s", counter_name(k), value[k],
+                               model.low[k], model.high[k], what));
+        end
+        if (model.either_dropped > 0 &&
+            (value[CountDropped] - model.low[CountDropped]) + (value[CountUnmatched] - model.low[CountUnmatched])
+                != model.either_dropped)
+            fail($sformatf("ROI_DROPPED plus ROI_UNMATCHED is %0d, model gives %0d %s",
+                           value[CountDropped] + value[CountUnmatched],
+                           model.low[CountDropped] + model.low[CountUnmatched] + model.either_dropped, what));
+        $display("counters %s: frames %0d errors %0d duplicates %0d claims %0d releases %0d dropped %0d unmatched %0d missed %0d timeouts %0d rows %0d",
+                 what, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8], value[9]);
+    endtask
+
+    task automatic check_table(input string what = "");
+        logic [31:0] status;
+        logic [31:0] free_pages;
+        reg_read(AddrStatus, status);
+        reg_read(AddrFreePages, free_pages);
+        if (status[5:0] < model.entries_held() || status[5:0] > model.entries_held() + model.phantoms.size() ||
+            status[17:8] != 0 || status[7:6] != 0 || status[31:18] != 0)
+            fail($sformatf("STATUS reads %h, model holds %0d entries (and %0d that may exist) and no rows %s", status,
+                           model.entries_held(), model.phantoms.size(), what));
+        for (int q = 0; q < 4; q++)
+            if (free_pages[8 * q +: 8] > 32 - model.pages_held(q) ||
+                free_pages[8 * q +: 8] < 32 - model.pages_held(q) - model.phantom_pages(q))
+                fail($sformatf("FREE_PAGES byte %0d reads %0d, model gives %0d (less up to %0d) %s", q,
+                               free_pages[8 * q +: 8], 32 - model.pages_held(q), model.phantom_pages(q), what));
+    endtask
+
+    // HELPERS
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_until(int target);
+        while (cycle < target)
+            @(posedge clk);
+    endtask
+
+    function automatic bit traffic_busy();
+        if (roi_plan.size() > 0 || roi_valid || go_valid === 1'b1)
+            return 1;
+        for (int q = 0; q < 4; q++)
+            if (frame_plan[q].size() > 0 || frame_loaded[q])
+                return 1;
+        return 0;
+    endfunction
+
+    task automatic wait_frames();
+        bit busy;
+        do begin
+            @(posedge clk);
+            busy = 0;
+            for (int q = 0; q < 4; q++)
+                if (frame_plan[q].size() > 0 || frame_loaded[q])
+                    busy = 1;
+        end while (busy);
+    endtask
+
+    // Waits until no traffic is left and the model has judged all of it. An entry inside
+    // its timeout window is waited out, so that the table reads the same at both ends.
+    task automatic wait_quiet(int idle_cycles = 48);
+        int idle;
+        bit pending;
+        idle = 0;
+        while (idle < idle_cycles) begin
+            @(posedge clk);
+            idle = traffic_busy() ? 0 : idle + 1;
+        end
+        do begin
+            model.flush(cycle);
+            pending = model.timeout_enable && model.phantoms.size() > 0;
+            if (model.timeout_enable)
+                foreach (model.live[key])
+                    if (!model.live[key].claimed && cycle + 400 >= model.earliest_timeout(model.live[key]))
+                        pending = 1;
+            if (pending)
+                wait_cycles(64);
+        end while (pending);
+        model.settle();
+    endtask
+
+    function automatic logic [15:0] rows_with(int count);
+        logic [15:0] mask;
+        mask = 0;
+        while ($countones(mask) < count)
+            mask[random_range(0, 15)] = 1;
+        return mask;
+    endfunction
+
+    task automatic power_on();
+        rst_n = 0;
+        axi_rst_n = 0;
+        wait_cycles(8);
+        #1;
+        rst_n = 1;
+        axi_rst_n = 1;
+        wait_cycles(12);
+    endtask
+
+    task automatic set_timeout(input int enable, input int prescale, input int timeout);
+        reg_write(AddrControl, enable);
+        reg_write(AddrPrescale, prescale);
+        reg_write(AddrTimeout, timeout);
+    endtask
+
+    function automatic int event_base();
+        return 256 + (seed * 4099) % 30000;
+    endfunction
+
+    // Takes the events that are ready, in order, and asks for their rows while fewer than
+    // threshold rows are claimed and not yet out.
+    int   turn = 0;
+    int   rows_claimed = 0;
+
+    task automatic serve_rois(input int style, input int until_cycle, input int threshold, input int quarter = 0);
+        while (cycle < until_cycle) begin
+            @(posedge clk);
+            if (rows_claimed - rows_out < threshold && ready_events.size() > 0 && roi_plan.size() == 0) begin
+                int event_number;
+                logic [3:0] quarters;
+                logic [15:0] rows;
+                event_number = ready_events.pop_front();
+                case (style)
+                    0: begin
+                        quarters = 4'b1111;
+                        rows = 16'hffff;
+                        for (int k = random_range(0, 8); k > 0; k--)
+                            rows[random_range(0, 15)] = 0;
+                    end
+                    1: begin
+                        quarters = 4'b0001 << (turn % 4);
+                        turn++;
+                        rows = 16'hffff;
+                    end
+                    2: begin
+                        quarters = 4'b0011;
+                        rows = 16'hffff;
+                    end
+                    default: begin
+                        quarters = 4'b0001 << quarter;
+                        rows = 16'hffff;
+                    end
+                endcase
+                void'(roi_push(event_number, quarters, rows, cycle));
+                rows_claimed += $countones(quarters) * $countones(rows);
+            end
+        end
+    endtask
+
+    task automatic release_ready(input int until_cycle);
+        while (cycle < until_cycle) begin
+            @(posedge clk);
+            while (ready_events.size() > 0)
+                void'(roi_push(ready_events.pop_front(), 0, 0, cycle));
+        end
+    endtask
+
+    function automatic bit gaps_free(string what);
+        bit clean;
+        clean = 1;
+        for (int q = 0; q < 4; q++)
+            if (ready_gaps[q] != 0) begin
+                fail($sformatf("fs%0d_ready was low for %0d cycles between frames %s", q, ready_gaps[q], what));
+                clean = 0;
+            end
+        return clean;
+    endfunction
+
+    // RUN: WORKLOAD
+
+    // Full write load on all four streams. ROIs over all quarters, then one quarter each in
+    // turn, then quarters 0 and 1, with the output kept busy throughout the window.
+    task automatic run_workload();
+        int base;
+        int window_start;
+        int window_beats;
+        int phase_start;
+        int phase_beats;
+        int idle_start;
+        real figure;
+        base = event_base();
+        power_on();
+        for (int k = 0; k < 40; k++)
+            plan_event(base + k);
+
+        while (ready_events.size() < 8)
+            @(posedge clk);
+
+        phase_start = cycle;
+        serve_rois(0, cycle + 200, 48);
+        window_start = cycle;
+        window_beats = beats_out;
+        idle_start = go_idle_cycles;
+        phase_start = cycle;
+        phase_beats = beats_out;
+        serve_rois(0, cycle + 900, 48);
+        $display("phase all quarters: %0.3f cycles per row", 4.0 * (cycle - phase_start) / (beats_out - phase_beats));
+        phase_start = cycle;
+        phase_beats = beats_out;
+        serve_rois(1, cycle + 700, 48);
+        $display("phase one quarter in turn: %0.3f cycles per row", 4.0 * (cycle - phase_start) / (beats_out - phase_beats));
+        phase_start = cycle;
+        phase_beats = beats_out;
+        serve_rois(2, cycle + 1000, 48);
+        $display("phase quarters 0 and 1: %0.3f cycles per row", 4.0 * (cycle - phase_start) / (beats_out - phase_beats));
+        figure = 4.0 * (cycle - window_start) / (beats_out - window_beats);
+        $display("window of %0d cycles, %0d beats, go_valid low in %0d cycles, %0d events left waiting",
+                 cycle - window_start, beats_out - window_beats, go_idle_cycles - idle_start, ready_events.size());
+        if (ready_events.size() == 0)
+            fail("the workload ran out of waiting events inside the window");
+        $display("FIGURE spread_cycles_per_row %0.3f", figure);
+
+        release_ready(cycle + 1);
+        while (frame_plan[0].size() > 0 || frame_loaded[0] || frame_loaded[3] || ready_events.size() > 0)
+            release_ready(cycle + 1);
+        wait_quiet();
+        void'(gaps_free("under full load"));
+        check_counters("after the workload");
+        check_table("after the workload");
+    endtask
+
+    // RUN: SINGLE QUARTER
+
+    task automatic run_single();
+        int base;
+        int quarter;
+        int window_start;
+        int window_beats;
+        real figure;
+        base = event_base();
+        quarter = seed % 4;
+        power_on();
+        for (int k = 0; k < 40; k++)
+            plan_event(base + k);
+
+        while (ready_events.size() < 15)
+            @(posedge clk);
+        serve_rois(3, cycle + 150, 32, quarter);
+        window_start = cycle;
+        window_beats = beats_out;
+        while (cycle < window_start + 1400 && ready_events.size() > 1)
+            serve_rois(3, cycle + 1, 32, quarter);
+        figure = 4.0 * (cycle - window_start) / (beats_out - window_beats);
+        $display("quarter %0d: window of %0d cycles, %0d beats, %0d events left waiting", quarter,
+                 cycle - window_start, beats_out - window_beats, ready_events.size());
+        if (cycle - window_start < 600)
+            fail("the single-quarter window is shorter than 600 cycles");
+        $display("FIGURE single_cycles_per_row %0.3f", figure);
+
+        while (frame_plan[0].size() > 0 || frame_loaded[0] || ready_events.size() > 0)
+            release_ready(cycle + 1);
+        wait_quiet();
+        void'(gaps_free("under full load"));
+        check_counters("after the single-quarter run");
+        check_table("after the single-quarter run");
+    endtask
+
+    // RUN: LATENCY AND SIMULTANEOUS ROW REPORTS
+
+    task automatic run_latency();
+        int base;
+        int worst;
+        int rows [3];
+        logic [31:0] status;
+        base = event_base();
+        rows = '{0, 7, 15};
+        power_on();
+
+        for (int q = 0; q < 4; q++)
+            for (int k = 0; k < 3; k++)
+                plan_frame(q, base + 4 * k + q);
+        wait_frames();
+        wait_cycles(40);
+
+        worst = 0;
+        for (int k = 0; k < 3; k++)
+            for (int q = 0; q < 4; q++) begin
+                int event_number;
+                int tag;
+                int latency;
+                event_number = base + 4 * k + q;
+                tag = roi_push(event_number, 4'b0001 << q, 16'h0001 << rows[k], cycle);
+                while (!roi_time.exists(tag))
+                    @(posedge clk);
+                while (!first_beat_cycle.exists(event_number) && cycle < roi_time[tag] + 100)
+                    @(posedge clk);
+                if (!first_beat_cycle.exists(event_number))
+                    fail($sformatf("no beat for event %0d within 100 cycles", event_number));
+                else begin
+                    latency = first_beat_cycle[event_number] - roi_time[tag];
+                    $display("quarter %0d row %0d: first word %0d cycles after the ROI", q, rows[k], latency);
+                    if (latency > worst)
+                        worst = latency;
+                end
+                wait_quiet(24);
+            end
+        $display("FIGURE first_word_cycles %0d", worst);
+
+        // Rows 0 to 3 in all four quarters read in step, so all four quarters report the
+        // last read of a row for one entry in one cycle.
+        for (int k = 0; k < 4; k++)
+            plan_event(base + 100 + k);
+        wait_frames();
+        wait_cycles(40);
+        for (int k = 0; k < 4; k++) begin
+            void'(roi_push(base + 100 + k, 4'b1111, 16'h000f, cycle));
+            wait_quiet(24);
+            reg_read(AddrStatus, status);
+            if (status[17:8] != 0)
+                fail($sformatf("STATUS shows %0d rows outstanding after ROI %0d with rows 000f", status[17:8], k));
+        end
+
+        // With go_ready low the reads stall in the return buffers, so most rows stay
+        // outstanding.
+        plan_event(base + 110);
+        wait_frames();
+        wait_cycles(40);
+        go_ready_percent = 0;
+        void'(roi_push(base + 110, 4'b1111, 16'hffff, cycle));
+        wait_cycles(300);
+        reg_read(AddrStatus, status);
+        if (status[17:8] < 64 - BufferBeats || status[17:8] > 64 || status[5:0] != 1)
+            fail($sformatf("STATUS reads %h with go_ready held low, %0d to 64 rows and 1 entry expected",
+                           status, 64 - BufferBeats));
+        go_ready_percent = 100;
+        wait_quiet();
+        check_counters("after the latency run");
+        check_table("after the latency run");
+    endtask
+
+    // RUN: ONE-QUARTER ROIS FOR 100 US
+
+    task automatic run_leak();
+        int base;
+        int events;
+        int next;
+        base = event_base();
+        events = 78;
+        power_on();
+        set_timeout(1, 15, 50);
+        for (int k = 0; k < events; k++)
+            plan_event(base + k);
+
+        next = 0;
+        while (next < events) begin
+            @(posedge clk);
+            while (ready_events.size() > 0) begin
+                int event_number;
+                event_number = ready_events.pop_front();
+                if (next % 7 != 6)
+                    void'(roi_push(event_number, 4'b0001 << random_range(0, 3), rows_with(random_range(1, 16)),
+                                   cycle + random_range(0, 300)));
+                next++;
+            end
+        end
+        wait_quiet();
+        void'(gaps_free("with one-quarter ROIs"));
+        check_counters("after 100 us of one-quarter ROIs");
+        check_table("after 100 us of one-quarter ROIs");
+        expect_register(AddrFreePages, 32'h2020_2020, "after 100 us of one-quarter ROIs");
+        expect_register(AddrStatus, 0, "after 100 us of one-quarter ROIs");
+    endtask
+
+    // RUN: LAGGING QUARTER
+
+    task automatic run_lag();
+        int base;
+        int events;
+        int waiting [$];
+        int early;
+        logic [3:0] quarters;
+        base = event_base();
+        events = 28;
+        power_on();
+        set_timeout(1, 31, 40);
+        for (int k = 0; k < events; k++) begin
+            plan_event(base + k, 4'b0111);
+            plan_frame(3, base + k, 127, 128, (k == 0) ? cycle + 300 : 0);
+        end
+
+        // Early ROIs land before quarter 3 starts the event, the others while its frame is
+        // written or after it has ended.
+        for (int k = 0; k < events; k++)
+            waiting.push_back(base + k);
+        early = 0;
+        while (waiting.size() > 0) begin
+            @(posedge clk);
+            for (int k = 0; k < waiting.size(); k++) begin
+                int event_number;
+                int kind;
+                int at;
+                event_number = waiting[k];
+                kind = (event_number - base) % 3;
+                at = -1;
+                if (kind == 0 && start_of.exists(event_number * 4 + 2)) begin
+                    at = start_of[event_number * 4] + random_range(40, 100);
+                    quarters = random_word();
+                    quarters[random_range(0, 3)] = 1;
+                    early++;
+                end else if (kind == 1 && start_of.exists(event_number * 4 + 3)) begin
+                    at = start_of[event_number * 4 + 3] + random_range(30, 90);
+                    quarters = 4'b1000 | 4'(random_word());
+                end else if (kind == 2 && end_of.exists(event_number * 4 + 3)) begin
+                    at = end_of[event_number * 4 + 3] + random_range(20, 200);
+                    quarters = 4'b0001 | 4'(random_word());
+                end
+                if (at >= 0) begin
+                    void'(roi_push(event_number, quarters, rows_with(random_range(1, 4)), at));
+                    waiting.delete(k);
+                    break;
+                end
+            end
+        end
+        $display("%0d ROIs came before quarter 3 started their event", early);
+        wait_quiet();
+        check_counters("after the lagging quarter");
+        check_table("after the lagging quarter");
+        expect_register(AddrFreePages, 32'h2020_2020, "after the lagging quarter");
+        expect_register(AddrStatus, 0, "after the lagging quarter");
+    endtask
+
+    // RUN: ENTRY CREDITS
+
+    task automatic run_credits();
+        int base;
+        int fill [$];
+        logic [31:0] status;
+        base = event_base();
+        power_on();
+        set_timeout(0, 63, 50);
+
+        for (int k = 0; k < 31; k++) begin
+            plan_frame(2 + k % 2, base + k);
+            fill.push_back(base + k);
+        end
+        wait_frames();
+        wait_quiet();
+        check_table("with 31 entries in use");
+
+        for (int spacing = 0; spacing <= 5; spacing++) begin
+            int first [4];
+            int started;
+            int start;
+            for (int k = 0; k < 4; k++)
+                first[k] = base + 200 + 10 * spacing + k;
+            reg_read(AddrStatus, status);
+            if (status[5:0] != 31)
+                fail($sformatf("STATUS shows %0d entries before spacing %0d, 31 expected", status[5:0], spacing));
+            start = cycle + 4;
+            plan_frame(0, first[0], 127, 128, start);
+            plan_frame(0, first[2]);
+            plan_frame(1, first[1], 127, 128, start + spacing);
+            plan_frame(1, first[3]);
+            while (!start_of.exists(first[1] * 4 + 1))
+                @(posedge clk);
+            $display("spacing %0d: events %0d and %0d started %0d cycles apart", spacing, first[0], first[1],
+                     start_of[first[1] * 4 + 1] - start_of[first[0] * 4]);
+            wait_cycles(300);
+
+            // One entry is left for the two writers, so exactly one of the next two starts.
+            started = start_of.exists(first[2] * 4) + start_of.exists(first[3] * 4 + 1);
+            if (started != 1)
+                fail($sformatf("spacing %0d: %0d of the next two new events started with one entry free", spacing, started));
+
+            for (int k = 0; k < 2; k++)
+                void'(roi_push(fill.pop_front(), 4'b1111, 16'h00ff, cycle));
+            wait_frames();
+            for (int k = 0; k < 4; k++)
+                void'(roi_push(first[k], 4'b0001 << (k % 2), 16'hffff, cycle + 20));
+            plan_frame(2, base + 100 + 2 * spacing);
+            plan_frame(3, base + 101 + 2 * spacing);
+            fill.push_back(base + 100 + 2 * spacing);
+            fill.push_back(base + 101 + 2 * spacing);
+            wait_frames();
+            wait_quiet();
+            check_table($sformatf("after spacing %0d", spacing));
+        end
+
+        while (fill.size() > 0)
+            void'(roi_push(fill.pop_front(), 0, 0, cycle));
+        wait_quiet();
+        reg_write(AddrControl, 1);
+        check_counters("after the credit run");
+        check_table("after the credit run");
+    endtask
+
+    // RUN: AGE, TIMEOUTS AND RELEASES
+
+    task automatic run_age();
+        int base;
+        int offsets [$];
+        int planned [$];
+        int waiting [$];
+        int age_of [int];
+        int claim_tag;
+        base = event_base();
+        power_on();
+
+        // PRESCALE 15 and TIMEOUT 10 reclaim an entry 145 to 160 cycles after it was made,
+        // so the ROIs sweep that window and a little either side.
+        set_timeout(1, 15, 10);
+        offsets = '{120, 125, 180, 190};
+        for (int k = 133; k <= 172; k++)
+            offsets.push_back(k);
+        offsets.shuffle();
+        for (int k = 0; k < offsets.size(); k++) begin
+            int event_number;
+            event_number = base + k;
+            plan_frame(k % 4, event_number, 127, 128, (k < 4) ? cycle + 32 * k + 4 : 0);
+            age_of[event_number] = offsets[k];
+            waiting.push_back(event_number);
+        end
+
+        fork
+            begin
+                for (int k = 0; k < 10; k++) begin
+                    go_ready_percent = 100;
+                    wait_cycles(250);
+                    go_ready_percent = 0;
+                    wait_cycles(120);
+                end
+                go_ready_percent = 100;
+            end
+        join_none
+
+        while (waiting.size() > 0) begin
+            @(posedge clk);
+            for (int k = 0; k < waiting.size(); k++) begin
+                int event_number;
+                int quarter;
+                event_number = waiting[k];
+                quarter = (event_number - base) % 4;
+                if (start_of.exists(event_number * 4 + quarter)) begin
+                    void'(roi_push(event_number, 4'b0001 << quarter, rows_with(4),
+                                   start_of[event_number * 4 + quarter] + age_of[event_number]));
+                    waiting.delete(k);
+                    break;
+                end
+            end
+        end
+        wait_frames();
+        wait_cycles(1500);
+        go_ready_percent = 100;
+        wait_quiet();
+        check_counters("after the age sweep");
+        check_table("after the age sweep");
+
+        // Timeouts, releases before and after them, and repeated ROIs.
+        for (int k = 0; k < 12; k++)
+            plan_event(base + 100 + k);
+        for (int k = 0; k < 12; k++) begin
+            int event_number;
+            event_number = base + 100 + k;
+            while (!start_of.exists(event_number * 4 + 3))
+                @(posedge clk);
+            case (k % 4)
+                0: ;
+                1: void'(roi_push(event_number, 0, 16'hffff, start_of[event_number * 4] + 60));
+                2: void'(roi_push(event_number, 4'b1111, 0, start_of[event_number * 4] + 400));
+                default: begin
+                    claim_tag = roi_push(event_number, 4'b1111, 16'h0f0f, start_of[event_number * 4] + 60);
+                    void'(roi_push(event_number, 4'b0110, 16'h0001, start_of[event_number * 4] + 65));
+                    void'(roi_push(event_number, 0, 0, start_of[event_number * 4] + 95));
+                end
+            endcase
+        end
+        wait_frames();
+        wait_cycles(500);
+        wait_quiet();
+        check_counters("after timeouts and releases");
+        check_table("after timeouts and releases");
+
+        // With TIMEOUT_ENABLE at 0 nothing is reclaimed.
+        reg_write(AddrControl, 0);
+        for (int k = 0; k < 4; k++)
+            plan_event(base + 200 + k);
+        wait_frames();
+        wait_cycles(600);
+        wait_quiet();
+        check_table("with the timeout disabled");
+        for (int k = 0; k < 4; k++)
+            void'(roi_push(base + 200 + k, 4'b0000, 16'hffff, cycle));
+        wait_quiet();
+        reg_write(AddrControl, 1);
+        check_counters("after the disabled timeout");
+        check_table("after the disabled timeout");
+
+        // The reset values reclaim an unclaimed entry 31.4 to 32.0 us after it was made.
+        set_timeout(1, 63, 50);
+        plan_event(base + 300);
+        plan_event(base + 301);
+        while (!start_of.exists((base + 301) * 4 + 3))
+            @(posedge clk);
+        void'(roi_push(base + 300, 4'b0101, 16'h1248, start_of[(base + 300) * 4] + 3100));
+        wait_cycles(3400);
+        wait_quiet();
+        check_counters("with the reset values of PRESCALE and TIMEOUT");
+        check_table("with the reset values of PRESCALE and TIMEOUT");
+    endtask
+
+    // RUN: RELEASE AFTER A CLAIM
+
+    task automatic run_overlap();
+        int base;
+        int events;
+        int done;
+        int follow [4];
+        base = event_base();
+        events = 32;
+        follow = '{1, 20, 200, 20};
+        power_on();
+        for (int k = 0; k < events; k++)
+            plan_event(base + k);
+        go_ready_percent = 70;
+
+        done = 0;
+        while (done < events) begin
+            @(posedge clk);
+            if (done == events / 2)
+                go_ready_percent = 100;
+            while (ready_events.size() > 0) begin
+                int event_number;
+                int at;
+                int tag;
+                event_number = ready_events.pop_front();
+                at = cycle + random_range(0, 50);
+                if (done % 2 == 0) begin
+                    int kind;
+                    kind = (done / 2) % 4;
+                    tag = roi_push(event_number, 4'b1111, 16'hffff, at);
+                    if (kind == 3)
+                        void'(roi_push(event_number, 4'b1111, 16'h00ff, at + follow[kind]));
+                    else
+                        void'(roi_push(event_number, (kind == 1) ? 4'b0000 : 4'b1111,
+                                       (kind == 1) ? 16'hffff : 16'h0000, at + follow[kind]));
+                end else
+                    void'(roi_push(event_number, 0, 0, at));
+                done++;
+            end
+        end
+        wait_quiet();
+        check_counters("after releases that follow claims");
+        check_table("after releases that follow claims");
+    endtask
+
+    // RUN: FRAMING ERRORS AND REPEATED EVENTS
+
+    task automatic run_framing();
+        int base;
+        int events;
+        int plans [4][$];
+        base = event_base();
+        events = 24;
+        power_on();
+
+        for (int q = 0; q < 4; q++)
+            for (int k = 0; k < events; k++) begin
+                int kind;
+                int event_number;
+                event_number = base + k;
+                kind = random_range(0, 9);
+                if (kind == 0) begin
+                    plan_frame(q, event_number, random_range(0, 126), 0);
+                    frame_plan[q][frame_plan[q].size() - 1].beats = frame_plan[q][frame_plan[q].size() - 1].last_at + 1;
+                    if (random_range(0, 1))
+                        plan_frame(q, event_number);
+                end else if (kind == 1) begin
+                    int extra;
+                    extra = random_range(1, 40);
+                    plan_frame(q, event_number, 127 + extra, 128 + extra);
+                end else if (kind == 2 && k > 0) begin
+                    // The numbering restarts: the previous event comes again after this one.
+                    plan_frame(q, event_number);
+                    plan_frame(q, event_number - 1);
+                end else
+                    plan_frame(q, event_number);
+            end
+
+        for (int k = 0; k < events; k++) begin
+            while (ready_events.size() == 0)
+                @(posedge clk);
+            begin
+                int event_number;
+                event_number = ready_events.pop_front();
+                if (random_range(0, 4) == 0)
+                    void'(roi_push(event_number, 0, 0, cycle + 20));
+                else
+                    void'(roi_push(event_number, 4'(random_word()) | 4'b0001, rows_with(random_range(1, 16)),
+                                   cycle + 20));
+            end
+        end
+        wait_quiet();
+        check_counters("after framing errors");
+        check_table("after framing errors");
+        expect_register(AddrFreePages, 32'h2020_2020, "after framing errors");
+    endtask
+
+    // RUN: RANDOM MIX WITH BACKPRESSURE
+
+    task automatic run_mix();
+        int base;
+        int events;
+        int asked;
+        base = event_base();
+        events = 40;
+        power_on();
+        bready_percent = 60;
+        rready_percent = 60;
+        for (int k = 0; k < events; k++) begin
+            logic [3:0] quarters;
+            quarters = (random_range(0, 3) == 0) ? 4'(random_word()) | 4'b0100 : 4'b1111;
+            for (int q = 0; q < 4; q++)
+                if (quarters[q])
+                    plan_frame(q, base + k, 127, 128, 0, random_range(0, 30));
+        end
+
+        fork
+            begin
+                int choices [5];
+                choices = '{100, 80, 50, 20, 0};
+                for (int k = 0; k < 30; k++) begin
+                    go_ready_percent = choices[random_range(0, 4)];
+                    wait_cycles((go_ready_percent == 0) ? 100 : 400);
+                end
+                go_ready_percent = 100;
+            end
+        join_none
+
+        asked = 0;
+        while (asked < events) begin
+            @(posedge clk);
+            if (ready_events.size() > 0) begin
+                int event_number;
+                int at;
+                int kind;
+                event_number = ready_events.pop_front();
+                at = cycle + random_range(0, 1500);
+                kind = random_range(0, 19);
+                if (kind == 0)
+                    void'(roi_push(event_number, 4'(random_word()), 0, at));
+                else if (kind == 1)
+                    void'(roi_push(event_number, 0, random_word(), at));
+                else begin
+                    void'(roi_push(event_number, 4'(random_word()) | 4'b0001, rows_with(random_range(1, 16)), at));
+                    if (kind == 2)
+                        void'(roi_push(event_number, 4'b1111, 16'hffff, at + random_range(1, 300)));
+                end
+                if (kind == 3)
+                    void'(roi_push(base + 1000 + asked, 4'b1111, 16'hffff, at));
+                asked++;
+            end
+        end
+        wait_quiet();
+        go_ready_percent = 100;
+        check_counters("after the random mix");
+        check_table("after the random mix");
+        bready_percent = 100;
+        rready_percent = 100;
+    endtask
+
+    // RUN: REGISTER MAP
+
+    task automatic run_registers();
+        logic [11:0] unmapped [8];
+        logic [31:0] value;
+        logic [31:0] pattern;
+        int base;
+        power_on();
+        unmapped = '{12'h018, 12'h01c, 12'h048, 12'h04c, 12'h100, 12'h7fc, 12'h800, 12'hffc};
+
+        // Reset values
+        expect_register(AddrId, IdValue, "after reset");
+        expect_register(AddrControl, 32'h1, "after reset");
+        expect_register(AddrPrescale, 32'h3f, "after reset");
+        expect_register(AddrTimeout, 32'h32, "after reset");
+        expect_register(AddrStatus, 32'h0, "after reset");
+        expect_register(AddrFreePages, 32'h2020_2020, "after reset");
+        for (int k = 0; k < CounterTotal; k++)
+            expect_register(AddrCounters + 12'(4 * k), 32'h0, "after reset");
+
+        // Access types, all ones then all zeros
+        for (int pass = 0; pass < 2; pass++) begin
+            pattern = pass ? 32'h0 : 32'hffff_ffff;
+            for (int word = 0; word < 18; word++) begin
+                logic [11:0] address;
+                address = 12'(4 * word);
+                if (mapped(address))
+                    reg_write(address, pattern);
+            end
+            check_settings($sformatf("after writing %h everywhere", pattern));
+            expect_register(AddrStatus, 32'h0, "after writes");
+            expect_register(AddrFreePages, 32'h2020_2020, "after writes");
+            for (int k = 0; k < CounterTotal; k++)
+                expect_register(AddrCounters + 12'(4 * k), pattern, "after writes");
+        end
+        model.flush(cycle);
+
+        // Byte strobes on every writable register
+        for (int word = 1; word < 18; word++) begin
+            logic [11:0] address;
+            address = 12'(4 * word);
+            if (writable_bits(address) == 0)
+                continue;
+            for (int strobes = 1; strobes < 16; strobes++) begin
+                reg_write(address, 32'h0);
+                pattern = random_word();
+                reg_write(address, pattern, 4'(strobes));
+                expect_register(address, pattern & byte_mask(4'(strobes)) & writable_bits(address),
+                                $sformatf("after a write with strobes %b", 4'(strobes)));
+            end
+            reg_write(address, (word == 1) ? 32'h1 : (word == 2) ? 32'h3f : (word == 3) ? 32'h32 : 32'h0);
+        end
+
+        // Unmapped addresses and the ignored low address bits
+        for (int k = 0; k < 8; k++) begin
+            reg_read(unmapped[k], value);
+            reg_write(unmapped[k], 32'hdead_beef);
+        end
+        check_settings("after unmapped writes");
+        for (int k = 0; k < CounterTotal; k++)
+            expect_register(AddrCounters + 12'(4 * k), 32'h0, "after unmapped writes");
+        for (int k = 1; k < 4; k++)
+            expect_register(AddrId | 12'(k), IdValue, "with address bits 1:0 set");
+        reg_write(AddrPrescale | 12'h3, 32'h0000_1234);
+        check_settings("after a write with address bits 1:0 set");
+
+        // A write and a read waiting in the same cycle: the write goes first.
+        begin
+            axi_result_t write_result;
+            axi_result_t read_result;
+            @(posedge axi_clk);
+            fork
+                axi_access(1, AddrPrescale, 32'h0000_0abc, 4'hf, write_result);
+                axi_access(0, AddrPrescale, 0, 0, read_result);
+            join
+            if (write_result.resp != 0 || read_result.resp != 0)
+                fail("write and read together were not both answered OKAY");
+            if (read_result.data != 32'h0abc)
+                fail($sformatf("read waiting with a write returned %h, the written 00000abc expected", read_result.data));
+            if (write_result.response_cycle > read_result.response_cycle)
+                fail("read waiting with a write was answered before the write");
+            apply_write(AddrPrescale, 32'h0000_0abc, 4'hf);
+        end
+        reg_write(AddrPrescale, 32'h3f);
+        bready_percent = 50;
+        rready_percent = 50;
+        check_settings("with bready and rready random");
+        bready_percent = 100;
+        rready_percent = 100;
+
+        // A counter write that meets a counted row. Each trial writes ROWS_SENT while rows
+        // leave and reads it once they have all left. The write takes effect a fixed number
+        // of cycles after it is accepted, so every trial must agree on that number. A row
+        // counted in the cycle of the write and then lost shows as a trial that disagrees.
+        base = event_base();
+        reg_write(AddrControl, 0);
+        go_ready_percent = 80;
+        begin
+            bit feasible [64];
+            int coincident [64];
+            int agreed;
+            for (int offset = 0; offset < 64; offset++) begin
+                feasible[offset] = 1;
+                coincident[offset] = 0;
+            end
+            for (int trial = 0; trial < 32; trial++) begin
+                axi_result_t result;
+                logic [31:0] written;
+                logic [31:0] final_value;
+                int counted;
+                plan_event(base + trial);
+                wait_frames();
+                row_cycles.delete();
+                void'(roi_push(base + trial, 4'b1111, 16'hffff, cycle));
+                while (rows_out == 0 || row_cycles.size() < 2)
+                    @(posedge clk);
+                wait_cycles(random_range(0, 40));
+                written = random_word() & 32'h0fff_ffff;
+                axi_access(1, AddrCounters + 12'(4 * CountRows), written, 4'hf, result);
+                wait_quiet(32);
+                reg_read(AddrCounters + 12'(4 * CountRows), final_value);
+                counted = final_value - written;
+                for (int offset = 0; offset < 64; offset++) begin
+                    int later;
+                    later = 0;
+                    foreach (row_cycles[i]) begin
+                        if (row_cycles[i] >= result.accept_cycle + offset - 32)
+                            later++;
+                        if (row_cycles[i] == result.accept_cycle + offset - 32)
+                            coincident[offset]++;
+                    end
+                    if (later != counted)
+                        feasible[offset] = 0;
+                end
+            end
+            agreed = 0;
+            for (int offset = 0; offset < 64; offset++)
+                if (feasible[offset]) begin
+                    agreed++;
+                    $display("counter writes take effect %0d cycles after acceptance in every trial, %0d trials with a row in that cycle",
+                             offset - 32, coincident[offset]);
+                    if (coincident[offset] == 0)
+                        fail("no trial had a row counted in the cycle of the write, so the test decided nothing");
+                end
+            if (agreed == 0)
+                fail("no single write delay explains ROWS_SENT in every trial, so a row counted with a write was lost");
+        end
+        go_ready_percent = 100;
+        reg_write(AddrControl, 1);
+        reg_write(AddrCounters + 12'(4 * CountRows), 0);
+        wait_quiet();
+        check_counters("after the register run");
+        check_table("after the register run");
+    endtask
+
+    // RUN: RESETS
+
+    int unused_event = 60000;
+
+    task automatic roi_unmatched();
+        void'(roi_push(unused_event, 4'b1111, 16'hffff, cycle));
+        unused_event++;
+        wait_cycles(30);
+    endtask
+
+    // A reset is held low for exactly `length` cycles of its own clock, so the shortest
+    // pulses are the specification's minimum lengths.
+    task automatic pulse_core_reset(input int length, input int offset_ps = 1000);
+        #(offset_ps * 1ps);
+        rst_n = 0;
+        #(length * period_ns);
+        rst_n = 1;
+    endtask
+
+    task automatic pulse_axi_reset(input int length, input int offset_ps = 1000);
+        #(offset_ps * 1ps);
+        axi_rst_n = 0;
+        #(length * 2.0 * period_ns);
+        axi_rst_n = 1;
+    endtask
+
+    // Frames, ROIs and AXI reads running together, so that a reset meets all of them.
+    bit traffic_on = 0;
+
+    task automatic start_traffic(input int base, input int events);
+        traffic_on = 1;
+        for (int k = 0; k < events; k++)
+            plan_event(base + k);
+        fork
+            begin
+                while (traffic_on) begin
+                    @(posedge clk);
+                    if (rst_n && ready_events.size() > 0)
+                        void'(roi_push(ready_events.pop_front(), 4'(random_word()) | 4'b0001,
+                                       rows_with(random_range(1, 16)), cycle + random_range(0, 100)));
+                end
+            end
+            begin
+                while (traffic_on) begin
+                    axi_result_t result;
+                    axi_access(random_range(0, 3) == 0, (random_range(0, 1) == 0) ? AddrPrescale : AddrId,
+                               mirror_prescale, 4'hf, result);
+                    if (!result.aborted && result.resp == 0 && result.data != 0 && result.data != IdValue &&
+                        result.data != mirror_prescale)
+                        fail($sformatf("read during traffic returned %h", result.data));
+                end
+            end
+        join_none
+    endtask
+
+    task automatic stop_traffic();
+        traffic_on = 0;
+        for (int q = 0; q < 4; q++)
+            frame_plan[q].delete();
+        wait_frames();
+        wait_cycles(200);
+        forget_frames();
+    endtask
+
+    task automatic check_after_reset(input string what, input int base);
+        wait_quiet();
+        check_settings(what);
+        check_counters(what);
+        check_table(what);
+        plan_event(base);
+        plan_event(base + 1);
+        wait_frames();
+        void'(roi_push(base, 4'b1111, 16'h8421, cycle + 20));
+        void'(roi_push(base + 1, 4'b0000, 16'h0000, cycle + 20));
+        wait_quiet();
+        check_table({what, ", after new traffic"});
+    endtask
+
+    // One access with a reset swept across it: the reset edge comes `offset` clk edges
+    // after the access is offered.
+    task automatic sweep_one(input bit core, input bit write, input int offset, input int earlier);
+        axi_result_t result;
+        bit finished;
+        int reset_cycle;
+        int accepted_before;
+        logic [31:0] value;
+        logic [31:0] written;
+        logic [31:0] counter_value;
+        logic [31:0] swept_value;
+        string which;
+        string access;
+
+        which = "AXI";
+        if (core)
+            which = "core";
+        access = "read";
+        if (write)
+            access = "write";
+
+        // Settings away from their reset values, an odd or even number of earlier
+        // accesses, then a counted event so that a replayed counter write would show.
+        reg_write(AddrTimeout, 32'h2a);
+        for (int k = 0; k < earlier; k++)
+            reg_write(AddrCounters + 12'(4 * CountUnmatched), random_word() & 32'hffff);
+        roi_unmatched();
+        written = 32'h1000 + offset * 2 + write;
+        swept_value = mirror_prescale;
+
+        finished = 0;
+        @(posedge axi_clk);
+        fork
+            begin
+                axi_access(write, AddrPrescale, written, 4'hf, result);
+                finished = 1;
+            end
+        join_none
+        wait_cycles(1 + offset);
+        reset_cycle = cycle + 1;
+        if (core)
+            pulse_core_reset(4);
+        else
+            pulse_axi_reset(4);
+        while (!finished)
+            @(posedge clk);
+
+        accepted_before = result.accept_cycle >= 0 && result.accept_cycle < reset_cycle;
+        if (!write && !result.aborted && result.resp == 0 && result.data != swept_value &&
+            !(core && !accepted_before && result.data == 32'h3f))
+            fail($sformatf("%s reset at offset %0d: the swept read returned %h, %h expected", which, offset,
+                           result.data, swept_value));
+        if (core) begin
+            if (result.aborted)
+                fail($sformatf("core reset at offset %0d: the access got no response", offset));
+            else if (!accepted_before) begin
+                if (result.resp != 0)
+                    fail($sformatf("core reset at offset %0d: access accepted after the reset answered %0d", offset, result.resp));
+                if (write)
+                    apply_write(AddrPrescale, written, 4'hf);
+            end else if (result.response_cycle >= reset_cycle && result.resp != 2 &&
+                         result.response_cycle - reset_cycle > CutWindow + 4)
+                fail($sformatf("core reset at offset %0d: access ended by the reset answered %0d", offset, result.resp));
+        end else begin
+            if (result.response_cycle >= 0 && result.response_cycle >= reset_cycle)
+                fail($sformatf("AXI reset at offset %0d: a response came after the reset", offset));
+            if (write && result.response_cycle >= 0 && result.response_cycle < reset_cycle)
+                apply_write(AddrPrescale, written, 4'hf);
+        end
+
+        // The first access after the reset reads the swept register.
+        reg_read(AddrPrescale, value);
+        if (!core && write && accepted_before && result.response_cycle < 0 && value == written)
+            apply_write(AddrPrescale, written, 4'hf);
+        if (value != mirror_prescale)
+            fail($sformatf("%s reset at offset %0d during a %s: PRESCALE reads %h, %h expected", which,
+                           offset, access, value, mirror_prescale));
+
+        // A write or an event replayed later would now show.
+        reg_write(AddrPrescale, 32'h0000_0055);
+        roi_unmatched();
+        wait_cycles(40);
+        model.flush(cycle);
+        counter_value = model.low[CountUnmatched];
+        expect_register(AddrCounters + 12'(4 * CountUnmatched), counter_value,
+                        $sformatf("after a %s reset at offset %0d", which, offset));
+        check_settings($sformatf("after a %s reset at offset %0d", which, offset));
+    endtask
+
+    task automatic run_resets();
+        int base;
+        string reset_names [2];
+        string access_names [2];
+        axi_result_t result;
+        base = event_base();
+        power_on();
+        reg_write(AddrTimeout, 32'h2a);
+
+        // Core reset alone in mid-traffic, at its minimum length, with an access at once after.
+        start_traffic(base, 16);
+        wait_cycles(random_range(700, 900));
+        pulse_core_reset(4, random_range(100, 9900));
+        forget_frames();
+        roi_plan.delete();
+        plan_event(base + 50, 4'b1111, 0);
+        void'(roi_push(base + 3, 4'b1111, 16'hffff, 0));
+        wait_cycles(600);
+        stop_traffic();
+        check_after_reset("after a core reset in traffic", base + 60);
+
+        // AXI reset alone in mid-traffic: the core goes on, and the register file keeps its values.
+        reg_write(AddrTimeout, 32'h2b);
+        start_traffic(base + 100, 16);
+        wait_cycles(random_range(700, 900));
+        pulse_axi_reset(4, random_range(100, 9900));
+        wait_cycles(600);
+        stop_traffic();
+        check_after_reset("after an AXI reset in traffic", base + 160);
+
+        // Both resets together at their minimum lengths, in either order of release.
+        for (int order = 0; order < 3; order++) begin
+            reg_write(AddrTimeout, 32'h2c);
+            start_traffic(base + 200 + 100 * order, 12);
+            wait_cycles(random_range(500, 800));
+            @(posedge axi_clk);
+            fork
+                pulse_core_reset((order == 1) ? 12 : 4);
+                pulse_axi_reset((order == 2) ? 2 * 4 + 2 : 4);
+            join
+            wait_cycles(400);
+            stop_traffic();
+            check_after_reset($sformatf("after both resets, order %0d", order), base + 260 + 100 * order);
+        end
+
+        // Random start states: random traffic and random reset edges and lengths.
+        for (int trial = 0; trial < 3; trial++) begin
+            int which;
+            which = random_range(1, 3);
+            start_traffic(base + 600 + 100 * trial, 12);
+            wait_cycles(random_range(200, 1500));
+            fork
+                if (which[0])
+                    pulse_core_reset(random_range(4, 12), random_range(0, 9999));
+                if (which[1])
+                    pulse_axi_reset(random_range(4, 8), random_range(0, 9999));
+            join
+            wait_cycles(300);
+            stop_traffic();
+            check_after_reset($sformatf("after random reset %0d", trial), base + 660 + 100 * trial);
+        end
+
+        // Each reset swept across every clk cycle of a write and of a read.
+        reset_names = '{"AXI", "core"};
+        access_names = '{"read", "write"};
+        for (int kind = 0; kind < 4; kind++) begin
+            int span;
+            axi_access(kind % 2, AddrPrescale, mirror_prescale, 4'hf, result);
+            span = result.response_cycle - result.valid_cycle;
+            for (int offset = 0; offset <= span + 2; offset++)
+                sweep_one(kind >= 2, kind % 2, offset, 1 + offset % 2);
+            $display("%s reset swept over %0d cycles of a %s", reset_names[kind / 2], span + 3,
+                     access_names[kind % 2]);
+        end
+        $display("%0d accesses ended by a core reset were answered SLVERR", slverr_cut);
+        wait_quiet();
+        check_counters("after the resets");
+        check_table("after the resets");
+    endtask
+
+    // MAIN
+
+    initial begin
+        random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
+        void'(random_word());
+        #1;
+        model = new(test_name);
+        case (test_name)
+            "workload":  watchdog_cycles = 20000;
+            "leak":      watchdog_cycles = 20000;
+            "resets":    watchdog_cycles = 80000;
+            "registers": watchdog_cycles = 60000;
+            default:     watchdog_cycles = 40000;
+        endcase
+
+        case (test_name)
+            "workload":  run_workload();
+            "single":    run_single();
+            "latency":   run_latency();
+            "leak":      run_leak();
+            "lag":       run_lag();
+            "credits":   run_credits();
+            "age":       run_age();
+            "overlap":   run_overlap();
+            "framing":   run_framing();
+            "mix":       run_mix();
+            "registers": run_registers();
+            "resets":    run_resets();
+            default:     fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+    task automatic finish_run();
+        int violations;
+        int total;
+        model.flush(cycle);
+        violations = 0;
+        for (int k = 0; k < 12; k++)
+            violations += link_violations[k];
+        total = failures + model.errors + violations;
+        $display("summary %s seed %0d: %0d cycles, frames %0d/%0d/%0d/%0d, ROIs %0d, beats %0d checked, rows %0d, core resets %0d",
+                 test_name, seed, cycle, frames_sent[0], frames_sent[1], frames_sent[2], frames_sent[3], roi_sent,
+                 model.beats_checked, model.rows_checked, core_resets);
+        $display("summary %s: %0d bench failures, %0d model failures, %0d link rule violations",
+                 test_name, failures, model.errors, violations);
+        if (total == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    endtask
+
+    always @(posedge clk)
+        if (cycle > watchdog_cycles) begin
+            fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+            $display("BENCH FAIL");
+            $finish;
+        end
+
+endmodule
