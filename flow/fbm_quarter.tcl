@@ -34,3 +34,22 @@ set place_density 0.70
 set timing_driven 1
 set scan_chain_count 2
 set scan_port_buffer sg13g2_buf_2
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
+set tie_band 20.0                    ;# height of the bands in which flop pins share a tie cell
+set clock_cluster_size 8
+set clock_cluster_diameter 50.0
+set clock_buffer_distance 100.0
+set setup_margin 0.0
+set hold_margin 0.05
+
+# GLOBAL ROUTE
+# Part of Metal2 and Metal3 is held back for pin access. The spine is a vertical channel whose only vertical
+# layers are Metal2, Metal4 and TopMetal1, so Metal2 keeps more than the 0.35 that suits a square block.
+set layer_adjustments {Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_iterations 5
+
+# DETAILED ROUTE AND FILL
+# Decap cells break M1.b on this kit, so the rows are filled with plain fill cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -87,10 +87,58 @@ endef
 
 $(eval $(call design_stages,fbm_quarter))
 
+# ROUTE STAGES
+# $(call route_stages,DESIGN) defines cts, grt, drt, eco and final after placement, the GDS and the parasitics
+# that the final stage writes.
+define route_stages
+$$(eval $$(call openroad_stage,$(1),cts,place/place.odb,cts.tcl))
+$$(eval $$(call openroad_stage,$(1),grt,cts/cts.odb,grt.tcl parasitics.tcl))
+$$(eval $$(call openroad_stage,$(1),drt,grt/grt.odb,drt.tcl))
+$$(eval $$(call openroad_stage,$(1),eco,drt/drt.odb,eco.tcl parasitics.tcl))
+$$(eval $$(call openroad_stage,$(1),final,eco/eco.odb,final.tcl parasitics.tcl))
+
+$(1)_MACRO_GDS := $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/gds/$$(m).gds)
+
+$$($(1)_DIR)/final/gds.sha: $$($(1)_DIR)/final/final.odb FORCE
+	$$(call update_hash,$$@,flow/scripts/stream_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	    $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$($(1)_MACRO_GDS) $$($(1)_DIR)/final/inputs.sha)
+
+$$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/gds.sha
+	$$($(1)_ENV) klayout -zz -rd design=$$($(1)_TOP) -rd def_path=$$(@D)/final.def -rd gds_path=$$@ \
+	    -rd cell_gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$($(1)_MACRO_GDS)" -r flow/scripts/stream_gds.py \
+	    2>&1 | tee $$(@D)/gds.log
+	grep -q "^wrote " $$(@D)/gds.log
+
+$(1)-gds: $$($(1)_DIR)/final/final.gds
+endef
+
+$(eval $(call route_stages,fbm_quarter))
+
 # QUARTER TARGETS
 quarter: fbm_quarter-place
 
 quarter-ci: fbm_quarter-global
+
+quarter-final: fbm_quarter-gds quarter-views-final
+
+# QUARTER VIEWS FROM THE ROUTED DATABASE
+# The top's flow writes the same files from an earlier stage (fbm_quarter-views). These come from final.odb
+# and its extracted parasitics, one OpenROAD session per corner.
+QUARTER_VIEWS_DIR := $(fbm_quarter_DIR)/views
+QUARTER_VIEW_CORNERS := slow typ fast
+
+$(QUARTER_VIEWS_DIR)/final_inputs.sha: $(fbm_quarter_DIR)/final/final.odb FORCE
+	$(call update_hash,$@,flow/scripts/views.tcl $(FLOW_SCRIPTS) $(fbm_quarter_SETTINGS) $(fbm_quarter_SDC) \
+	    $(fbm_quarter_DIR)/final/inputs.sha)
+
+$(QUARTER_VIEWS_DIR)/final_views.done: $(QUARTER_VIEWS_DIR)/final_inputs.sha
+	for corner in $(QUARTER_VIEW_CORNERS); do \
+	    $(fbm_quarter_ENV) VIEWS_DIR=$(@D) CORNER=$$corner \
+	        $(OPENROAD) -log $(@D)/final_views_$$corner.log flow/scripts/views.tcl || exit 1; \
+	done
+	touch $@
+
+quarter-views-final: $(QUARTER_VIEWS_DIR)/final_views.done
 
 CHECK_STAGE ?= global
 
@@ -106,11 +154,59 @@ quarter-floorplan-check-bad: $(TECH_DIR)/tech.done
 	grep "FAIL  pins/south" $(fbm_quarter_DIR)/check/floorplan_bad.log
 	@echo "floorplan check failed on the bad case, as it must"
 
+# QUARTER CHECKS
+# The stage margins, the layer RC correlation and the clock arrivals at the port registers, each measured on
+# the final run. Each check must also fail on its bad case in tests/cases/.
+QUARTER_CHECK_DIR := $(fbm_quarter_DIR)/check
+
+quarter-margins: $(fbm_quarter_DIR)/final/final.odb
+	@mkdir -p $(QUARTER_CHECK_DIR)
+	tclsh scripts/stage_margins.tcl $(fbm_quarter_DIR) $(QUARTER_CHECK_DIR)/stage_margins.txt
+
+quarter-rc-correlation: $(fbm_quarter_DIR)/final/final.odb
+	@mkdir -p $(QUARTER_CHECK_DIR)
+	tclsh scripts/rc_correlation.tcl $(fbm_quarter_DIR) $(QUARTER_CHECK_DIR)/rc_correlation.txt
+
+quarter-clock-skew: $(fbm_quarter_DIR)/final/final.odb
+	@mkdir -p $(QUARTER_CHECK_DIR)
+	$(fbm_quarter_ENV) ARRIVALS=$(QUARTER_CHECK_DIR)/clock_arrivals.txt $(OPENROAD) \
+	    -log $(QUARTER_CHECK_DIR)/clock_arrivals.log scripts/clock_arrivals.tcl
+	tclsh scripts/clock_skew.tcl $(QUARTER_CHECK_DIR)/clock_arrivals.txt 10 $(QUARTER_CHECK_DIR)/clock_skew.txt
+
+quarter-checks-bad:
+	@mkdir -p $(QUARTER_CHECK_DIR)
+	! tclsh scripts/stage_margins.tcl tests/cases/stage_margins_bad $(QUARTER_CHECK_DIR)/stage_margins_bad.txt \
+	    > $(QUARTER_CHECK_DIR)/stage_margins_bad.log
+	grep -q "^FAIL  stage margins: 4 of 4 stages" $(QUARTER_CHECK_DIR)/stage_margins_bad.log
+	! tclsh scripts/rc_correlation.tcl tests/cases/rc_correlation_bad $(QUARTER_CHECK_DIR)/rc_correlation_bad.txt \
+	    > $(QUARTER_CHECK_DIR)/rc_correlation_bad.log
+	grep -q "^FAIL  rc correlation: total capacitance ratio 0.800" $(QUARTER_CHECK_DIR)/rc_correlation_bad.log
+	grep -q "^FAIL  rc correlation: slack moved -0.450 ns" $(QUARTER_CHECK_DIR)/rc_correlation_bad.log
+	! tclsh scripts/clock_skew.tcl tests/cases/clock_arrivals_bad.txt 10 $(QUARTER_CHECK_DIR)/clock_skew_bad.txt \
+	    > $(QUARTER_CHECK_DIR)/clock_skew_bad.log
+	grep -q "over the limit" $(QUARTER_CHECK_DIR)/clock_skew_bad.log
+	@echo "the quarter checks failed on their bad cases, as they must"
+
+# QUARTER SIGN-OFF
+# The command runs on the final GDS and database. The project's own checks run after it, and the target fails
+# if any of them fails.
+quarter-signoff: quarter-final
+	status=0; \
+	signoff run signoff/fbm_quarter.toml --out $(BUILD)/signoff/fbm_quarter || status=1; \
+	$(MAKE) -k quarter-margins quarter-rc-correlation quarter-clock-skew quarter-checks-bad || status=1; \
+	exit $$status
+
 # LAYOUT PICTURE
 quarter-image: $(fbm_quarter_DIR)/place/place.odb
 	$(fbm_quarter_ENV) $(OPENROAD) flow/scripts/write_def.tcl
 	$(fbm_quarter_ENV) klayout -zz -rd def_path=$(fbm_quarter_DIR)/place/place.def \
 	    -rd png_path=runs/fbm_quarter_place.png -rd width=580 -rd height=1000 -r flow/scripts/layout_image.py
 
-.PHONY: tech quarter quarter-ci quarter-floorplan-check quarter-floorplan-check-bad quarter-image fbm_quarter-synth fbm_quarter-scan fbm_quarter-floorplan \
-    fbm_quarter-pdn fbm_quarter-global fbm_quarter-place
+quarter-image-final: $(fbm_quarter_DIR)/final/final.odb
+	$(fbm_quarter_ENV) klayout -zz -rd def_path=$(fbm_quarter_DIR)/final/final.def \
+	    -rd png_path=runs/fbm_quarter_route.png -rd width=580 -rd height=1000 -r flow/scripts/layout_image.py
+
+.PHONY: tech quarter-image-final quarter quarter-ci quarter-final quarter-views-final quarter-margins quarter-rc-correlation \
+    quarter-clock-skew quarter-checks-bad quarter-signoff quarter-floorplan-check quarter-floorplan-check-bad quarter-image fbm_quarter-synth fbm_quarter-scan fbm_quarter-floorplan \
+    fbm_quarter-pdn fbm_quarter-global fbm_quarter-place fbm_quarter-cts fbm_quarter-grt fbm_quarter-drt \
+    fbm_quarter-eco fbm_quarter-final fbm_quarter-gds

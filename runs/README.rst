@@ -78,6 +78,42 @@ Every run below is of ``fbm_quarter`` at full size, at the slow corner (1.08 V, 
      - not routed
      - not run
      - 271,859 um2 (55.8%)
+   * - top place-01
+     - First top placement, quarters from their placed views
+     - placement
+     - -1.833
+     - -1,844
+     - +0.343
+     - not routed
+     - not run
+     - 850,457 um2 (37.5%)
+   * - top place-02
+     - Tie pins regrouped by place, ``test_mode`` buffered
+     - placement
+     - -0.820
+     - -647
+     - +0.342
+     - not routed
+     - not run
+     - 851,053 um2 (37.6%)
+   * - top place-03
+     - Reworked page table, ``repair_timing`` at placement
+     - placement
+     - +0.730
+     - 0
+     - +0.354
+     - not routed
+     - not run
+     - 825,880 um2 (36.4%)
+   * - top place-04
+     - AXI readies from a register, page table one request every two cycles
+     - placement
+     - +1.021
+     - 0
+     - +0.358
+     - not routed
+     - not run
+     - 826,127 um2 (36.5%)
 
 Records of the runs that decided something:
 

@@ -49,12 +49,13 @@ for name in $steps; do
             step quarter-flow make quarter-ci ;;
         quarter-early)
             step quarter-early verdict build/ci/quarter-early.log \
-                signoff run signoff/fbm_quarter.toml --early build/fbm_quarter/gpl/gpl.odb --out build/ci/signoff-quarter-early ;;
+                signoff run signoff/fbm_quarter.toml --early build/fbm_quarter/global/global.odb --out build/ci/signoff-quarter-early ;;
         top-early)
             step top-early verdict build/ci/top-early.log \
                 make top-early ;;
         floorplan)
-            step floorplan make check-floorplan ;;
+            step floorplan make quarter-floorplan-check
+            step floorplan-bad-case make quarter-floorplan-check-bad ;;
         *)
             step "$name" false ;;
     esac

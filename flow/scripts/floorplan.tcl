@@ -21,50 +21,6 @@ proc snap_up {value step} {
 }
 
 # TIE CELLS
-# Every flop has a reset pin, so each register without a reset holds one tied high. Synthesis leaves one
-# tie cell per value, and repair_tie_fanout would give every pin its own. Here the cell pins are taken in
-# instance-name order, which keeps the bits of a register together, and each tie cell gets eight of them,
-# the kit's fanout limit. SRAM pins get a tie cell each, since eight of them spread along a pin edge give
-# the weak tie output a slew beyond the SRAM's 0.6 ns limit.
-proc share_tie_cells {block master_name limit} {
-    set master [[ord::get_db] findMaster $master_name]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[$inst getMaster] ne $master} continue
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set output $iterm
-            }
-        }
-        set net [$output getNet]
-        set groups {}
-        set cell_loads {}
-        foreach iterm [$net getITerms] {
-            if {$iterm eq $output} continue
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                lappend groups [list $iterm]
-            } else {
-                lappend cell_loads [list [[$iterm getInst] getName] $iterm]
-            }
-        }
-        set cell_loads [lsort -index 0 $cell_loads]
-        for {set first 0} {$first < [llength $cell_loads]} {incr first $limit} {
-            lappend groups [lmap load [lrange $cell_loads $first [expr {$first + $limit - 1}]] {lindex $load 1}]
-        }
-        set output_name [[$output getMTerm] getName]
-        foreach group [lrange $groups 1 end] {
-            incr count
-            set tie [odb::dbInst_create $block $master "${master_name}_shared_$count"]
-            set shared [odb::dbNet_create $block "${master_name}_shared_$count"]
-            [$tie findITerm $output_name] connect $shared
-            foreach iterm $group {
-                $iterm disconnect
-                $iterm connect $shared
-            }
-        }
-    }
-    puts "$master_name: $count tie cells added"
-}
 share_tie_cells $block sg13g2_tielo 8
 share_tie_cells $block sg13g2_tiehi 8
 

@@ -37,8 +37,71 @@ proc save_stage {stage} {
     write_db [stage_path $stage]
 }
 
+# CORNERS
+# From the clock tree on, a stage times the slow and the fast corner in one session. Each view is found
+# beside the slow one that the flow names, by its corner and the core supply of that corner.
+proc corner_view {slow_lib corner} {
+    set supply [dict get {slow 1p08V typ 1p20V fast 1p32V} $corner]
+    set pattern [regsub {_slow_[^/]*\.lib$} $slow_lib "_${corner}_${supply}_*.lib"]
+    set found [glob -nocomplain $pattern]
+    if {[llength $found] != 1} {
+        error "expected one $corner view beside $slow_lib, found: $found"
+    }
+    return [lindex $found 0]
+}
+
+proc read_corner_libraries {{corners {slow fast}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner [corner_view $::env(STDCELL_SLOW_LIB) $corner]
+        foreach lib $::env(MACRO_SLOW_LIBS) {
+            read_liberty -corner $corner [corner_view $lib $corner]
+        }
+    }
+}
+
+proc load_stage_corners {stage} {
+    read_corner_libraries
+    read_db [stage_path $stage]
+}
+
+proc corner_slack {corner side} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+
+proc corner_tns {corner side} {
+    return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]
+}
+
+# One line per check and corner, read by the stage margin table.
+proc write_corner_slacks {path} {
+    set channel [open $path w]
+    foreach {corner side} {slow max fast max slow min fast min} {
+        set line [format "%s %s wns %.3f tns %.3f" [dict get {max setup min hold} $side] $corner \
+            [corner_slack $corner $side] [corner_tns $corner $side]]
+        puts $channel $line
+        puts $line
+    }
+    close $channel
+}
+
+proc report_corner_timing {path} {
+    report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 3 > $path
+    report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded -digits 3 >> $path
+    report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 3 >> $path
+}
+
 proc apply_dont_use {} {
     set_dont_use [read_lines [file join $::env(TECH_DIR) dont_use.txt]]
+}
+
+# The delay cells are released for hold repair alone.
+proc repair_hold {args} {
+    set hold_cells [read_lines [file join $::env(TECH_DIR) hold_cells.txt]]
+    unset_dont_use $hold_cells
+    repair_timing -hold {*}$args
+    set_dont_use $hold_cells
 }
 
 proc apply_layer_rc {} {
@@ -126,4 +189,50 @@ proc report_timing_summary {path} {
     report_tns -digits 3 >> $path
     report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $path
     report_checks -path_delay min -group_path_count 5 -digits 3 >> $path
+}
+
+# TIE CELLS
+# Every flop has a reset pin, so each register without a reset holds one tied high. Synthesis leaves one
+# tie cell per value, and repair_tie_fanout would give every pin its own. Here the cell pins are taken in
+# instance-name order, which keeps the bits of a register together, and each tie cell gets eight of them,
+# the kit's fanout limit. SRAM pins get a tie cell each, since eight of them spread along a pin edge give
+# the weak tie output a slew beyond the SRAM's 0.6 ns limit.
+proc share_tie_cells {block master_name limit} {
+    set master [[ord::get_db] findMaster $master_name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        set net [$output getNet]
+        set groups {}
+        set cell_loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend groups [list $iterm]
+            } else {
+                lappend cell_loads [list [[$iterm getInst] getName] $iterm]
+            }
+        }
+        set cell_loads [lsort -index 0 $cell_loads]
+        for {set first 0} {$first < [llength $cell_loads]} {incr first $limit} {
+            lappend groups [lmap load [lrange $cell_loads $first [expr {$first + $limit - 1}]] {lindex $load 1}]
+        }
+        set output_name [[$output getMTerm] getName]
+        foreach group [lrange $groups 1 end] {
+            incr count
+            set tie [odb::dbInst_create $block $master "${master_name}_shared_$count"]
+            set shared [odb::dbNet_create $block "${master_name}_shared_$count"]
+            [$tie findITerm $output_name] connect $shared
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $shared
+            }
+        }
+    }
+    puts "$master_name: $count tie cells added"
 }

@@ -1,0 +1,39 @@
+# FLOORPLAN
+set target_utilization 0.40          ;# top cells over the die less the quarters and channels
+set placement_growth 0.15            ;# port buffers, repair and scan buffers, on top of the scan netlist
+set channel_width 30.0               ;# plain channel between quarters, the requirement's maximum
+set strip_height 20.0                ;# fs port buffers between the quarters and the south edge
+set quarter_halo_y 1.89              ;# half a row above and below every quarter
+set quarter_orientation R0           ;# fs pins face the south edge, band ports face north
+
+# PINS
+set west_ports {clk axi_clk rst_n axi_rst_n roi_* s_axi_*}
+set north_middle_ports {go_*}
+set north_east_ports {scan_* test_mode}
+set go_span 600.0                    ;# north-edge length for the go_ pins, centred on the die
+set scan_span 200.0                  ;# north-edge length for the scan pins, east of go_
+set pin_vertical_layers {Metal2 Metal4}
+set pin_horizontal_layers {Metal3 Metal5}
+
+# ROUTING
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# POWER GRID
+# TopMetal2 carries power only. Its straps are 8 um wide against the stock 2.2 um, at the stock pitch, which
+# brings the estimated drop to the middle quarters from about 1.0% to about 0.3% at 0.1 A.
+set rail_width 0.44
+set band_strap_width 2.2             ;# TopMetal1, vertical, in the band and beside the quarters
+set band_strap_spacing 10.0
+set band_strap_pitch 50.4
+set feed_strap_width 8.0             ;# TopMetal2, horizontal, fed at both ends
+set feed_strap_spacing 2.0
+set feed_strap_pitch 75.6
+set feed_strap_offset 6.5            ;# centre of the first VDD strap, so that a pair lies over the south strip
+
+# PLACEMENT
+set place_density 0.60
+set timing_driven 1
+set setup_margin 1.0                 ;# the stage margin after placement
+set scan_chain_count 8
+set lockup_latch sg13g2_dllrq_1

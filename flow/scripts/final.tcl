@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+
+load_stage_corners eco
+set ::clock_tree_built 1
+read_constraints
+
+# FINAL DATABASE
+# The database and the DEF are written before extraction, which drops the router's patches.
+global_connect
+save_stage final
+write_def [stage_path final def]
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_SPACER"} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only [stage_path final v]
+
+# EXTRACTION
+extract_corners final
+
+# CHECKS AND REPORTS
+check_constraints
+write_corner_slacks [stage_path final slack]
+report_corner_timing [stage_path final rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path final drv]
+report_clock_skew -setup
+report_design_area
+
+# RC CORRELATION FIGURES
+# Slack is taken as sign-off sees it. The capacitance is compared with the nominal extraction, because the
+# per-layer table holds nominal values.
+write_endpoint_slacks [stage_path final ends] 100000
+read_spef -corner slow [stage_path final nominal.spef]
+write_net_capacitance [stage_path final caps]

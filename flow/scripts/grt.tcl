@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+
+load_stage_corners cts
+set ::clock_tree_built 1
+read_constraints
+apply_layer_rc
+apply_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# LAYER ADJUSTMENTS
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+# An overflow stops the stage. The congestion report is kept for the DRC viewer, with the database that
+# produced it.
+pin_access
+set congestion_report [stage_path grt congestion.rpt]
+if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
+    write_db [stage_path grt failed.odb]
+    error "global route failed, see $congestion_report: $message"
+}
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+puts "global route, before repair"
+write_corner_slacks [stage_path grt route.slack]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# ANTENNAS
+# The diode is found by its LEF class.
+set diode ""
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_ANTENNACELL"} {
+            set diode [$master getName]
+        }
+    }
+}
+if {$diode eq ""} {
+    error "no antenna cell in the libraries"
+}
+repair_antennas $diode -iterations $antenna_iterations
+
+# The SRAM hold times follow the slew at A_CLK and A_DIN, and the reroute after repair moved them by up to
+# 0.1 ns (A_DIN hold at -0.058 ns), so hold is repaired once more on the final routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+check_antennas -report_file [stage_path grt antenna.rpt]
+check_placement -verbose
+global_connect
+
+# CHECKS AND REPORTS
+estimate_parasitics -global_routing
+check_constraints
+write_corner_slacks [stage_path grt slack]
+report_corner_timing [stage_path grt rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path grt drv]
+report_design_area
+write_net_capacitance [stage_path grt caps]
+write_endpoint_slacks [stage_path grt ends] 100
+
+save_stage grt

@@ -1,0 +1,85 @@
+include flow/fbm.mk
+
+# QUARTER VIEWS
+# Each corner is written in an OpenROAD session of its own, because with several corners loaded every
+# view gets the slow corner's clock-to-output.
+fbm_quarter_VIEWS_DIR := $(fbm_quarter_DIR)/views
+fbm_quarter_VIEW_CORNERS := slow typ fast
+fbm_quarter_VIEWS := $(fbm_quarter_VIEWS_DIR)/fbm_quarter.lef \
+    $(foreach c,$(fbm_quarter_VIEW_CORNERS),$(fbm_quarter_VIEWS_DIR)/fbm_quarter_$(c).lib)
+
+$(fbm_quarter_VIEWS_DIR)/inputs.sha: $(fbm_quarter_DIR)/$(fbm_VIEW_STAGE)/$(fbm_VIEW_STAGE).odb FORCE
+	$(call update_hash,$@,flow/scripts/fbm_quarter_views.tcl $(FLOW_SCRIPTS) $(fbm_quarter_SETTINGS) \
+	    $(fbm_quarter_SDC) flow/fbm.mk $(TECH_DIR)/inputs.sha $(fbm_quarter_DIR)/$(fbm_VIEW_STAGE)/inputs.sha)
+
+$(fbm_quarter_VIEWS_DIR)/views.done: $(fbm_quarter_VIEWS_DIR)/inputs.sha
+	for corner in $(fbm_quarter_VIEW_CORNERS); do \
+	    $(fbm_quarter_ENV) VIEW_STAGE=$(fbm_VIEW_STAGE) VIEWS_DIR=$(@D) CORNER=$$corner \
+	        $(OPENROAD) -log $(@D)/views_$$corner.log flow/scripts/fbm_quarter_views.tcl || exit 1; \
+	done
+	touch $@
+
+fbm_quarter-views: $(fbm_quarter_VIEWS_DIR)/views.done
+
+# TOP SYNTHESIS
+# The quarter is a black box made from its own RTL, so the top's netlist does not wait for the quarter's layout.
+fbm_DIR := $(BUILD)/fbm
+fbm_RTL := $(sort $(wildcard rtl/*.sv))
+fbm_SYNTH_ENV := DESIGN=fbm DESIGN_DIR=$(fbm_DIR) SDC=$(fbm_SDC) SETTINGS=$(fbm_SETTINGS) MACRO_LEFS= MACRO_SLOW_LIBS= \
+    QUARTER_MACRO_LIBS="$(fbm_quarter_MACRO_SLOW_LIBS)" SYNTH_DIR=$(fbm_DIR)/synth TMPDIR=/tmp
+
+$(fbm_DIR)/synth/inputs.sha: $(TECH_DIR)/tech.done FORCE
+	$(call update_hash,$@,flow/scripts/synth.tcl flow/scripts/fbm_rtl.tcl flow/fbm.mk $(fbm_RTL) $(TECH_DIR)/inputs.sha)
+
+$(fbm_DIR)/synth/synth.v: $(fbm_DIR)/synth/inputs.sha
+	$(fbm_SYNTH_ENV) $(YOSYS) -q -l $(@D)/rtl.log -c flow/scripts/fbm_rtl.tcl
+	$(fbm_SYNTH_ENV) RTL_FILES="$$(cat $(@D)/rtl_files.txt)" SYNTH_PARAMS= PERIOD_PS=$(fbm_PERIOD_PS) \
+	    $(YOSYS) -q -l $(@D)/synth.log -c flow/scripts/synth.tcl
+	grep -B2 -A40 "cells$$" $(@D)/stat.txt
+
+fbm-synth: $(fbm_DIR)/synth/synth.v
+
+# TOP STAGES
+# The views enter the top's chain of hashes here, between synthesis and scan.
+fbm_MACRO_LEFS := $(fbm_quarter_VIEWS_DIR)/fbm_quarter.lef
+fbm_MACRO_SLOW_LIBS := $(fbm_quarter_VIEWS_DIR)/fbm_quarter_slow.lib
+fbm_ENV := DESIGN=fbm DESIGN_DIR=$(fbm_DIR) SDC=$(fbm_SDC) SETTINGS=$(fbm_SETTINGS) \
+    MACRO_LEFS="$(fbm_MACRO_LEFS)" MACRO_SLOW_LIBS="$(fbm_MACRO_SLOW_LIBS)"
+
+$(fbm_DIR)/views/inputs.sha: $(fbm_DIR)/synth/synth.v $(fbm_quarter_VIEWS_DIR)/views.done FORCE
+	$(call update_hash,$@,$(fbm_DIR)/synth/inputs.sha $(fbm_quarter_VIEWS))
+
+$(eval $(call openroad_stage,fbm,scan,views/inputs.sha,scan.tcl))
+$(eval $(call openroad_stage,fbm,floorplan,scan/scan.odb,fbm_floorplan.tcl fbm_pins.tcl))
+$(eval $(call openroad_stage,fbm,pdn,floorplan/floorplan.odb,fbm_pdn.tcl))
+$(eval $(call openroad_stage,fbm,global,pdn/pdn.odb,fbm_global.tcl fbm_pins.tcl fbm_scan_chains.tcl scan_chains.tcl))
+$(eval $(call openroad_stage,fbm,place,global/global.odb,fbm_place.tcl))
+
+# TOP TARGETS
+top: fbm-place
+
+TOP_CHECK_STAGE ?= place
+
+top-floorplan-check: fbm-$(TOP_CHECK_STAGE)
+	$(fbm_ENV) CHECK_DB=$(fbm_DIR)/$(TOP_CHECK_STAGE)/$(TOP_CHECK_STAGE).odb $(OPENROAD) scripts/check_top_floorplan.tcl
+
+# The check must fail on a floorplan with a quarter turned over, a wide channel and a frame stream pin on the north edge.
+top-floorplan-check-bad: $(fbm_quarter_VIEWS_DIR)/views.done
+	@mkdir -p $(fbm_DIR)/check
+	$(fbm_ENV) CHECK_DB=tests/cases/top_floorplan_bad.def $(OPENROAD) scripts/check_top_floorplan.tcl \
+	    > $(fbm_DIR)/check/top_floorplan_bad.log 2>&1; test $$? -ne 0
+	grep "FAIL  quarter/orientation" $(fbm_DIR)/check/top_floorplan_bad.log
+	grep "FAIL  channel" $(fbm_DIR)/check/top_floorplan_bad.log
+	grep "FAIL  pins/south" $(fbm_DIR)/check/top_floorplan_bad.log
+	@echo "top floorplan check failed on the bad case, as it must"
+
+top-image: fbm-place
+	$(fbm_ENV) $(OPENROAD) flow/scripts/write_def.tcl
+	$(fbm_ENV) MACRO_LEFS="$(abspath $(fbm_MACRO_LEFS))" klayout -zz -rd def_path=$(fbm_DIR)/place/place.def \
+	    -rd png_path=runs/fbm_place.png -rd width=1200 -rd height=620 -r flow/scripts/layout_image.py
+
+top-early: $(fbm_DIR)/synth/synth.v
+	signoff run signoff/fbm.toml --early $(fbm_DIR)/synth/synth.v --out $(BUILD)/ci/signoff-top-early
+
+.PHONY: fbm_quarter-views fbm-synth fbm-scan fbm-floorplan fbm-pdn fbm-global fbm-place top top-early \
+    top-floorplan-check top-floorplan-check-bad top-image
