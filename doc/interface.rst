@@ -72,7 +72,7 @@ Framing errors are handled as follows, and each is counted once in ``FRAME_ERROR
 * ``last`` before beat 127. The frame ends at that beat and its page is freed. The event keeps no page of that quarter. The next beat starts a new frame, whose event is read again.
 * No ``last`` on beat 127. The frame ends at beat 127 and its page is freed. Later beats are accepted and dropped, up to and including the next beat with ``last``. The beat after that starts a new frame.
 
-A frame whose event already has a page of the same quarter (the event number was sent twice) is written into its own page and freed when it ends. The page that the event already had is kept. It is counted in ``DUPLICATE_FRAMES``.
+A frame whose event already has a page of the same quarter (the event number was sent twice) is written into its own page and freed when it ends. The page that the event already had is kept. It is counted in ``DUPLICATE_FRAMES`` while the entry still holds a page of that quarter, claimed or not. A frame that joins an entry whose page of that quarter has already been read and freed is not a duplicate, and is freed when it ends.
 
 ROI requests
 ------------
@@ -124,10 +124,10 @@ At a claim, each quarter is treated on its own:
 
 * Outside the quarter mask: its page is freed (at the end of its frame if it is still being written).
 * Named, with a complete page: the selected rows of that page are sent.
-* Named, with a frame in progress: the selected rows are sent after the frame ends. Other quarters and later ROIs are not held up.
+* Named, with a frame in progress: the selected rows are sent after the frame ends. Other quarters and later ROIs are not held up. If that frame ends in a framing error, no row of that quarter is sent, its page is freed and the frame counts in ``FRAME_ERRORS`` only.
 * Named, with no page: nothing is sent for that quarter, and ``QUARTERS_MISSED`` counts it. A frame of the event that starts in that quarter after the claim is written and freed when it ends.
 
-A page is freed as soon as the last of its selected rows has been read from the SRAM. An entry is freed when none of its pages is held and no row of it is still to be read.
+A page is freed as soon as the last of its selected rows has been read from the SRAM. An entry is freed when none of its pages is held and no row of it is still to be read. A frame that starts after its event's entry has been freed (a quarter that lags behind a short claim, for example) opens a new, unclaimed entry, which only a release or the timeout frees. With ``TIMEOUT_ENABLE`` at 0 such a page is held until a release names its event, so the timeout must stay enabled in normal use.
 
 Gather output
 -------------
@@ -327,6 +327,9 @@ Requests that meet
    * - One entry
      - An ROI and the timeout, in the same cycle or with the age one below ``TIMEOUT``
      - The ROI claims the entry at its lookup, and the timeout does not reclaim a claimed entry
+   * - One entry
+     - A release and the timeout
+     - Taken one at a time, the release first within a cycle. The first frees the entry and is counted (``ROI_RELEASES`` or ``TIMEOUTS``). A release that comes second finds no entry (``ROI_UNMATCHED``), and a timeout that comes second does nothing
    * - One event
      - Frame starts of several quarters, in one cycle or apart
      - They share one entry. Requests go through the page table one at a time, starts in quarter order within a cycle

@@ -170,6 +170,16 @@ A page moves through free, held by a writer, being written, complete, claimed wi
 #. Wherever a rule frees a page that is still being written, the page is freed at its frame end.
 #. An entry is free once none of its pages is held and no row of it is outstanding.
 
+Page table pipeline
+~~~~~~~~~~~~~~~~~~~
+
+Requests reach the page table from the ROI intake, from each quarter's queue of frame reports (start and done, in arrival order) and from the timeout. One is picked per cycle, the ROI first, then frame reports in quarter order, then the timeout. The pipeline has two stages:
+
+* Match. The request's event is compared with all 36 entries, and the hit vector is registered. An ROI claims its entry at this edge, which blocks the timeout for it.
+* Decide and write. The hit entry is read, the outcome is decided, and the entry, the free maps, the work queues and the counters are written. A new entry is written here too, one edge after its match.
+
+A request enters the match only while the second stage is idle, so the table takes at most one request every two cycles. The match then reads registered entry state and needs no bypass from the second stage's decision. A row read that clears the last page of a claimed entry in the same cycle is seen by the match, so a request never revives an entry that is dying. The load is far lower than one request in two cycles: ROIs come at most one every four cycles at the full gather rate, and frame reports one every 16 cycles from all four quarters together. An isolated ROI is matched at edge 1 and its first row command is in the ``gc_`` register at edge 2.
+
 The page ownership rules are a memory protocol and are model-checked in Murphi (``make model``) with one model of the messages and one of the page table pipeline. The models, what they cover and what they leave out are described in the protocol model notes.
 
 Latency

@@ -1,0 +1,905 @@
+-- Page table pipeline of the top, one rule firing per clock cycle.
+
+const
+  QUARTERS  : 2;
+  PAGES     : 2;         -- in quarter 0, quarter 1 has page 0 only
+  ENTRIES   : 2;
+  EVENTS    : 2;
+  LANES     : 1;         -- per quarter, one command in flight
+  ROWS      : 1;         -- selected rows per named quarter
+  TIMEOUT   : 1;         -- ticks
+  FE_DEPTH  : 3;         -- a done, a start and that start's done
+  REPORTS      : 4;      -- 2 ^ (QUARTERS * LANES)
+  PORT_CHOICES : 36;     -- 6 ^ QUARTERS
+
+type
+  quarter_t : 0 .. QUARTERS - 1;
+  page_t    : 0 .. PAGES - 1;
+  entry_t   : 0 .. ENTRIES - 1;
+  event_t   : scalarset(EVENTS);
+  lane_t    : 0 .. LANES - 1;
+  rows_t    : 0 .. ROWS;
+  age_t     : 0 .. TIMEOUT;
+  mask_t    : 0 .. 3;
+  depth_t   : 0 .. FE_DEPTH;
+
+  slot_state_t : enum { EMPTY, WRITING, COMPLETE, READING, WRITE_READ };
+
+  slot_t : record
+    state : slot_state_t;
+    page  : page_t;
+  end;
+
+  entry_rec_t : record
+    event   : event_t;
+    claimed : boolean;
+    age     : age_t;
+    slot    : array [quarter_t] of slot_t;
+  end;
+
+  fe_kind_t : enum { FE_START, FE_DONE };
+
+  fe_item_t : record
+    kind          : fe_kind_t;
+    page          : page_t;
+    event         : event_t;
+    framing_error : boolean;
+  end;
+
+  kind_t : enum { K_ROI, K_START, K_DONE, K_RECLAIM };
+
+  stage_t : record
+    valid         : boolean;
+    kind          : kind_t;
+    quarter       : quarter_t;
+    event         : event_t;
+    page          : page_t;
+    framing_error : boolean;
+    mask          : mask_t;
+    hit_any       : boolean;
+    hit           : entry_t;
+    was_claimed   : boolean;
+    alloc         : boolean;
+    discard       : boolean;
+  end;
+
+  writer_t : record
+    has_page : boolean;
+    held     : page_t;
+    credit   : boolean;
+    writing  : boolean;
+    page     : page_t;
+  end;
+
+  work_t : record
+    valid     : boolean;
+    page      : page_t;
+    event     : event_t;
+    rows_left : rows_t;
+    wait      : boolean;   -- frame still being written
+    cancel    : boolean;   -- frame ended with a framing error
+  end;
+
+  flight_t : record
+    valid : boolean;
+    page  : page_t;
+    event : event_t;
+  end;
+
+var
+  -- PAGE TABLE
+  table          : array [entry_t] of entry_rec_t;
+  stage          : stage_t;
+  reclaim_valid  : boolean;
+  reclaim_target : entry_t;
+  promise_valid  : array [quarter_t] of boolean;
+  promise_index  : array [quarter_t] of entry_t;
+  record_discard : array [quarter_t] of boolean;
+  record_index   : array [quarter_t] of entry_t;
+
+  -- FREE MAPS
+  free_map : array [quarter_t] of array [page_t] of boolean;
+
+  -- QUEUES
+  fe_queue  : array [quarter_t] of array [0 .. FE_DEPTH - 1] of fe_item_t;
+  fe_count  : array [quarter_t] of depth_t;
+
+  -- GATHER
+  work   : array [quarter_t] of work_t;
+  flight : array [quarter_t] of array [lane_t] of flight_t;
+
+  -- QUARTERS
+  writer : array [quarter_t] of writer_t;
+  tag    : array [quarter_t] of array [page_t] of event_t;
+
+  -- CHECKS ONLY
+  free_at_end : array [quarter_t] of array [page_t] of boolean;
+
+  -- CYCLE PHASE
+  ports_done : boolean;    -- frame ports chosen, clock next
+
+-- HELPERS
+
+function bit(mask : mask_t; q : quarter_t) : boolean;
+begin
+  if q = 0 then
+    return mask = 1 | mask = 3;
+  else
+    return mask = 2 | mask = 3;
+  endif;
+end;
+
+function power(base : 2 .. 6; n : 0 .. QUARTERS * LANES) : 1 .. PORT_CHOICES;
+var result : 1 .. PORT_CHOICES;
+begin
+  result := 1;
+  for i : 1 .. QUARTERS * LANES do
+    if i <= n then result := result * base; endif;
+  endfor;
+  return result;
+end;
+
+-- An ROI waits until every quarter that it names has room for a work item, counting the item that
+-- the second stage pushes in this cycle.
+function roi_space(mask : mask_t) : boolean;
+begin
+  return forall q : quarter_t do
+           bit(mask, q) ->
+             !work[q].valid
+             & !(stage.valid & stage.kind = K_ROI & stage.hit_any & !stage.was_claimed
+                 & stage.mask != 0 & bit(stage.mask, q))
+         endforall;
+end;
+
+function frame_legal(q : quarter_t; action : 0 .. 5) : boolean;
+begin
+  if action = 0 then
+    return true;
+  elsif action <= 2 then
+    return writer[q].writing;
+  else
+    return writer[q].has_page & writer[q].credit & (writer[q].writing = (action >= 4));
+  endif;
+end;
+
+function live(x : entry_t) : boolean;
+begin
+  return exists q : quarter_t do table[x].slot[q].state != EMPTY endexists;
+end;
+
+function present(q : quarter_t; p : page_t) : boolean;
+begin
+  return q = 0 | p = 0;
+end;
+
+function holds(s : slot_t; p : page_t) : boolean;
+begin
+  return s.state != EMPTY & s.page = p;
+end;
+
+function owners(q : quarter_t; p : page_t) : 0 .. 12;
+var n : 0 .. 12;
+begin
+  n := 0;
+  if free_map[q][p] then n := n + 1; endif;
+  if free_at_end[q][p] then n := n + 1; endif;
+  if writer[q].has_page & writer[q].held = p then n := n + 1; endif;
+  for i : 0 .. FE_DEPTH - 1 do
+    if i < fe_count[q] then
+      if fe_queue[q][i].kind = FE_START & fe_queue[q][i].page = p then n := n + 1; endif;
+    endif;
+  endfor;
+  if stage.valid & stage.kind = K_START & !stage.alloc & stage.quarter = q & stage.page = p then
+    n := n + 1;
+  endif;
+  for x : entry_t do
+    if holds(table[x].slot[q], p) then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function rows_of(q : quarter_t; p : page_t) : 0 .. ROWS + LANES;
+var n : 0 .. ROWS + LANES;
+begin
+  n := 0;
+  if work[q].valid & work[q].page = p then n := n + work[q].rows_left; endif;
+  for l : lane_t do
+    if flight[q][l].valid & flight[q][l].page = p then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+procedure free_page(q : quarter_t; p : page_t);
+begin
+  assert !free_map[q][p] "page freed twice";
+  free_map[q][p] := true;
+  undefine tag[q][p];
+end;
+
+procedure fe_push(q : quarter_t; kind : fe_kind_t; p : page_t; e : event_t; err : boolean);
+begin
+  assert fe_count[q] < FE_DEPTH "frame event queue overflow";
+  alias m : fe_queue[q][fe_count[q]] do
+    m.kind := kind;
+    m.page := p;
+    if kind = FE_START then
+      m.event := e;
+    else
+      m.framing_error := err;
+    endif;
+  endalias;
+  fe_count[q] := fe_count[q] + 1;
+end;
+
+procedure fe_pop(q : quarter_t);
+begin
+  for i : 0 .. FE_DEPTH - 2 do
+    fe_queue[q][i] := fe_queue[q][i + 1];
+  endfor;
+  undefine fe_queue[q][FE_DEPTH - 1];
+  fe_count[q] := fe_count[q] - 1;
+end;
+
+procedure clear_entry(x : entry_t);
+begin
+  undefine table[x].event;
+  undefine table[x].age;
+  table[x].claimed := false;
+  for q : quarter_t do
+    table[x].slot[q].state := EMPTY;
+    undefine table[x].slot[q].page;
+  endfor;
+end;
+
+procedure set_slot(x : entry_t; q : quarter_t; state : slot_state_t);
+begin
+  table[x].slot[q].state := state;
+  if state = EMPTY then
+    undefine table[x].slot[q].page;
+  endif;
+end;
+
+-- START
+
+startstate "reset"
+begin
+  for x : entry_t do
+    clear_entry(x);
+  endfor;
+  undefine stage;
+  stage.valid := false;
+  reclaim_valid := false;
+  undefine reclaim_target;
+  for q : quarter_t do
+    promise_valid[q] := false;
+    undefine promise_index[q];
+    record_discard[q] := true;
+    undefine record_index[q];
+    for p : page_t do
+      free_map[q][p] := present(q, p);
+      free_at_end[q][p] := false;
+      undefine tag[q][p];
+    endfor;
+    undefine fe_queue[q];
+    fe_count[q] := 0;
+    undefine work[q];
+    work[q].valid := false;
+    for l : lane_t do
+      undefine flight[q][l];
+      flight[q][l].valid := false;
+    endfor;
+    writer[q].has_page := false;
+    undefine writer[q].held;
+    writer[q].credit := false;
+    writer[q].writing := false;
+    undefine writer[q].page;
+  endfor;
+  ports_done := false;
+end;
+
+
+-- FRAME PORTS
+-- ports holds one action per quarter, in base 6. Action 0 is idle, 1 ends the frame, 2 ends it
+-- with a framing error, 3 starts a frame, and 4 and 5 end the frame (5 with an error) and start
+-- the next one in the same cycle. Quarter q starts event e0 or e1 as q is 0 or 1.
+
+ruleset ports : 0 .. PORT_CHOICES - 1; e0 : event_t; e1 : event_t do
+  rule "frame ports"
+    !ports_done
+    & forall q : quarter_t do frame_legal(q, (ports / power(6, q)) % 6) endforall
+  ==>
+  var action : 0 .. 5;
+      p      : page_t;
+      e      : event_t;
+  begin
+    for q : quarter_t do
+      action := (ports / power(6, q)) % 6;
+      if action = 1 | action = 2 | action >= 4 then
+        fe_push(q, FE_DONE, writer[q].page, e0, action = 2 | action = 5);
+        writer[q].writing := false;
+        undefine writer[q].page;
+      endif;
+      if action >= 3 then
+        if q = 0 then e := e0; else e := e1; endif;
+        p := writer[q].held;
+        writer[q].writing := true;
+        writer[q].page := p;
+        writer[q].has_page := false;
+        undefine writer[q].held;
+        writer[q].credit := false;
+        tag[q][p] := e;
+        fe_push(q, FE_START, p, e, false);
+      endif;
+    endfor;
+    ports_done := true;
+  end;
+end;
+
+-- CLOCK
+-- One firing is one clock edge. roi_choice 0 offers no ROI, otherwise an ROI for event e with
+-- mask roi_choice - 1. Bit LANES * q + l of reports is the rd_ of lane l in quarter q. An ROI is
+-- offered only in a cycle in which the table takes it, which leaves the intake queue out and keeps
+-- the state count down.
+
+ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS - 1 do
+  rule "clock"
+    ports_done
+    & (roi_choice != 0 -> roi_space(roi_choice - 1))
+    & (tick -> exists x : entry_t do live(x) & table[x].age < TIMEOUT endexists)
+    & forall q : quarter_t do
+        forall l : lane_t do
+          (reports / power(2, LANES * q + l)) % 2 = 1 -> flight[q][l].valid
+        endforall
+      endforall
+  ==>
+  var rd            : array [quarter_t] of array [lane_t] of boolean;
+      live_before   : array [entry_t] of boolean;
+      claimed_before: array [entry_t] of boolean;
+      expired       : array [entry_t] of boolean;
+      push_work     : array [quarter_t] of boolean;
+      push_wait     : array [quarter_t] of boolean;
+      push_page     : array [quarter_t] of page_t;
+      push_event    : array [quarter_t] of event_t;
+      old_discard   : array [quarter_t] of boolean;
+      old_index     : array [quarter_t] of entry_t;
+      frame_end     : array [quarter_t] of boolean;
+      frame_end_err : array [quarter_t] of boolean;
+      frame_end_page: array [quarter_t] of page_t;
+      pages_read    : array [quarter_t] of array [page_t] of boolean;
+      select_roi    : boolean;
+      select_frame  : boolean;
+      select_q      : quarter_t;
+      select_reclaim: boolean;
+      next          : stage_t;
+      found         : boolean;
+      hit           : entry_t;
+      start_pending : array [quarter_t] of boolean;
+      promised_before : array [quarter_t] of boolean;
+      reserve_done  : boolean;
+      issued        : boolean;
+      x             : entry_t;
+      q2            : quarter_t;
+  begin
+    for q : quarter_t do
+      for l : lane_t do
+        rd[q][l] := (reports / power(2, LANES * q + l)) % 2 = 1;
+      endfor;
+    endfor;
+
+
+    -- REGISTERED VIEW
+    for y : entry_t do
+      live_before[y] := live(y);
+      claimed_before[y] := table[y].claimed;
+      expired[y] := live(y) & table[y].age >= TIMEOUT;
+    endfor;
+    for q : quarter_t do
+      push_work[q] := false;
+      push_wait[q] := false;
+      undefine push_page[q];
+      undefine push_event[q];
+      old_discard[q] := record_discard[q];
+      if !record_discard[q] then
+        old_index[q] := record_index[q];
+      endif;
+      frame_end[q] := false;
+      frame_end_err[q] := false;
+      undefine frame_end_page[q];
+      for p : page_t do pages_read[q][p] := false; endfor;
+      start_pending[q] := exists i : 0 .. FE_DEPTH - 1 do
+                            i < fe_count[q] & fe_queue[q][i].kind = FE_START endexists;
+      promised_before[q] := promise_valid[q];
+    endfor;
+
+    -- SECOND STAGE
+    if stage.valid then
+      if stage.kind = K_START | stage.kind = K_DONE then
+        q2 := stage.quarter;
+      endif;
+      switch stage.kind
+      case K_ROI, K_RECLAIM:
+        if !stage.hit_any then
+          -- ROI_UNMATCHED
+        elsif stage.kind = K_ROI & stage.was_claimed then
+          -- ROI_DROPPED
+          cover "ROI meets a claimed entry" true;
+        elsif stage.kind = K_RECLAIM | stage.mask = 0 then
+          -- ROI_RELEASES or TIMEOUTS
+          x := stage.hit;
+          for q : quarter_t do
+            alias s : table[x].slot[q] do
+              switch s.state
+              case COMPLETE:
+                free_page(q, s.page);
+                set_slot(x, q, EMPTY);
+              case WRITING:
+                free_at_end[q][s.page] := true;
+                record_discard[q] := true;
+                set_slot(x, q, EMPTY);
+              case READING, WRITE_READ:
+                error "release or timeout of an entry with rows";
+              case EMPTY:
+              endswitch;
+            endalias;
+          endfor;
+          cover "timeout reclaims" stage.kind = K_RECLAIM;
+        else
+          -- ROI_CLAIMS
+          x := stage.hit;
+          for q : quarter_t do
+            alias s : table[x].slot[q] do
+              if bit(stage.mask, q) then
+                switch s.state
+                case COMPLETE:
+                  set_slot(x, q, READING);
+                  push_work[q] := true;
+                  push_page[q] := s.page;
+                  push_event[q] := table[x].event;
+                case WRITING:
+                  set_slot(x, q, WRITE_READ);
+                  push_work[q] := true;
+                  push_wait[q] := true;
+                  push_page[q] := s.page;
+                  push_event[q] := table[x].event;
+                case EMPTY:
+                  -- QUARTERS_MISSED
+                else
+                  error "claim finds rows already loaded";
+                endswitch;
+              else
+                switch s.state
+                case COMPLETE:
+                  free_page(q, s.page);
+                  set_slot(x, q, EMPTY);
+                case WRITING:
+                  free_at_end[q][s.page] := true;
+                  record_discard[q] := true;
+                  set_slot(x, q, EMPTY);
+                case EMPTY:
+                else
+                  error "claim finds rows already loaded";
+                endswitch;
+              endif;
+            endalias;
+          endfor;
+        endif;
+
+      case K_START:
+        if stage.alloc then
+          record_discard[q2] := false;
+          record_index[q2] := stage.hit;
+        else
+          assert stage.hit_any "start neither allocated nor matched";
+          x := stage.hit;
+          if table[x].slot[q2].state != EMPTY | table[x].claimed then
+            -- DUPLICATE_FRAMES, or a start into a claimed entry
+            free_at_end[q2][stage.page] := true;
+            record_discard[q2] := true;
+            cover "duplicate frame" table[x].slot[q2].state != EMPTY;
+            cover "start into a claimed entry" table[x].slot[q2].state = EMPTY;
+          else
+            table[x].slot[q2].state := WRITING;
+            table[x].slot[q2].page := stage.page;
+            record_discard[q2] := false;
+            record_index[q2] := x;
+            cover "second quarter joins" true;
+          endif;
+        endif;
+
+      case K_DONE:
+        if stage.discard then
+          assert free_at_end[q2][stage.page] "discarded frame end for a page with another owner";
+          free_at_end[q2][stage.page] := false;
+          free_page(q2, stage.page);
+        else
+          x := stage.hit;
+          alias s : table[x].slot[q2] do
+            if s.state = WRITE_READ then
+              assert s.page = stage.page "frame end finds another page";
+              set_slot(x, q2, READING);
+              frame_end[q2] := true;
+              frame_end_err[q2] := stage.framing_error;
+              frame_end_page[q2] := stage.page;
+              cover "claim waited for frame end" true;
+            elsif s.state = WRITING & !stage.framing_error then
+              assert s.page = stage.page "frame end finds another page";
+              set_slot(x, q2, COMPLETE);
+            elsif s.state = WRITING then
+              assert s.page = stage.page "frame end finds another page";
+              set_slot(x, q2, EMPTY);
+              free_page(q2, stage.page);
+            elsif s.state = EMPTY then
+              -- a release in the cycle before took the page out of the entry
+              assert free_at_end[q2][stage.page] "frame end for a page that nobody holds";
+              free_at_end[q2][stage.page] := false;
+              free_page(q2, stage.page);
+              cover "frame end right behind a release" true;
+            else
+              error "frame end finds a page being read";
+            endif;
+          endalias;
+        endif;
+      endswitch;
+    endif;
+
+    -- GATHER
+    for q : quarter_t do
+      -- issue from the registered work item
+      issued := false;
+      if work[q].valid & !work[q].wait & !work[q].cancel then
+        for l : lane_t do
+          if !issued & !flight[q][l].valid then
+            issued := true;
+            assert !(writer[q].writing & writer[q].page = work[q].page) "row command for a page being written";
+            assert !free_map[q][work[q].page] "row command for a free page";
+            assert tag[q][work[q].page] = work[q].event "row command reads another event";
+            flight[q][l].valid := true;
+            flight[q][l].page := work[q].page;
+            flight[q][l].event := work[q].event;
+            work[q].rows_left := work[q].rows_left - 1;
+          endif;
+        endfor;
+      endif;
+      if work[q].valid & work[q].cancel then
+        pages_read[q][work[q].page] := true;
+        undefine work[q];
+        work[q].valid := false;
+        cover "waiting claim cancelled by a framing error" true;
+      elsif work[q].valid & work[q].rows_left = 0 then
+        undefine work[q];
+        work[q].valid := false;
+      endif;
+
+      -- rd_ reports
+      for l : lane_t do
+        if rd[q][l] then
+          assert !free_map[q][flight[q][l].page] "rd_ for a free page";
+          assert tag[q][flight[q][l].page] = flight[q][l].event "row read under another event";
+          flight[q][l].valid := false;
+          if rows_of(q, flight[q][l].page) = 0 then
+            pages_read[q][flight[q][l].page] := true;
+          endif;
+          undefine flight[q][l].page;
+          undefine flight[q][l].event;
+        endif;
+      endfor;
+
+      if frame_end[q] then
+        assert work[q].valid & work[q].wait "frame end with no waiting work";
+        assert work[q].page = frame_end_page[q] "frame end for another page than the waiting work";
+        work[q].wait := false;
+        work[q].cancel := frame_end_err[q];
+      endif;
+
+      if push_work[q] then
+        assert !work[q].valid "work item without space";
+        work[q].valid := true;
+        work[q].page := push_page[q];
+        work[q].event := push_event[q];
+        work[q].rows_left := ROWS;
+        work[q].wait := push_wait[q];
+        work[q].cancel := false;
+      endif;
+    endfor;
+
+    cover "two quarters finish one entry in one cycle"
+      exists y : entry_t do
+        forall q : quarter_t do
+          table[y].slot[q].state = READING & pages_read[q][table[y].slot[q].page]
+        endforall
+      endexists;
+
+    -- READ PAGES
+    for q : quarter_t do
+      for p : page_t do
+        if pages_read[q][p] then
+          found := false;
+          for y : entry_t do
+            if table[y].slot[q].state = READING & table[y].slot[q].page = p then
+              found := true;
+              set_slot(y, q, EMPTY);
+            endif;
+          endfor;
+          assert found "read page held by no entry";
+          free_page(q, p);
+        endif;
+      endfor;
+    endfor;
+
+    -- FIRST STAGE: SELECT
+    select_roi := roi_choice != 0;
+    assert !select_roi | roi_space(roi_choice - 1) "ROI without work space";
+    select_frame := false;
+    for q : quarter_t do
+      -- a quarter waits while its own start is in the second stage, which writes its frame record
+      if !select_roi & !select_frame & fe_count[q] > 0
+         & !(stage.valid & stage.kind = K_START & stage.quarter = q) then
+        select_frame := true;
+        select_q := q;
+      endif;
+    endfor;
+    select_reclaim := !select_roi & !select_frame & reclaim_valid;
+
+    -- FIRST STAGE: MATCH
+    undefine next;
+    next.valid := select_roi | select_frame | select_reclaim;
+    next.hit_any := false;
+    next.was_claimed := false;
+    next.alloc := false;
+    next.discard := false;
+
+    if select_roi then
+      next.kind := K_ROI;
+      next.event := e;
+      next.mask := roi_choice - 1;    -- mask 0 is a release
+      for y : entry_t do
+        if live(y) then
+          if table[y].event = e then
+            assert !next.hit_any "two entries hold one event";
+            next.hit_any := true;
+            next.hit := y;
+            next.was_claimed := claimed_before[y];
+          endif;
+        endif;
+      endfor;
+      cover "ROI matches as the tick expires its entry"
+        next.hit_any & tick & !claimed_before[next.hit] & table[next.hit].age + 1 = TIMEOUT;
+      -- claim at the match edge
+      if next.hit_any then table[next.hit].claimed := true; endif;
+
+    elsif select_frame then
+      next.quarter := select_q;
+      next.page := fe_queue[select_q][0].page;
+      if fe_queue[select_q][0].kind = FE_START then
+        next.kind := K_START;
+        next.event := fe_queue[select_q][0].event;
+        for y : entry_t do
+          if live(y) then
+            if table[y].event = next.event then
+              assert !next.hit_any "two entries hold one event";
+              next.hit_any := true;
+              next.hit := y;
+            endif;
+          endif;
+        endfor;
+        if !next.hit_any then
+          assert promise_valid[select_q] "new event without a promised entry";
+          x := promise_index[select_q];
+          assert !live(x) "promised entry already in use";
+          table[x].event := next.event;
+          table[x].claimed := false;
+          table[x].age := 0;
+          table[x].slot[select_q].state := WRITING;
+          table[x].slot[select_q].page := next.page;
+          next.alloc := true;
+          next.hit := x;
+          promise_valid[select_q] := false;
+        endif;
+      else
+        next.kind := K_DONE;
+        next.framing_error := fe_queue[select_q][0].framing_error;
+        if old_discard[select_q] then
+          next.discard := true;
+        else
+          next.hit_any := true;
+          next.hit := old_index[select_q];
+        endif;
+      endif;
+      fe_pop(select_q);
+
+    elsif select_reclaim then
+      next.kind := K_RECLAIM;
+      x := reclaim_target;
+      if live(x) & !claimed_before[x] & expired[x] then
+        next.hit_any := true;
+        next.hit := x;
+        table[x].claimed := true;
+      endif;
+      cover "timeout blocked by a claim" live(x) & !next.hit_any & table[x].claimed;
+    endif;
+    stage := next;
+
+    -- AGE
+    for y : entry_t do
+      if live_before[y] & tick & table[y].age < TIMEOUT then
+        table[y].age := table[y].age + 1;
+      endif;
+    endfor;
+
+    -- RECLAIM CANDIDATE
+    if !reclaim_valid | select_reclaim
+       | !(live_before[reclaim_target] & !claimed_before[reclaim_target] & expired[reclaim_target]) then
+      reclaim_valid := false;
+      undefine reclaim_target;
+      if !select_reclaim then
+        for y : entry_t do
+          if !reclaim_valid & live_before[y] & !claimed_before[y] & expired[y] then
+            reclaim_valid := true;
+            reclaim_target := y;
+          endif;
+        endfor;
+      endif;
+    endif;
+
+    -- ENTRY CREDITS
+    -- one promise per cycle, to the lowest quarter without one
+    reserve_done := false;
+    for q : quarter_t do
+      if !promised_before[q] & !reserve_done then
+        reserve_done := true;
+        for y : entry_t do
+          if !promise_valid[q] & !live_before[y]
+             & !exists r : quarter_t do promised_before[r] & promise_index[r] = y endexists then
+            promise_valid[q] := true;
+            promise_index[q] := y;
+          endif;
+        endfor;
+      endif;
+      if promised_before[q] & !writer[q].credit & !start_pending[q] then
+        writer[q].credit := true;
+      endif;
+    endfor;
+    for q : quarter_t do
+      if !promise_valid[q] then
+        undefine promise_index[q];
+      endif;
+    endfor;
+
+    -- PAGE GRANTS
+    for q : quarter_t do
+      if !writer[q].has_page then
+        for p : page_t do
+          if !writer[q].has_page & free_map[q][p] then
+            free_map[q][p] := false;
+            writer[q].has_page := true;
+            writer[q].held := p;
+          endif;
+        endfor;
+      endif;
+    endfor;
+
+    -- FREE ENTRIES
+    for y : entry_t do
+      if !live(y) then
+        clear_entry(y);
+      endif;
+    endfor;
+
+    ports_done := false;
+
+  end;
+end;
+
+-- OWNERSHIP
+
+invariant "every page has exactly one owner"
+  forall q : quarter_t do
+    forall p : page_t do
+      owners(q, p) = (present(q, p) ? 1 : 0)
+    endforall
+  endforall;
+
+invariant "one entry per event"
+  forall x : entry_t do
+    forall y : entry_t do
+      (x != y & live(x) & live(y)) -> table[x].event != table[y].event
+    endforall
+  endforall;
+
+invariant "a promised entry is free"
+  forall q : quarter_t do
+    promise_valid[q] -> !live(promise_index[q])
+  endforall;
+
+-- DATA AND READS
+
+invariant "an entry page holds its event"
+  forall x : entry_t do
+    forall q : quarter_t do
+      table[x].slot[q].state != EMPTY -> tag[q][table[x].slot[q].page] = table[x].event
+    endforall
+  endforall;
+
+invariant "rows are read only from a page of a claimed entry"
+  forall q : quarter_t do
+    (work[q].valid ->
+       exists x : entry_t do
+         table[x].claimed & table[x].event = work[q].event
+         & (table[x].slot[q].state = READING | table[x].slot[q].state = WRITE_READ)
+         & table[x].slot[q].page = work[q].page
+       endexists)
+    & forall l : lane_t do
+        flight[q][l].valid ->
+          exists x : entry_t do
+            table[x].claimed & table[x].event = flight[q][l].event
+            & table[x].slot[q].state = READING & table[x].slot[q].page = flight[q][l].page
+          endexists
+      endforall
+  endforall;
+
+invariant "a page being read is never written"
+  forall q : quarter_t do
+    writer[q].writing ->
+      forall l : lane_t do
+        flight[q][l].valid -> flight[q][l].page != writer[q].page
+      endforall
+  endforall;
+
+-- PROGRESS
+-- Every held page and entry has a pending step that leads to its release. Rumur's liveness check
+-- does not finish at this size, so the drain is checked in this local form.
+
+function frame_open(q : quarter_t; p : page_t) : boolean;
+begin
+  return (writer[q].writing & writer[q].page = p)
+         | (exists i : 0 .. FE_DEPTH - 1 do
+              i < fe_count[q] & fe_queue[q][i].kind = FE_DONE & fe_queue[q][i].page = p
+            endexists)
+         | (stage.valid & stage.kind = K_DONE & stage.quarter = q & stage.page = p);
+end;
+
+function rows_pending(q : quarter_t; p : page_t) : boolean;
+begin
+  return (work[q].valid & work[q].page = p)
+         | exists l : lane_t do flight[q][l].valid & flight[q][l].page = p endexists;
+end;
+
+invariant "a page marked for its frame end has a frame end coming"
+  forall q : quarter_t do
+    forall p : page_t do
+      free_at_end[q][p] -> frame_open(q, p)
+    endforall
+  endforall;
+
+-- The claim flag is set at the match edge, so for one cycle a claimed entry can still hold pages
+-- that its own claim, release or timeout in the second stage is about to sort out.
+function deciding(x : entry_t) : boolean;
+begin
+  return stage.valid & stage.hit_any & stage.hit = x
+         & (stage.kind = K_RECLAIM | (stage.kind = K_ROI & !stage.was_claimed));
+end;
+
+function slot_progress(x : entry_t; q : quarter_t) : boolean;
+begin
+  alias s : table[x].slot[q] do
+    switch s.state
+    case WRITING:
+      return frame_open(q, s.page) & (table[x].claimed -> deciding(x));
+    case WRITE_READ:
+      return frame_open(q, s.page) & work[q].valid & work[q].page = s.page & work[q].wait;
+    case COMPLETE:
+      return table[x].claimed -> deciding(x);
+    case READING:
+      return rows_pending(q, s.page) & table[x].claimed;
+    else
+      return true;
+    endswitch;
+  endalias;
+end;
+
+invariant "every held page has a way back to the free map"
+  forall x : entry_t do
+    forall q : quarter_t do
+      slot_progress(x, q)
+    endforall
+  endforall;
