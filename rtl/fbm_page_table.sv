@@ -327,6 +327,7 @@ module fbm_page_table (
     logic [3:0][2:0]  write_state;
     logic [3:0]       free_valid;
     logic [3:0][4:0]  free_page;
+    logic [3:0][4:0]  end_page;
     logic [3:0]       free_at_end;
     logic [3:0]       load_valid;
     logic [3:0]       missed;
@@ -358,7 +359,7 @@ module fbm_page_table (
         work_valid = '0;
         work_wait = '0;
         frame_end_valid = '0;
-        frame_end_page = '0;
+        end_page = '0;
         frame_end_error = '0;
 
         for (int q = 0; q < 4; q++) begin
@@ -409,7 +410,7 @@ module fbm_page_table (
                 write_enable[stage_quarter] = 1'b1;
                 write_state[stage_quarter] = READING;
                 frame_end_valid[stage_quarter] = 1'b1;
-                frame_end_page[5*stage_quarter+:5] = stage_page;
+                end_page[stage_quarter] = stage_page;
                 frame_end_error[stage_quarter] = stage_error;
             end else if ((read_state[stage_quarter] == WRITING) && !stage_error) begin
                 write_enable[stage_quarter] = 1'b1;
@@ -422,6 +423,10 @@ module fbm_page_table (
             end
         end
     end
+
+    // Keep the frame end page as an array written by element. A part-select with a variable base
+    // becomes a select at a negative offset in the Yosys netlist, which Verilator reads wrongly.
+    assign frame_end_page = end_page;
 
     // WORK ITEMS
     for (genvar q = 0; q < 4; q++) begin : gen_work
