@@ -41,7 +41,7 @@ for name in $steps; do
             step lock signoff lock ;;
         quarter-function)
             step quarter-function verdict build/ci/quarter-function.log \
-                signoff run signoff/fbm_quarter.toml --only lock,design,bench --out build/ci/signoff-quarter-function ;;
+                signoff run signoff/fbm_quarter.toml --only lock,design,bench,mutants --out build/ci/signoff-quarter-function ;;
         top-function)
             step top-function verdict build/ci/top-function.log \
                 signoff run signoff/fbm.toml --only lock,design,bench,mutants --out build/ci/signoff-top-function ;;

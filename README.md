@@ -1,0 +1,57 @@
+# Fribourg-FBM
+
+Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator, in IHP SG13G2 at 100 MHz. Four quarters each take a 64-bit frame stream and write every event's frame into a 128-word page of their four 1024x64 SRAMs. The top keeps a page table of events, takes region-of-interest requests that arrive late and out of order, gathers the selected rows out through one 128-bit stream and frees each page as soon as its last selected row has been read. An AXI4-Lite port on a 50 MHz clock holds the control and status registers.
+
+![Placed top level, run top place-04](runs/fbm_place.png)
+
+**Status: not signed off.** Both levels are synthesized and placed at full size. Clock trees, routing and the complete sign-off run are still to come, and every open item stands in `signoff/pending` or `tb/pending`.
+
+## Targets and results
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Core clock | 10 ns at slow, 1.08 V, 125 C | placed, worst setup slack +1.021 ns (top), +1.700 ns (quarter) | top place-04, quarter place-06 |
+| Setup margin after placement | +1.0 ns | met at both levels | top place-04, quarter place-06 |
+| Later stage margins, hold, routed timing | +0.6, +0.3, 0 ns; hold 0 at both corners | not yet measured | |
+| Spread gather rate | one row every 4 cycles | 4.0 cycles per row | bench, test=workload |
+| Single-quarter gather rate | one row every 6 cycles or better | 4.0 cycles per row | bench, test=single |
+| First word after the ROI | within 14 cycles | 12 cycles | bench, test=latency |
+| Outline | 2:1, long side horizontal | 4,142.88 x 2,071.44 um | top place-04 |
+| Channels between quarters | 30 um at most | 30.00 um | top place-04 |
+| Quarter utilization | 56% | 55.8% | quarter place-06 |
+| Quarter size | 16,000 cells planned | 12,857 placed cells at `RETURN_DEPTH` 14 | quarter place-06 |
+| Top size | 15,000 cells planned | 35,642 cells at synthesis, 42,670 placed | top place-04 |
+| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | as built, not yet routed | |
+| Static IR drop | 2% per rail, 1.0% per level | not yet measured | |
+| Layer RC correlation | 10% on capacitance, 0.3 ns on slack | not yet measured | |
+
+The bench figures come from `signoff run signoff/fbm.toml --only design,bench` on the RTL. The placement figures are at the slow corner with 5% OCV, 0.3 ns setup uncertainty and ideal clocks; `runs/README.rst` lists every run.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | Testbench with its reference model and link rule checkers |
+| `designs/` | Design descriptions of `fbm` and `fbm_quarter` for sign-off |
+| `model/` | Murphi models of the page ownership protocol |
+| `flow/` | Flow scripts, settings and constraints |
+| `signoff/` | Sign-off configurations, the specification's limits and the open items |
+| `scripts/` | The project's own checks and the test runner |
+| `doc/` | Specification (`plan.rst`), interface, design review, protocol models, integration notes |
+| `runs/` | Run table, run records and layout pictures |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, together with Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's platform in `$FLOW_HOME`. `make model` also needs Rumur (Debian package `rumur`).
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make test` | The landing checks, as CI runs them (`.ci/run`) |
+| `make quarter` | `fbm_quarter` through placement |
+| `make top` | `fbm` through placement, on the quarter's views |
+| `make model` | The Murphi models, outside CI |
+
+`build/` holds every result. Each stage reruns when the content of one of its inputs changes.
