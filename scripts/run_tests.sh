@@ -33,7 +33,7 @@ verdict() {
 }
 
 mkdir -p build/ci
-steps=${TEST_STEPS:-lock quarter-function top-function quarter-flow quarter-early top-early floorplan}
+steps=${TEST_STEPS:-lock x-after-reset quarter-function top-function quarter-flow quarter-early top-early floorplan scan-shift}
 
 for name in $steps; do
     case $name in
@@ -53,6 +53,12 @@ for name in $steps; do
         top-early)
             step top-early verdict build/ci/top-early.log \
                 make top-early ;;
+        x-after-reset)
+            step x-after-reset make check-x-rtl
+            step x-after-reset-bad-case make check-x-bad ;;
+        scan-shift)
+            step scan-shift make check-scan-quarter SCAN_STAGE=global
+            step scan-shift-bad-case make check-scan-bad SCAN_STAGE=global ;;
         floorplan)
             step floorplan make quarter-floorplan-check
             step floorplan-bad-case make quarter-floorplan-check-bad ;;
