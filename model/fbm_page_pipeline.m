@@ -139,8 +139,15 @@ begin
   return result;
 end;
 
--- An ROI waits until every quarter that it names has room for a work item, counting the item that
--- the second stage pushes in this cycle.
+-- A request enters the match only while the second stage is idle, so the match reads registered
+-- entries and needs no bypass from the decision ahead.
+function issue_ready() : boolean;
+begin
+  return !stage.valid;
+end;
+
+-- The generator queue keeps one place spare for the item that the second stage pushes, so an ROI
+-- counts that item as taken.
 function roi_space(mask : mask_t) : boolean;
 begin
   return forall q : quarter_t do
@@ -162,9 +169,14 @@ begin
   endif;
 end;
 
+function record_live(r : entry_rec_t) : boolean;
+begin
+  return exists q : quarter_t do r.slot[q].state != EMPTY endexists;
+end;
+
 function live(x : entry_t) : boolean;
 begin
-  return exists q : quarter_t do table[x].slot[q].state != EMPTY endexists;
+  return record_live(table[x]);
 end;
 
 function present(q : quarter_t; p : page_t) : boolean;
@@ -189,7 +201,7 @@ begin
       if fe_queue[q][i].kind = FE_START & fe_queue[q][i].page = p then n := n + 1; endif;
     endif;
   endfor;
-  if stage.valid & stage.kind = K_START & !stage.alloc & stage.quarter = q & stage.page = p then
+  if stage.valid & stage.kind = K_START & stage.quarter = q & stage.page = p then
     n := n + 1;
   endif;
   for x : entry_t do
@@ -344,41 +356,44 @@ end;
 ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS - 1 do
   rule "clock"
     ports_done
-    & (roi_choice != 0 -> roi_space(roi_choice - 1))
-    & (tick -> exists x : entry_t do live(x) & table[x].age < TIMEOUT endexists)
+    & (roi_choice != 0 -> issue_ready() & roi_space(roi_choice - 1))
+    & (tick -> (exists x : entry_t do live(x) & table[x].age < TIMEOUT endexists)
+               | (stage.valid & stage.kind = K_START & stage.alloc))
     & forall q : quarter_t do
         forall l : lane_t do
           (reports / power(2, LANES * q + l)) % 2 = 1 -> flight[q][l].valid
         endforall
       endforall
   ==>
-  var rd            : array [quarter_t] of array [lane_t] of boolean;
-      live_before   : array [entry_t] of boolean;
-      claimed_before: array [entry_t] of boolean;
-      expired       : array [entry_t] of boolean;
-      push_work     : array [quarter_t] of boolean;
-      push_wait     : array [quarter_t] of boolean;
-      push_page     : array [quarter_t] of page_t;
-      push_event    : array [quarter_t] of event_t;
-      old_discard   : array [quarter_t] of boolean;
-      old_index     : array [quarter_t] of entry_t;
-      frame_end     : array [quarter_t] of boolean;
-      frame_end_err : array [quarter_t] of boolean;
-      frame_end_page: array [quarter_t] of page_t;
-      pages_read    : array [quarter_t] of array [page_t] of boolean;
-      select_roi    : boolean;
-      select_frame  : boolean;
-      select_q      : quarter_t;
-      select_reclaim: boolean;
-      next          : stage_t;
-      found         : boolean;
-      hit           : entry_t;
-      start_pending : array [quarter_t] of boolean;
-      promised_before : array [quarter_t] of boolean;
-      reserve_done  : boolean;
-      issued        : boolean;
-      x             : entry_t;
-      q2            : quarter_t;
+  var rd             : array [quarter_t] of array [lane_t] of boolean;
+      view           : array [entry_t] of entry_rec_t;    -- registered entries less this edge's read clears
+      live_before    : array [entry_t] of boolean;
+      claimed_before : array [entry_t] of boolean;
+      expired        : array [entry_t] of boolean;
+      allocating     : array [entry_t] of boolean;
+      push_work      : array [quarter_t] of boolean;
+      push_wait      : array [quarter_t] of boolean;
+      push_page      : array [quarter_t] of page_t;
+      push_event     : array [quarter_t] of event_t;
+      old_discard    : array [quarter_t] of boolean;
+      old_index      : array [quarter_t] of entry_t;
+      frame_end      : array [quarter_t] of boolean;
+      frame_end_err  : array [quarter_t] of boolean;
+      frame_end_page : array [quarter_t] of page_t;
+      pages_read     : array [quarter_t] of array [page_t] of boolean;
+      start_pending  : array [quarter_t] of boolean;
+      promised_before: array [quarter_t] of boolean;
+      issue          : boolean;
+      select_roi     : boolean;
+      select_frame   : boolean;
+      select_q       : quarter_t;
+      select_reclaim : boolean;
+      next           : stage_t;
+      found          : boolean;
+      reserve_done   : boolean;
+      issued         : boolean;
+      x              : entry_t;
+      q2             : quarter_t;
   begin
     for q : quarter_t do
       for l : lane_t do
@@ -386,12 +401,14 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
       endfor;
     endfor;
 
-
     -- REGISTERED VIEW
+    issue := issue_ready();
     for y : entry_t do
+      view[y] := table[y];
       live_before[y] := live(y);
       claimed_before[y] := table[y].claimed;
       expired[y] := live(y) & table[y].age >= TIMEOUT;
+      allocating[y] := stage.valid & stage.kind = K_START & stage.alloc & stage.hit = y;
     endfor;
     for q : quarter_t do
       push_work[q] := false;
@@ -415,6 +432,9 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
     if stage.valid then
       if stage.kind = K_START | stage.kind = K_DONE then
         q2 := stage.quarter;
+      endif;
+      if stage.hit_any & stage.kind != K_DONE then
+        assert live(stage.hit) "request matches a freed entry";
       endif;
       switch stage.kind
       case K_ROI, K_RECLAIM:
@@ -486,10 +506,16 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
 
       case K_START:
         if stage.alloc then
+          -- new entry, written one edge after its match
+          x := stage.hit;
+          assert !live(x) "promised entry already in use";
+          table[x].event := stage.event;
+          table[x].age := tick ? 1 : 0;
+          set_slot(x, q2, WRITING);
+          table[x].slot[q2].page := stage.page;
           record_discard[q2] := false;
-          record_index[q2] := stage.hit;
+          record_index[q2] := x;
         else
-          assert stage.hit_any "start neither allocated nor matched";
           x := stage.hit;
           if table[x].slot[q2].state != EMPTY | table[x].claimed then
             -- DUPLICATE_FRAMES, or a start into a claimed entry
@@ -498,7 +524,7 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
             cover "duplicate frame" table[x].slot[q2].state != EMPTY;
             cover "start into a claimed entry" table[x].slot[q2].state = EMPTY;
           else
-            table[x].slot[q2].state := WRITING;
+            set_slot(x, q2, WRITING);
             table[x].slot[q2].page := stage.page;
             record_discard[q2] := false;
             record_index[q2] := x;
@@ -528,14 +554,10 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
               assert s.page = stage.page "frame end finds another page";
               set_slot(x, q2, EMPTY);
               free_page(q2, stage.page);
-            elsif s.state = EMPTY then
-              -- a release in the cycle before took the page out of the entry
-              assert free_at_end[q2][stage.page] "frame end for a page that nobody holds";
-              free_at_end[q2][stage.page] := false;
-              free_page(q2, stage.page);
-              cover "frame end right behind a release" true;
             else
-              error "frame end finds a page being read";
+              -- A release or a claim that takes the page out of the entry also sets the discard
+              -- record, and the stall keeps the frame end behind it, so an empty field is an error.
+              error "frame end finds no frame in writing";
             endif;
           endalias;
         endif;
@@ -619,6 +641,10 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
               found := true;
               set_slot(y, q, EMPTY);
             endif;
+            -- read clear seen by the match
+            if view[y].slot[q].state = READING & view[y].slot[q].page = p then
+              view[y].slot[q].state := EMPTY;
+            endif;
           endfor;
           assert found "read page held by no entry";
           free_page(q, p);
@@ -627,18 +653,15 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
     endfor;
 
     -- FIRST STAGE: SELECT
-    select_roi := roi_choice != 0;
-    assert !select_roi | roi_space(roi_choice - 1) "ROI without work space";
+    select_roi := issue & roi_choice != 0;
     select_frame := false;
     for q : quarter_t do
-      -- a quarter waits while its own start is in the second stage, which writes its frame record
-      if !select_roi & !select_frame & fe_count[q] > 0
-         & !(stage.valid & stage.kind = K_START & stage.quarter = q) then
+      if issue & !select_roi & !select_frame & fe_count[q] > 0 then
         select_frame := true;
         select_q := q;
       endif;
     endfor;
-    select_reclaim := !select_roi & !select_frame & reclaim_valid;
+    select_reclaim := issue & !select_roi & !select_frame & reclaim_valid;
 
     -- FIRST STAGE: MATCH
     undefine next;
@@ -653,8 +676,8 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
       next.event := e;
       next.mask := roi_choice - 1;    -- mask 0 is a release
       for y : entry_t do
-        if live(y) then
-          if table[y].event = e then
+        if record_live(view[y]) then
+          if view[y].event = e then
             assert !next.hit_any "two entries hold one event";
             next.hit_any := true;
             next.hit := y;
@@ -663,7 +686,9 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
         endif;
       endfor;
       cover "ROI matches as the tick expires its entry"
-        next.hit_any & tick & !claimed_before[next.hit] & table[next.hit].age + 1 = TIMEOUT;
+        next.hit_any & tick & !claimed_before[next.hit] & view[next.hit].age + 1 = TIMEOUT;
+      cover "ROI misses an entry cleared by its last read"
+        exists y : entry_t do live_before[y] & !record_live(view[y]) & table[y].event = e endexists;
       -- claim at the match edge
       if next.hit_any then table[next.hit].claimed := true; endif;
 
@@ -674,25 +699,20 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
         next.kind := K_START;
         next.event := fe_queue[select_q][0].event;
         for y : entry_t do
-          if live(y) then
-            if table[y].event = next.event then
+          if record_live(view[y]) then
+            if view[y].event = next.event then
               assert !next.hit_any "two entries hold one event";
               next.hit_any := true;
               next.hit := y;
             endif;
           endif;
         endfor;
+        cover "start misses an entry cleared by its last read"
+          exists y : entry_t do live_before[y] & !record_live(view[y]) & table[y].event = next.event endexists;
         if !next.hit_any then
           assert promise_valid[select_q] "new event without a promised entry";
-          x := promise_index[select_q];
-          assert !live(x) "promised entry already in use";
-          table[x].event := next.event;
-          table[x].claimed := false;
-          table[x].age := 0;
-          table[x].slot[select_q].state := WRITING;
-          table[x].slot[select_q].page := next.page;
           next.alloc := true;
-          next.hit := x;
+          next.hit := promise_index[select_q];
           promise_valid[select_q] := false;
         endif;
       else
@@ -710,14 +730,12 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
     elsif select_reclaim then
       next.kind := K_RECLAIM;
       x := reclaim_target;
-      if live(x) & !claimed_before[x] & expired[x] then
+      if record_live(view[x]) & !claimed_before[x] & expired[x] then
         next.hit_any := true;
         next.hit := x;
         table[x].claimed := true;
       endif;
-      cover "timeout blocked by a claim" live(x) & !next.hit_any & table[x].claimed;
     endif;
-    stage := next;
 
     -- AGE
     for y : entry_t do
@@ -742,13 +760,14 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
     endif;
 
     -- ENTRY CREDITS
-    -- one promise per cycle, to the lowest quarter without one
+    -- One promise per cycle, to the lowest quarter without one. An entry whose allocation is in the
+    -- second stage is not live yet and must be kept out.
     reserve_done := false;
     for q : quarter_t do
       if !promised_before[q] & !reserve_done then
         reserve_done := true;
         for y : entry_t do
-          if !promise_valid[q] & !live_before[y]
+          if !promise_valid[q] & !live_before[y] & !allocating[y]
              & !exists r : quarter_t do promised_before[r] & promise_index[r] = y endexists then
             promise_valid[q] := true;
             promise_index[q] := y;
@@ -785,6 +804,7 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
       endif;
     endfor;
 
+    stage := next;
     ports_done := false;
 
   end;
@@ -808,7 +828,12 @@ invariant "one entry per event"
 
 invariant "a promised entry is free"
   forall q : quarter_t do
-    promise_valid[q] -> !live(promise_index[q])
+    promise_valid[q] ->
+      !live(promise_index[q])
+      & !(stage.valid & stage.kind = K_START & stage.alloc & stage.hit = promise_index[q])
+      & forall r : quarter_t do
+          (r != q & promise_valid[r]) -> promise_index[r] != promise_index[q]
+        endforall
   endforall;
 
 -- DATA AND READS
