@@ -63,7 +63,7 @@
       "+test=resets +seed=12"
     ]
   },
-  "spec": "doc/quarter_ports.rst",
+  "spec": "doc/plan.rst",
   "model": null,
   "macros": [
     "RM_IHPSG13_1P_1024x64_c2_bm_bist"

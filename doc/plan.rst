@@ -258,7 +258,31 @@ A lane reserves a slot when it requests a word and frees it when the word's beat
 * **At 12 the lanes keep reading.** The four extra slots let a lane read the first four words of its next row during that wait. The lanes then stay near their limit of one row every 4 cycles (estimated).
 * **14 adds margin** for return credit stalls, but each step of depth costs 128 flops per quarter (two lanes of 64 bits), about 0.01 mm2 with its share of the read mux.
 
-The depth is the main lever on the quarter's size. It is planned at 12 and will be set from the cell counts at the first synthesis, as the depth within 8 to 14 that comes nearest the estimate of 16,000 cells per quarter. A depth at which ``single_cycles_per_row`` exceeds 6 is not used.
+The depth is the main lever on the quarter's size. It was planned at 12 and is set from the cell counts at the first synthesis, as the depth within 8 to 14 that comes nearest the estimate of 16,000 cells per quarter. A depth at which ``single_cycles_per_row`` exceeds 6 is not used.
+
+The first syntheses (run records synth-01 and place-06) gave these counts, without the SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RETURN_DEPTH``
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+   * - Cells at synthesis
+     - 6,674
+     - 7,492
+     - 8,096
+     - 8,680
+     - 8,716
+     - 9,398
+     - 9,613
+
+Every depth is far under the estimate, so the depth is 14, the nearest. The placed quarter then holds 12,857 cells (run place-06), and the planned size is corrected to that figure, about 0.27 mm2. The design is neither padded nor cut to meet the old estimate. The testbench's single-quarter run gives 4 cycles per row at depth 14. Unit simulations of the quarter at depths 8 and 12, which are not kept in the repository, gave the same rate, because the bank schedule and the return credits set it, not the depth.
 
 Clocks
 ------
