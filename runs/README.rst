@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is of ``fbm_quarter`` at full size, at the slow corner (1.08 V, 125 C) with 5% derates, 0.3 ns setup uncertainty and ideal clocks. Slack is in ns. Cell area is the standard-cell area, and utilization is that area over the core area less the four SRAMs. No run has reached global routing, so there is no overflow or DRC figure yet.
+Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. WNS and TNS are setup at the slow corner (1.08 V, 125 C). Up to placement the clocks are ideal and hold is at the slow corner. From the clock tree on the clocks are propagated and hold is given at the slow and the fast corner (1.32 V, -40 C). Runs named ``top`` are of ``fbm``, and the others of ``fbm_quarter``. Slack is in ns. Cell area is the standard-cell area without fill, and utilization is that area over the core area less the four SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,69 @@ Every run below is of ``fbm_quarter`` at full size, at the slow corner (1.08 V, 
      - not routed
      - not run
      - 271,859 um2 (55.8%)
+   * - cts-01
+     - First clock tree, slew repaired at both corners
+     - clock tree
+     - +1.464
+     - 0
+     - +0.069 / +0.049
+     - not routed
+     - not run
+     - 323,100 um2 (66.3%)
+   * - grt-01
+     - Layer adjustments 0.65, 0.5, 0.15
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 15,230 (probe, 3 iterations)
+     - not run
+     - 
+   * - cts-02
+     - Tie cells shared by location
+     - clock tree
+     - +1.474
+     - 0
+     - +0.030 / +0.045
+     - not routed
+     - not run
+     - 323,147 um2 (66.3%)
+   * - grt-02
+     - Metal2 adjustment 0.45
+     - global route
+     - +1.270
+     - 0
+     - -0.058 / +0.012
+     - 0
+     - not run
+     - 325,745 um2 (66.9%)
+   * - grt-03
+     - Second hold repair after antennas
+     - global route failed (GRT-0116)
+     - 
+     - 
+     - 
+     - congestion in the incremental route
+     - not run
+     - 
+   * - cts-03
+     - Hold margin 0.15 ns everywhere
+     - clock tree, stopped
+     - +0.854
+     - 0
+     - +0.139 / +0.130
+     - not routed
+     - not run
+     - 
+   * - grt-04
+     - Hold uncertainty 0.15 ns at the SRAM clock pins until detailed route
+     - global route
+     - +0.873
+     - 0
+     - -0.048 / -0.010 (SDC alone: +0.103 / +0.054)
+     - 0
+     - not run
+     - 325,488 um2 (66.8%)
    * - top place-01
      - First top placement, quarters from their placed views
      - placement
@@ -121,5 +184,8 @@ Records of the runs that decided something:
 * ``fbm_quarter_place_01.rst``: the first placement and the scan-enable budget
 * ``fbm_quarter_place_02.rst``: registers left inside the SRAMs, and the read registers at the pins
 * ``fbm_quarter_place_05.rst``: tie slew at the SRAM pins, and the spine width
+* ``fbm_quarter_cts_01.rst``: the first tree, SRAM input slew at the fast corner, and the size of the tree
+* ``fbm_quarter_grt_01.rst``: vertical overflow in the spine, tie nets, and SRAM hold after the reroute
+* ``fbm_place_01.rst``: the top's placements, the page table's long path and its retiming
 
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``).
