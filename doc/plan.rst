@@ -248,6 +248,13 @@ Both rates hold under full write load on all four frame streams, with ``go_ready
 
 **All rows in one quarter.** The write takes one bank per cycle and leaves three free. The two lanes settle one bank either side of the write (bank b+1 and bank b+3 when the write is in bank b) and then follow it around the banks, one word per cycle each. The lanes then read two words per cycle, one row every 4 cycles between them, and the return port carries one beat per cycle, which is the same rate. The bound is one row every 6 cycles, and the gap of 2 cycles per row covers stalls on return buffer space and return credits. The rate reached depends on ``RETURN_DEPTH``, as derived below.
 
+**Two lanes of one quarter.** Neither lane may hold the other's rows back. The rates above do not show this, because the return port sets them whichever lane it serves. We therefore state two bounds for a quarter that gathers alone, with ``go_ready`` held high and no frame being written in that quarter:
+
+* Consecutive beats of one row leave at most 2 cycles apart. Each lane reads one word per cycle and completes a beat every 2 cycles, and the return mux alternates between the lanes whenever both hold a complete beat. This holds also when both return buffers are full after ``go_ready`` has been low. A mux that kept serving one lane would hold a beat of the other lane's row for up to about ``RETURN_DEPTH`` cycles.
+* A 16-row ROI leaves its last beat within 14 + 6 x 16 = 110 cycles of the ROI handshake, that is, the latency bound followed by the single-quarter bound for each row. The testbench applies this after every core reset that it places inside a gather.
+
+The bank arbiter's turn between the lanes has no bound of its own. The lanes settle on different banks either side of the write, so two lanes rarely ask for one bank in one cycle, and the lane that loses such a conflict loses one cycle.
+
 Return buffer depth
 -------------------
 

@@ -44,7 +44,7 @@ for name in $steps; do
                 signoff run signoff/fbm_quarter.toml --only lock,design,bench,mutants --out build/ci/signoff-quarter-function ;;
         top-function)
             step top-function verdict build/ci/top-function.log \
-                signoff run signoff/fbm.toml --only lock,design,bench,mutants --out build/ci/signoff-top-function ;;
+                signoff run signoff/fbm.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-function ;;
         quarter-flow)
             step quarter-flow make quarter-ci ;;
         quarter-early)

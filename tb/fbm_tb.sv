@@ -50,13 +50,11 @@ module fbm_tb;
     function automatic void fail(string text);
         failures++;
         if (failures <= 25)
-            $display("FAIL %0t ns [%s] %s", $time, test_name, text);
+            $display("FAIL %0d ns [%s] %s", $time, test_name, text);
     endfunction
 
     // DESIGN
 
-    // Both resets fall at the start of power_on, so that flops with an asynchronous reset
-    // are cleared by an edge and not by the first clock.
     logic rst_n = 1;
     logic axi_rst_n = 1;
 
@@ -178,8 +176,6 @@ module fbm_tb;
 
     // RESET WINDOWS
 
-    // Each port must stay closed while its reset is low and for the two edges that the
-    // synchronizer adds after release.
     int core_edges = 0;
     int axi_edges = 0;
 
@@ -197,9 +193,9 @@ module fbm_tb;
 
     wire core_quiet = !rst_n || core_edges < 2;
 
-    // A reset that is already low when the simulation starts gives no edge, so flops with
-    // an asynchronous reset only clear at the first clock. Nothing is judged before the
-    // power-on reset has been seen by three clk edges.
+    // Both resets start high and fall in power_on, because a reset that is already low at
+    // time 0 gives no edge and flops would only clear at the first clock. Nothing is judged
+    // before the power-on reset has been seen by three clk edges.
     logic armed = 0;
     int   power_on_edges = 0;
 
@@ -214,7 +210,7 @@ module fbm_tb;
 
     // LINK RULES
 
-    int link_violations [12];
+    int link_violations [11];
 
     localparam string FsNames [4] = '{"fs0", "fs1", "fs2", "fs3"};
 
@@ -308,8 +304,6 @@ module fbm_tb;
         .violations   (link_violations[10])
     );
 
-    assign link_violations[11] = 0;
-
     // REFERENCE MODEL
 
     fbm_model model;
@@ -326,7 +320,7 @@ module fbm_tb;
         if (model != null)
             model.advance(cycle);
 
-    // Mirror of the registers that the bench sets; counters live in the model.
+    // Register mirror
     logic [31:0] mirror_control = 32'h1;
     logic [31:0] mirror_prescale = 32'h3f;
     logic [31:0] mirror_timeout = 32'h32;
@@ -491,7 +485,6 @@ module fbm_tb;
     int        roi_time [int];
     int        roi_tags = 0;
     int        roi_sent = 0;
-    int        rows_asked = 0;
 
     function automatic int roi_push(int event_number, logic [3:0] quarter_mask, logic [15:0] row_mask,
                                     int not_before = 0);
@@ -507,7 +500,6 @@ module fbm_tb;
         while (position > 0 && roi_plan[position - 1].not_before > not_before)
             position--;
         roi_plan.insert(position, plan);
-        rows_asked += $countones(quarter_mask) * $countones(row_mask);
         return plan.tag;
     endfunction
 
@@ -550,6 +542,35 @@ module fbm_tb;
     int first_beat_cycle [int];
     int go_idle_cycles = 0;
 
+    // Row timing
+    int row_begin [int];
+    int row_previous [int];
+    int widest_gap = 0;
+    int widest_span = 0;
+
+    function automatic void clear_row_timing();
+        row_begin.delete();
+        row_previous.delete();
+        widest_gap = 0;
+        widest_span = 0;
+    endfunction
+
+    function automatic void track_beat();
+        int key;
+        key = (int'(go_event) << 6) | (int'(go_quarter) << 4) | int'(go_row);
+        if (go_beat == 0)
+            row_begin[key] = cycle;
+        else if (row_previous.exists(key)) begin
+            int gap;
+            gap = cycle - row_previous[key];
+            if (gap > widest_gap)
+                widest_gap = gap;
+        end
+        row_previous[key] = cycle;
+        if (go_beat == 3 && row_begin.exists(key) && cycle - row_begin[key] > widest_span)
+            widest_span = cycle - row_begin[key];
+    endfunction
+
     always @(posedge clk) begin
         if (armed && go_valid === 1'b1 && go_ready) begin
             note_c note;
@@ -567,6 +588,7 @@ module fbm_tb;
             end
             if (!first_beat_cycle.exists(go_event))
                 first_beat_cycle[go_event] = cycle;
+            track_beat();
         end
         if (go_valid !== 1'b1 || !armed)
             go_idle_cycles++;
@@ -791,8 +813,7 @@ module fbm_tb;
         model.push(note);
     endfunction
 
-    // Applies an accepted write to the mirror and the model. Counters are written only
-    // while nothing is counted, so the model's count is exact.
+    // Counters are written only while nothing is counted, so the model's count is exact.
     function automatic void apply_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes);
         logic [31:0] mask;
         int word;
@@ -855,7 +876,7 @@ module fbm_tb;
         expect_register(AddrTimeout, mirror_timeout, what);
     endtask
 
-    // Counters against the model, read while nothing is counted.
+    // Counters against the model
     task automatic check_counters(input string what = "");
         logic [31:0] value [CounterTotal];
         for (int k = 0; k < CounterTotal; k++) begin
@@ -864,12 +885,28 @@ module fbm_tb;
                 fail($sformatf("%s reads %0d, model gives %0d..%0d %s", counter_name(k), value[k],
                                model.low[k], model.high[k], what));
         end
-        if (model.either_dropped > 0 &&
+        if (model.either_dropped > 0 && model.either_released == 0 &&
             (value[CountDropped] - model.low[CountDropped]) + (value[CountUnmatched] - model.low[CountUnmatched])
                 != model.either_dropped)
             fail($sformatf("ROI_DROPPED plus ROI_UNMATCHED is %0d, model gives %0d %s",
                            value[CountDropped] + value[CountUnmatched],
                            model.low[CountDropped] + model.low[CountUnmatched] + model.either_dropped, what));
+        if (model.either_released > 0) begin
+            longint released;
+            longint taken_by_timeout;
+            longint timed_out;
+            released = value[CountReleases] - model.low[CountReleases];
+            taken_by_timeout = model.either_released - released;
+            timed_out = value[CountTimeouts] - model.low[CountTimeouts];
+            if ((value[CountDropped] - model.low[CountDropped]) + (value[CountUnmatched] - model.low[CountUnmatched]) +
+                    released != model.either_dropped + model.either_released)
+                fail($sformatf("%0d releases met the timeout, and ROI_RELEASES, ROI_DROPPED and ROI_UNMATCHED do not take exactly one outcome each %s",
+                               model.either_released, what));
+            if (timed_out < taken_by_timeout || timed_out > taken_by_timeout + model.loose_timeouts)
+                fail($sformatf("TIMEOUTS reads %0d, and %0d releases lost to the timeout give %0d..%0d %s", value[CountTimeouts],
+                               taken_by_timeout, model.low[CountTimeouts] + taken_by_timeout,
+                               model.low[CountTimeouts] + taken_by_timeout + model.loose_timeouts, what));
+        end
         $display("counters %s: frames %0d errors %0d duplicates %0d claims %0d releases %0d dropped %0d unmatched %0d missed %0d timeouts %0d rows %0d",
                  what, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8], value[9]);
     endtask
@@ -921,8 +958,8 @@ module fbm_tb;
         end while (busy);
     endtask
 
-    // Waits until no traffic is left and the model has judged all of it. An entry inside
-    // its timeout window is waited out, so that the table reads the same at both ends.
+    // An entry inside its timeout window is waited out, so that the table reads the same
+    // at both ends.
     task automatic wait_quiet(int idle_cycles = 48);
         int idle;
         bit pending;
@@ -972,8 +1009,7 @@ module fbm_tb;
         return 256 + (seed * 4099) % 30000;
     endfunction
 
-    // Takes the events that are ready, in order, and asks for their rows while fewer than
-    // threshold rows are claimed and not yet out.
+    // ROI planner
     int   turn = 0;
     int   rows_claimed = 0;
 
@@ -1020,21 +1056,14 @@ module fbm_tb;
         end
     endtask
 
-    function automatic bit gaps_free(string what);
-        bit clean;
-        clean = 1;
+    function automatic void check_gaps(string what);
         for (int q = 0; q < 4; q++)
-            if (ready_gaps[q] != 0) begin
+            if (ready_gaps[q] != 0)
                 fail($sformatf("fs%0d_ready was low for %0d cycles between frames %s", q, ready_gaps[q], what));
-                clean = 0;
-            end
-        return clean;
     endfunction
 
     // RUN: WORKLOAD
 
-    // Full write load on all four streams. ROIs over all quarters, then one quarter each in
-    // turn, then quarters 0 and 1, with the output kept busy throughout the window.
     task automatic run_workload();
         int base;
         int window_start;
@@ -1051,7 +1080,6 @@ module fbm_tb;
         while (ready_events.size() < 8)
             @(posedge clk);
 
-        phase_start = cycle;
         serve_rois(0, cycle + 200, 48);
         window_start = cycle;
         window_beats = beats_out;
@@ -1079,12 +1107,34 @@ module fbm_tb;
         while (frame_plan[0].size() > 0 || frame_loaded[0] || frame_loaded[3] || ready_events.size() > 0)
             release_ready(cycle + 1);
         wait_quiet();
-        void'(gaps_free("under full load"));
+        check_gaps("under full load");
         check_counters("after the workload");
         check_table("after the workload");
     endtask
 
     // RUN: SINGLE QUARTER
+
+    // With no frame written in the quarter, each lane completes a beat every two cycles and
+    // the return port alternates between the lanes, so beats of one row leave two cycles
+    // apart. The ROIs wait behind go_ready held low, which fills both return buffers first.
+    task automatic lanes_compete(input int first, input int quarter);
+        for (int k = 0; k < 3; k++)
+            plan_frame(quarter, first + k);
+        wait_frames();
+        wait_quiet(20);
+        clear_row_timing();
+        go_ready_percent = 0;
+        for (int k = 0; k < 3; k++)
+            void'(roi_push(first + k, 4'b0001 << quarter, 16'hffff, cycle));
+        wait_cycles(40);
+        go_ready_percent = 100;
+        wait_quiet(20);
+        $display("quarter %0d, lanes competing: beats of one row at most %0d cycles apart, a row within %0d cycles",
+                 quarter, widest_gap, widest_span);
+        if (widest_gap > 2)
+            fail($sformatf("quarter %0d: beats of one row %0d cycles apart with both lanes holding beats, 2 at most",
+                           quarter, widest_gap));
+    endtask
 
     task automatic run_single();
         int base;
@@ -1115,7 +1165,11 @@ module fbm_tb;
         while (frame_plan[0].size() > 0 || frame_loaded[0] || ready_events.size() > 0)
             release_ready(cycle + 1);
         wait_quiet();
-        void'(gaps_free("under full load"));
+        check_gaps("under full load");
+
+        // Both lanes of each quarter in turn compete for its return port
+        for (int q = 0; q < 4; q++)
+            lanes_compete(base + 500 + 8 * q, q);
         check_counters("after the single-quarter run");
         check_table("after the single-quarter run");
     endtask
@@ -1161,8 +1215,7 @@ module fbm_tb;
             end
         $display("FIGURE first_word_cycles %0d", worst);
 
-        // Rows 0 to 3 in all four quarters read in step, so all four quarters report the
-        // last read of a row for one entry in one cycle.
+        // Four quarters report rd_ for one entry in one cycle
         for (int k = 0; k < 4; k++)
             plan_event(base + 100 + k);
         wait_frames();
@@ -1175,8 +1228,27 @@ module fbm_tb;
                 fail($sformatf("STATUS shows %0d rows outstanding after ROI %0d with rows 000f", status[17:8], k));
         end
 
-        // With go_ready low the reads stall in the return buffers, so most rows stay
-        // outstanding.
+        // lost_read_report: quarters start one event in one cycle, and a one-row ROI makes
+        // their last row reads coincide
+        for (int k = 0; k < 4; k++) begin
+            int event_number;
+            int start;
+            event_number = base + 120 + k;
+            start = cycle + 10;
+            for (int q = 0; q < ((k < 2) ? 2 : 4); q++)
+                plan_frame(q, event_number, 127, 128, start);
+            wait_frames();
+            if (start_of[event_number * 4] != start_of[event_number * 4 + 1])
+                fail($sformatf("event %0d started %0d cycles apart in quarters 0 and 1, together wanted", event_number,
+                               start_of[event_number * 4 + 1] - start_of[event_number * 4]));
+            wait_cycles(40);
+            void'(roi_push(event_number, (k < 2) ? 4'b0011 : 4'b1111, 16'h0001 << (5 * k), cycle));
+            wait_quiet(24);
+            expect_register(AddrStatus, 0, $sformatf("after the one-row ROI for event %0d", event_number));
+            expect_register(AddrFreePages, 32'h2020_2020, $sformatf("after the one-row ROI for event %0d", event_number));
+        end
+
+        // Rows held back by go_ready
         plan_event(base + 110);
         wait_frames();
         wait_cycles(40);
@@ -1219,7 +1291,7 @@ module fbm_tb;
             end
         end
         wait_quiet();
-        void'(gaps_free("with one-quarter ROIs"));
+        check_gaps("with one-quarter ROIs");
         check_counters("after 100 us of one-quarter ROIs");
         check_table("after 100 us of one-quarter ROIs");
         expect_register(AddrFreePages, 32'h2020_2020, "after 100 us of one-quarter ROIs");
@@ -1243,8 +1315,7 @@ module fbm_tb;
             plan_frame(3, base + k, 127, 128, (k == 0) ? cycle + 300 : 0);
         end
 
-        // Early ROIs land before quarter 3 starts the event, the others while its frame is
-        // written or after it has ended.
+        // Early, in-progress and late ROIs
         for (int k = 0; k < events; k++)
             waiting.push_back(base + k);
         early = 0;
@@ -1302,21 +1373,25 @@ module fbm_tb;
         wait_quiet();
         check_table("with 31 entries in use");
 
-        for (int spacing = 0; spacing <= 5; spacing++) begin
+        // Quarter 1 also goes first, so that the last entry goes to its credit and quarter 0
+        // must wait.
+        for (int trial = 0; trial < 8; trial++) begin
             int first [4];
             int started;
             int start;
+            int spacing;
+            spacing = (trial < 6) ? trial : (trial == 6) ? -8 : -20;
             for (int k = 0; k < 4; k++)
-                first[k] = base + 200 + 10 * spacing + k;
+                first[k] = base + 200 + 10 * trial + k;
             reg_read(AddrStatus, status);
             if (status[5:0] != 31)
                 fail($sformatf("STATUS shows %0d entries before spacing %0d, 31 expected", status[5:0], spacing));
             start = cycle + 4;
-            plan_frame(0, first[0], 127, 128, start);
+            plan_frame(0, first[0], 127, 128, (spacing < 0) ? start - spacing : start);
             plan_frame(0, first[2]);
-            plan_frame(1, first[1], 127, 128, start + spacing);
+            plan_frame(1, first[1], 127, 128, (spacing < 0) ? start : start + spacing);
             plan_frame(1, first[3]);
-            while (!start_of.exists(first[1] * 4 + 1))
+            while (!start_of.exists(first[0] * 4) || !start_of.exists(first[1] * 4 + 1))
                 @(posedge clk);
             $display("spacing %0d: events %0d and %0d started %0d cycles apart", spacing, first[0], first[1],
                      start_of[first[1] * 4 + 1] - start_of[first[0] * 4]);
@@ -1332,10 +1407,10 @@ module fbm_tb;
             wait_frames();
             for (int k = 0; k < 4; k++)
                 void'(roi_push(first[k], 4'b0001 << (k % 2), 16'hffff, cycle + 20));
-            plan_frame(2, base + 100 + 2 * spacing);
-            plan_frame(3, base + 101 + 2 * spacing);
-            fill.push_back(base + 100 + 2 * spacing);
-            fill.push_back(base + 101 + 2 * spacing);
+            plan_frame(2, base + 100 + 2 * trial);
+            plan_frame(3, base + 101 + 2 * trial);
+            fill.push_back(base + 100 + 2 * trial);
+            fill.push_back(base + 101 + 2 * trial);
             wait_frames();
             wait_quiet();
             check_table($sformatf("after spacing %0d", spacing));
@@ -1344,6 +1419,19 @@ module fbm_tb;
         while (fill.size() > 0)
             void'(roi_push(fill.pop_front(), 0, 0, cycle));
         wait_quiet();
+
+        // Every page of every quarter written, held and read
+        for (int k = 0; k < 31; k++)
+            plan_event(base + 400 + k);
+        wait_frames();
+        wait_cycles(40);
+        check_table("with 31 events in every quarter");
+        expect_register(AddrStatus, 31, "with 31 events in every quarter");
+        for (int k = 0; k < 31; k++)
+            void'(roi_push(base + 400 + k, 4'b1111, 16'h0001 << (k % 16), cycle));
+        wait_quiet();
+        expect_register(AddrFreePages, 32'h2020_2020, "after reading every page");
+        expect_register(AddrStatus, 0, "after reading every page");
         reg_write(AddrControl, 1);
         check_counters("after the credit run");
         check_table("after the credit run");
@@ -1354,25 +1442,34 @@ module fbm_tb;
     task automatic run_age();
         int base;
         int offsets [$];
-        int planned [$];
         int waiting [$];
         int age_of [int];
-        int claim_tag;
+        bit release_of [int];
         base = event_base();
         power_on();
 
         // PRESCALE 15 and TIMEOUT 10 reclaim an entry 145 to 160 cycles after it was made,
-        // so the ROIs sweep that window and a little either side.
+        // so claims and releases sweep that window and a little either side.
         set_timeout(1, 15, 10);
         offsets = '{120, 125, 180, 190};
         for (int k = 133; k <= 172; k++)
             offsets.push_back(k);
-        offsets.shuffle();
+        for (int k = 133; k <= 172; k++)
+            offsets.push_back(1000 + k);
+        for (int k = offsets.size() - 1; k > 0; k--) begin
+            int other;
+            int kept;
+            other = random_range(0, k);
+            kept = offsets[k];
+            offsets[k] = offsets[other];
+            offsets[other] = kept;
+        end
         for (int k = 0; k < offsets.size(); k++) begin
             int event_number;
             event_number = base + k;
             plan_frame(k % 4, event_number, 127, 128, (k < 4) ? cycle + 32 * k + 4 : 0);
-            age_of[event_number] = offsets[k];
+            age_of[event_number] = offsets[k] % 1000;
+            release_of[event_number] = offsets[k] >= 1000;
             waiting.push_back(event_number);
         end
 
@@ -1396,8 +1493,12 @@ module fbm_tb;
                 event_number = waiting[k];
                 quarter = (event_number - base) % 4;
                 if (start_of.exists(event_number * 4 + quarter)) begin
-                    void'(roi_push(event_number, 4'b0001 << quarter, rows_with(4),
-                                   start_of[event_number * 4 + quarter] + age_of[event_number]));
+                    if (release_of[event_number])
+                        void'(roi_push(event_number, 4'b0000, 16'h0000,
+                                       start_of[event_number * 4 + quarter] + age_of[event_number]));
+                    else
+                        void'(roi_push(event_number, 4'b0001 << quarter, rows_with(4),
+                                       start_of[event_number * 4 + quarter] + age_of[event_number]));
                     waiting.delete(k);
                     break;
                 end
@@ -1410,7 +1511,7 @@ module fbm_tb;
         check_counters("after the age sweep");
         check_table("after the age sweep");
 
-        // Timeouts, releases before and after them, and repeated ROIs.
+        // Timeouts, releases and repeated ROIs
         for (int k = 0; k < 12; k++)
             plan_event(base + 100 + k);
         for (int k = 0; k < 12; k++) begin
@@ -1423,7 +1524,7 @@ module fbm_tb;
                 1: void'(roi_push(event_number, 0, 16'hffff, start_of[event_number * 4] + 60));
                 2: void'(roi_push(event_number, 4'b1111, 0, start_of[event_number * 4] + 400));
                 default: begin
-                    claim_tag = roi_push(event_number, 4'b1111, 16'h0f0f, start_of[event_number * 4] + 60);
+                    void'(roi_push(event_number, 4'b1111, 16'h0f0f, start_of[event_number * 4] + 60));
                     void'(roi_push(event_number, 4'b0110, 16'h0001, start_of[event_number * 4] + 65));
                     void'(roi_push(event_number, 0, 0, start_of[event_number * 4] + 95));
                 end
@@ -1435,20 +1536,63 @@ module fbm_tb;
         check_counters("after timeouts and releases");
         check_table("after timeouts and releases");
 
-        // With TIMEOUT_ENABLE at 0 nothing is reclaimed.
+        // Timeout disabled. Event 204 is claimed and served, its entry is freed, and a
+        // later frame of it in quarter 2 opens a new entry that only a release frees.
         reg_write(AddrControl, 0);
         for (int k = 0; k < 4; k++)
             plan_event(base + 200 + k);
+        plan_event(base + 204, 4'b0011);
+        wait_frames();
+        void'(roi_push(base + 204, 4'b0001, 16'h0101, cycle));
+        wait_quiet();
+        plan_frame(2, base + 204);
         wait_frames();
         wait_cycles(600);
         wait_quiet();
         check_table("with the timeout disabled");
-        for (int k = 0; k < 4; k++)
+        expect_register(AddrStatus, 32'h5, "with the timeout disabled");
+        expect_register(AddrFreePages, 32'h1c1b_1c1c, "with the timeout disabled");
+        for (int k = 0; k <= 4; k++)
             void'(roi_push(base + 200 + k, 4'b0000, 16'hffff, cycle));
         wait_quiet();
         reg_write(AddrControl, 1);
         check_counters("after the disabled timeout");
         check_table("after the disabled timeout");
+
+        // no_match_bypass: a release while quarter 0 writes the event, and quarter 1's start
+        // of the same event 0 to 3 cycles later
+        for (int spacing = 0; spacing < 4; spacing++) begin
+            int event_number;
+            int release_at;
+            int tag;
+            event_number = base + 250 + spacing;
+            plan_frame(0, event_number);
+            while (!start_of.exists(event_number * 4))
+                @(posedge clk);
+            release_at = start_of[event_number * 4] + 40;
+            tag = roi_push(event_number, 4'b0000, 16'h0000, release_at);
+            plan_frame(1, event_number, 127, 128, release_at + spacing);
+            wait_frames();
+            $display("release and quarter 1 start of event %0d: %0d cycles apart", event_number,
+                     start_of[event_number * 4 + 1] - roi_time[tag]);
+            wait_cycles(200);
+        end
+        wait_quiet();
+        check_counters("after releases that meet a start");
+        check_table("after releases that meet a start");
+
+        // A lagging quarter's frame after a short claim has been served and freed opens a new
+        // entry, which the timeout reclaims
+        plan_event(base + 260, 4'b0111);
+        wait_frames();
+        void'(roi_push(base + 260, 4'b0111, 16'h0010, cycle));
+        wait_cycles(100);
+        plan_frame(3, base + 260);
+        wait_frames();
+        check_table("with a lagging frame after its claim");
+        wait_quiet();
+        check_counters("after a lagging frame after its claim");
+        check_table("after a lagging frame after its claim");
 
         // The reset values reclaim an unclaimed entry 31.4 to 32.0 us after it was made.
         set_timeout(1, 63, 50);
@@ -1474,6 +1618,20 @@ module fbm_tb;
         events = 32;
         follow = '{1, 20, 200, 20};
         power_on();
+
+        // A release for an entry that is still reading quarter 3, sent after the rows of an
+        // earlier claim in quarter 3 have been read. Event 200 is the first event after reset.
+        plan_frame(0, base + 200);
+        plan_frame(3, base + 200, 127, 128, cycle + 20);
+        plan_event(base + 201, 4'b1001);
+        wait_frames();
+        wait_cycles(40);
+        void'(roi_push(base + 201, 4'b1000, 16'hffff, cycle));
+        void'(roi_push(base + 200, 4'b1000, 16'hffff, cycle));
+        void'(roi_push(base + 200, 4'b0000, 16'h0000, cycle + 100));
+        wait_quiet();
+        check_counters("after a release behind another quarter 3 claim");
+
         for (int k = 0; k < events; k++)
             plan_event(base + k);
         go_ready_percent = 70;
@@ -1506,6 +1664,31 @@ module fbm_tb;
         wait_quiet();
         check_counters("after releases that follow claims");
         check_table("after releases that follow claims");
+
+        // claim_after_match: a claim while quarter 0 writes the event, and a release in the
+        // next cycle
+        for (int k = 0; k < 4; k++) begin
+            int event_number;
+            int claim_tag;
+            int release_tag;
+            event_number = base + 100 + k;
+            plan_event(event_number, 4'b1110);
+            wait_frames();
+            plan_frame(0, event_number);
+            while (!start_of.exists(event_number * 4))
+                @(posedge clk);
+            claim_tag = roi_push(event_number, (k % 2) ? 4'b0001 : 4'b1111, rows_with(4), start_of[event_number * 4] + 30);
+            release_tag = roi_push(event_number, 4'b0000, 16'h0000, start_of[event_number * 4] + 30);
+            while (!roi_time.exists(release_tag))
+                @(posedge clk);
+            if (roi_time[release_tag] != roi_time[claim_tag] + 1)
+                fail($sformatf("release of event %0d taken %0d cycles after its claim, 1 wanted", event_number,
+                               roi_time[release_tag] - roi_time[claim_tag]));
+            wait_frames();
+        end
+        wait_quiet();
+        check_counters("after releases one cycle after a claim");
+        check_table("after releases one cycle after a claim");
     endtask
 
     // RUN: FRAMING ERRORS AND REPEATED EVENTS
@@ -1513,7 +1696,6 @@ module fbm_tb;
     task automatic run_framing();
         int base;
         int events;
-        int plans [4][$];
         base = event_base();
         events = 24;
         power_on();
@@ -1525,8 +1707,9 @@ module fbm_tb;
                 event_number = base + k;
                 kind = random_range(0, 9);
                 if (kind == 0) begin
-                    plan_frame(q, event_number, random_range(0, 126), 0);
-                    frame_plan[q][frame_plan[q].size() - 1].beats = frame_plan[q][frame_plan[q].size() - 1].last_at + 1;
+                    int last_at;
+                    last_at = random_range(0, 126);
+                    plan_frame(q, event_number, last_at, last_at + 1);
                     if (random_range(0, 1))
                         plan_frame(q, event_number);
                 end else if (kind == 1) begin
@@ -1534,7 +1717,7 @@ module fbm_tb;
                     extra = random_range(1, 40);
                     plan_frame(q, event_number, 127 + extra, 128 + extra);
                 end else if (kind == 2 && k > 0) begin
-                    // The numbering restarts: the previous event comes again after this one.
+                    // Restarted numbering
                     plan_frame(q, event_number);
                     plan_frame(q, event_number - 1);
                 end else
@@ -1558,6 +1741,82 @@ module fbm_tb;
         check_counters("after framing errors");
         check_table("after framing errors");
         expect_register(AddrFreePages, 32'h2020_2020, "after framing errors");
+
+        // Claims that wait for a frame which then ends in error
+        for (int k = 0; k < 8; k++) begin
+            int event_number;
+            int last_at;
+            logic [3:0] quarters;
+            logic [15:0] rows;
+            event_number = base + 100 + k;
+            for (int q = 1; q < 4; q++)
+                plan_frame(q, event_number);
+            wait_frames();
+            if (k % 2 == 0) begin
+                last_at = random_range(60, 126);
+                plan_frame(0, event_number, last_at, last_at + 1);
+            end else
+                plan_frame(0, event_number, 127 + 8 * k, 128 + 8 * k);
+            while (!start_of.exists(event_number * 4))
+                @(posedge clk);
+            quarters = (k < 4) ? 4'b0001 : 4'b0001 | 4'(random_word());
+            rows = rows_with(random_range(1, 15));
+            if (k % 4 < 2)
+                rows[8] = 0;
+            void'(roi_push(event_number, quarters, rows, start_of[event_number * 4] + 24));
+            wait_frames();
+            wait_quiet(32);
+            if (k < 2)
+                void'(roi_push(event_number, 0, 0, cycle));
+        end
+        wait_quiet();
+        check_counters("after claims that met a framing error");
+        check_table("after claims that met a framing error");
+
+        // A frame into a claimed entry counts as a duplicate only while the page of its
+        // quarter is held, here by go_ready held low
+        plan_event(base + 120, 4'b0011);
+        wait_frames();
+        wait_cycles(40);
+        go_ready_percent = 0;
+        void'(roi_push(base + 120, 4'b0011, 16'hffff, cycle));
+        wait_cycles(40);
+        plan_frame(0, base + 120);
+        wait_frames();
+        go_ready_percent = 100;
+        wait_quiet();
+
+        // Quarter 1 holds the entry with a frame in progress while quarter 0's rows are read
+        // and its page freed. A new frame of the event in quarter 0 is then no duplicate.
+        plan_frame(0, base + 121);
+        wait_frames();
+        plan_frame(1, base + 121, 127, 128, cycle + 20);
+        while (!start_of.exists((base + 121) * 4 + 1))
+            @(posedge clk);
+        void'(roi_push(base + 121, 4'b0011, 16'h0081, start_of[(base + 121) * 4 + 1] + 20));
+        plan_frame(0, base + 121, 127, 128, start_of[(base + 121) * 4 + 1] + 80);
+        wait_frames();
+        wait_quiet();
+        check_counters("after frames into claimed entries");
+        check_table("after frames into claimed entries");
+
+        // no_start_stall: a frame with last on beat 0 into a new event, and the next frame
+        // of the same quarter as soon as it can start
+        for (int q = 0; q < 4; q++) begin
+            plan_frame(q, base + 130 + 2 * q, 0, 1);
+            plan_frame(q, (q % 2) ? base + 130 + 2 * q : base + 131 + 2 * q);
+        end
+        wait_frames();
+        wait_cycles(40);
+        for (int q = 0; q < 4; q++) begin
+            void'(roi_push(base + 130 + 2 * q + (q % 2 ? 0 : 1), 4'b1111, 16'h8001, cycle));
+            if (q % 2 == 0)
+                void'(roi_push(base + 130 + 2 * q, 4'b1111, 16'hffff, cycle));
+        end
+        wait_quiet();
+        check_counters("after one-beat frames");
+        check_table("after one-beat frames");
+        expect_register(AddrFreePages, 32'h2020_2020, "after one-beat frames");
     endtask
 
     // RUN: RANDOM MIX WITH BACKPRESSURE
@@ -1676,7 +1935,7 @@ module fbm_tb;
             reg_write(address, (word == 1) ? 32'h1 : (word == 2) ? 32'h3f : (word == 3) ? 32'h32 : 32'h0);
         end
 
-        // Unmapped addresses and the ignored low address bits
+        // Unmapped addresses and address bits 1:0
         for (int k = 0; k < 8; k++) begin
             reg_read(unmapped[k], value);
             reg_write(unmapped[k], 32'hdead_beef);
@@ -1689,7 +1948,7 @@ module fbm_tb;
         reg_write(AddrPrescale | 12'h3, 32'h0000_1234);
         check_settings("after a write with address bits 1:0 set");
 
-        // A write and a read waiting in the same cycle: the write goes first.
+        // Write and read waiting together
         begin
             axi_result_t write_result;
             axi_result_t read_result;
@@ -1788,8 +2047,7 @@ module fbm_tb;
         wait_cycles(30);
     endtask
 
-    // A reset is held low for exactly `length` cycles of its own clock, so the shortest
-    // pulses are the specification's minimum lengths.
+    // A reset is held low for exactly `length` cycles of its own clock.
     task automatic pulse_core_reset(input int length, input int offset_ps = 1000);
         #(offset_ps * 1ps);
         rst_n = 0;
@@ -1804,7 +2062,7 @@ module fbm_tb;
         axi_rst_n = 1;
     endtask
 
-    // Frames, ROIs and AXI reads running together, so that a reset meets all of them.
+    // Background traffic
     bit traffic_on = 0;
 
     task automatic start_traffic(input int base, input int events);
@@ -1856,8 +2114,7 @@ module fbm_tb;
         check_table({what, ", after new traffic"});
     endtask
 
-    // One access with a reset swept across it: the reset edge comes `offset` clk edges
-    // after the access is offered.
+    // The reset edge comes `offset` clk edges after the access is offered.
     task automatic sweep_one(input bit core, input bit write, input int offset, input int earlier);
         axi_result_t result;
         bit finished;
@@ -1926,7 +2183,7 @@ module fbm_tb;
                 apply_write(AddrPrescale, written, 4'hf);
         end
 
-        // The first access after the reset reads the swept register.
+        // First access after the reset
         reg_read(AddrPrescale, value);
         if (!core && write && accepted_before && result.response_cycle < 0 && value == written)
             apply_write(AddrPrescale, written, 4'hf);
@@ -1934,7 +2191,7 @@ module fbm_tb;
             fail($sformatf("%s reset at offset %0d during a %s: PRESCALE reads %h, %h expected", which,
                            offset, access, value, mirror_prescale));
 
-        // A write or an event replayed later would now show.
+        // Replay check
         reg_write(AddrPrescale, 32'h0000_0055);
         roi_unmatched();
         wait_cycles(40);
@@ -1943,6 +2200,35 @@ module fbm_tb;
         expect_register(AddrCounters + 12'(4 * CountUnmatched), counter_value,
                         $sformatf("after a %s reset at offset %0d", which, offset));
         check_settings($sformatf("after a %s reset at offset %0d", which, offset));
+    endtask
+
+    // With nothing else running, the first word leaves within the latency bound and the
+    // rows at the single-quarter rate or better.
+    task automatic gather_after_reset(input int event_number, input int offset);
+        int tag;
+        int rows_before;
+        int limit;
+        plan_frame(0, event_number);
+        wait_frames();
+        wait_cycles(20);
+        clear_row_timing();
+        rows_before = rows_out;
+        tag = roi_push(event_number, 4'b0001, 16'hffff, cycle);
+        while (!roi_time.exists(tag))
+            @(posedge clk);
+        limit = roi_time[tag] + 14 + 6 * 16;
+        while (rows_out < rows_before + 16 && cycle <= limit)
+            @(posedge clk);
+        if (!first_beat_cycle.exists(event_number) || first_beat_cycle[event_number] > roi_time[tag] + 14)
+            fail($sformatf("gather after a reset at offset %0d: no first word within 14 cycles", offset));
+        if (rows_out < rows_before + 16)
+            fail($sformatf("gather after a reset at offset %0d: %0d of 16 rows within %0d cycles", offset,
+                           rows_out - rows_before, limit - roi_time[tag]));
+        if (widest_gap > 2)
+            fail($sformatf("gather after a reset at offset %0d: beats of one row %0d cycles apart, 2 at most", offset,
+                           widest_gap));
+        wait_quiet(24);
+        check_table($sformatf("after a gather that followed a reset at offset %0d", offset));
     endtask
 
     task automatic run_resets();
@@ -1954,7 +2240,7 @@ module fbm_tb;
         power_on();
         reg_write(AddrTimeout, 32'h2a);
 
-        // Core reset alone in mid-traffic, at its minimum length, with an access at once after.
+        // Core reset alone in traffic
         start_traffic(base, 16);
         wait_cycles(random_range(700, 900));
         pulse_core_reset(4, random_range(100, 9900));
@@ -1966,7 +2252,7 @@ module fbm_tb;
         stop_traffic();
         check_after_reset("after a core reset in traffic", base + 60);
 
-        // AXI reset alone in mid-traffic: the core goes on, and the register file keeps its values.
+        // AXI reset alone in traffic
         reg_write(AddrTimeout, 32'h2b);
         start_traffic(base + 100, 16);
         wait_cycles(random_range(700, 900));
@@ -1975,7 +2261,7 @@ module fbm_tb;
         stop_traffic();
         check_after_reset("after an AXI reset in traffic", base + 160);
 
-        // Both resets together at their minimum lengths, in either order of release.
+        // Both resets, either order of release
         for (int order = 0; order < 3; order++) begin
             reg_write(AddrTimeout, 32'h2c);
             start_traffic(base + 200 + 100 * order, 12);
@@ -1990,7 +2276,7 @@ module fbm_tb;
             check_after_reset($sformatf("after both resets, order %0d", order), base + 260 + 100 * order);
         end
 
-        // Random start states: random traffic and random reset edges and lengths.
+        // Random start states
         for (int trial = 0; trial < 3; trial++) begin
             int which;
             which = random_range(1, 3);
@@ -2007,7 +2293,29 @@ module fbm_tb;
             check_after_reset($sformatf("after random reset %0d", trial), base + 660 + 100 * trial);
         end
 
-        // Each reset swept across every clk cycle of a write and of a read.
+        // Core reset in a gather. The reset steps one cycle at a time through the row reads of
+        // quarter 0, and a full gather of that quarter follows each reset.
+        for (int offset = 0; offset < 40; offset++) begin
+            int event_number;
+            int tag;
+            event_number = base + 1000 + 2 * offset;
+            plan_frame(0, event_number);
+            wait_frames();
+            wait_cycles(20);
+            tag = roi_push(event_number, 4'b0001, 16'hffff, cycle);
+            while (!roi_time.exists(tag))
+                @(posedge clk);
+            wait_cycles(offset);
+            pulse_core_reset(4);
+            roi_plan.delete();
+            forget_frames();
+            wait_cycles(12);
+            gather_after_reset(event_number + 1, offset);
+        end
+        check_settings("after resets in a gather");
+        check_counters("after resets in a gather");
+
+        // Reset edge swept across an access
         reset_names = '{"AXI", "core"};
         access_names = '{"read", "write"};
         for (int kind = 0; kind < 4; kind++) begin
@@ -2035,7 +2343,7 @@ module fbm_tb;
         case (test_name)
             "workload":  watchdog_cycles = 20000;
             "leak":      watchdog_cycles = 20000;
-            "resets":    watchdog_cycles = 80000;
+            "resets":    watchdog_cycles = 100000;
             "registers": watchdog_cycles = 60000;
             default:     watchdog_cycles = 40000;
         endcase
@@ -2063,7 +2371,7 @@ module fbm_tb;
         int total;
         model.flush(cycle);
         violations = 0;
-        for (int k = 0; k < 12; k++)
+        for (int k = 0; k < 11; k++)
             violations += link_violations[k];
         total = failures + model.errors + violations;
         $display("summary %s seed %0d: %0d cycles, frames %0d/%0d/%0d/%0d, ROIs %0d, beats %0d checked, rows %0d, core resets %0d",
