@@ -1,0 +1,87 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench (``tb/fbm_tb.sv``), which the sign-off command builds with Verilator and runs twelve times. The quarter is tested where it stands, as ``dut.u_quarter0`` to ``u_quarter3``. The bench was written from the specification, not from the RTL.
+
+Every ``go_`` beat is compared with a reference model of the block (``tb/fbm_tb_pkg.sv``), which tracks the pages of each event and quarter from the frames that the bench sends and applies the ROI rules of the interface. A count of beats alone would pass a design that sends stale pixels, as "Isochronous Transfers", section "Freshness across a producer stall", points out, so the data of every beat is checked. Rule checkers on every valid/ready port (``tb/fbm_link_check.sv``) check that an offer is held until taken, that its fields are stable, that nothing is offered or accepted in reset and that no field is unknown while valid. The two kinds of detector catch different faults ("Capstone: the generic link bug hunt", section "Two detectors, two questions"). Counters and status registers are read over AXI and compared with the model's counts.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Full write load on all four streams. ROIs over all quarters, then naming one quarter each in turn (R4), then mask 0011 (R1). ``FIGURE spread_cycles_per_row``. No ``fs_ready`` gap between frames (R6). The power workload
+   * - ``single``
+     - All rows in one quarter under full write load. ``FIGURE single_cycles_per_row``. Both lanes compete after a ``go_ready`` stall
+   * - ``latency``
+     - ``FIGURE first_word_cycles`` with nothing contending. R3 (mask 1111, rows 000F). Two quarters' last reads of one entry together
+   * - ``leak``
+     - R2: 100 us of one-quarter ROIs, then full free maps and an empty table
+   * - ``lag``
+     - R5: quarter 3 runs 300 cycles late, with ROIs before, during and after its frame
+   * - ``credits``
+     - R6: one free entry and new events in two quarters 0 to 5 cycles apart. Every page of every quarter in use and read back
+   * - ``age``
+     - R9: ROI and release swept across the timeout. Timeout disabled. Late frames after a short claim
+   * - ``overlap``
+     - R8: release 1, 20 and 200 cycles after a claim. A release on the cycle after a claim
+   * - ``framing``
+     - Early and missing ``last``, duplicates (R14), claims that wait for a frame ending in error, a one-beat frame followed by the next frame
+   * - ``mix``
+     - Random ROIs, releases, unmatched ROIs, stream gaps and random ready on ``go_``, B and R
+   * - ``registers``
+     - Reset values, access types, byte strobes, unmapped SLVERR, a write and a read waiting together, a counter write meeting an event
+   * - ``resets``
+     - R7 and R15: each reset alone in traffic, both together, random start states, the reset edge swept over every ``clk`` cycle of a write and of a read, the first access after each reset, and a core reset at 40 steps through a gather
+
+All twelve runs take 7.6 s of simulation together.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - Bench, both levels
+     - every run passes
+     - ``signoff run ... --only design,bench``
+   * - ``spread_cycles_per_row``, ``single_cycles_per_row``, ``first_word_cycles``
+     - 4.0, 4.0 and 12 cycles
+     - ``test=workload``, ``test=single``, ``test=latency``
+   * - Coverage
+     - 99.8% of lines, 99.4% of branches
+     - ``--only coverage``
+   * - Mutants, quarter
+     - 28 of 30, 19 of 20 in control logic
+     - ``signoff run signoff/fbm_quarter.toml --only mutants``
+   * - Mutants, top
+     - 30 of 30, 19 of 20 in control logic
+     - ``signoff run signoff/fbm.toml --only mutants``
+   * - Four-state after reset
+     - no control output unknown, on the RTL and both synthesized netlists
+     - ``make check-x-rtl``, ``make check-x-netlist``
+   * - Scan shift
+     - every chain shifts its length exactly, both levels (placed databases)
+     - ``make check-scan-quarter``, ``make check-scan-top``
+
+Surviving mutants
+-----------------
+
+Three mutants survive, and no test at the ports can catch them:
+
+* The lost resets of ``request_valid`` and ``done_valid`` in the read lane. The mutant ties the flop's asynchronous reset inactive, but the flop still clocks during reset and its input is already 0 there, so it clears at the first clock edge of any reset of the specified length. No port can differ afterwards.
+* The bank arbiter's turn between the two lanes (``lane1_first``), in the quarter and again at the top. The lanes read banks on either side of the write, so they meet on one bank only now and then, and each such meeting costs the losing lane one cycle. The order of rows is free, and no bound that the specification supports separates a fair turn from an unfair one.
+
+Limits
+------
+
+* The unknown-value rule of the checkers cannot fire under Verilator, which is two-state. The four-state check in Icarus covers the outputs after reset only, with every handshake input idle, because an unknown ``valid`` after reset is accepted as an unknown transfer by any valid/ready design.
+* Where the ports cannot tell which of two specified outcomes the design chose (a start 0 to 3 cycles after a release of its event, a claim within 16 cycles of a framing error), the model accepts either, and still checks every beat that leaves.
+* The scan ports are outside the bench. The scan shift simulation is zero-delay and two-state, with the SRAM outputs at 0.
