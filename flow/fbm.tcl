@@ -37,3 +37,25 @@ set timing_driven 1
 set setup_margin 1.0                 ;# the stage margin after placement
 set scan_chain_count 8
 set lockup_latch sg13g2_dllrq_1
+
+# CLOCK TREE
+# Leaves take 8 sinks at most, the kit's fanout limit. The quarters' clock pins are plain sinks while their
+# views come from the placed quarter, whose clock tree path values are those of an unbuilt net.
+set clock_cluster_size 8
+set clock_cluster_diameter 50.0
+set clock_buffer_distance 100.0
+set quarter_clock_buffer sg13g2_buf_16  ;# placed at each quarter clock pin after the tree is built
+set cts_setup_margin 1.0
+set hold_margin 0.05
+set clock_align_cell sg13g2_buf_2     ;# padding at the root of the earlier tree
+
+# GLOBAL ROUTE
+# The band is the only routing area, since the quarters block every signal layer up to TopMetal1.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set grt_setup_margin 0.6
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+
+# DETAILED ROUTE AND FILL
+# Decap cells break M1.b on this kit, so the rows are filled with plain fill cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -43,6 +43,7 @@ set clock_cluster_diameter 50.0
 set clock_buffer_distance 100.0
 set setup_margin 0.0
 set hold_margin 0.05
+set sram_hold_uncertainty 0.15       ;# at the SRAM clock pins until detailed routing, against the SDC's 0.05
 
 # GLOBAL ROUTE
 # Part of Metal2 and Metal3 is held back for pin access. The spine is a vertical channel whose only vertical

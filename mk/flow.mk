@@ -94,7 +94,7 @@ define route_stages
 $$(eval $$(call openroad_stage,$(1),cts,place/place.odb,cts.tcl))
 $$(eval $$(call openroad_stage,$(1),grt,cts/cts.odb,grt.tcl parasitics.tcl))
 $$(eval $$(call openroad_stage,$(1),drt,grt/grt.odb,drt.tcl))
-$$(eval $$(call openroad_stage,$(1),eco,drt/drt.odb,eco.tcl parasitics.tcl))
+$$(eval $$(call openroad_stage,$(1),eco,drt/drt.odb,eco.tcl extract.tcl parasitics.tcl))
 $$(eval $$(call openroad_stage,$(1),final,eco/eco.odb,final.tcl parasitics.tcl))
 
 $(1)_MACRO_GDS := $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/gds/$$(m).gds)

@@ -55,6 +55,12 @@ $(eval $(call openroad_stage,fbm,pdn,floorplan/floorplan.odb,fbm_pdn.tcl))
 $(eval $(call openroad_stage,fbm,global,pdn/pdn.odb,fbm_global.tcl fbm_pins.tcl fbm_scan_chains.tcl scan_chains.tcl))
 $(eval $(call openroad_stage,fbm,place,global/global.odb,fbm_place.tcl))
 
+# The quarter's cts and grt scripts tie SRAM pins and hold the SRAM clock pins to their own uncertainty, and
+# neither applies here, so the top has its own. The detailed route is the quarter's.
+$(eval $(call openroad_stage,fbm,cts,place/place.odb,fbm_cts.tcl fbm_top.tcl))
+$(eval $(call openroad_stage,fbm,grt,cts/cts.odb,fbm_grt.tcl fbm_top.tcl parasitics.tcl))
+$(eval $(call openroad_stage,fbm,drt,grt/grt.odb,drt.tcl))
+
 # TOP TARGETS
 top: fbm-place
 
@@ -73,13 +79,22 @@ top-floorplan-check-bad: $(fbm_quarter_VIEWS_DIR)/views.done
 	grep "FAIL  pins/south" $(fbm_DIR)/check/top_floorplan_bad.log
 	@echo "top floorplan check failed on the bad case, as it must"
 
+top-route: fbm-drt
+
 top-image: fbm-place
 	$(fbm_ENV) $(OPENROAD) flow/scripts/write_def.tcl
 	$(fbm_ENV) MACRO_LEFS="$(abspath $(fbm_MACRO_LEFS))" klayout -zz -rd def_path=$(fbm_DIR)/place/place.def \
 	    -rd png_path=runs/fbm_place.png -rd width=1200 -rd height=620 -r flow/scripts/layout_image.py
 
+# The clock tree and route stages write their own DEF.
+TOP_IMAGE_STAGE ?= grt
+
+top-image-route: fbm-$(TOP_IMAGE_STAGE)
+	$(fbm_ENV) MACRO_LEFS="$(abspath $(fbm_MACRO_LEFS))" klayout -zz -rd def_path=$(fbm_DIR)/$(TOP_IMAGE_STAGE)/$(TOP_IMAGE_STAGE).def \
+	    -rd png_path=runs/fbm_$(TOP_IMAGE_STAGE).png -rd width=1200 -rd height=620 -r flow/scripts/layout_image.py
+
 top-early: $(fbm_DIR)/synth/synth.v
 	signoff run signoff/fbm.toml --early $(fbm_DIR)/synth/synth.v --out $(BUILD)/ci/signoff-top-early
 
-.PHONY: fbm_quarter-views fbm-synth fbm-scan fbm-floorplan fbm-pdn fbm-global fbm-place top top-early \
-    top-floorplan-check top-floorplan-check-bad top-image
+.PHONY: fbm_quarter-views fbm-synth fbm-scan fbm-floorplan fbm-pdn fbm-global fbm-place fbm-cts fbm-grt fbm-drt \
+    top top-route top-early top-floorplan-check top-floorplan-check-bad top-image top-image-route

@@ -121,6 +121,7 @@ detailed_placement
 # Port delays now count from the mean arrival of the built tree, so the SDC is read again.
 set ::clock_tree_built 1
 read_constraints
+tighten_sram_hold $sram_hold_uncertainty
 estimate_parasitics -placement
 puts "after the tree, before repair"
 write_corner_slacks [stage_path cts tree.slack]

@@ -5,8 +5,10 @@ set ::clock_tree_built 1
 read_constraints
 
 # DETAILED ROUTE
+# Signals stay within the global route's layers, and the router reaches down to Metal1 only for pin access.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set drc_report [stage_path drt drc.rpt]
-set route_options [list -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
+set route_options [list -output_drc $drc_report \
     -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 

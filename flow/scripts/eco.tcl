@@ -1,15 +1,21 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 
-load_stage_corners drt
-set ::clock_tree_built 1
-read_constraints
-apply_dont_use
-file mkdir [file join $::env(DESIGN_DIR) eco]
-
 # VIOLATIONS
 # The routed quarter is timed on its own extraction at both corners, as sign-off times it.
-extract_corners eco
+set ::env(EXTRACT_FROM) drt
+set ::env(EXTRACT_STAGE) eco
+exec openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+
+load_stage_corners drt
+foreach corner {slow fast} {
+    read_spef -corner $corner [stage_path eco eco_$corner.spef]
+}
+set ::clock_tree_built 1
+read_constraints
+apply_layer_rc
+apply_dont_use
 write_corner_slacks [stage_path eco before.slack]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path eco before.drv]
 set channel [open [stage_path eco before.drv] r]
@@ -67,8 +73,9 @@ puts "nets rerouted: $touched"
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set drc_report [stage_path eco drc.rpt]
-detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -22,7 +22,11 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only [stage_path final v]
 
 # EXTRACTION
+# The hand-off SPEF files take plain corner names.
 extract_corners final
+foreach corner {slow typ fast} {
+    file rename -force [stage_path final final_$corner.spef] [file join $::env(DESIGN_DIR) final final_$corner.spef]
+}
 
 # CHECKS AND REPORTS
 check_constraints

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] parasitics.tcl]
 load_stage_corners cts
 set ::clock_tree_built 1
 read_constraints
+tighten_sram_hold $sram_hold_uncertainty
 apply_layer_rc
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -49,15 +50,6 @@ if {$diode eq ""} {
     error "no antenna cell in the libraries"
 }
 repair_antennas $diode -iterations $antenna_iterations
-
-# The SRAM hold times follow the slew at A_CLK and A_DIN, and the reroute after repair moved them by up to
-# 0.1 ns (A_DIN hold at -0.058 ns), so hold is repaired once more on the final routes.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-
 check_antennas -report_file [stage_path grt antenna.rpt]
 check_placement -verbose
 global_connect

@@ -104,6 +104,23 @@ proc repair_hold {args} {
     set_dont_use $hold_cells
 }
 
+# SRAM HOLD
+# The SRAM hold times (about 0.95 ns at the slow corner) follow the slew at A_CLK and A_DIN, and the reroute
+# after repair at global route moved them by 0.11 ns. Before detailed routing the flow holds the SRAM inputs
+# to a larger hold uncertainty than the SDC's, at the SRAM clock pins alone. Sign-off reads the SDC as written.
+proc tighten_sram_hold {uncertainty} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]] {
+        if {[get_property $pin is_register_clock]} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        error "no SRAM clock pins found"
+    }
+    set_clock_uncertainty -hold $uncertainty $pins
+}
+
 proc apply_layer_rc {} {
     source [file join $::env(TECH_DIR) layer_rc.tcl]
 }

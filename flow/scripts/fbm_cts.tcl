@@ -1,0 +1,161 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] fbm_top.tcl]
+
+# QUARTER VIEWS
+# The views of the placed quarter carry the clock tree path of its unbuilt clock net (0 to 1.93 ns at the
+# slow corner), which the tree builder would take as the quarter's insertion delay. This stage reads copies
+# without those arcs, so the quarter clock pins are balanced like the top's registers. Turning insertion
+# delay off instead (-no_insertion_delay) also stops the latency balancing of the gated branches, which
+# then came 0.63 ns after the free ones.
+set tree_views [file join $::env(DESIGN_DIR) cts views]
+strip_clock_tree_paths $tree_views
+load_top_stage place $tree_views
+read_constraints
+apply_layer_rc
+apply_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# CLOCK TREES
+set tree_buffers {}
+foreach name [read_lines [file join $::env(TECH_DIR) clock_cells.txt]] {
+    if {[[lindex [get_lib_cells */$name] 0] is_buffer]} {
+        lappend tree_buffers $name
+    }
+}
+puts "tree buffers: $tree_buffers"
+
+clock_tree_synthesis -buf_list $tree_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
+    -repair_clock_nets
+
+# QUARTER CLOCK PINS
+# The placed quarter's clock pin holds its whole unbuilt clock net (1.9 pF). The builder hung quarters 2
+# and 3 on one leaf buffer through a 1 mm wire into that load, with a 4.4 ns slew at the far pin, so each
+# quarter pin gets a buffer of its own right at the pin. A tree with one macro per cluster
+# (-macro_clustering_size 1) crashed the builder in writeClockNetsToDb.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+foreach quarter [macro_instances] {
+    set box [[$quarter findITerm clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {[[$quarter getBBox] yMax] / double($micron) + 4.0}]
+    insert_buffer -buffer_cell $quarter_clock_buffer -load_pins [get_pins [$quarter getName]/clk] \
+        -location [list $x $y] -buffer_name [$quarter getName]_clock -net_name [$quarter getName]_clock
+}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The builder had balanced those pins with the slow wire delay included, so without it a quarter clock
+# can come early. An early pin is padded in front of its buffer up to the core_clk mean at the slow corner.
+set core_mean [mean_clock_arrival core_clk slow]
+foreach quarter [macro_instances] {
+    set name [$quarter getName]
+    set buffer [[[[$quarter findITerm clk] getNet] getFirstOutput] getInst]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set location [list [expr {$buffer_x / double($micron)}] [expr {$buffer_y / double($micron)}]]
+    set added 0
+    set step 0.1                       ;# first guess of one buffer's delay
+    while {1} {
+        set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise] \
+            core_clk slow] * 1e9}]
+        if {$arrival > $core_mean - $step / 2} break
+        set count [expr {$added == 0 ? 1 : max(1, int(($core_mean - $arrival) / $step))}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $clock_align_cell -load_pins [get_pins [$buffer getName]/A] \
+                -location $location -buffer_name ${name}_clock_align_$added -net_name ${name}_clock_align_$added
+            incr added
+        }
+        estimate_parasitics -placement
+        set after [expr {[dict get [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise] \
+            core_clk slow] * 1e9}]
+        set step [expr {($after - $arrival) / $count}]
+        if {$step <= 0.0 || $added > 30} {
+            error "padding did not delay the $name clock"
+        }
+    }
+    puts [format "%s clock pin: %.3f ns at the slow corner, %d buffers added" $name $arrival $added]
+}
+detailed_placement
+
+# CLOCK ALIGNMENT
+# The two clocks come in with aligned edges and paths between them are timed, so the axi_clk registers
+# must be clocked with the core_clk registers that they exchange data with. Those sit near the west end,
+# earlier than the core_clk mean. The much smaller axi_clk tree is padded with buffers at its root until
+# its mean at the slow corner is within half a buffer delay of theirs.
+estimate_parasitics -placement
+write_clock_arrivals [stage_path cts tree.clocks]
+set crossing [crossing_registers]
+set target [crossing_mean $crossing slow]
+puts [format "core_clk crossing registers: %d, mean arrival at the slow corner %.3f ns" [expr {[llength $crossing] / 2}] $target]
+
+set port [$block findBTerm axi_clk]
+set box [$port getBBox]
+set padding 0
+set step 0.1                           ;# first guess of one buffer's delay, measured after each round
+while {1} {
+    set axi_mean [mean_clock_arrival axi_clk slow]
+    puts [format "axi_clk mean arrival at the slow corner %.3f ns, %+.3f from the crossing registers" $axi_mean \
+        [expr {$axi_mean - $target}]]
+    if {$axi_mean > $target - $step / 2} break
+    if {$padding >= 60} {
+        error "clock alignment did not converge after $padding buffers"
+    }
+
+    # The first round adds one buffer to measure its delay, later rounds most of the gap at once.
+    set count [expr {$padding == 0 ? 1 : max(1, int(($target - $axi_mean) / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $clock_align_cell -net [[$port getNet] getName] \
+            -location [list [expr {[$box xMax] / double($micron) + 20.0}] [expr {[$box yMin] / double($micron)}]] \
+            -buffer_name clock_align_$padding -net_name clock_align_$padding
+        incr padding
+    }
+    estimate_parasitics -placement
+    set step [expr {([mean_clock_arrival axi_clk slow] - $axi_mean) / $count}]
+    if {$step <= 0.0} {
+        error "buffers at the axi_clk root did not delay its tree"
+    }
+}
+puts [format "clock alignment: %d buffers at the axi_clk root" $padding]
+detailed_placement
+
+# PORT BUDGETS
+# Port delays now count from the mean arrival of the built trees, so the SDC is read again.
+read_constraints
+estimate_parasitics -placement
+puts "after the trees, before repair"
+write_corner_slacks [stage_path cts tree.slack]
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > [stage_path cts tree.rpt]
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 >> [stage_path cts tree.rpt]
+
+# ELECTRICAL REPAIR
+repair_design
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_hold -hold_margin $hold_margin
+
+# Hold cells are weak drivers, so slew is repaired once more and hold checked after it.
+repair_design
+repair_hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS AND REPORTS
+global_connect
+estimate_parasitics -placement
+check_constraints
+write_corner_slacks [stage_path cts slack]
+report_corner_timing [stage_path cts rpt]
+write_clock_arrivals [stage_path cts clocks]
+report_clock_skew -setup
+report_clock_skew -hold
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path cts drv]
+report_design_area
+
+save_stage cts
+write_def [stage_path cts def]

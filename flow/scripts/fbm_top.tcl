@@ -1,0 +1,169 @@
+# CORNERS
+# The quarter views are named by corner alone (fbm_quarter_fast.lib), which the common corner lookup does
+# not find, so the top reads them here. Each corner gets its own quarter view, from views_dir if given.
+proc quarter_view {corner {views_dir ""}} {
+    set slow_lib [lindex $::env(MACRO_SLOW_LIBS) 0]
+    if {![regsub {_slow\.lib$} [file tail $slow_lib] "_$corner.lib" name]} {
+        error "unexpected quarter view name $slow_lib"
+    }
+    if {$views_dir eq ""} {
+        set views_dir [file dirname $slow_lib]
+    }
+    set path [file join $views_dir $name]
+    if {![file readable $path]} {
+        error "no $corner view of the quarter at $path"
+    }
+    return $path
+}
+
+proc load_top_stage {stage {views_dir ""}} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        read_liberty -corner $corner [corner_view $::env(STDCELL_SLOW_LIB) $corner]
+        read_liberty -corner $corner [quarter_view $corner $views_dir]
+    }
+    read_db [stage_path $stage]
+}
+
+# Copies of the quarter views without their clock tree path arcs, which only the tree builder reads.
+proc strip_clock_tree_paths {views_dir} {
+    file mkdir $views_dir
+    foreach corner {slow fast} {
+        set channel [open [quarter_view $corner] r]
+        set text [read $channel]
+        close $channel
+        set removed 0
+        while {[regexp -indices {timing_type : (?:min|max)_clock_tree_path;} $text found]} {
+            set start [string last "timing()" $text [lindex $found 0]]
+            set depth 0
+            for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
+                set char [string index $text $index]
+                if {$char eq "\{"} {
+                    incr depth
+                } elseif {$char eq "\}"} {
+                    incr depth -1
+                    if {$depth == 0} break
+                }
+            }
+            set text [string replace $text $start $index]
+            incr removed
+        }
+        if {$removed == 0} {
+            error "no clock tree path arcs in the $corner quarter view"
+        }
+        set channel [open [file join $views_dir [file tail [quarter_view $corner]]] w]
+        puts -nonewline $channel $text
+        close $channel
+        puts "quarter $corner view: $removed clock tree path arcs left out for the tree builder"
+    }
+}
+
+# PORT REGISTERS
+# Registers that take a port or drive one. The clocks, the resets and the test controls reach every
+# register and are left out.
+proc port_registers {} {
+    set static_ports {clk axi_clk rst_n axi_rst_n scan_en test_mode}
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $static_ports} {
+            lappend inputs $port
+        }
+    }
+    set found [dict create]
+    foreach cell [concat \
+        [sta::get_fanout -from $inputs -endpoints_only -only_cells] \
+        [sta::get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        dict set found [get_full_name $cell] 1
+    }
+    return $found
+}
+
+# CLOCK ARRIVALS
+# One line per clock and corner: registers, mean, spread, and the port register furthest from the mean,
+# with the arrival at each quarter clock pin against the core_clk mean. Times are in ns.
+proc write_clock_arrivals {path} {
+    set ports [port_registers]
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set channel [open $path w]
+    puts $channel [format "%-8s %-5s %9s %8s %8s %8s %10s  %s" clock corner registers mean min max port_worst register]
+    foreach clock [dict keys $latencies] {
+        set times [dict create]
+        dict for {pin corners} [dict get $latencies $clock] {
+            dict for {corner seconds} $corners {
+                dict lappend times $corner [list [get_full_name [$pin instance]] [expr {$seconds * 1e9}]]
+            }
+        }
+        dict for {corner entries} $times {
+            set values [lmap entry $entries {lindex $entry 1}]
+            set mean [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+            set worst 0.0
+            set worst_name none
+            foreach entry $entries {
+                lassign $entry name time
+                if {[dict exists $ports $name] && abs($time - $mean) > abs($worst)} {
+                    set worst [expr {$time - $mean}]
+                    set worst_name $name
+                }
+            }
+            dict set ::clock_means $clock $corner $mean
+            puts $channel [format "%-8s %-5s %9d %8.3f %8.3f %8.3f %+10.3f  %s" $clock $corner [llength $values] $mean \
+                [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $worst $worst_name]
+        }
+    }
+
+    foreach quarter [macro_instances] {
+        set name [$quarter getName]/clk
+        set vertex [lindex [[get_pins $name] vertices] 0]
+        dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+            dict for {corner seconds} $corners {
+                set arrival [expr {$seconds * 1e9}]
+                puts $channel [format "quarter  %-5s %-24s %8.3f, %+.3f from the %s mean" $corner $name $arrival \
+                    [expr {$arrival - [dict get $::clock_means $clock $corner]}] $clock]
+            }
+        }
+    }
+    close $channel
+
+    set channel [open $path r]
+    puts [read $channel]
+    close $channel
+}
+
+# CROSSING REGISTERS
+# The core_clk registers that exchange data with axi_clk registers, and the mean of their arrivals at one
+# corner, in ns. These are the registers whose edges must meet the axi_clk edges.
+proc crossing_registers {} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set axi_outputs {}
+    set axi_inputs {}
+    foreach pin [dict keys [dict get $latencies axi_clk]] {
+        set inst [$pin instance]
+        lappend axi_outputs {*}[get_pins -of_objects $inst -filter "direction == output"]
+        foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+            if {![get_property $input is_register_clock]} {
+                lappend axi_inputs $input
+            }
+        }
+    }
+    set cells [concat [sta::get_fanout -from $axi_outputs -endpoints_only -only_cells] \
+        [sta::get_fanin -to $axi_inputs -startpoints_only -only_cells]]
+    set names [dict create]
+    foreach cell $cells {
+        dict set names [get_full_name $cell] 1
+    }
+    set found {}
+    dict for {pin corners} [dict get $latencies core_clk] {
+        if {[dict exists $names [get_full_name [$pin instance]]]} {
+            lappend found $pin $corners
+        }
+    }
+    return $found
+}
+
+proc crossing_mean {registers corner} {
+    set times {}
+    foreach {pin corners} $registers {
+        lappend times [dict get $corners $corner]
+    }
+    return [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times] * 1e9}]
+}
