@@ -45,9 +45,9 @@ set clock_cluster_size 8
 set clock_cluster_diameter 50.0
 set clock_buffer_distance 100.0
 set quarter_clock_buffer sg13g2_buf_16  ;# placed at each quarter clock pin after the tree is built
+set clock_align_cell sg13g2_buf_2    ;# padding at the axi_clk root and in front of early quarter pins
 set cts_setup_margin 1.0
 set hold_margin 0.05
-set clock_align_cell sg13g2_buf_2     ;# padding at the root of the earlier tree
 
 # GLOBAL ROUTE
 # The band is the only routing area, since the quarters block every signal layer up to TopMetal1.

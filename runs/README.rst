@@ -141,6 +141,33 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 0
      - not run
      - 325,488 um2 (66.8%)
+   * - drt-01
+     - Detailed route, three antenna rounds, fill
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 325,847 um2 (66.9%)
+   * - eco-01
+     - Extracted timing of drt-01, then ECO repair and reroute of 161 nets
+     - ECO
+     - -0.020 before repair
+     - -0.020
+     - +0.095 / +0.033 before repair
+     - 
+     - 0
+     - 
+   * - final-01
+     - Final database and GDS after eco-01, extracted
+     - finish, sign-off run 1
+     - +0.806
+     - 0
+     - +0.096 / +0.050
+     - 0
+     - 0 (router)
+     - 
    * - top place-01
      - First top placement, quarters from their placed views
      - placement
@@ -177,6 +204,69 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - not routed
      - not run
      - 826,127 um2 (36.5%)
+   * - top place-05
+     - Page table writes the frame-end page by element, placement rerun for the tree stage
+     - placement
+     - +0.949
+     - 0
+     - +0.378
+     - not routed
+     - not run
+     - 822,493 um2 (36.3%)
+   * - top cts-01
+     - First top trees, without insertion delay, ``axi_clk`` padded to the ``core_clk`` mean
+     - clock tree
+     - +0.267
+     - 0
+     - +0.031 / +0.027
+     - not routed
+     - not run
+     - 
+   * - top cts-02
+     - ``axi_clk`` padded to the core registers that it exchanges data with
+     - clock tree
+     - +0.388
+     - 0
+     - +0.085 / +0.027
+     - not routed
+     - not run
+     - 
+   * - top cts-03
+     - Insertion delay on, so that gated branches are balanced, quarter views without clock tree path arcs
+     - clock tree
+     - -1.533
+     - -22.7
+     - +0.045 / -0.157
+     - not routed
+     - not run
+     - 
+   * - top cts-04
+     - One leaf buffer per quarter clock pin (``-macro_clustering_size 1``)
+     - clock tree failed (Signal 11)
+     - 
+     - 
+     - 
+     - not routed
+     - not run
+     - 
+   * - top cts-05
+     - A buffer at each quarter clock pin
+     - clock tree, stopped before repair
+     - -0.642 (before repair)
+     - 
+     - -1.177 / -0.530 (before repair)
+     - not routed
+     - not run
+     - 
+   * - top cts-06
+     - Early quarter clock pins padded to the ``core_clk`` mean
+     - clock tree
+     - +0.423
+     - 0
+     - +0.066 / +0.029
+     - not routed
+     - not run
+     - 979,230 um2 (43.3%)
 
 Records of the runs that decided something:
 
@@ -186,6 +276,7 @@ Records of the runs that decided something:
 * ``fbm_quarter_place_05.rst``: tie slew at the SRAM pins, and the spine width
 * ``fbm_quarter_cts_01.rst``: the first tree, SRAM input slew at the fast corner, and the size of the tree
 * ``fbm_quarter_grt_01.rst``: vertical overflow in the spine, tie nets, and SRAM hold after the reroute
+* ``fbm_quarter_route_01.rst``: detailed route, antennas, the routed timing and the ECO, and the first sign-off run
 * ``fbm_place_01.rst``: the top's placements, the page table's long path and its retiming
 
-``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``).
+``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of final-01 (``make quarter-image-final``).

@@ -94,4 +94,122 @@ A tree with one macro per cluster (``-macro_clustering_size 1``) crashed the bui
 cts-06: quarter pins padded to the core mean
 --------------------------------------------
 
-RESULT_CTS06
+The stage now pads an early quarter pin in front of its pin buffer, with ``sg13g2_buf_2``, up to the ``core_clk`` mean at the slow corner. Quarters 0 to 3 took 0, 1, 5 and 13 buffers, and the AXI root 39::
+
+   u_quarter3 clock pin: 4.494 ns at the slow corner, 13 buffers added
+   core_clk crossing registers: 381, mean arrival at the slow corner 4.339 ns
+   clock alignment: 39 buffers at the axi_clk root
+
+Arrivals after repair (``cts/cts.clocks``), in ns from the clock edge. Port registers are the registers on port paths, and the column gives the one furthest from its clock's mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Registers
+     - Mean
+     - Range
+     - Worst port register
+   * - core_clk, slow
+     - 7,845
+     - 4.441
+     - 3.024 to 4.689
+     - -0.164
+   * - core_clk, fast
+     - 7,845
+     - 2.251
+     - 1.676 to 2.392
+     - -0.141
+   * - axi_clk, slow
+     - 93
+     - 4.642
+     - 4.632 to 4.775
+     - -0.010
+   * - axi_clk, fast
+     - 93
+     - 1.997
+     - 1.989 to 2.046
+     - -0.008
+
+The quarter clock pins arrive 0.05 to 0.20 ns after the ``core_clk`` mean at the slow corner and 0.09 to 0.14 ns after it at the fast corner. Every port register lies within 0.17 ns of its clock's mean at both corners, against the 0.5 ns that sign-off allows a block with macros.
+
+Before repair, hold read -1.177 ns at the slow corner and -0.530 ns at the fast one, and setup -0.642 ns on the reset assertion paths (see below). Repair left::
+
+   setup slow wns 0.423 tns 0.000
+   setup fast wns 3.319 tns 0.000
+   hold slow wns 0.066 tns 0.000
+   hold fast wns 0.029 tns 0.000
+
+The +0.6 ns margin after the tree is missed by 0.18 ns. The worst paths are still the AXI requests into the core counters::
+
+   4.872 ^ u_axi_slave.req_valid$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+   6.036 ^ hold19650/X (sg13g2_dlygate4sd3_1)
+  ...
+  14.072 ^ u_regs.u_roi_unmatched.value[31]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   0.423   slack (MET)
+
+The ``axi_clk`` registers ended at a mean of 4.64 ns, 0.29 ns later than at alignment, after the 39 padding buffers, placed on one spot, were legalized apart. The counters of ``u_regs`` are clocked at about 4.07 ns. The ``req_valid`` register also drives core registers clocked up to 4.69 ns, so hold repair put a 0.73 ns delay cell right at its output, on the counters' setup path too.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-01
+     - cts-02
+     - cts-03
+     - cts-06
+   * - Setup slow, before repair
+     - +0.149
+     - +0.550
+     - -0.656
+     - -0.642
+   * - Setup slow, after repair
+     - +0.267
+     - +0.388
+     - -1.533
+     - +0.423
+   * - Setup fast
+     - 
+     - +3.286
+     - +3.059
+     - +3.319
+   * - Hold slow / fast
+     - +0.031 / +0.027
+     - +0.085 / +0.027
+     - +0.045 / -0.157
+     - +0.066 / +0.029
+   * - Hold cells
+     - 1,547
+     - 1,547
+     - 2,439
+     - 1,615
+   * - core_clk mean, slow
+     - 3.357
+     - 3.326
+     - 4.444
+     - 4.441
+   * - Worst port register from its mean, slow
+     - 
+     - -0.488
+     - -0.167
+     - -0.164
+   * - Padding at the axi_clk root
+     - 28
+     - 23
+     - 39
+     - 39
+
+cts-06 leaves 47,330 standard cells with 979,230 um2 of cell area (43.3% of the die less the quarter row), against 42,436 and 822,493 um2 at placement. ``cts.drv`` is empty. ``fbm_cts.png`` is the top after cts-06.
+
+Open points
+-----------
+
+* The +0.6 ns margin is missed (+0.423 ns). Aligning ``axi_clk`` after legalizing its padding, or to the counters of ``u_regs`` rather than the mean of all crossing registers, would move the AXI requests by up to 0.3 ns. Neither was tried.
+* The ``axi_clk`` root carries 39 buffers in series. Its registers and the core registers then share no clock path, so the 5% derates apply to about 4.5 ns on each side of a crossing. A shorter ``core_clk`` tree would shorten both.
+* In the flow's own mode the reset bypass is live, and the reset ports count from the mean clock arrival while ``set_max_delay -ignore_clock_latency`` drops the capture latency. The assertion through the bypass muxes therefore read -0.642 ns after the tree, and repair buffered it. In ``func`` the bypass is held off by case analysis, and this path does not exist at sign-off.
+* The quarter clock pins are balanced as plain sinks, because the views of the placed quarter give no tree latency. The quarter's own tree stage shows about 1.5 to 1.6 ns from its clock pin to its registers at the slow corner. With the routed quarter's views, whose arcs include that latency, the quarter pins must be clocked that much earlier, and the hold repair on the paths into the quarters (mostly ``fs``, ``pg_`` and ``gc_``) will change.
+* The slew at a quarter clock pin is not judged here, since the placed view gives the pin 1.9 pF and no limit.
+* Typical-corner clock slew and port skew are not measured here. Sign-off measures them on the final layout.

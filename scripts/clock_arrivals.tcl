@@ -21,8 +21,8 @@ foreach port [all_inputs] {
 }
 set port_registers {}
 foreach cell [concat \
-    [all_fanout -from $inputs -endpoints_only -only_cells] \
-    [all_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    [get_fanout -from $inputs -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
     dict set port_registers [get_full_name $cell] 1
 }
 

@@ -7,7 +7,7 @@ if {[llength $argv] != 2} {
 }
 lassign $argv design_dir table_path
 
-set min_length 100.0                 ;# um, routed
+set min_length 100.0                 ;# um, half perimeter of the pins
 set cap_tolerance 0.10
 set slack_tolerance 0.3              ;# ns
 set path_count 100
@@ -60,7 +60,7 @@ if {[catch {
 }
 
 # CAPACITANCE
-# The nets over the length limit as routed, compared in total and by the median of their ratios.
+# The nets whose pins span more than the limit, compared in total and by the median of their ratios.
 set estimated_sum 0.0
 set extracted_sum 0.0
 set ratios {}

@@ -75,7 +75,25 @@ global_route -end_incremental
 # DETAILED ROUTE AND FILL
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set drc_report [stage_path eco drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
+set route_options [list -output_drc $drc_report -verbose 1]
+detailed_route {*}$route_options
+
+# The rerouted nets can break antenna rules again, as sign-off found on A_DIN[46] after eco-01.
+set diode ""
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_ANTENNACELL"} {
+            set diode [$master getName]
+        }
+    }
+}
+set rounds 0
+while {[check_antennas] > 0 && $rounds < $antenna_iterations} {
+    repair_antennas $diode
+    detailed_route {*}$route_options
+    incr rounds
+}
+check_antennas -report_file [stage_path eco antenna.rpt]
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

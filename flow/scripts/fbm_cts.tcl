@@ -60,8 +60,7 @@ foreach quarter [macro_instances] {
     set added 0
     set step 0.1                       ;# first guess of one buffer's delay
     while {1} {
-        set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise] \
-            core_clk slow] * 1e9}]
+        set arrival [quarter_clock_arrival $name slow]
         if {$arrival > $core_mean - $step / 2} break
         set count [expr {$added == 0 ? 1 : max(1, int(($core_mean - $arrival) / $step))}]
         for {set index 0} {$index < $count} {incr index} {
@@ -70,8 +69,7 @@ foreach quarter [macro_instances] {
             incr added
         }
         estimate_parasitics -placement
-        set after [expr {[dict get [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise] \
-            core_clk slow] * 1e9}]
+        set after [quarter_clock_arrival $name slow]
         set step [expr {($after - $arrival) / $count}]
         if {$step <= 0.0 || $added > 30} {
             error "padding did not delay the $name clock"

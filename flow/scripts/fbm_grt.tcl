@@ -12,7 +12,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # QUARTER BOUNDARY DIODES
 # The quarter abstract has no antenna values, so check_antennas cannot see a long top-level wire on a
 # quarter input or on a gate that a quarter output drives. Each such pin gets a diode beside it before
-# routing, and detailed placement legalizes them.
+# routing, and detailed placement legalizes them. The clock pins are left out, because each is driven by
+# a buffer a few microns away.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
@@ -37,7 +38,7 @@ foreach quarter [macro_instances] {
     set quarter_box [$quarter getBBox]
     foreach iterm [$quarter getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         if {[$iterm isInputSignal]} {
             # Just outside the quarter, level with its pin.
             set box [$iterm getBBox]
@@ -69,8 +70,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # GLOBAL ROUTE
-# An overflow stops the stage, and the congestion report is kept with the database that produced it.
-pin_access
+# An overflow stops the stage, and the congestion report is kept with the database that produced it. The
+# router's pin access finds no access point on the clock pins of quarters 0 and 1 (DRT-0073), so it is left
+# to the detailed route, which must first clear that.
 set congestion_report [stage_path grt congestion.rpt]
 if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
     write_db [stage_path grt failed.odb]

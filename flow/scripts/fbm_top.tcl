@@ -167,3 +167,14 @@ proc crossing_mean {registers corner} {
     }
     return [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times] * 1e9}]
 }
+
+# Clock arrival at a quarter clock pin, in ns. The search is brought up to date first, since the path
+# iterator only sees arrivals that have been computed.
+proc quarter_clock_arrival {name corner} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise]
+    if {![dict exists $times core_clk $corner]} {
+        error "no core_clk arrival at $name/clk: $times"
+    }
+    return [expr {[dict get $times core_clk $corner] * 1e9}]
+}

@@ -6,6 +6,14 @@ set ::clock_tree_built 1
 read_constraints
 
 # FINAL DATABASE
+# A tie net shares its name with its tie cell, which a Verilog reader refuses, so such nets take a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
+
 # The database and the DEF are written before extraction, which drops the router's patches.
 global_connect
 save_stage final

@@ -27,17 +27,17 @@ proc extract_corners {stage} {
 # The global route writes them from the per-layer table, and the final stage from extraction, each at the
 # slow corner.
 
-# Wire capacitance of every signal net in pF, with its routed length in um (0 before detailed routing).
+# Wire capacitance of every signal net in pF, with the half perimeter of its pins' bounding box in um.
 proc write_net_capacitance {path} {
     set scene [sta::find_scene slow]
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     set channel [open $path w]
     foreach net [get_nets *] {
         if {[$net is_power] || [$net is_ground]} continue
-        set wire [[sta::sta_to_db_net $net] getWire]
-        set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($micron)}]
+        set box [[sta::sta_to_db_net $net] getTermBBox]
+        set span [expr {([$box dx] + [$box dy]) / double($micron)}]
         puts $channel [format "%s %.6f %.1f" [get_full_name $net] \
-            [sta::capacitance_sta_ui [$net wire_capacitance $scene max]] $length]
+            [sta::capacitance_sta_ui [$net wire_capacitance $scene max]] $span]
     }
     close $channel
 }
