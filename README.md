@@ -4,7 +4,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 
 ![Placed top level, run top place-04](runs/fbm_place.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full size. Clock trees, routing and the complete sign-off run are still to come, and every open item stands in `signoff/pending` or `tb/pending`.
+**Status: not signed off.** Both levels are synthesized and placed at full size. The quarter is routed to GDS (run final-01) and its first whole sign-off run failed on the items listed in `signoff/pending`. The top has its clock tree but is not routed yet. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -12,7 +12,9 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 |---|---|---|---|
 | Core clock | 10 ns at slow, 1.08 V, 125 C | placed, worst setup slack +1.021 ns (top), +1.700 ns (quarter) | top place-04, quarter place-06 |
 | Setup margin after placement | +1.0 ns | met at both levels | top place-04, quarter place-06 |
-| Later stage margins, hold, routed timing | +0.6, +0.3, 0 ns; hold 0 at both corners | not yet measured | |
+| Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns | quarter +1.474, +0.873, +0.806 ns, but the tree-to-route loss of 0.601 ns exceeds the 0.6 ns margin by 1 ps; top +0.423 ns after its tree | quarter final-01, top cts-06 |
+| Hold | 0 or better at both corners | quarter +0.096 ns slow, +0.050 ns fast, extracted; top +0.066 and +0.029 ns after its tree | quarter final-01, top cts-06 |
+| Quarter routing | no violation | 0 router violations; sign-off finds 20 shorts at port pins beside supply vias | quarter final-01 |
 | Spread gather rate | one row every 4 cycles | 4.0 cycles per row | bench, test=workload |
 | Single-quarter gather rate | one row every 6 cycles or better | 4.0 cycles per row | bench, test=single |
 | First word after the ROI | within 14 cycles | 12 cycles | bench, test=latency |
@@ -21,11 +23,11 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 | Quarter utilization | 56% | 55.8% | quarter place-06 |
 | Quarter size | 16,000 cells planned | 12,857 placed cells at `RETURN_DEPTH` 14 | quarter place-06 |
 | Top size | 15,000 cells planned | 35,642 cells at synthesis, 42,670 placed | top place-04 |
-| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | as built, not yet routed | |
-| Static IR drop | 2% per rail, 1.0% per level | not yet measured | |
-| Layer RC correlation | 10% on capacitance, 0.3 ns on slack | not yet measured | |
+| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | quarter routed Metal1 to TopMetal1; top not routed | quarter final-01 |
+| Static IR drop | 2% per rail, 1.0% per level | not measured: sign-off could not read the quarter's final netlist | quarter final-01 |
+| Layer RC correlation | 10% on capacitance, 0.3 ns on slack | capacitance estimate 0.881 of extraction (missed), slack within 0.092 ns | quarter final-01 |
 
-The bench figures come from `signoff run signoff/fbm.toml --only design,bench` on the RTL. The placement figures are at the slow corner with 5% OCV, 0.3 ns setup uncertainty and ideal clocks; `runs/README.rst` lists every run.
+The bench figures come from `signoff run signoff/fbm.toml --only design,bench` on the RTL. Timing is at the slow corner (fast for hold) with 5% OCV and 0.3 ns setup uncertainty, with ideal clocks up to placement; `runs/README.rst` lists every run, and `doc/verification.rst` the bench, coverage and mutant results.
 
 ## Layout of the repository
 
@@ -52,6 +54,8 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | `make test` | The landing checks, as CI runs them (`.ci/run`) |
 | `make quarter` | `fbm_quarter` through placement |
 | `make top` | `fbm` through placement, on the quarter's views |
+| `make quarter-final` | `fbm_quarter` to its GDS and views |
+| `make quarter-signoff` | The quarter's whole sign-off run and the project's own checks |
 | `make model` | The Murphi models, outside CI |
 
 `build/` holds every result. Each stage reruns when the content of one of its inputs changes.
