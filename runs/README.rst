@@ -267,6 +267,33 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - not routed
      - not run
      - 979,230 um2 (43.3%)
+   * - top grt-01
+     - First top global route, boundary diodes, adjustments 0.65, 0.5, 0.15
+     - global route failed (DRT-0073 at pin access)
+     - 
+     - 
+     - 
+     - not routed
+     - not run
+     - 
+   * - top grt-02
+     - Pin access left to the detailed route
+     - global route, stopped
+     - 
+     - 
+     - 
+     - not converging after 100 extra iterations
+     - not run
+     - 50,411 cells with 3,081 diodes
+   * - top grt-03
+     - Probe of grt-02 with 3 extra iterations, congestion allowed
+     - global route, probe
+     - 
+     - 
+     - 
+     - 1,947, in the south strip under quarters 0 and 3
+     - not run
+     - 
 
 Records of the runs that decided something:
 
@@ -278,5 +305,8 @@ Records of the runs that decided something:
 * ``fbm_quarter_grt_01.rst``: vertical overflow in the spine, tie nets, and SRAM hold after the reroute
 * ``fbm_quarter_route_01.rst``: detailed route, antennas, the routed timing and the ECO, and the first sign-off run
 * ``fbm_place_01.rst``: the top's placements, the page table's long path and its retiming
+* ``fbm_cts_01.rst``: the top's clock trees, the AXI clock alignment, gated branches and the quarter clock pins
+* ``fbm_grt_01.rst``: pin access on two quarter clock pins, and congestion in the south strip
 
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of final-01 (``make quarter-image-final``).
+``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``).

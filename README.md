@@ -4,14 +4,14 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 
 ![Placed top level, run top place-04](runs/fbm_place.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full size. The quarter is routed to GDS (run final-01) and its first whole sign-off run failed on the items listed in `signoff/pending`. The top has its clock tree but is not routed yet. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** Both levels are synthesized and placed at full size. The quarter is routed to GDS (run final-01) and its first whole sign-off run failed on the items listed in `signoff/pending`. The top has its clock tree, and its global route still overflows in the south strip (run top grt-03). Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 10 ns at slow, 1.08 V, 125 C | placed, worst setup slack +1.021 ns (top), +1.700 ns (quarter) | top place-04, quarter place-06 |
-| Setup margin after placement | +1.0 ns | met at both levels | top place-04, quarter place-06 |
+| Core clock | 10 ns at slow, 1.08 V, 125 C | placed, worst setup slack +0.949 ns (top), +1.700 ns (quarter); routed quarter +0.806 ns | top place-05, quarter place-06 and final-01 |
+| Setup margin after placement | +1.0 ns | quarter met; top missed by 51 ps since the page table's netlist fix (+1.021 ns in place-04 before it) | top place-05, quarter place-06 |
 | Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns | quarter +1.474, +0.873, +0.806 ns, but the tree-to-route loss of 0.601 ns exceeds the 0.6 ns margin by 1 ps; top +0.423 ns after its tree | quarter final-01, top cts-06 |
 | Hold | 0 or better at both corners | quarter +0.096 ns slow, +0.050 ns fast, extracted; top +0.066 and +0.029 ns after its tree | quarter final-01, top cts-06 |
 | Quarter routing | no violation | 0 router violations; sign-off finds 20 shorts at port pins beside supply vias | quarter final-01 |
