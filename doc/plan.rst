@@ -472,6 +472,46 @@ The stack of two turned SRAMs is 2 x 784.48 = 1,569 um tall, and the quarter is 
 
 The band holds the top's cells, the capture FIFOs (4 x 4 beats of about 150 bits, about 2,400 flops) and the east-west buses at a low density. At 15,000 top cells and 25 um2 per cell that is about 0.38 mm2 in 1.9 mm2 of band, near 20% (estimated). The floorplan script reports utilization, band height and band density after the first synthesis. A stacked quarter (SRAMs unturned in one column with two logic bands) does not fit a 2:1 die, and we do not pursue it.
 
+The floorplan scripts recomputed these sizes from the synthesized netlists:
+
+.. list-table:: Measured sizes
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured
+     - Run
+   * - Quarter outline
+     - about 1.02 x 1.59 mm
+     - 969.60 x 1,591.38 um
+     - quarter place-06
+   * - Spine between the SRAM pin edges
+     - about 330 um
+     - 286.10 um
+     - quarter place-06
+   * - Quarter utilization
+     - 56%
+     - 55.8% placed
+     - quarter place-06
+   * - Die
+     - about 4.2 x 2.1 mm
+     - 4,142.88 x 2,071.44 um
+     - top place-04
+   * - Channels between quarters
+     - 30 um at most
+     - 3 x 30.00 um
+     - top place-04
+   * - South strip
+     - about 20 um
+     - 22.68 um
+     - top place-04
+   * - Band
+     - about 0.45 mm, near 20% dense
+     - 457.38 um high, 43.4% dense
+     - top place-04
+
+The band is denser than planned because the top holds about 35,600 cells at synthesis against the 15,000 estimated. The quarter is narrower because it holds 12,857 placed cells against 16,000.
+
 .. list-table:: Pins per edge (planned)
    :header-rows: 1
 
