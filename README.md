@@ -22,7 +22,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 | Channels between quarters | 30 um at most | 30.00 um | top place-04 |
 | Quarter utilization | 56% | 55.8% | quarter place-06 |
 | Quarter size | 16,000 cells planned | 12,857 placed cells at `RETURN_DEPTH` 14 | quarter place-06 |
-| Top size | 15,000 cells planned | 35,642 cells at synthesis, 42,670 placed | top place-04 |
+| Top size | 15,000 cells planned | 35,303 cells at synthesis, 42,436 placed | top place-05 |
 | Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | quarter routed Metal1 to TopMetal1; top not routed | quarter final-01 |
 | Static IR drop | 2% per rail, 1.0% per level | not measured: sign-off could not read the quarter's final netlist | quarter final-01 |
 | Layer RC correlation | 10% on capacitance, 0.3 ns on slack | capacitance estimate 0.881 of extraction (missed), slack within 0.092 ns | quarter final-01 |
