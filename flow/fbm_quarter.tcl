@@ -1,7 +1,9 @@
 # FLOORPLAN
 set target_utilization 0.56
 set utilization_tolerance 0.03       ;# allowed distance from the target at placement, either way
-set placement_growth 0.085           ;# port buffers, fanout-8 trees and repair, measured at placement
+# The utilization target holds on the final layout, so the outline is sized for the growth from the scan
+# netlist to the routed quarter: port buffers, repair, the clock tree, hold cells and diodes.
+set placement_growth 0.18
 set end_margin 10.0                  ;# SRAM stack to the north and south edges
 set side_margin 5.0                  ;# SRAM columns to the west and east edges
 set west_orientation R90             ;# pin edge faces east, towards the spine
@@ -41,8 +43,14 @@ set tie_band 20.0                    ;# height of the bands in which flop pins s
 set clock_cluster_size 8
 set clock_cluster_diameter 50.0
 set clock_buffer_distance 100.0
+set clock_root_buffer sg13g2_buf_16
+set clock_branch_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4   ;# eight clock pins within 50 um
 set setup_margin 0.0
 set hold_margin 0.05
+# Slew and capacitance are repaired to this share (in percent) under their limits, because rerouting a
+# repaired net in the ECO left 8 slew and 5 capacitance pins over at sign-off in run final-01.
+set electrical_margin 15
 set sram_hold_uncertainty 0.15       ;# at the SRAM clock pins until detailed routing, against the SDC's 0.05
 
 # GLOBAL ROUTE

@@ -97,22 +97,68 @@ global_connect
 detailed_placement
 
 # CLOCK TREE
-# The tree takes the buffers of the tech set-up's clock list. The inverters and the clock gate on that list
-# are already in the netlist.
-set tree_buffers {}
-foreach name [read_lines [file join $::env(TECH_DIR) clock_cells.txt]] {
-    if {[[lindex [get_lib_cells */$name] 0] is_buffer]} {
-        lappend tree_buffers $name
+# The tree takes buffers of the tech set-up's clock list. Left to choose among all of them, the tree builder
+# took the 16-drive buffer for nearly every one of about 960, which cost 13 % of the quarter's cell area, so
+# each level gets the smallest drive that meets the clock slew limit.
+set clock_list [read_lines [file join $::env(TECH_DIR) clock_cells.txt]]
+foreach name [list $clock_root_buffer $clock_branch_buffer $clock_leaf_buffer] {
+    if {$name ni $clock_list} {
+        error "$name is not on the clock list"
     }
 }
-puts "tree buffers: $tree_buffers"
 
-clock_tree_synthesis -buf_list $tree_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list [list $clock_branch_buffer] \
+    -sink_clustering_buffer $clock_leaf_buffer \
     -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
     -repair_clock_nets
+
+# SINKS ON BRANCH NETS
+# The tree builder hangs a few registers straight on a branch net, up to 400 um from its driver, and one such
+# clock pin had 200 ps of slew at the typical corner. Each of them gets a leaf buffer of its own beside it,
+# which also gives it the leaf level's delay.
+set block [ord::get_db_block]
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set tree_masters [lmap name $clock_list {[ord::get_db] findMaster $name}]
+set moved 0
+foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+    set branch 0
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[$inst getMaster] in $tree_masters && ![string match clkload* [$inst getName]]} {
+            set branch 1
+        }
+    }
+    if {!$branch} continue
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[$inst getMaster] in $tree_masters || [[$iterm getMTerm] getName] ne "CLK"} continue
+        incr moved
+        set buffer [odb::dbInst_create $block $leaf_master "clkbuf_sink_$moved"]
+        set leaf_net [odb::dbNet_create $block "clknet_sink_$moved"]
+        $leaf_net setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf_net
+        $iterm connect $leaf_net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "registers on branch nets given a leaf buffer: $moved"
+global_connect
 
 # The tree is placed as built, and the tree cells are legalized with the rest.
 detailed_placement
@@ -129,14 +175,14 @@ write_corner_slacks [stage_path cts tree.slack]
 # ELECTRICAL REPAIR
 # The fast corner is loaded from here on, and its SRAM views allow less slew on the inputs than the slow ones
 # (0.38 ns on A_DIN), which the 1 mm write-data nets up the spine exceed.
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin
 repair_hold -hold_margin $hold_margin
 
 # Hold cells are weak drivers, so slew is repaired once more and hold checked after it.
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

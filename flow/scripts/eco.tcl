@@ -55,7 +55,7 @@ set before [net_pins $block]
 
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold -hold_margin $hold_margin
 detailed_placement

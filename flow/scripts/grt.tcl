@@ -29,9 +29,15 @@ estimate_parasitics -global_routing
 puts "global route, before repair"
 write_corner_slacks [stage_path grt route.slack]
 
+# Hold cells are put in after setup repair, and in run grt-02 three of them landed on the worst setup path
+# (2.1 ns) and left it at -0.199 ns. Setup is therefore repaired again after hold, by sizing, to the
+# specification's margin after global route, and hold checked once more.
+set grt_setup_margin 0.3
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin $grt_setup_margin
+repair_hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $grt_setup_margin
 repair_hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -169,7 +169,25 @@ proc place_ports {args} {
     }
     set_io_pin_constraint -pin_names $north -region top:$span
     set_io_pin_constraint -pin_names $south -region bottom:$span
-    place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers {*}$args
+
+    # The TopMetal1 straps run to the north and south edges, where their via stacks reach down to the edge
+    # rows' rails, so no pin may sit under a strap. Before the power grid there are no straps to avoid.
+    set clearance [expr {round(1.0 * $micron)}]
+    set excluded {}
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+                set from [expr {([$wire xMin] - $clearance) / double($micron)}]
+                set to [expr {([$wire xMax] + $clearance) / double($micron)}]
+                lappend excluded -exclude top:$from-$to -exclude bottom:$from-$to
+            }
+        }
+    }
+    puts "pins kept clear of [expr {[llength $excluded] / 4}] straps"
+    place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers {*}$excluded {*}$args
 }
 
 proc port_matches {patterns name} {

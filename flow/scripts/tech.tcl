@@ -155,6 +155,16 @@ if {$resistance eq "" || $capacitance eq ""} {
 }
 lappend rc_lines [format "set_layer_rc -layer TopMetal1 -resistance %.5E -capacitance %.5E" $resistance $capacitance]
 
+# The platform's capacitances predicted 0.881 of the extracted wire capacitance on the routed quarter (nets
+# over 100 um, run final-01), so every wire capacitance of the table is raised by the inverse of that ratio.
+set capacitance_scale [expr {1.0 / 0.881}]
+set rc_lines [lmap line $rc_lines {
+    if {[regexp {^(.*-capacitance )(\S+)(.*)$} $line -> head value tail]} {
+        set line [format "%s%.5E%s" $head [expr {$value * $capacitance_scale}] $tail]
+    }
+    set line
+}]
+
 # SCAN CELLS
 # The test_cell groups name each scan flop's scan input, enable and output.
 set scan_cells {}
