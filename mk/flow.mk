@@ -88,11 +88,16 @@ endef
 $(eval $(call design_stages,fbm_quarter))
 
 # ROUTE STAGES
-# $(call route_stages,DESIGN) defines cts, grt, drt, eco and final after placement, the GDS and the parasitics
-# that the final stage writes.
+# $(call route_stages,DESIGN) defines cts and grt after placement, and the finish stages after them.
 define route_stages
 $$(eval $$(call openroad_stage,$(1),cts,place/place.odb,cts.tcl))
 $$(eval $$(call openroad_stage,$(1),grt,cts/cts.odb,grt.tcl parasitics.tcl))
+$$(eval $$(call finish_stages,$(1)))
+endef
+
+# $(call finish_stages,DESIGN) defines drt, eco and final after global route, and the GDS. A hardened block's
+# own GDS ($(1)_BLOCK_GDS) is merged in.
+define finish_stages
 $$(eval $$(call openroad_stage,$(1),drt,grt/grt.odb,drt.tcl))
 $$(eval $$(call openroad_stage,$(1),eco,drt/drt.odb,eco.tcl extract.tcl parasitics.tcl))
 $$(eval $$(call openroad_stage,$(1),final,eco/eco.odb,final.tcl parasitics.tcl))
@@ -101,10 +106,10 @@ $(1)_MACRO_GDS := $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/gds/$$(m).gds)
 
 $$($(1)_DIR)/final/gds.sha: $$($(1)_DIR)/final/final.odb FORCE
 	$$(call update_hash,$$@,flow/scripts/stream_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
-	    $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$($(1)_MACRO_GDS) $$($(1)_DIR)/final/inputs.sha)
+	    $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$($(1)_MACRO_GDS) $$($(1)_BLOCK_GDS) $$($(1)_DIR)/final/inputs.sha)
 
 $$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/gds.sha
-	$$($(1)_ENV) klayout -zz -rd design=$$($(1)_TOP) -rd def_path=$$(@D)/final.def -rd gds_path=$$@ \
+	$$($(1)_ENV) BLOCK_GDS="$$($(1)_BLOCK_GDS)" klayout -zz -rd design=$$($(1)_TOP) -rd def_path=$$(@D)/final.def -rd gds_path=$$@ \
 	    -rd cell_gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$($(1)_MACRO_GDS)" -r flow/scripts/stream_gds.py \
 	    2>&1 | tee $$(@D)/gds.log
 	grep -q "^wrote " $$(@D)/gds.log
@@ -119,26 +124,7 @@ quarter: fbm_quarter-place
 
 quarter-ci: fbm_quarter-global
 
-quarter-final: fbm_quarter-gds quarter-views-final
-
-# QUARTER VIEWS FROM THE ROUTED DATABASE
-# The top's flow writes the same files from an earlier stage (fbm_quarter-views). These come from final.odb
-# and its extracted parasitics, one OpenROAD session per corner.
-QUARTER_VIEWS_DIR := $(fbm_quarter_DIR)/views
-QUARTER_VIEW_CORNERS := slow typ fast
-
-$(QUARTER_VIEWS_DIR)/final_inputs.sha: $(fbm_quarter_DIR)/final/final.odb FORCE
-	$(call update_hash,$@,flow/scripts/views.tcl $(FLOW_SCRIPTS) $(fbm_quarter_SETTINGS) $(fbm_quarter_SDC) \
-	    $(fbm_quarter_DIR)/final/inputs.sha)
-
-$(QUARTER_VIEWS_DIR)/final_views.done: $(QUARTER_VIEWS_DIR)/final_inputs.sha
-	for corner in $(QUARTER_VIEW_CORNERS); do \
-	    $(fbm_quarter_ENV) VIEWS_DIR=$(@D) CORNER=$$corner \
-	        $(OPENROAD) -log $(@D)/final_views_$$corner.log flow/scripts/views.tcl || exit 1; \
-	done
-	touch $@
-
-quarter-views-final: $(QUARTER_VIEWS_DIR)/final_views.done
+quarter-final: fbm_quarter-gds fbm_quarter-views
 
 CHECK_STAGE ?= global
 
@@ -206,7 +192,7 @@ quarter-image-final: $(fbm_quarter_DIR)/final/final.odb
 	$(fbm_quarter_ENV) klayout -zz -rd def_path=$(fbm_quarter_DIR)/final/final.def \
 	    -rd png_path=runs/fbm_quarter_route.png -rd width=580 -rd height=1000 -r flow/scripts/layout_image.py
 
-.PHONY: tech quarter-image-final quarter quarter-ci quarter-final quarter-views-final quarter-margins quarter-rc-correlation \
+.PHONY: tech quarter-image-final quarter quarter-ci quarter-final quarter-margins quarter-rc-correlation \
     quarter-clock-skew quarter-checks-bad quarter-signoff quarter-floorplan-check quarter-floorplan-check-bad quarter-image fbm_quarter-synth fbm_quarter-scan fbm_quarter-floorplan \
     fbm_quarter-pdn fbm_quarter-global fbm_quarter-place fbm_quarter-cts fbm_quarter-grt fbm_quarter-drt \
     fbm_quarter-eco fbm_quarter-final fbm_quarter-gds

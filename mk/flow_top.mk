@@ -1,21 +1,30 @@
 include flow/fbm.mk
 
 # QUARTER VIEWS
-# Each corner is written in an OpenROAD session of its own, because with several corners loaded every
+# The top reads the quarter's abstract and timing models from the routed quarter and its extraction. A trial of
+# the top before the quarter is routed takes them from an earlier stage (fbm_VIEW_STAGE=cts), into a folder of
+# its own. Each corner is written in an OpenROAD session of its own, because with several corners loaded every
 # view gets the slow corner's clock-to-output.
-fbm_quarter_VIEWS_DIR := $(fbm_quarter_DIR)/views
 fbm_quarter_VIEW_CORNERS := slow typ fast
+fbm_quarter_VIEW_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+ifeq ($(fbm_VIEW_STAGE),final)
+fbm_quarter_VIEWS_DIR := $(fbm_quarter_DIR)/views
+fbm_quarter_VIEW_SCRIPT := views.tcl
+else
+fbm_quarter_VIEWS_DIR := $(fbm_quarter_DIR)/views_$(fbm_VIEW_STAGE)
+fbm_quarter_VIEW_SCRIPT := fbm_quarter_views.tcl
+endif
 fbm_quarter_VIEWS := $(fbm_quarter_VIEWS_DIR)/fbm_quarter.lef \
-    $(foreach c,$(fbm_quarter_VIEW_CORNERS),$(fbm_quarter_VIEWS_DIR)/fbm_quarter_$(c).lib)
+    $(foreach c,$(fbm_quarter_VIEW_NAMES),$(fbm_quarter_VIEWS_DIR)/fbm_quarter_$(c).lib)
 
 $(fbm_quarter_VIEWS_DIR)/inputs.sha: $(fbm_quarter_DIR)/$(fbm_VIEW_STAGE)/$(fbm_VIEW_STAGE).odb FORCE
-	$(call update_hash,$@,flow/scripts/fbm_quarter_views.tcl $(FLOW_SCRIPTS) $(fbm_quarter_SETTINGS) \
+	$(call update_hash,$@,flow/scripts/$(fbm_quarter_VIEW_SCRIPT) $(FLOW_SCRIPTS) $(fbm_quarter_SETTINGS) \
 	    $(fbm_quarter_SDC) flow/fbm.mk $(TECH_DIR)/inputs.sha $(fbm_quarter_DIR)/$(fbm_VIEW_STAGE)/inputs.sha)
 
 $(fbm_quarter_VIEWS_DIR)/views.done: $(fbm_quarter_VIEWS_DIR)/inputs.sha
 	for corner in $(fbm_quarter_VIEW_CORNERS); do \
 	    $(fbm_quarter_ENV) VIEW_STAGE=$(fbm_VIEW_STAGE) VIEWS_DIR=$(@D) CORNER=$$corner \
-	        $(OPENROAD) -log $(@D)/views_$$corner.log flow/scripts/fbm_quarter_views.tcl || exit 1; \
+	        $(OPENROAD) -log $(@D)/views_$$corner.log flow/scripts/$(fbm_quarter_VIEW_SCRIPT) || exit 1; \
 	done
 	touch $@
 
@@ -42,7 +51,7 @@ fbm-synth: $(fbm_DIR)/synth/synth.v
 # TOP STAGES
 # The views enter the top's chain of hashes here, between synthesis and scan.
 fbm_MACRO_LEFS := $(fbm_quarter_VIEWS_DIR)/fbm_quarter.lef
-fbm_MACRO_SLOW_LIBS := $(fbm_quarter_VIEWS_DIR)/fbm_quarter_slow.lib
+fbm_MACRO_SLOW_LIBS := $(fbm_quarter_VIEWS_DIR)/fbm_quarter_slow_1p08V_125C.lib
 fbm_ENV := DESIGN=fbm DESIGN_DIR=$(fbm_DIR) SDC=$(fbm_SDC) SETTINGS=$(fbm_SETTINGS) \
     MACRO_LEFS="$(fbm_MACRO_LEFS)" MACRO_SLOW_LIBS="$(fbm_MACRO_SLOW_LIBS)"
 
@@ -59,7 +68,27 @@ $(eval $(call openroad_stage,fbm,place,global/global.odb,fbm_place.tcl))
 # neither applies here, so the top has its own. The detailed route is the quarter's.
 $(eval $(call openroad_stage,fbm,cts,place/place.odb,fbm_cts.tcl fbm_top.tcl))
 $(eval $(call openroad_stage,fbm,grt,cts/cts.odb,fbm_grt.tcl fbm_top.tcl parasitics.tcl))
-$(eval $(call openroad_stage,fbm,drt,grt/grt.odb,drt.tcl))
+fbm_BLOCK_GDS := $(fbm_quarter_DIR)/final/final.gds
+$(eval $(call finish_stages,fbm))
+
+# HAND-OFF VIEWS
+# The top's abstract and timing models for chip integration, one OpenROAD session per corner, beside its
+# netlist, SPEF and SDC.
+fbm_HANDOFF_DIR := $(fbm_DIR)/handoff
+
+$(fbm_HANDOFF_DIR)/inputs.sha: $(fbm_DIR)/final/final.odb FORCE
+	$(call update_hash,$@,flow/scripts/views.tcl $(FLOW_SCRIPTS) $(fbm_SETTINGS) $(fbm_SDC) $(fbm_DIR)/final/inputs.sha)
+
+$(fbm_HANDOFF_DIR)/handoff.done: $(fbm_HANDOFF_DIR)/inputs.sha $(fbm_DIR)/final/final.gds
+	for corner in $(fbm_quarter_VIEW_CORNERS); do \
+	    $(fbm_ENV) VIEWS_DIR=$(@D) CORNER=$$corner \
+	        $(OPENROAD) -log $(@D)/views_$$corner.log flow/scripts/views.tcl || exit 1; \
+	done
+	cp $(fbm_DIR)/final/final.v $(fbm_DIR)/final/final.gds $(fbm_SDC) $(@D)/
+	cp $(fbm_DIR)/final/final_slow.spef $(fbm_DIR)/final/final_typ.spef $(fbm_DIR)/final/final_fast.spef $(@D)/
+	touch $@
+
+top-final: $(fbm_HANDOFF_DIR)/handoff.done
 
 # TOP TARGETS
 top: fbm-place
@@ -79,7 +108,7 @@ top-floorplan-check-bad: $(fbm_quarter_VIEWS_DIR)/views.done
 	grep "FAIL  pins/south" $(fbm_DIR)/check/top_floorplan_bad.log
 	@echo "top floorplan check failed on the bad case, as it must"
 
-top-route: fbm-drt
+top-route: fbm-gds
 
 top-image: fbm-place
 	$(fbm_ENV) $(OPENROAD) flow/scripts/write_def.tcl
@@ -96,5 +125,5 @@ top-image-route: fbm-$(TOP_IMAGE_STAGE)
 top-early: $(fbm_DIR)/synth/synth.v
 	signoff run signoff/fbm.toml --early $(fbm_DIR)/synth/synth.v --out $(BUILD)/ci/signoff-top-early
 
-.PHONY: fbm_quarter-views fbm-synth fbm-scan fbm-floorplan fbm-pdn fbm-global fbm-place fbm-cts fbm-grt fbm-drt \
+.PHONY: top-final fbm-eco fbm-final fbm-gds fbm_quarter-views fbm-synth fbm-scan fbm-floorplan fbm-pdn fbm-global fbm-place fbm-cts fbm-grt fbm-drt \
     top top-route top-early top-floorplan-check top-floorplan-check-bad top-image top-image-route

@@ -15,7 +15,7 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 name = "fbm_quarter"
 lef = "build/fbm_quarter/views/fbm_quarter.lef"
 gds = "build/fbm_quarter/final/final.gds"
-lib = { slow = "build/fbm_quarter/views/fbm_quarter_slow.lib", typical = "build/fbm_quarter/views/fbm_quarter_typ.lib", fast = "build/fbm_quarter/views/fbm_quarter_fast.lib" }
+lib = { slow = "build/fbm_quarter/views/fbm_quarter_slow_1p08V_125C.lib", typical = "build/fbm_quarter/views/fbm_quarter_typ_1p20V_25C.lib", fast = "build/fbm_quarter/views/fbm_quarter_fast_1p32V_m40C.lib" }
 
 [[mode]]
 name = "func"
@@ -67,5 +67,5 @@ reason = "test_mode bypasses both synchronizers in shift, and the tester holds t
 
 # West and east ends of the TopMetal2 straps, where the chip grid meets the block (build/fbm/pdn/power_sources.txt).
 [power]
-sources.VDD = [["TopMetal2", 2.000, 2047.700], ["TopMetal2", 4140.880, 2047.700], ["TopMetal2", 2.000, 1972.100], ["TopMetal2", 4140.880, 1972.100], ["TopMetal2", 2.000, 1896.500], ["TopMetal2", 4140.880, 1896.500], ["TopMetal2", 2.000, 1820.900], ["TopMetal2", 4140.880, 1820.900], ["TopMetal2", 2.000, 1745.300], ["TopMetal2", 4140.880, 1745.300], ["TopMetal2", 2.000, 1669.700], ["TopMetal2", 4140.880, 1669.700], ["TopMetal2", 2.000, 1594.100], ["TopMetal2", 4140.880, 1594.100], ["TopMetal2", 2.000, 1518.500], ["TopMetal2", 4140.880, 1518.500], ["TopMetal2", 2.000, 1442.900], ["TopMetal2", 4140.880, 1442.900], ["TopMetal2", 2.000, 1367.300], ["TopMetal2", 4140.880, 1367.300], ["TopMetal2", 2.000, 1291.700], ["TopMetal2", 4140.880, 1291.700], ["TopMetal2", 2.000, 1216.100], ["TopMetal2", 4140.880, 1216.100], ["TopMetal2", 2.000, 1140.500], ["TopMetal2", 4140.880, 1140.500], ["TopMetal2", 2.000, 1064.900], ["TopMetal2", 4140.880, 1064.900], ["TopMetal2", 2.000, 989.300], ["TopMetal2", 4140.880, 989.300], ["TopMetal2", 2.000, 913.700], ["TopMetal2", 4140.880, 913.700], ["TopMetal2", 2.000, 838.100], ["TopMetal2", 4140.880, 838.100], ["TopMetal2", 2.000, 762.500], ["TopMetal2", 4140.880, 762.500], ["TopMetal2", 2.000, 686.900], ["TopMetal2", 4140.880, 686.900], ["TopMetal2", 2.000, 611.300], ["TopMetal2", 4140.880, 611.300], ["TopMetal2", 2.000, 535.700], ["TopMetal2", 4140.880, 535.700], ["TopMetal2", 2.000, 460.100], ["TopMetal2", 4140.880, 460.100], ["TopMetal2", 2.000, 384.500], ["TopMetal2", 4140.880, 384.500], ["TopMetal2", 2.000, 308.900], ["TopMetal2", 4140.880, 308.900], ["TopMetal2", 2.000, 233.300], ["TopMetal2", 4140.880, 233.300], ["TopMetal2", 2.000, 157.700], ["TopMetal2", 4140.880, 157.700], ["TopMetal2", 2.000, 82.100], ["TopMetal2", 4140.880, 82.100], ["TopMetal2", 2.000, 6.500], ["TopMetal2", 4140.880, 6.500]]
-sources.VSS = [["TopMetal2", 2.000, 2057.700], ["TopMetal2", 4140.880, 2057.700], ["TopMetal2", 2.000, 1982.100], ["TopMetal2", 4140.880, 1982.100], ["TopMetal2", 2.000, 1906.500], ["TopMetal2", 4140.880, 1906.500], ["TopMetal2", 2.000, 1830.900], ["TopMetal2", 4140.880, 1830.900], ["TopMetal2", 2.000, 1755.300], ["TopMetal2", 4140.880, 1755.300], ["TopMetal2", 2.000, 1679.700], ["TopMetal2", 4140.880, 1679.700], ["TopMetal2", 2.000, 1604.100], ["TopMetal2", 4140.880, 1604.100], ["TopMetal2", 2.000, 1528.500], ["TopMetal2", 4140.880, 1528.500], ["TopMetal2", 2.000, 1452.900], ["TopMetal2", 4140.880, 1452.900], ["TopMetal2", 2.000, 1377.300], ["TopMetal2", 4140.880, 1377.300], ["TopMetal2", 2.000, 1301.700], ["TopMetal2", 4140.880, 1301.700], ["TopMetal2", 2.000, 1226.100], ["TopMetal2", 4140.880, 1226.100], ["TopMetal2", 2.000, 1150.500], ["TopMetal2", 4140.880, 1150.500], ["TopMetal2", 2.000, 1074.900], ["TopMetal2", 4140.880, 1074.900], ["TopMetal2", 2.000, 999.300], ["TopMetal2", 4140.880, 999.300], ["TopMetal2", 2.000, 923.700], ["TopMetal2", 4140.880, 923.700], ["TopMetal2", 2.000, 848.100], ["TopMetal2", 4140.880, 848.100], ["TopMetal2", 2.000, 772.500], ["TopMetal2", 4140.880, 772.500], ["TopMetal2", 2.000, 696.900], ["TopMetal2", 4140.880, 696.900], ["TopMetal2", 2.000, 621.300], ["TopMetal2", 4140.880, 621.300], ["TopMetal2", 2.000, 545.700], ["TopMetal2", 4140.880, 545.700], ["TopMetal2", 2.000, 470.100], ["TopMetal2", 4140.880, 470.100], ["TopMetal2", 2.000, 394.500], ["TopMetal2", 4140.880, 394.500], ["TopMetal2", 2.000, 318.900], ["TopMetal2", 4140.880, 318.900], ["TopMetal2", 2.000, 243.300], ["TopMetal2", 4140.880, 243.300], ["TopMetal2", 2.000, 167.700], ["TopMetal2", 4140.880, 167.700], ["TopMetal2", 2.000, 92.100], ["TopMetal2", 4140.880, 92.100], ["TopMetal2", 2.000, 16.500], ["TopMetal2", 4140.880, 16.500]]
+sources.VDD = [["TopMetal2", 2.000, 2047.700], ["TopMetal2", 4171.120, 2047.700], ["TopMetal2", 2.000, 1972.100], ["TopMetal2", 4171.120, 1972.100], ["TopMetal2", 2.000, 1896.500], ["TopMetal2", 4171.120, 1896.500], ["TopMetal2", 2.000, 1820.900], ["TopMetal2", 4171.120, 1820.900], ["TopMetal2", 2.000, 1745.300], ["TopMetal2", 4171.120, 1745.300], ["TopMetal2", 2.000, 1669.700], ["TopMetal2", 4171.120, 1669.700], ["TopMetal2", 2.000, 1594.100], ["TopMetal2", 4171.120, 1594.100], ["TopMetal2", 2.000, 1518.500], ["TopMetal2", 4171.120, 1518.500], ["TopMetal2", 2.000, 1442.900], ["TopMetal2", 4171.120, 1442.900], ["TopMetal2", 2.000, 1367.300], ["TopMetal2", 4171.120, 1367.300], ["TopMetal2", 2.000, 1291.700], ["TopMetal2", 4171.120, 1291.700], ["TopMetal2", 2.000, 1216.100], ["TopMetal2", 4171.120, 1216.100], ["TopMetal2", 2.000, 1140.500], ["TopMetal2", 4171.120, 1140.500], ["TopMetal2", 2.000, 1064.900], ["TopMetal2", 4171.120, 1064.900], ["TopMetal2", 2.000, 989.300], ["TopMetal2", 4171.120, 989.300], ["TopMetal2", 2.000, 913.700], ["TopMetal2", 4171.120, 913.700], ["TopMetal2", 2.000, 838.100], ["TopMetal2", 4171.120, 838.100], ["TopMetal2", 2.000, 762.500], ["TopMetal2", 4171.120, 762.500], ["TopMetal2", 2.000, 686.900], ["TopMetal2", 4171.120, 686.900], ["TopMetal2", 2.000, 611.300], ["TopMetal2", 4171.120, 611.300], ["TopMetal2", 2.000, 535.700], ["TopMetal2", 4171.120, 535.700], ["TopMetal2", 2.000, 460.100], ["TopMetal2", 4171.120, 460.100], ["TopMetal2", 2.000, 384.500], ["TopMetal2", 4171.120, 384.500], ["TopMetal2", 2.000, 308.900], ["TopMetal2", 4171.120, 308.900], ["TopMetal2", 2.000, 233.300], ["TopMetal2", 4171.120, 233.300], ["TopMetal2", 2.000, 157.700], ["TopMetal2", 4171.120, 157.700], ["TopMetal2", 2.000, 82.100], ["TopMetal2", 4171.120, 82.100], ["TopMetal2", 2.000, 6.500], ["TopMetal2", 4171.120, 6.500]]
+sources.VSS = [["TopMetal2", 2.000, 2057.700], ["TopMetal2", 4171.120, 2057.700], ["TopMetal2", 2.000, 1982.100], ["TopMetal2", 4171.120, 1982.100], ["TopMetal2", 2.000, 1906.500], ["TopMetal2", 4171.120, 1906.500], ["TopMetal2", 2.000, 1830.900], ["TopMetal2", 4171.120, 1830.900], ["TopMetal2", 2.000, 1755.300], ["TopMetal2", 4171.120, 1755.300], ["TopMetal2", 2.000, 1679.700], ["TopMetal2", 4171.120, 1679.700], ["TopMetal2", 2.000, 1604.100], ["TopMetal2", 4171.120, 1604.100], ["TopMetal2", 2.000, 1528.500], ["TopMetal2", 4171.120, 1528.500], ["TopMetal2", 2.000, 1452.900], ["TopMetal2", 4171.120, 1452.900], ["TopMetal2", 2.000, 1377.300], ["TopMetal2", 4171.120, 1377.300], ["TopMetal2", 2.000, 1301.700], ["TopMetal2", 4171.120, 1301.700], ["TopMetal2", 2.000, 1226.100], ["TopMetal2", 4171.120, 1226.100], ["TopMetal2", 2.000, 1150.500], ["TopMetal2", 4171.120, 1150.500], ["TopMetal2", 2.000, 1074.900], ["TopMetal2", 4171.120, 1074.900], ["TopMetal2", 2.000, 999.300], ["TopMetal2", 4171.120, 999.300], ["TopMetal2", 2.000, 923.700], ["TopMetal2", 4171.120, 923.700], ["TopMetal2", 2.000, 848.100], ["TopMetal2", 4171.120, 848.100], ["TopMetal2", 2.000, 772.500], ["TopMetal2", 4171.120, 772.500], ["TopMetal2", 2.000, 696.900], ["TopMetal2", 4171.120, 696.900], ["TopMetal2", 2.000, 621.300], ["TopMetal2", 4171.120, 621.300], ["TopMetal2", 2.000, 545.700], ["TopMetal2", 4171.120, 545.700], ["TopMetal2", 2.000, 470.100], ["TopMetal2", 4171.120, 470.100], ["TopMetal2", 2.000, 394.500], ["TopMetal2", 4171.120, 394.500], ["TopMetal2", 2.000, 318.900], ["TopMetal2", 4171.120, 318.900], ["TopMetal2", 2.000, 243.300], ["TopMetal2", 4171.120, 243.300], ["TopMetal2", 2.000, 167.700], ["TopMetal2", 4171.120, 167.700], ["TopMetal2", 2.000, 92.100], ["TopMetal2", 4171.120, 92.100], ["TopMetal2", 2.000, 16.500], ["TopMetal2", 4171.120, 16.500]]

@@ -44,12 +44,17 @@ set channel [open $view_sdc w]
 puts $channel [join $kept "\n"]
 close $channel
 set ::env(SDC) $view_sdc
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
 read_constraints
 
 estimate_parasitics -placement
 
 # TIMING MODEL
-write_timing_model -library_name fbm_quarter_$corner -cell_name fbm_quarter [file join $out fbm_quarter_$corner.lib]
+# The views take the kit's corner names, so that the common corner lookup finds them.
+set view_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+write_timing_model -library_name fbm_quarter_$corner -cell_name fbm_quarter [file join $out fbm_quarter_$view_name.lib]
 puts "wrote the $corner timing model from $stage"
 
 # ABSTRACT

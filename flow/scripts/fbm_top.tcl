@@ -1,11 +1,8 @@
 # CORNERS
-# The quarter views are named by corner alone (fbm_quarter_fast.lib), which the common corner lookup does
-# not find, so the top reads them here. Each corner gets its own quarter view, from views_dir if given.
+# Each corner gets its own quarter view, from views_dir if given.
 proc quarter_view {corner {views_dir ""}} {
     set slow_lib [lindex $::env(MACRO_SLOW_LIBS) 0]
-    if {![regsub {_slow\.lib$} [file tail $slow_lib] "_$corner.lib" name]} {
-        error "unexpected quarter view name $slow_lib"
-    }
+    set name [file tail [corner_view $slow_lib $corner]]
     if {$views_dir eq ""} {
         set views_dir [file dirname $slow_lib]
     }

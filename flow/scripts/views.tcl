@@ -25,7 +25,7 @@ foreach line [read_lines $::env(SDC)] {
 if {[llength $kept] == [llength [read_lines $::env(SDC)]]} {
     error "no set_driving_cell found in $::env(SDC)"
 }
-set view_sdc [file join $out fbm_quarter_final_$corner.sdc]
+set view_sdc [file join $out $::env(DESIGN)_final_$corner.sdc]
 set channel [open $view_sdc w]
 puts $channel [join $kept "\n"]
 close $channel
@@ -34,10 +34,12 @@ set ::clock_tree_built 1
 read_constraints
 
 # TIMING MODEL
-write_timing_model -library_name fbm_quarter_$corner -cell_name fbm_quarter [file join $out fbm_quarter_$corner.lib]
+# The views take the kit's corner names, so that the common corner lookup finds them.
+set view_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) [file join $out $::env(DESIGN)_$view_name.lib]
 
 # ABSTRACT
 # The routed quarter fills every routing layer, so the abstract obstructs the occupied layers whole.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers [file join $out fbm_quarter.lef]
+    write_abstract_lef -bloat_occupied_layers [file join $out $::env(DESIGN).lef]
 }
