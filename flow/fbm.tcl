@@ -48,6 +48,7 @@ set quarter_clock_buffer sg13g2_buf_16  ;# placed at each quarter clock pin afte
 set clock_align_cell sg13g2_buf_2    ;# padding at the axi_clk root and in front of early quarter pins
 set cts_setup_margin 1.0
 set hold_margin 0.05
+set electrical_margin 15             ;# percent under the slew and capacitance limits, as in the quarter
 
 # GLOBAL ROUTE
 # The band is the only routing area, since the quarters block every signal layer up to TopMetal1.

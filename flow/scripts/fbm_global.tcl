@@ -26,6 +26,26 @@ if {$timing_driven} {
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# FRAME STREAM BUFFERS
+# Each fs port buffer goes into the south strip right under its pin, so that the wire from the die edge
+# through the buffer into the quarter runs straight up. Detailed placement legalizes them.
+set site [[lindex [$block getRows] 0] getSite]
+set strip_row [expr {2 * [$site getHeight]}]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![string match fs* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $strip_row
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+}
+puts "fs port buffers moved under their pins: $moved"
+
 # TIE CELLS
 # The floorplan shared each tie cell among eight pins in name order, and in the band those pins can lie
 # a quarter apart. Now that the cells have places, the pins are cut into groups of eight by repeated

@@ -12,8 +12,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # QUARTER BOUNDARY DIODES
 # The quarter abstract has no antenna values, so check_antennas cannot see a long top-level wire on a
 # quarter input or on a gate that a quarter output drives. Each such pin gets a diode beside it before
-# routing, and detailed placement legalizes them. The clock pins are left out, because each is driven by
-# a buffer a few microns away.
+# routing, and detailed placement legalizes them. Nets whose pins lie within 100 um of each other are left
+# out, because their wire is too short to break the rule. Those are the clock pins and the frame streams,
+# whose buffers stand in the south strip under the quarter pins, where 330 diodes crowded the strip and
+# global route overflowed there.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
@@ -34,11 +36,14 @@ proc add_diode {block master pin_name net x y count} {
 }
 
 set count 0
+set short_net [expr {round(100.0 * $micron)}]
 foreach quarter [macro_instances] {
     set quarter_box [$quarter getBBox]
     foreach iterm [$quarter getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set span [$net getTermBBox]
+        if {[$span dx] + [$span dy] < $short_net} continue
         if {[$iterm isInputSignal]} {
             # Just outside the quarter, level with its pin.
             set box [$iterm getBBox]

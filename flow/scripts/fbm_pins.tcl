@@ -83,5 +83,80 @@ proc place_top_ports {args} {
         }
         set_io_pin_constraint -pin_names $members($key) -region $region
     }
-    place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers {*}$args
+
+    # The TopMetal1 straps run to the north and south edges, where their via stacks reach down to the edge
+    # rows' rails, so no pin of those edges may sit under a strap.
+    set excluded [strap_spans $block 1.0]
+    set exclude_options {}
+    foreach span $excluded {
+        lassign $span from to
+        set from [expr {$from / double($micron)}]
+        set to [expr {$to / double($micron)}]
+        lappend exclude_options -exclude top:$from-$to -exclude bottom:$from-$to
+    }
+    place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers {*}$exclude_options {*}$args
+
+    # FRAME STREAM PINS
+    # Each fs pin is moved right under the quarter pin that it feeds, on the same layer, so that the wire
+    # through its buffer in the south strip runs straight up. A pin that would fall under a strap, or too
+    # close to the pin before it, moves east to the next free track.
+    foreach inst [macro_instances] {
+        set index [quarter_index $inst]
+        set wanted {}
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {![string match fs_* $name]} continue
+            set port "fs${index}_[string range $name 3 end]"
+            if {[$block findBTerm $port] eq "NULL"} {
+                error "no port $port for [$inst getName]/$name"
+            }
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    set layer [[$geometry getTechLayer] getName]
+                    set width [expr {[$geometry xMax] - [$geometry xMin]}]
+                    set depth [expr {[$geometry yMax] - [$geometry yMin]}]
+                }
+            }
+            set box [$iterm getBBox]
+            lappend wanted [list $port $layer [expr {([$box xMin] + [$box xMax]) / 2}] $width $depth]
+        }
+        foreach layer [lsort -unique [lmap entry $wanted {lindex $entry 1}]] {
+            set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+            set last ""
+            foreach entry [lsort -integer -index 2 [lsearch -all -inline -index 1 $wanted $layer]] {
+                lassign $entry port layer x width depth
+                set x [expr {($x / $pitch) * $pitch}]
+                if {$last ne ""} {
+                    set x [expr {max($x, $last + 2 * $pitch)}]
+                }
+                foreach span $excluded {
+                    lassign $span from to
+                    if {$x + $width / 2 > $from && $x - $width / 2 < $to} {
+                        set x [expr {(($to + $width / 2) / $pitch + 1) * $pitch}]
+                    }
+                }
+                place_pin -pin_name $port -layer $layer -location [list [expr {$x / double($micron)}] 0] \
+                    -pin_size [list [expr {$width / double($micron)}] [expr {$depth / double($micron)}]] \
+                    -force_to_die_boundary
+                set last $x
+            }
+        }
+    }
+}
+
+# The x-spans of the TopMetal1 straps, widened by a clearance in um, in database units.
+proc strap_spans {block clearance} {
+    set margin [expr {round($clearance * [$block getDbUnitsPerMicron])}]
+    set spans {}
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+                lappend spans [list [expr {[$wire xMin] - $margin}] [expr {[$wire xMax] + $margin}]]
+            }
+        }
+    }
+    return [lsort -integer -index 0 -unique $spans]
 }
