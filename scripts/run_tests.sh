@@ -33,7 +33,7 @@ verdict() {
 }
 
 mkdir -p build/ci
-steps=${TEST_STEPS:-lock x-after-reset quarter-function top-function quarter-flow quarter-early top-early floorplan scan-shift}
+steps=${TEST_STEPS:-lock x-after-reset quarter-function top-function quarter-flow quarter-early top-early floorplan scan-shift checks-bad}
 
 for name in $steps; do
     case $name in
@@ -41,7 +41,7 @@ for name in $steps; do
             step lock signoff lock ;;
         quarter-function)
             step quarter-function verdict build/ci/quarter-function.log \
-                signoff run signoff/fbm_quarter.toml --only lock,design,bench,mutants --out build/ci/signoff-quarter-function ;;
+                signoff run signoff/fbm_quarter.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-quarter-function ;;
         top-function)
             step top-function verdict build/ci/top-function.log \
                 signoff run signoff/fbm.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-function ;;
@@ -62,6 +62,9 @@ for name in $steps; do
         floorplan)
             step floorplan make quarter-floorplan-check
             step floorplan-bad-case make quarter-floorplan-check-bad ;;
+        checks-bad)
+            step flat-timing-bad-case make flat-timing-bad
+            step quarter-checks-bad-case make quarter-checks-bad ;;
         *)
             step "$name" false ;;
     esac
