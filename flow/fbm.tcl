@@ -39,13 +39,15 @@ set scan_chain_count 8
 set lockup_latch sg13g2_dllrq_1
 
 # CLOCK TREE
-# Leaves take 8 sinks at most, the kit's fanout limit. The quarters' clock pins are plain sinks while their
-# views come from the placed quarter, whose clock tree path values are those of an unbuilt net.
+# Leaves take 8 sinks at most, the kit's fanout limit. Each level gets the smallest drive that meets the
+# clock slew limit, as in the quarter.
 set clock_cluster_size 8
 set clock_cluster_diameter 50.0
 set clock_buffer_distance 100.0
-set quarter_clock_buffer sg13g2_buf_16  ;# placed at each quarter clock pin after the tree is built
-set clock_align_cell sg13g2_buf_2    ;# padding at the axi_clk root and in front of early quarter pins
+set clock_root_buffer sg13g2_buf_16
+set clock_branch_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
+set clock_align_cell sg13g2_buf_2    ;# padding at the axi_clk root
 set cts_setup_margin 1.0
 set hold_margin 0.05
 set electrical_margin 15             ;# percent under the slew and capacitance limits, as in the quarter

@@ -62,7 +62,7 @@ $(eval $(call openroad_stage,fbm,scan,views/inputs.sha,scan.tcl))
 $(eval $(call openroad_stage,fbm,floorplan,scan/scan.odb,fbm_floorplan.tcl fbm_pins.tcl))
 $(eval $(call openroad_stage,fbm,pdn,floorplan/floorplan.odb,fbm_pdn.tcl))
 $(eval $(call openroad_stage,fbm,global,pdn/pdn.odb,fbm_global.tcl fbm_pins.tcl fbm_scan_chains.tcl scan_chains.tcl))
-$(eval $(call openroad_stage,fbm,place,global/global.odb,fbm_place.tcl))
+$(eval $(call openroad_stage,fbm,place,global/global.odb,fbm_place.tcl fbm_top.tcl))
 
 # The quarter's cts and grt scripts tie SRAM pins and hold the SRAM clock pins to their own uncertainty, and
 # neither applies here, so the top has its own. The detailed route is the quarter's.
@@ -110,6 +110,11 @@ top-floorplan-check-bad: $(fbm_quarter_VIEWS_DIR)/views.done
 
 top-route: fbm-gds
 
+# The stage margin table of the top, from the same script as the quarter's.
+top-margins: $(fbm_DIR)/final/final.odb
+	@mkdir -p $(fbm_DIR)/check
+	tclsh scripts/stage_margins.tcl $(fbm_DIR) $(fbm_DIR)/check/stage_margins.txt
+
 top-image: fbm-place
 	$(fbm_ENV) $(OPENROAD) flow/scripts/write_def.tcl
 	$(fbm_ENV) MACRO_LEFS="$(abspath $(fbm_MACRO_LEFS))" klayout -zz -rd def_path=$(fbm_DIR)/place/place.def \
@@ -125,5 +130,5 @@ top-image-route: fbm-$(TOP_IMAGE_STAGE)
 top-early: $(fbm_DIR)/synth/synth.v
 	signoff run signoff/fbm.toml --early $(fbm_DIR)/synth/synth.v --out $(BUILD)/ci/signoff-top-early
 
-.PHONY: top-final fbm-eco fbm-final fbm-gds fbm_quarter-views fbm-synth fbm-scan fbm-floorplan fbm-pdn fbm-global fbm-place fbm-cts fbm-grt fbm-drt \
+.PHONY: top-margins top-final fbm-eco fbm-final fbm-gds fbm_quarter-views fbm-synth fbm-scan fbm-floorplan fbm-pdn fbm-global fbm-place fbm-cts fbm-grt fbm-drt \
     top top-route top-early top-floorplan-check top-floorplan-check-bad top-image top-image-route

@@ -2,81 +2,35 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] fbm_top.tcl]
 
 # QUARTER VIEWS
-# The views of the placed quarter carry the clock tree path of its unbuilt clock net (0 to 1.93 ns at the
-# slow corner), which the tree builder would take as the quarter's insertion delay. This stage reads copies
-# without those arcs, so the quarter clock pins are balanced like the top's registers. Turning insertion
-# delay off instead (-no_insertion_delay) also stops the latency balancing of the gated branches, which
-# then came 0.63 ns after the free ones.
-set tree_views [file join $::env(DESIGN_DIR) cts views]
-strip_clock_tree_paths $tree_views
-load_top_stage place $tree_views
+# The views come from the quarter after its own tree, so their clock tree path arcs hold its insertion
+# delay, and the tree builder clocks each quarter pin that much ahead of the top's registers.
+load_top_stage place
 read_constraints
 apply_layer_rc
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # CLOCK TREES
-set tree_buffers {}
-foreach name [read_lines [file join $::env(TECH_DIR) clock_cells.txt]] {
-    if {[[lindex [get_lib_cells */$name] 0] is_buffer]} {
-        lappend tree_buffers $name
+set clock_list [read_lines [file join $::env(TECH_DIR) clock_cells.txt]]
+foreach name [list $clock_root_buffer $clock_branch_buffer $clock_leaf_buffer] {
+    if {$name ni $clock_list} {
+        error "$name is not on the clock list"
     }
 }
-puts "tree buffers: $tree_buffers"
 
-clock_tree_synthesis -buf_list $tree_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list [list $clock_branch_buffer] \
+    -sink_clustering_buffer $clock_leaf_buffer \
     -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
     -repair_clock_nets
 
-# QUARTER CLOCK PINS
-# The placed quarter's clock pin holds its whole unbuilt clock net (1.9 pF). The builder hung quarters 2
-# and 3 on one leaf buffer through a 1 mm wire into that load, with a 4.4 ns slew at the far pin, so each
-# quarter pin gets a buffer of its own right at the pin. A tree with one macro per cluster
-# (-macro_clustering_size 1) crashed the builder in writeClockNetsToDb.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-foreach quarter [macro_instances] {
-    set box [[$quarter findITerm clk] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
-    set y [expr {[[$quarter getBBox] yMax] / double($micron) + 4.0}]
-    insert_buffer -buffer_cell $quarter_clock_buffer -load_pins [get_pins [$quarter getName]/clk] \
-        -location [list $x $y] -buffer_name [$quarter getName]_clock -net_name [$quarter getName]_clock
-}
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# The builder had balanced those pins with the slow wire delay included, so without it a quarter clock
-# can come early. An early pin is padded in front of its buffer up to the core_clk mean at the slow corner.
-set core_mean [mean_clock_arrival core_clk slow]
-foreach quarter [macro_instances] {
-    set name [$quarter getName]
-    set buffer [[[[$quarter findITerm clk] getNet] getFirstOutput] getInst]
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set location [list [expr {$buffer_x / double($micron)}] [expr {$buffer_y / double($micron)}]]
-    set added 0
-    set step 0.1                       ;# first guess of one buffer's delay
-    while {1} {
-        set arrival [quarter_clock_arrival $name slow]
-        if {$arrival > $core_mean - $step / 2} break
-        set count [expr {$added == 0 ? 1 : max(1, int(($core_mean - $arrival) / $step))}]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $clock_align_cell -load_pins [get_pins [$buffer getName]/A] \
-                -location $location -buffer_name ${name}_clock_align_$added -net_name ${name}_clock_align_$added
-            incr added
-        }
-        estimate_parasitics -placement
-        set after [quarter_clock_arrival $name slow]
-        set step [expr {($after - $arrival) / $count}]
-        if {$step <= 0.0 || $added > 30} {
-            error "padding did not delay the $name clock"
-        }
-    }
-    puts [format "%s clock pin: %.3f ns at the slow corner, %d buffers added" $name $arrival $added]
-}
 detailed_placement
 
 # CLOCK ALIGNMENT
@@ -133,6 +87,8 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 >> [st
 repair_design
 
 # TIMING REPAIR
+repair_timing -setup -setup_margin $cts_setup_margin
+remove_rebuffer_chains
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_hold -hold_margin $hold_margin
 

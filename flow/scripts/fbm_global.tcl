@@ -16,15 +16,56 @@ buffer_ports -inputs -outputs
 global_placement -skip_io -density $place_density
 place_top_ports
 
+# FRAME EVENT QUEUES
+# The page table takes the first valid head of the four frame event queues, so every queue's count depends
+# on the others' through that choice. Global placement drew each queue towards its own quarter, 2 mm apart,
+# and the path from queue 0 to queue 3 took 55 repeaters and 6.3 ns in a trial. The queues' registers are
+# therefore fenced in a box at the centre of the rest of the page table, sized at 60 % density.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set queue_registers {}
+set queue_area 0.0
+set sum_x 0.0
+set sum_y 0.0
+set table_count 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match {u_page_table.gen_frame_events*} $name]} {
+        lappend queue_registers $inst
+        set queue_area [expr {$queue_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+    } elseif {[string match u_page_table.* $name]} {
+        lassign [inst_center $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr table_count
+    }
+}
+if {![llength $queue_registers] || !$table_count} {
+    error "no frame event queue or page table cells found"
+}
+set side [expr {round(sqrt($queue_area / 0.6))}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fence_x [expr {(round($sum_x / $table_count - $side / 2) / $site_width) * $site_width}]
+set fence_y [expr {(round($sum_y / $table_count - $side / 2) / $row_height) * $row_height}]
+set side_x [expr {(($side + $site_width - 1) / $site_width) * $site_width}]
+set side_y [expr {(($side + $row_height - 1) / $row_height) * $row_height}]
+set fence [odb::dbRegion_create $block frame_event_queues]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence $fence_x $fence_y [expr {$fence_x + $side_x}] [expr {$fence_y + $side_y}]
+foreach inst $queue_registers {
+    $fence addInst $inst
+}
+puts [format "frame event queues: %d registers fenced in %.0f x %.0f um at %.0f %.0f um" [llength $queue_registers] \
+    [expr {$side_x / double($micron)}] [expr {$side_y / double($micron)}] [expr {$fence_x / double($micron)}] \
+    [expr {$fence_y / double($micron)}]]
+
 # GLOBAL PLACEMENT
 if {$timing_driven} {
     global_placement -density $place_density -timing_driven
 } else {
     global_placement -density $place_density
 }
-
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 
 # FRAME STREAM BUFFERS
 # Each fs port buffer goes into the south strip right under its pin, so that the wire from the die edge

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] fbm_top.tcl]
 
 load_stage global
 read_constraints
@@ -17,25 +18,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
 # REBUFFER CHAINS
-# Repair strings rebuffer cells in series on side paths, and on the worst path of one trial eight such
-# buffers, each with a single load, took 1.1 ns. Every chain of two or more is removed, and the next round
-# of repair starts without them.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
-        if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
-            lappend chained [$inst getName] [[[lindex $loads 0] getInst] getName]
-        }
-    }
-}
-set chained [lsort -unique $chained]
-puts "rebuffer cells in chains: [llength $chained]"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
-}
+remove_rebuffer_chains
 
 # DETAILED PLACEMENT
 # Legalizing the upsized cells in the dense part of the band costs about half a nanosecond, so a second

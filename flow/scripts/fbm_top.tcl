@@ -22,39 +22,6 @@ proc load_top_stage {stage {views_dir ""}} {
     read_db [stage_path $stage]
 }
 
-# Copies of the quarter views without their clock tree path arcs, which only the tree builder reads.
-proc strip_clock_tree_paths {views_dir} {
-    file mkdir $views_dir
-    foreach corner {slow fast} {
-        set channel [open [quarter_view $corner] r]
-        set text [read $channel]
-        close $channel
-        set removed 0
-        while {[regexp -indices {timing_type : (?:min|max)_clock_tree_path;} $text found]} {
-            set start [string last "timing()" $text [lindex $found 0]]
-            set depth 0
-            for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
-                set char [string index $text $index]
-                if {$char eq "\{"} {
-                    incr depth
-                } elseif {$char eq "\}"} {
-                    incr depth -1
-                    if {$depth == 0} break
-                }
-            }
-            set text [string replace $text $start $index]
-            incr removed
-        }
-        if {$removed == 0} {
-            error "no clock tree path arcs in the $corner quarter view"
-        }
-        set channel [open [file join $views_dir [file tail [quarter_view $corner]]] w]
-        puts -nonewline $channel $text
-        close $channel
-        puts "quarter $corner view: $removed clock tree path arcs left out for the tree builder"
-    }
-}
-
 # PORT REGISTERS
 # Registers that take a port or drive one. The clocks, the resets and the test controls reach every
 # register and are left out.
@@ -165,13 +132,25 @@ proc crossing_mean {registers corner} {
     return [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times] * 1e9}]
 }
 
-# Clock arrival at a quarter clock pin, in ns. The search is brought up to date first, since the path
-# iterator only sees arrivals that have been computed.
-proc quarter_clock_arrival {name corner} {
-    sta::worst_slack_cmd max
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise]
-    if {![dict exists $times core_clk $corner]} {
-        error "no core_clk arrival at $name/clk: $times"
+# REBUFFER CHAINS
+# Repair strings rebuffer cells in series on side paths, and on the worst path of one trial 55 of them, each
+# with a single load, took 6.3 ns. Every chain of two or more is removed, and the next round of repair
+# starts without them. remove_buffers with no names would strip every buffer, so it is called only with some.
+proc remove_rebuffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+            if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+                lappend chained [$inst getName] [[[lindex $loads 0] getInst] getName]
+            }
+        }
     }
-    return [expr {[dict get $times core_clk $corner] * 1e9}]
+    set chained [lsort -unique $chained]
+    puts "rebuffer cells in chains: [llength $chained]"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
 }
