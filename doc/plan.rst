@@ -426,7 +426,7 @@ Hold must be 0 ns or better at the slow and fast corners. Fanout is held to 8, a
 Floorplan
 ---------
 
-Utilization is the standard-cell area over the core area less the SRAM footprints. It is 56% in the quarter.
+Utilization is the standard-cell area (fill excluded) over the core area less the SRAM footprints. It is 56% in the quarter, measured on the final layout, so the outline is sized for the growth from the scan netlist to the routed quarter (port buffers, repair, the clock tree, hold cells and diodes). The floorplan script takes that growth as 18% of the scan netlist's cell area.
 
 **Quarter.** The four SRAMs (784.48 x 336.46 um) are turned by 90 degrees and stand in two columns of two, with their pin edges facing a central spine. Data flows south to north along the spine:
 
@@ -543,6 +543,13 @@ The band is denser than planned because the top holds about 35,600 cells at synt
      - south
      - ``fs0_`` to ``fs3_``, each under its quarter
      - 4 x 83
+
+Pin and strap placement follows two rules found on the first routed quarter:
+
+* no port pin lies within 1 um of a TopMetal1 strap at the north or south edge, because the straps' via stacks reach down to the rails of the edge rows and shorted 20 pins there
+* each ``fsN_`` pin of the top lies right under the quarter pin that it feeds, on the same layer, so that the wire through its port buffer in the south strip runs straight up (a pin under a top strap moves east to the next free track)
+
+In the band, the registers of the four frame event queues are fenced in one box at the centre of the page table. The page table takes the first valid head of the four queues, so each queue's count depends on the others, and placement had drawn each queue towards its own quarter, 2 mm apart.
 
 Power and layers
 ----------------
