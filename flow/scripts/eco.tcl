@@ -53,11 +53,45 @@ proc net_pins {block} {
 set block [ord::get_db_block]
 set before [net_pins $block]
 
+# Setup is repaired to the specification's last margin, 0 ns routed and extracted.
+set eco_setup_margin 0.0
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold -hold_margin $hold_margin
+
+# HOLD ENDPOINTS LEFT
+# repair_timing -hold can leave endpoints behind (RSZ-0064). In run top grt-05 it stopped after 6 buffers
+# with a quarter output into a top register at -0.253 ns. Each endpoint left with enough setup slack gets a
+# delay cell in front of its pin, for up to three rounds.
+set delay_cell [lindex [read_lines [file join $::env(TECH_DIR) hold_cells.txt]] 0]
+set mended 0
+for {set round 0} {$round < 3} {incr round} {
+    set pins [dict create]
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 \
+            -endpoint_path_count 1 -scenes $corner] {
+            set pin [[$path_end path] pin]
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    set inserted 0
+    dict for {name pin} $pins {
+        if {[string first / $name] < 0} continue
+        set setup [find_timing_paths -to $pin -path_delay max -scenes slow]
+        if {[llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] < 1.0} continue
+        if {[catch {insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_left_$mended \
+            -net_name hold_left_net_$mended} message]} {
+            puts "hold endpoint $name left as it is: $message"
+            continue
+        }
+        incr mended
+        incr inserted
+    }
+    if {$inserted == 0} break
+}
+puts "delay cells put in front of hold endpoints left by repair: $mended"
 detailed_placement
 
 set touched 0
