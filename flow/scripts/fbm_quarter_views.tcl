@@ -70,9 +70,29 @@ if {$corner eq "slow"} {
     set box [format "%.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($micron)}] [expr {[$die yMin] / double($micron)}] \
         [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
 
+    lassign [list [expr {[$die xMin] / double($micron)}] [expr {[$die yMin] / double($micron)}] \
+        [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]] die_x0 die_y0 die_x1 die_y1
     set channel [open $lef r]
     set text [read $channel]
     close $channel
+
+    # The TopMetal1 straps end 0.63 um outside the die, and the obstructions that follow them covered the
+    # stub through which the top reaches each edge pin: the router found no access point on the quarter
+    # clock pins (DRT-0073). Every obstruction is clipped to the die.
+    set clipped 0
+    set kept {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+            if {$x0 < $die_x0 || $y0 < $die_y0 || $x1 > $die_x1 || $y1 > $die_y1} {
+                set bounds [list [expr {max($x0, $die_x0)}] [expr {max($y0, $die_y0)}] [expr {min($x1, $die_x1)}] \
+                    [expr {min($y1, $die_y1)}]]
+                set line "$head[join [lmap value $bounds {format %.3f $value}] { }]$tail"
+                incr clipped
+            }
+        }
+        lappend kept $line
+    }
+    set text [join $kept "\n"]
     set obstructed [regexp -all -inline {LAYER\s+(\S+)\s*;} [lindex [regexp -inline {OBS(.*?)END} $text] 1]]
     set missing {}
     set reached 0
@@ -100,5 +120,5 @@ if {$corner eq "slow"} {
     set channel [open $lef w]
     puts -nonewline $channel $text
     close $channel
-    puts "wrote $lef, obstruction added on: $missing"
+    puts "wrote $lef, obstruction added on: $missing, $clipped rectangles clipped to the die"
 }

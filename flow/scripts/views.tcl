@@ -41,5 +41,37 @@ write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN
 # ABSTRACT
 # The routed quarter fills every routing layer, so the abstract obstructs the occupied layers whole.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers [file join $out $::env(DESIGN).lef]
+    set lef [file join $out $::env(DESIGN).lef]
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    lassign [list [expr {[$die xMin] / double($micron)}] [expr {[$die yMin] / double($micron)}] \
+        [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]] die_x0 die_y0 die_x1 die_y1
+    set channel [open $lef r]
+    set text [read $channel]
+    close $channel
+
+    # The TopMetal1 straps end 0.63 um outside the die, and the obstructions that follow them covered the
+    # stub through which the top reaches each edge pin: the router found no access point on the quarter
+    # clock pins (DRT-0073). Every obstruction is clipped to the die.
+    set clipped 0
+    set kept {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+            if {$x0 < $die_x0 || $y0 < $die_y0 || $x1 > $die_x1 || $y1 > $die_y1} {
+                set bounds [list [expr {max($x0, $die_x0)}] [expr {max($y0, $die_y0)}] [expr {min($x1, $die_x1)}] \
+                    [expr {min($y1, $die_y1)}]]
+                set line "$head[join [lmap value $bounds {format %.3f $value}] { }]$tail"
+                incr clipped
+            }
+        }
+        lappend kept $line
+    }
+    set text [join $kept "\n"]
+    set channel [open $lef w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "wrote $lef, $clipped rectangles clipped to the die"
 }
