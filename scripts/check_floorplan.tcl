@@ -74,9 +74,17 @@ foreach inst $macros {
 }
 set free_area [expr {[area $core] - $macro_area}]
 set utilization [expr {$free_area > 0 ? $cell_area / $free_area : 0}]
-result [expr {abs($utilization - $spec_utilization) <= $spec_tolerance}] utilization \
-    [format "%.1f %% (%.0f um2 of cells in %.0f um2, target %.0f +/- %.0f %%)" [expr {100 * $utilization}] \
-        $cell_area $free_area [expr {100 * $spec_utilization}] [expr {100 * $spec_tolerance}]]
+# The target holds on the final layout. Before it, the tree, hold cells and diodes are still to come, so a
+# placed database must only leave room for them.
+if {[string match */final/* $::env(CHECK_DB)]} {
+    result [expr {abs($utilization - $spec_utilization) <= $spec_tolerance}] utilization \
+        [format "%.1f %% (%.0f um2 of cells in %.0f um2, target %.0f +/- %.0f %% on the final layout)" \
+            [expr {100 * $utilization}] $cell_area $free_area [expr {100 * $spec_utilization}] [expr {100 * $spec_tolerance}]]
+} else {
+    result [expr {$utilization <= $spec_utilization + $spec_tolerance}] utilization \
+        [format "%.1f %% (%.0f um2 of cells in %.0f um2, at most %.0f %% before the final layout)" \
+            [expr {100 * $utilization}] $cell_area $free_area [expr {100 * ($spec_utilization + $spec_tolerance)}]]
+}
 puts [format "      outline %.2f x %.2f um" [expr {([$die xMax] - [$die xMin]) / $micron}] [expr {([$die yMax] - [$die yMin]) / $micron}]]
 
 # MACROS
