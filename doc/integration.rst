@@ -6,7 +6,7 @@ Fribourg-FBM is delivered as one hard block, ``fbm``, with its four quarters alr
 Views
 -----
 
-The finish stage of each level writes the views, and ``make signoff`` builds both levels from a clean checkout. The chip uses the views of ``fbm``. The quarter's views are listed because the top is built from them.
+The finish stage of each level writes the views, and ``make signoff`` builds both levels from a clean checkout (``make top-final`` for the top's views alone). The chip uses the views of ``fbm``. The quarter's views are listed because the top is built from them.
 
 .. list-table::
    :header-rows: 1
@@ -18,29 +18,29 @@ The finish stage of each level writes the views, and ``make signoff`` builds bot
      - ``build/fbm/final/final.gds``
      - ``build/fbm_quarter/final/final.gds``
    * - LEF
-     - ``build/fbm/views/fbm.lef``
+     - ``build/fbm/handoff/fbm.lef``
      - ``build/fbm_quarter/views/fbm_quarter.lef``
    * - Liberty (slow, typical, fast)
-     - ``build/fbm/views/fbm_slow.lib``, ``fbm_typ.lib``, ``fbm_fast.lib``
-     - ``build/fbm_quarter/views/fbm_quarter_slow.lib``, ``fbm_quarter_typ.lib``, ``fbm_quarter_fast.lib``
+     - ``build/fbm/handoff/fbm_slow_1p08V_125C.lib``, ``fbm_typ_1p20V_25C.lib``, ``fbm_fast_1p32V_m40C.lib``
+     - ``build/fbm_quarter/views/fbm_quarter_slow_1p08V_125C.lib`` and so on
    * - Netlist
-     - ``build/fbm/views/fbm.v``
-     - ``build/fbm_quarter/views/fbm_quarter.v``
+     - ``build/fbm/handoff/final.v``
+     - ``build/fbm_quarter/final/final.v``
    * - SPEF (slow, typical, fast)
-     - ``build/fbm/views/fbm_slow.spef`` and so on
-     - ``build/fbm_quarter/views/fbm_quarter_slow.spef`` and so on
-   * - SDC (``func``, ``shift``)
-     - ``build/fbm/views/fbm_func.sdc``, ``fbm_shift.sdc``
-     - ``build/fbm_quarter/views/fbm_quarter_func.sdc``, ``fbm_quarter_shift.sdc``
+     - ``build/fbm/handoff/final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
+     - ``build/fbm_quarter/final/final_slow.spef`` and so on
+   * - SDC (``func`` and ``shift``, chosen by ``SIGNOFF_MODE``)
+     - ``build/fbm/handoff/fbm_func.sdc``
+     - ``flow/sdc/fbm_quarter.sdc``
 
-Each Liberty file is written in a session with one corner loaded. The top's GDS contains the quarters and the SRAMs, and its netlist instantiates ``fbm_quarter`` and the SRAM macros by name.
+Each Liberty file is written in a session with one corner loaded, from an SDC without ``set_driving_cell``. The top's GDS contains the quarters and the SRAMs, and its netlist instantiates ``fbm_quarter`` by name, whose own netlist instantiates the SRAM macros.
 
-The block is not signed off yet, and no view has been built. The outline and figures below are planned.
+The block is not signed off yet. The run records in ``runs/`` give the state of each view.
 
 Placement and pins
 ------------------
 
-The block is a 2:1 rectangle, planned near 4.2 mm by 2.1 mm, with its long side horizontal. It uses Metal1 to TopMetal1 for signals and TopMetal2 for power. The chip cannot route signals over it on those layers.
+The block is a 2:1 rectangle of 4,173.12 by 2,086.56 um (run top place-08), with its long side horizontal. It uses Metal1 to TopMetal1 for signals and TopMetal2 for power. The chip cannot route signals over it on those layers.
 
 .. list-table::
    :header-rows: 1

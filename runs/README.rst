@@ -295,6 +295,11 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - not run
      - 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ef0a0c6`` (register counters with a byte-wise carry select). The first full pass called for that one change: in the top's tree stage the path from the AXI request register through a 32-bit carry chain into the counters missed by 2.0 ns (run top cts-08). Every later run is built from the frozen RTL. From here an RTL change needs a reason from a report, a review or a failing test, and it is listed here with that reason. Coverage and mutants run in CI on both levels.
+
 Records of the runs that decided something:
 
 * ``fbm_quarter_synth_01.rst``: cell count and ``RETURN_DEPTH``

@@ -52,6 +52,10 @@ proc net_pins {block} {
 
 set block [ord::get_db_block]
 set before [net_pins $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Setup is repaired to the specification's last margin, 0 ns routed and extracted.
 set eco_setup_margin 0.0
@@ -92,7 +96,22 @@ for {set round 0} {$round < 3} {incr round} {
     if {$inserted == 0} break
 }
 puts "delay cells put in front of hold endpoints left by repair: $mended"
+
+# Only new and resized cells are legalized. In run eco-02 a free legalization moved every cell a little,
+# 699 nets lost their wires, and the incremental global route stopped on congestion (GRT-0232).
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "cells held in place during legalization: [llength $locked]"
 
 set touched 0
 dict for {name pins} [net_pins $block] {
