@@ -149,8 +149,12 @@ quarter-margins: $(fbm_quarter_DIR)/final/final.odb
 	@mkdir -p $(QUARTER_CHECK_DIR)
 	tclsh scripts/stage_margins.tcl $(fbm_quarter_DIR) $(QUARTER_CHECK_DIR)/stage_margins.txt
 
+# The slack side compares the global route with the routed database before the ECO, since the ECO changes
+# the paths that it repairs.
 quarter-rc-correlation: $(fbm_quarter_DIR)/final/final.odb
 	@mkdir -p $(QUARTER_CHECK_DIR)
+	$(fbm_quarter_ENV) ROUTED_ENDS=$(QUARTER_CHECK_DIR)/routed.ends $(OPENROAD) \
+	    -log $(QUARTER_CHECK_DIR)/routed_slacks.log scripts/routed_slacks.tcl
 	tclsh scripts/rc_correlation.tcl $(fbm_quarter_DIR) $(QUARTER_CHECK_DIR)/rc_correlation.txt
 
 quarter-clock-skew: $(fbm_quarter_DIR)/final/final.odb

@@ -53,7 +53,7 @@ if {[catch {
     set estimated_caps [read_figures [file join $design_dir grt grt.caps] 3]
     set extracted_caps [read_figures [file join $design_dir final final.caps] 3]
     set estimated_ends [read_figures [file join $design_dir grt grt.ends] 2]
-    set extracted_ends [read_figures [file join $design_dir final final.ends] 2]
+    set extracted_ends [read_figures [file join $design_dir check routed.ends] 2]
 } message]} {
     puts "FAIL  rc correlation: $message"
     exit 1
