@@ -246,7 +246,7 @@ proc reaches_port {net name depth} {
 # The clock port behind a clock pin, through clock gates and buffers.
 proc clock_root {iterm} {
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
@@ -368,8 +368,10 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
             incr above
         }
     }

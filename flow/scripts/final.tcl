@@ -14,6 +14,18 @@ foreach net [$block getNets] {
     }
 }
 
+# A bracket inside a name (the scan port buffer scan_out[1]_scan_buffer) is written escaped in the netlist
+# and not in the SPEF, and sign-off's power run could not match the two. Such brackets become underscores.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[regexp {\][_A-Za-z0-9]} $name]} {
+        $object rename [string map {\\ "" [ _ ] _} $name]
+        incr renamed
+    }
+}
+puts "names with inner brackets changed: $renamed"
+
 # The database and the DEF are written before extraction, which drops the router's patches.
 global_connect
 save_stage final
