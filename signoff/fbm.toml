@@ -47,11 +47,21 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch between the axi_clk and core_clk segments of scan chain 0"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, and the address bits 1:0 are ignored"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_quarter*/scan_in*"]
 stage = "layout"
-reason = "scan flops, chains and the lockup latch are added by the flow after synthesis, and the RTL ties the chains straight through"
+reason = "scan flops, chains and the lockup latch are added by the flow after synthesis, and the RTL ties the chains straight through, into the quarters too"
 
 [[crossing]]
 scheme = "reset"
@@ -59,11 +69,6 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the two-stage synchronizers u_core_reset and u_axi_reset"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both synchronizers in shift, and the tester holds the resets high while chains shift"
 
 # West and east ends of the TopMetal2 straps, where the chip grid meets the block (build/fbm/pdn/power_sources.txt).
 [power]
