@@ -294,6 +294,159 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 1,947, in the south strip under quarters 0 and 3
      - not run
      - 
+   * - place-07
+     - Pins clear of the straps, capacitances x 1/0.881, outline sized for the routed utilization, one clock buffer drive per level
+     - placement
+     - +1.612
+     - 0
+     - 
+     - not routed
+     - not run
+     - 273,269 um2 (51.6%), 12,895 cells
+   * - cts-04
+     - Registers on branch nets get a leaf buffer; slew and capacitance repaired 15% under their limits
+     - clock tree
+     - +0.836
+     - 0
+     - +0.049 / +0.041
+     - not routed
+     - not run
+     - 317,400 um2 (59.9%)
+   * - grt-05
+     - 
+     - global route
+     - -0.199
+     - 
+     - +0.084 / +0.017
+     - 0
+     - not run
+     - 
+   * - grt-06
+     - Setup repaired again after hold, to +0.3 ns
+     - global route
+     - +0.423
+     - 0
+     - +0.084 / +0.017
+     - 0
+     - not run
+     - 320,148 um2 (60.4%)
+   * - drt-02
+     - 
+     - detailed route
+     - +0.232 (extracted)
+     - 0
+     - -0.054 / -0.036
+     - 
+     - 0 router violations, 0 antenna
+     - 
+   * - eco-02
+     - ECO with free legalization
+     - ECO failed
+     - 
+     - 
+     - 
+     - GRT-0232 on 699 rerouted nets
+     - 
+     - 
+   * - eco-03
+     - Unchanged cells locked in the ECO
+     - ECO
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations
+     - 
+   * - final-02
+     - Inner brackets out of names
+     - GDS, views, sign-off
+     - +0.357
+     - 0
+     - +0.048 (sign-off)
+     - 
+     - DRC and LVS pass
+     - 321,615 um2 (60.7%)
+   * - top place-06
+     - fs pins under the quarter pins, port buffers in the strip, diodes on long nets
+     - placement
+     - +0.042
+     - 0
+     - 
+     - not routed
+     - not run
+     - 
+   * - top cts-07
+     - Trial on the quarter's clock tree views
+     - clock tree
+     - -0.189
+     - 
+     - 
+     - not routed
+     - not run
+     - 
+   * - top place-07
+     - Frame event queues fenced, rebuffer chains removed
+     - placement
+     - +0.952
+     - 0
+     - 
+     - not routed
+     - not run
+     - 
+   * - top cts-08
+     - Tree balanced to the quarters' insertion delay
+     - clock tree
+     - +0.178
+     - 0
+     - +0.032 / +0.023
+     - not routed
+     - not run
+     - 1,940 hold cells
+   * - top place-08
+     - Counter carry select (RTL freeze)
+     - placement
+     - +1.019
+     - 0
+     - 
+     - not routed
+     - not run
+     - 42,356 cells
+   * - top cts-09
+     - 
+     - clock tree
+     - +0.339
+     - 0
+     - +0.057 / +0.016
+     - not routed
+     - not run
+     - 1,891 hold cells
+   * - top grt-05
+     - 
+     - global route
+     - -0.220
+     - -0.448
+     - -0.322 / -0.038
+     - 0
+     - DRT-0073 at pin access
+     - 
+   * - top grt-06
+     - Quarter obstructions clipped to the die
+     - global route
+     - -2.790
+     - -8.635
+     - -0.507 / -0.106
+     - 0
+     - 
+     - 
+   * - top final-01
+     - 
+     - GDS, views, sign-off
+     - -0.231 (extracted)
+     - -1.120
+     - -0.029 / -0.056 (flow), -0.194 / -0.144 (sign-off)
+     - 
+     - 0 router violations
+     - 
 
 RTL freeze
 ----------
@@ -312,6 +465,8 @@ Records of the runs that decided something:
 * ``fbm_place_01.rst``: the top's placements, the page table's long path and its retiming
 * ``fbm_cts_01.rst``: the top's clock trees, the AXI clock alignment, gated branches and the quarter clock pins
 * ``fbm_grt_01.rst``: pin access on two quarter clock pins, and congestion in the south strip
+* ``fbm_quarter_route_02.rst``: the second quarter pass to GDS and its sign-off run
+* ``fbm_route_01.rst``: the top to GDS, the south strip, the queue fence, the counter change and pin access
 
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of final-01 (``make quarter-image-final``).
-``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``).
+``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of final-01 (``TOP_IMAGE_STAGE=final``). ``fbm_quarter_route.png`` now shows final-02.

@@ -85,3 +85,26 @@ Trials of the router's pin access alone on the global route, a few seconds each,
 * pin access completed with the quarter abstract read without obstructions, and with its obstructions clipped to the quarter's outline
 
 The quarter's TopMetal1 straps end 0.63 um outside its die, and the abstract's obstructions followed them over the stub through which the top reaches each pin. The views scripts now clip every obstruction to the die, and the top was rebuilt from scan (place-09 on).
+
+Route, ECO and final
+--------------------
+
+grt-06, with the clipped abstract, had no overflow but read -2.790 ns, all on one net that the global route had detoured to 0.915 pF behind an ``sg13g2_buf_2``::
+
+      1    0.915    2.422    1.252   11.224 ^ place14382/X (sg13g2_buf_2)
+      2    0.068    1.923    5.107   16.331 v _32827_/Y (sg13g2_nand3_1)
+
+The slew of 2.42 ns lies under the library's 2.51 ns, so repair did not see it. The top's stages do not yet repair slew with the 15% margin that the quarter uses. The detailed route ended with 0 violations (68 minutes at 8 threads from scan, most of it in detailed route), and the ECO (282 hold cells, 7 buffers, 614 nets rerouted, 50,708 cells held) left -0.231 ns of setup at 6 endpoints and -0.029 / -0.056 ns of hold in the flow's own timing.
+
+First sign-off run
+------------------
+
+The first whole run of final-01 (``signoff run signoff/fbm.toml --record``) read the top against the routed quarter's views (final-02). Routing, antennas, the grid, power, IR (0.38% on VDD and 0.39% on VSS from the 56 strap ends of each net), gate simulation, bench, coverage and mutants pass. It found:
+
+* setup -0.231 ns at 6 endpoints, and hold -0.194 ns at the slow corner and -0.144 ns at the fast one (1,217 endpoints), mostly quarter return data into the capture FIFOs. The top's tree and hold repair used the clock tree stage views of the quarter, whose clock-to-output is larger than the routed quarter's
+* slew on 2 pins (2.572 ns against 2.507)
+* the AXI responses' bit 0 always 0 and the address bits 1:0 unread, now allowed with their reasons; the quarters' scan inputs rewired by the flow, now listed as inserted
+* 32 registers whose next state the RTL check left undecided (``u_free_list0.free_count`` and others), not yet looked at
+* LVS could not take the quarter as clean, because the quarter's own run with DRC and LVS on that GDS ended after the top's LVS had started
+
+Flat timing (``make flat-timing``, both final netlists, each quarter's SPEF at its instance path) agrees: setup -0.231 ns, hold -0.105 ns slow and -0.135 ns fast. The floorplan check on the final layout passes (channels 30.00 um, band 472.50 um at 50.6%), and the scan shift passes through all eight chains (2,915 cycles at 40 ns).
