@@ -483,34 +483,34 @@ The floorplan scripts recomputed these sizes from the synthesized netlists:
      - Run
    * - Quarter outline
      - about 1.02 x 1.59 mm
-     - 969.60 x 1,591.38 um
-     - quarter place-06
+     - 996.48 x 1,591.38 um
+     - quarter final-02
    * - Spine between the SRAM pin edges
      - about 330 um
-     - 286.10 um
-     - quarter place-06
+     - 312.98 um
+     - quarter final-02
    * - Quarter utilization
      - 56%
-     - 55.8% placed
-     - quarter place-06
+     - 51.6% placed, 60.7% on the final layout
+     - quarter place-07, final-02
    * - Die
      - about 4.2 x 2.1 mm
-     - 4,142.88 x 2,071.44 um
-     - top place-04
+     - 4,173.12 x 2,086.56 um
+     - top final-01
    * - Channels between quarters
      - 30 um at most
      - 3 x 30.00 um
-     - top place-04
+     - top final-01
    * - South strip
      - about 20 um
      - 22.68 um
-     - top place-04
+     - top final-01
    * - Band
      - about 0.45 mm, near 20% dense
-     - 457.38 um high, 43.4% dense
-     - top place-04
+     - 472.50 um high, 50.6% dense
+     - top final-01
 
-The band is denser than planned because the top holds about 35,600 cells at synthesis against the 15,000 estimated. The quarter is narrower because it holds 12,857 placed cells against 16,000.
+The band is denser than planned because the top holds about 35,600 cells at synthesis against the 15,000 estimated. The quarter is narrower than planned because it holds 12,895 placed cells against 16,000, and its final layout is denser than 56% because the clock tree took more area than the 18% growth allowed for.
 
 .. list-table:: Pins per edge (planned)
    :header-rows: 1

@@ -68,8 +68,11 @@ Results
      - no control output unknown, on the RTL and both synthesized netlists
      - ``make check-x-rtl``, ``make check-x-netlist``
    * - Scan shift
-     - every chain shifts its length exactly, both levels (placed databases)
-     - ``make check-scan-quarter``, ``make check-scan-top``
+     - every chain shifts its length exactly, both levels, on the final netlists of quarter final-02 and top final-01
+     - ``make check-scan-quarter SCAN_STAGE=final``, ``make check-scan-top SCAN_STAGE=final``
+   * - Flat timing
+     - setup -0.231 ns, hold -0.135 ns at the fast corner (top final-01 with quarter final-02), failing
+     - ``make flat-timing``
 
 Surviving mutants
 -----------------
