@@ -59,9 +59,9 @@ reason = "every register is a 32-bit word, and the address bits 1:0 are ignored"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_quarter*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and the lockup latch are added by the flow after synthesis, and the RTL ties the chains straight through, into the quarters too"
+reason = "scan flops, chains and the lockup latch are added by the flow after synthesis, and the RTL ties the chains straight through"
 
 [[crossing]]
 scheme = "reset"
