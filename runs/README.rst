@@ -445,7 +445,7 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - -1.120
      - -0.029 / -0.056 (flow), -0.194 / -0.144 (sign-off)
      - 
-     - 0 router violations
+     - 0 router violations; sign-off DRC 36 markers at the quarter edges, LVS pass
      - 
 
 RTL freeze

@@ -108,3 +108,12 @@ The first whole run of final-01 (``signoff run signoff/fbm.toml --record``) read
 * LVS could not take the quarter as clean, because the quarter's own run with DRC and LVS on that GDS ended after the top's LVS had started
 
 Flat timing (``make flat-timing``, both final netlists, each quarter's SPEF at its instance path) agrees: setup -0.231 ns, hold -0.105 ns slow and -0.135 ns fast. The floorplan check on the final layout passes (channels 30.00 um, band 472.50 um at 50.6%), and the scan shift passes through all eight chains (2,915 cycles at 40 ns).
+
+Second sign-off run
+-------------------
+
+The second whole run (``--out build/signoff/fbm_run4``) came after the quarter's own run with DRC and LVS on the same quarter GDS, and LVS of the top then passes. Its DRC finds 36 markers, all at the quarters' north and south edges::
+
+   TM1.b  15   M5.b  7   M2.b  5   M5.e  5   M4.b  2   M4.d  2
+
+The quarter's TopMetal1 straps and their via stacks end 0.63 um outside its die. Clipping the abstract to the die let the top's router and its strip straps come too close to them. The quarter's straps must end at its edge, which takes a rerun of the quarter and the top. The top's own ``record`` row comes from the first run, which ran with ``--record`` and ended after the second.

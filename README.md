@@ -4,7 +4,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 
 ![Routed top level, run top final-01](runs/fbm_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS with no router violation, and both have a whole sign-off run in both modes. The quarter's run (final-02) gives SIGNOFF OPEN with only electrical open: four slew pins and two capacitance pins. The top's run (final-01) leaves setup and hold misses, two slew pins and the items listed in `signoff/pending`. The top was built on the quarter's views from its clock tree stage, so that it could start before the quarter was routed, and it misses hold against the routed quarter's views. The RTL is frozen at commit `ef0a0c6` (see `runs/README.rst`).
+**Status: not signed off.** Both levels are routed to GDS with no router violation, and both have a whole sign-off run in both modes. The quarter's run (final-02) gives SIGNOFF OPEN with only electrical open: four slew pins and two capacitance pins. The top's run (final-01) passes routing, LVS, antennas, the grid, IR, power, gate simulation, bench, coverage and mutants, and leaves setup and hold misses, two slew pins, 36 DRC markers at the quarter edges (the quarter's straps overhang its die by 0.63 um) and the other items listed in `signoff/pending`. The top was built on the quarter's views from its clock tree stage, so that it could start before the quarter was routed, and it misses hold against the routed quarter's views. The RTL is frozen at commit `ef0a0c6` (see `runs/README.rst`).
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 | Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns | quarter +0.836, +0.423, +0.357 ns, each loss covered (stage margin table passes); top +0.339, -2.790, -0.231 ns | quarter final-02, top final-01 |
 | Hold | 0 or better at both corners | quarter +0.048 ns (sign-off); top -0.194 ns slow, -0.144 ns fast against the routed quarter's views | quarter final-02, top final-01 |
 | Flat timing across the hierarchy | 0 or better | setup -0.231 ns, hold -0.135 ns at the fast corner | top final-01 with quarter final-02 |
-| Routing | no violation | 0 router violations at both levels; quarter sign-off routing, DRC and LVS pass | quarter final-02, top final-01 |
+| Routing | no violation | 0 router violations at both levels; quarter routing, DRC and LVS pass; top routing and LVS pass, DRC finds 34 spacing and 2 area markers at the quarter edges | quarter final-02, top final-01 |
 | Spread gather rate | one row every 4 cycles | 4.0 cycles per row | bench, test=workload |
 | Single-quarter gather rate | one row every 6 cycles or better | 4.0 cycles per row | bench, test=single |
 | First word after the ROI | within 14 cycles | 12 cycles | bench, test=latency |
