@@ -117,3 +117,5 @@ The second whole run (``--out build/signoff/fbm_run4``) came after the quarter's
    TM1.b  15   M5.b  7   M2.b  5   M5.e  5   M4.b  2   M4.d  2
 
 The quarter's TopMetal1 straps and their via stacks end 0.63 um outside its die. Clipping the abstract to the die let the top's router and its strip straps come too close to them. The quarter's straps must end at its edge, which takes a rerun of the quarter and the top. The top's own ``record`` row comes from the first run, which ran with ``--record`` and ended after the second.
+
+That run ended ``SIGNOFF FAIL fbm (not signed off): 24 passed; failed: drc, record; open: equiv, rtl, slack, electrical, levels``. The DRC rows were written into ``signoff/pending`` while it ran, and the run reads the file when it starts. The record failed on power (92.6 mW with the four quarters' own runs, against 32.4 mW recorded by the first run, which ran before the quarter's power was known), and ``--only power,record --record`` has renewed it. The next whole run is expected to give SIGNOFF OPEN; it was not run in this pass.

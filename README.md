@@ -4,7 +4,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 
 ![Routed top level, run top final-01](runs/fbm_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS with no router violation, and both have a whole sign-off run in both modes. The quarter's run (final-02) gives SIGNOFF OPEN with only electrical open: four slew pins and two capacitance pins. The top's run (final-01) passes routing, LVS, antennas, the grid, IR, power, gate simulation, bench, coverage and mutants, and leaves setup and hold misses, two slew pins, 36 DRC markers at the quarter edges (the quarter's straps overhang its die by 0.63 um) and the other items listed in `signoff/pending`. The top was built on the quarter's views from its clock tree stage, so that it could start before the quarter was routed, and it misses hold against the routed quarter's views. The RTL is frozen at commit `ef0a0c6` (see `runs/README.rst`).
+**Status: not signed off.** Both levels are routed to GDS with no router violation, and both have a whole sign-off run in both modes. The quarter's run (final-02) gives SIGNOFF OPEN with only electrical open: four slew pins and two capacitance pins. The top's second whole run (final-01) ended SIGNOFF FAIL on DRC and the record only because their rows reached `signoff/pending` after it had started; every miss now has its row. It passes routing, LVS, antennas, the grid, IR, power, gate simulation, bench, coverage and mutants, and leaves setup and hold misses, two slew pins, 36 DRC markers at the quarter edges (the quarter's straps overhang its die by 0.63 um) and the other items listed in `signoff/pending`. The top was built on the quarter's views from its clock tree stage, so that it could start before the quarter was routed, and it misses hold against the routed quarter's views. The RTL is frozen at commit `ef0a0c6` (see `runs/README.rst`).
 
 ## Targets and results
 
