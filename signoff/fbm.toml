@@ -58,10 +58,10 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "every register is a 32-bit word, and the address bits 1:0 are ignored"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_quarter*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and the lockup latch are added by the flow after synthesis, and the RTL ties the chains straight through"
+reason = "scan flops, chains and the lockup latch are added by the flow after synthesis, and the RTL ties the chains straight through; the flow joins each quarter's scan inputs to the top's chains, and with scan_en at 0 the quarters do not read them"
 
 [[crossing]]
 scheme = "reset"
