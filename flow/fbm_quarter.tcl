@@ -3,8 +3,9 @@ set target_utilization 0.56
 set utilization_tolerance 0.03       ;# allowed distance from the target at placement, either way
 # The utilization target holds on the final layout, so the outline is sized for the growth from the scan
 # netlist to the routed quarter: port buffers, repair, the clock tree, hold cells and diodes.
-set placement_growth 0.18
-set end_margin 10.0                  ;# SRAM stack to the north and south edges
+set placement_growth 0.25            ;# 0.28 measured from scan netlist to final-02, less the smaller clock buffers
+set end_margin 10.0                  ;# SRAM stack to the north and south ends of the rows
+set core_end_inset 3.78              ;# one row between the rows and the north and south edges, clear of the rail vias
 set side_margin 5.0                  ;# SRAM columns to the west and east edges
 set west_orientation R90             ;# pin edge faces east, towards the spine
 set east_orientation R270            ;# pin edge faces west, towards the spine
@@ -43,7 +44,9 @@ set tie_band 20.0                    ;# height of the bands in which flop pins s
 set clock_cluster_size 8
 set clock_cluster_diameter 50.0
 set clock_buffer_distance 100.0
-set clock_root_buffer sg13g2_buf_16
+# The root buffer also drives every level of the small trees behind the return buffer's slot gates (618
+# cells in final-02), so it is the 8-drive buffer, which meets the clock slew limit over 100 um.
+set clock_root_buffer sg13g2_buf_8
 set clock_branch_buffer sg13g2_buf_8
 set clock_leaf_buffer sg13g2_buf_4   ;# eight clock pins within 50 um
 set setup_margin 0.0

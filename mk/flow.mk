@@ -80,7 +80,8 @@ $$($(1)_DIR)/$(2)/inputs.sha: $$($(1)_DIR)/$(3) FORCE
 	    flow/$(1).mk $(TECH_DIR)/inputs.sha $$($(1)_DIR)/$(firstword $(subst /, ,$(3)))/inputs.sha)
 
 $$($(1)_DIR)/$(2)/$(2).odb: $$($(1)_DIR)/$(2)/inputs.sha
-	$$($(1)_ENV) $(OPENROAD) -log $$(@D)/$(2).log flow/scripts/$(firstword $(4))
+	$$($(1)_ENV) STAGE=$(2) UPSTREAM_STAGE=$(firstword $(subst /, ,$(3))) \
+	    $(OPENROAD) -log $$(@D)/$(2).log flow/scripts/$(firstword $(4))
 
 $(1)-$(2): $$($(1)_DIR)/$(2)/$(2).odb
 endef
@@ -95,12 +96,15 @@ $$(eval $$(call openroad_stage,$(1),grt,cts/cts.odb,grt.tcl parasitics.tcl))
 $$(eval $$(call finish_stages,$(1)))
 endef
 
-# $(call finish_stages,DESIGN) defines drt, eco and final after global route, and the GDS. A hardened block's
-# own GDS ($(1)_BLOCK_GDS) is merged in.
+# $(call finish_stages,DESIGN) defines drt, two ECO rounds and final after global route, and the GDS. A
+# hardened block's own GDS ($(1)_BLOCK_GDS) is merged in. The second round repairs what the first one's
+# rerouting broke (4 slew and 2 capacitance pins after one round in quarter final-02), and it saves the
+# database unchanged when its extraction shows nothing to repair.
 define finish_stages
 $$(eval $$(call openroad_stage,$(1),drt,grt/grt.odb,drt.tcl))
 $$(eval $$(call openroad_stage,$(1),eco,drt/drt.odb,eco.tcl extract.tcl parasitics.tcl))
-$$(eval $$(call openroad_stage,$(1),final,eco/eco.odb,final.tcl parasitics.tcl))
+$$(eval $$(call openroad_stage,$(1),eco2,eco/eco.odb,eco.tcl extract.tcl parasitics.tcl))
+$$(eval $$(call openroad_stage,$(1),final,eco2/eco2.odb,final.tcl parasitics.tcl))
 
 $(1)_MACRO_GDS := $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/gds/$$(m).gds)
 
@@ -199,4 +203,4 @@ quarter-image-final: $(fbm_quarter_DIR)/final/final.odb
 .PHONY: tech quarter-image-final quarter quarter-ci quarter-final quarter-margins quarter-rc-correlation \
     quarter-clock-skew quarter-checks-bad quarter-signoff quarter-floorplan-check quarter-floorplan-check-bad quarter-image fbm_quarter-synth fbm_quarter-scan fbm_quarter-floorplan \
     fbm_quarter-pdn fbm_quarter-global fbm_quarter-place fbm_quarter-cts fbm_quarter-grt fbm_quarter-drt \
-    fbm_quarter-eco fbm_quarter-final fbm_quarter-gds
+    fbm_quarter-eco fbm_quarter-eco2 fbm_quarter-final fbm_quarter-gds

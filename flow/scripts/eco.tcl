@@ -2,23 +2,24 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 
 # VIOLATIONS
-# The routed quarter is timed on its own extraction at both corners, as sign-off times it.
-set ::env(EXTRACT_FROM) drt
-set ::env(EXTRACT_STAGE) eco
+# The routed design is timed on its own extraction at both corners, as sign-off times it.
+set stage $::env(STAGE)
+set ::env(EXTRACT_FROM) $::env(UPSTREAM_STAGE)
+set ::env(EXTRACT_STAGE) $stage
 exec openroad -no_init -no_splash -threads $::env(THREADS) -exit \
     [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
 
-load_stage_corners drt
+load_stage_corners $::env(UPSTREAM_STAGE)
 foreach corner {slow fast} {
-    read_spef -corner $corner [stage_path eco eco_$corner.spef]
+    read_spef -corner $corner [stage_path $stage ${stage}_$corner.spef]
 }
 set ::clock_tree_built 1
 read_constraints
 apply_layer_rc
 apply_dont_use
-write_corner_slacks [stage_path eco before.slack]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path eco before.drv]
-set channel [open [stage_path eco before.drv] r]
+write_corner_slacks [stage_path $stage before.slack]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path $stage before.drv]
+set channel [open [stage_path $stage before.drv] r]
 set electrical [regexp -all -line {VIOLATED} [read $channel]]
 close $channel
 set timing 0
@@ -27,11 +28,11 @@ foreach {corner side} {slow max slow min fast min} {
         incr timing
     }
 }
-puts "routed quarter: $electrical electrical violations, $timing timing checks below 0"
+puts "routed design: $electrical electrical violations, $timing timing checks below 0"
 
 if {$electrical == 0 && $timing == 0} {
     puts "nothing to repair"
-    save_stage eco
+    save_stage $stage
     exit
 }
 
@@ -85,8 +86,8 @@ for {set round 0} {$round < 3} {incr round} {
         if {[string first / $name] < 0} continue
         set setup [find_timing_paths -to $pin -path_delay max -scenes slow]
         if {[llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] < 1.0} continue
-        if {[catch {insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_left_$mended \
-            -net_name hold_left_net_$mended} message]} {
+        if {[catch {insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name ${stage}_hold_left_$mended \
+            -net_name ${stage}_hold_left_net_$mended} message]} {
             puts "hold endpoint $name left as it is: $message"
             continue
         }
@@ -127,7 +128,7 @@ global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set drc_report [stage_path eco drc.rpt]
+set drc_report [stage_path $stage drc.rpt]
 set route_options [list -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_options
 
@@ -146,7 +147,7 @@ while {[check_antennas] > 0 && $rounds < $antenna_iterations} {
     detailed_route {*}$route_options
     incr rounds
 }
-check_antennas -report_file [stage_path eco antenna.rpt]
+check_antennas -report_file [stage_path $stage antenna.rpt]
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
@@ -156,8 +157,8 @@ set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 puts "router violations: $violations"
 if {$violations > 0} {
-    write_db [stage_path eco failed.odb]
+    write_db [stage_path $stage failed.odb]
     error "the ECO route left $violations violations, see $drc_report"
 }
 
-save_stage eco
+save_stage $stage

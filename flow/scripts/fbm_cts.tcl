@@ -84,7 +84,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > [sta
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 >> [stage_path cts tree.rpt]
 
 # ELECTRICAL REPAIR
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $cts_setup_margin
@@ -93,7 +93,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 repair_hold -hold_margin $hold_margin
 
 # Hold cells are weak drivers, so slew is repaired once more and hold checked after it.
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

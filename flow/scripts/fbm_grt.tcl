@@ -90,7 +90,7 @@ puts "global route, before repair"
 write_corner_slacks [stage_path grt route.slack]
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_hold -hold_margin $hold_margin
 detailed_placement

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 
-load_stage_corners eco
+load_stage_corners $::env(UPSTREAM_STAGE)
 set ::clock_tree_built 1
 read_constraints
 

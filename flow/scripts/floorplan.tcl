@@ -46,11 +46,16 @@ foreach inst [$block getInsts] {
 set cell_area [expr {$cell_area / $micron / $micron}]
 set planned_area [expr {$cell_area * (1.0 + $placement_growth)}]
 
-set height [snap_up [expr {2 * $turned_height + 2 * $end_margin}] $row_height]
-set width [expr {($planned_area / $target_utilization + 4 * $macro_area) / $height}]
+# The rows stop short of the north and south edges, because the supply vias on the outermost rails reach
+# 0.63 um past them, and in run final-02 they broke the top's spacing rules from outside the die. The inset
+# is a whole row, since the core's rows start on the row grid of the die.
+set core_height [snap_up [expr {2 * $turned_height + 2 * $end_margin}] $row_height]
+set height [expr {$core_height + 2 * $core_end_inset}]
+set width [expr {($planned_area / $target_utilization + 4 * $macro_area) / $core_height}]
 set width [snap_up $width [expr {2 * $site_width}]]
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list 0 $core_end_inset $width [expr {$height - $core_end_inset}]] -site $site
 
 # TRACKS
 # The platform's tracks miss the cells' grid. Metal1 to Metal5 take the cell grid in both directions
@@ -73,7 +78,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # Sorted by instance name, the banks fill the south-west, south-east, north-west and north-east places.
 set west_x [snap_up $side_margin $site_width]
 set east_x [expr {floor(($width - $side_margin - $turned_width) / $site_width) * $site_width}]
-set south_y [snap_up $end_margin $row_height]
+set south_y [expr {$core_end_inset + [snap_up $end_margin $row_height]}]
 set north_y [expr {$south_y + $turned_height}]
 set places [list \
     [list $west_x $south_y $west_orientation] \
@@ -132,6 +137,7 @@ foreach inst $macros {
 # 11.24 um apart), and held there through global placement.
 set site_step [expr {round($site_width * $micron)}]
 set row_step [expr {round($row_height * $micron)}]
+set row_base [expr {round($core_end_inset * $micron)}]
 set row_orient {}
 foreach row [$block getRows] {
     dict set row_orient [[$row getBBox] yMin] [$row getOrient]
@@ -147,7 +153,7 @@ foreach inst $macros {
         }
         set flop [[lindex $loads 0] getInst]
         set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
-        set y [expr {($pin_y / $row_step) * $row_step}]
+        set y [expr {$row_base + (($pin_y - $row_base) / $row_step) * $row_step}]
         if {[$inst getOrient] eq $west_orientation} {
             set x [expr {(([$box xMax] + $halo + $site_step - 1) / $site_step) * $site_step}]
         } else {
@@ -166,7 +172,7 @@ place_ports
 
 # FIGURES
 set spine [expr {$east_x - $west_x - $turned_width}]
-set free_area [expr {$width * $height - 4 * $macro_area}]
+set free_area [expr {$width * $core_height - 4 * $macro_area}]
 puts [format "outline: %.2f x %.2f um" $width $height]
 puts [format "spine: %.2f um between the pin edges" $spine]
 puts [format "cell area: %.0f um2 after scan, %.0f um2 planned at placement" $cell_area $planned_area]

@@ -13,11 +13,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The TopMetal1 straps are the quarter's supply pins, which the top joins from TopMetal2. They run over the
-# SRAMs as well, whose obstructions end at Metal4.
+# SRAMs as well, whose obstructions end at Metal4. They end with the rows, inside the die, so that the top's
+# own straps and wires can come up to the quarter's edge.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-    -offset $strap_offset -starts_with POWER -extend_to_boundary
+    -offset $strap_offset -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID
