@@ -63,6 +63,64 @@ set eco_setup_margin 0.0
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+
+# ELECTRICAL VIOLATIONS LEFT
+# repair_design estimates no parasitics here (EST-0027), and in quarter final-03 it left a 200 um net behind
+# an sg13g2_a221oi_1 at 2.69 ns of slew, which the extraction shows. Each net with a pin still over its slew
+# or capacitance limit gets a buffer beside its driver that takes over all of its loads.
+set electrical_buffer sg13g2_buf_4
+set left_report [stage_path $stage left.drv]
+report_check_types -max_slew -max_capacitance -violators > $left_report
+set left_nets [dict create]
+foreach line [read_lines $left_report] {
+    if {![string match *VIOLATED* $line]} continue
+    set name [lindex $line 0]
+    set slash [string last / $name]
+    if {$slash < 0} {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "no port $name, read from $left_report"
+        }
+        set net [$bterm getNet]
+    } else {
+        set inst [$block findInst [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        }
+        if {$inst eq "NULL"} {
+            error "no instance for $name, read from $left_report"
+        }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    }
+    dict set left_nets [$net getName] $net
+}
+set buffered 0
+dict for {name net} $left_nets {
+    if {[$net getSigType] eq "CLOCK"} {
+        puts "clock net $name left as it is"
+        continue
+    }
+    set location ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set location [[$iterm getInst] getLocation]
+        }
+    }
+    if {$location eq ""} {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set location [list [$box xMin] [$box yMin]]
+    }
+    set micron [$block getDbUnitsPerMicron]
+    if {[catch {insert_buffer -buffer_cell $electrical_buffer -net [get_nets [$net getName]] \
+        -location [lmap value $location {expr {$value / double($micron)}}] \
+        -buffer_name ${stage}_electrical_$buffered -net_name ${stage}_electrical_net_$buffered} message]} {
+        puts "net $name left as it is: $message"
+        continue
+    }
+    incr buffered
+}
+puts "buffers put after drivers of nets still over a limit: $buffered"
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold -hold_margin $hold_margin
 
