@@ -447,6 +447,51 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 
      - 0 router violations; sign-off DRC 36 markers at the quarter edges, LVS pass
      - 
+   * - place-08
+     - Rows and straps one row inside the die, outline for 25% growth
+     - placement
+     - +1.706
+     - 0
+     - (ideal clocks)
+     - not routed
+     - not run
+     - 274,080 um2 (48.9%)
+   * - cts-05
+     - ``sg13g2_buf_8`` at the root of the tree
+     - clock tree
+     - +1.320
+     - 0
+     - +0.026 / +0.052
+     - not routed
+     - not run
+     - 306,169 um2 (54.6%)
+   * - grt-07
+     - 
+     - global route
+     - +0.909
+     - 0
+     - -0.042 / -0.058
+     - 0
+     - not run
+     - 307,851 um2 (54.9%)
+   * - final-03
+     - Two ECO rounds
+     - GDS, views
+     - +1.147
+     - 0
+     - +0.178 / +0.052
+     - 
+     - 0 router violations; 3 slew pins left in the flow's own report
+     - 
+   * - final-04
+     - ECO buffers nets still over a limit
+     - GDS, views, sign-off
+     - +1.149
+     - 0
+     - +0.051 (sign-off)
+     - 
+     - DRC and LVS pass; SIGNOFF PASS
+     - 308,539 um2 (55.0%)
 
 RTL freeze
 ----------
@@ -467,6 +512,7 @@ Records of the runs that decided something:
 * ``fbm_grt_01.rst``: pin access on two quarter clock pins, and congestion in the south strip
 * ``fbm_quarter_route_02.rst``: the second quarter pass to GDS and its sign-off run
 * ``fbm_route_01.rst``: the top to GDS, the south strip, the queue fence, the counter change and pin access
+* ``fbm_quarter_route_03.rst``: the quarter inside its outline, the smaller root buffer, the ECO's second round and its first SIGNOFF PASS
 
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of final-01 (``make quarter-image-final``).
-``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of final-01 (``TOP_IMAGE_STAGE=final``). ``fbm_quarter_route.png`` now shows final-02.
+``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of final-01 (``TOP_IMAGE_STAGE=final``). ``fbm_quarter_route.png`` now shows final-04.
