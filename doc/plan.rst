@@ -426,7 +426,7 @@ Hold must be 0 ns or better at the slow and fast corners. Fanout is held to 8, a
 Floorplan
 ---------
 
-Utilization is the standard-cell area (fill excluded) over the core area less the SRAM footprints. It is 56% in the quarter, measured on the final layout, so the outline is sized for the growth from the scan netlist to the routed quarter (port buffers, repair, the clock tree, hold cells and diodes). The floorplan script takes that growth as 18% of the scan netlist's cell area.
+Utilization is the standard-cell area (fill excluded) over the core area less the SRAM footprints. It is 56% in the quarter, measured on the final layout, so the outline is sized for the growth from the scan netlist to the routed quarter (port buffers, repair, the clock tree, hold cells and diodes). The floorplan script takes that growth as 25% of the scan netlist's cell area, from the 28% measured in run final-02 less the smaller clock root buffer that followed it. The rows end one row (3.78 um) inside the north and south edges, so that the supply vias of the outermost rails stay inside the quarter's outline.
 
 **Quarter.** The four SRAMs (784.48 x 336.46 um) are turned by 90 degrees and stand in two columns of two, with their pin edges facing a central spine. Data flows south to north along the spine:
 
@@ -483,16 +483,16 @@ The floorplan scripts recomputed these sizes from the synthesized netlists:
      - Run
    * - Quarter outline
      - about 1.02 x 1.59 mm
-     - 996.48 x 1,591.38 um
-     - quarter final-02
+     - 1,015.68 x 1,598.94 um
+     - quarter final-04
    * - Spine between the SRAM pin edges
      - about 330 um
-     - 312.98 um
-     - quarter final-02
+     - 332.18 um
+     - quarter final-04
    * - Quarter utilization
      - 56%
-     - 51.6% placed, 60.7% on the final layout
-     - quarter place-07, final-02
+     - 48.9% placed, 55.0% on the final layout
+     - quarter place-08, final-04
    * - Die
      - about 4.2 x 2.1 mm
      - 4,173.12 x 2,086.56 um
@@ -510,7 +510,7 @@ The floorplan scripts recomputed these sizes from the synthesized netlists:
      - 472.50 um high, 50.6% dense
      - top final-01
 
-The band is denser than planned because the top holds about 35,600 cells at synthesis against the 15,000 estimated. The quarter is narrower than planned because it holds 12,895 placed cells against 16,000, and its final layout is denser than 56% because the clock tree took more area than the 18% growth allowed for.
+The band is denser than planned because the top holds about 35,600 cells at synthesis against the 15,000 estimated. The quarter holds 12,925 placed cells (run place-08) against the 16,000 estimated, and its width comes close to the plan only because the outline is sized for the growth to the final layout (port buffers, repair, the clock tree, hold cells and diodes).
 
 .. list-table:: Pins per edge (planned)
    :header-rows: 1

@@ -22,7 +22,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 | Outline | 2:1, long side horizontal | 4,173.12 x 2,086.56 um | top final-01 |
 | Channels between quarters | 30 um at most | 30.00 um | top final-01 |
 | Quarter utilization | 56% | 60.7% on the final layout (missed; 51.6% at placement) | quarter final-02 |
-| Quarter size | 16,000 cells planned | 12,895 placed cells at `RETURN_DEPTH` 14 | quarter place-07 |
+| Quarter size | 16,000 cells planned | 12,925 placed cells at `RETURN_DEPTH` 14 | quarter place-08 |
 | Top size | 15,000 cells planned | 42,356 placed cells | top place-08 |
 | Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | quarter final-02, top final-01 |
 | Static IR drop | 2% per rail, 1.0% per level | quarter 0.04% (VDD and VSS, from its TopMetal1 pins), top 0.38% VDD and 0.39% VSS (from the TopMetal2 strap ends) | quarter final-02, top final-01 |
