@@ -40,7 +40,7 @@ The block is not signed off yet. The run records in ``runs/`` give the state of 
 Placement and pins
 ------------------
 
-The block is a 2:1 rectangle of 4,173.12 by 2,086.56 um (run top place-08), with its long side horizontal. It uses Metal1 to TopMetal1 for signals and TopMetal2 for power. The chip cannot route signals over it on those layers.
+The block is a 2:1 rectangle of 4,203.36 by 2,101.68 um (run top final-02), with its long side horizontal. It uses Metal1 to TopMetal1 for signals and TopMetal2 for power. The chip cannot route signals over it on those layers.
 
 .. list-table::
    :header-rows: 1

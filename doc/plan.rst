@@ -495,20 +495,20 @@ The floorplan scripts recomputed these sizes from the synthesized netlists:
      - quarter place-08, final-04
    * - Die
      - about 4.2 x 2.1 mm
-     - 4,173.12 x 2,086.56 um
-     - top final-01
+     - 4,203.36 x 2,101.68 um
+     - top final-02
    * - Channels between quarters
      - 30 um at most
      - 3 x 30.00 um
-     - top final-01
+     - top final-02
    * - South strip
      - about 20 um
      - 22.68 um
-     - top final-01
+     - top final-02
    * - Band
      - about 0.45 mm, near 20% dense
-     - 472.50 um high, 50.6% dense
-     - top final-01
+     - 480.06 um high, 49.2% dense
+     - top final-02
 
 The band is denser than planned because the top holds about 35,600 cells at synthesis against the 15,000 estimated. The quarter holds 12,925 placed cells (run place-08) against the 16,000 estimated, and its width comes close to the plan only because the outline is sized for the growth to the final layout (port buffers, repair, the clock tree, hold cells and diodes).
 

@@ -68,10 +68,10 @@ Results
      - no control output unknown, on the RTL and both synthesized netlists
      - ``make check-x-rtl``, ``make check-x-netlist``
    * - Scan shift
-     - every chain shifts its length exactly, both levels, on the final netlists of quarter final-02 and top final-01
+     - every chain shifts its length exactly, both levels, on the final netlists of quarter final-04 and top final-02
      - ``make check-scan-quarter SCAN_STAGE=final``, ``make check-scan-top SCAN_STAGE=final``
    * - Flat timing
-     - setup -0.231 ns, hold -0.135 ns at the fast corner (top final-01 with quarter final-02), failing
+     - setup +0.260 ns; hold -0.057 ns at the fast corner at 3 endpoints, all on the port path from ``scan_in[7]`` (top final-02 with quarter final-04), failing
      - ``make flat-timing``
 
 Surviving mutants

@@ -491,7 +491,7 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - +0.051 (sign-off)
      - 
      - DRC and LVS pass; SIGNOFF PASS
-     - 308,539 um2 (55.0%)
+     - 308,568 um2 (55.0%)
 
 RTL freeze
 ----------

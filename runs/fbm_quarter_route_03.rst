@@ -59,7 +59,7 @@ Results
      - +0.051 (fast corner), +0.177 (slow)
    * - Utilization on the final layout
      - 60.7%
-     - 55.0% (308,539 um2 in 560,548 um2)
+     - 55.0% (308,568 um2 in 560,548 um2)
    * - Outline
      - 996.48 x 1,591.38 um
      - 1,015.68 x 1,598.94 um
