@@ -73,6 +73,9 @@ Results
    * - Flat timing
      - setup +0.260 ns; hold -0.057 ns at the fast corner at 3 endpoints, all on the port path from ``scan_in[7]`` (top final-02 with quarter final-04), failing
      - ``make flat-timing``
+   * - Final netlist against the RTL, top
+     - equal in functional mode; 31 of 24,505 compare points (``u_free_list0.free_count`` and others) rest on 20,000 random cycles, not on a proof (top final-02)
+     - ``signoff run signoff/fbm.toml --only rtl``
 
 Surviving mutants
 -----------------

@@ -492,6 +492,42 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 
      - DRC and LVS pass; SIGNOFF PASS
      - 308,568 um2 (55.0%)
+   * - top place-10
+     - Routed quarter's views (final-04), quarter inside its outline
+     - placement
+     - +0.944
+     - 0
+     - (ideal clocks)
+     - not routed
+     - not run
+     - 
+   * - top cts-10
+     - Slew and capacitance repaired 15% under their limits
+     - clock tree
+     - +0.306
+     - 0
+     - +0.007 / +0.024
+     - not routed
+     - not run
+     - 
+   * - top grt-07
+     - 
+     - global route
+     - +0.327
+     - 0
+     - -0.145 / -0.102
+     - 0
+     - not run
+     - 
+   * - top final-02
+     - Two ECO rounds
+     - GDS, views, sign-off
+     - +0.260
+     - 0
+     - +0.157 / +0.048 (sign-off)
+     - 
+     - 0 router violations; DRC and LVS pass; SIGNOFF PASS
+     - 994,980 um2
 
 RTL freeze
 ----------
@@ -513,6 +549,7 @@ Records of the runs that decided something:
 * ``fbm_quarter_route_02.rst``: the second quarter pass to GDS and its sign-off run
 * ``fbm_route_01.rst``: the top to GDS, the south strip, the queue fence, the counter change and pin access
 * ``fbm_quarter_route_03.rst``: the quarter inside its outline, the smaller root buffer, the ECO's second round and its first SIGNOFF PASS
+* ``fbm_route_02.rst``: the top on the routed quarter, its SIGNOFF PASS, and the stage margins and flat timing that still miss
 
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of final-01 (``make quarter-image-final``).
-``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of final-01 (``TOP_IMAGE_STAGE=final``). ``fbm_quarter_route.png`` now shows final-04.
+``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top (``TOP_IMAGE_STAGE=final``), now of final-02. ``fbm_quarter_route.png`` now shows final-04.

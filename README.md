@@ -2,31 +2,32 @@
 
 Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator, in IHP SG13G2 at 100 MHz. Four quarters each take a 64-bit frame stream and write every event's frame into a 128-word page of their four 1024x64 SRAMs. The top keeps a page table of events, takes region-of-interest requests that arrive late and out of order, gathers the selected rows out through one 128-bit stream and frees each page as soon as its last selected row has been read. An AXI4-Lite port on a 50 MHz clock holds the control and status registers.
 
-![Routed top level, run top final-01](runs/fbm_final.png)
+![Routed top level, run top final-02](runs/fbm_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS with no router violation, and both have a whole sign-off run in both modes. The quarter's run (final-02) gives SIGNOFF OPEN with only electrical open: four slew pins and two capacitance pins. The top's second whole run (final-01) ended SIGNOFF FAIL on DRC and the record only because their rows reached `signoff/pending` after it had started; every miss now has its row. It passes routing, LVS, antennas, the grid, IR, power, gate simulation, bench, coverage and mutants, and leaves setup and hold misses, two slew pins, 36 DRC markers at the quarter edges (the quarter's straps overhang its die by 0.63 um) and the other items listed in `signoff/pending`. The top was built on the quarter's views from its clock tree stage, so that it could start before the quarter was routed, and it misses hold against the routed quarter's views. The RTL is frozen at commit `ef0a0c6` (see `runs/README.rst`).
+**Status: not signed off.** Both levels pass the sign-off command, but two of the project's own checks still miss. The quarter (`fbm_quarter`, run final-04) gives SIGNOFF PASS in its whole sign-off run. The top (`fbm`, run final-02, built on the quarter's routed views) gives SIGNOFF PASS too, with 30 checks passed, DRC and LVS among them. The project's own checks leave two misses, both listed in `signoff/pending`: the top's setup margins after placement (+0.944 ns against +1.0) and after the clock tree (+0.306 ns against +0.6), and flat timing, which finds 3 hold endpoints at -0.057 ns on the port path from `scan_in[7]` because the flat netlist takes its port reference from a quarter register. The RTL is frozen at commit `ef0a0c6` (see `runs/README.rst`).
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 10 ns at slow, 1.08 V, 125 C | routed and extracted: quarter +0.357 ns, top -0.231 ns (6 endpoints) | quarter final-02, top final-01 |
-| Setup margin after placement | +1.0 ns | quarter +1.612 ns, top +1.019 ns | quarter place-07, top place-08 |
-| Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns | quarter +0.836, +0.423, +0.357 ns, each loss covered (stage margin table passes); top +0.339, -2.790, -0.231 ns | quarter final-02, top final-01 |
-| Hold | 0 or better at both corners | quarter +0.048 ns (sign-off); top -0.194 ns slow, -0.144 ns fast against the routed quarter's views | quarter final-02, top final-01 |
-| Flat timing across the hierarchy | 0 or better | setup -0.231 ns, hold -0.135 ns at the fast corner | top final-01 with quarter final-02 |
-| Routing | no violation | 0 router violations at both levels; quarter routing, DRC and LVS pass; top routing and LVS pass, DRC finds 34 spacing and 2 area markers at the quarter edges | quarter final-02, top final-01 |
+| Core clock | 10 ns at slow, 1.08 V, 125 C | routed and extracted: quarter +1.149 ns, top +0.260 ns (sign-off) | quarter final-04, top final-02 |
+| Setup margin after placement | +1.0 ns | quarter +1.706 ns, top +0.944 ns (missed) | quarter place-08, top place-10 |
+| Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns | quarter +1.320, +0.909, +1.149 ns, each loss covered (stage margin table passes); top +0.306 (missed), +0.327, +0.260 ns | quarter final-04, top final-02 |
+| Hold | 0 or better at both corners | quarter +0.051 ns, top +0.048 ns (sign-off, fast corner) | quarter final-04, top final-02 |
+| Flat timing across the hierarchy | 0 or better | setup +0.260 ns; hold -0.057 ns at 3 endpoints, all on the port path from `scan_in[7]` (missed); every path across the quarter boundaries passes | top final-02 with quarter final-04 |
+| Routing | no violation | 0 router violations at both levels; routing, DRC and LVS pass at both levels | quarter final-04, top final-02 |
 | Spread gather rate | one row every 4 cycles | 4.0 cycles per row | bench, test=workload |
 | Single-quarter gather rate | one row every 6 cycles or better | 4.0 cycles per row | bench, test=single |
 | First word after the ROI | within 14 cycles | 12 cycles | bench, test=latency |
-| Outline | 2:1, long side horizontal | 4,173.12 x 2,086.56 um | top final-01 |
-| Channels between quarters | 30 um at most | 30.00 um | top final-01 |
-| Quarter utilization | 56% | 60.7% on the final layout (missed; 51.6% at placement) | quarter final-02 |
+| Outline | 2:1, long side horizontal | 4,203.36 x 2,101.68 um | top final-02 |
+| Channels between quarters | 30 um at most | 30.00 um | top final-02 |
+| Quarter utilization | 56% | 55.0% on the final layout (48.9% at placement) | quarter final-04 |
 | Quarter size | 16,000 cells planned | 12,925 placed cells at `RETURN_DEPTH` 14 | quarter place-08 |
-| Top size | 15,000 cells planned | 42,356 placed cells | top place-08 |
-| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | quarter final-02, top final-01 |
-| Static IR drop | 2% per rail, 1.0% per level | quarter 0.04% (VDD and VSS, from its TopMetal1 pins), top 0.38% VDD and 0.39% VSS (from the TopMetal2 strap ends) | quarter final-02, top final-01 |
-| Layer RC correlation | 10% on capacitance, 0.3 ns on slack | capacitance 1.033 of extraction; slack within 0.3 ns at 99 of 100 endpoints, -0.403 ns at one | quarter final-02 |
+| Top size | 15,000 cells planned | 42,476 placed cells | top place-10 |
+| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | quarter final-04, top final-02 |
+| Static IR drop | 2% per rail, 1.0% per level | quarter 0.032% VDD and 0.033% VSS (from its TopMetal1 pins), top 0.364% VDD and 0.349% VSS (from the TopMetal2 strap ends) | quarter final-04, top final-02 |
+| Layer RC correlation | 10% on capacitance, 0.3 ns on slack | capacitance 1.068 (total) and 1.094 (median) of extraction; slack of the 100 worst endpoints within +0.236 ns | quarter final-04 |
+| Power | not set | quarter 14.44 mW, top 88.59 mW (workload, typical corner) | quarter final-04, top final-02 |
 
 The bench figures come from `signoff run signoff/fbm.toml --only design,bench` on the RTL. Timing is at the slow corner (fast for hold) with 5% OCV and 0.3 ns setup uncertainty, with ideal clocks up to placement; `runs/README.rst` lists every run, and `doc/verification.rst` the bench, coverage and mutant results.
 
