@@ -4,7 +4,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 
 ![Routed top level, run top final-02](runs/fbm_final.png)
 
-**Status: not signed off.** Both levels pass the sign-off command, but two of the project's own checks still miss. The quarter (`fbm_quarter`, run final-04) gives SIGNOFF PASS in its whole sign-off run. The top (`fbm`, run final-02, built on the quarter's routed views) gives SIGNOFF PASS too, with 30 checks passed, DRC and LVS among them. The project's own checks leave two misses, both listed in `signoff/pending`: the top's setup margins after placement (+0.944 ns against +1.0) and after the clock tree (+0.306 ns against +0.6), and flat timing, which finds 3 hold endpoints at -0.057 ns on the port path from `scan_in[7]` because the flat netlist takes its port reference from a quarter register. The RTL is frozen at commit `ef0a0c6` (see `runs/README.rst`).
+**Status: not signed off.** Both levels pass the sign-off command: the quarter (`fbm_quarter`, run final-04) and the top (`fbm`, run final-02, built on the quarter's routed views) each give SIGNOFF PASS in a whole run, DRC and LVS included. Two of the project's own checks still miss, and both stand in `signoff/pending`: the top's setup margins after placement (+0.944 ns against +1.0) and after the clock tree (+0.306 ns against +0.6), and flat timing, which finds 3 hold endpoints at -0.057 ns on the port path from `scan_in[7]`, because the flat netlist takes that port's reference from a quarter register. The RTL is frozen at commit `ef0a0c6` (see `runs/README.rst`).
 
 ## Targets and results
 
