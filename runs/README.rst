@@ -534,6 +534,17 @@ RTL freeze
 
 The RTL is frozen at commit ``ef0a0c6`` (register counters with a byte-wise carry select). The first full pass called for that one change: in the top's tree stage the path from the AXI request register through a 32-bit carry chain into the counters missed by 2.0 ns (run top cts-08). Every later run is built from the frozen RTL. From here an RTL change needs a reason from a report, a review or a failing test, and it is listed here with that reason. Coverage and mutants run in CI on both levels.
 
+Clean checkout
+--------------
+
+``make signoff`` ran once from a fresh clone of commit ``d8570f5`` into an empty build folder, at 8 threads, in 202 minutes. That commit had the quarter's inset rows, the smaller root buffer and the second ECO round, but not yet the ECO's buffer step. Its quarter equalled run final-03 figure for figure (setup +1.147 ns, hold +0.178 / +0.052 ns in the flow's report), and its top, built on those views, equalled place-10 and cts-10. Further on it reached +0.272 ns at global route and +0.021 ns routed and extracted, with hold +0.043 ns at the fast corner. Both sign-off runs in it ended SIGNOFF FAIL, for these reasons:
+
+* the quarter had 3 slew pins open, which the ECO's buffer step fixed later (final-04);
+* the top's pending rows for DRC, slack and electrical, written for final-01, were still in place, and nothing failed under them;
+* the recorded figures of ``runs/signoff.csv`` were those of the earlier runs.
+
+Flat timing there found the same kind of miss as in final-02: hold -0.016 ns at one fast-corner endpoint, from the port ``scan_in[3]``. The runs named in the table above (quarter final-04, top final-02) were built stage by stage in the working build, and that build has not been rebuilt from a clean checkout since.
+
 Records of the runs that decided something:
 
 * ``fbm_quarter_synth_01.rst``: cell count and ``RETURN_DEPTH``
