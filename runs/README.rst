@@ -529,11 +529,6 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 0 router violations; DRC and LVS pass; SIGNOFF PASS
      - 994,980 um2
 
-RTL freeze
-----------
-
-The RTL is frozen at commit ``ef0a0c6`` (register counters with a byte-wise carry select). The first full pass called for that one change: in the top's tree stage the path from the AXI request register through a 32-bit carry chain into the counters missed by 2.0 ns (run top cts-08). Every later run is built from the frozen RTL. From here an RTL change needs a reason from a report, a review or a failing test, and it is listed here with that reason. Coverage and mutants run in CI on both levels.
-
 Clean checkout
 --------------
 
@@ -544,6 +539,11 @@ Clean checkout
 * the recorded figures of ``runs/signoff.csv`` were those of the earlier runs.
 
 Flat timing there found the same kind of miss as in final-02: hold -0.016 ns at one fast-corner endpoint, from the port ``scan_in[3]``. The runs named in the table above (quarter final-04, top final-02) were built stage by stage in the working build, and that build has not been rebuilt from a clean checkout since.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ef0a0c6`` (register counters with a byte-wise carry select). The first full pass called for that one change: in the top's tree stage the path from the AXI request register through a 32-bit carry chain into the counters missed by 2.0 ns (run top cts-08). Every later run is built from the frozen RTL. From here an RTL change needs a reason from a report, a review or a failing test, and it is listed here with that reason. Coverage and mutants run in CI on both levels.
 
 Records of the runs that decided something:
 
