@@ -1,9 +1,11 @@
 # FLOORPLAN
 set target_utilization 0.56
-set utilization_tolerance 0.03       ;# allowed distance from the target at placement, either way
-# The utilization target holds on the final layout, so the outline is sized for the growth from the scan
-# netlist to the routed quarter: port buffers, repair, the clock tree, hold cells and diodes.
-set placement_growth 0.25            ;# 0.28 measured from scan netlist to final-02, less the smaller clock buffers
+set utilization_tolerance 0.03       ;# allowed above the target, never below it
+# The utilization target is a floor on the final layout, so the outline is sized for the growth from the scan
+# netlist to the routed quarter: port buffers, repair, the clock tree, hold cells and diodes. Run final-04
+# grew 22.9% (251,100 um2 of scan netlist to 308,568 um2), and the outline takes 20% so that the final
+# layout lands about a point above the floor.
+set placement_growth 0.20
 set end_margin 10.0                  ;# SRAM stack to the north and south ends of the rows
 set core_end_inset 3.78              ;# one row between the rows and the north and south edges, clear of the rail vias
 set side_margin 5.0                  ;# SRAM columns to the west and east edges

@@ -3,7 +3,7 @@ source $::env(SETTINGS)
 # TARGETS
 # The specification's floorplan and scan targets for the quarter.
 set spec_utilization 0.56
-set spec_tolerance 0.03
+set spec_tolerance 0.03                ;# above the target only
 set spec_west_orientation R90
 set spec_east_orientation R270
 set spec_edges {north {pg_* fe_* gc_* rd_* qr_* scan_* test_mode clk rst_n} south {fs_*}}
@@ -77,9 +77,10 @@ set utilization [expr {$free_area > 0 ? $cell_area / $free_area : 0}]
 # The target holds on the final layout. Before it, the tree, hold cells and diodes are still to come, so a
 # placed database must only leave room for them.
 if {[string match */final/* $::env(CHECK_DB)]} {
-    result [expr {abs($utilization - $spec_utilization) <= $spec_tolerance}] utilization \
-        [format "%.1f %% (%.0f um2 of cells in %.0f um2, target %.0f +/- %.0f %% on the final layout)" \
-            [expr {100 * $utilization}] $cell_area $free_area [expr {100 * $spec_utilization}] [expr {100 * $spec_tolerance}]]
+    result [expr {$utilization >= $spec_utilization && $utilization <= $spec_utilization + $spec_tolerance}] utilization \
+        [format "%.1f %% (%.0f um2 of cells in %.0f um2, target %.0f to %.0f %% on the final layout)" \
+            [expr {100 * $utilization}] $cell_area $free_area [expr {100 * $spec_utilization}] \
+            [expr {100 * ($spec_utilization + $spec_tolerance)}]]
 } else {
     result [expr {$utilization <= $spec_utilization + $spec_tolerance}] utilization \
         [format "%.1f %% (%.0f um2 of cells in %.0f um2, at most %.0f %% before the final layout)" \
