@@ -26,7 +26,7 @@ endef
 .PHONY: FORCE
 
 # TECH SET-UP
-TECH_INPUTS := flow/scripts/tech.tcl $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl \
+TECH_INPUTS := flow/scripts/tech.tcl flow/layer_rc_fit.tcl $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl \
     $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(STDCELL_SLOW_LIB) \
     $(foreach m,$(sort $(fbm_quarter_MACROS)),$(wildcard $(PLATFORM_DIR)/lib/$(m)_*.lib))
 
@@ -161,6 +161,28 @@ quarter-rc-correlation: $(fbm_quarter_DIR)/final/final.odb
 	    -log $(QUARTER_CHECK_DIR)/routed_slacks.log scripts/routed_slacks.tcl
 	tclsh scripts/rc_correlation.tcl $(fbm_quarter_DIR) $(QUARTER_CHECK_DIR)/rc_correlation.txt
 
+# LAYER RC FIT
+# The fit reads a routed quarter that is already built, with its routed.ends from quarter-rc-correlation, and
+# never starts a stage, so no build refits. It also applies the table in use and the fitted one to that
+# quarter's global route and runs the correlation check on each. The fitted table takes effect when it is
+# copied to flow/layer_rc_fit.tcl and committed, and the next tech set-up reads it.
+RC_FIT_FROM ?= $(fbm_quarter_DIR)
+RC_FIT_DIR ?= $(QUARTER_CHECK_DIR)/rc_fit
+
+quarter-rc-fit:
+	@test -n "$(RC_FIT_RUN)" || { echo "RC_FIT_RUN must name the run in $(RC_FIT_FROM), for example RC_FIT_RUN=final-05"; exit 1; }
+	@mkdir -p $(RC_FIT_DIR)
+	$(fbm_quarter_ENV) DESIGN_DIR=$(RC_FIT_FROM) RC_FIT_DIR=$(RC_FIT_DIR) RC_FIT_RUN=$(RC_FIT_RUN) \
+	    $(OPENROAD) -log $(RC_FIT_DIR)/fit.log flow/scripts/fit_layer_rc.tcl
+	for table in current fitted; do \
+	    mkdir -p $(RC_FIT_DIR)/$$table/final $(RC_FIT_DIR)/$$table/check; \
+	    cp $(RC_FIT_FROM)/final/final.caps $(RC_FIT_DIR)/$$table/final/; \
+	    cp $(RC_FIT_FROM)/check/routed.ends $(RC_FIT_DIR)/$$table/check/; \
+	done
+	-tclsh scripts/rc_correlation.tcl $(RC_FIT_DIR)/current $(RC_FIT_DIR)/current/rc_correlation.txt
+	-tclsh scripts/rc_correlation.tcl $(RC_FIT_DIR)/fitted $(RC_FIT_DIR)/fitted/rc_correlation.txt
+	@echo "copy $(RC_FIT_DIR)/layer_rc_fit.tcl to flow/layer_rc_fit.tcl to use it"
+
 quarter-clock-skew: $(fbm_quarter_DIR)/final/final.odb
 	@mkdir -p $(QUARTER_CHECK_DIR)
 	$(fbm_quarter_ENV) ARRIVALS=$(QUARTER_CHECK_DIR)/clock_arrivals.txt $(OPENROAD) \
@@ -174,7 +196,7 @@ quarter-checks-bad:
 	grep -q "^FAIL  stage margins: 4 of 4 stages" $(QUARTER_CHECK_DIR)/stage_margins_bad.log
 	! tclsh scripts/rc_correlation.tcl tests/cases/rc_correlation_bad $(QUARTER_CHECK_DIR)/rc_correlation_bad.txt \
 	    > $(QUARTER_CHECK_DIR)/rc_correlation_bad.log
-	grep -q "^FAIL  rc correlation: total capacitance ratio 0.800" $(QUARTER_CHECK_DIR)/rc_correlation_bad.log
+	grep -q "^FAIL  rc correlation: 2 of 13 nets over 100 um outside 10%" $(QUARTER_CHECK_DIR)/rc_correlation_bad.log
 	grep -q "^FAIL  rc correlation: slack moved -0.450 ns" $(QUARTER_CHECK_DIR)/rc_correlation_bad.log
 	! tclsh scripts/clock_skew.tcl tests/cases/clock_arrivals_bad.txt 10 $(QUARTER_CHECK_DIR)/clock_skew_bad.txt \
 	    > $(QUARTER_CHECK_DIR)/clock_skew_bad.log
@@ -200,7 +222,7 @@ quarter-image-final: $(fbm_quarter_DIR)/final/final.odb
 	$(fbm_quarter_ENV) klayout -zz -rd def_path=$(fbm_quarter_DIR)/final/final.def \
 	    -rd png_path=runs/fbm_quarter_route.png -rd width=580 -rd height=1000 -r flow/scripts/layout_image.py
 
-.PHONY: tech quarter-image-final quarter quarter-ci quarter-final quarter-margins quarter-rc-correlation \
+.PHONY: tech quarter-image-final quarter quarter-ci quarter-final quarter-margins quarter-rc-correlation quarter-rc-fit \
     quarter-clock-skew quarter-checks-bad quarter-signoff quarter-floorplan-check quarter-floorplan-check-bad quarter-image fbm_quarter-synth fbm_quarter-scan fbm_quarter-floorplan \
     fbm_quarter-pdn fbm_quarter-global fbm_quarter-place fbm_quarter-cts fbm_quarter-grt fbm_quarter-drt \
     fbm_quarter-eco fbm_quarter-eco2 fbm_quarter-final fbm_quarter-gds

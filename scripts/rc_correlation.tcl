@@ -49,6 +49,15 @@ proc median {values} {
     return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
 }
 
+# Linear between the nearest ranks of a sorted list.
+proc percentile {sorted share} {
+    set position [expr {$share / 100.0 * ([llength $sorted] - 1)}]
+    set below [expr {int(floor($position))}]
+    set above [expr {min($below + 1, [llength $sorted] - 1)}]
+    set fraction [expr {$position - $below}]
+    return [expr {[lindex $sorted $below] * (1 - $fraction) + [lindex $sorted $above] * $fraction}]
+}
+
 if {[catch {
     set estimated_caps [read_figures [file join $design_dir grt grt.caps] 3]
     set extracted_caps [read_figures [file join $design_dir final final.caps] 3]
@@ -60,28 +69,51 @@ if {[catch {
 }
 
 # CAPACITANCE
-# The nets whose pins span more than the limit, compared in total and by the median of their ratios.
+# Every net whose pins span more than the limit is judged on its own ratio. The final stage renames a tie net
+# that shares its tie cell's name by adding _net, so such a net is matched under its old name. A net that the
+# ECO made has no estimate, and a net whose pin span moved by more than a micron was split or rewired by the
+# ECO, so its estimate describes another net. Both are listed apart, and too many of them fail the check.
+set changed_span 1.0                 ;# um
+set max_set_apart 0.05               ;# share of the nets over the limit
+set compared {}
 set estimated_sum 0.0
 set extracted_sum 0.0
-set ratios {}
-set within 0
-set unmatched 0
+set unmatched {}
+set changed {}
 dict for {name figures} $extracted_caps {
     lassign $figures extracted length
     if {$length <= $min_length || $extracted <= 0} continue
-    if {![dict exists $estimated_caps $name]} {
-        incr unmatched
+    set estimate_name $name
+    if {![dict exists $estimated_caps $name] && [regexp {^(.+)_net$} $name -> base] && [dict exists $estimated_caps $base]} {
+        set estimate_name $base
+    }
+    if {![dict exists $estimated_caps $estimate_name]} {
+        lappend unmatched $name
         continue
     }
-    set estimated [lindex [dict get $estimated_caps $name] 0]
+    lassign [dict get $estimated_caps $estimate_name] estimated estimated_length
+    if {abs($estimated_length - $length) > $changed_span} {
+        lappend changed $name
+        continue
+    }
     set estimated_sum [expr {$estimated_sum + $estimated}]
     set extracted_sum [expr {$extracted_sum + $extracted}]
-    set ratio [expr {$estimated / $extracted}]
-    lappend ratios $ratio
+    lappend compared [list $name [expr {$estimated / $extracted}] $length]
+}
+set ratios [lsort -real [lmap entry $compared {lindex $entry 1}]]
+set within 0
+foreach ratio $ratios {
     if {abs($ratio - 1.0) <= $cap_tolerance} {
         incr within
     }
 }
+
+# Nets are ranked by the logarithm of their ratio, so that half and double count alike.
+set ranked {}
+foreach entry $compared {
+    lappend ranked [list [expr {abs(log(max([lindex $entry 1], 1e-9)))}] {*}$entry]
+}
+set worst_nets [lrange [lsort -real -decreasing -index 0 $ranked] 0 19]
 
 # SLACK
 # The worst endpoints as the per-layer table predicted them, against their slack once extracted.
@@ -98,16 +130,19 @@ dict for {name figures} $estimated_ends {
 set failures {}
 if {[llength $ratios] < 10} {
     lappend failures "only [llength $ratios] nets over $min_length um to compare"
-    set total_ratio 0.0
-    set median_ratio 0.0
+    lassign {0.0 0.0 0.0 0.0} total_ratio median_ratio low_ratio high_ratio
 } else {
     set total_ratio [expr {$estimated_sum / $extracted_sum}]
     set median_ratio [median $ratios]
-    if {abs($total_ratio - 1.0) > $cap_tolerance} {
-        lappend failures [format "total capacitance ratio %.3f" $total_ratio]
+    set low_ratio [percentile $ratios 5]
+    set high_ratio [percentile $ratios 95]
+    set set_apart [expr {[llength $unmatched] + [llength $changed]}]
+    if {$set_apart > $max_set_apart * ($set_apart + [llength $ratios])} {
+        lappend failures "$set_apart nets over $min_length um changed after global route, too many to judge the rest"
     }
-    if {abs($median_ratio - 1.0) > $cap_tolerance} {
-        lappend failures [format "median capacitance ratio %.3f" $median_ratio]
+    if {$within < [llength $ratios]} {
+        lappend failures [format "%d of %d nets over %.0f um outside %.0f%%" [expr {[llength $ratios] - $within}] \
+            [llength $ratios] $min_length [expr {100 * $cap_tolerance}]]
     }
 }
 if {[dict size $estimated_ends] < $path_count} {
@@ -134,15 +169,36 @@ if {[llength $differences]} {
 }
 
 # TABLE
+set share 0.0
+if {[llength $ratios]} {
+    set share [expr {100.0 * $within / [llength $ratios]}]
+}
 set lines [list \
-    [format "%-44s %s" "nets over $min_length um compared" [llength $ratios]] \
-    [format "%-44s %s" "nets over $min_length um without an estimate" $unmatched] \
-    [format "%-44s %.3f (limit 1 +/- %.2f)" "total capacitance, estimate / extracted" $total_ratio $cap_tolerance] \
-    [format "%-44s %.3f (limit 1 +/- %.2f)" "median capacitance, estimate / extracted" $median_ratio $cap_tolerance] \
-    [format "%-44s %d of %d" "nets within the limit one by one" $within [llength $ratios]] \
-    [format "%-44s %d" "worst setup endpoints compared" [llength $differences]] \
-    [format "%-44s %+.3f ns (limit %.1f)" "largest slack change, extracted - estimate" $worst_difference $slack_tolerance] \
-    [format "%-44s %+.3f ns" "mean slack change" $mean_difference]]
+    [format "%-46s %d" "nets over $min_length um judged one by one" [llength $ratios]] \
+    [format "%-46s %d (%.1f%%, limit all)" "nets within [expr {round(100 * $cap_tolerance)}]% of extraction" $within $share] \
+    [format "%-46s %.3f" "estimate / extracted, 5th percentile" $low_ratio] \
+    [format "%-46s %.3f" "estimate / extracted, median" $median_ratio] \
+    [format "%-46s %.3f" "estimate / extracted, 95th percentile" $high_ratio] \
+    [format "%-46s %.3f" "estimate / extracted, total" $total_ratio] \
+    [format "%-46s %d" "nets without an estimate, not judged" [llength $unmatched]] \
+    [format "%-46s %d" "nets whose pins moved, not judged" [llength $changed]] \
+    [format "%-46s %d" "worst setup endpoints compared" [llength $differences]] \
+    [format "%-46s %+.3f ns (limit %.1f)" "largest slack change, extracted - estimate" $worst_difference $slack_tolerance] \
+    [format "%-46s %+.3f ns" "mean slack change" $mean_difference] \
+    "" \
+    [format "%-46s %7s %9s" "worst nets" ratio "span um"]]
+foreach entry $worst_nets {
+    lassign $entry rank name ratio length
+    lappend lines [format "%-46s %7.3f %9.1f" $name $ratio $length]
+}
+foreach {heading names} [list "no estimate" $unmatched "pins moved after global route" $changed] {
+    if {[llength $names]} {
+        lappend lines "" "not judged, $heading"
+        foreach name [lsort -dictionary $names] {
+            lappend lines "    $name"
+        }
+    }
+}
 set channel [open $table_path w]
 puts $channel [join $lines "\n"]
 close $channel

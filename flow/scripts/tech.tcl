@@ -115,8 +115,9 @@ if {$clock_gate eq ""} {
 lappend clock_cells $clock_gate
 
 # LAYER RC
-# Metal1 to Metal5 and the vias take the platform's correlated values. The platform has none for TopMetal1,
-# so it is taken from the kit's extraction rules, over Metal5 at twice the minimum spacing.
+# Resistance comes from the platform's setRC.tcl for Metal1 to Metal5 and the vias, and from the kit's
+# extraction rules for TopMetal1, which the platform leaves out. The wire capacitances are replaced by the
+# values fitted on a routed quarter (flow/layer_rc_fit.tcl, written by make quarter-rc-fit).
 set rc_lines {}
 foreach line [split [read_text [file join $platform setRC.tcl]] "\n"] {
     if {[regexp {^\s*set_(layer|wire)_rc } $line]} {
@@ -125,45 +126,34 @@ foreach line [split [read_text [file join $platform setRC.tcl]] "\n"] {
 }
 
 set rules [split [read_text [file join $platform IHP_rcx_patterns.rules]] "\n"]
-proc rule_table {rules heading} {
-    set start [lsearch -exact $rules $heading]
-    if {$start < 0} {
-        error "no table '$heading' in the extraction rules"
-    }
-    set rows {}
-    foreach line [lrange $rules [expr {$start + 2}] end] {
-        if {[string match "END DIST*" $line]} {
-            break
-        }
-        lappend rows $line
-    }
-    return $rows
+set start [lsearch -exact $rules "Metal 6 RESOVER 0"]
+if {$start < 0} {
+    error "no table 'Metal 6 RESOVER 0' in the extraction rules"
+}
+set resistance [lindex [lindex $rules [expr {$start + 2}]] 3]
+if {![string is double -strict $resistance]} {
+    error "TopMetal1 resistance not found in the extraction rules"
 }
 
-set resistance [lindex [lindex [rule_table $rules "Metal 6 RESOVER 0"] 0] 3]
-set rows [rule_table $rules "Metal 6 OVER 5"]
-set minimum_spacing [lindex [lindex $rows 0] 0]
-set capacitance ""
-foreach row $rows {
-    lassign $row spacing coupling fringe
-    if {abs($spacing - 2 * $minimum_spacing) < 1e-6} {
-        set capacitance [expr {$fringe + 2 * $coupling}]
-    }
+source [file join [file dirname [info script]] .. layer_rc_fit.tcl]
+if {![dict exists $fitted_capacitance TopMetal1]} {
+    error "flow/layer_rc_fit.tcl has no TopMetal1 capacitance"
 }
-if {$resistance eq "" || $capacitance eq ""} {
-    error "TopMetal1 values not found in the extraction rules"
-}
-lappend rc_lines [format "set_layer_rc -layer TopMetal1 -resistance %.5E -capacitance %.5E" $resistance $capacitance]
-
-# The platform's capacitances predicted 0.881 of the extracted wire capacitance on the routed quarter (nets
-# over 100 um, run final-01), so every wire capacitance of the table is raised by the inverse of that ratio.
-set capacitance_scale [expr {1.0 / 0.881}]
-set rc_lines [lmap line $rc_lines {
-    if {[regexp {^(.*-capacitance )(\S+)(.*)$} $line -> head value tail]} {
-        set line [format "%s%.5E%s" $head [expr {$value * $capacitance_scale}] $tail]
+lappend rc_lines [format "set_layer_rc -layer TopMetal1 -resistance %.5E -capacitance 0" $resistance]
+set fitted_lines {}
+foreach line $rc_lines {
+    if {[regexp {^set_layer_rc -layer (\S+) } $line -> layer] && [dict exists $fitted_capacitance $layer]} {
+        regsub {(-capacitance )\S+} $line "\\1[format %.5E [dict get $fitted_capacitance $layer]]" line
+        dict unset fitted_capacitance $layer
+    } elseif {[regexp {^set_wire_rc -(signal|clock) } $line -> kind]} {
+        regsub {(-capacitance )\S+} $line "\\1[format %.5E [dict get $fitted_wire_capacitance $kind]]" line
     }
-    set line
-}]
+    lappend fitted_lines $line
+}
+if {[dict size $fitted_capacitance]} {
+    error "fitted layers without a resistance: [dict keys $fitted_capacitance]"
+}
+set rc_lines $fitted_lines
 
 # SCAN CELLS
 # The test_cell groups name each scan flop's scan input, enable and output.
