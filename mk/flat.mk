@@ -1,13 +1,15 @@
 # FLAT TIMING
 # Both levels' final netlists, each quarter's parasitics at its instance path, every mode and corner. The
 # targets depend on no stage, so that they never start a rebuild, and the script names each missing input.
-FLAT_DIR := $(BUILD)/flat
+FLAT_DIR ?= $(BUILD)/flat
 FLAT_THREADS := $(shell n=$$(nproc); echo $$(( n < 4 ? n : 4 )))
 FLAT_STA := sta -no_init -no_splash -exit
-FLAT_FINAL_INPUTS = FLAT_TOP_NETLIST=$(BUILD)/fbm/final/final.v \
-    FLAT_TOP_SPEF=$(BUILD)/fbm/final/final_CORNER.spef \
-    FLAT_QUARTER_NETLIST=$(BUILD)/fbm_quarter/final/final.v \
-    FLAT_QUARTER_SPEF=$(BUILD)/fbm_quarter/final/final_CORNER.spef FLAT_SDC=$(fbm_SDC)
+FLAT_TOP_NETLIST ?= $(BUILD)/fbm/final/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/fbm/final/final_CORNER.spef
+FLAT_QUARTER_NETLIST ?= $(BUILD)/fbm_quarter/final/final.v
+FLAT_QUARTER_SPEF ?= $(BUILD)/fbm_quarter/final/final_CORNER.spef
+FLAT_FINAL_INPUTS = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+    FLAT_QUARTER_NETLIST=$(FLAT_QUARTER_NETLIST) FLAT_QUARTER_SPEF=$(FLAT_QUARTER_SPEF) FLAT_SDC=$(fbm_SDC)
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
@@ -58,8 +60,9 @@ flat-timing-trial: | $(FLAT_TRIAL_DIR)
 # BAD CASES
 # Four copies of a one-register quarter whose clock passes two delay cells, under a 1 ns clock. Hold fails
 # into every quarter at every corner and setup out of it at the slow and typical corners, which neither level
-# shows alone. The quarter's SPEF leaves one net out and names one that does not exist. A second run names a
-# SPEF that is missing.
+# shows alone. The quarter's SPEF leaves one net out and names one that does not exist. The mean clock
+# arrival must be 0, from the top's registers alone, where the quarters' would make it 0.215 ns at the fast
+# corner. A second run names a SPEF that is missing.
 FLAT_BAD := tests/cases/flat_timing_bad
 FLAT_BAD_INPUTS := FLAT_TOP_NETLIST=$(FLAT_BAD)/fbm.v FLAT_TOP_SPEF=$(FLAT_BAD)/fbm_CORNER.spef \
     FLAT_QUARTER_NETLIST=$(FLAT_BAD)/fbm_quarter.v FLAT_SDC=$(FLAT_BAD)/fbm.sdc FLAT_OUT=$(FLAT_DIR)/bad
@@ -74,6 +77,7 @@ flat-timing-bad:
 	grep -q "^FAIL  func typ spef u_quarter3: .* net stale_net not found" $(FLAT_DIR)/bad/timing.log
 	grep -q "^FAIL  func fast parasitics: 4 loaded nets" $(FLAT_DIR)/bad/timing.log
 	grep -q "^FAIL  flat timing$$" $(FLAT_DIR)/bad/timing.log
+	grep -Eq "^func +fast +core_clk +0\.000 +0\.000 +(launch|capture[0-3])/CLK$$" $(FLAT_DIR)/bad/timing.log
 	! $(FLAT_BAD_INPUTS) FLAT_QUARTER_SPEF=$(FLAT_BAD)/missing_CORNER.spef \
 	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/bad/missing.log 2>&1
 	cat $(FLAT_DIR)/bad/missing.log

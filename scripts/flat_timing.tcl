@@ -131,14 +131,55 @@ if {[info exists ::env(FLAT_RUN)]} {
         # CONSTRAINTS
         # The SDC is read after the parasitics, as in sign-off, so that its mean clock arrivals see the wires.
         # It sets its loads before it asks for an arrival, so the wire models that the timer keeps hold them.
-        # Note that the mean is taken over the quarters' registers too, which the top's sign-off leaves out.
         set ::SIGNOFF_MODE $mode
         set ::env(SIGNOFF_MODE) $mode
         set ::clock_tree_built 1
+
+        # The top's sign-off times the quarters as macros, so its port budgets count from the mean over the
+        # top's own registers. The clock is held at 0 behind each quarter's clk pin while the SDC reads, so
+        # that every port gets that same reference, and it runs again before any path is timed. A disabled
+        # pin would do the same, but OpenSTA keeps it as an endpoint after the unset and counts it as a miss.
+        set quarter_clock_loads [get_pins -quiet -of_objects [get_nets -quiet [lmap quarter $quarters {string cat $quarter /clk}]] \
+            -filter "direction == input"]
+        if {![llength $quarter_clock_loads]} {
+            error "no load on the clk net inside the quarters"
+        }
+        set_case_analysis 0 $quarter_clock_loads
+
         set misses [regexp -all -inline -line {^.*(?:not found|matched no|no match).*$} [captured [list read_sdc $sdc]]]
         if {[llength $misses]} {
             lappend findings "sdc: [llength $misses] names match nothing, the first: [lindex $misses 0]"
         }
+
+        # The mean and the reference of each clock as the SDC saw them.
+        if {![namespace exists ::clock_arrival]} {
+            error "the SDC did not source the clock arrival helper"
+        }
+        set sdc_latencies [::clock_arrival::latencies]
+        set counted 0
+        dict for {clock pins} $sdc_latencies {
+            foreach pin [dict keys $pins] {
+                if {[regexp {^u_quarter[0-3]/} [get_full_name $pin]]} {
+                    incr counted
+                }
+            }
+        }
+        if {$counted} {
+            error "$counted quarter registers were still clocked while the SDC read its mean arrivals"
+        }
+        set reference_lines {}
+        foreach key [lsort [array names ::clock_arrival::chosen]] {
+            regexp {^([^,]+),(.+)$} $key -> clock label
+            set pin $::clock_arrival::chosen($key)
+            if {![dict exists $sdc_latencies $clock $pin]} {
+                error "no $clock arrival at the reference $label"
+            }
+            set arrivals [lmap by_corner [dict values [dict get $sdc_latencies $clock]] {lindex [dict values $by_corner] 0}]
+            lappend reference_lines [format "%s %s %s %s" $clock [ns [lindex [dict values [dict get $sdc_latencies $clock $pin]] 0]] \
+                [ns [mean $arrivals]] $label]
+        }
+
+        unset_case_analysis $quarter_clock_loads
         foreach clock [all_clocks] {
             if {![$clock is_virtual]} {
                 set_propagated_clock $clock
@@ -186,9 +227,6 @@ if {[info exists ::env(FLAT_RUN)]} {
         # CLOCK OFFSET
         # The mean core_clk arrival at the quarters' registers less that at the top's, which the quarter's port
         # budgets take to be near zero.
-        if {![namespace exists ::clock_arrival]} {
-            error "the SDC did not source the clock arrival helper"
-        }
         set arrivals {top {} quarter {}}
         dict for {pin by_corner} [dict get [::clock_arrival::latencies] core_clk] {
             set level [expr {[regexp {^u_quarter[0-3]/} [get_full_name $pin]] ? "quarter" : "top"}]
@@ -248,6 +286,9 @@ if {[info exists ::env(FLAT_RUN)]} {
         puts $channel "unannotated [llength $missing]"
         puts $channel "seconds [expr {[clock seconds] - $started}]"
         puts $channel "peak_mb [expr {$peak_kb / 1024}]"
+        foreach line $reference_lines {
+            puts $channel "reference $line"
+        }
         foreach finding $findings {
             puts $channel "finding $finding"
         }
@@ -380,10 +421,13 @@ if {[catch {
             close $channel
             set figures {}
             set findings {}
+            set references {}
             set readable [expr {[lindex $lines end] eq "end"}]
             foreach line [lrange $lines 0 end-1] {
                 if {[regexp {^finding (.+)$} $line -> text]} {
                     lappend findings $text
+                } elseif {[regexp {^reference (\S+) (-?[0-9.]+) (-?[0-9.]+) (\S+)$} $line -> clock arrival top_mean label]} {
+                    lappend references [list $clock $arrival $top_mean $label]
                 } elseif {[regexp {^(\S+) (.+)$} $line -> key value] && $key in $keys} {
                     dict set figures $key $value
                 } else {
@@ -409,7 +453,7 @@ if {[catch {
                         [dict get $figures ${check}_ends] [dict get $figures ${check}_path]]
                 }
             }
-            lappend rows [list $mode $corner $figures]
+            lappend rows [list $mode $corner $figures $references]
         }
     }
 
@@ -440,6 +484,21 @@ if {[catch {
         foreach kind {setup hold boundary_setup boundary_hold} {
             lappend lines [format "%-6s %-6s %-15s %8s  %s" $mode $corner [string map {_ " "} $kind] \
                 [dict get $figures ${kind}_slack] [dict get $figures ${kind}_path]]
+        }
+    }
+
+    # PORT REFERENCES
+    # The register that the port budgets counted from, its arrival and the mean over the top's registers.
+    set references_found 0
+    foreach row $rows {
+        lassign $row mode corner figures references
+        foreach reference $references {
+            if {!$references_found} {
+                lappend lines "" [format "%-6s %-6s %-9s %8s %8s  %s" Mode Corner Clock "Ref ns" "Mean ns" Reference]
+                set references_found 1
+            }
+            lassign $reference clock arrival top_mean label
+            lappend lines [format "%-6s %-6s %-9s %8s %8s  %s" $mode $corner $clock $arrival $top_mean $label]
         }
     }
     file mkdir $out_dir
