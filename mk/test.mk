@@ -12,6 +12,7 @@ signoff:
 	status=0; \
 	$(MAKE) -k quarter-signoff || status=1; \
 	$(MAKE) -k top-final || status=1; \
+	$(MAKE) -k top-power-sources-check top-power-sources-check-bad || status=1; \
 	signoff run signoff/fbm.toml --out $(BUILD)/signoff/fbm || status=1; \
 	$(MAKE) -k top-margins flat-timing flat-timing-bad || status=1; \
 	$(MAKE) -k quarter-floorplan-check CHECK_STAGE=final || status=1; \
