@@ -1,5 +1,6 @@
 # FLOORPLAN
-set target_utilization 0.40          ;# top cells over the die less the quarters and channels
+# The die follows the row of quarters at 2:1, and the band over them takes the height that is left.
+set side_column 25.0                 ;# least width west and east of the row, for the west ports' buffers
 set placement_growth 0.15            ;# port buffers, repair and scan buffers, on top of the scan netlist
 set channel_width 30.0               ;# plain channel between quarters, the requirement's maximum
 set strip_height 20.0                ;# fs port buffers between the quarters and the south edge
@@ -7,7 +8,10 @@ set quarter_halo_y 1.89              ;# half a row above and below every quarter
 set quarter_orientation R0           ;# fs pins face the south edge, band ports face north
 
 # PINS
-set west_ports {clk axi_clk rst_n axi_rst_n roi_* s_axi_*}
+set clock_ports {clk axi_clk}        ;# north edge, over the middle of the quarters' clock pins
+set clock_pin_layer Metal4
+set clock_pin_pitches 10             ;# between clk and axi_clk
+set west_ports {rst_n axi_rst_n roi_* s_axi_*}
 set north_middle_ports {go_*}
 set north_east_ports {scan_* test_mode}
 set go_span 600.0                    ;# north-edge length for the go_ pins, centred on the die
@@ -47,7 +51,9 @@ set clock_buffer_distance 100.0
 set clock_root_buffer sg13g2_buf_16
 set clock_branch_buffer sg13g2_buf_8
 set clock_leaf_buffer sg13g2_buf_4
-set clock_align_cell sg13g2_buf_2    ;# padding at the axi_clk root
+set clock_align_offset 20.0          ;# um south of the north edge, where the axi_clk root chain runs
+set clock_align_first 10            ;# buffers in the first of the two chains that measure a buffer's delay
+set clock_ndr half                   ;# double spacing on the upper half of each tree's levels
 set cts_setup_margin 1.0
 set hold_margin 0.05
 set electrical_margin 15             ;# percent under the slew and capacitance limits, as in the quarter

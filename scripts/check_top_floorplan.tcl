@@ -124,8 +124,8 @@ puts [format "      band %.2f um high, %.0f of %.0f um2 of cells in it, density 
     [expr {100 * $band_area / ($width * $band_height)}]]
 
 # PIN SIDES
-# West ports lie beside the band, fsN ports under quarter N, go_ in the middle third of the north edge
-# and the scan ports on the north edge east of go_.
+# West ports lie beside the band, fsN ports under quarter N, go_ and the clocks in the middle third of
+# the north edge and the scan ports on the north edge east of go_.
 set go_east 0
 foreach bterm [$block getBTerms] {
     if {[string match go_* [$bterm getName]] && [llength [$bterm getBPins]]} {
@@ -149,7 +149,7 @@ foreach bterm [$block getBTerms] {
         set planned "south under u_quarter$quarter"
         set inst [$block findInst u_quarter$quarter]
         set ok [expr {$inst ne "NULL" && [$box yMin] <= [$die yMin] && $x >= [[$inst getBBox] xMin] && $x <= [[$inst getBBox] xMax]}]
-    } elseif {[string match go_* $name]} {
+    } elseif {[string match go_* $name] || $name in {clk axi_clk}} {
         set planned "north middle"
         set ok [expr {[$box yMax] >= [$die yMax] && abs($x - ([$die xMin] + [$die xMax]) / 2.0) <= ([$die xMax] - [$die xMin]) / 6.0}]
     } elseif {[string match scan_* $name] || $name eq "test_mode"} {

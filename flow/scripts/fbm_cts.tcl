@@ -24,6 +24,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list [list $clock_branch_
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
+    -balance_levels \
+    -apply_ndr $clock_ndr \
     -repair_clock_nets
 
 set block [ord::get_db_block]
@@ -35,43 +37,122 @@ detailed_placement
 
 # CLOCK ALIGNMENT
 # The two clocks come in with aligned edges and paths between them are timed, so the axi_clk registers
-# must be clocked with the core_clk registers that they exchange data with. Those sit near the west end,
-# earlier than the core_clk mean. The much smaller axi_clk tree is padded with buffers at its root until
-# its mean at the slow corner is within half a buffer delay of theirs.
+# must be clocked with the core_clk registers that they exchange data with. Both trees are built from
+# neighbouring pins with the same cells, but the core tree also waits for the quarters' own insertion delay.
+# The axi_clk tree takes that difference as a chain of branch buffers at its root, laid west from the pin
+# towards its registers at the core trunk's buffer spacing at most, with the tree's first buffer moved to
+# its end, until its mean at the slow corner is within half a buffer delay of theirs. Both sides then
+# consist of the same buffers driving similar lengths of wire.
 estimate_parasitics -placement
 write_clock_arrivals [stage_path cts tree.clocks]
 set crossing [crossing_registers]
 set target [crossing_mean $crossing slow]
 puts [format "core_clk crossing registers: %d, mean arrival at the slow corner %.3f ns" [expr {[llength $crossing] / 2}] $target]
 
+# The registers at the end of the axi_clk tree, found through its buffers, and their mean x in um.
+proc clock_sinks_x {net} {
+    set xs {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend xs {*}[clock_sinks_x [$output getNet]]
+                }
+            }
+        } else {
+            set box [$inst getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        }
+    }
+    return $xs
+}
+
 set port [$block findBTerm axi_clk]
 set box [$port getBBox]
-set padding 0
-set step 0.1                           ;# first guess of one buffer's delay, measured after each round
-while {1} {
-    set axi_mean [mean_clock_arrival axi_clk slow]
-    puts [format "axi_clk mean arrival at the slow corner %.3f ns, %+.3f from the crossing registers" $axi_mean \
-        [expr {$axi_mean - $target}]]
-    if {$axi_mean > $target - $step / 2} break
-    if {$padding >= 60} {
-        error "clock alignment did not converge after $padding buffers"
+set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+set chain_y [expr {[$box yMin] / double($micron) - $clock_align_offset}]
+set sinks_x [clock_sinks_x [$port getNet]]
+set sinks_x [expr {[tcl::mathop::+ 0.0 {*}$sinks_x] / [llength $sinks_x] / $micron}]
+puts [format "axi_clk pin at x %.1f um, its registers' mean x %.1f um" $pin_x $sinks_x]
+set chain {}
+
+# Sets the chain to a length, adding buffers at the pin or taking the ones nearest it out, and lays it
+# from the pin to the registers' mean x with the tree's first buffer at its end. Returns the mean arrival.
+proc align_chain {length} {
+    global chain port block micron pin_x chain_y sinks_x clock_branch_buffer clock_buffer_distance
+    while {[llength $chain] < $length} {
+        set name clock_align_[llength $chain]
+        insert_buffer -buffer_cell $clock_branch_buffer -net [[$port getNet] getName] \
+            -location [list $pin_x $chain_y] -buffer_name $name -net_name $name
+        set inserted ""
+        foreach iterm [[$port getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set inserted [$iterm getInst]
+            }
+        }
+        if {$inserted eq "" || ![string match ${name}* [$inserted getName]]} {
+            error "no buffer $name after the axi_clk pin"
+        }
+        set chain [linsert $chain 0 $inserted]
+    }
+    while {[llength $chain] > $length} {
+        set inst [lindex $chain 0]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set chain [lrange $chain 1 end]
     }
 
-    # The first round adds one buffer to measure its delay, later rounds most of the gap at once.
-    set count [expr {$padding == 0 ? 1 : max(1, int(($target - $axi_mean) / $step))}]
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $clock_align_cell -net [[$port getNet] getName] \
-            -location [list [expr {[$box xMax] / double($micron) + 20.0}] [expr {[$box yMin] / double($micron)}]] \
-            -buffer_name clock_align_$padding -net_name clock_align_$padding
-        incr padding
+    set tree_root ""
+    foreach iterm [[[[lindex $chain end] findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set tree_root [$iterm getInst]
+        }
+    }
+    set spacing [expr {min($clock_buffer_distance, ($pin_x - $sinks_x) / ([llength $chain] + 1))}]
+    set position 1
+    foreach inst [concat $chain [list $tree_root]] {
+        $inst setLocation [expr {round(($pin_x - $position * $spacing) * $micron)}] [expr {round($chain_y * $micron)}]
+        $inst setPlacementStatus PLACED
+        incr position
     }
     estimate_parasitics -placement
-    set step [expr {([mean_clock_arrival axi_clk slow] - $axi_mean) / $count}]
+    set mean [mean_clock_arrival axi_clk slow]
+    puts [format "axi_clk chain of %d buffers: mean arrival at the slow corner %.3f ns" [llength $chain] $mean]
+    return $mean
+}
+
+# Two chains that span the whole distance give the delay of one buffer, and secant steps then find the
+# length whose mean is within half a buffer delay of the target, on either side.
+set lengths [list $clock_align_first [expr {$clock_align_first + 20}]]
+set means {}
+foreach length $lengths {
+    lappend means [align_chain $length]
+}
+for {set round 0} {$round < 6} {incr round} {
+    lassign [lrange $lengths end-1 end] length_a length_b
+    lassign [lrange $means end-1 end] mean_a mean_b
+    set step [expr {($mean_b - $mean_a) / double($length_b - $length_a)}]
     if {$step <= 0.0} {
         error "buffers at the axi_clk root did not delay its tree"
     }
+    if {abs($mean_b - $target) <= $step / 2} break
+    set length [expr {max(1, min(60, $length_b + round(($target - $mean_b) / $step)))}]
+    if {$length == $length_b} break
+    lappend lengths $length
+    lappend means [align_chain $length]
 }
-puts [format "clock alignment: %d buffers at the axi_clk root" $padding]
+puts [format "clock alignment: %d buffers at the axi_clk root, mean %+.3f ns from the crossing registers, one buffer %.3f ns" \
+    [llength $chain] [expr {[lindex $means end] - $target}] $step]
 detailed_placement
 
 # PORT BUDGETS

@@ -43,9 +43,9 @@ set quarter_width [expr {[$master getWidth] / double($micron)}]
 set quarter_height [expr {[$master getHeight] / double($micron)}]
 
 # OUTLINE
-# The die is twice as wide as it is tall. Its area is what the top's cells need at the target utilization,
-# over the die less the quarters and their channels. The quarters stand in a row over the south strip,
-# and the band above them takes the rest of the height.
+# The die is twice as wide as it is tall, and as wide as the row of four quarters, their channels and a
+# side column at each end. The quarters stand in a row over the south strip, and the band above them takes
+# the rest of the height.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -61,9 +61,9 @@ set strip [snap_up $strip_height $row_height]
 
 # A height in whole groups of four rows makes both sides whole numbers of rows and sites.
 set height_step [expr {4 * $row_height}]
-set height [snap_up [expr {sqrt(($planned_area / $target_utilization + $row_area) / 2.0)}] $height_step]
-while {2 * $height < $row_width + 2 * $site_width || $height < $strip + $quarter_height + $height_step} {
-    set height [expr {$height + $height_step}]
+set height [snap_up [expr {($row_width + 2 * $side_column) / 2.0}] $height_step]
+if {$height < $strip + $quarter_height + $height_step} {
+    error [format "a %.2f um die leaves no band over %.2f um quarters" $height $quarter_height]
 }
 set width [expr {2 * $height}]
 
@@ -147,7 +147,7 @@ puts "channels: $channels um"
 puts [format "strip: %.2f um under the quarters, side columns: %.2f um" $strip $side_width]
 puts [format "band: %.2f um high, %.3f mm2" $band_height [expr {$band_area / 1e6}]]
 puts [format "cell area: %.0f um2 after scan, %.0f um2 planned at placement" $cell_area $planned_area]
-puts [format "utilization: %.1f %% now, %.1f %% planned" [expr {100 * $cell_area / $free_area}] [expr {100 * $planned_area / $free_area}]]
+puts [format "die area: %.0f um2" [expr {$width * $height}]]
 puts [format "band density with every top cell in the band: %.1f %% now, %.1f %% planned" \
     [expr {100 * $cell_area / $band_area}] [expr {100 * $planned_area / $band_area}]]
 

@@ -29,7 +29,7 @@ proc stream_span {inst} {
 # Every signal port is held to its planned edge and span. The west ports stay within the band, above the
 # quarters.
 proc place_top_ports {args} {
-    global west_ports north_middle_ports north_east_ports go_span scan_span
+    global west_ports north_middle_ports north_east_ports go_span scan_span clock_ports
     global pin_vertical_layers pin_horizontal_layers
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
@@ -48,6 +48,7 @@ proc place_top_ports {args} {
     set band_bottom [expr {$band_bottom / double($micron)}]
 
     set groups [list \
+        [list clock $clock_ports "top:[expr {$middle - $go_span / 2}]-[expr {$middle + $go_span / 2}]"] \
         [list west $west_ports "left:$band_bottom-$top"] \
         [list go $north_middle_ports "top:[expr {$middle - $go_span / 2}]-[expr {$middle + $go_span / 2}]"] \
         [list scan $north_east_ports "top:[expr {$middle + $go_span / 2}]-[expr {$middle + $go_span / 2 + $scan_span}]"]]
@@ -81,6 +82,7 @@ proc place_top_ports {args} {
         if {![info exists members($key)]} {
             error "no port matches $patterns"
         }
+        if {$key eq "clock"} continue
         set_io_pin_constraint -pin_names $members($key) -region $region
     }
 
@@ -94,6 +96,36 @@ proc place_top_ports {args} {
         set to [expr {$to / double($micron)}]
         lappend exclude_options -exclude top:$from-$to -exclude bottom:$from-$to
     }
+
+    # CLOCK PINS
+    # clk and axi_clk enter side by side on the north edge, over the mean of the four quarter clock pins,
+    # which is where the trunk to the quarters and the band is shortest. They are placed before the rest
+    # so that the go_ pins fill in around them.
+    global clock_ports clock_pin_layer clock_pin_pitches
+    set layer [[ord::get_db_tech] findLayer $clock_pin_layer]
+    set pitch [$layer getPitch]
+    set pin_width [$layer getWidth]
+    set pin_depth [expr {max(2 * $pin_width, round(double([$layer getArea]) * $micron * $micron / $pin_width))}]
+    set sum 0
+    foreach inst [macro_instances] {
+        set box [[$inst findITerm clk] getBBox]
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2}]
+    }
+    set x [expr {($sum / 4 / $pitch) * $pitch}]
+    foreach name $clock_ports {
+        foreach span $excluded {
+            lassign $span from to
+            if {$x + $pin_width > $from && $x - $pin_width < $to} {
+                set x [expr {(($to + $pin_width) / $pitch + 1) * $pitch}]
+            }
+        }
+        place_pin -pin_name $name -layer $clock_pin_layer -location [list [expr {$x / double($micron)}] $top] \
+            -pin_size [list [expr {$pin_width / double($micron)}] [expr {$pin_depth / double($micron)}]] \
+            -force_to_die_boundary
+        puts [format "%s at x %.2f um on the north edge" $name [expr {$x / double($micron)}]]
+        set x [expr {$x + $clock_pin_pitches * $pitch}]
+    }
+
     place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers {*}$exclude_options {*}$args
 
     # FRAME STREAM PINS
