@@ -67,7 +67,7 @@ reason = "scan flops, chains and the lockup latch are added by the flow after sy
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the two-stage synchronizers u_core_reset and u_axi_reset"
+reason = "each goes only to the first stage of its two-stage synchronizer, u_core_reset and u_axi_reset, whose stages have no clear, so assertion and release both leave on a clock edge"
 
 
 # West and east ends of the TopMetal2 straps, where the chip grid meets the block (build/fbm/pdn/power_sources.txt).

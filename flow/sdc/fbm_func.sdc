@@ -35,6 +35,15 @@ create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
 
+# PORT SKEW
+# The chip may deliver axi_clk up to 150 ps before or after clk at the block's pins. Paths between the two
+# clocks carry that skew on top of the common uncertainty, in both directions and both modes.
+set port_skew 0.15
+foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+    set_clock_uncertainty -setup [expr {0.3 + $port_skew}] -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # TEST CONTROLS
 # Both are static inside a mode. In the flow both stay free, so that the ports get buffers and repair sees
 # the shift paths, but test_mode only switches the reset synchronizers' bypass and is never timed.
@@ -130,10 +139,10 @@ set_input_delay {*}$core_outside -max $control_budget $test_controls
 set_input_delay {*}$core_outside -min 0.0 $test_controls
 
 # RESET PORTS
-# Both resets are asserted asynchronously and released through their synchronizers, whose outputs are
-# timed as ordinary core_clk and axi_clk paths. The input delays only give each reset the clock of its
-# domain. The raw assertion is bounded to one core period instead, well inside the four-cycle minimum
-# reset length, and has no hold check because it is not sampled by a clock.
+# Each reset port goes only to the first stage of its synchronizer, which has no clear, so both synchronized
+# resets change at a clock edge and reach every flop as timed paths. The input delays give each reset the
+# clock of its domain. The port path is bounded to one core period and has no hold check, because the port
+# is asynchronous and only a synchronizer's first stage samples it.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$axi_outside 0.0 [get_ports axi_rst_n]
 set reset_inputs [get_ports {rst_n axi_rst_n}]
