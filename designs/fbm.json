@@ -21,8 +21,7 @@
     "rtl/fbm_return_mux.sv",
     "rtl/fbm_roi_intake.sv",
     "rtl/fbm_row_generator.sv",
-    "rtl/fbm_sram_1024x64.sv",
-    "rtl/fbm_sync.sv"
+    "rtl/fbm_sram_1024x64.sv"
   ],
   "inc": [],
   "clocks": [

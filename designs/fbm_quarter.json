@@ -39,7 +39,6 @@
       "rtl/fbm_reset_sync.sv",
       "rtl/fbm_roi_intake.sv",
       "rtl/fbm_row_generator.sv",
-      "rtl/fbm_sync.sv",
       "tb/fbm_tb_pkg.sv",
       "tb/fbm_link_check.sv",
       "tb/fbm_tb.sv"

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets and reported only faults they could show with a failing case. R14 and R15 were found by a second reading of the plan. Every fix below is in the specification.
+The plan was reviewed before any design work by reviewers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets and reported only faults they could show with a failing case. R14 to R17 were found by a second reading of the plan. The change that fixed R16 and R17 (resets on their own clocks, the port skew and the clock pins moved to the north edge) was reviewed in the same way, and R18 to R22 are its findings. Every fix below is in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,41 @@ The plan was reviewed before any design work by reviewers who had no part in wri
      - high
      - Every accepted access gets one response unless ``axi_rst_n`` is asserted. The slave ends the pending access with SLVERR when the core is reset
      - Bench run ``test=resets`` with ``rst_n`` alone in each cycle of an access
+   * - R16
+     - ``axi_clk`` reaches its pin 150 ps after ``clk``. A crossing path left at zero hold slack fails in silicon, and no document limits the skew between the two clock pins
+     - high
+     - The chip may deliver ``axi_clk`` up to 150 ps before or after ``clk``. The SDC times that as inter-clock uncertainty on top of the common one (0.45 ns setup, 0.2 ns hold, both directions, both modes), and the integration notes make it a requirement on the chip. The clock pins stand side by side
+     - Top sign-off timing of run final-03 in ``func`` and ``shift``
+   * - R17
+     - ``axi_rst_n`` asserts asynchronously just before a ``clk`` edge while a register write crosses. The request and data flops clear at different times and the core takes a torn write (a timeout of 0x30 taken as 0x10)
+     - high
+     - Each reset asserts and releases on its own clock, through synchronizers whose stages have no clear. Every flop that drives the other domain has no reset or is reset through its D input, and no flop is cleared by the other domain's reset. The AXI slave's view of the core reset comes from an earlier stage of the core's synchronizer, so that it closes before the core is reset
+     - Bench run ``test=resets`` (its crossing sweep), and the structural argument below
+   * - R18
+     - ``axi_rst_n`` falls 1 ns before an ``axi_clk`` edge while ``s_axi_bvalid`` is 1. With a synchronized assertion the response stays valid for two more edges, which the AXI protocol forbids during reset
+     - medium
+     - The ``axi_rst_n`` port masks ``s_axi_bvalid`` and ``s_axi_rvalid`` directly. Nothing inside reads the masked outputs, so no crossing register sees the asynchronous edge
+     - Bench run ``test=resets`` (valid low while ``axi_rst_n`` is low)
+   * - R19
+     - The chip's clock unit holds its divider in the same power-on reset, so ``axi_clk`` is static while ``axi_rst_n`` is low. The synchronizer never samples the reset and the slave is never reset
+     - medium
+     - The integration notes require both clocks to run while either reset is held, with the divider not held by these resets, and state that outputs are undefined until each reset has been seen by its clock
+     - Documentation (*Fribourg-FBM integration notes*)
+   * - R20
+     - The plan still put the clock pins on the west edge in its floorplan list and pin table
+     - low
+     - Both corrected
+     - Top floorplan check on the placed and final top
+   * - R21
+     - The planned insertion delay assumed 70 ps per 100 um of trunk. The kit's slow Liberty gives about 115 ps for an 8-drive buffer driving 100 um and the next buffer, which makes the trunk about 2.3 ns and the band about 4.1 ns
+     - low
+     - The clock structure section gives the measured figures of the tree stage
+     - Top clock tree of run cts-11
+   * - R22
+     - Stale unit descriptions after the reset change (two-stage synchronizers, a synchronizer of the core reset in the AXI slave, 140 registers on ``axi_clk``)
+     - low
+     - Corrected
+     - Documentation
 
 The ``--only`` entries are groups of the sign-off command, run on the configuration of the level concerned.
 
@@ -102,3 +137,7 @@ The reviewers also checked the following and found them sound:
 * scan chains near 2,000 flops
 * the timeout window within a 6-bit age
 * the address map
+
+R17 rests on structure that simulation cannot show, because RTL simulation clears every flop of a reset at once and OpenSTA does not time clear-to-Q arcs. The flops that drive the other domain are the request registers (``req_valid``, ``req_write``, ``req_addr``, ``req_wdata``, ``req_wstrb``) on the AXI side, and ``response_valid``, ``rsp_error``, ``rsp_rdata`` and two stages of the core reset synchronizer on the core side. None of them has an asynchronous clear. ``response_valid`` is cleared through its D input by the synchronized core reset, and the others have no reset. Both synchronized resets are outputs of flops without a clear, so they too change only at an edge of their own clock, and no flop is cleared by the other domain's reset. Every change seen across the boundary therefore starts at a clock edge of the sending domain and runs on a flop-to-flop path between two related clocks, which static timing checks for setup and hold like any other crossing. The only asynchronous use of a reset port is the mask on ``s_axi_bvalid`` and ``s_axi_rvalid`` (R18), which drives the ports alone. The bench's sweep checks the outcomes at the ports.
+
+The reading of the changed plan also worked these cases and found them sound: a core reset alone in each phase of ``axi_clk`` and at the shortest length, the release and the first access after it, back-to-back core resets with a short gap, an AXI reset alone with an accept at its second edge or a response offered at its first, both resets together in either order, a torn write (a write is performed whole or not at all), a read after a write, the 150 ps skew in both directions against the budgets, crossing hold at the fast corner (about 0.4 ns of padding on some 85 bits), and scan shift with the synchronizers bypassed.

@@ -1,60 +1,40 @@
 Integration notes
 =================
 
-Fribourg-FBM is delivered as one hard block, ``fbm``, with its four quarters already placed inside it. These notes give what the chip needs to place, clock, reset, power and test it. The behaviour at the ports is in *Fribourg-FBM interface*, and the derivations behind the figures here are in *Fribourg-FBM specification*.
+Fribourg-FBM is delivered as one hard block, ``fbm``, with its four quarters (``fbm_quarter``) and sixteen SRAMs placed inside it. These notes give what the chip must provide to place, clock, reset, power and test the block, and what it gets in return. The behaviour at the ports is specified in *Fribourg-FBM interface*, and the derivations behind the figures here are in *Fribourg-FBM specification*.
 
-Views
------
+The block is not signed off yet. The items that still miss are listed under *Open items*.
 
-The finish stage of each level writes the views, and ``make signoff`` builds both levels from a clean checkout (``make top-final`` for the top's views alone). The chip uses the views of ``fbm``. The quarter's views are listed because the top is built from them.
+Outline and pins
+----------------
 
-.. list-table::
-   :header-rows: 1
+The block is a 2:1 rectangle with its long side horizontal, planned at about 4.2 by 2.1 mm. Run top final-02 measured 4,203.36 by 2,101.68 um. The floorplan script has changed since that run, so the outline to use is the one in the hand-off LEF. The four quarters stand in a row along the south edge, and the top's logic fills a band along the north edge.
 
-   * - View
-     - ``fbm``
-     - ``fbm_quarter``
-   * - GDS
-     - ``build/fbm/final/final.gds``
-     - ``build/fbm_quarter/final/final.gds``
-   * - LEF
-     - ``build/fbm/handoff/fbm.lef``
-     - ``build/fbm_quarter/views/fbm_quarter.lef``
-   * - Liberty (slow, typical, fast)
-     - ``build/fbm/handoff/fbm_slow_1p08V_125C.lib``, ``fbm_typ_1p20V_25C.lib``, ``fbm_fast_1p32V_m40C.lib``
-     - ``build/fbm_quarter/views/fbm_quarter_slow_1p08V_125C.lib`` and so on
-   * - Netlist
-     - ``build/fbm/handoff/final.v``
-     - ``build/fbm_quarter/final/final.v``
-   * - SPEF (slow, typical, fast)
-     - ``build/fbm/handoff/final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
-     - ``build/fbm_quarter/final/final_slow.spef`` and so on
-   * - SDC (``func`` and ``shift``, chosen by ``SIGNOFF_MODE``)
-     - ``build/fbm/handoff/fbm_func.sdc``
-     - ``flow/sdc/fbm_quarter.sdc``
-
-Each Liberty file is written in a session with one corner loaded, from an SDC without ``set_driving_cell``. The top's GDS contains the quarters and the SRAMs, and its netlist instantiates ``fbm_quarter`` by name, whose own netlist instantiates the SRAM macros.
-
-The block is not signed off yet. The run records in ``runs/`` give the state of each view.
-
-Placement and pins
-------------------
-
-The block is a 2:1 rectangle of 4,203.36 by 2,101.68 um (run top final-02), with its long side horizontal. It uses Metal1 to TopMetal1 for signals and TopMetal2 for power. The chip cannot route signals over it on those layers.
+Signals use Metal1 to TopMetal1 and power uses TopMetal2. The abstract obstructs every layer that the block occupies, so the chip cannot route over the block.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
+     - Pin layers
    * - South
-     - ``fs0_`` to ``fs3_``, each under its quarter, from west to east. The link receivers should be placed next to this edge
+     - ``fs0_`` to ``fs3_``, from west to east, each under its quarter and right below the quarter pin that it feeds
+     - Metal2 or Metal4, the layer of the quarter pin above
    * - North, middle
-     - ``go_``, towards the serializer
+     - ``go_``, within 600 um centred on the die
+     - Metal2, Metal4
+   * - North, middle
+     - ``clk`` and ``axi_clk`` side by side among the ``go_`` pins, above the mean x of the four quarters' clock pins, with ``axi_clk`` 10 Metal4 pitches east of ``clk``
+     - Metal4
    * - North, east of ``go_``
-     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-   * - West, at the north end
-     - ``roi_``, ``s_axi_``, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, within 200 um
+     - Metal2, Metal4
+   * - West, beside the band
+     - ``roi_``, ``s_axi_``, ``rst_n``, ``axi_rst_n``, between the top of the quarters and the north edge
+     - Metal3, Metal5
+
+The clock pins were on the west edge until run top final-02. They moved to the north edge so that the trunk to the four quarters is shortest. The link receivers should adjoin the south edge, because the frame stream budget assumes them there.
 
 Clocks
 ------
@@ -63,73 +43,242 @@ Clocks
    :header-rows: 1
 
    * - Port
-     - Functional
-     - Scan shift
+     - SDC clock
+     - Period in ``func``
+     - Period in ``shift``
    * - ``clk``
-     - 100 MHz
-     - 25 MHz
+     - ``core_clk``
+     - 10 ns (100 MHz)
+     - 40 ns (25 MHz)
    * - ``axi_clk``
-     - 50 MHz
-     - 25 MHz
+     - ``axi_clk``
+     - 20 ns (50 MHz)
+     - 40 ns (25 MHz)
 
-``axi_clk`` must be the divide-by-two of ``clk``, made in the chip's clock unit, with its rising edges aligned with alternate rising edges of ``clk``. The block has no synchronizer between the two domains and times the paths between them with the two edges aligned at its pins. A skew between the two pins reduces the hold slack of those paths. The skew that the chip may allow will be given from the final timing report. Until then it should be kept within the hold uncertainty of 50 ps.
+``axi_clk`` must be ``clk`` divided by two in the chip's clock unit, with its rising edges aligned with every other rising edge of ``clk``. In shift the tester runs both clocks at 40 ns in phase. The block has no synchronizer between the two domains and times the paths between them as synchronous.
 
-Port budgets count from the mean clock arrival at the block's port registers. The chip's clock tree should therefore be balanced to the clock pin delays given in the block's Liberty.
+The chip must deliver the two clocks to the block's pins within this skew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - ``axi_clk`` against ``clk`` at the block's pins
+     - 150 ps early or late, at most
+   * - Uncertainty between the two clocks in the SDC
+     - 0.45 ns setup, 0.2 ns hold, both directions, both modes
+   * - Uncertainty within each clock
+     - 0.3 ns setup, 0.05 ns hold
+
+The SDC takes the 150 ps on top of the common uncertainty as inter-clock uncertainty, so a larger skew at the pins is outside what the block is timed for.
+
+The block's registers are clocked well after its pins, because each quarter's registers are about 1.8 ns behind the quarter's clock pin (quarter final-04, slow corner) and the top's registers are balanced to them. With the clock pins on the north edge, the top's registers are planned at about 3.2 ns after the pin at the slow corner. Run top cts-10, with the pins still on the west edge, measured 5.08 ns on average (4.72 to 5.38 ns). The Liberty models are written with the tree in place, so their port arcs already contain this delay.
+
+Both clocks must be running whenever either reset is held. The divider that makes ``axi_clk`` must not be held in reset by ``rst_n`` or ``axi_rst_n``, because the block's resets take effect only at edges of their own clock.
+
+Port budgets
+------------
+
+The chip must keep its share of every port path within the budget below, each way, with a minimum of 0 ns. The budgets count from the mean clock arrival at the block's registers, as the sign-off SDC sets them (``at_mean_arrival``). In the hand-off SDC each port delay therefore names the register nearest that mean as its ``-reference_pin``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside, max
+   * - Frame streams
+     - ``fs0_`` to ``fs3_``
+     - ``core_clk``
+     - 3.5 ns
+   * - ROI
+     - ``roi_``
+     - ``core_clk``
+     - 4.0 ns
+   * - Gather output
+     - ``go_``
+     - ``core_clk``
+     - 5.0 ns
+   * - AXI4-Lite
+     - ``s_axi_``
+     - ``axi_clk``
+     - 8.0 ns
+   * - Scan
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 4.0 ns
+
+Every input is driven by an ``sg13g2_buf_4`` (``set_driving_cell``) and every output sees 20 fF (``set_load``). The same budgets hold in shift. The requirements set no scan budget, and we chose 4.0 ns.
+
+The reset ports have no budget outside the block. Each goes only to the first stage of its synchronizer, so the chip can drive them from any source without regard to the clock.
 
 Resets
 ------
 
-Both resets are active low and are asserted asynchronously. The block releases them through two-stage synchronizers of its own, and the chip can drive them from any source. At power-up both must be asserted, and they may be released in either order.
+Both resets are active low. Each passes through a two-stage synchronizer on the clock of its domain, for assertion as well as release, and its stages have no asynchronous clear. The reset inside the block therefore changes only at an edge of its own clock, and a reset held while that clock is stopped resets nothing.
+
+Edges are counted from the first edge of the reset's clock that samples the port at its new level, which is edge 1.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Resets
+     - Clears
+     - Clock
+     - Block's reset changes after edge
      - Minimum low time
    * - ``rst_n``
-     - The whole core domain and the four quarters. SRAM contents are kept
+     - The top's core logic, the register file and the four quarters. SRAM contents are kept
+     - ``clk``
+     - 4, when asserted and when released
      - 4 cycles of ``clk``
    * - ``axi_rst_n``
      - The AXI4-Lite slave only. The registers keep their values
-     - 4 cycles of ``axi_clk``
+     - ``axi_clk``
+     - 2, when asserted and when released
+     - 3 cycles of ``axi_clk``
 
-A reset of one domain alone is allowed at any time, and its outcome is defined in the interface. A pending AXI access is answered with SLVERR when the core alone is reset. While either domain is in reset, the block accepts no transfer on the ports behind it. In test mode the synchronizers are bypassed and the reset ports act directly.
+The outputs are undefined from power-on until the reset has been seen by 4 ``clk`` edges (core) and 2 ``axi_clk`` edges (AXI) with the clocks running. At power-up both resets must therefore be held with both clocks running for at least those edges and the minimum low times above. They can then be released in either order.
+
+``s_axi_bvalid`` and ``s_axi_rvalid`` are held low directly by the ``axi_rst_n`` port while it is low, without waiting for the synchronizer, because AXI wants both low while the reset is held.
+
+Either reset can be asserted alone at any time. No port accepts a transfer while the logic behind it is in reset. An AXI access that the core took before its reset is answered as it came, one that it did not take ends with SLVERR, and an AXI reset drops a response that the master has not taken. The full set of cases is in *Fribourg-FBM interface*, sections *Clocks and resets* and *AXI4-Lite slave*.
+
+With ``test_mode`` at 1 both synchronizers are bypassed, and the reset ports then act directly.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS at 1.2 V, on its TopMetal2 straps. The chip's grid must connect to the ends of those straps at both the west and the east edge of the block. Those strap ends are the block's power sources in its sign-off, so a block fed from one side only is outside what was checked.
+The block has one supply pair, VDD and VSS at 1.2 V. The supply pins are the TopMetal2 straps, 8 um wide and horizontal, a VDD and a VSS strap every 75.6 um across the whole width. The chip's grid must feed every strap at both its west and its east end. Those strap ends are the power sources of the block's sign-off (``[power]`` in ``signoff/fbm.toml``, generated from the build by ``scripts/power_sources.tcl``), so a block fed from one side only is outside what was checked.
 
-The block's static IR drop limit is 2% of the supply, split as 1.0% in the top's grid from the strap ends to the quarters and 1.0% inside each quarter. The drop in the chip's grid up to the strap ends is not included.
-
-Scan
-----
-
-Scan is full, with eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, planned near 2,000 flops each. Shift runs at 40 ns on both clocks with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` also opens the clock gates and bypasses the reset synchronizers. Lockup latches between the clock domains are inside the block, so the chains can be joined to the chip's test controller directly. In functional use ``scan_en`` and ``test_mode`` must be tied to 0.
-
-Port budgets
-------------
-
-The block is timed with these delays outside it, each way, with a minimum of 0 ns, an ``sg13g2_buf_4`` driver and a 20 fF load. The chip must keep its part of each path within them.
+The static IR drop limit is 2% per rail in all, shared between the levels because their drops add:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Outside
-   * - ``fs0_`` to ``fs3_``
-     - ``clk``
-     - 3.5 ns
-   * - ``roi_``
-     - ``clk``
-     - 4.0 ns
-   * - ``go_``
-     - ``clk``
-     - 5.0 ns
-   * - ``s_axi_``
-     - ``axi_clk``
-     - 8.0 ns
+   * - Part of the grid
+     - Share
+     - Measured, VDD / VSS
+     - Run
+   * - Quarter, from its TopMetal1 pins
+     - 1.0% (12 mV)
+     - 0.032% / 0.033%
+     - quarter final-04
+   * - Top, from the TopMetal2 strap ends to the quarters' pins
+     - 1.0% (12 mV)
+     - 0.364% / 0.349%
+     - top final-02
 
-The requirements set no budget for the scan ports. The delays used for them are given in the shift SDC.
+The block's 2% counts from the strap ends. The drop in the chip's grid up to the strap ends is not part of it, so the chip must hold that drop within what the chip's budget leaves after the block's 2%. The sign-off run of top final-02 gave 88.59 mW for the block, quarters included, in the bench's workload at the typical corner.
+
+Scan
+----
+
+Scan is full. Shift runs at 25 MHz (40 ns) on both clocks with ``scan_en`` and ``test_mode`` at 1 and both resets held released (``rst_n`` and ``axi_rst_n`` at 1). ``scan_en`` opens every clock gate, and ``test_mode`` bypasses the reset synchronizers. In functional use ``scan_en`` and ``test_mode`` must be tied to 0.
+
+The top has 8 chains. Chain K runs from ``scan_in[K]`` through a group of the top's flops, then through chain K mod 2 of quarter K div 2, and ends at ``scan_out[K]``. The top's flops are grouped by position from west to east, so chain 0 holds the AXI slave. In chain 0 the ``axi_clk`` flops come first, then a lockup latch (``sg13g2_dllrq_1``, instance ``scan_lockup_0``), then the ``core_clk`` flops. The lockup latch is inside the block, so the chains can be joined to the chip's test controller directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Top segment
+     - Quarter chain
+     - Flops
+   * - 0
+     - ``axi_clk``, lockup latch, ``core_clk``
+     - ``u_quarter0`` chain 0
+     - see run record
+   * - 1
+     - ``core_clk``
+     - ``u_quarter0`` chain 1
+     - see run record
+   * - 2
+     - ``core_clk``
+     - ``u_quarter1`` chain 0
+     - see run record
+   * - 3
+     - ``core_clk``
+     - ``u_quarter1`` chain 1
+     - see run record
+   * - 4
+     - ``core_clk``
+     - ``u_quarter2`` chain 0
+     - see run record
+   * - 5
+     - ``core_clk``
+     - ``u_quarter2`` chain 1
+     - see run record
+   * - 6
+     - ``core_clk``
+     - ``u_quarter3`` chain 0
+     - see run record
+   * - 7
+     - ``core_clk``
+     - ``u_quarter3`` chain 1
+     - see run record
+
+Each chain is planned near 2,000 flops (about 875 in the top and 1,250 in the quarter). The scan shift simulation passes through all 8 chains on the final netlists of top final-02. Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff/``, one folder per level, from the final databases that sign-off reads. From a clean checkout it first builds every stage. The folder, its manifest and the way each file is written are described in the hand-off section of ``flow/README.rst``.
+
+The chip uses the views of ``fbm``. The quarter's views are delivered as well, so that ``fbm_quarter`` can be reused as a hard block elsewhere. The files of the quarter are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/handoff/fbm_quarter/``
+     - Note
+   * - GDS
+     - ``fbm_quarter.gds``
+     - Holds the SRAM layouts
+   * - LEF
+     - ``fbm_quarter.lef``
+     - Abstract with the occupied layers obstructed whole
+   * - Liberty
+     - ``fbm_quarter_slow_1p08V_125C.lib``, ``fbm_quarter_typ_1p20V_25C.lib``, ``fbm_quarter_fast_1p32V_m40C.lib``
+     - Each written in a separate OpenROAD run with one corner loaded, from the SDC without ``set_driving_cell``
+   * - Netlist
+     - ``fbm_quarter.v``
+     - Without fill, decap, tap and antenna cells, for simulation and equivalence
+   * - Physical netlist
+     - ``fbm_quarter_physical.v``
+     - Every placed instance, to be read with the SPEF
+   * - SPEF
+     - ``fbm_quarter_slow.spef``, ``fbm_quarter_typ.spef``, ``fbm_quarter_fast.spef``
+     - One per extraction corner
+   * - SDC
+     - ``fbm_quarter_func.sdc``, ``fbm_quarter_shift.sdc``
+     - One per mode, every figure in place
+
+The top's files in ``build/handoff/fbm/`` have the same names with ``fbm`` in place of ``fbm_quarter``. The top's GDS holds the quarter's layout under ``fbm_quarter``, placed four times, and its netlist instantiates ``fbm_quarter`` by name.
+
+Note that the netlist without physical cells must not be timed with the SPEF, because a net that lists an antenna diode loses all its parasitics in the reader. The physical netlist is the one to use with the SPEF.
+
+A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` and 6.0 ns on the north-edge ports, ``rst_n`` and scan), a synchronized ``rst_n`` delivered as a timed signal, and its TopMetal1 straps fed within its 1.0% share of IR drop.
+
+Open items
+----------
+
+These items stand in ``signoff/pending``, each with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Top setup margins by stage (``fbm_stage_margins``)
+     - +0.944 ns after placement against +1.0 ns, and +0.306 ns after the clock tree against +0.6 ns (the tree lost 0.638 ns). Global route (+0.327 ns) and the routed, extracted layout (+0.260 ns) pass
+     - top final-02
+   * - Flat timing across the hierarchy (``fbm_flat_timing``)
+     - Setup +0.260 ns. Hold -0.057 ns at the fast corner at 3 endpoints, all on the port path from ``scan_in[7]`` to the scan input of ``start_event[52]``, in both modes. The flat netlist takes that port's reference from a quarter register, and the top alone reads it at 0 ns or better
+     - top final-02 with quarter final-04
+
+The figures come from the runs named in ``runs/README.rst``. Those runs were made before the clock pins moved to the north edge, before the 150 ps port skew entered the SDC and before the resets were made to assert on their own clock, so every figure in these notes from top final-02 or earlier is to be measured again on the next run.

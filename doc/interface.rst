@@ -22,19 +22,39 @@ Clocks and resets
      - AXI4-Lite clock, 50 MHz. It is ``clk`` divided by two outside the block, and its rising edges coincide with every other rising edge of ``clk``
    * - ``rst_n``
      - in
-     - Core reset, active low, asserted asynchronously and released through a two-stage synchronizer on ``clk``
+     - Core reset, active low. It reaches the core through a synchronizer on ``clk``, four edges later
    * - ``axi_rst_n``
      - in
-     - AXI reset, active low, asserted asynchronously and released through a two-stage synchronizer on ``axi_clk``
+     - AXI reset, active low. It reaches the AXI4-Lite slave through a synchronizer on ``axi_clk``, two edges later
 
 ``rst_n`` resets the ROI intake, the page table, the free-page maps, the gather sequencer, the output merge, the register file and all four quarters. The SRAM contents are not cleared. ``axi_rst_n`` resets only the AXI4-Lite slave. The register file keeps its values through an AXI reset.
 
+Each reset is synchronized in both directions, so the reset inside the block changes only at a rising edge of its own clock, when it is asserted as well as when it is released. Both clocks must run while a reset is held. We count the first edge of the reset's clock that samples the port at its new level as edge 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Block's reset changes after edge
+     - First edge in or out of reset
+   * - ``rst_n``
+     - ``clk``
+     - 4
+     - 5
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 2
+     - 3
+
+Up to and including the edge after which the block's reset changes, the block runs as before. A transfer in those edges is accepted normally, and the reset then clears what it left behind.
+
+No port accepts a transfer while the logic behind it is in reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 whenever ``axi_rst_n`` is low, as the AXI protocol requires, because the port masks them directly. ``fsN_ready``, ``roi_ready`` and ``go_valid`` are 0 at every ``clk`` edge from edge 5 of a core reset through edge 4 of its release. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 at every ``axi_clk`` edge from edge 3 of an AXI reset through edge 2 of its release. They are also 0 at every ``axi_clk`` edge after edge 4 of a core reset, and through the second ``axi_clk`` edge after edge 4 of its release. The slave raises a ready one cycle after it sees an offer, so the earliest AXI accept is at edge 4 after an AXI release, and at the third ``axi_clk`` edge after edge 4 of a core release. On the other ports the first transfer after a reset can be accepted in the first cycle in which the ready is 1.
+
 The minimum lengths are:
 
-* ``rst_n`` low for at least 4 cycles of ``clk`` (two cycles of ``axi_clk``), so that the AXI slave always sees a core reset.
-* ``axi_rst_n`` low for at least 4 cycles of ``axi_clk``, so that a response from the core that was already on its way has ended before the slave leaves reset.
-
-No port accepts a transfer while the logic behind it is in reset. ``fsN_ready``, ``roi_ready`` and ``go_valid`` are 0 while the core is in reset and in the cycles that the synchronizer adds. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 while either domain is in reset. The first transfer after a reset can be accepted in the first cycle in which the ready is 1.
+* ``rst_n`` low for at least 4 cycles of ``clk``. The synchronizer can lose the edge next to each transition to its setup and hold window, so 4 cycles leave at least two edges that sample the reset low. The AXI slave needs two, because its view of the core reset must overlap the core's own reset without a gap.
+* ``axi_rst_n`` low for at least 3 cycles of ``axi_clk``, which leaves at least one edge that samples it low. The slave is cleared at that edge, and a response from the core that was already on its way ends before the slave can accept again.
 
 In scan shift (``test_mode`` = 1) both synchronizers are bypassed, so the resets act directly, and every clock gate is open.
 
@@ -199,14 +219,15 @@ The slave has a 12-bit address and 32-bit data, and runs on ``axi_clk``. It take
 
 The response is OKAY (0) for a mapped address, SLVERR (2) for an unmapped one (read data 0, write ignored), and SLVERR for an access that a core reset ended. A write to a read-only register is ignored and answered OKAY.
 
-The registers live in the core domain. The slave passes each access to the core as a request of exactly one ``axi_clk`` cycle, which the core takes once, and the core answers with a response of two ``clk`` cycles, which the slave sees exactly once. A response that has reached the slave before a core reset is given as it came, because AXI does not allow an offered response to change. A reset of one domain alone has these outcomes:
+The registers live in the core domain. The slave passes each access to the core as a request of exactly one ``axi_clk`` cycle, raised at the edge that accepts the access. The core takes it at the next ``clk`` edge, and answers with a response of two ``clk`` cycles, which the slave sees exactly once, at the next ``axi_clk`` edge. The response is therefore offered one ``axi_clk`` cycle after the accept. An offered response is kept through a core reset, because AXI does not allow it to change. A reset of one domain alone has these outcomes:
 
 * ``rst_n`` alone, with no access in progress: no response is produced. Accesses are refused (ready 0) until the core is out of reset.
-* ``rst_n`` alone while the slave holds an accepted access whose response has not yet come from the core: the access is ended with SLVERR. A write may or may not have reached the register file, which the core reset clears in any case. It is never performed after the reset.
+* ``rst_n`` alone, with an access accepted before edge 4 of the core reset: the core takes the request before it is in reset. The access is performed and answered as it came (OKAY, or SLVERR for an unmapped address), even when the core reset asserts before the answer reaches the slave. A write performed this way is then cleared by the reset with the rest of the register file.
+* ``rst_n`` alone, with an access accepted at edge 4 of the core reset (which is then also an ``axi_clk`` edge): the core is in reset when the request comes, so it never takes it. The access is ended with SLVERR, and a write is never performed.
 * ``axi_rst_n`` alone, with no access in progress: nothing changes in the core.
-* ``axi_rst_n`` alone while the slave holds an accepted access: the response is dropped. A write whose request had already been raised is performed exactly once, otherwise not at all. No response comes after the reset for an access from before it.
+* ``axi_rst_n`` alone while the slave holds an accepted access: the request was raised at the accept, so the core performs the access exactly once. A response that the master has not taken when ``axi_rst_n`` falls is dropped, because ``s_axi_bvalid`` and ``s_axi_rvalid`` are held at 0 by the port itself while it is low. No response comes after the reset for an access from before it.
 
-Every access accepted by the slave gets exactly one response, unless ``axi_rst_n`` is asserted before the response is taken.
+Every access accepted by the slave gets exactly one response, unless ``axi_rst_n`` falls before the response is taken.
 
 Register map
 ~~~~~~~~~~~~

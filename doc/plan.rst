@@ -89,9 +89,77 @@ Top units
      - Control, timeout, prescaler, status and counters, in the core domain
    * - Wrappers
      - ``fbm_reset_sync``, ``fbm_clock_gate``
-     - Two-stage reset synchronizer with a test-mode bypass, and the ``sg13g2_slgcp_1`` clock gate with its test enable
+     - Reset synchronizer with a test-mode bypass (two stages, and two more on the core reset for the AXI slave's view), and the ``sg13g2_slgcp_1`` clock gate with its test enable
 
 The 36 entries leave 32 for events when each of the four writers holds an entry credit, which matches the 32 pages of a quarter.
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The requirements estimate 15,000 cells at the top. The top's netlist holds 34,912 cells at synthesis and 42,476 cells after placement (run place-10), while the quarter holds 12,925 placed cells at ``RETURN_DEPTH`` 14 against its 16,000. We therefore plan the top from its function, unit by unit.
+
+The table comes from ``make top-unit-sizes`` on the RTL of run final-02. It synthesizes the top with the liberty and don't-use list of the flow, keeps every unit as a module of its own and flattens it inside. Because ABC cannot optimize across a unit boundary, the total is 5.5% above the flow's flat netlist in cells (36,819 against 34,912) and 2.4% in area (653,971 against 638,379 um2). The flop count is the same in both (7,937). Cells exclude the four quarters, and area is at the slow corner's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - What sets the size
+   * - Page table
+     - 16,358
+     - 2,903
+     - 267,994
+     - 36 entries of 56 bits (16-bit event, claim flag, 6-bit age, and per quarter a 5-bit page and a 3-bit state) make 2,016 flops. Each entry compares its event with the request in the match cycle and has its own next-state, age and timeout logic for four page fields, and a 36-way mux reads the hit entry into the pipeline. Four frame event queues of four 23-bit records add 368 flops, and the per-quarter read and clear maps of 32 pages add 256
+   * - Output merge
+     - 7,275
+     - 2,745
+     - 175,693
+     - Four capture FIFOs, one per quarter, of four beats of 150 bits (128 data, 16 event, 4 row and 2 beat) make 2,400 flops, each FIFO with a four-way read mux. The output and skid registers hold 152 bits each
+   * - Gather sequencer
+     - 7,121
+     - 1,320
+     - 116,868
+     - Four row generators, each with a queue of four 37-bit work items and a current item, the rows left of that item, and for each lane a list of four commands in flight whose pages are counted down as their rows are read
+   * - Register file
+     - 3,188
+     - 379
+     - 43,294
+     - Ten writable 32-bit event counters (320 flops) with byte-wise carry-select incrementers, the control registers and the read mux
+   * - Free-page lists (4)
+     - 1,993
+     - 180
+     - 25,329
+     - Per quarter a 32-bit free map that takes any number of frees per cycle, a lowest-free search and a free count
+   * - ROI intake
+     - 409
+     - 152
+     - 9,801
+     - Port register and a queue of four 36-bit requests
+   * - Top module
+     - 165
+     - 164
+     - 8,041
+     - The registers that face the quarters on ``fe_`` and ``rd_`` (frame start, frame done and row read done of four quarters)
+   * - AXI4-Lite slave
+     - 296
+     - 90
+     - 6,675
+     - The request registers (address, write data and strobes), the read data register, the handshake state and the view of the core reset
+   * - Reset synchronizers (2)
+     - 14
+     - 4
+     - 276
+     - Two stages each with the test-mode bypass
+   * - Total
+     - 36,819
+     - 7,937
+     - 653,971
+     -
+
+The page table, the output merge and the gather sequencer hold 86% of the area. The 15,000-cell estimate is about the size of the page table alone, and the capture FIFOs and the per-quarter work queues come on top of it. The placed netlist is 22% larger than the synthesized one. The planned size of the top is 37,000 cells at synthesis and 43,000 placed, and that of the block about 95,000 placed cells (four quarters of 12,925 and the top), against the 79,000 of the requirements.
 
 Quarter ports
 -------------
@@ -316,20 +384,43 @@ The AXI slave passes each access to the core as a request pulse of one ``axi_clk
 
 The uncertainty is 0.3 ns for setup and 50 ps for hold in both modes. Timing uses a 5% derate, early and late, on cells and nets.
 
+The chip may deliver ``axi_clk`` up to 150 ps before or after ``clk`` at the block's pins. Paths between the two clocks are timed with that skew on top of the common uncertainty, so they carry 0.45 ns for setup and 0.2 ns for hold, in both directions and both modes.
+
+Clock structure
+---------------
+
+Every path between the band and a quarter runs from flop to flop, and a quarter's registers are clocked about 1.8 ns after its clock pin (quarter final-04, slow corner). The top's registers are therefore balanced to the quarters' registers, not to their clock pins, and each quarter pin is reached 1.8 ns ahead of the band. The tree's job is to reach the four quarter pins, which sit near the middle of each quarter's north edge, 3.1 mm apart from the first to the last, and the band's leaf clusters above them.
+
+We place both clock pins on the north edge, 10 Metal4 pitches apart, above the mean of the four quarter clock pins. From there the farthest quarter pin is about 0.47 mm down and 1.55 mm across. In the first full pass the pins were at the west end of the band, 4 mm from ``u_quarter3``, and the top's registers were clocked 5.08 ns after the pin (4.72 to 5.38 ns, top cts-10).
+
+* The trunk is built by the tree builder from the pin, with the 16-drive root buffer, 8-drive branch buffers every 100 um at most and a double-spacing rule on the upper half of the levels. The clustering is the quarter's (8 sinks within 50 um), and clock gates are balanced level by level.
+* The insertion delay to the quarter pins is about 2.0 mm of buffered trunk at roughly 70 ps per 100 um, 1.4 ns, and the band's registers are then at about 1.4 + 1.8 = 3.2 ns (planned, slow corner).
+* The derate of 5% applies to the part of two clock paths that they do not share. For two registers whose paths part at the root, that is 0.05 x 2 x 3.2 = 0.32 ns at most, against 0.51 ns at 5.08 ns. Registers of one unit share the trunk to their leaf cluster, and the skew budget within a unit is the 0.3 ns of setup uncertainty less that derate.
+
+``axi_clk`` drives about 90 registers of the AXI slave at the west end of the band, which exchange data with the register file on ``core_clk``. Its tree is built in the same run from the neighbouring pin, with the same cells and settings. The core registers at the crossing wait for the quarters' 1.8 ns, which the small ``axi_clk`` tree does not. That difference is taken up by a chain of 8-drive buffers at the ``axi_clk`` root, laid west from the pin along the north rows towards the slave at the trunk's spacing at most, with the tree's first buffer moved to its end. The chain grows until the mean ``axi_clk`` arrival at the slow corner is within half a buffer delay of the crossing registers' mean. Both sides of a crossing then consist of the same buffers driving similar lengths of wire, so they track across corners, and the crossing paths themselves are short since the register file decodes a write in the cycle after it takes the request.
+
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a two-stage synchronizer (``fbm_reset_sync``) on the clock of their domain.
+Both resets are active low, and each passes through a two-stage synchronizer (``fbm_reset_sync``) on the clock of its domain, for assertion as well as release. The stages have no clear, so each synchronized reset (``core_rst_n``, ``axi_sync_rst_n``) changes only at an edge of its own clock and reaches every flop as a timed path. The core's synchronizer adds two stages after the second, for the AXI slave's view of the core reset described below. The latency is four ``clk`` edges for ``rst_n`` and two ``axi_clk`` edges for ``axi_rst_n``, both ways.
 
 * ``rst_n`` clears the top's core logic and the four quarters. The synchronized reset is distributed to the quarters as a timed signal, and the whole core domain leaves reset on one ``clk`` edge. The command credits in the top and the return credits in the quarters are preloaded by that reset, and the page and entry credits are sent after it. SRAM contents are not cleared.
 * ``axi_rst_n`` resets only ``fbm_axi_slave``. The register file keeps its values.
 
-The outcome of a reset of one domain alone, idle or during an access, is given in *Fribourg-FBM interface*, section *AXI4-Lite slave*. In short, a pending access is ended with SLVERR when the core is reset, and a response is dropped when the AXI side is reset. No access is replayed and no response appears that was not requested. No port accepts a transfer while the logic behind it is in reset.
+The outcome of a reset of one domain alone, idle or during an access, is given in *Fribourg-FBM interface*, section *AXI4-Lite slave*. In short, an access that the core took before its reset is answered as it came, one that it did not take is ended with SLVERR, and a response is dropped when the AXI side is reset. No access is replayed and no response appears that was not requested. No port accepts a transfer while the logic behind it is in reset.
+
+Every flop whose output enters the other domain changes only at an edge of its own clock, so every change seen across the boundary is a timed path:
+
+* AXI to core. ``req_valid``, ``req_write``, ``req_addr``, ``req_wdata`` and ``req_wstrb`` have no reset.
+* Core to AXI. ``response_valid`` (``rsp_valid``) is cleared through its D input by ``core_rst_n``. ``rsp_error`` and ``rsp_rdata`` have no reset and are read only with ``rsp_valid``.
+* The core reset itself. The slave's ``core_open`` samples ``core_rst_early_n`` and ``core_rst_n`` on ``axi_clk`` and gates every ready. ``core_rst_early_n`` is the second stage of the core's synchronizer and falls two ``clk`` edges before ``core_rst_n``. The slave's ready at an ``axi_clk`` edge comes from ``core_open`` as sampled one ``axi_clk`` cycle earlier, so two edges of lead are needed when ``core_rst_n`` falls at a ``clk`` edge that ``axi_clk`` does not share. ``core_open`` rises at the first ``axi_clk`` edge after ``core_rst_n`` has risen.
+
+Inside each domain, flops keep asynchronous clears from their own synchronized reset, whose edges are timed as recovery and removal. No flop is cleared by the other domain's reset.
 
 The minimum lengths follow from what each reset must clear:
 
-* ``rst_n`` must be low for at least 4 ``clk`` cycles. The asynchronous assertion clears the core at once, but the AXI slave learns of a core reset by sampling it on ``axi_clk``. Four ``clk`` cycles are two ``axi_clk`` cycles, so at least one ``axi_clk`` edge samples the reset with full setup time.
-* ``axi_rst_n`` must be low for at least 4 ``axi_clk`` cycles. A response pulse from the core that was already on its way must have ended before the slave leaves reset, or the slave would take it as the answer to a later access.
+* ``rst_n`` must be low for at least 4 ``clk`` cycles. The first stage can lose the edge next to each transition to its setup and hold window, which leaves two edges that sample the reset low. Two are needed, because with one the low samples of ``core_rst_early_n`` and ``core_rst_n`` are two edges apart with a gap between them. The slave would then miss the reset when ``axi_clk`` rises at the gap, and an access accepted at that edge would never be answered.
+* ``axi_rst_n`` must be low for at least 3 ``axi_clk`` cycles, which leaves one edge that samples it low. The slave is cleared at that edge. After the release it needs two ``axi_clk`` edges before it can accept again, and by then any response pulse from the core, which ends 30 ns after its request, is over.
 
 In test mode (``test_mode`` = 1) both synchronizers are bypassed. The reset ports then act directly and the tester controls them.
 
@@ -443,7 +534,7 @@ The stack of two turned SRAMs is 2 x 784.48 = 1,569 um tall, and the quarter is 
 * a strip of about 20 um between the quarters and the south edge, which holds the top's buffers for the ``fs`` ports, because sign-off wants a buffer at each switching port and the quarters block all signal layers
 * the top's logic in a band along the north edge, over all four quarters
 * the output merge and the ``go_`` pins at the middle of the north edge, with the scan pins on the north edge east of ``go_``
-* the ROI intake, the AXI slave, the clocks and the resets at the west end of the band, with their pins on the west edge
+* the ROI intake, the AXI slave and the resets at the west end of the band, with their pins on the west edge, and the clock pins in the middle of the north edge (see *Clock structure*)
 
 .. list-table:: Derived sizes (planned, recomputed by the floorplan script after synthesis)
    :header-rows: 1
@@ -529,16 +620,16 @@ The band is denser than planned because the top holds about 35,600 cells at synt
      - 83 on 1.02 mm
    * - Top
      - north, middle
-     - ``go_``
-     - 154
+     - ``go_``, with ``clk`` and ``axi_clk`` side by side among them over the mean of the quarters' clock pins
+     - 156
    * - Top
      - north, east of ``go_``
      - ``scan_``, ``test_mode``
      - 18
    * - Top
      - west, within the band
-     - ``roi_``, ``s_axi_``, clocks, resets
-     - 148 in about 0.45 mm
+     - ``roi_``, ``s_axi_``, resets
+     - 146 in about 0.45 mm
    * - Top
      - south
      - ``fs0_`` to ``fs3_``, each under its quarter

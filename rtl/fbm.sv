@@ -68,26 +68,34 @@ module fbm (
 );
 
     // RESETS
-    // The AXI slave samples the core reset through its own synchronizer, so this net is an
-    // asynchronous reset and synchronizer data at once by design.
+    // Both synchronized resets change only at an edge of their own clock. The core reset clears most core
+    // flops asynchronously and is also D-input data to the flops that face the AXI domain and to the
+    // slave's view of the core reset.
     /* verilator lint_off SYNCASYNCNET */
     logic core_rst_n;
     /* verilator lint_on SYNCASYNCNET */
+    logic core_rst_early_n;
     logic axi_sync_rst_n;
 
-    fbm_reset_sync u_core_reset (
-        .clk       (clk),
-        .rst_in_n  (rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_rst_n)
+    // Two stages after the synchronizer, so that the AXI slave's sampled view of the core reset falls
+    // no later than core_rst_n.
+    fbm_reset_sync #(.DELAY(2)) u_core_reset (
+        .clk         (clk),
+        .rst_in_n    (rst_n),
+        .test_mode   (test_mode),
+        .rst_early_n (core_rst_early_n),
+        .rst_out_n   (core_rst_n)
     );
 
+    /* verilator lint_off PINCONNECTEMPTY */
     fbm_reset_sync u_axi_reset (
-        .clk       (axi_clk),
-        .rst_in_n  (axi_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (axi_sync_rst_n)
+        .clk         (axi_clk),
+        .rst_in_n    (axi_rst_n),
+        .test_mode   (test_mode),
+        .rst_early_n (),
+        .rst_out_n   (axi_sync_rst_n)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // QUARTER LINKS
     logic [3:0]   pg_page_valid;
@@ -175,34 +183,36 @@ module fbm (
     logic         rows_sent_inc;
 
     fbm_axi_slave u_axi_slave (
-        .axi_clk       (axi_clk),
-        .axi_rst_n     (axi_sync_rst_n),
-        .core_rst_n    (core_rst_n),
-        .s_axi_awvalid (s_axi_awvalid),
-        .s_axi_awready (s_axi_awready),
-        .s_axi_awaddr  (s_axi_awaddr),
-        .s_axi_wvalid  (s_axi_wvalid),
-        .s_axi_wready  (s_axi_wready),
-        .s_axi_wdata   (s_axi_wdata),
-        .s_axi_wstrb   (s_axi_wstrb),
-        .s_axi_bvalid  (s_axi_bvalid),
-        .s_axi_bready  (s_axi_bready),
-        .s_axi_bresp   (s_axi_bresp),
-        .s_axi_arvalid (s_axi_arvalid),
-        .s_axi_arready (s_axi_arready),
-        .s_axi_araddr  (s_axi_araddr),
-        .s_axi_rvalid  (s_axi_rvalid),
-        .s_axi_rready  (s_axi_rready),
-        .s_axi_rdata   (s_axi_rdata),
-        .s_axi_rresp   (s_axi_rresp),
-        .req_valid     (req_valid),
-        .req_write     (req_write),
-        .req_addr      (req_addr),
-        .req_wdata     (req_wdata),
-        .req_wstrb     (req_wstrb),
-        .rsp_valid     (rsp_valid),
-        .rsp_rdata     (rsp_rdata),
-        .rsp_error     (rsp_error)
+        .axi_clk          (axi_clk),
+        .axi_rst_n        (axi_sync_rst_n),
+        .axi_port_rst_n   (axi_rst_n),
+        .core_rst_early_n (core_rst_early_n),
+        .core_rst_n       (core_rst_n),
+        .s_axi_awvalid    (s_axi_awvalid),
+        .s_axi_awready    (s_axi_awready),
+        .s_axi_awaddr     (s_axi_awaddr),
+        .s_axi_wvalid     (s_axi_wvalid),
+        .s_axi_wready     (s_axi_wready),
+        .s_axi_wdata      (s_axi_wdata),
+        .s_axi_wstrb      (s_axi_wstrb),
+        .s_axi_bvalid     (s_axi_bvalid),
+        .s_axi_bready     (s_axi_bready),
+        .s_axi_bresp      (s_axi_bresp),
+        .s_axi_arvalid    (s_axi_arvalid),
+        .s_axi_arready    (s_axi_arready),
+        .s_axi_araddr     (s_axi_araddr),
+        .s_axi_rvalid     (s_axi_rvalid),
+        .s_axi_rready     (s_axi_rready),
+        .s_axi_rdata      (s_axi_rdata),
+        .s_axi_rresp      (s_axi_rresp),
+        .req_valid        (req_valid),
+        .req_write        (req_write),
+        .req_addr         (req_addr),
+        .req_wdata        (req_wdata),
+        .req_wstrb        (req_wstrb),
+        .rsp_valid        (rsp_valid),
+        .rsp_rdata        (rsp_rdata),
+        .rsp_error        (rsp_error)
     );
 
     fbm_regs u_regs (

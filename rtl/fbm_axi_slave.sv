@@ -2,6 +2,8 @@
 module fbm_axi_slave (
     input  logic        axi_clk,
     input  logic        axi_rst_n,
+    input  logic        axi_port_rst_n,   // the port, ahead of its synchronizer
+    input  logic        core_rst_early_n,
     input  logic        core_rst_n,
 
     input  logic        s_axi_awvalid,
@@ -32,15 +34,6 @@ module fbm_axi_slave (
     input  logic        rsp_error
 );
 
-    // CORE RESET VIEW
-    logic core_running;
-
-    fbm_sync u_core_reset_sync (
-        .clk (axi_clk),
-        .d   (core_rst_n),
-        .q   (core_running)
-    );
-
     // ACCESS STATE
     logic write_ready;
     logic read_ready;
@@ -59,34 +52,31 @@ module fbm_axi_slave (
     logic accept;
     logic finish;
 
-    // The core's own reset clears this flop at once, because the synchronized view lags it by two
-    // edges and no access may be accepted while the register file is in reset. Its release is timed
-    // as recovery from the core clock.
+    // CORE RESET VIEW
+    // core_rst_early_n falls two clk edges before core_rst_n, so this flop is low at every axi_clk
+    // edge after the core reset has asserted, whatever the phase. It rises only once core_rst_n is
+    // high again. Both inputs are core_clk flops, so the view is a timed path and has no reset.
     logic core_open;
 
-    always_ff @(posedge axi_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            core_open <= 1'b0;
-        end else begin
-            core_open <= 1'b1;
-        end
+    always_ff @(posedge axi_clk) begin
+        core_open <= core_rst_early_n && core_rst_n;
     end
 
-    assign s_axi_awready = write_ready && core_running && core_open;
-    assign s_axi_wready = write_ready && core_running && core_open;
-    assign s_axi_arready = read_ready && core_running && core_open;
+    assign s_axi_awready = write_ready && core_open;
+    assign s_axi_wready = write_ready && core_open;
+    assign s_axi_arready = read_ready && core_open;
 
     assign idle = !(write_ready || read_ready || waiting || write_response || read_response);
     assign write_present = s_axi_awvalid && s_axi_wvalid;
-    assign start_write = idle && core_running && write_present;
-    assign start_read = idle && core_running && !write_present && s_axi_arvalid;
+    assign start_write = idle && core_open && write_present;
+    assign start_read = idle && core_open && !write_present && s_axi_arvalid;
 
     assign write_accept = write_present && s_axi_awready;
     assign read_accept = s_axi_arvalid && s_axi_arready;
     assign accept = write_accept || read_accept;
 
     // A core reset seen while the access waits ends it with SLVERR, because no response will come.
-    assign finish = waiting && (rsp_valid || !core_running);
+    assign finish = waiting && (rsp_valid || !core_open);
 
     always_ff @(posedge axi_clk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
@@ -96,8 +86,8 @@ module fbm_axi_slave (
             write_response <= 1'b0;
             read_response <= 1'b0;
         end else begin
-            write_ready <= start_write || (write_ready && !write_accept && core_running);
-            read_ready <= start_read || (read_ready && !read_accept && core_running);
+            write_ready <= start_write || (write_ready && !write_accept && core_open);
+            read_ready <= start_read || (read_ready && !read_accept && core_open);
             waiting <= accept || (waiting && !finish);
             write_response <= (finish && access_write) || (write_response && !s_axi_bready);
             read_response <= (finish && !access_write) || (read_response && !s_axi_rready);
@@ -155,9 +145,12 @@ module fbm_axi_slave (
         end
     end
 
-    assign s_axi_bvalid = write_response;
+    // The protocol wants BVALID and RVALID low while the reset is held, and the synchronized reset lags the
+    // port by two edges, so the port itself masks them. Nothing inside reads the masked outputs, so no
+    // crossing register and no ready sees the asynchronous edge.
+    assign s_axi_bvalid = write_response && axi_port_rst_n;
     assign s_axi_bresp = {response_error, 1'b0};
-    assign s_axi_rvalid = read_response;
+    assign s_axi_rvalid = read_response && axi_port_rst_n;
     assign s_axi_rresp = {response_error, 1'b0};
     assign s_axi_rdata = read_data;
 

@@ -738,6 +738,24 @@ module fbm_page_table (
         end
     end
 
+    // The row sums are registered before they reach the total, so the 12-bit add is off the path from
+    // the match, which was the worst path at placement. The status word lags by one cycle.
+    logic [6:0] load_rows_sum;
+    logic [3:0] read_rows_sum;
+    logic [6:0] cancel_rows_sum;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_rows_sum <= '0;
+            read_rows_sum <= '0;
+            cancel_rows_sum <= '0;
+        end else begin
+            load_rows_sum <= load_rows;
+            read_rows_sum <= read_rows;
+            cancel_rows_sum <= cancel_sum;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entries_used <= '0;
@@ -753,7 +771,7 @@ module fbm_page_table (
             timeouts_inc <= 1'b0;
         end else begin
             entries_used <= live_count;
-            rows_outstanding <= rows_outstanding + {5'd0, load_rows} - {8'd0, read_rows} - {5'd0, cancel_sum};
+            rows_outstanding <= rows_outstanding + {5'd0, load_rows_sum} - {8'd0, read_rows_sum} - {5'd0, cancel_rows_sum};
             frames_inc <= {2'd0, is_done && !stage_error};
             frame_errors_inc <= {2'd0, is_done && stage_error};
             duplicate_frames_inc <= {2'd0, duplicate};

@@ -70,6 +70,56 @@ module fbm_regs (
     assign take = req_valid && !request_seen;
     assign take_write = take && req_write;
 
+    // WRITE DECODE
+    // The address is decoded in the cycle of the take and the register is written in the next, which keeps
+    // the decode off the path from the AXI clock into the counters. req_wdata and req_wstrb hold until the
+    // next access, and the slave accepts that only after this one's response.
+    logic write_control;
+    logic write_prescale;
+    logic write_timeout;
+    logic write_frames;
+    logic write_frame_errors;
+    logic write_duplicate_frames;
+    logic write_roi_claims;
+    logic write_roi_releases;
+    logic write_roi_dropped;
+    logic write_roi_unmatched;
+    logic write_quarters_missed;
+    logic write_timeouts;
+    logic write_rows_sent;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_control <= 1'b0;
+            write_prescale <= 1'b0;
+            write_timeout <= 1'b0;
+            write_frames <= 1'b0;
+            write_frame_errors <= 1'b0;
+            write_duplicate_frames <= 1'b0;
+            write_roi_claims <= 1'b0;
+            write_roi_releases <= 1'b0;
+            write_roi_dropped <= 1'b0;
+            write_roi_unmatched <= 1'b0;
+            write_quarters_missed <= 1'b0;
+            write_timeouts <= 1'b0;
+            write_rows_sent <= 1'b0;
+        end else begin
+            write_control <= take_write && req_addr == ADDR_CONTROL;
+            write_prescale <= take_write && req_addr == ADDR_PRESCALE;
+            write_timeout <= take_write && req_addr == ADDR_TIMEOUT;
+            write_frames <= take_write && req_addr == ADDR_FRAMES;
+            write_frame_errors <= take_write && req_addr == ADDR_FRAME_ERRORS;
+            write_duplicate_frames <= take_write && req_addr == ADDR_DUPLICATE_FRAMES;
+            write_roi_claims <= take_write && req_addr == ADDR_ROI_CLAIMS;
+            write_roi_releases <= take_write && req_addr == ADDR_ROI_RELEASES;
+            write_roi_dropped <= take_write && req_addr == ADDR_ROI_DROPPED;
+            write_roi_unmatched <= take_write && req_addr == ADDR_ROI_UNMATCHED;
+            write_quarters_missed <= take_write && req_addr == ADDR_QUARTERS_MISSED;
+            write_timeouts <= take_write && req_addr == ADDR_TIMEOUTS;
+            write_rows_sent <= take_write && req_addr == ADDR_ROWS_SENT;
+        end
+    end
+
     // CONTROL REGISTERS
     logic        control_timeout_enable;
     logic [15:0] prescale_value;
@@ -78,7 +128,7 @@ module fbm_regs (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             control_timeout_enable <= 1'b1;
-        end else if (take_write && req_addr == ADDR_CONTROL && req_wstrb[0]) begin
+        end else if (write_control && req_wstrb[0]) begin
             control_timeout_enable <= req_wdata[0];
         end
     end
@@ -86,7 +136,7 @@ module fbm_regs (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             prescale_value <= 16'h003F;
-        end else if (take_write && req_addr == ADDR_PRESCALE) begin
+        end else if (write_prescale) begin
             if (req_wstrb[0]) begin
                 prescale_value[7:0] <= req_wdata[7:0];
             end
@@ -99,7 +149,7 @@ module fbm_regs (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             timeout_value <= 6'h32;
-        end else if (take_write && req_addr == ADDR_TIMEOUT && req_wstrb[0]) begin
+        end else if (write_timeout && req_wstrb[0]) begin
             timeout_value <= req_wdata[5:0];
         end
     end
@@ -123,7 +173,7 @@ module fbm_regs (
     fbm_regs_counter #(.INCREMENT_WIDTH(3)) u_frames (
         .clk          (clk),
         .rst_n        (rst_n),
-        .write        (take_write && req_addr == ADDR_FRAMES),
+        .write        (write_frames),
         .write_data   (req_wdata),
         .write_strobe (req_wstrb),
         .increment    (frames_inc),
@@ -133,7 +183,7 @@ module fbm_regs (
     fbm_regs_counter #(.INCREMENT_WIDTH(3)) u_frame_errors (
         .clk          (clk),
         .rst_n        (rst_n),
-        .write        (take_write && req_addr == ADDR_FRAME_ERRORS),
+        .write        (write_frame_errors),
         .write_data   (req_wdata),
         .write_strobe (req_wstrb),
         .increment    (frame_errors_inc),
@@ -143,7 +193,7 @@ module fbm_regs (
     fbm_regs_counter #(.INCREMENT_WIDTH(3)) u_duplicate_frames (
         .clk          (clk),
         .rst_n        (rst_n),
-        .write        (take_write && req_addr == ADDR_DUPLICATE_FRAMES),
+        .write        (write_duplicate_frames),
         .write_data   (req_wdata),
         .write_strobe (req_wstrb),
         .increment    (duplicate_frames_inc),
@@ -153,7 +203,7 @@ module fbm_regs (
     fbm_regs_counter #(.INCREMENT_WIDTH(1)) u_roi_claims (
         .clk          (clk),
         .rst_n        (rst_n),
-        .write        (take_write && req_addr == ADDR_ROI_CLAIMS),
+        .write        (write_roi_claims),
         .write_data   (req_wdata),
         .write_strobe (req_wstrb),
         .increment    (roi_claims_inc),
@@ -163,7 +213,7 @@ module fbm_regs (
     fbm_regs_counter #(.INCREMENT_WIDTH(1)) u_roi_releases (
         .clk          (clk),
         .rst_n        (rst_n),
-        .write        (take_write && req_addr == ADDR_ROI_RELEASES),
+        .write        (write_roi_releases),
         .write_data   (req_wdata),
         .write_strobe (req_wstrb),
         .increment    (roi_releases_inc),
@@ -173,7 +223,7 @@ module fbm_regs (
     fbm_regs_counter #(.INCREMENT_WIDTH(1)) u_roi_dropped (
         .clk          (clk),
         .rst_n        (rst_n),
-        .write        (take_write && req_addr == ADDR_ROI_DROPPED),
+        .write        (write_roi_dropped),
         .write_data   (req_wdata),
         .write_strobe (req_wstrb),
         .increment    (roi_dropped_inc),
@@ -183,7 +233,7 @@ module fbm_regs (
     fbm_regs_counter #(.INCREMENT_WIDTH(1)) u_roi_unmatched (
         .clk          (clk),
         .rst_n        (rst_n),
-        .write        (take_write && req_addr == ADDR_ROI_UNMATCHED),
+        .write        (write_roi_unmatched),
         .write_data   (req_wdata),
         .write_strobe (req_wstrb),
         .increment    (roi_unmatched_inc),
@@ -193,7 +243,7 @@ module fbm_regs (
     fbm_regs_counter #(.INCREMENT_WIDTH(3)) u_quarters_missed (
         .clk          (clk),
         .rst_n        (rst_n),
-        .write        (take_write && req_addr == ADDR_QUARTERS_MISSED),
+        .write        (write_quarters_missed),
         .write_data   (req_wdata),
         .write_strobe (req_wstrb),
         .increment    (quarters_missed_inc),
@@ -203,7 +253,7 @@ module fbm_regs (
     fbm_regs_counter #(.INCREMENT_WIDTH(1)) u_timeouts (
         .clk          (clk),
         .rst_n        (rst_n),
-        .write        (take_write && req_addr == ADDR_TIMEOUTS),
+        .write        (write_timeouts),
         .write_data   (req_wdata),
         .write_strobe (req_wstrb),
         .increment    (timeouts_inc),
@@ -213,7 +263,7 @@ module fbm_regs (
     fbm_regs_counter #(.INCREMENT_WIDTH(1)) u_rows_sent (
         .clk          (clk),
         .rst_n        (rst_n),
-        .write        (take_write && req_addr == ADDR_ROWS_SENT),
+        .write        (write_rows_sent),
         .write_data   (req_wdata),
         .write_strobe (req_wstrb),
         .increment    (rows_sent_inc),
@@ -255,29 +305,30 @@ module fbm_regs (
 
     // RESPONSE
     // rsp_valid stays high for two clk cycles, so that the AXI slave samples it at exactly one axi_clk edge.
+    // response_valid faces the AXI domain, so the core reset clears it through its D input and it moves only
+    // at a clk edge. rsp_error and rsp_rdata are read only with it and have no reset.
     logic response_first;
     logic response_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             response_first <= 1'b0;
-            response_valid <= 1'b0;
         end else begin
             response_first <= take;
-            response_valid <= take || response_first;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
-            rsp_error <= 1'b0;
-        end else if (take) begin
-            rsp_error <= unmapped;
+            response_valid <= 1'b0;
+        end else begin
+            response_valid <= take || response_first;
         end
     end
 
     always_ff @(posedge clk) begin
         if (take) begin
+            rsp_error <= unmapped;
             rsp_rdata <= read_data;
         end
     end
