@@ -85,7 +85,7 @@ The plan was reviewed before any design work by reviewers who had no part in wri
    * - R15
      - ``rst_n`` alone while the AXI slave holds an accepted access. The rules against replay and against unrequested responses both hold, and the master gets no response at all
      - high
-     - Every accepted access gets one response unless ``axi_rst_n`` is asserted. The slave ends the pending access with SLVERR when the core is reset
+     - Every accepted access gets one response unless ``axi_rst_n`` is asserted. An access that the core took before its reset is answered as it came, and one accepted at edge 4 of the core reset is ended with SLVERR
      - Bench run ``test=resets`` with ``rst_n`` alone in each cycle of an access
    * - R16
      - ``axi_clk`` reaches its pin 150 ps after ``clk``. A crossing path left at zero hold slack fails in silicon, and no document limits the skew between the two clock pins

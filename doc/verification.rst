@@ -36,9 +36,9 @@ Runs
    * - ``registers``
      - Reset values, access types, byte strobes, unmapped SLVERR, a write and a read waiting together, a counter write meeting an event
    * - ``resets``
-     - R7 and R15: each reset alone in traffic, both together, random start states, the reset edge swept over every ``clk`` cycle of a write and of a read, the first access after each reset, and a core reset at 40 steps through a gather
+     - R7, R15, R17 and R18. Each reset alone in traffic at its minimum length (4 ``clk`` and 3 ``axi_clk`` cycles), both together in either order of release, and random start states. The sources run until the core reset acts, so transfers in its first four edges are checked against the model. A core reset at 40 steps through a gather, and the reset swept over every ``clk`` cycle of a write and of a read, with the first access after each reset. Then each reset alone at its minimum length in every ``clk`` cycle of a crossing write and read of ``PRESCALE`` and ``ROWS_SENT``, 1, 4 and 9 ns after a ``clk`` edge and with the response stalled. Every register bit is checked, the first access after each release must come at its earliest edge, no access may be replayed or answered unasked, and ``s_axi_bvalid`` and ``s_axi_rvalid`` must be 0 at every ``clk`` edge while ``axi_rst_n`` is low
 
-All twelve runs take 7.6 s of simulation together.
+All twelve runs take 7.2 s of simulation together.
 
 Results
 -------
@@ -56,13 +56,13 @@ Results
      - 4.0, 4.0 and 12 cycles
      - ``test=workload``, ``test=single``, ``test=latency``
    * - Coverage
-     - 99.8% of lines, 99.4% of branches
+     - 99.8% of lines, 98.6% of branches (top)
      - ``--only coverage``
    * - Mutants, quarter
      - 28 of 30, 19 of 20 in control logic
      - ``signoff run signoff/fbm_quarter.toml --only mutants``
    * - Mutants, top
-     - 30 of 30, 19 of 20 in control logic
+     - 29 of 30, 19 of 20 in control logic
      - ``signoff run signoff/fbm.toml --only mutants``
    * - Four-state after reset
      - no control output unknown, on the RTL and both synthesized netlists
@@ -80,9 +80,10 @@ Results
 Surviving mutants
 -----------------
 
-Three mutants survive, and no test at the ports can catch them:
+Four mutants survive, and no test at the ports can catch them:
 
 * The lost resets of ``request_valid`` and ``done_valid`` in the read lane. The mutant ties the flop's asynchronous reset inactive, but the flop still clocks during reset and its input is already 0 there, so it clears at the first clock edge of any reset of the specified length. No port can differ afterwards.
+* ``rsp_rdata[3]`` of the register file inverted on its hold path (top mutant 6). The register is loaded at the ``clk`` edge after the request arrives, and the response lasts two ``clk`` cycles, whose only ``axi_clk`` edge is the next one. The slave therefore always samples the value loaded at that edge, before the hold path has acted, because ``axi_clk`` is a fixed divide-by-two of ``clk``.
 * The bank arbiter's turn between the two lanes (``lane1_first``), in the quarter and again at the top. The lanes read banks on either side of the write, so they meet on one bank only now and then, and each such meeting costs the losing lane one cycle. The order of rows is free, and no bound that the specification supports separates a fair turn from an unfair one.
 
 Limits

@@ -545,6 +545,13 @@ RTL freeze
 
 The RTL is frozen at commit ``ef0a0c6`` (register counters with a byte-wise carry select). The first full pass called for that one change: in the top's tree stage the path from the AXI request register through a 32-bit carry chain into the counters missed by 2.0 ns (run top cts-08). Every later run is built from the frozen RTL. From here an RTL change needs a reason from a report, a review or a failing test, and it is listed here with that reason. Coverage and mutants run in CI on both levels.
 
+RTL changes after the freeze, each with its reason:
+
+* The page table registers the three row sums before they reach the ``rows_outstanding`` status total. Reason: the worst path at placement, +0.944 ns against the +1.0 ns margin (top place-10), ran from the match register ``stage_hit[35]`` through the sums and a 12-bit add into ``rows_outstanding[11]``. The status word lags by one cycle.
+* The register file decodes a write address in the cycle of the take and writes the register in the next. Reason: the second path class at placement, from ``u_axi_slave.req_addr`` through the decode and the byte merge into the counters (+1.018 ns, top place-10), and the six worst paths after the tree (+0.306 ns, top cts-10).
+* Both reset synchronizers assert and release on their own clocks, the flops that drive the other clock domain are reset through their D inputs or have no reset, and the AXI slave samples an earlier stage of the core reset. Reason: review case R17 (a torn register write when a reset asserts next to a clock edge).
+* The ``axi_rst_n`` port masks ``s_axi_bvalid`` and ``s_axi_rvalid``. Reason: review case R18 (a response valid during the AXI reset).
+
 Records of the runs that decided something:
 
 * ``fbm_quarter_synth_01.rst``: cell count and ``RETURN_DEPTH``

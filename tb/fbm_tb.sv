@@ -176,41 +176,47 @@ module fbm_tb;
 
     // RESET WINDOWS
 
-    int core_edges = 0;
-    int axi_edges = 0;
-
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            core_edges <= 0;
-        else if (core_edges < 2)
-            core_edges <= core_edges + 1;
-
-    always @(posedge axi_clk or negedge axi_rst_n)
-        if (!axi_rst_n)
-            axi_edges <= 0;
-        else if (axi_edges < 2)
-            axi_edges <= axi_edges + 1;
-
-    wire core_quiet = !rst_n || core_edges < 2;
-
-    // Both resets start high and fall in power_on, because a reset that is already low at
-    // time 0 gives no edge and flops would only clear at the first clock. Nothing is judged
-    // before the power-on reset has been seen by three clk edges.
-    logic armed = 0;
-    int   power_on_edges = 0;
+    // Each reset reaches the block through a synchronizer on its own clock, four clk edges
+    // or two axi_clk edges after the port changes, both ways. The shift registers hold the
+    // port as the block sees it, so the value read at an edge is the block's reset there.
+    logic [3:0] core_reset_seen = 4'hf;
+    logic [1:0] axi_reset_seen = 2'h3;
+    int         core_open_edges = 2;
 
     always @(posedge clk)
-        if (!rst_n && !armed) begin
-            power_on_edges <= power_on_edges + 1;
-            if (power_on_edges >= 2)
-                armed <= 1;
-        end
-    wire axi_quiet = !axi_rst_n || axi_edges < 2;
-    wire slave_quiet = axi_quiet || core_quiet;
+        core_reset_seen <= {core_reset_seen[2:0], rst_n};
+
+    always @(posedge axi_clk)
+        axi_reset_seen <= {axi_reset_seen[0], axi_rst_n};
+
+    wire core_quiet = !core_reset_seen[3];
+    wire axi_quiet = !axi_reset_seen[1];
+
+    // The slave also refuses accesses through the second axi_clk edge after the core leaves
+    // reset.
+    always @(posedge axi_clk)
+        if (core_quiet)
+            core_open_edges <= 0;
+        else if (core_open_edges < 2)
+            core_open_edges <= core_open_edges + 1;
+
+    wire slave_quiet = axi_quiet || core_quiet || core_open_edges < 2;
+
+    // Both resets start high and fall in power_on, because a reset that is already low at
+    // time 0 gives no edge. Nothing is judged before both have reached the block.
+    logic armed = 0;
+
+    always @(posedge clk)
+        if (core_quiet && axi_quiet)
+            armed <= 1;
 
     // LINK RULES
 
     int link_violations [11];
+
+    // The port masks BVALID and RVALID while axi_rst_n is low, ahead of the synchronized reset,
+    // so a response may vanish there and must not be offered.
+    wire response_quiet = axi_quiet || !axi_rst_n;
 
     localparam string FsNames [4] = '{"fs0", "fs1", "fs2", "fs3"};
 
@@ -219,7 +225,7 @@ module fbm_tb;
             .clk          (clk),
             .armed        (armed),
             .quiet        (core_quiet),
-            .source_reset (!rst_n),
+            .source_reset (core_quiet),
             .valid        (fs_valid[q]),
             .ready        (fs_ready[q]),
             .fields       ({fs_data[q], fs_event[q], fs_last[q]}),
@@ -231,7 +237,7 @@ module fbm_tb;
         .clk          (clk),
         .armed        (armed),
         .quiet        (core_quiet),
-        .source_reset (!rst_n),
+        .source_reset (core_quiet),
         .valid        (roi_valid),
         .ready        (roi_ready),
         .fields       ({roi_event, roi_quarter_mask, roi_row_mask}),
@@ -274,8 +280,8 @@ module fbm_tb;
     fbm_link_check #(.NAME("s_axi_b"), .WIDTH(2), .DESIGN_DRIVES(1)) u_check_b (
         .clk          (axi_clk),
         .armed        (armed),
-        .quiet        (axi_quiet),
-        .source_reset (axi_quiet),
+        .quiet        (response_quiet),
+        .source_reset (response_quiet),
         .valid        (s_axi_bvalid),
         .ready        (s_axi_bready),
         .fields       (s_axi_bresp),
@@ -296,13 +302,18 @@ module fbm_tb;
     fbm_link_check #(.NAME("s_axi_r"), .WIDTH(34), .DESIGN_DRIVES(1)) u_check_r (
         .clk          (axi_clk),
         .armed        (armed),
-        .quiet        (axi_quiet),
-        .source_reset (axi_quiet),
+        .quiet        (response_quiet),
+        .source_reset (response_quiet),
         .valid        (s_axi_rvalid),
         .ready        (s_axi_rready),
         .fields       ({s_axi_rdata, s_axi_rresp}),
         .violations   (link_violations[10])
     );
+
+    // Response mask, judged at both clk edges and not only where axi_clk samples
+    always @(posedge clk or negedge clk)
+        if (axi_rst_n === 1'b0 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+            fail($sformatf("s_axi_bvalid %b and s_axi_rvalid %b while axi_rst_n is low", s_axi_bvalid, s_axi_rvalid));
 
     // REFERENCE MODEL
 
@@ -326,14 +337,31 @@ module fbm_tb;
     logic [31:0] mirror_timeout = 32'h32;
     int          core_resets = 0;
 
-    always @(negedge rst_n) begin
-        if (model != null)
-            model.push(new_note(NoteReset));
-        mirror_control = 32'h1;
-        mirror_prescale = 32'h3f;
-        mirror_timeout = 32'h32;
-        core_resets++;
-    end
+    // The block's core reset asserts after this edge, and transfers up to it still count.
+    always @(posedge clk)
+        if (!core_quiet && !core_reset_seen[2]) begin
+            if (model != null) begin
+                note_c note;
+                note = new_note(NoteReset);
+                note.time_stamp = cycle + 1;
+                model.push(note);
+            end
+            mirror_control = 32'h1;
+            mirror_prescale = 32'h3f;
+            mirror_timeout = 32'h32;
+            core_resets++;
+        end
+
+    // Handshakes in edges 1 to 4 of a core reset, where the block still runs
+    int early_transfers = 0;
+
+    always @(posedge clk)
+        if (armed && !rst_n && !core_quiet) begin
+            for (int q = 0; q < 4; q++)
+                early_transfers += int'(fs_valid[q] && fs_ready[q]);
+            early_transfers += int'(roi_valid && roi_ready);
+            early_transfers += int'(go_valid === 1'b1 && go_ready);
+        end
 
     // FRAME SOURCES
 
@@ -396,7 +424,7 @@ module fbm_tb;
 
     always @(posedge clk)
         for (int q = 0; q < 4; q++) begin
-            if (!rst_n) begin
+            if (core_quiet) begin
                 fs_valid[q] <= 0;
                 frame_loaded[q] = 0;
                 inside_frame[q] = 0;
@@ -504,7 +532,7 @@ module fbm_tb;
     endfunction
 
     always @(posedge clk)
-        if (!rst_n)
+        if (core_quiet)
             roi_valid <= 0;
         else begin
             if (roi_valid && roi_ready) begin
@@ -691,11 +719,9 @@ module fbm_tb;
         end
     endtask
 
-    // Every accepted access gets exactly one response unless axi_rst_n comes first. An
-    // access that a core reset ends must be answered SLVERR, except a response that was
-    // already on its way to the slave when the reset came (up to CutWindow cycles later).
-    localparam int CutWindow = 6;
-
+    // Every accepted access gets exactly one response unless axi_rst_n falls first. An
+    // access accepted before rst_n falls reaches the core ahead of its reset and is answered
+    // as it came, which is OKAY for the mapped addresses that the reset runs use.
     int  writes_accepted = 0;
     int  write_data_accepted = 0;
     int  writes_answered = 0;
@@ -706,9 +732,6 @@ module fbm_tb;
     bit  read_cut = 0;
     int  write_cut_cycle = 0;
     int  read_cut_cycle = 0;
-    bit  bvalid_at_cut = 0;
-    bit  rvalid_at_cut = 0;
-    int  slverr_cut = 0;
 
     function automatic int writes_open();
         return ((writes_accepted < write_data_accepted) ? writes_accepted : write_data_accepted) - writes_answered;
@@ -728,20 +751,16 @@ module fbm_tb;
             if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
                 if (writes_open() <= 0)
                     fail("write response with no write outstanding");
-                else if (write_cut && !bvalid_at_cut && s_axi_bresp != 2'd2 && cycle - write_cut_cycle > CutWindow)
-                    fail($sformatf("write ended by a core reset at cycle %0d answered %0d", write_cut_cycle, s_axi_bresp));
-                if (write_cut && s_axi_bresp == 2'd2)
-                    slverr_cut++;
+                else if (write_cut && s_axi_bresp != 2'd0)
+                    fail($sformatf("write accepted before a core reset at cycle %0d answered %0d", write_cut_cycle, s_axi_bresp));
                 writes_answered++;
                 write_cut = 0;
             end
             if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
                 if (reads_accepted - reads_answered <= 0)
                     fail("read response with no read outstanding");
-                else if (read_cut && !rvalid_at_cut && s_axi_rresp != 2'd2 && cycle - read_cut_cycle > CutWindow)
-                    fail($sformatf("read ended by a core reset at cycle %0d answered %0d", read_cut_cycle, s_axi_rresp));
-                if (read_cut && s_axi_rresp == 2'd2)
-                    slverr_cut++;
+                else if (read_cut && s_axi_rresp != 2'd0)
+                    fail($sformatf("read accepted before a core reset at cycle %0d answered %0d", read_cut_cycle, s_axi_rresp));
                 reads_answered++;
                 read_cut = 0;
             end
@@ -763,12 +782,10 @@ module fbm_tb;
         if (writes_open() > 0) begin
             write_cut = 1;
             write_cut_cycle = cycle;
-            bvalid_at_cut = s_axi_bvalid;
         end
         if (reads_accepted > reads_answered) begin
             read_cut = 1;
             read_cut_cycle = cycle;
-            rvalid_at_cut = s_axi_rvalid;
         end
     end
 
@@ -2047,10 +2064,20 @@ module fbm_tb;
         wait_cycles(30);
     endtask
 
-    // A reset is held low for exactly `length` cycles of its own clock.
+    localparam int CoreResetCycles = 4;      // clk cycles, the specification's minimum
+    localparam int AxiResetCycles = 3;       // axi_clk cycles, the specification's minimum
+    localparam int CoreResetEdges = 4;       // clk edges from the port to the block's reset
+    localparam logic [31:0] PrescaleReset = 32'h0000_003f;
+
+    // A reset is held low for exactly `length` cycles of its own clock. The port moves away
+    // from the edges, and the cycle of edge 1 is kept.
+    int core_reset_edge = -1;
+    int axi_reset_edge = -1;
+
     task automatic pulse_core_reset(input int length, input int offset_ps = 1000);
         #(offset_ps * 1ps);
         rst_n = 0;
+        core_reset_edge = cycle;
         #(length * period_ns);
         rst_n = 1;
     endtask
@@ -2058,6 +2085,7 @@ module fbm_tb;
     task automatic pulse_axi_reset(input int length, input int offset_ps = 1000);
         #(offset_ps * 1ps);
         axi_rst_n = 0;
+        axi_reset_edge = cycle;
         #(length * 2.0 * period_ns);
         axi_rst_n = 1;
     endtask
@@ -2114,14 +2142,18 @@ module fbm_tb;
         check_table({what, ", after new traffic"});
     endtask
 
-    // The reset edge comes `offset` clk edges after the access is offered.
+    // The reset port falls `offset` clk edges after the access is offered. The outcome
+    // follows from the edge of the accept. A core reset answers an access accepted before
+    // its edge 4 as it came and clears a write, ends one accepted at edge 4 with SLVERR, and
+    // lets later ones through. An AXI reset keeps every accepted write.
     task automatic sweep_one(input bit core, input bit write, input int offset, input int earlier);
         axi_result_t result;
         bit finished;
         int reset_cycle;
-        int accepted_before;
+        int last_edge;
         logic [31:0] value;
         logic [31:0] written;
+        logic [31:0] wanted;
         logic [31:0] counter_value;
         logic [31:0] swept_value;
         string which;
@@ -2152,41 +2184,51 @@ module fbm_tb;
             end
         join_none
         wait_cycles(1 + offset);
-        reset_cycle = cycle + 1;
-        if (core)
-            pulse_core_reset(4);
-        else
-            pulse_axi_reset(4);
+        if (core) begin
+            pulse_core_reset(CoreResetCycles);
+            reset_cycle = core_reset_edge;
+        end else begin
+            pulse_axi_reset(AxiResetCycles);
+            reset_cycle = axi_reset_edge;
+        end
         while (!finished)
             @(posedge clk);
 
-        accepted_before = result.accept_cycle >= 0 && result.accept_cycle < reset_cycle;
-        if (!write && !result.aborted && result.resp == 0 && result.data != swept_value &&
-            !(core && !accepted_before && result.data == 32'h3f))
-            fail($sformatf("%s reset at offset %0d: the swept read returned %h, %h expected", which, offset,
-                           result.data, swept_value));
+        // Outcome of the swept access
+        wanted = swept_value;
         if (core) begin
+            last_edge = reset_cycle + CoreResetEdges - 1;
             if (result.aborted)
                 fail($sformatf("core reset at offset %0d: the access got no response", offset));
-            else if (!accepted_before) begin
+            else if (result.accept_cycle < last_edge) begin
                 if (result.resp != 0)
-                    fail($sformatf("core reset at offset %0d: access accepted after the reset answered %0d", offset, result.resp));
+                    fail($sformatf("core reset at offset %0d: access accepted before edge 4 answered %0d", offset,
+                                   result.resp));
+            end else if (result.accept_cycle == last_edge) begin
+                if (result.resp != 2)
+                    fail($sformatf("core reset at offset %0d: access accepted at edge 4 answered %0d, SLVERR expected",
+                                   offset, result.resp));
+            end else begin
+                if (result.resp != 0)
+                    fail($sformatf("core reset at offset %0d: access accepted after the reset answered %0d", offset,
+                                   result.resp));
+                wanted = PrescaleReset;
                 if (write)
                     apply_write(AddrPrescale, written, 4'hf);
-            end else if (result.response_cycle >= reset_cycle && result.resp != 2 &&
-                         result.response_cycle - reset_cycle > CutWindow + 4)
-                fail($sformatf("core reset at offset %0d: access ended by the reset answered %0d", offset, result.resp));
+            end
         end else begin
-            if (result.response_cycle >= 0 && result.response_cycle >= reset_cycle)
-                fail($sformatf("AXI reset at offset %0d: a response came after the reset", offset));
-            if (write && result.response_cycle >= 0 && result.response_cycle < reset_cycle)
+            if (result.accept_cycle >= reset_cycle)
+                fail($sformatf("AXI reset at offset %0d: access accepted at cycle %0d with axi_rst_n low", offset,
+                               result.accept_cycle));
+            if (write && result.accept_cycle >= 0)
                 apply_write(AddrPrescale, written, 4'hf);
         end
+        if (!write && !result.aborted && result.resp == 0 && result.data != wanted)
+            fail($sformatf("%s reset at offset %0d: the swept read returned %h, %h expected", which, offset,
+                           result.data, wanted));
 
         // First access after the reset
         reg_read(AddrPrescale, value);
-        if (!core && write && accepted_before && result.response_cycle < 0 && value == written)
-            apply_write(AddrPrescale, written, 4'hf);
         if (value != mirror_prescale)
             fail($sformatf("%s reset at offset %0d during a %s: PRESCALE reads %h, %h expected", which,
                            offset, access, value, mirror_prescale));
@@ -2243,7 +2285,7 @@ module fbm_tb;
         // Core reset alone in traffic
         start_traffic(base, 16);
         wait_cycles(random_range(700, 900));
-        pulse_core_reset(4, random_range(100, 9900));
+        pulse_core_reset(CoreResetCycles, random_range(100, 9900));
         forget_frames();
         roi_plan.delete();
         plan_event(base + 50, 4'b1111, 0);
@@ -2256,7 +2298,7 @@ module fbm_tb;
         reg_write(AddrTimeout, 32'h2b);
         start_traffic(base + 100, 16);
         wait_cycles(random_range(700, 900));
-        pulse_axi_reset(4, random_range(100, 9900));
+        pulse_axi_reset(AxiResetCycles, random_range(100, 9900));
         wait_cycles(600);
         stop_traffic();
         check_after_reset("after an AXI reset in traffic", base + 160);
@@ -2268,8 +2310,8 @@ module fbm_tb;
             wait_cycles(random_range(500, 800));
             @(posedge axi_clk);
             fork
-                pulse_core_reset((order == 1) ? 12 : 4);
-                pulse_axi_reset((order == 2) ? 2 * 4 + 2 : 4);
+                pulse_core_reset((order == 1) ? 12 : CoreResetCycles);
+                pulse_axi_reset((order == 2) ? 10 : AxiResetCycles);
             join
             wait_cycles(400);
             stop_traffic();
@@ -2284,9 +2326,9 @@ module fbm_tb;
             wait_cycles(random_range(200, 1500));
             fork
                 if (which[0])
-                    pulse_core_reset(random_range(4, 12), random_range(0, 9999));
+                    pulse_core_reset(random_range(CoreResetCycles, 12), random_range(100, 9900));
                 if (which[1])
-                    pulse_axi_reset(random_range(4, 8), random_range(0, 9999));
+                    pulse_axi_reset(random_range(AxiResetCycles, 8), random_range(100, 9900));
             join
             wait_cycles(300);
             stop_traffic();
@@ -2306,7 +2348,7 @@ module fbm_tb;
             while (!roi_time.exists(tag))
                 @(posedge clk);
             wait_cycles(offset);
-            pulse_core_reset(4);
+            pulse_core_reset(CoreResetCycles);
             roi_plan.delete();
             forget_frames();
             wait_cycles(12);
@@ -2327,10 +2369,316 @@ module fbm_tb;
             $display("%s reset swept over %0d cycles of a %s", reset_names[kind / 2], span + 3,
                      access_names[kind % 2]);
         end
-        $display("%0d accesses ended by a core reset were answered SLVERR", slverr_cut);
+        sweep_crossing();
         wait_quiet();
         check_counters("after the resets");
         check_table("after the resets");
+    endtask
+
+    // RESETS ACROSS A CROSSING
+
+    localparam int ResponseCycles = 4;       // clk cycles from an accept to its response handshake, bready high
+
+    localparam logic [11:0] AddrRowsSent = AddrCounters + 12'(4 * CountRows);
+
+    typedef struct {
+        logic [11:0] address;
+        logic [31:0] reset_value;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] later_value;
+    } crossing_register_t;
+
+    crossing_register_t crossing_registers [2];
+
+    initial begin
+        crossing_registers[0] = '{AddrPrescale, 32'h0000_003f, 32'h0000_c3a5, 32'h0000_3c5a, 32'h0000_9966};
+        crossing_registers[1] = '{AddrRowsSent, 32'h0000_0000, 32'ha5c3_3c5a, 32'h5a3c_c3a5, 32'h6699_9966};
+    end
+
+    // Outcome tallies, per reset
+    localparam int OutcomeNotTaken = 0;      // offer withdrawn in the AXI reset
+    localparam int OutcomeBefore = 1;        // answered before the reset
+    localparam int OutcomeAnswered = 2;      // taken before the reset reached the block, answered as it came
+    localparam int OutcomeSlverr = 3;        // taken at edge 4 of the core reset
+    localparam int OutcomeAfter = 4;         // taken after the core reset
+    localparam int OutcomeDropped = 5;       // performed, response dropped by the AXI reset
+    localparam int OutcomeTotal = 6;
+
+    int crossing_cases [2];
+    int crossing_outcomes [2][2][OutcomeTotal];
+    int first_accepts;
+    int axi_parity;
+
+    function automatic string outcome_name(int outcome);
+        case (outcome)
+            OutcomeNotTaken: return "not taken";
+            OutcomeBefore:   return "answered before";
+            OutcomeAnswered: return "answered as it came";
+            OutcomeSlverr:   return "SLVERR";
+            OutcomeAfter:    return "taken after";
+            default:         return "dropped";
+        endcase
+    endfunction
+
+    // First axi_clk edge at or after a clk edge
+    function automatic int axi_edge_from(int edge_cycle);
+        return (edge_cycle % 2 == axi_parity) ? edge_cycle : edge_cycle + 1;
+    endfunction
+
+    // Every response handshake on the port, so that one that no task waits for is seen too
+    int b_responses = 0;
+    int r_responses = 0;
+    int b_last_cycle = -1;
+    int r_last_cycle = -1;
+
+    always @(posedge axi_clk) begin
+        if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+            b_responses++;
+            b_last_cycle = cycle;
+        end
+        if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+            r_responses++;
+            r_last_cycle = cycle;
+        end
+    end
+
+    // The first access after a reset is offered on the first axi_clk edge after the release
+    // and must be accepted at the earliest edge that the specification allows.
+    function automatic void check_first_accept(string what, int accept_cycle, int earliest);
+        first_accepts++;
+        if (accept_cycle != earliest)
+            fail($sformatf("%s: the first access after the reset was accepted at cycle %0d, cycle %0d expected", what,
+                           accept_cycle, earliest));
+    endfunction
+
+    task automatic crossing_case(input bit core, input bit write, input int which, input int offset,
+                                 input real phase, input bit stall);
+        crossing_register_t register;
+        axi_result_t result;
+        axi_result_t first;
+        bit finished;
+        bit released;
+        bit first_done;
+        int reset_cycle;
+        int release_cycle;
+        int last_edge;                       // last clk edge at which the block still runs as before
+        int earliest;                        // earliest accept after the release
+        int response_cycle;
+        int responses_before;
+        int requested;
+        int outcome;
+        logic [31:0] value;
+        logic [31:0] wanted;
+        string reset_name;
+        string access_name;
+        string what;
+
+        register = crossing_registers[which];
+        reset_name = "AXI";
+        if (core)
+            reset_name = "core";
+        access_name = "read";
+        if (write)
+            access_name = "write";
+        what = $sformatf("%s reset %0d cycles and %0.1f ns after the offer of a %s of %03h", reset_name, offset,
+                         phase * period_ns, access_name, register.address);
+        if (stall)
+            what = {what, " with its response stalled"};
+
+        // Known start
+        reg_write(register.address, register.old_value);
+        expect_register(register.address, register.old_value, {"before the ", what});
+        wait_cycles(4);
+
+        // The access is offered on the second axi_clk edge from here, and the reset port falls
+        // `offset` clk cycles and `phase` of a cycle after that edge.
+        finished = 0;
+        released = 0;
+        responses_before = b_responses + r_responses;
+        @(posedge axi_clk);
+        if (stall) begin
+            bready_percent = 0;
+            rready_percent = 0;
+        end
+        fork
+            begin
+                @(posedge axi_clk);
+                axi_access(write, register.address, register.new_value, 4'hf, result);
+                finished = 1;
+            end
+            begin
+                #((4 + offset + phase) * period_ns);
+                reset_cycle = cycle;
+                if (core) begin
+                    rst_n = 0;
+                    #(CoreResetCycles * period_ns);
+                    rst_n = 1;
+                end else begin
+                    axi_rst_n = 0;
+                    #(AxiResetCycles * 2.0 * period_ns);
+                    axi_rst_n = 1;
+                end
+                release_cycle = cycle;
+                released = 1;
+            end
+        join_none
+        wait (released);
+        bready_percent = 100;
+        rready_percent = 100;
+
+        // Edges are counted from the first that samples the port at its new level
+        if (core) begin
+            last_edge = reset_cycle + 3;
+            earliest = axi_edge_from(release_cycle + 4) + 4;
+        end else begin
+            last_edge = axi_edge_from(reset_cycle) + 2;
+            earliest = axi_edge_from(release_cycle) + 6;
+        end
+        response_cycle = write ? b_last_cycle : r_last_cycle;
+
+        // First access after the reset. A write is checked by reading the register there, and
+        // a read is followed by a write. An offer held across a core reset is itself that
+        // access.
+        first_done = finished;
+        if (finished) begin
+            axi_access(!write, register.address, register.later_value, 4'hf, first);
+            value = first.data;
+            if (first.aborted || first.resp != 0)
+                fail($sformatf("%s: the first access after the reset answered %0d", what, first.resp));
+            check_first_accept(what, first.accept_cycle, earliest);
+        end
+        while (!finished)
+            @(posedge clk);
+        if (!first_done && result.accept_cycle > last_edge)
+            check_first_accept(what, result.accept_cycle, earliest);
+        requested = (result.response_cycle >= 0) + first_done;
+
+        // Outcome of the swept access
+        if (result.accept_cycle < 0) begin
+            outcome = OutcomeNotTaken;
+            if (core)
+                fail($sformatf("%s: the access was never accepted", what));
+        end else if (result.accept_cycle + ResponseCycles < reset_cycle && !stall) begin
+            outcome = OutcomeBefore;
+        end else if (!core) begin
+            outcome = OutcomeDropped;
+            if (result.accept_cycle >= reset_cycle)
+                fail($sformatf("%s: accepted at cycle %0d with the AXI reset low", what, result.accept_cycle));
+        end else if (result.accept_cycle < last_edge) begin
+            outcome = OutcomeAnswered;
+        end else if (result.accept_cycle == last_edge) begin
+            outcome = OutcomeSlverr;
+        end else begin
+            outcome = OutcomeAfter;
+        end
+
+        // Response of the swept access. The AXI reset drops a response that was not taken
+        // before axi_rst_n fell, even in the edges where the slave still runs.
+        if (outcome == OutcomeDropped || outcome == OutcomeNotTaken) begin
+            if (!result.aborted || response_cycle >= reset_cycle)
+                fail($sformatf("%s: a response came after axi_rst_n fell", what));
+        end else if (result.aborted)
+            fail($sformatf("%s: the access got no response", what));
+        else begin
+            if (result.resp != ((outcome == OutcomeSlverr) ? 2'd2 : 2'd0))
+                fail($sformatf("%s: answered %0d (%s)", what, result.resp, outcome_name(outcome)));
+            if (!stall && result.response_cycle != result.accept_cycle + ResponseCycles)
+                fail($sformatf("%s: answered at cycle %0d, %0d cycles after the accept, %0d expected", what,
+                               result.response_cycle, result.response_cycle - result.accept_cycle, ResponseCycles));
+        end
+
+        // Read data, every bit
+        if (!write && !result.aborted && result.resp == 0) begin
+            wanted = (outcome == OutcomeAfter) ? register.reset_value : register.old_value;
+            if (result.data !== wanted)
+                fail($sformatf("%s: read %h, %h expected (%s)", what, result.data, wanted, outcome_name(outcome)));
+        end
+
+        // Register after the reset, every bit
+        if (write) begin
+            if (!first_done) begin
+                reg_read(register.address, value);
+                requested++;
+            end
+            if (outcome == OutcomeAfter)
+                wanted = register.new_value;
+            else if (core)
+                wanted = register.reset_value;
+            else if (outcome == OutcomeNotTaken)
+                wanted = register.old_value;
+            else
+                wanted = register.new_value;
+            if (value !== wanted) begin
+                string torn;
+                torn = "";
+                if (value !== register.old_value && value !== register.new_value && value !== register.reset_value)
+                    torn = ", a torn word";
+                fail($sformatf("%s: register reads %h, %h expected (%s)%s", what, value, wanted, outcome_name(outcome),
+                               torn));
+            end
+        end
+        crossing_outcomes[core][write][outcome]++;
+        crossing_cases[core]++;
+
+        // Replay check. A later value must stay, and no response may come that was not
+        // requested.
+        if (write || !first_done) begin
+            reg_write(register.address, register.later_value);
+            requested++;
+        end
+        wait_cycles(40);
+        expect_register(register.address, register.later_value, {"after the ", what});
+        requested++;
+
+        // The monitor counts a handshake after the task that took it has returned.
+        wait_cycles(2);
+        if (b_responses + r_responses - responses_before != requested)
+            fail($sformatf("%s: %0d responses for %0d requested", what, b_responses + r_responses - responses_before,
+                           requested));
+        if (register.address == AddrPrescale)
+            mirror_prescale = register.later_value;
+    endtask
+
+    task automatic sweep_crossing();
+        string reset_names [2];
+        string access_names [2];
+        real phases [3];
+        axi_result_t result;
+        int span [2];
+        reset_names = '{"AXI", "core"};
+        access_names = '{"read", "write"};
+        phases = '{0.1, 0.4, 0.9};
+        @(posedge axi_clk);
+        axi_parity = cycle % 2;
+
+        // Span of each access, from the offer to the response handshake
+        for (int write = 0; write < 2; write++) begin
+            @(posedge axi_clk);
+            axi_access(write, AddrPrescale, mirror_prescale, 4'hf, result);
+            span[write] = result.response_cycle - result.valid_cycle;
+            if (result.response_cycle - result.accept_cycle != ResponseCycles)
+                fail($sformatf("idle %s answered %0d cycles after the accept, %0d expected", access_names[write],
+                               result.response_cycle - result.accept_cycle, ResponseCycles));
+        end
+
+        for (int core = 0; core < 2; core++) begin
+            first_accepts = 0;
+            for (int write = 0; write < 2; write++)
+                for (int offset = -4; offset <= span[write] + 4; offset++)
+                    for (int k = 0; k < 4; k++)
+                        crossing_case(core, write, (offset + 4 + k) % 2, offset, phases[k % 3], k == 3);
+            $display("%s reset alone: %0d cases over %0d and %0d clk cycles of a read and a write, %0d first accesses after the release checked",
+                     reset_names[core], crossing_cases[core], span[0] + 9, span[1] + 9, first_accepts);
+            for (int write = 0; write < 2; write++) begin
+                string text;
+                text = "";
+                for (int outcome = 0; outcome < OutcomeTotal; outcome++)
+                    if (crossing_outcomes[core][write][outcome] > 0)
+                        text = {text, $sformatf(", %s %0d", outcome_name(outcome), crossing_outcomes[core][write][outcome])};
+                $display("%s reset alone, %s outcomes%s", reset_names[core], access_names[write], text);
+            end
+        end
     endtask
 
     // MAIN
@@ -2343,7 +2691,7 @@ module fbm_tb;
         case (test_name)
             "workload":  watchdog_cycles = 20000;
             "leak":      watchdog_cycles = 20000;
-            "resets":    watchdog_cycles = 100000;
+            "resets":    watchdog_cycles = 120000;
             "registers": watchdog_cycles = 60000;
             default:     watchdog_cycles = 40000;
         endcase
@@ -2374,9 +2722,9 @@ module fbm_tb;
         for (int k = 0; k < 11; k++)
             violations += link_violations[k];
         total = failures + model.errors + violations;
-        $display("summary %s seed %0d: %0d cycles, frames %0d/%0d/%0d/%0d, ROIs %0d, beats %0d checked, rows %0d, core resets %0d",
+        $display("summary %s seed %0d: %0d cycles, frames %0d/%0d/%0d/%0d, ROIs %0d, beats %0d checked, rows %0d, core resets %0d, %0d handshakes in their first four edges",
                  test_name, seed, cycle, frames_sent[0], frames_sent[1], frames_sent[2], frames_sent[3], roi_sent,
-                 model.beats_checked, model.rows_checked, core_resets);
+                 model.beats_checked, model.rows_checked, core_resets, early_transfers);
         $display("summary %s: %0d bench failures, %0d model failures, %0d link rule violations",
                  test_name, failures, model.errors, violations);
         if (total == 0)

@@ -224,11 +224,14 @@ package fbm_tb_pkg;
 
         // TIMELINE
 
+        // A core reset is noted at the edge before it acts, ahead of the transfers of that
+        // edge, so every note is placed by its time.
         function void push(note_c note);
             int position;
             position = timeline.size();
-            while (position > 0 && timeline[position - 1].time_stamp == note.time_stamp &&
-                          timeline[position - 1].kind > note.kind)
+            while (position > 0 && (timeline[position - 1].time_stamp > note.time_stamp ||
+                                    (timeline[position - 1].time_stamp == note.time_stamp &&
+                                     timeline[position - 1].kind > note.kind)))
                 position--;
             timeline.insert(position, note);
         endfunction
