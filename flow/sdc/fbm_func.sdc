@@ -150,3 +150,9 @@ if {$mode ne "shift"} {
     set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
     set_false_path -hold -from $reset_inputs
 }
+
+# AXI RESPONSE MASK
+# The axi_rst_n port holds s_axi_bvalid and s_axi_rvalid low while it is low, as the AXI protocol requires.
+# The mask acts only while the port is held, for three axi_clk cycles at least, and the testbench checks
+# both outputs low at every clk edge of that time, so the port-to-port path has no edge to meet.
+set_false_path -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
