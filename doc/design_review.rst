@@ -116,7 +116,7 @@ The plan was reviewed before any design work by reviewers who had no part in wri
      - The planned insertion delay assumed 70 ps per 100 um of trunk. The kit's slow Liberty gives about 115 ps for an 8-drive buffer driving 100 um and the next buffer, which makes the trunk about 2.3 ns and the band about 4.1 ns
      - low
      - The clock structure section gives the measured figures of the tree stage
-     - Top clock tree of run cts-11
+     - Top clock tree of run cts-13
    * - R22
      - Stale unit descriptions after the reset change (two-stage synchronizers, a synchronizer of the core reset in the AXI slave, 140 registers on ``axi_clk``)
      - low

@@ -5,7 +5,7 @@ Fribourg-FBM (top module ``fbm``) is the frame buffer of the vertex-detector dat
 
 What is seen at the ports and registers, with the outcome of each case where requests meet, is given in *Fribourg-FBM interface*. This note gives the design behind it: units, page rules, pipeline, clocks, resets, scan, budgets, floorplan, power and flow.
 
-No figure in this note is measured. Every size, count and slack is planned or estimated, and the floorplan script recomputes the sizes from the first synthesis.
+Sizes, counts and slacks in this note are planned or estimated unless a run is named with them, and the floorplan script recomputes the sizes from each synthesis.
 
 Data flow
 ---------
@@ -394,10 +394,10 @@ Every path between the band and a quarter runs from flop to flop, and a quarter'
 We place both clock pins on the north edge, 10 Metal4 pitches apart, above the mean of the four quarter clock pins. From there the farthest quarter pin is about 0.47 mm down and 1.55 mm across. In the first full pass the pins were at the west end of the band, 4 mm from ``u_quarter3``, and the top's registers were clocked 5.08 ns after the pin (4.72 to 5.38 ns, top cts-10).
 
 * The trunk is built by the tree builder from the pin, with the 16-drive root buffer, 8-drive branch buffers every 100 um at most and a double-spacing rule on the upper half of the levels. The clustering is the quarter's (8 sinks within 50 um), and clock gates are balanced level by level.
-* The insertion delay to the quarter pins is about 2.0 mm of buffered trunk at roughly 70 ps per 100 um, 1.4 ns, and the band's registers are then at about 1.4 + 1.8 = 3.2 ns (planned, slow corner).
-* The derate of 5% applies to the part of two clock paths that they do not share. For two registers whose paths part at the root, that is 0.05 x 2 x 3.2 = 0.32 ns at most, against 0.51 ns at 5.08 ns. Registers of one unit share the trunk to their leaf cluster, and the skew budget within a unit is the 0.3 ns of setup uncertainty less that derate.
+* The insertion delay to the quarter pins is about 2.05 mm of buffered trunk. An 8-drive buffer driving 100 um of clock wire and the next buffer takes about 115 ps at the slow corner, so the trunk takes about 2.3 ns and the band's registers sit near 2.3 + 1.8 = 4.1 ns. The tree stage of run cts-13 measured 2.26 to 2.49 ns at the four quarter pins and a mean of 4.45 ns at the top's registers (4.16 to 4.72 ns), against 5.08 ns (4.72 to 5.38 ns) in cts-10.
+* The derate of 5% applies to the part of two clock paths that they do not share. For two registers whose paths part at the root, that is 0.05 x 2 x 4.45 = 0.45 ns at most, against 0.51 ns at 5.08 ns. Registers of one unit share the trunk down to their leaf clusters, so their uncommon part is the last few levels, about 0.5 ns, and the derate there is about 0.05 ns.
 
-``axi_clk`` drives about 90 registers of the AXI slave at the west end of the band, which exchange data with the register file on ``core_clk``. Its tree is built in the same run from the neighbouring pin, with the same cells and settings. The core registers at the crossing wait for the quarters' 1.8 ns, which the small ``axi_clk`` tree does not. That difference is taken up by a chain of 8-drive buffers at the ``axi_clk`` root, laid west from the pin along the north rows towards the slave at the trunk's spacing at most, with the tree's first buffer moved to its end. The chain grows until the mean ``axi_clk`` arrival at the slow corner is within half a buffer delay of the crossing registers' mean. Both sides of a crossing then consist of the same buffers driving similar lengths of wire, so they track across corners, and the crossing paths themselves are short since the register file decodes a write in the cycle after it takes the request.
+``axi_clk`` drives about 90 registers of the AXI slave at the west end of the band, which exchange data with the register file on ``core_clk``. Its tree is built in the same run from the neighbouring pin, with the same cells and settings. The core registers at the crossing wait for the quarters' 1.8 ns, which the small ``axi_clk`` tree does not. That difference is taken up by a chain of 8-drive buffers at the ``axi_clk`` root, laid west from the pin along the north rows towards the slave at the trunk's spacing at most, with the tree's first buffer moved to its end. Two chains of 10 and 30 buffers measure one buffer's delay (93 ps in cts-13), and secant steps then set the length whose mean ``axi_clk`` arrival at the slow corner is within half a buffer delay of the crossing registers' mean (37 buffers, +5 ps, cts-13). Both sides of a crossing then consist of the same buffers driving similar lengths of wire, so they track across corners, and the crossing paths themselves are short since the register file decodes a write in the cycle after it takes the request.
 
 Resets
 ------
@@ -517,7 +517,7 @@ Hold must be 0 ns or better at the slow and fast corners. Fanout is held to 8, a
 Floorplan
 ---------
 
-Utilization is the standard-cell area (fill excluded) over the core area less the SRAM footprints. It is 56% in the quarter, measured on the final layout, so the outline is sized for the growth from the scan netlist to the routed quarter (port buffers, repair, the clock tree, hold cells and diodes). The floorplan script takes that growth as 25% of the scan netlist's cell area, from the 28% measured in run final-02 less the smaller clock root buffer that followed it. The rows end one row (3.78 um) inside the north and south edges, so that the supply vias of the outermost rails stay inside the quarter's outline.
+Utilization is the standard-cell area (fill excluded) over the core area less the SRAM footprints. It is 56% in the quarter, measured on the final layout, so the outline is sized for the growth from the scan netlist to the routed quarter (port buffers, repair, the clock tree, hold cells and diodes). The floorplan script takes that growth as 20% of the scan netlist's cell area, against the 22.9% measured in run final-04, so that the final layout lands about a point above the target, which is a floor. The floorplan check accepts 56% to 59% on the final layout. The rows end one row (3.78 um) inside the north and south edges, so that the supply vias of the outermost rails stay inside the quarter's outline.
 
 **Quarter.** The four SRAMs (784.48 x 336.46 um) are turned by 90 degrees and stand in two columns of two, with their pin edges facing a central spine. Data flows south to north along the spine:
 
@@ -574,32 +574,32 @@ The floorplan scripts recomputed these sizes from the synthesized netlists:
      - Run
    * - Quarter outline
      - about 1.02 x 1.59 mm
-     - 1,015.68 x 1,598.94 um
-     - quarter final-04
+     - 1,002.24 x 1,598.94 um
+     - quarter final-06
    * - Spine between the SRAM pin edges
      - about 330 um
-     - 332.18 um
-     - quarter final-04
+     - 318.74 um
+     - quarter final-06
    * - Quarter utilization
-     - 56%
-     - 48.9% placed, 55.0% on the final layout
-     - quarter place-08, final-04
+     - 56% or more
+     - 57.6% on the final layout
+     - quarter final-06
    * - Die
-     - about 4.2 x 2.1 mm
-     - 4,203.36 x 2,101.68 um
-     - top final-02
+     - about 4.2 x 2.1 mm, at most 8.75 mm2
+     - 4,173.12 x 2,086.56 um (8.71 mm2), side columns 37.08 um
+     - top final-03
    * - Channels between quarters
      - 30 um at most
      - 3 x 30.00 um
-     - top final-02
+     - top final-03
    * - South strip
      - about 20 um
      - 22.68 um
-     - top final-02
+     - top final-03
    * - Band
      - about 0.45 mm, near 20% dense
-     - 480.06 um high, 49.2% dense
-     - top final-02
+     - 464.94 um high
+     - top final-03
 
 The band is denser than planned because the top holds about 35,600 cells at synthesis against the 15,000 estimated. The quarter holds 12,925 placed cells (run place-08) against the 16,000 estimated, and its width comes close to the plan only because the outline is sized for the growth to the final layout (port buffers, repair, the clock tree, hold cells and diodes).
 

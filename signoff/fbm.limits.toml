@@ -75,3 +75,7 @@ max = 14
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 8750000
