@@ -108,11 +108,16 @@ top-image-route: fbm-$(TOP_IMAGE_STAGE)
 	$(fbm_ENV) MACRO_LEFS="$(abspath $(fbm_MACRO_LEFS))" klayout -zz -rd def_path=$(fbm_DIR)/$(TOP_IMAGE_STAGE)/$(TOP_IMAGE_STAGE).def \
 	    -rd png_path=runs/fbm_$(TOP_IMAGE_STAGE).png -rd width=1200 -rd height=620 -r flow/scripts/layout_image.py
 
+# The routed top from its GDS, which holds the quarters' own layout.
+top-image-gds: $(fbm_DIR)/final/final.gds
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -rd gds_path=$< -rd png_path=runs/fbm_final.png -rd width=1200 -rd height=620 \
+	    -r flow/scripts/gds_image.py
+
 top-early: $(fbm_DIR)/synth/synth.v
 	signoff run signoff/fbm.toml --early $(fbm_DIR)/synth/synth.v --out $(BUILD)/ci/signoff-top-early
 
 .PHONY: top-margins top-final fbm-eco fbm-eco2 fbm-final fbm-gds fbm_quarter-views fbm-synth fbm-scan fbm-floorplan fbm-pdn fbm-global fbm-place fbm-cts fbm-grt fbm-drt \
-    top top-route top-early top-floorplan-check top-floorplan-check-bad top-image top-image-route
+    top top-route top-early top-floorplan-check top-floorplan-check-bad top-image top-image-route top-image-gds
 
 # POWER SOURCES
 # The [power] sources of the top's sign-off are written from the grid that the pdn stage built. No target
