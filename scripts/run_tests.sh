@@ -64,7 +64,8 @@ for name in $steps; do
             step floorplan-bad-case make quarter-floorplan-check-bad ;;
         checks-bad)
             step flat-timing-bad-case make flat-timing-bad
-            step quarter-checks-bad-case make quarter-checks-bad ;;
+            step quarter-checks-bad-case make quarter-checks-bad
+            step power-sources-bad-case make top-power-sources-check-bad ;;
         *)
             step "$name" false ;;
     esac
