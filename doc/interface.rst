@@ -56,7 +56,7 @@ The minimum lengths are:
 * ``rst_n`` low for at least 4 cycles of ``clk``. The synchronizer can lose the edge next to each transition to its setup and hold window, so 4 cycles leave at least two edges that sample the reset low. The AXI slave needs two, because its view of the core reset must overlap the core's own reset without a gap.
 * ``axi_rst_n`` low for at least 3 cycles of ``axi_clk``, which leaves at least one edge that samples it low. The slave is cleared at that edge, and a response from the core that was already on its way ends before the slave can accept again.
 
-In scan shift (``test_mode`` = 1) both synchronizers are bypassed, so the resets act directly, and every clock gate is open.
+In scan shift (``test_mode`` and ``scan_en`` = 1) both synchronizers are bypassed, so the resets act directly, and every clock gate is open.
 
 Frame streams
 -------------
@@ -375,10 +375,10 @@ Scan ports
      - Description
    * - ``test_mode``
      - in
-     - 1 in every test mode. Bypasses the reset synchronizers and opens the clock gates
+     - 1 in every test mode. Bypasses the reset synchronizers
    * - ``scan_en``
      - in
-     - 1 while chains shift
+     - 1 while chains shift. Opens every clock gate
    * - ``scan_in[7:0]``
      - in
      - Chain inputs
