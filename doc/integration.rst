@@ -8,7 +8,7 @@ The block is not signed off yet. The items that still miss are listed under *Ope
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle with its long side horizontal, planned at about 4.2 by 2.1 mm. Run top final-02 measured 4,203.36 by 2,101.68 um. The floorplan script has changed since that run, so the outline to use is the one in the hand-off LEF. The four quarters stand in a row along the south edge, and the top's logic fills a band along the north edge.
+The block is a 2:1 rectangle with its long side horizontal, 4,173.12 by 2,086.56 um (8.71 mm2, run top final-03). The hand-off LEF gives the outline. The four quarters stand in a row along the south edge, and the top's logic fills a band along the north edge.
 
 Signals use Metal1 to TopMetal1 and power uses TopMetal2. The abstract obstructs every layer that the block occupies, so the chip cannot route over the block.
 
@@ -73,7 +73,7 @@ The chip must deliver the two clocks to the block's pins within this skew:
 
 The SDC takes the 150 ps on top of the common uncertainty as inter-clock uncertainty, so a larger skew at the pins is outside what the block is timed for.
 
-The block's registers are clocked well after its pins, because each quarter's registers are about 1.8 ns behind the quarter's clock pin (quarter final-04, slow corner) and the top's registers are balanced to them. With the clock pins on the north edge, the top's registers are planned at about 3.2 ns after the pin at the slow corner. Run top cts-10, with the pins still on the west edge, measured 5.08 ns on average (4.72 to 5.38 ns). The Liberty models are written with the tree in place, so their port arcs already contain this delay.
+The block's registers are clocked well after its pins, because each quarter's registers are about 1.8 ns behind the quarter's clock pin (quarter final-04, slow corner) and the top's registers are balanced to them. With the clock pins on the north edge, run top cts-13 measured 4.45 ns on average at the slow corner (4.16 to 4.72 ns), and 2.26 to 2.49 ns at the quarters' clock pins. Run top cts-10, with the pins still on the west edge, measured 5.08 ns (4.72 to 5.38 ns). The Liberty models are written with the tree in place, so their port arcs already contain this delay.
 
 Both clocks must be running whenever either reset is held. The divider that makes ``axi_clk`` must not be held in reset by ``rst_n`` or ``axi_rst_n``, because the block's resets take effect only at edges of their own clock.
 
@@ -164,8 +164,8 @@ The static IR drop limit is 2% per rail in all, shared between the levels becaus
      - Run
    * - Quarter, from its TopMetal1 pins
      - 1.0% (12 mV)
-     - 0.032% / 0.033%
-     - quarter final-04
+     - 0.039%
+     - quarter final-06
    * - Top, from the TopMetal2 strap ends to the quarters' pins
      - 1.0% (12 mV)
      - 0.364% / 0.349%
@@ -190,37 +190,37 @@ The top has 8 chains. Chain K runs from ``scan_in[K]`` through a group of the to
    * - 0
      - ``axi_clk``, lockup latch, ``core_clk``
      - ``u_quarter0`` chain 0
-     - see run record
+     - 2,406
    * - 1
      - ``core_clk``
      - ``u_quarter0`` chain 1
-     - see run record
+     - 2,405
    * - 2
      - ``core_clk``
      - ``u_quarter1`` chain 0
-     - see run record
+     - 2,404
    * - 3
      - ``core_clk``
      - ``u_quarter1`` chain 1
-     - see run record
+     - 2,405
    * - 4
      - ``core_clk``
      - ``u_quarter2`` chain 0
-     - see run record
+     - 2,404
    * - 5
      - ``core_clk``
      - ``u_quarter2`` chain 1
-     - see run record
+     - 2,405
    * - 6
      - ``core_clk``
      - ``u_quarter3`` chain 0
-     - see run record
+     - 2,404
    * - 7
      - ``core_clk``
      - ``u_quarter3`` chain 1
-     - see run record
+     - 2,403
 
-Each chain is planned near 2,000 flops (about 875 in the top and 1,250 in the quarter). The scan shift simulation passes through all 8 chains on the final netlists of top final-02. Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
+The lengths are flops in the whole chain, the quarter's 1,408 or 1,409 included, on the final netlists of top final-03 and quarter final-06, where the scan shift simulation passes through all 8 chains. Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
 
 Views
 -----
@@ -266,7 +266,7 @@ A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` 
 Open items
 ----------
 
-These items stand in ``signoff/pending``, each with its figure:
+These items stand in ``signoff/pending``, each with its figure and cause:
 
 .. list-table::
    :header-rows: 1
@@ -274,11 +274,17 @@ These items stand in ``signoff/pending``, each with its figure:
    * - Item
      - Figure
      - Run
+   * - Sign-off parasitics (``fbm:parasitics``)
+     - 1 of 48,337 loaded nets has partial parasitics (``net16834``). The layout connects it (LVS passes), but the extractor does not join a Metal2 branch that meets the middle of another segment. It is to be rerouted by an ECO round
+     - top final-03
    * - Top setup margins by stage (``fbm_stage_margins``)
-     - +0.944 ns after placement against +1.0 ns, and +0.306 ns after the clock tree against +0.6 ns (the tree lost 0.638 ns). Global route (+0.327 ns) and the routed, extracted layout (+0.260 ns) pass
-     - top final-02
+     - Every stage meets its target (+1.099, +1.031, +0.603 and +0.047 ns), but the routed stage lost 0.556 ns against the 0.3 ns margin after global route, because the layer table fitted on the quarter reads 0.874 of the top's extracted capacitance
+     - top final-03
    * - Flat timing across the hierarchy (``fbm_flat_timing``)
-     - Setup +0.260 ns. Hold -0.057 ns at the fast corner at 3 endpoints, all on the port path from ``scan_in[7]`` to the scan input of ``start_event[52]``, in both modes. The flat netlist takes that port's reference from a quarter register, and the top alone reads it at 0 ns or better
-     - top final-02 with quarter final-04
+     - Setup +0.047 ns and hold +0.043 ns, every boundary path passes, but the check stops on the net with partial parasitics
+     - top final-03 with quarter final-06
+   * - Layer RC correlation (``fbm_quarter_rc_correlation``)
+     - 55.1% of the quarter's nets over 100 um within 10% of extraction (median 0.999, total 1.006), slack within 0.258 ns
+     - quarter final-06
 
-The figures come from the runs named in ``runs/README.rst``. Those runs were made before the clock pins moved to the north edge, before the 150 ps port skew entered the SDC and before the resets were made to assert on their own clock, so every figure in these notes from top final-02 or earlier is to be measured again on the next run.
+The figures come from the runs named in ``runs/README.rst``. Figures from top final-02 and earlier in these notes were measured before the clock pins moved, the 150 ps port skew and the resets on their own clocks.
