@@ -275,7 +275,7 @@ These items stand in ``signoff/pending``, each with its figure and cause:
      - Figure
      - Run
    * - Sign-off parasitics (``fbm:parasitics``)
-     - 1 of 48,337 loaded nets has partial parasitics (``net16834``). The layout connects it (LVS passes), but the extractor does not join a Metal2 branch that meets the middle of another segment. It is to be rerouted by an ECO round
+     - 1 of 48,337 loaded nets has partial parasitics (``net16834``). The layout connects it (LVS passes), but its extracted RC graph falls into two parts, also after a reroute of the net; the cause is not found yet
      - top final-03
    * - Top setup margins by stage (``fbm_stage_margins``)
      - Every stage meets its target (+1.099, +1.031, +0.603 and +0.047 ns), but the routed stage lost 0.556 ns against the 0.3 ns margin after global route, because the layer table fitted on the quarter reads 0.874 of the top's extracted capacitance

@@ -528,6 +528,87 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 
      - 0 router violations; DRC and LVS pass; SIGNOFF PASS
      - 994,980 um2
+   * - final-05
+     - Outline for 20% growth, floor of 56% on the final layout
+     - GDS, views
+     - +0.809
+     - 0
+     - +0.082 / +0.052
+     - 0
+     - not run (views used by top cts-11)
+     - 
+   * - final-06
+     - Layer table fitted on final-04
+     - GDS, views, sign-off
+     - +1.310
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - DRC and LVS pass; SIGNOFF PASS
+     - 310,380 um2 (57.6%)
+   * - top cts-11
+     - Trial in a separate build: clock pins in the middle of the north edge, first ``axi_clk`` chain, page table row sums
+     - clock tree
+     - +0.523
+     - 0
+     - +0.082 / +0.026
+     - not routed
+     - not run
+     - 
+   * - top place-12
+     - Every RTL change, 8.71 mm2 die
+     - placement
+     - +1.002
+     - 0
+     - (ideal clocks)
+     - not routed
+     - not run
+     - 
+   * - top cts-12
+     - ``axi_clk`` chain sized by secant steps
+     - clock tree, stopped at global route
+     - -2.750 (+1.073 on register paths)
+     - -5.490
+     - +0.101 / +0.039
+     - not routed
+     - not run
+     - 
+   * - top place-13
+     - False path on the ``axi_rst_n`` mask, placement repair to 1.1 ns
+     - placement
+     - +1.099
+     - 0
+     - (ideal clocks)
+     - not routed
+     - not run
+     - 
+   * - top cts-13
+     - 
+     - clock tree
+     - +1.031
+     - 0
+     - +0.034 / +0.037
+     - not routed
+     - not run
+     - 
+   * - top grt-08
+     - 
+     - global route
+     - +0.603
+     - 0
+     - +0.060 / +0.048
+     - 0
+     - not run
+     - 
+   * - top final-03
+     - Two ECO rounds (326 hold buffers in the first)
+     - GDS, views, sign-off
+     - +0.047
+     - 0
+     - +0.133 / +0.050
+     - 
+     - SIGNOFF_TOP_VERDICT
+     - 
 
 Clean checkout
 --------------
@@ -568,6 +649,8 @@ Records of the runs that decided something:
 * ``fbm_route_01.rst``: the top to GDS, the south strip, the queue fence, the counter change and pin access
 * ``fbm_quarter_route_03.rst``: the quarter inside its outline, the smaller root buffer, the ECO's second round and its first SIGNOFF PASS
 * ``fbm_route_02.rst``: the top on the routed quarter, its SIGNOFF PASS, and the stage margins and flat timing that still miss
+* ``fbm_quarter_route_04.rst``: the quarter at 57.6% and the fitted layer table
+* ``fbm_route_03.rst``: the top's worst paths split by clock and data, the clock pins and trunk, the ``axi_clk`` chain, the smaller die and final-03
 
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of final-01 (``make quarter-image-final``).
-``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top (``TOP_IMAGE_STAGE=final``), now of final-02. ``fbm_quarter_route.png`` now shows final-04.
+``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of final-03 from its merged GDS (``make top-image-gds``), which shows the quarters' own layout. ``fbm_quarter_route.png`` shows final-04.

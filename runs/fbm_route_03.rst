@@ -56,4 +56,78 @@ The split of cts-13's worst paths shows the AXI crossing and the band's spread b
               1.043   4.634    4.267   0.324  8.304  u_roi_intake.read_pointer[0] -> u_page_table.stage_was_claimed
               1.051   4.624    4.187   0.249  8.121  u_page_table.stage_hit[25] -> u_free_list0.free_map[10]
 
-RESULTS_TABLE
+Before and after, slow corner for setup and fast for hold (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - final-02
+     - final-03
+   * - placement
+     - +0.944
+     - +1.099
+   * - tree, before repair
+     - -1.622
+     - -0.783
+   * - tree
+     - +0.306
+     - +1.031
+   * - global route
+     - +0.327
+     - +0.603
+   * - routed, extracted (sign-off)
+     - +0.260
+     - TOP_SETUP
+   * - hold, sign-off
+     - +0.048
+     - TOP_HOLD
+   * - mean clock arrival at the top's registers
+     - 5.08 (4.72 to 5.38)
+     - 4.45 (4.16 to 4.72)
+   * - die
+     - 4,203.36 x 2,101.68 um
+     - 4,173.12 x 2,086.56 um
+   * - power, IR drop
+     - 88.59 mW, 0.364%
+     - TOP_POWER mW, TOP_IR
+
+The stage margin table meets every target, but not the rule that each margin covers what the next stage lost::
+
+   Stage                Target    Slack     Lost  Allowed  Result
+   placement            +1.000   +1.099   +0.068    1.000  ok
+   clock tree           +0.600   +1.031   +0.428    0.600  ok
+   global route         +0.300   +0.603   +0.556    0.300  loss not covered
+   routed, extracted    +0.000   +0.047                    ok
+
+Right after detailed routing the slack read -0.389 ns, with a port buffer (``input430``) driving 18 loads against the limit of 8. The ECO's electrical repair split it, and the ECO's setup repair found nothing left. The loss from global route rests on the layer table, which was fitted on the quarter's nets: on the top's 8,380 nets over 100 um the global route estimate is 0.874 of extraction in total (median 0.965, 5th percentile 0.634). A table fitted on the top's own routed nets, or on both levels, is the next step.
+
+Sign-off
+--------
+
+SIGNOFF_TOP_TEXT
+
+The parasitics check found one net, ``net16834``, whose extracted RC graph falls into two parts at every corner. LVS passes, so the layout connects it. The routed wire joins a Metal2 branch to the middle of another Metal2 segment::
+
+   - net16834 ( place16833 A ) ( _44221_ A1 ) ( _44190_ A ) ( _44184_ A ) ( _44162_ B ) ( _44152_ B ) ( place16834 X )
+     + ROUTED Metal2 ( 3041280 1790040 ) ( 3043200 * )
+     NEW Metal2 ( 3043200 1785840 ) ( * 1790040 )
+     NEW Metal2 ( 3042240 1790040 ) ( * 1793400 )
+
+The first reading was that the extractor joins segments only at their ends. A scratch session on final-03 destroyed the net's wire and routed it again (incremental global route, detailed route, extraction, ``build/scratch_net``). The new wire has no such junction::
+
+   - net16834 ...
+     + ROUTED Metal1 ( 3043200 1785840 ) Via1_XY ( 3042240 * ) ( * 1790040 ) ( 3041280 * ) Via1_XY
+     NEW Metal2 ( 3042240 1790040 ) ( * 1793400 ) Via2_YX ( 3038880 * ) Via2_YX Via1_YY
+
+but the SPEF splits it the same way, with ``place16833/A`` and ``_44162_/B`` apart from the driver. The cause is not found, and flat timing stops on the same net.
+
+Own checks on the same build
+----------------------------
+
+* The top floorplan check passes on the final layout: 4,173.12 x 2,086.56 um, 30.00 um channels, a 22.68 um strip, a 464.94 um band at 50.1% density, the clock pins in the north middle and 146 ports on the west edge.
+* Scan shift passes through all 8 chains (2,403 to 2,406 flops each, quarters included) and the quarter's two, and the four-state check passes on the RTL and the netlists.
+* Flat timing meets setup (+0.047 ns) and hold (+0.043 ns at the fast corner) in both modes at every corner, every boundary path passes, and each port counts from the top's own registers (core_clk 4.579 ns at the slow corner), but the check fails on ``net16834``.
+* The stage margin table misses as above, and the quarter's RC correlation misses net by net (``fbm_quarter_route_04.rst``).
+
+This build was made stage by stage in the working build, not from a clean checkout.
