@@ -607,7 +607,7 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 0
      - +0.133 / +0.050
      - 
-     - SIGNOFF_TOP_VERDICT
+     - 0 router violations; DRC and LVS pass; SIGNOFF FAIL on parasitics (one net)
      - 
 
 Clean checkout

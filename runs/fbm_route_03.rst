@@ -78,10 +78,10 @@ Before and after, slow corner for setup and fast for hold (ns):
      - +0.603
    * - routed, extracted (sign-off)
      - +0.260
-     - TOP_SETUP
+     - +0.047
    * - hold, sign-off
      - +0.048
-     - TOP_HOLD
+     - +0.044
    * - mean clock arrival at the top's registers
      - 5.08 (4.72 to 5.38)
      - 4.45 (4.16 to 4.72)
@@ -90,7 +90,7 @@ Before and after, slow corner for setup and fast for hold (ns):
      - 4,173.12 x 2,086.56 um
    * - power, IR drop
      - 88.59 mW, 0.364%
-     - TOP_POWER mW, TOP_IR
+     - 89.31 mW, 0.386%
 
 The stage margin table meets every target, but not the rule that each margin covers what the next stage lost::
 
@@ -105,7 +105,7 @@ Right after detailed routing the slack read -0.389 ns, with a port buffer (``inp
 Sign-off
 --------
 
-SIGNOFF_TOP_TEXT
+The whole sign-off run (``signoff run signoff/fbm.toml --record``, 66 minutes) gives SIGNOFF FAIL: 29 checks pass, DRC (0 markers), LVS, the die area goal and levels included, and parasitics fails. Setup is +0.047 ns and hold +0.044 ns at the fast corner, IR drop 0.386%, power 89.31 mW.
 
 The parasitics check found one net, ``net16834``, whose extracted RC graph falls into two parts at every corner. LVS passes, so the layout connects it. The routed wire joins a Metal2 branch to the middle of another Metal2 segment::
 

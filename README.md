@@ -2,32 +2,33 @@
 
 Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator, in IHP SG13G2 at 100 MHz. Four quarters each take a 64-bit frame stream and write every event's frame into a 128-word page of their four 1024x64 SRAMs. The top keeps a page table of events, takes region-of-interest requests that arrive late and out of order, gathers the selected rows out through one 128-bit stream and frees each page as soon as its last selected row has been read. An AXI4-Lite port on a 50 MHz clock holds the control and status registers.
 
-![Routed top level, run top final-02](runs/fbm_final.png)
+![Routed top level from its GDS, run top final-03](runs/fbm_final.png)
 
-**Status: not signed off.** Both levels pass the sign-off command: the quarter (`fbm_quarter`, run final-04) and the top (`fbm`, run final-02, built on the quarter's routed views) each give SIGNOFF PASS in a whole run, DRC and LVS included. Two of the project's own checks still miss, and both stand in `signoff/pending`: the top's setup margins after placement (+0.944 ns against +1.0) and after the clock tree (+0.306 ns against +0.6), and flat timing, which finds 3 hold endpoints at -0.057 ns on the port path from `scan_in[7]`, because the flat netlist takes that port's reference from a quarter register. The RTL is frozen at commit `ef0a0c6` (see `runs/README.rst`).
+**Status: not signed off.** The quarter (`fbm_quarter`, run final-06) gives SIGNOFF PASS in a whole run. The top (`fbm`, run final-03, built on the quarter's routed views) gives SIGNOFF FAIL, with 29 checks passed (DRC, LVS, goals with the die area, and levels included) and one failed, parasitics. The failing net is listed in `signoff/pending` with its figure. Its register-to-register timing meets the target of every stage. Three of the project's own checks miss, and they stand in `signoff/pending` with their figures: the top loses 0.556 ns from global route to the routed layout against the 0.3 ns margin, flat timing meets setup and hold but stops on the same net with partial parasitics, and 45% of the quarter's nets over 100 um fall outside 10% of the layer table's capacitance. These runs were built stage by stage in the working build, not from a clean checkout. The RTL changes after the freeze at `ef0a0c6` are listed with their reasons in `runs/README.rst`.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 10 ns at slow, 1.08 V, 125 C | routed and extracted: quarter +1.149 ns, top +0.260 ns (sign-off) | quarter final-04, top final-02 |
-| Setup margin after placement | +1.0 ns | quarter +1.706 ns, top +0.944 ns (missed) | quarter place-08, top place-10 |
-| Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns | quarter +1.320, +0.909, +1.149 ns, each loss covered (stage margin table passes); top +0.306 (missed), +0.327, +0.260 ns | quarter final-04, top final-02 |
-| Hold | 0 or better at both corners | quarter +0.051 ns, top +0.048 ns (sign-off, fast corner) | quarter final-04, top final-02 |
-| Flat timing across the hierarchy | 0 or better | setup +0.260 ns; hold -0.057 ns at 3 endpoints, all on the port path from `scan_in[7]` (missed); every path across the quarter boundaries passes | top final-02 with quarter final-04 |
-| Routing | no violation | 0 router violations at both levels; routing, DRC and LVS pass at both levels | quarter final-04, top final-02 |
+| Core clock | 10 ns at slow, 1.08 V, 125 C | routed and extracted: quarter +1.310 ns, top +0.047 ns (sign-off) | quarter final-06, top final-03 |
+| Setup margin after placement | +1.0 ns | quarter +1.701 ns, top +1.099 ns | quarter final-06, top place-13 |
+| Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns, each covering the next stage's loss | quarter +1.372, +1.308, +1.310 ns (table passes); top +1.031, +0.603, +0.047 ns, but the routed stage lost 0.556 ns against 0.3 (missed) | quarter final-06, top final-03 |
+| Hold | 0 or better at both corners | quarter +0.050 ns, top +0.044 ns (sign-off, fast corner) | quarter final-06, top final-03 |
+| Flat timing across the hierarchy | 0 or better | setup +0.047 ns, hold +0.043 ns; the check fails on one net with partial parasitics | top final-03 with quarter final-06 |
+| Routing | no violation | 0 router violations; DRC and LVS pass at both levels | quarter final-06, top final-03 |
 | Spread gather rate | one row every 4 cycles | 4.0 cycles per row | bench, test=workload |
 | Single-quarter gather rate | one row every 6 cycles or better | 4.0 cycles per row | bench, test=single |
 | First word after the ROI | within 14 cycles | 12 cycles | bench, test=latency |
-| Outline | 2:1, long side horizontal | 4,203.36 x 2,101.68 um | top final-02 |
-| Channels between quarters | 30 um at most | 30.00 um | top final-02 |
-| Quarter utilization | 56% | 55.0% on the final layout (48.9% at placement) | quarter final-04 |
-| Quarter size | 16,000 cells planned | 12,925 placed cells at `RETURN_DEPTH` 14 | quarter place-08 |
-| Top size | 15,000 cells planned | 42,476 placed cells | top place-10 |
-| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | quarter final-04, top final-02 |
-| Static IR drop | 2% per rail, 1.0% per level | quarter 0.032% VDD and 0.033% VSS (from its TopMetal1 pins), top 0.364% VDD and 0.349% VSS (from the TopMetal2 strap ends) | quarter final-04, top final-02 |
-| Layer RC correlation | 10% on capacitance, 0.3 ns on slack | capacitance 1.068 (total) and 1.094 (median) of extraction; slack of the 100 worst endpoints within +0.236 ns | quarter final-04 |
-| Power | not set | quarter 14.44 mW, top 88.59 mW (workload, typical corner) | quarter final-04, top final-02 |
+| Outline | 2:1, long side horizontal, at most 8.75 mm2 | 4,173.12 x 2,086.56 um, 8.71 mm2 | top final-03 |
+| Channels between quarters | 30 um at most | 30.00 um | top final-03 |
+| Quarter utilization | 56% | 57.6% on the final layout | quarter final-06 |
+| Quarter size | 16,000 cells planned | 9,613 cells at synthesis at `RETURN_DEPTH` 14 | quarter final-06 |
+| Top size | 15,000 cells planned | 35,330 cells at synthesis; the units that set it are in the plan | top final-03 |
+| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | quarter final-06, top final-03 |
+| Static IR drop | 2% per rail, 1.0% per level | quarter 0.039%, top 0.386% (from the TopMetal2 strap ends) | quarter final-06, top final-03 |
+| Layer RC correlation | every net over 100 um within 10%, slack within 0.3 ns | 55.1% of 2,604 nets within 10% (median 0.999, total 1.006; missed); slack of the 100 worst endpoints within +0.258 ns | quarter final-06 |
+| Clock skew between `clk` and `axi_clk` pins | not set; the block allows 150 ps each way | timed as inter-clock uncertainty in both modes | top final-03 |
+| Power | not set | quarter 14.40 mW, top 89.31 mW (workload, typical corner) | quarter final-06, top final-03 |
 
 The bench figures come from `signoff run signoff/fbm.toml --only design,bench` on the RTL. Timing is at the slow corner (fast for hold) with 5% OCV and 0.3 ns setup uncertainty, with ideal clocks up to placement; `runs/README.rst` lists every run, and `doc/verification.rst` the bench, coverage and mutant results.
 
@@ -59,6 +60,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | `make quarter-final` | `fbm_quarter` to its GDS and views |
 | `make quarter-signoff` | The quarter's whole sign-off run and the project's own checks |
 | `make top-final` | `fbm` to its GDS and hand-off views |
+| `make handoff` | Both levels' GDS, LEF, Liberty, netlists, SPEF, SDC per mode and timing reports in `build/handoff/`, with a manifest |
 | `make signoff` | Both levels from a clean checkout, the command on each and the project's own checks |
 | `make model` | The Murphi models, outside CI |
 
