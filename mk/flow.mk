@@ -96,15 +96,29 @@ $$(eval $$(call openroad_stage,$(1),grt,cts/cts.odb,grt.tcl parasitics.tcl))
 $$(eval $$(call finish_stages,$(1)))
 endef
 
-# $(call finish_stages,DESIGN) defines drt, two ECO rounds and final after global route, and the GDS. A
-# hardened block's own GDS ($(1)_BLOCK_GDS) is merged in. The second round repairs what the first one's
+# $(call finish_stages,DESIGN) defines drt, two ECO rounds, the wire order and final after global route,
+# and the GDS. A hardened block's own GDS ($(1)_BLOCK_GDS) is merged in. The second round repairs what the first one's
 # rerouting broke (4 slew and 2 capacitance pins after one round in quarter final-02), and it saves the
 # database unchanged when its extraction shows nothing to repair.
 define finish_stages
 $$(eval $$(call openroad_stage,$(1),drt,grt/grt.odb,drt.tcl))
 $$(eval $$(call openroad_stage,$(1),eco,drt/drt.odb,eco.tcl extract.tcl parasitics.tcl))
 $$(eval $$(call openroad_stage,$(1),eco2,eco/eco.odb,eco.tcl extract.tcl parasitics.tcl))
-$$(eval $$(call openroad_stage,$(1),final,eco2/eco2.odb,final.tcl parasitics.tcl))
+
+# The extractor orders each routed wire into a tree before it builds the RC network, and it can leave a path
+# of a connected net out of that tree, which sign-off then reads as partial parasitics (net16834 in top
+# final-03). The wire_order stage writes such a net's paths again in an order that the extractor joins.
+$$($(1)_DIR)/wire_order/inputs.sha: $$($(1)_DIR)/eco2/eco2.odb FORCE
+	$$(call update_hash,$$@,flow/scripts/wire_order.py $$($(1)_DIR)/eco2/inputs.sha)
+
+$$($(1)_DIR)/wire_order/wire_order.odb: $$($(1)_DIR)/wire_order/inputs.sha
+	openroad -no_init -no_splash -python -exit flow/scripts/wire_order.py $$($(1)_DIR)/eco2/eco2.odb $$@ \
+	    $$(@D)/wire_order.txt > $$(@D)/wire_order.log 2>&1 || { tail -20 $$(@D)/wire_order.log; exit 1; }
+	cat $$(@D)/wire_order.txt
+
+$(1)-wire_order: $$($(1)_DIR)/wire_order/wire_order.odb
+
+$$(eval $$(call openroad_stage,$(1),final,wire_order/wire_order.odb,final.tcl parasitics.tcl))
 
 $(1)_MACRO_GDS := $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/gds/$$(m).gds)
 
@@ -225,4 +239,4 @@ quarter-image-final: $(fbm_quarter_DIR)/final/final.odb
 .PHONY: tech quarter-image-final quarter quarter-ci quarter-final quarter-margins quarter-rc-correlation quarter-rc-fit \
     quarter-clock-skew quarter-checks-bad quarter-signoff quarter-floorplan-check quarter-floorplan-check-bad quarter-image fbm_quarter-synth fbm_quarter-scan fbm_quarter-floorplan \
     fbm_quarter-pdn fbm_quarter-global fbm_quarter-place fbm_quarter-cts fbm_quarter-grt fbm_quarter-drt \
-    fbm_quarter-eco fbm_quarter-eco2 fbm_quarter-final fbm_quarter-gds
+    fbm_quarter-eco fbm_quarter-eco2 fbm_quarter-wire_order fbm_quarter-final fbm_quarter-gds
