@@ -39,6 +39,7 @@ set feed_strap_offset 6.5            ;# centre of the first VDD strap, so that a
 set place_density 0.60
 set timing_driven 1
 set setup_margin 1.1                 ;# repair target, 0.1 ns over the stage margin after placement
+set max_data_slew 1.0                ;# ns, a tenth of the core period, for repair before routing
 set scan_chain_count 8
 set lockup_latch sg13g2_dllrq_1
 

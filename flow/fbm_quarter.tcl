@@ -37,6 +37,7 @@ set sram_pin_reach 38.0
 # PLACEMENT
 set place_density 0.70
 set timing_driven 1
+set max_data_slew 1.0                ;# ns, a tenth of the core period, for repair before routing
 set scan_chain_count 2
 set scan_port_buffer sg13g2_buf_2
 

@@ -26,7 +26,7 @@ endef
 .PHONY: FORCE
 
 # TECH SET-UP
-TECH_INPUTS := flow/scripts/tech.tcl flow/layer_rc_fit.tcl $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl \
+TECH_INPUTS := flow/scripts/tech.tcl flow/layer_rc_fit.tcl $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(TECH_LEF) \
     $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(STDCELL_SLOW_LIB) \
     $(foreach m,$(sort $(fbm_quarter_MACROS)),$(wildcard $(PLATFORM_DIR)/lib/$(m)_*.lib))
 

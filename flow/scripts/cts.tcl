@@ -4,6 +4,7 @@ load_stage_corners place
 read_constraints
 apply_layer_rc
 apply_dont_use
+apply_slew_limit
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # TIE CELLS BY LOCATION

@@ -8,6 +8,7 @@ load_top_stage place
 read_constraints
 apply_layer_rc
 apply_dont_use
+apply_slew_limit
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # CLOCK TREES

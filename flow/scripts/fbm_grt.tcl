@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_constraints
 apply_layer_rc
 apply_dont_use
+apply_slew_limit
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # QUARTER BOUNDARY DIODES
@@ -110,8 +111,13 @@ report_corner_timing [stage_path grt rpt]
 write_clock_arrivals [stage_path grt clocks]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path grt drv]
 report_design_area
-write_net_capacitance [stage_path grt caps]
 write_endpoint_slacks [stage_path grt ends] 100
+
+# The capacitance figures come from the nominal table, as the correlation check compares them with the
+# nominal extraction.
+apply_layer_rc 0
+estimate_parasitics -global_routing
+write_net_capacitance [stage_path grt caps]
 
 save_stage grt
 write_def [stage_path grt def]

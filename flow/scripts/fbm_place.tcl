@@ -5,6 +5,7 @@ load_stage global
 read_constraints
 apply_layer_rc
 apply_dont_use
+apply_slew_limit
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # ELECTRICAL REPAIR

@@ -19,6 +19,7 @@ foreach slow_lib $::env(MACRO_SLOW_LIBS) {
 
 set stage $::env(VIEW_STAGE)
 read_db [stage_path $stage]
+set flow_corner $corner
 apply_layer_rc
 
 # CONSTRAINTS

@@ -15,6 +15,7 @@ proc quarter_view {corner {views_dir ""}} {
 
 proc load_top_stage {stage {views_dir ""}} {
     define_corners slow fast
+    set ::flow_corners {slow fast}
     foreach corner {slow fast} {
         read_liberty -corner $corner [corner_view $::env(STDCELL_SLOW_LIB) $corner]
         read_liberty -corner $corner [quarter_view $corner $views_dir]

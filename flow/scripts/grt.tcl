@@ -7,6 +7,7 @@ read_constraints
 tighten_sram_hold $sram_hold_uncertainty
 apply_layer_rc
 apply_dont_use
+apply_slew_limit
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # LAYER ADJUSTMENTS
@@ -67,7 +68,12 @@ write_corner_slacks [stage_path grt slack]
 report_corner_timing [stage_path grt rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path grt drv]
 report_design_area
-write_net_capacitance [stage_path grt caps]
 write_endpoint_slacks [stage_path grt ends] 100
+
+# The capacitance figures come from the nominal table, as the correlation check compares them with the
+# nominal extraction.
+apply_layer_rc 0
+estimate_parasitics -global_routing
+write_net_capacitance [stage_path grt caps]
 
 save_stage grt

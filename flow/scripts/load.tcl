@@ -52,6 +52,7 @@ proc corner_view {slow_lib corner} {
 
 proc read_corner_libraries {{corners {slow fast}}} {
     define_corners {*}$corners
+    set ::flow_corners $corners
     foreach corner $corners {
         read_liberty -corner $corner [corner_view $::env(STDCELL_SLOW_LIB) $corner]
         foreach lib $::env(MACRO_SLOW_LIBS) {
@@ -121,8 +122,42 @@ proc tighten_sram_hold {uncertainty} {
     set_clock_uncertainty -hold $uncertainty $pins
 }
 
-proc apply_layer_rc {} {
-    source [file join $::env(TECH_DIR) layer_rc.tcl]
+# CAPACITANCE SPREAD
+# Extraction is read at each corner with the capacitance spread that sign-off applies. The layer table holds
+# nominal values, so the estimates before detailed routing take the same spread. Without it the global route
+# of top final-03 read the slow corner's wire capacitance 12% low, and lost 0.556 ns to the routed layout.
+set capacitance_spread {slow 1.12 typ 1.0 fast 0.88}
+
+# A session without define_corners has one corner, the slow one unless flow_corner names another.
+proc apply_layer_rc {{spread 1}} {
+    set corners {}
+    if {[info exists ::flow_corners]} {
+        set corners $::flow_corners
+    }
+    set alone slow
+    if {[info exists ::flow_corner]} {
+        set alone $::flow_corner
+    }
+    foreach line [read_lines [file join $::env(TECH_DIR) layer_rc.tcl]] {
+        if {!$spread || ![regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head capacitance tail]} {
+            eval $line
+            continue
+        }
+        if {![llength $corners]} {
+            eval "$head[format %.5E [expr {$capacitance * [dict get $::capacitance_spread $alone]}]]$tail"
+        }
+        foreach corner $corners {
+            eval "$head[format %.5E [expr {$capacitance * [dict get $::capacitance_spread $corner]}]]$tail -corner $corner"
+        }
+    }
+}
+
+# DATA SLEW
+# Weak gates on long wires in the top's band ran at 1 to 2 ns of slew, where a stage's delay follows its
+# wire capacitance closely, and those stages lost most of the 0.556 ns between global route and the routed
+# top in final-03. Repair before routing holds every pin to the flow's own limit, under the kit's 2.5 ns.
+proc apply_slew_limit {} {
+    set_max_transition $::max_data_slew [current_design]
 }
 
 proc macro_instances {} {

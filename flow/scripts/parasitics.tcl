@@ -10,7 +10,7 @@ proc extract_corners {stage} {
     set channel [open $nominal r]
     set text [read $channel]
     close $channel
-    foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
+    dict for {corner scale} $::capacitance_spread {
         if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
             error "$nominal has no C_UNIT of 1 PF"
         }

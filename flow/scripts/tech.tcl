@@ -115,9 +115,9 @@ if {$clock_gate eq ""} {
 lappend clock_cells $clock_gate
 
 # LAYER RC
-# Resistance comes from the platform's setRC.tcl for Metal1 to Metal5 and the vias, and from the kit's
-# extraction rules for TopMetal1, which the platform leaves out. The wire capacitances are replaced by the
-# values fitted on a routed quarter (flow/layer_rc_fit.tcl, written by make quarter-rc-fit).
+# Resistance comes from the platform's setRC.tcl for Metal1 to Metal5, from the kit's extraction rules for
+# TopMetal1, which the platform leaves out, and from the technology LEF for the vias. The wire capacitances
+# are replaced by the values fitted on a routed quarter (flow/layer_rc_fit.tcl, written by make quarter-rc-fit).
 set rc_lines {}
 foreach line [split [read_text [file join $platform setRC.tcl]] "\n"] {
     if {[regexp {^\s*set_(layer|wire)_rc } $line]} {
@@ -154,6 +154,22 @@ if {[dict size $fitted_capacitance]} {
     error "fitted layers without a resistance: [dict keys $fitted_capacitance]"
 }
 set rc_lines $fitted_lines
+
+# The platform gives every via 2 ohm, and the technology LEF, which the extractor and sign-off read, gives
+# 20 ohm a cut from Via1 to Via4. The estimates take the LEF's value for each cut layer.
+read_lef $::env(TECH_LEF)
+set via_lines {}
+foreach line $rc_lines {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $line -> via platform_value]} {
+        set layer [[ord::get_db_tech] findLayer $via]
+        if {$layer eq "NULL" || [$layer getResistance] <= 0} {
+            error "no cut resistance for $via in $::env(TECH_LEF)"
+        }
+        set line [format "set_layer_rc -via %s -resistance %.5E" $via [expr {[$layer getResistance] / 1000.0}]]
+    }
+    lappend via_lines $line
+}
+set rc_lines $via_lines
 
 # SCAN CELLS
 # The test_cell groups name each scan flop's scan input, enable and output.
