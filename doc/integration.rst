@@ -8,7 +8,7 @@ The block is not signed off yet. The items that still miss are listed under *Ope
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle with its long side horizontal, 4,173.12 by 2,086.56 um (8.71 mm2, run top final-03). The hand-off LEF gives the outline. The four quarters stand in a row along the south edge, and the top's logic fills a band along the north edge.
+The block is a 2:1 rectangle with its long side horizontal, 4,173.12 by 2,086.56 um (8.71 mm2, clean-checkout build of ``df09129``). The hand-off LEF gives the outline. The four quarters stand in a row along the south edge, and the top's logic fills a band along the north edge.
 
 Signals use Metal1 to TopMetal1 and power uses TopMetal2. The abstract obstructs every layer that the block occupies, so the chip cannot route over the block.
 
@@ -164,14 +164,14 @@ The static IR drop limit is 2% per rail in all, shared between the levels becaus
      - Run
    * - Quarter, from its TopMetal1 pins
      - 1.0% (12 mV)
-     - 0.039%
-     - quarter final-06
+     - 0.031% / 0.148%
+     - clean-b (``df09129``)
    * - Top, from the TopMetal2 strap ends to the quarters' pins
      - 1.0% (12 mV)
-     - 0.364% / 0.349%
-     - top final-02
+     - 0.398% / 0.391%
+     - clean-b (``df09129``)
 
-The block's 2% counts from the strap ends. The drop in the chip's grid up to the strap ends is not part of it, so the chip must hold that drop within what the chip's budget leaves after the block's 2%. The sign-off run of top final-02 gave 88.59 mW for the block, quarters included, in the bench's workload at the typical corner.
+The block's 2% counts from the strap ends. The drop in the chip's grid up to the strap ends is not part of it, so the chip must hold that drop within what the chip's budget leaves after the block's 2%. The sign-off run of the clean-checkout build of ``df09129`` gave 90.51 mW for the block, quarters included, in the bench's workload at the typical corner.
 
 Scan
 ----
@@ -220,7 +220,7 @@ The top has 8 chains. Chain K runs from ``scan_in[K]`` through a group of the to
      - ``u_quarter3`` chain 1
      - 2,403
 
-The lengths are flops in the whole chain, the quarter's 1,408 or 1,409 included, on the final netlists of top final-03 and quarter final-06, where the scan shift simulation passes through all 8 chains. Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
+The lengths are flops in the whole chain, the quarter's 1,408 or 1,409 included, on the final netlists of the clean-checkout build of ``df09129``, where the scan shift simulation passes through all 8 chains. Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
 
 Views
 -----
@@ -266,25 +266,20 @@ A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` 
 Open items
 ----------
 
-These items stand in ``signoff/pending``, each with its figure and cause:
+Release 1.0 is not signed off. These items stand in ``signoff/pending``, each with its figure and cause, and come from the clean-checkout build of ``df09129`` (``runs/signoff_clean_01.rst``):
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-     - Run
-   * - Sign-off parasitics (``fbm:parasitics``)
-     - 1 of 48,337 loaded nets has partial parasitics (``net16834``). The layout connects it (LVS passes), but its extracted RC graph falls into two parts, also after a reroute of the net; the cause is not found yet
-     - top final-03
+   * - Top setup (``fbm:slack``)
+     - -0.240 ns at the slow corner (TNS -1.32 ns) on the event counters in ``u_regs``, launched from the AXI write data. The ``axi_clk`` root chain came out about 1.1 ns short, and the ECO's hold cells on the crossings into the counters cost their setup. Paths inside the quarters and across their boundaries pass
    * - Top setup margins by stage (``fbm_stage_margins``)
-     - Every stage meets its target (+1.099, +1.031, +0.603 and +0.047 ns), but the routed stage lost 0.556 ns against the 0.3 ns margin after global route, because the layer table fitted on the quarter reads 0.874 of the top's extracted capacitance
-     - top final-03
+     - +1.067, +1.015, +0.601 and -0.240 ns. The routed top read +0.788 ns before the ECO
    * - Flat timing across the hierarchy (``fbm_flat_timing``)
-     - Setup +0.047 ns and hold +0.043 ns, every boundary path passes, but the check stops on the net with partial parasitics
-     - top final-03 with quarter final-06
+     - setup -0.240 ns on the same path as sign-off (10 endpoints); hold +0.050 ns at the fast corner; every path across the quarter boundaries passes
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
-     - 55.1% of the quarter's nets over 100 um within 10% of extraction (median 0.999, total 1.006), slack within 0.258 ns
-     - quarter final-06
+     - 53.8% of the quarter's nets over 100 um within 10% of extraction (median 0.998, total 1.007), slack of the worst paths within +0.407 ns against 0.3
 
-The figures come from the runs named in ``runs/README.rst``. Figures from top final-02 and earlier in these notes were measured before the clock pins moved, the 150 ps port skew and the resets on their own clocks.
+The quarter gives SIGNOFF PASS on the same build and can be reused as it stands.

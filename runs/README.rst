@@ -609,9 +609,47 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 
      - 0 router violations; DRC and LVS pass; SIGNOFF FAIL on parasitics (one net)
      - 
+   * - clean-a quarter
+     - Clean checkout of ``c651fff`` (wire order stage), for comparison
+     - GDS, views, sign-off
+     - +1.161 (+0.320 at global route)
+     - 0
+     - +0.053 / -0.044 (flow), sign-off passes
+     - 
+     - SIGNOFF PASS; stage margins miss (global route lost 1.052 ns)
+     - 
+   * - clean-a top
+     - 
+     - GDS, sign-off
+     - -0.128
+     - 
+     - 
+     - 
+     - DRC and LVS pass; SIGNOFF FAIL on slack, record and a stale pending row
+     - 
+   * - clean-b quarter
+     - Clean checkout of ``df09129``: corner spread and LEF via resistance in the estimates, 1.0 ns data slew limit
+     - GDS, views, sign-off
+     - +1.071
+     - 0
+     - +0.172 / +0.047 (flow), +0.058 (sign-off)
+     - 
+     - SIGNOFF PASS with ``--record`` and ``--release``; stage margins pass
+     - 315,834 um2 (58.6%)
+   * - clean-b top
+     - 
+     - GDS, sign-off
+     - -0.240 (+0.788 before the ECO)
+     - -1.318
+     - +0.104 / +0.050
+     - 
+     - DRC and LVS pass; SIGNOFF FAIL on slack, record and a stale pending row
+     - 1,003,190 um2
 
 Clean checkout
 --------------
+
+The release build is clean-b, ``make signoff`` from a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
 
 ``make signoff`` ran once from a fresh clone of commit ``d8570f5`` into an empty build folder, at 8 threads, in 202 minutes. That commit had the quarter's inset rows, the smaller root buffer and the second ECO round, but not yet the ECO's buffer step. Its quarter equalled run final-03 figure for figure (setup +1.147 ns, hold +0.178 / +0.052 ns in the flow's report), and its top, built on those views, equalled place-10 and cts-10. Further on it reached +0.272 ns at global route and +0.021 ns routed and extracted, with hold +0.043 ns at the fast corner. Both sign-off runs in it ended SIGNOFF FAIL, for these reasons:
 
@@ -651,6 +689,7 @@ Records of the runs that decided something:
 * ``fbm_route_02.rst``: the top on the routed quarter, its SIGNOFF PASS, and the stage margins and flat timing that still miss
 * ``fbm_quarter_route_04.rst``: the quarter at 57.6% and the fitted layer table
 * ``fbm_route_03.rst``: the top's worst paths split by clock and data, the clock pins and trunk, the ``axi_clk`` chain, the smaller die and final-03
+* ``signoff_clean_01.rst``: the clean-checkout runs of ``df09129`` and ``c651fff``, the release runs, the stage margins, the layer RC correlation record and the top's setup miss
 
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of final-01 (``make quarter-image-final``).
-``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of final-03 from its merged GDS (``make top-image-gds``), which shows the quarters' own layout. ``fbm_quarter_route.png`` shows final-04.
+``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of clean-b from its merged GDS (``make top-image-gds``), which shows the quarters' own layout. ``fbm_quarter_route.png`` shows final-04.
