@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of Fribourg-FBM is the build of commit ``df09129``, made from a clean checkout with ``make signoff`` (``runs/signoff_clean_01.rst``). The later commits of the release change only documents, run records, ``runs/signoff.csv`` and ``signoff/pending``, and no input of any stage.
 
-**The release is not signed off.** The quarter gives SIGNOFF PASS, also with ``--release``. The top gives SIGNOFF FAIL on setup at the slow corner, and two of the project's own checks miss.
+**The release is not signed off.** The quarter gives SIGNOFF PASS, also with ``--release``. The top gives SIGNOFF FAIL on setup at the slow corner, also with ``--release`` (30 checks passed, ``slack`` failed), and three of the project's own checks miss.
 
 Contents
 --------

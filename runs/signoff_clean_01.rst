@@ -27,12 +27,12 @@ Verdicts
      - SIGNOFF FAIL on ``slack`` (``--only`` the checks that give the recorded figures)
    * - ``signoff run --release`` on the same build
      - SIGNOFF PASS, 29 passed
-     - @TOP_RELEASE@
+     - SIGNOFF FAIL, 30 passed (DRC, LVS, parasitics and record among them), failed ``slack`` alone
    * - ``make signoff`` of ``c651fff``, for comparison
      - SIGNOFF PASS, 29 passed
      - SIGNOFF FAIL, 28 passed, failed ``slack`` (-0.128 ns on ``u_regs.u_duplicate_frames.value[31]``), ``record`` and the same stale row under ``parasitics``. DRC and LVS pass
 
-The design is not signed off: the top fails setup at the slow corner, and two of the project's own checks miss.
+The design is not signed off: the top fails setup at the slow corner, and three of the project's own checks miss (top stage margins, flat timing, quarter layer RC correlation).
 
 Own checks
 ----------
@@ -204,4 +204,4 @@ The item stays in ``signoff/pending``.
 What was not run
 ----------------
 
-``make handoff`` was built by ``make signoff`` (``top-final``) but its folder was not compared with the release's figures. The antenna check with the stricter copy of the kit's deck was not run. The comparison run of ``c651fff`` was not recorded beyond the figures above.
+``make handoff`` ran on the same build afterwards (38 files in its manifest), and its files were not compared with the sign-off figures. The antenna check with the stricter copy of the kit's deck was not run. The comparison run of ``c651fff`` was not recorded beyond the figures above.

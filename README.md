@@ -6,7 +6,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 
 **Status: release 1.0, not signed off.** The figures below come from one `make signoff` of commit `df09129` from a clean checkout (`runs/signoff_clean_01.rst`), and `doc/release.rst` is the release note. The design counts as signed off only when both levels give SIGNOFF PASS and every own script passes on such a run, and that is not the case:
 
-- The quarter (`fbm_quarter`) gives SIGNOFF PASS (with `--record` and with `--release` on the same build), and its stage margins pass.
+- The quarter (`fbm_quarter`) gives SIGNOFF PASS (with `--record` and with `--release` on the same build), and its stage margins pass. The top gives SIGNOFF FAIL with `--release` too, on `slack` alone (30 checks passed).
 - The top (`fbm`) misses setup at the slow corner by 0.240 ns, on the event counters of the register file, so its sign-off fails on `slack`. The `axi_clk` root chain came out about 1.1 ns short, and the hold cells that the ECO then put on the crossings into the counters cost their setup. DRC, LVS, IR drop and the other checks pass; the run also failed `record`, since the design's figures moved, and on a pending row left with nothing under it, both since brought up to date.
 - Own checks that miss: the top's stage margins (the routed stage is below its target) and the quarter's layer RC correlation (53.8% of nets within 10%, and the worst paths' slack within 0.407 ns against 0.3, after three attempts). Flat timing fails on the same counter paths, and passes on every path across the quarter boundaries. The floorplan checks, scan shift, four-state check, the quarter's clock arrivals and the power sources check pass.
 
