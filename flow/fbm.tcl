@@ -54,6 +54,7 @@ set clock_branch_buffer sg13g2_buf_8
 set clock_leaf_buffer sg13g2_buf_4
 set clock_align_offset 20.0          ;# um south of the north edge, where the axi_clk root chain runs
 set clock_align_first 10            ;# buffers in the first of the two chains that measure a buffer's delay
+set clock_align_excess 0.012         ;# ns a chain buffer 70 um from the next, estimate over extraction
 set clock_ndr half                   ;# double spacing on the upper half of each tree's levels
 set cts_setup_margin 1.0
 set hold_margin 0.05

@@ -79,10 +79,43 @@ set sinks_x [expr {[tcl::mathop::+ 0.0 {*}$sinks_x] / [llength $sinks_x] / $micr
 puts [format "axi_clk pin at x %.1f um, its registers' mean x %.1f um" $pin_x $sinks_x]
 set chain {}
 
+# ROOT REPEATERS
+# The tree builder buffers the long run from the pin to the tree's first branching buffer. The chain takes
+# over that run, so those repeaters are removed first. Left in place, the first one was moved to the chain's
+# end and the clock ran from there 1,050 um east to the second and back to the tree's root. The estimate timed
+# that run at 0.37 ns on the clock wire resistance, and extraction at 0.07 ns on the upper layers.
+set removed 0
+while {1} {
+    set sinks {}
+    foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $sinks] != 1} break
+    set inst [[lindex $sinks 0] getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} break
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} break
+    [lindex $loads 0] disconnect
+    [lindex $loads 0] connect [$port getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+}
+puts "repeaters removed between the axi_clk pin and its tree: $removed"
+estimate_parasitics -placement
+
 # Sets the chain to a length, adding buffers at the pin or taking the ones nearest it out, and lays it
 # from the pin to the registers' mean x with the tree's first buffer at its end. Returns the mean arrival.
 proc align_chain {length} {
-    global chain port block micron pin_x chain_y sinks_x clock_branch_buffer clock_buffer_distance
+    global chain port block micron pin_x chain_y sinks_x clock_branch_buffer clock_buffer_distance clock_align_excess
     while {[llength $chain] < $length} {
         set name clock_align_[llength $chain]
         insert_buffer -buffer_cell $clock_branch_buffer -net [[$port getNet] getName] \
@@ -127,13 +160,19 @@ proc align_chain {length} {
         incr position
     }
     estimate_parasitics -placement
-    set mean [mean_clock_arrival axi_clk slow]
-    puts [format "axi_clk chain of %d buffers: mean arrival at the slow corner %.3f ns" [llength $chain] $mean]
+    set estimate [mean_clock_arrival axi_clk slow]
+    set mean [expr {$estimate - [llength $chain] * $clock_align_excess * $spacing / 70.0}]
+    puts [format "axi_clk chain of %d buffers %.1f um apart: mean arrival at the slow corner %.3f ns, %.3f ns as extracted" \
+        [llength $chain] $spacing $estimate $mean]
     return $mean
 }
 
 # Two chains that span the whole distance give the delay of one buffer, and secant steps then find the
-# length whose mean is within half a buffer delay of the target, on either side.
+# length whose mean is within half a buffer delay of the target, on either side. The means are taken as
+# extraction will give them. The chain's nets carry the root's non-default rule, so they are routed at double
+# spacing on the upper layers and extract at less capacitance than the clock wire estimate. A buffer of the
+# chain 70 um from the next was estimated at 0.101 ns and extracted at 0.089 ns at the slow corner, and the
+# difference is taken off in proportion to the spacing.
 set lengths [list $clock_align_first [expr {$clock_align_first + 20}]]
 set means {}
 foreach length $lengths {
