@@ -397,7 +397,9 @@ We place both clock pins on the north edge, 10 Metal4 pitches apart, above the m
 * The insertion delay to the quarter pins is about 2.05 mm of buffered trunk. An 8-drive buffer driving 100 um of clock wire and the next buffer takes about 115 ps at the slow corner, so the trunk takes about 2.3 ns and the band's registers sit near 2.3 + 1.8 = 4.1 ns. The tree stage of run cts-13 measured 2.26 to 2.49 ns at the four quarter pins and a mean of 4.45 ns at the top's registers (4.16 to 4.72 ns), against 5.08 ns (4.72 to 5.38 ns) in cts-10.
 * The derate of 5% applies to the part of two clock paths that they do not share. For two registers whose paths part at the root, that is 0.05 x 2 x 4.45 = 0.45 ns at most, against 0.51 ns at 5.08 ns. Registers of one unit share the trunk down to their leaf clusters, so their uncommon part is the last few levels, about 0.5 ns, and the derate there is about 0.05 ns.
 
-``axi_clk`` drives about 90 registers of the AXI slave at the west end of the band, which exchange data with the register file on ``core_clk``. Its tree is built in the same run from the neighbouring pin, with the same cells and settings. The core registers at the crossing wait for the quarters' 1.8 ns, which the small ``axi_clk`` tree does not. That difference is taken up by a chain of 8-drive buffers at the ``axi_clk`` root, laid west from the pin along the north rows towards the slave at the trunk's spacing at most, with the tree's first buffer moved to its end. Two chains of 10 and 30 buffers measure one buffer's delay (93 ps in cts-13), and secant steps then set the length whose mean ``axi_clk`` arrival at the slow corner is within half a buffer delay of the crossing registers' mean (37 buffers, +5 ps, cts-13). Both sides of a crossing then consist of the same buffers driving similar lengths of wire, so they track across corners, and the crossing paths themselves are short since the register file decodes a write in the cycle after it takes the request.
+``axi_clk`` drives about 90 registers of the AXI slave at the west end of the band, which exchange data with the register file on ``core_clk``. Its tree is built in the same run from the neighbouring pin, with the same cells and settings. The core registers at the crossing wait for the quarters' 1.8 ns, which the small ``axi_clk`` tree does not. That difference is taken up by a chain of 8-drive buffers at the ``axi_clk`` root, laid west from the pin along the north rows towards the slave at the trunk's spacing at most, and ending at the tree's first branching buffer. The tree builder's repeaters on the run from the pin to that buffer are removed first, because the chain takes over the run. Two chains of 10 and 30 buffers measure one buffer's delay, and secant steps then set the length whose mean ``axi_clk`` arrival at the slow corner is within half a buffer delay of the crossing registers' mean. Both sides of a crossing then consist of the same buffers driving similar lengths of wire, so they track across corners, and the crossing paths themselves are short since the register file decodes a write in the cycle after it takes the request.
+
+The chain is sized on its delay as extracted, not as estimated. Its nets inherit the root's double-spacing rule and are routed on the upper layers, where they have less capacitance and far less resistance than the clock wire estimate assumes. A chain buffer 70 um from the next was estimated at 101 ps and extracted at 89 ps (slow corner, clean-checkout run of ``df09129``), and the estimate is reduced by that difference in proportion to the spacing. Top final-04 took 42 buffers 48.7 um apart, estimated at a mean of 4.887 ns and corrected to 4.537 ns against the crossing registers' 4.523 ns. Extracted after detailed routing, the ``axi_clk`` mean was 4.454 ns against the ``core_clk`` mean of 4.571 ns at the slow corner, and 1.936 against 1.944 ns at the fast corner. In the clean-checkout run of ``df09129`` the uncorrected chain of 29 buffers left the ``axi_clk`` registers at 3.607 ns.
 
 Resets
 ------
