@@ -645,6 +645,15 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 
      - DRC and LVS pass; SIGNOFF FAIL on slack, record and a stale pending row
      - 1,003,190 um2
+   * - top final-04
+     - On clean-b's quarter: the ``axi_clk`` root repeaters removed and the chain sized as extracted (42 buffers)
+     - GDS, sign-off
+     - +0.477 (+0.473 before the ECO)
+     - 0
+     - +0.117 / +0.031 (flow), +0.038 (sign-off)
+     - 
+     - 0 router violations; DRC and LVS pass; 29 checks pass, ``levels`` failed on the quarter's unrecorded report; stage margins and flat timing pass
+     - 1,000,880 um2
 
 Clean checkout
 --------------
@@ -690,6 +699,7 @@ Records of the runs that decided something:
 * ``fbm_quarter_route_04.rst``: the quarter at 57.6% and the fitted layer table
 * ``fbm_route_03.rst``: the top's worst paths split by clock and data, the clock pins and trunk, the ``axi_clk`` chain, the smaller die and final-03
 * ``signoff_clean_01.rst``: the clean-checkout runs of ``df09129`` and ``c651fff``, the release runs, the stage margins, the layer RC correlation record and the top's setup miss
+* ``fbm_route_04.rst``: the ``axi_clk`` tree as estimated and as extracted, the root repeaters and the chain's correction, final-04
 
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of final-01 (``make quarter-image-final``).
-``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of clean-b from its merged GDS (``make top-image-gds``), which shows the quarters' own layout. ``fbm_quarter_route.png`` shows final-04.
+``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of final-04 from its merged GDS (``make top-image-gds``), which shows the quarters' own layout. ``fbm_quarter_route.png`` shows final-04.

@@ -102,6 +102,24 @@ The ECO inserted 197 hold cells and split one net over its fanout limit. The sec
 
 Global route ended with one hold miss that its repair left (RSZ-0064), a quarter output into ``start_event[0]`` at -0.069 ns at the fast corner. The routed extraction no longer shows it.
 
+Own checks and sign-off on the same build
+-----------------------------------------
+
+The stage margin table (``make top-margins``) passes::
+
+   Stage                Target    Slack     Lost  Allowed  Result
+   placement            +1.000   +1.067   +0.052    1.000  ok
+   clock tree           +0.600   +1.015   +0.405    0.600  ok
+   global route         +0.300   +0.610   +0.133    0.300  ok
+   routed, extracted    +0.000   +0.477                    ok
+   PASS  stage margins
+
+Flat timing (``make flat-timing``) passes in both modes at every corner. Its worst setup is the same page table path (+0.477 ns at the slow corner), hold is +0.036 ns at the fast corner, and the paths across the quarter boundaries keep +2.028 ns of setup and +0.063 ns of hold.
+
+``signoff run signoff/fbm.toml --record`` (61 minutes) passed 29 checks, DRC, LVS, slack, IR drop and parasitics among them, and wrote the figures to ``runs/signoff.csv`` (setup +0.477 ns, hold +0.038 ns, 90.51 mW). It failed ``levels`` alone, because the quarter's sign-off report in this build was the clean-checkout run's, which had failed on ``record`` before its figures were recorded. ``signoff run signoff/fbm_quarter.toml`` on the same build then gave SIGNOFF PASS (29 passed).
+
+This build was made in a working build from the tree stage on, not from a clean checkout.
+
 Not done
 --------
 
