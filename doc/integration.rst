@@ -8,7 +8,7 @@ The block is not signed off yet. The items that still miss are listed under *Ope
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle with its long side horizontal, 4,173.12 by 2,086.56 um (8.71 mm2, clean-checkout build of ``df09129``). The hand-off LEF gives the outline. The four quarters stand in a row along the south edge, and the top's logic fills a band along the north edge.
+The block is a 2:1 rectangle with its long side horizontal, 4,173.12 by 2,086.56 um (8.71 mm2, clean-checkout build of ``b3221c8``). The hand-off LEF gives the outline. The four quarters stand in a row along the south edge, and the top's logic fills a band along the north edge.
 
 Signals use Metal1 to TopMetal1 and power uses TopMetal2. The abstract obstructs every layer that the block occupies, so the chip cannot route over the block.
 
@@ -165,13 +165,13 @@ The static IR drop limit is 2% per rail in all, shared between the levels becaus
    * - Quarter, from its TopMetal1 pins
      - 1.0% (12 mV)
      - 0.031% / 0.148%
-     - clean-b (``df09129``)
+     - clean-c (``b3221c8``)
    * - Top, from the TopMetal2 strap ends to the quarters' pins
      - 1.0% (12 mV)
-     - 0.398% / 0.391%
-     - clean-b (``df09129``)
+     - 0.398% / 0.388%
+     - clean-c (``b3221c8``)
 
-The block's 2% counts from the strap ends. The drop in the chip's grid up to the strap ends is not part of it, so the chip must hold that drop within what the chip's budget leaves after the block's 2%. The sign-off run of the clean-checkout build of ``df09129`` gave 90.51 mW for the block, quarters included, in the bench's workload at the typical corner.
+The block's 2% counts from the strap ends. The drop in the chip's grid up to the strap ends is not part of it, so the chip must hold that drop within what the chip's budget leaves after the block's 2%. The sign-off run of the clean-checkout build of ``b3221c8`` gave 90.51 mW for the block, quarters included, in the bench's workload at the typical corner.
 
 Scan
 ----
@@ -220,7 +220,7 @@ The top has 8 chains. Chain K runs from ``scan_in[K]`` through a group of the to
      - ``u_quarter3`` chain 1
      - 2,403
 
-The lengths are flops in the whole chain, the quarter's 1,408 or 1,409 included, on the final netlists of the clean-checkout build of ``df09129``, where the scan shift simulation passes through all 8 chains. Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
+The lengths are flops in the whole chain, the quarter's 1,408 or 1,409 included, on the final netlists of the clean-checkout build of ``b3221c8``, where the scan shift simulation passes through all 8 chains. Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
 
 Views
 -----
@@ -266,20 +266,14 @@ A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` 
 Open items
 ----------
 
-Release 1.0 is not signed off. These items stand in ``signoff/pending``, each with its figure and cause, and come from the clean-checkout build of ``df09129`` (``runs/signoff_clean_01.rst``):
+Release 1.1 is not signed off. Both levels give SIGNOFF PASS on the clean-checkout build of ``b3221c8`` (``runs/signoff_clean_02.rst``), and one of the project's own checks misses. It stands in ``signoff/pending`` with its figure and cause:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Top setup (``fbm:slack``)
-     - -0.240 ns at the slow corner (TNS -1.32 ns) on the event counters in ``u_regs``, launched from the AXI write data. The ``axi_clk`` root chain came out about 1.1 ns short, and the ECO's hold cells on the crossings into the counters cost their setup. Paths inside the quarters and across their boundaries pass
-   * - Top setup margins by stage (``fbm_stage_margins``)
-     - +1.067, +1.015, +0.601 and -0.240 ns. The routed top read +0.788 ns before the ECO
-   * - Flat timing across the hierarchy (``fbm_flat_timing``)
-     - setup -0.240 ns on the same path as sign-off (10 endpoints); hold +0.050 ns at the fast corner; every path across the quarter boundaries passes
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
-     - 53.8% of the quarter's nets over 100 um within 10% of extraction (median 0.998, total 1.007), slack of the worst paths within +0.407 ns against 0.3
+     - 53.8% of the quarter's nets over 100 um within 10% of extraction (median 0.998, total 1.007), slack of the worst paths within +0.407 ns against 0.3, after three attempts
 
-The quarter gives SIGNOFF PASS on the same build and can be reused as it stands.
+The miss concerns the estimates before detailed routing, not the layout. Both levels are timed on their extraction at sign-off.

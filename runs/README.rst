@@ -654,11 +654,29 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 
      - 0 router violations; DRC and LVS pass; 29 checks pass, ``levels`` failed on the quarter's unrecorded report; stage margins and flat timing pass
      - 1,000,880 um2
+   * - clean-c quarter
+     - Clean checkout of ``b3221c8``
+     - GDS, views, sign-off
+     - +1.071
+     - 0
+     - +0.172 / +0.047 (flow), +0.058 (sign-off)
+     - 
+     - SIGNOFF PASS; the same layout as clean-b, byte for byte
+     - 315,834 um2 (58.6%)
+   * - clean-c top
+     - 
+     - GDS, sign-off
+     - +0.477 (+0.473 before the ECO)
+     - 0
+     - +0.117 / +0.038
+     - 
+     - 0 router violations; SIGNOFF PASS (31), also with ``--release``; DRC and LVS pass; stage margins and flat timing pass
+     - 1,000,880 um2
 
 Clean checkout
 --------------
 
-The release build is clean-b, ``make signoff`` from a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
+The release build is clean-c, ``make signoff`` from a fresh clone of ``b3221c8`` (``signoff_clean_02.rst``), whose top equals final-04. Release 1.0 was clean-b, a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
 
 ``make signoff`` ran once from a fresh clone of commit ``d8570f5`` into an empty build folder, at 8 threads, in 202 minutes. That commit had the quarter's inset rows, the smaller root buffer and the second ECO round, but not yet the ECO's buffer step. Its quarter equalled run final-03 figure for figure (setup +1.147 ns, hold +0.178 / +0.052 ns in the flow's report), and its top, built on those views, equalled place-10 and cts-10. Further on it reached +0.272 ns at global route and +0.021 ns routed and extracted, with hold +0.043 ns at the fast corner. Both sign-off runs in it ended SIGNOFF FAIL, for these reasons:
 
@@ -700,6 +718,7 @@ Records of the runs that decided something:
 * ``fbm_route_03.rst``: the top's worst paths split by clock and data, the clock pins and trunk, the ``axi_clk`` chain, the smaller die and final-03
 * ``signoff_clean_01.rst``: the clean-checkout runs of ``df09129`` and ``c651fff``, the release runs, the stage margins, the layer RC correlation record and the top's setup miss
 * ``fbm_route_04.rst``: the ``axi_clk`` tree as estimated and as extracted, the root repeaters and the chain's correction, final-04
+* ``signoff_clean_02.rst``: the clean-checkout run of ``b3221c8`` (release 1.1), its verdicts and own checks
 
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of final-01 (``make quarter-image-final``).
-``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of final-04 from its merged GDS (``make top-image-gds``), which shows the quarters' own layout. ``fbm_quarter_route.png`` shows final-04.
+``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of final-04 (equal to clean-c) from its merged GDS (``make top-image-gds``), which shows the quarters' own layout. ``fbm_quarter_route.png`` shows final-04.
