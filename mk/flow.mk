@@ -26,7 +26,7 @@ endef
 .PHONY: FORCE
 
 # TECH SET-UP
-TECH_INPUTS := flow/scripts/tech.tcl flow/layer_rc_fit.tcl $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(TECH_LEF) \
+TECH_INPUTS := flow/scripts/tech.tcl flow/layer_rc_fit.tcl flow/length_factors.tcl $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(TECH_LEF) \
     $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(STDCELL_SLOW_LIB) \
     $(foreach m,$(sort $(fbm_quarter_MACROS)),$(wildcard $(PLATFORM_DIR)/lib/$(m)_*.lib))
 
@@ -175,6 +175,20 @@ quarter-rc-correlation: $(fbm_quarter_DIR)/final/final.odb
 	    -log $(QUARTER_CHECK_DIR)/routed_slacks.log scripts/routed_slacks.tcl
 	tclsh scripts/rc_correlation.tcl $(fbm_quarter_DIR) $(QUARTER_CHECK_DIR)/rc_correlation.txt
 
+# SLACK SPLIT
+# The worst endpoints of the global route, each split into clock arrivals, cell and wire delays as estimated
+# and as extracted. It reads what quarter-rc-correlation read.
+quarter-slack-split: $(fbm_quarter_DIR)/final/final.odb
+	@mkdir -p $(QUARTER_CHECK_DIR)
+	cut -d' ' -f1 $(fbm_quarter_DIR)/grt/grt.ends > $(QUARTER_CHECK_DIR)/split_ends.txt
+	for source in estimate extracted; do \
+	    $(fbm_quarter_ENV) SPLIT_SOURCE=$$source SPLIT_ENDS=$(QUARTER_CHECK_DIR)/split_ends.txt \
+	        SPLIT_OUT=$(QUARTER_CHECK_DIR)/split_$$source.json \
+	        $(OPENROAD) -log $(QUARTER_CHECK_DIR)/split_$$source.log scripts/slack_split.tcl || exit 1; \
+	done
+	python3 scripts/slack_split.py $(QUARTER_CHECK_DIR)/split_estimate.json $(QUARTER_CHECK_DIR)/split_extracted.json \
+	    $(QUARTER_CHECK_DIR)/slack_split.txt
+
 # LAYER RC FIT
 # The fit reads a routed quarter that is already built, with its routed.ends from quarter-rc-correlation, and
 # never starts a stage, so no build refits. It also applies the table in use and the fitted one to that
@@ -196,6 +210,16 @@ quarter-rc-fit:
 	-tclsh scripts/rc_correlation.tcl $(RC_FIT_DIR)/current $(RC_FIT_DIR)/current/rc_correlation.txt
 	-tclsh scripts/rc_correlation.tcl $(RC_FIT_DIR)/fitted $(RC_FIT_DIR)/fitted/rc_correlation.txt
 	@echo "copy $(RC_FIT_DIR)/layer_rc_fit.tcl to flow/layer_rc_fit.tcl to use it"
+
+# LENGTH FACTORS
+# Like the layer fit, the length factors are fitted on a routed quarter that is already built, and take effect
+# when copied to flow/length_factors.tcl and committed.
+quarter-length-fit:
+	@test -n "$(RC_FIT_RUN)" || { echo "RC_FIT_RUN must name the run in $(RC_FIT_FROM), for example RC_FIT_RUN=final-05"; exit 1; }
+	@mkdir -p $(RC_FIT_DIR)
+	$(fbm_quarter_ENV) DESIGN_DIR=$(RC_FIT_FROM) RC_FIT_DIR=$(RC_FIT_DIR) RC_FIT_RUN=$(RC_FIT_RUN) \
+	    $(OPENROAD) -log $(RC_FIT_DIR)/length_fit.log flow/scripts/fit_length_factors.tcl
+	@echo "copy $(RC_FIT_DIR)/length_factors.tcl to flow/length_factors.tcl to use it"
 
 quarter-clock-skew: $(fbm_quarter_DIR)/final/final.odb
 	@mkdir -p $(QUARTER_CHECK_DIR)
@@ -223,7 +247,7 @@ quarter-checks-bad:
 quarter-signoff: quarter-final
 	status=0; \
 	signoff run signoff/fbm_quarter.toml --out $(BUILD)/signoff/fbm_quarter || status=1; \
-	$(MAKE) -k quarter-margins quarter-rc-correlation quarter-clock-skew quarter-checks-bad || status=1; \
+	$(MAKE) -k quarter-margins quarter-rc-correlation quarter-slack-split quarter-clock-skew quarter-checks-bad || status=1; \
 	exit $$status
 
 # LAYOUT PICTURE
@@ -236,7 +260,7 @@ quarter-image-final: $(fbm_quarter_DIR)/final/final.odb
 	$(fbm_quarter_ENV) klayout -zz -rd def_path=$(fbm_quarter_DIR)/final/final.def \
 	    -rd png_path=runs/fbm_quarter_route.png -rd width=580 -rd height=1000 -r flow/scripts/layout_image.py
 
-.PHONY: tech quarter-image-final quarter quarter-ci quarter-final quarter-margins quarter-rc-correlation quarter-rc-fit \
+.PHONY: tech quarter-image-final quarter quarter-ci quarter-final quarter-margins quarter-rc-correlation quarter-rc-fit quarter-length-fit quarter-slack-split \
     quarter-clock-skew quarter-checks-bad quarter-signoff quarter-floorplan-check quarter-floorplan-check-bad quarter-image fbm_quarter-synth fbm_quarter-scan fbm_quarter-floorplan \
     fbm_quarter-pdn fbm_quarter-global fbm_quarter-place fbm_quarter-cts fbm_quarter-grt fbm_quarter-drt \
     fbm_quarter-eco fbm_quarter-eco2 fbm_quarter-wire_order fbm_quarter-final fbm_quarter-gds

@@ -26,7 +26,7 @@ if {[catch {global_route -congestion_report_file $congestion_report -verbose} me
 }
 
 # TIMING REPAIR
-estimate_parasitics -global_routing
+estimate_global_route
 puts "global route, before repair"
 write_corner_slacks [stage_path grt route.slack]
 
@@ -62,7 +62,7 @@ check_placement -verbose
 global_connect
 
 # CHECKS AND REPORTS
-estimate_parasitics -global_routing
+estimate_global_route
 check_constraints
 write_corner_slacks [stage_path grt slack]
 report_corner_timing [stage_path grt rpt]
@@ -72,8 +72,7 @@ write_endpoint_slacks [stage_path grt ends] 100
 
 # The capacitance figures come from the nominal table, as the correlation check compares them with the
 # nominal extraction.
-apply_layer_rc 0
-estimate_parasitics -global_routing
+estimate_global_route 0
 write_net_capacitance [stage_path grt caps]
 
 save_stage grt

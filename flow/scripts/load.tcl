@@ -128,8 +128,9 @@ proc tighten_sram_hold {uncertainty} {
 # of top final-03 read the slow corner's wire capacitance 12% low, and lost 0.556 ns to the routed layout.
 set capacitance_spread {slow 1.12 typ 1.0 fast 0.88}
 
-# A session without define_corners has one corner, the slow one unless flow_corner names another.
-proc apply_layer_rc {{spread 1}} {
+# A session without define_corners has one corner, the slow one unless flow_corner names another. A length
+# factor scales the resistance and capacitance of every wire value, and leaves the vias as they are.
+proc apply_layer_rc {{spread 1} {length 1.0}} {
     set corners {}
     if {[info exists ::flow_corners]} {
         set corners $::flow_corners
@@ -139,6 +140,10 @@ proc apply_layer_rc {{spread 1}} {
         set alone $::flow_corner
     }
     foreach line [read_lines [file join $::env(TECH_DIR) layer_rc.tcl]] {
+        if {[regexp {^(set_(?:layer_rc -layer|wire_rc -signal|wire_rc -clock) \S*\s*-resistance )(\S+)( -capacitance )(\S+)$} \
+            $line -> head resistance middle capacitance]} {
+            set line [format "%s%.5E%s%.5E" $head [expr {$resistance * $length}] $middle [expr {$capacitance * $length}]]
+        }
         if {!$spread || ![regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head capacitance tail]} {
             eval $line
             continue
@@ -150,6 +155,81 @@ proc apply_layer_rc {{spread 1}} {
             eval "$head[format %.5E [expr {$capacitance * [dict get $::capacitance_spread $corner]}]]$tail -corner $corner"
         }
     }
+}
+
+# GLOBAL-ROUTE ESTIMATE
+# The global route runs from each pin to the centre of its 7.2 um routing cell and between cell centres,
+# which adds about 5.5 um to every net. On a net of 10 um that doubles its wire, so the short stages of a
+# long path all read slow, and the worst paths of the routed quarter read 0.4 ns pessimistic. Clock nets
+# at double spacing also extract lower than the layer values. Nets under 100 um and clock nets are therefore
+# estimated on their Steiner tree with the wire values, scaled by the length factor of their class and pin
+# span, fitted on a routed quarter (length_factors.tcl). Longer signal nets keep the global route and the
+# layer table. The values are set back afterwards, so that repair estimates the nets that it changes as the
+# stage did before.
+proc net_span {net} {
+    set box [$net getTermBBox]
+    return [expr {([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc net_class {net} {
+    if {[$net getSigType] eq "CLOCK"} {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            return spaced_clock
+        }
+        return clock
+    }
+    return signal
+}
+
+# The timer finds a net by one of its cells and the pin's name, because get_nets misses nets named like a
+# port, and an escaped bracket in a pattern misses instances with brackets inside their names.
+proc timer_net {net} {
+    foreach iterm [$net getITerms] {
+        set name [string map {\\ {}} [[$iterm getInst] getName]]
+        foreach cell [get_cells -quiet [string map {[ ? ] ?} $name]] {
+            if {[get_full_name $cell] ne $name} continue
+            foreach pin [get_pins -quiet -of_objects $cell] {
+                if {[get_property $pin lib_pin_name] eq [[$iterm getMTerm] getName]} {
+                    return [get_nets -quiet -of_objects $pin]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+proc estimate_global_route {{spread 1}} {
+    apply_layer_rc $spread
+    estimate_parasitics -global_routing
+    source [file join $::env(TECH_DIR) length_factors.tcl]
+
+    # Nets sorted by factor
+    set members [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        # A net on a port alone, such as an unread address bit, has no delay to estimate.
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || ![llength [$net getITerms]]} continue
+        foreach {upper factor} [dict get $length_factors [net_class $net]] {
+            if {$upper eq "inf" || [net_span $net] < $upper} {
+                dict lappend members $factor $net
+                break
+            }
+        }
+    }
+
+    set scaled 0
+    dict for {factor nets} $members {
+        apply_layer_rc $spread $factor
+        foreach net $nets {
+            set timer_net [timer_net $net]
+            if {[llength $timer_net] != 1} {
+                error "net [$net getName] not found in the timer"
+            }
+            est::estimate_parasitic_net $timer_net
+            incr scaled
+        }
+    }
+    apply_layer_rc $spread
+    puts "global-route estimate: $scaled nets on their Steiner tree with their class length factors"
 }
 
 # DATA SLEW

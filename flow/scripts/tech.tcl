@@ -220,12 +220,33 @@ foreach macro $::env(MACROS) {
     }
 }
 
+# LENGTH FACTORS
+# The factors of the global-route estimate by class of net and pin span, fitted on a routed quarter.
+source [file join [file dirname [info script]] .. length_factors.tcl]
+set factor_lines {}
+foreach class {signal clock spaced_clock} {
+    if {![dict exists $length_factors $class]} {
+        error "flow/length_factors.tcl has no $class factors"
+    }
+    set bins [dict get $length_factors $class]
+    if {($class eq "signal") == ([lindex $bins end-1] eq "inf")} {
+        error "the $class factors of flow/length_factors.tcl must end with an open bin for clocks alone"
+    }
+    foreach {upper factor} $bins {
+        if {![string is double -strict $factor] || $factor <= 0.2 || $factor > 1.2} {
+            error "$class factor $factor below $upper um is out of range"
+        }
+    }
+    lappend factor_lines "    $class {$bins}"
+}
+
 # OUTPUTS
 set dont_use [lsort -unique [concat $platform_dont_use $weakest $delay_cells]]
 write_lines [file join $out dont_use.txt] $dont_use
 write_lines [file join $out hold_cells.txt] [lsort $delay_cells]
 write_lines [file join $out clock_cells.txt] $clock_cells
 write_lines [file join $out layer_rc.tcl] $rc_lines
+write_lines [file join $out length_factors.tcl] [concat [list "set length_factors \{"] $factor_lines [list "\}"]]
 write_lines [file join $out scan_cells.txt] $scan_cells
 
 puts "weakest drives removed: [lsort $weakest]"
