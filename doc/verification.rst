@@ -5,6 +5,8 @@ The block is verified at its ports by one self-checking testbench (``tb/fbm_tb.s
 
 Every ``go_`` beat is compared with a reference model of the block (``tb/fbm_tb_pkg.sv``), which tracks the pages of each event and quarter from the frames that the bench sends and applies the ROI rules of the interface. A count of beats alone would pass a design that sends stale pixels, as "Isochronous Transfers", section "Freshness across a producer stall", points out, so the data of every beat is checked. Rule checkers on every valid/ready port (``tb/fbm_link_check.sv``) check that an offer is held until taken, that its fields are stable, that nothing is offered or accepted in reset and that no field is unknown while valid. The two kinds of detector catch different faults ("Capstone: the generic link bug hunt", section "Two detectors, two questions"). Counters and status registers are read over AXI and compared with the model's counts.
 
+One rule is not seen at the ports. When both read lanes ask for one SRAM bank that the write leaves free, they take turns (*Fribourg-FBM interface*, section "Requests that meet"). A check bound into every ``fbm_bank_arbiter`` (``tb/fbm_turn_check.sv``) compares the lane served at each such meeting with the one served at the previous meeting on that bank, and checks that no lane gets a bank that the write takes. The interface gives no turn at reset, so the first meeting on each bank after a reset may go to either lane. The design's bench must stay at the ports, because it also runs on the netlists, so the check is compiled only into a build of its own for the run ``turn``. The quarter's sign-off configuration lists that build as an extra bench, which the coverage and mutant checks run and a release leaves out.
+
 Runs
 ----
 
@@ -37,8 +39,10 @@ Runs
      - Reset values, access types, byte strobes, unmapped SLVERR, a write and a read waiting together, a counter write meeting an event
    * - ``resets``
      - R7, R15, R17 and R18. Each reset alone in traffic at its minimum length (4 ``clk`` and 3 ``axi_clk`` cycles), both together in either order of release, and random start states. The sources run until the core reset acts, so transfers in its first four edges are checked against the model. A core reset at 40 steps through a gather, and the reset swept over every ``clk`` cycle of a write and of a read, with the first access after each reset. Then each reset alone at its minimum length in every ``clk`` cycle of a crossing write and read of ``PRESCALE`` and ``ROWS_SENT``, 1, 4 and 9 ns after a ``clk`` edge and with the response stalled. Every register bit is checked, the first access after each release must come at its earliest edge, no access may be replayed or answered unasked, and ``s_axi_bvalid`` and ``s_axi_rvalid`` must be 0 at every ``clk`` edge while ``axi_rst_n`` is low
+   * - ``turn``
+     - Both lanes of one quarter meet on one bank. ROIs name each quarter alone for 1,500 cycles under full write load, with 10% gaps in every stream to move the write's phase and ``go_ready`` at 60%. Every meeting is judged by the turn check, and the run fails with fewer than 4 judged turns on any bank of any quarter. Extra bench of the quarter
 
-All twelve runs take 7.2 s of simulation together.
+All twelve runs of the design's bench take 7.2 s of simulation together, and ``turn`` takes 0.4 s.
 
 Results
 -------
@@ -64,6 +68,9 @@ Results
    * - Mutants, top
      - 29 of 30, 19 of 20 in control logic
      - ``signoff run signoff/fbm.toml --only mutants``
+   * - Bank arbiter turn
+     - the lanes take turns at all 431 judged meetings, at least 12 on every bank of every quarter, and no lane is granted a bank that the write takes
+     - ``signoff run signoff/fbm_quarter.toml --only coverage`` (run ``turn``)
    * - Four-state after reset
      - no control output unknown, on the RTL and both synthesized netlists
      - ``make check-x-rtl``, ``make check-x-netlist``
@@ -84,11 +91,14 @@ Four mutants survive, and no test at the ports can catch them:
 
 * The lost resets of ``request_valid`` and ``done_valid`` in the read lane. The mutant ties the flop's asynchronous reset inactive, but the flop still clocks during reset and its input is already 0 there, so it clears at the first clock edge of any reset of the specified length. No port can differ afterwards.
 * ``rsp_rdata[3]`` of the register file inverted on its hold path (top mutant 6). The register is loaded at the ``clk`` edge after the request arrives, and the response lasts two ``clk`` cycles, whose only ``axi_clk`` edge is the next one. The slave therefore always samples the value loaded at that edge, before the hold path has acted, because ``axi_clk`` is a fixed divide-by-two of ``clk``.
-* The bank arbiter's turn between the two lanes (``lane1_first``), in the quarter and again at the top. The lanes read banks on either side of the write, so they meet on one bank only now and then, and each such meeting costs the losing lane one cycle. The order of rows is free, and no bound that the specification supports separates a fair turn from an unfair one.
+* The bank arbiter's turn between the two lanes (``lane1_first``), in the quarter (mutant 98) and again at the top (mutant 97, bank 3 of quarter 2). The lanes read banks on either side of the write, so they meet on one bank only now and then, and each such meeting costs the losing lane one cycle. The order of rows is free, and no bound that the specification supports separates a fair turn from an unfair one at the ports.
+
+  The turn itself is checked inside the quarters by the run ``turn``. With the change of mutant 98 written into a copy of the arbiter, that run fails with 505 violations in all four quarters, while the model and the port checks find nothing. The mutant still survives in sign-off, because the command builds each mutant as one flattened module without internal names. The turn check then has no arbiter to bind to, and the run passes with a note that the turn was not judged. ``signoff run signoff/fbm_quarter.toml --only mutants`` gives the same survivors with ``turn`` as without it. So did the top's mutant run with ``turn`` added, so the top does not list the run.
 
 Limits
 ------
 
 * The unknown-value rule of the checkers cannot fire under Verilator, which is two-state. The four-state check in Icarus covers the outputs after reset only, with every handshake input idle, because an unknown ``valid`` after reset is accepted as an unknown transfer by any valid/ready design.
 * Where the ports cannot tell which of two specified outcomes the design chose (a start 0 to 3 cycles after a release of its event, a claim within 16 cycles of a framing error), the model accepts either, and still checks every beat that leaves.
+* The turn check needs the RTL's hierarchy. The netlist runs, the mutant builds and a release leave it out, and a run without it prints a note.
 * The scan ports are outside the bench. The scan shift simulation is zero-delay and two-state, with the SRAM outputs at 0.

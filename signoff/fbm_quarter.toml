@@ -47,3 +47,15 @@ reason = "scan flops are swapped in before the floorplan and stitched after glob
 what = "unread_input"
 names = ["test_mode"]
 reason = "the quarter has no reset synchronizer to bypass and its clock gates take scan_en, so test_mode is declared for the chip's test controller only"
+
+# The turn run checks the bank arbiter inside each quarter, which the design's bench must not
+# reach, and the design's bench already holds its twelve runs. The top would simulate the same
+# RTL again, so the run is listed at this level only.
+[[extra_bench]]
+top = "fbm_tb"
+files = ["rtl/fbm.sv", "rtl/fbm_axi_slave.sv", "rtl/fbm_capture_fifo.sv", "rtl/fbm_frame_event_queue.sv", "rtl/fbm_free_list.sv",
+         "rtl/fbm_gather_seq.sv", "rtl/fbm_output_merge.sv", "rtl/fbm_page_table.sv", "rtl/fbm_regs.sv", "rtl/fbm_regs_counter.sv",
+         "rtl/fbm_reset_sync.sv", "rtl/fbm_roi_intake.sv", "rtl/fbm_row_generator.sv",
+         "tb/fbm_tb_pkg.sv", "tb/fbm_link_check.sv", "tb/fbm_turn_check.sv", "tb/fbm_tb.sv"]
+defines = ["FBM_TURN_CHECK"]
+plusargs = ["+test=turn +seed=13"]

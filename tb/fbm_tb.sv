@@ -315,6 +315,26 @@ module fbm_tb;
         if (axi_rst_n === 1'b0 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
             fail($sformatf("s_axi_bvalid %b and s_axi_rvalid %b while axi_rst_n is low", s_axi_bvalid, s_axi_rvalid));
 
+    // ARBITER TURN
+
+    // The turn between the read lanes is not seen at the ports, so a check is bound into the
+    // bank arbiter of every quarter. The design's bench stays at the ports, as it also runs on
+    // the netlists, so the check is compiled only into the separate build of the run
+    // +test=turn, which defines FBM_TURN_CHECK.
+`ifdef FBM_TURN_CHECK
+    localparam bit TurnCheckBuilt = 1;
+`else
+    localparam bit TurnCheckBuilt = 0;
+`endif
+
+    localparam int TurnsWanted = 4;   // per bank and quarter in the turn run
+
+    function automatic string turn_counts(turn_record_c record);
+        return $sformatf("%s: conflicts %0d/%0d/%0d/%0d, judged %0d/%0d/%0d/%0d, write meetings %0d", record.place,
+                         record.conflicts[0], record.conflicts[1], record.conflicts[2], record.conflicts[3],
+                         record.judged[0], record.judged[1], record.judged[2], record.judged[3], record.write_meetings);
+    endfunction
+
     // REFERENCE MODEL
 
     fbm_model model;
@@ -1189,6 +1209,57 @@ module fbm_tb;
             lanes_compete(base + 500 + 8 * q, q);
         check_counters("after the single-quarter run");
         check_table("after the single-quarter run");
+    endtask
+
+    // RUN: LANES MEETING ON ONE BANK
+
+    // The lanes follow the write around the banks and rarely meet. With go_ready at 60% the
+    // return buffers stay nearly full, so each lane can request only a few words of its row
+    // and both often want one bank. Gaps in the frame streams move the write's phase, which
+    // spreads the meetings over all four banks.
+    task automatic run_turn();
+        int base;
+        int judged;
+        if (!TurnCheckBuilt) begin
+            fail("the turn run needs the bank arbiter turn check (tb/fbm_turn_check.sv and FBM_TURN_CHECK)");
+            return;
+        end
+        base = event_base();
+        power_on();
+
+        for (int k = 0; k < 56; k++)
+            for (int q = 0; q < 4; q++)
+                plan_frame(q, base + k, 127, 128, 0, 10);
+        while (ready_events.size() < 4)
+            @(posedge clk);
+        go_ready_percent = 60;
+        for (int q = 0; q < 4; q++) begin
+            serve_rois(3, cycle + 1500, 24, q);
+            $display("quarter %0d served alone up to cycle %0d", q, cycle);
+        end
+        go_ready_percent = 100;
+        while (frame_plan[0].size() > 0 || frame_loaded[0] || ready_events.size() > 0)
+            release_ready(cycle + 1);
+        wait_quiet();
+        check_counters("after the turn run");
+        check_table("after the turn run");
+
+        // Mutant builds flatten the design, which leaves no arbiter to bind the check to
+        if (turn_records.size() == 0)
+            return;
+        if (turn_records.size() != 4)
+            fail($sformatf("%0d bank arbiters hold the turn check, 4 expected", turn_records.size()));
+
+        // Too few meetings would leave the turn unjudged
+        judged = 0;
+        foreach (turn_records[k])
+            for (int bank = 0; bank < 4; bank++) begin
+                judged += turn_records[k].judged[bank];
+                if (turn_records[k].judged[bank] < TurnsWanted)
+                    fail($sformatf("%s bank %0d: %0d turns judged, at least %0d wanted",
+                                   turn_records[k].place, bank, turn_records[k].judged[bank], TurnsWanted));
+            end
+        $display("bank arbiter turn judged %0d times", judged);
     endtask
 
     // RUN: LATENCY AND SIMULTANEOUS ROW REPORTS
@@ -2709,6 +2780,7 @@ module fbm_tb;
             "mix":       run_mix();
             "registers": run_registers();
             "resets":    run_resets();
+            "turn":      run_turn();
             default:     fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
@@ -2721,11 +2793,17 @@ module fbm_tb;
         violations = 0;
         for (int k = 0; k < 11; k++)
             violations += link_violations[k];
+        foreach (turn_records[k])
+            violations += turn_records[k].violations;
         total = failures + model.errors + violations;
         $display("summary %s seed %0d: %0d cycles, frames %0d/%0d/%0d/%0d, ROIs %0d, beats %0d checked, rows %0d, core resets %0d, %0d handshakes in their first four edges",
                  test_name, seed, cycle, frames_sent[0], frames_sent[1], frames_sent[2], frames_sent[3], roi_sent,
                  model.beats_checked, model.rows_checked, core_resets, early_transfers);
-        $display("summary %s: %0d bench failures, %0d model failures, %0d link rule violations",
+        foreach (turn_records[k])
+            $display("summary %s: %s", test_name, turn_counts(turn_records[k]));
+        if (turn_records.size() == 0)
+            $display("note: no fbm_bank_arbiter holds the turn check in this build, so the lanes' turn was not judged");
+        $display("summary %s: %0d bench failures, %0d model failures, %0d link and arbiter rule violations",
                  test_name, failures, model.errors, violations);
         if (total == 0)
             $display("BENCH PASS");

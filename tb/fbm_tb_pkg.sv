@@ -70,6 +70,19 @@ package fbm_tb_pkg;
         return text;
     endfunction
 
+    // BANK ARBITER TURN
+
+    // Filled by the turn check in each bank arbiter, where the build binds one
+    class turn_record_c;
+        string place;
+        int    conflicts [4];   // both lanes on a bank that the write leaves free
+        int    judged [4];      // conflicts compared with the one before
+        int    write_meetings;
+        int    violations;
+    endclass
+
+    turn_record_c turn_records [$];
+
     // TIMELINE NOTES
 
     localparam int NoteReset = 0;
