@@ -710,6 +710,7 @@ CI runs the flow through global placement and fails on an unconstrained endpoint
 * a don't-use list, in which delay cells are kept for hold repair only and the weakest drive of every buffer and inverter is removed
 * a clock cell list of buffers, inverters and the clock gate
 * a per-layer RC table, used before detailed routing, with its correlation record in the run records
+* the length factors by class of net and pin span, with which the quarter's global route estimates its nets under 100 um and its clock nets on their Steiner trees, because the route's own wiring adds about 5.5 um to every net
 
 **Layer RC correlation.** On the routed quarter, the per-layer values must predict the extracted capacitance within 10% on nets over 100 um, and the slack of the 100 worst setup paths within 0.3 ns. The correlation and the stage margins must hold on the same run that signs off.
 

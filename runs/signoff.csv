@@ -7,11 +7,11 @@ fbm,core_area_um2,8.70747e+06
 fbm,die_area_um2,8.70747e+06
 fbm,excepted_endpoints,14
 fbm,exceptions,9
-fbm,hold_slack_ns,0.037815
+fbm,hold_slack_ns,0.009768
 fbm,max_delays_ns,10
 fbm,period_ns,10
 fbm,power_mw,90.5055
-fbm,setup_slack_ns,0.477089
+fbm,setup_slack_ns,0.752281
 fbm,synth_cells,35330
 fbm,timed_endpoints,35827
 fbm,wire_length_um,3.97485e+06
