@@ -8,7 +8,7 @@ The block is not signed off yet. The items that still miss are listed under *Ope
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle with its long side horizontal, 4,173.12 by 2,086.56 um (8.71 mm2, clean-checkout build of ``b3221c8``). The hand-off LEF gives the outline. The four quarters stand in a row along the south edge, and the top's logic fills a band along the north edge.
+The block is a 2:1 rectangle with its long side horizontal, 4,173.12 by 2,086.56 um (8.71 mm2, clean-checkout build of ``aaa787e``). The hand-off LEF gives the outline. The four quarters stand in a row along the south edge, and the top's logic fills a band along the north edge.
 
 Signals use Metal1 to TopMetal1 and power uses TopMetal2. The abstract obstructs every layer that the block occupies, so the chip cannot route over the block.
 
@@ -164,14 +164,14 @@ The static IR drop limit is 2% per rail in all, shared between the levels becaus
      - Run
    * - Quarter, from its TopMetal1 pins
      - 1.0% (12 mV)
-     - 0.031% / 0.148%
-     - clean-c (``b3221c8``)
+     - 0.028% / 0.142%
+     - clean-d (``aaa787e``)
    * - Top, from the TopMetal2 strap ends to the quarters' pins
      - 1.0% (12 mV)
-     - 0.398% / 0.388%
-     - clean-c (``b3221c8``)
+     - 0.383% / 0.386%
+     - clean-d (``aaa787e``)
 
-The block's 2% counts from the strap ends. The drop in the chip's grid up to the strap ends is not part of it, so the chip must hold that drop within what the chip's budget leaves after the block's 2%. The sign-off run of the clean-checkout build of ``b3221c8`` gave 90.51 mW for the block, quarters included, in the bench's workload at the typical corner.
+The block's 2% counts from the strap ends. The drop in the chip's grid up to the strap ends is not part of it, so the chip must hold that drop within what the chip's budget leaves after the block's 2%. The sign-off run of the clean-checkout build of ``aaa787e`` gave 90.03 mW for the block, quarters included, in the bench's workload at the typical corner.
 
 Scan
 ----
@@ -220,7 +220,7 @@ The top has 8 chains. Chain K runs from ``scan_in[K]`` through a group of the to
      - ``u_quarter3`` chain 1
      - 2,403
 
-The lengths are flops in the whole chain, the quarter's 1,408 or 1,409 included, on the final netlists of the clean-checkout build of ``b3221c8``, where the scan shift simulation passes through all 8 chains. Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
+The lengths are flops in the whole chain, the quarter's 1,408 or 1,409 included, on the final netlists of the clean-checkout build of ``aaa787e``, where the scan shift simulation passes through all 8 chains. Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
 
 Views
 -----
@@ -266,7 +266,7 @@ A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` 
 Open items
 ----------
 
-Release 1.1 is not signed off. Both levels give SIGNOFF PASS on the clean-checkout build of ``b3221c8`` (``runs/signoff_clean_02.rst``), and one of the project's own checks misses. It stands in ``signoff/pending`` with its figure and cause:
+Release 1.2 is not signed off. Both levels give SIGNOFF PASS on the clean-checkout build of ``aaa787e`` (``runs/signoff_clean_03.rst``), the top once its figures were recorded from that build. One of the project's own checks misses in part. It stands in ``signoff/pending`` with its figure and cause:
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +274,6 @@ Release 1.1 is not signed off. Both levels give SIGNOFF PASS on the clean-checko
    * - Item
      - Figure
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
-     - 53.8% of the quarter's nets over 100 um within 10% of extraction (median 0.998, total 1.007), slack of the worst paths within +0.407 ns against 0.3, after three attempts
+     - 53.8% of the quarter's nets over 100 um within 10% of extraction (median 0.994, total 0.998), after four attempts. The slack half passes (-0.067 ns against 0.3)
 
 The miss concerns the estimates before detailed routing, not the layout. Both levels are timed on their extraction at sign-off.

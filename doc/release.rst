@@ -1,18 +1,18 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of Fribourg-FBM is the build of commit ``b3221c8``, made from a clean checkout with ``make signoff`` (``runs/signoff_clean_02.rst``). The run was stopped once after the quarter and its remaining steps were run in the same checkout and build, where make rebuilt nothing of the quarter. The later commits of the release change only documents, run records, ``runs/signoff.csv`` and ``signoff/pending``, and no input of any stage.
+Release 1.2 of Fribourg-FBM is the build of commit ``aaa787e``, made with one ``make signoff`` from a clean checkout into an empty build (clean-d, ``runs/signoff_clean_03.rst``). The later commits of the release change documents, run records, ``runs/signoff.csv``, ``signoff/pending``, the testbench's extra run ``turn`` and its entry in the quarter's sign-off configuration, and no input of any stage.
 
-Against release 1.0 the top's ``axi_clk`` root chain is sized on its delay as extracted, and the tree builder's repeaters on the run from the ``axi_clk`` pin are removed before the chain is laid (``runs/fbm_route_04.rst``). The ECO therefore no longer puts hold cells on the register file's counters, and the top's setup miss of -0.240 ns is gone. The quarter is the same layout as in release 1.0.
+Against release 1.1 the quarter's global route estimates nets under 100 um and clock nets on their Steiner tree, with a length factor of their class and pin span fitted on the routed quarter of release 1.1 (``runs/fbm_quarter_rc_01.rst``). The global route's own wiring added about 5.5 um to every net and made the worst paths read 0.4 ns slow. The slack half of the layer RC requirement now passes on the release build (-0.067 ns against 0.3). The quarter is a new layout, and the top was rebuilt on its views with an unchanged flow.
 
-**The release is not signed off.** Both levels give SIGNOFF PASS, but the quarter's layer RC correlation, one of the project's own checks, misses after three attempts at its cause.
+**The release is not signed off.** The quarter gives SIGNOFF PASS in the release run. The top passed every check there but ``record``, since its setup came out 0.275 ns better than the figure recorded from release 1.1, and gives SIGNOFF PASS on the same build once that figure is recorded. The capacitance half of the quarter's layer RC correlation, one of the project's own checks, still misses.
 
 Contents
 --------
 
-* RTL, testbench, reference model and Murphi models of the page ownership protocol.
+* RTL, testbench, reference model and Murphi models of the page ownership protocol. The testbench adds a check of the bank arbiter's turn between the read lanes, in an extra bench of the quarter.
 * Constraints by mode (``flow/sdc/``), the flow from synthesis to GDS with its settings, and ``make handoff``, which writes GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and timing reports of both levels with a manifest.
-* The layer RC table (``flow/layer_rc_fit.tcl``) with its generator and correlation record (``runs/signoff_clean_01.rst``), and the stage margin tables of both levels (``runs/signoff_clean_02.rst``).
+* The layer RC table (``flow/layer_rc_fit.tcl``) and the length factors (``flow/length_factors.tcl``) with their generators, the correlation record (``runs/fbm_quarter_rc_01.rst``), and the stage margin tables of both levels (``runs/signoff_clean_03.rst``).
 * Integration notes (``doc/integration.rst``).
 
 Results
@@ -28,17 +28,17 @@ Results
      - Power
      - Verdict
    * - ``fbm_quarter``
-     - +1.071 ns
-     - +0.058 ns
-     - 315,834 um2
-     - 14.52 mW
+     - +1.238 ns
+     - +0.052 ns
+     - 313,791 um2
+     - 14.43 mW
      - SIGNOFF PASS
    * - ``fbm``
-     - +0.477 ns
-     - +0.038 ns
-     - 1,000,880 um2
-     - 90.51 mW
-     - SIGNOFF PASS
+     - +0.752 ns
+     - +0.010 ns
+     - 1,004,361 um2
+     - 90.03 mW
+     - SIGNOFF PASS, with its figures recorded from this build
 
 Open items
 ----------
@@ -49,4 +49,6 @@ Open items
    * - Item
      - Figure and cause
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
-     - 53.8% of the quarter's nets over 100 um within 10%, slack of the worst paths within +0.407 ns against 0.3, after three attempts. The spread follows each net's neighbours, which a per-layer value cannot follow
+     - Capacitance half: 53.8% of the quarter's nets over 100 um within 10%, after four attempts. The spread follows each net's neighbours, and no per-layer table can put more than 57.7% of them within 10% on global-route lengths (66.4% on routed lengths)
+   * - Surviving mutants
+     - The bank arbiter's turn (quarter mutant 98, top mutant 97) survives in sign-off's flattened mutant builds. The bench's turn check catches it on the RTL hierarchy

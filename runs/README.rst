@@ -673,10 +673,29 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 0 router violations; SIGNOFF PASS (31), also with ``--release``; DRC and LVS pass; stage margins and flat timing pass
      - 1,000,880 um2
 
+   * - clean-d quarter
+     - Clean checkout of ``aaa787e``: global-route estimate by class of net with length factors
+     - GDS, views, sign-off
+     - +1.238
+     - 0
+     - +0.064 / +0.052 (flow), +0.052 (sign-off)
+     - 
+     - SIGNOFF PASS; stage margins pass; layer RC slack within -0.067 ns, capacitance 53.8% within 10%
+     - 313,791 um2 (58.2%)
+   * - clean-d top
+     - On clean-d's quarter, flow unchanged
+     - GDS, sign-off
+     - +0.752 (+0.750 before the ECO)
+     - 0
+     - +0.071 / +0.010 (flow), +0.010 (sign-off)
+     - 
+     - 0 router violations; DRC and LVS pass; in ``make signoff`` only ``record`` failed (setup 0.275 ns better than recorded), SIGNOFF PASS (31) with the figures recorded; stage margins and flat timing pass
+     - 1,004,361 um2
+
 Clean checkout
 --------------
 
-The release build is clean-c, ``make signoff`` from a fresh clone of ``b3221c8`` (``signoff_clean_02.rst``), whose top equals final-04. Release 1.0 was clean-b, a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
+The release build is clean-d, ``make signoff`` from a fresh clone of ``aaa787e`` as one command (``signoff_clean_03.rst``). Release 1.1 was clean-c, a fresh clone of ``b3221c8`` (``signoff_clean_02.rst``), whose top equals final-04. Release 1.0 was clean-b, a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
 
 ``make signoff`` ran once from a fresh clone of commit ``d8570f5`` into an empty build folder, at 8 threads, in 202 minutes. That commit had the quarter's inset rows, the smaller root buffer and the second ECO round, but not yet the ECO's buffer step. Its quarter equalled run final-03 figure for figure (setup +1.147 ns, hold +0.178 / +0.052 ns in the flow's report), and its top, built on those views, equalled place-10 and cts-10. Further on it reached +0.272 ns at global route and +0.021 ns routed and extracted, with hold +0.043 ns at the fast corner. Both sign-off runs in it ended SIGNOFF FAIL, for these reasons:
 
@@ -719,6 +738,8 @@ Records of the runs that decided something:
 * ``signoff_clean_01.rst``: the clean-checkout runs of ``df09129`` and ``c651fff``, the release runs, the stage margins, the layer RC correlation record and the top's setup miss
 * ``fbm_route_04.rst``: the ``axi_clk`` tree as estimated and as extracted, the root repeaters and the chain's correction, final-04
 * ``signoff_clean_02.rst``: the clean-checkout run of ``b3221c8`` (release 1.1), its verdicts and own checks
+* ``fbm_quarter_rc_01.rst``: the worst paths' slack split into clocks, cells and wires, the global route's added wire on short nets, the class estimate, the capacitance bound and the fill experiment
+* ``signoff_clean_03.rst``: the clean-checkout run of ``aaa787e`` (release 1.2), its verdicts and own checks
 
-``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of final-01 (``make quarter-image-final``).
-``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of final-04 (equal to clean-c) from its merged GDS (``make top-image-gds``), which shows the quarters' own layout. ``fbm_quarter_route.png`` shows final-04.
+``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of clean-d (``make quarter-image-final``).
+``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of clean-d from its merged GDS (``make top-image-gds``), which shows the quarters' own layout.

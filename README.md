@@ -2,41 +2,40 @@
 
 Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator, in IHP SG13G2 at 100 MHz. Four quarters each take a 64-bit frame stream and write every event's frame into a 128-word page of their four 1024x64 SRAMs. The top keeps a page table of events, takes region-of-interest requests that arrive late and out of order, gathers the selected rows out through one 128-bit stream and frees each page as soon as its last selected row has been read. An AXI4-Lite port on a 50 MHz clock holds the control and status registers.
 
-![Routed top level from its GDS, release 1.1 (clean-checkout build of b3221c8)](runs/fbm_final.png)
+![Routed top level from its GDS, release 1.2 (clean-checkout build of aaa787e)](runs/fbm_final.png)
 
-**Status: release 1.1, not signed off.** The figures below come from one `make signoff` of commit `b3221c8` from a clean checkout into an empty build (`runs/signoff_clean_02.rst`, stopped once after the quarter and finished in the same build), and `doc/release.rst` is the release note. Both levels give SIGNOFF PASS on that build, and every own script passes but one:
+**Status: release 1.2, not signed off.** The figures below come from one `make signoff` of commit `aaa787e` from a clean checkout into an empty build, run as one command (`runs/signoff_clean_03.rst`), and `doc/release.rst` is the release note. Both levels give SIGNOFF PASS on that build, the top once its figures are recorded, and every own script passes but one:
 
-- The quarter (`fbm_quarter`) and the top (`fbm`) give SIGNOFF PASS. The top meets setup at the slow corner by 0.477 ns and hold by 0.038 ns, and DRC, LVS and IR drop pass.
-- The quarter's layer RC correlation misses: 53.8% of its nets over 100 um lie within 10% of extraction, and the slack of the worst paths moved by up to 0.407 ns against 0.3. It stands in `signoff/pending` after three attempts at its cause, so the design is not signed off.
+- The quarter (`fbm_quarter`) gives SIGNOFF PASS in `make signoff`, and also with `--release`. The top (`fbm`) passed every check there but `record`, because its setup at the slow corner, +0.752 ns, came out 0.275 ns better than the figure recorded from release 1.1. With that figure recorded (`signoff run --record --only slack`), the top's whole run on the same build gives SIGNOFF PASS. Its hold margin is thin, +0.010 ns at the fast corner, and DRC, LVS and IR drop pass.
+- The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction. On the quarter of release 1.1 no per-layer table can put more than 57.7% of them within 10%, since the spread follows each net's neighbours (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts, so the design is not signed off.
+- The slack half now passes: the worst paths move by -0.067 ns from global route to extraction, against +0.407 ns in release 1.1. The quarter's global route estimates short nets and clock nets on their Steiner tree, because the route's own wiring added about 5.5 um to every net.
 - The stage margins of both levels, flat timing, the floorplan checks, scan shift, the four-state check, the quarter's clock arrivals and the power sources check pass.
-
-The top's miss of release 1.0 (-0.240 ns) is gone. Its `axi_clk` root chain is now sized on its delay as extracted (`runs/fbm_route_04.rst`), so the ECO no longer puts hold cells on the register file's counters.
 
 ## Targets and results
 
-All figures are from the clean-checkout build of `b3221c8` (clean-c) unless the run column says otherwise.
+All figures are from the clean-checkout build of `aaa787e` (clean-d) unless the run column says otherwise.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 10 ns at slow, 1.08 V, 125 C | routed and extracted: quarter +1.071 ns, top +0.477 ns (sign-off) | clean-c |
-| Setup margin after placement | +1.0 ns | quarter +1.706 ns, top +1.067 ns | clean-c |
-| Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns, each covering the next stage's loss | quarter +1.321, +0.838, +1.072 ns; top +1.015, +0.610, +0.477 ns (both tables pass) | clean-c |
-| Hold | 0 or better at both corners | quarter +0.058 ns, top +0.038 ns (sign-off) | clean-c |
-| Flat timing across the hierarchy | 0 or better | setup +0.477 ns, hold +0.036 ns; boundary paths +2.028 / +0.063 ns | clean-c |
-| Routing | no violation | 0 router violations; DRC and LVS pass at both levels | clean-c |
+| Core clock | 10 ns at slow, 1.08 V, 125 C | routed and extracted: quarter +1.238 ns, top +0.752 ns (sign-off) | clean-d |
+| Setup margin after placement | +1.0 ns | quarter +1.706 ns, top +1.033 ns | clean-d |
+| Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns, each covering the next stage's loss | quarter +1.321, +1.301, +1.238 ns; top +1.054, +0.481, +0.624 ns (both tables pass) | clean-d |
+| Hold | 0 or better at both corners | quarter +0.052 ns, top +0.010 ns (sign-off) | clean-d |
+| Flat timing across the hierarchy | 0 or better | setup +0.752 ns, hold +0.010 ns; boundary paths +1.895 / +0.066 ns | clean-d |
+| Routing | no violation | 0 router violations; DRC and LVS pass at both levels | clean-d |
 | Spread gather rate | one row every 4 cycles | 4.0 cycles per row | bench, test=workload |
 | Single-quarter gather rate | one row every 6 cycles or better | 4.0 cycles per row | bench, test=single |
 | First word after the ROI | within 14 cycles | 12 cycles | bench, test=latency |
-| Outline | 2:1, long side horizontal, at most 8.75 mm2 | 4,173.12 x 2,086.56 um, 8.71 mm2 | clean-c |
-| Channels between quarters | 30 um at most | 30.00 um | clean-c |
-| Quarter utilization | 56% | 58.6% on the final layout | clean-c |
-| Quarter size | 16,000 cells planned | 9,613 cells at synthesis at `RETURN_DEPTH` 14 | clean-c |
-| Top size | 15,000 cells planned | 35,330 cells at synthesis; the units that set it are in the plan | clean-c |
-| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | clean-c |
-| Static IR drop | 2% per rail, 1.0% per level | quarter 0.148%, top 0.398% (from the TopMetal2 strap ends) | clean-c |
-| Layer RC correlation | every net over 100 um within 10%, slack within 0.3 ns | 53.8% of 2,757 nets within 10% (median 0.998, total 1.007), slack within +0.407 ns (both missed) | clean-c quarter |
-| Clock skew between `clk` and `axi_clk` pins | not set; the block allows 150 ps each way | timed as inter-clock uncertainty in both modes | clean-c |
-| Power | not set | quarter 14.52 mW, top 90.51 mW (workload, typical corner) | clean-c |
+| Outline | 2:1, long side horizontal, at most 8.75 mm2 | 4,173.12 x 2,086.56 um, 8.71 mm2 | clean-d |
+| Channels between quarters | 30 um at most | 30.00 um | clean-d |
+| Quarter utilization | 56% | 58.2% on the final layout | clean-d |
+| Quarter size | 16,000 cells planned | 9,613 cells at synthesis at `RETURN_DEPTH` 14 | clean-d |
+| Top size | 15,000 cells planned | 35,330 cells at synthesis; the units that set it are in the plan | clean-d |
+| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | clean-d |
+| Static IR drop | 2% per rail, 1.0% per level | quarter 0.142%, top 0.386% (from the TopMetal2 strap ends) | clean-d |
+| Layer RC correlation | every net over 100 um within 10%, slack within 0.3 ns | 53.8% of 2,741 nets within 10% (median 0.994, total 0.998), missed; slack within -0.067 ns, met | clean-d quarter |
+| Clock skew between `clk` and `axi_clk` pins | not set; the block allows 150 ps each way | timed as inter-clock uncertainty in both modes | clean-d |
+| Power | not set | quarter 14.43 mW, top 90.03 mW (workload, typical corner) | clean-d |
 
 The bench figures come from `signoff run signoff/fbm.toml --only design,bench` on the RTL. Timing is at the slow corner (fast for hold) with 5% OCV and 0.3 ns setup uncertainty, with ideal clocks up to placement; `runs/README.rst` lists every run, and `doc/verification.rst` the bench, coverage and mutant results.
 
