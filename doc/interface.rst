@@ -272,6 +272,11 @@ Counters are 32 bits and wrap. A write loads a counter with the written bytes. A
      - RO
      - 32 in each byte after the credits settle
      - Byte N is the number of pages of quarter N that belong to no event (free map and the page held by the writer)
+   * - 0x018
+     - ``FREE_PAGES_LOW``
+     - RW
+     - 0x2020_2020
+     - Bits 5:0 of byte N hold the lowest value of ``FREE_PAGES`` byte N since the core reset or since the byte was last written. Bits 7:6 of each byte read 0. From release 1.3
    * - 0x020
      - ``FRAMES``
      - RW
@@ -325,6 +330,8 @@ Counters are 32 bits and wrap. A write loads a counter with the written bytes. A
 
 Any other address is unmapped.
 
+``FREE_PAGES_LOW`` shows how close each quarter came to running out of pages, since a quarter with no free page holds ``fsN_ready`` at 0. A write loads bits 5:0 of each byte whose strobe is set, and from then on the byte follows ``FREE_PAGES`` byte N whenever that is lower. Writing 0x20 to a byte restarts its mark. ``FREE_PAGES`` reads 0 until the free lists load their first count, one cycle after a core reset, and the mark does not take that value, so the first access after a core reset reads 0x2020_2020 unless a frame has started since. An AXI reset leaves the mark as it is.
+
 With the reset values the age advances every 64 cycles (0.64 us), and an unclaimed entry is reclaimed 49 to 50 ticks after it was allocated, that is between 31.4 and 32.0 us. That is later than the latest ROI (30 us) and earlier than the 41 us that 32 pages hold at full load.
 
 Requests that meet
@@ -360,6 +367,9 @@ Requests that meet
    * - One register
      - An AXI write and a counter event in the same cycle
      - The counter takes the written value plus the event
+   * - One register
+     - An AXI write of ``FREE_PAGES_LOW`` and a ``FREE_PAGES`` byte below the written byte in the same cycle
+     - The byte takes the lower value, the count, so no low point is lost
    * - The AXI slave
      - A write and a read waiting together
      - The write goes first

@@ -7,7 +7,7 @@ test:
 
 # SIGN-OFF
 # Every level from its sources to its GDS and views, the command on each, then the project's own checks on
-# the same build. A failure does not stop the later steps, and the target fails if any step failed.
+# the same build, and last the ECO of release 1.3 on the routed top with its own checks. A failure does not stop the later steps, and the target fails if any step failed.
 signoff:
 	status=0; \
 	$(MAKE) -k quarter-signoff || status=1; \
@@ -19,6 +19,7 @@ signoff:
 	$(MAKE) -k top-floorplan-check TOP_CHECK_STAGE=final || status=1; \
 	$(MAKE) -k check-scan-quarter check-scan-top SCAN_STAGE=final || status=1; \
 	$(MAKE) -k check-x-rtl check-x-netlist || status=1; \
+	$(MAKE) -k eco-signoff || status=1; \
 	exit $$status
 
 .PHONY: signoff

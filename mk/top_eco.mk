@@ -1,0 +1,154 @@
+# FUNCTIONAL ECO
+# Release 1.3 adds FREE_PAGES_LOW to the routed top of release 1.2. The RTL, bench and flow scripts of
+# release 1.2 stay as they are, so that make still rebuilds it. The patches in eco/ are applied to a copy of
+# rtl/ and tb/ under $(ECO_SRC), and the ECO's own stages write into $(fbm_eco_DIR).
+include flow/fbm_eco.mk
+
+ECO_SRC := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+fbm_eco_DIR := $(BUILD)/fbm_eco
+fbm_eco_ENV := DESIGN=fbm DESIGN_DIR=$(fbm_eco_DIR) SDC=$(fbm_eco_SDC) SETTINGS=$(fbm_eco_SETTINGS) \
+    MACRO_LEFS="$(fbm_MACRO_LEFS)" MACRO_SLOW_LIBS="$(fbm_MACRO_SLOW_LIBS)"
+
+# PATCHED SOURCES
+$(ECO_SRC)/inputs.sha: FORCE
+	$(call update_hash,$@,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv)))
+
+$(ECO_SRC)/patched.done: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-src: $(ECO_SRC)/patched.done
+
+# SYNTHESIS
+# The top's own synthesis scripts, run inside the patched copy, so that they read its rtl/.
+fbm_eco_SYNTH_ENV := DESIGN=fbm SDC=$(abspath $(fbm_SDC)) TECH_DIR=$(abspath $(TECH_DIR)) MACRO_LEFS= MACRO_SLOW_LIBS= \
+    QUARTER_MACRO_LIBS="$(abspath $(fbm_quarter_MACRO_SLOW_LIBS))" SYNTH_DIR=$(abspath $(fbm_eco_DIR)/synth) TMPDIR=/tmp
+
+$(fbm_eco_DIR)/synth/inputs.sha: $(ECO_SRC)/patched.done $(TECH_DIR)/tech.done FORCE
+	$(call update_hash,$@,flow/scripts/synth.tcl flow/scripts/fbm_rtl.tcl flow/fbm.mk $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) \
+	    $(TECH_DIR)/inputs.sha)
+
+$(fbm_eco_DIR)/synth/synth.v: $(fbm_eco_DIR)/synth/inputs.sha
+	cd $(ECO_SRC) && $(fbm_eco_SYNTH_ENV) $(YOSYS) -q -l $(abspath $(@D))/rtl.log -c $(abspath flow/scripts/fbm_rtl.tcl)
+	cd $(ECO_SRC) && $(fbm_eco_SYNTH_ENV) RTL_FILES="$$(cat $(abspath $(@D))/rtl_files.txt)" SYNTH_PARAMS= PERIOD_PS=$(fbm_PERIOD_PS) \
+	    $(YOSYS) -q -l $(abspath $(@D))/synth.log -c $(abspath flow/scripts/synth.tcl)
+	grep -B2 -A40 "cells$$" $(@D)/stat.txt
+
+fbm_eco-synth: $(fbm_eco_DIR)/synth/synth.v
+
+.PHONY: eco-src fbm_eco-synth
+
+# CHANGED REGISTERS AND THEIR CONES
+# The registers whose next state differs between release 1.2's netlist and the patched one, and their fan-in
+# cones, written as data for the ECO script.
+fbm_eco_CONES := $(fbm_eco_DIR)/cones
+
+$(fbm_eco_CONES)/inputs.sha: $(fbm_eco_DIR)/synth/synth.v $(fbm_DIR)/synth/synth.v FORCE
+	$(call update_hash,$@,flow/scripts/eco_registers.tcl flow/scripts/eco_cones.py $(fbm_eco_DIR)/synth/synth.v \
+	    $(fbm_DIR)/synth/synth.v $(fbm_DIR)/synth/fbm_quarter_blackbox.v)
+
+$(fbm_eco_CONES)/cones.tcl: $(fbm_eco_CONES)/inputs.sha
+	ECO_CONES_DIR=$(@D) BASE_NETLIST=$(fbm_DIR)/synth/synth.v NEW_NETLIST=$(fbm_eco_DIR)/synth/synth.v \
+	    QUARTER_STUB=$(fbm_DIR)/synth/fbm_quarter_blackbox.v $(YOSYS) -q -l $(@D)/netlists.log -c flow/scripts/eco_registers.tcl
+	python3 flow/scripts/eco_cones.py --liberty $(STDCELL_SLOW_LIB) --base $(@D)/base.json --new $(@D)/new.json \
+	    --changed $(@D)/changed.txt --out $@ | tee $(@D)/cones.log; exit $${PIPESTATUS[0]}
+
+fbm_eco-cones: $(fbm_eco_CONES)/cones.tcl
+
+.PHONY: fbm_eco-cones
+
+# FUNCTIONAL STAGE
+# The cones are copied into the routed top, placed with every start cell locked, stitched into a scan chain,
+# repaired and routed incrementally. The base flow's ECO rounds, wire order and final stage follow.
+$(fbm_eco_DIR)/functional/inputs.sha: $(fbm_eco_CONES)/cones.tcl $(fbm_eco_START) FORCE
+	$(call update_hash,$@,flow/scripts/fbm_eco.tcl flow/scripts/fbm_scan_chains.tcl flow/scripts/scan_chains.tcl \
+	    flow/scripts/parasitics.tcl $(FLOW_SCRIPTS) $(fbm_eco_SETTINGS) $(fbm_eco_SDC) flow/fbm_eco.mk $(fbm_eco_CONES)/cones.tcl \
+	    $(TECH_DIR)/inputs.sha $(fbm_DIR)/final/inputs.sha)
+
+$(fbm_eco_DIR)/functional/functional.odb: $(fbm_eco_DIR)/functional/inputs.sha
+	$(fbm_eco_ENV) START_DB=$(fbm_eco_START) ECO_CONES=$(fbm_eco_CONES)/cones.tcl STITCH_LOG=$(fbm_eco_STITCH_LOG) \
+	    $(OPENROAD) -log $(@D)/functional.log flow/scripts/fbm_eco.tcl
+
+fbm_eco-functional: $(fbm_eco_DIR)/functional/functional.odb
+
+$(eval $(call openroad_stage,fbm_eco,eco,functional/functional.odb,eco.tcl extract.tcl parasitics.tcl))
+$(eval $(call openroad_stage,fbm_eco,eco2,eco/eco.odb,eco.tcl extract.tcl parasitics.tcl))
+
+$(fbm_eco_DIR)/wire_order/inputs.sha: $(fbm_eco_DIR)/eco2/eco2.odb FORCE
+	$(call update_hash,$@,flow/scripts/wire_order.py $(fbm_eco_DIR)/eco2/inputs.sha)
+
+$(fbm_eco_DIR)/wire_order/wire_order.odb: $(fbm_eco_DIR)/wire_order/inputs.sha
+	openroad -no_init -no_splash -python -exit flow/scripts/wire_order.py $(fbm_eco_DIR)/eco2/eco2.odb $@ \
+	    $(@D)/wire_order.txt > $(@D)/wire_order.log 2>&1 || { tail -20 $(@D)/wire_order.log; exit 1; }
+	cat $(@D)/wire_order.txt
+
+$(eval $(call openroad_stage,fbm_eco,final,wire_order/wire_order.odb,final.tcl parasitics.tcl))
+
+$(fbm_eco_DIR)/final/gds.sha: $(fbm_eco_DIR)/final/final.odb FORCE
+	$(call update_hash,$@,flow/scripts/stream_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	    $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(fbm_BLOCK_GDS) $(fbm_eco_DIR)/final/inputs.sha)
+
+$(fbm_eco_DIR)/final/final.gds: $(fbm_eco_DIR)/final/gds.sha
+	$(fbm_eco_ENV) BLOCK_GDS="$(fbm_BLOCK_GDS)" klayout -zz -rd design=fbm -rd def_path=$(@D)/final.def -rd gds_path=$@ \
+	    -rd cell_gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds" -r flow/scripts/stream_gds.py 2>&1 | tee $(@D)/gds.log
+	grep -q "^wrote " $(@D)/gds.log
+
+fbm_eco-gds: $(fbm_eco_DIR)/final/final.gds
+
+.PHONY: fbm_eco-functional fbm_eco-eco fbm_eco-eco2 fbm_eco-final fbm_eco-gds
+
+# CHECKS ON THE ECO'S LAYOUT
+# The project's own checks that read a layout run on the ECO's as they run on the base's. The stage
+# margins and the layer RC correlation stay those of the base build, which the ECO does not rebuild.
+ECO_CHECK_DIR := $(fbm_eco_DIR)/check
+ECO_SCAN_DIR := $(SCAN_DIR)/eco
+
+eco-floorplan-check: $(fbm_eco_DIR)/final/final.odb
+	$(fbm_eco_ENV) CHECK_DB=$(fbm_eco_DIR)/final/final.odb $(OPENROAD) scripts/check_top_floorplan.tcl
+
+eco-flat-timing:
+	$(MAKE) flat-timing FLAT_DIR=$(BUILD)/flat_eco FLAT_TOP_NETLIST=$(fbm_eco_DIR)/final/final.v \
+	    FLAT_TOP_SPEF=$(fbm_eco_DIR)/final/final_CORNER.spef
+
+# The ECO's scan report lists every chain with the flops that it added.
+$(ECO_SCAN_DIR)/fbm.v: FORCE
+	@mkdir -p $(@D)
+	$(fbm_eco_ENV) THREADS=$(CHECK_THREADS) SCAN_DB=$(fbm_eco_DIR)/final/final.odb SCAN_NETLIST=$@ \
+	    $(CHECK_OPENROAD) -log $(ECO_SCAN_DIR)/fbm_netlist.log scripts/scan_shift.tcl
+
+eco-check-scan: $(ECO_SCAN_DIR)/fbm.v
+	$(MAKE) $(SCAN_DIR)/fbm_quarter.v SCAN_STAGE=final
+	$(SCAN_SHIFT) --netlist $< --top fbm --stitch-log $(fbm_eco_DIR)/functional/functional.log \
+	    --quarter-netlist $(SCAN_DIR)/fbm_quarter.v --quarter-stitch-log $(BUILD)/fbm_quarter/global/global.log \
+	    --work $(ECO_SCAN_DIR)/top 2>&1 | tee $(ECO_SCAN_DIR)/top.log; exit $${PIPESTATUS[0]}
+
+eco-check-x: $(ECO_SRC)/patched.done $(fbm_eco_DIR)/synth/synth.v
+	$(X_CHECK) --top fbm --design-json designs/fbm_eco.json $(X_IDLE) --controls $(X_TOP_CONTROLS) --work $(X_DIR)/eco_rtl
+	$(X_CHECK) --top fbm --sources $(fbm_eco_DIR)/synth/synth.v $(fbm_quarter_RTL) --cells $(X_IDLE) \
+	    --controls $(X_TOP_CONTROLS) --work $(X_DIR)/eco_netlist
+
+eco-power-sources-check:
+	tclsh scripts/power_sources.tcl check $(POWER_SOURCES_GRID) signoff/fbm_eco.toml
+
+# SIGN-OFF OF THE ECO
+eco-signoff: eco-src fbm_eco-gds
+	status=0; \
+	signoff run signoff/fbm_eco.toml --out $(BUILD)/signoff/fbm_eco || status=1; \
+	$(MAKE) -k eco-floorplan-check eco-flat-timing eco-check-scan eco-check-x eco-power-sources-check || status=1; \
+	exit $$status
+
+# HAND-OFF OF THE ECO
+# The hand-off rules of the base, with the ECO's top as the source, into a folder beside the base's.
+eco-handoff: fbm_eco-gds
+	$(MAKE) handoff HANDOFF_DIR=$(BUILD)/handoff_eco HANDOFF_TOP_DIR=$(fbm_eco_DIR) HANDOFF_TOP_SDC=$(fbm_eco_SDC)
+
+ifeq ($(HANDOFF_DIR),$(BUILD)/handoff)
+handoff: eco-handoff
+endif
+
+.PHONY: eco-floorplan-check eco-flat-timing eco-check-scan eco-check-x eco-power-sources-check eco-signoff eco-handoff
