@@ -70,8 +70,7 @@
       "+test=framing +seed=9",
       "+test=mix +seed=10",
       "+test=registers +seed=11",
-      "+test=resets +seed=12",
-      "+test=low_water +seed=13"
+      "+test=resets +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -33,7 +33,7 @@ verdict() {
 }
 
 mkdir -p build/ci
-steps=${TEST_STEPS:-lock x-after-reset quarter-function top-function quarter-flow quarter-early top-early floorplan scan-shift checks-bad}
+steps=${TEST_STEPS:-lock x-after-reset quarter-function top-function eco-function quarter-flow quarter-early top-early floorplan scan-shift checks-bad}
 
 for name in $steps; do
     case $name in
@@ -45,6 +45,10 @@ for name in $steps; do
         top-function)
             step top-function verdict build/ci/top-function.log \
                 signoff run signoff/fbm.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-function ;;
+        eco-function)
+            step eco-sources make eco-src
+            step eco-function verdict build/ci/eco-function.log \
+                signoff run signoff/fbm_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-eco-function ;;
         quarter-flow)
             step quarter-flow make quarter-ci ;;
         quarter-early)

@@ -258,7 +258,7 @@ for {set round 0} {$round < 40} {incr round} {
 # A copied gate takes over a dead gate of its master within reach, which keeps that gate's place and name.
 # Only a dead gate whose output no longer reaches any pin is taken, so that no remaining input is left on
 # a net without a driver.
-set spare_reach [expr {int(150 * $micron)}]
+set spare_reach [expr {int(25 * $micron)}]
 set spares [dict create]
 dict for {name inst} $dead {
     dict lappend spares [[$inst getMaster] getName] $inst
@@ -531,8 +531,30 @@ foreach line [read_lines $::env(STITCH_LOG)] {
 }
 
 # REPAIR
-# Nothing is repaired before routing. A start cell next to a new net would have to be resized or buffered
-# around, and the rounds after this stage repair on the extracted layout as release 1.2's rounds did.
+# The copied gates come from synthesis at their smallest drives, and some of their nets now run far. Slew,
+# capacitance and fanout are repaired, and setup to the global route's margin, on the placement's estimate.
+# Start cells keep their masters: a start cell that repair resized gets its master back, and no buffer of
+# release 1.2 is removed.
+estimate_parasitics -placement
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin $grt_setup_margin -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_insts $name]} continue
+    set master [dict get $start_insts $name]
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+    }
+}
+puts "start cells given their masters back after repair: $restored"
+foreach name [dict keys $start_insts] {
+    if {[$block findInst $name] eq "NULL"} {
+        error "repair removed the start cell $name"
+    }
+}
+legalize
 
 set added 0
 foreach inst [$block getInsts] {
