@@ -36,9 +36,11 @@ Runs
    * - ``mix``
      - Random ROIs, releases, unmatched ROIs, stream gaps and random ready on ``go_``, B and R
    * - ``registers``
-     - Reset values, access types, byte strobes, unmapped SLVERR, a write and a read waiting together, a counter write meeting an event
+     - Reset values, access types, byte strobes, unmapped SLVERR, a write and a read waiting together, a counter write meeting an event. In the ECO's bench also ``FREE_PAGES_LOW`` (reset value, all 15 strobe patterns, unchanged by the unmapped writes), with 0x050 in place of 0x018 among the eight unmapped addresses
    * - ``resets``
      - R7, R15, R17 and R18. Each reset alone in traffic at its minimum length (4 ``clk`` and 3 ``axi_clk`` cycles), both together in either order of release, and random start states. The sources run until the core reset acts, so transfers in its first four edges are checked against the model. A core reset at 40 steps through a gather, and the reset swept over every ``clk`` cycle of a write and of a read, with the first access after each reset. Then each reset alone at its minimum length in every ``clk`` cycle of a crossing write and read of ``PRESCALE`` and ``ROWS_SENT``, 1, 4 and 9 ns after a ``clk`` edge and with the response stalled. Every register bit is checked, the first access after each release must come at its earliest edge, no access may be replayed or answered unasked, and ``s_axi_bvalid`` and ``s_axi_rvalid`` must be 0 at every ``clk`` edge while ``axi_rst_n`` is low
+   * - ``low_water``
+     - ``FREE_PAGES_LOW`` (release 1.3, from ``eco/free_pages_low_tb.patch``). Read format and byte strobes while idle. Full write load on all four quarters (36 events back to back, claims once 22 are held, the mark must end at 10 or less in every byte), a restart with strobes while 6 pages are held, one quarter's load down to all 32 pages taken, where the 33rd frame must not start. 431 reads of the mark and 427 of ``FREE_PAGES`` during traffic are judged against the model, with each page take or free bounded by its handshake and the model's 16-cycle window. A write swept across a rising count in 27 trials. The first access after a core reset and after an AXI reset, each at its minimum length in traffic. Extra bench of the ECO's configuration, because the bench holds its twelve runs
    * - ``turn``
      - Both lanes of one quarter meet on one bank. ROIs name each quarter alone for 1,500 cycles under full write load, with 10% gaps in every stream to move the write's phase and ``go_ready`` at 60%. Every meeting is judged by the turn check, and the run fails with fewer than 4 judged turns on any bank of any quarter. Extra bench of the quarter
 
@@ -68,6 +70,12 @@ Results
    * - Mutants, top
      - 29 of 30, 19 of 20 in control logic
      - ``signoff run signoff/fbm.toml --only mutants``
+   * - ``FREE_PAGES_LOW`` (ECO)
+     - every byte within the model's bound at all 1,724 bytes read in traffic, 1,597 of them exactly; a copy of the RTL whose mark ignores the strobes fails ``low_water`` with 15 errors and ``registers`` with 14, and one that takes the 0 read before the first count after a reset fails ``low_water``
+     - ``signoff run signoff/fbm_eco.toml --only design,bench,coverage,mutants`` (run ``low_water``)
+   * - Coverage and mutants, ECO
+     - 99.8% of lines (985 of 987), 98.6% of branches; mutants 29 of 30, 19 of 20 in control logic, survivor top mutant 6 as in release 1.2
+     - ``signoff run signoff/fbm_eco.toml --only coverage,mutants``
    * - Bank arbiter turn
      - the lanes take turns at all 431 judged meetings, at least 12 on every bank of every quarter, and no lane is granted a bank that the write takes
      - ``signoff run signoff/fbm_quarter.toml --only coverage`` (run ``turn``)
@@ -100,5 +108,7 @@ Limits
 
 * The unknown-value rule of the checkers cannot fire under Verilator, which is two-state. The four-state check in Icarus covers the outputs after reset only, with every handshake input idle, because an unknown ``valid`` after reset is accepted as an unknown transfer by any valid/ready design.
 * Where the ports cannot tell which of two specified outcomes the design chose (a start 0 to 3 cycles after a release of its event, a claim within 16 cycles of a framing error), the model accepts either, and still checks every beat that leaves.
+* A write of ``FREE_PAGES_LOW`` that meets a lower count in its own cycle must leave the count (*Fribourg-FBM interface*, section "Requests that meet"). The ports cannot show that rule, because the interface gives no delay from the accept of a write to the edge that performs it, and a design in which the written value wins reads like a correct design that performs the write one cycle later. A copy of the RTL with that change passes ``low_water``.
+* ``low_water`` is an extra bench, which the command runs in its coverage and mutant checks, not in its bench check, and a release leaves out. The bench check sees the register through the ``registers`` run.
 * The turn check needs the RTL's hierarchy. The netlist runs, the mutant builds and a release leave it out, and a run without it prints a note.
 * The scan ports are outside the bench. The scan shift simulation is zero-delay and two-state, with the SRAM outputs at 0.

@@ -152,3 +152,15 @@ handoff: eco-handoff
 endif
 
 .PHONY: eco-floorplan-check eco-flat-timing eco-check-scan eco-check-x eco-power-sources-check eco-signoff eco-handoff
+
+# PICTURE OF THE CHANGED AREA
+# The cells that the ECO named (its gates, ties, leaf buffers and repairs, and the new flops) over the cells
+# of the band, from the final DEF.
+ECO_CELLS := ^(eco|u_regs\.free_pages_low|u_regs\.free_pages_loaded|u_regs\.write_free_pages_low)
+
+eco-image: $(fbm_eco_DIR)/final/final.odb
+	$(fbm_eco_ENV) MACRO_LEFS="$(abspath $(fbm_MACRO_LEFS))" ECO_CELLS='$(ECO_CELLS)' klayout -zz \
+	    -rd def_path=$(fbm_eco_DIR)/final/final.def -rd png_path=runs/fbm_eco_changes.png -rd width=1200 -rd height=400 \
+	    -r flow/scripts/eco_image.py
+
+.PHONY: eco-image

@@ -42,12 +42,12 @@ view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.set_config("text-visible", "false")
 view.set_config("inst-visible", "false")
 view.set_config("background-color", "#ffffff")
+# Only the cells' own layers are drawn under the marker, since the wiring of the band hides the cells.
 entry = view.begin_layers()
 while not entry.at_end():
     properties = entry.current().dup()
-    if properties.name.startswith("TopMetal"):
-        properties.dither_pattern = 1
-        view.set_layer_properties(entry, properties)
+    properties.visible = properties.name.split(".")[0].split(" ")[0] in ("Activ", "GatPoly", "Metal1")
+    view.set_layer_properties(entry, properties)
     entry.next()
 properties = pya.LayerPropertiesNode()
 properties.source = "1000/0@1"
