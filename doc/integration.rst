@@ -171,7 +171,7 @@ The static IR drop limit is 2% per rail in all, shared between the levels becaus
      - 0.383% / 0.386%
      - clean-d (``aaa787e``)
 
-The block's 2% counts from the strap ends. The drop in the chip's grid up to the strap ends is not part of it, so the chip must hold that drop within what the chip's budget leaves after the block's 2%. The sign-off run of the clean-checkout build of ``aaa787e`` gave 90.03 mW for the block, quarters included, in the bench's workload at the typical corner.
+The block's 2% counts from the strap ends. The drop in the chip's grid up to the strap ends is not part of it, so the chip must hold that drop within what the chip's budget leaves after the block's 2%. The sign-off run of the clean-checkout build of ``aaa787e`` gave 90.03 mW for the block, quarters included, in the bench's workload at the typical corner. The ECO of release 1.3 gave 90.22 mW and a drop of 0.387% at the top (clean-e).
 
 Scan
 ----
@@ -220,7 +220,14 @@ The top has 8 chains. Chain K runs from ``scan_in[K]`` through a group of the to
      - ``u_quarter3`` chain 1
      - 2,403
 
-The lengths are flops in the whole chain, the quarter's 1,408 or 1,409 included, on the final netlists of the clean-checkout build of ``aaa787e``, where the scan shift simulation passes through all 8 chains. Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
+The lengths are flops in the whole chain, the quarter's 1,408 or 1,409 included, on the final netlists of the clean-checkout build of ``aaa787e``, where the scan shift simulation passes through all 8 chains. In release 1.3 chain 0 holds the 26 flops of ``FREE_PAGES_LOW`` as well (2,432 flops), inserted at one point, and the other chains are unchanged (clean-e). Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
+
+Release 1.3
+-----------
+
+Release 1.3 adds one register, ``FREE_PAGES_LOW`` at 0x018, which holds the lowest count of free pages of each quarter since the core reset or since it was last written (*Fribourg-FBM interface*, section "Register map"). Software that reads it during a run sees how close each quarter came to stopping its frame stream, since a quarter with no free page holds ``fsN_ready`` at 0. Writing 0x2020_2020 restarts all four marks. Address 0x018 answered SLVERR in release 1.2 and answers OKAY from release 1.3.
+
+The change was made as an ECO on the routed top of release 1.2 (clean-e, ``runs/signoff_clean_04.rst``). The outline, the pins and the place of every cell of release 1.2 are unchanged, and so is the clock tree but for four leaf buffers that clock the 26 new flops. The quarter and its views are the same files. The ECO's top meets setup by +0.206 ns and hold by +0.045 ns at sign-off, against +0.752 and +0.010 ns for release 1.2, and the port budgets are those of release 1.2. The ECO's views are written by ``make handoff`` into ``build/handoff_eco/``, beside those of release 1.2 in ``build/handoff/``, with the same names. Only the top's files differ.
 
 Views
 -----
@@ -266,7 +273,7 @@ A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` 
 Open items
 ----------
 
-Release 1.2 is not signed off. Both levels give SIGNOFF PASS on the clean-checkout build of ``aaa787e`` (``runs/signoff_clean_03.rst``), the top once its figures were recorded from that build. One of the project's own checks misses in part. It stands in ``signoff/pending`` with its figure and cause:
+Release 1.3 is not signed off. The quarter and release 1.2's top give SIGNOFF PASS in the clean-checkout build clean-e, whose top equals that of release 1.2's own build. The ECO of release 1.3 passed every check of its configuration but its own goals on cells added and nets rerouted, and ``record``, for which it had no figures before that run. The misses stand in ``signoff/pending`` with their figures and causes:
 
 .. list-table::
    :header-rows: 1
@@ -275,5 +282,7 @@ Release 1.2 is not signed off. Both levels give SIGNOFF PASS on the clean-checko
      - Figure
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
      - 53.8% of the quarter's nets over 100 um within 10% of extraction (median 0.994, total 0.998), after four attempts. The slack half passes (-0.067 ns against 0.3)
+   * - ECO goals (``fbm_eco:goals:cells_added``, ``fbm_eco:goals:nets_rerouted``)
+     - 645 cells added against 560, 1,859 nets rerouted against 1,350
 
-The miss concerns the estimates before detailed routing, not the layout. Both levels are timed on their extraction at sign-off.
+The layer RC miss concerns the estimates before detailed routing, and the ECO's goals the size of the change, not the layout's correctness. Every level is timed on its extraction at sign-off.

@@ -86,7 +86,7 @@ Top units
      - The ``s_axi_`` port on ``axi_clk``, one access at a time
    * - Register file
      - ``fbm_regs``
-     - Control, timeout, prescaler, status and counters, in the core domain
+     - Control, timeout, prescaler, status and counters, in the core domain. From release 1.3 also the low-water mark of free pages of each quarter
    * - Wrappers
      - ``fbm_reset_sync``, ``fbm_clock_gate``
      - Reset synchronizer with a test-mode bypass (two stages, and two more on the core reset for the AXI slave's view), and the ``sg13g2_slgcp_1`` clock gate with its test enable
@@ -702,6 +702,8 @@ The flow is our Yosys and OpenROAD Tcl, one script per stage, each writing a che
    * - ECO
      - database
      - A sign-off configuration of its own
+
+**Functional ECO.** Release 1.3 adds ``FREE_PAGES_LOW`` to the routed top of release 1.2, because a released block changes only by ECO. The patched RTL is synthesized with the top's own scripts, the registers whose next state changed are found by comparing the two netlists, and their fan-in cones are copied into the final database with every start cell locked. The new flops join the core_clk tree on leaf buffers of their own, since the leaves around the register file drive the kit's limit of 8 sinks, and they enter one existing scan chain at one point. The ECO's sign-off configuration freezes ports, pins, outline, placement and the clock tree of the start, and the flow notes give the steps.
 
 CI runs the flow through global placement and fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
 

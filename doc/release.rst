@@ -1,5 +1,73 @@
-Release 1.2
+Release 1.3
 ===========
+
+Release 1.3 of Fribourg-FBM is release 1.2 with the register ``FREE_PAGES_LOW`` (0x018), which holds the lowest count of free pages of each quarter since the core reset or since it was last written. The register was added as an ECO on release 1.2's routed top, so that release 1.2 stays as it was and ``make`` still rebuilds it. The RTL and bench changes are patches in ``eco/``, the ECO is ``flow/scripts/fbm_eco.tcl``, and its sign-off configuration is ``signoff/fbm_eco.toml`` (``runs/fbm_eco_01.rst``).
+
+The release run is clean-e (``runs/signoff_clean_04.rst``). ``make signoff`` of commit ``8c9286d`` from a clean checkout rebuilt release 1.2, whose top came out byte for byte as in its own build, and ``make eco-signoff`` of commit ``67ee858`` then built and signed off the ECO in the same build.
+
+**The release is not signed off.** The quarter and release 1.2's top give SIGNOFF PASS. The ECO passed 30 checks, equivalence, the frozen start, slack, DRC and LVS among them, and failed its own goals on cells added and nets rerouted, and ``record``, for which it had no figures yet. The capacitance half of the quarter's layer RC correlation still misses.
+
+Contents
+--------
+
+* Everything of release 1.2 below, unchanged.
+* ``eco/free_pages_low_rtl.patch`` and ``eco/free_pages_low_tb.patch``, which ``make eco-src`` applies to copies of ``rtl/`` and ``tb/`` in ``build/eco/``. The bench's new run ``low_water`` is an extra bench of the ECO's configuration.
+* The ECO flow: ``eco_registers.tcl`` and ``eco_cones.py`` find the changed registers and their cones, ``fbm_eco.tcl`` copies them into the routed top, and the base flow's ECO rounds and finish stage follow.
+* ``make handoff`` writes the ECO's views into ``build/handoff_eco/``, beside release 1.2's in ``build/handoff/``.
+* The register in *Fribourg-FBM interface* and in the integration notes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (slow)
+     - Hold (fast)
+     - Cell area
+     - Power
+     - Verdict
+   * - ``fbm_quarter``
+     - +1.238 ns
+     - +0.052 ns
+     - 313,791 um2
+     - 14.43 mW
+     - SIGNOFF PASS
+   * - ``fbm`` (release 1.2)
+     - +0.752 ns
+     - +0.010 ns
+     - 1,004,361 um2
+     - 90.03 mW
+     - SIGNOFF PASS
+   * - ``fbm_eco`` (release 1.3)
+     - +0.206 ns
+     - +0.045 ns
+     - 1,011,824 um2
+     - 90.22 mW
+     - SIGNOFF FAIL on its goals and ``record``
+
+The ECO added 645 cells and rerouted 1,859 nets, and moved, removed or resized no cell of release 1.2.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure and cause
+   * - ECO goals (``fbm_eco:goals:cells_added``, ``fbm_eco:goals:nets_rerouted``)
+     - 645 cells added against 560, and 1,859 nets rerouted against 1,350. The repair before routing that closed the ECO's timing added about 90 buffers, and the router rerouted about 800 nets beside the 1,066 whose pins changed
+   * - Dead gates
+     - 282 gates of the changed registers' old cones stay in place without loads, because release 1.2's placement is frozen
+   * - Layer RC correlation (``fbm_quarter_rc_correlation``)
+     - As in release 1.2
+   * - Surviving mutants
+     - As in release 1.2. The write of ``FREE_PAGES_LOW`` that meets a lower count cannot be told at the ports from a write one cycle later, and a design that lets the written value win passes the bench
+
+Release 1.2
+-----------
 
 Release 1.2 of Fribourg-FBM is the build of commit ``aaa787e``, made with one ``make signoff`` from a clean checkout into an empty build (clean-d, ``runs/signoff_clean_03.rst``). The later commits of the release change documents, run records, ``runs/signoff.csv``, ``signoff/pending``, the testbench's extra run ``turn`` and its entry in the quarter's sign-off configuration, and no input of any stage.
 
@@ -7,16 +75,16 @@ Against release 1.1 the quarter's global route estimates nets under 100 um and c
 
 **The release is not signed off.** The quarter gives SIGNOFF PASS in the release run. The top passed every check there but ``record``, since its setup came out 0.275 ns better than the figure recorded from release 1.1, and gives SIGNOFF PASS on the same build once that figure is recorded. The capacitance half of the quarter's layer RC correlation, one of the project's own checks, still misses.
 
-Contents
---------
+Contents of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
 
 * RTL, testbench, reference model and Murphi models of the page ownership protocol. The testbench adds a check of the bank arbiter's turn between the read lanes, in an extra bench of the quarter.
 * Constraints by mode (``flow/sdc/``), the flow from synthesis to GDS with its settings, and ``make handoff``, which writes GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and timing reports of both levels with a manifest.
 * The layer RC table (``flow/layer_rc_fit.tcl``) and the length factors (``flow/length_factors.tcl``) with their generators, the correlation record (``runs/fbm_quarter_rc_01.rst``), and the stage margin tables of both levels (``runs/signoff_clean_03.rst``).
 * Integration notes (``doc/integration.rst``).
 
-Results
--------
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +108,8 @@ Results
      - 90.03 mW
      - SIGNOFF PASS, with its figures recorded from this build
 
-Open items
-----------
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -691,11 +691,38 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 
      - 0 router violations; DRC and LVS pass; in ``make signoff`` only ``record`` failed (setup 0.275 ns better than recorded), SIGNOFF PASS (31) with the figures recorded; stage margins and flat timing pass
      - 1,004,361 um2
+   * - clean-e quarter, clean-e top
+     - Clean checkout of ``8c9286d``, no stage input changed
+     - GDS, views, sign-off
+     - as clean-d
+     - 0
+     - as clean-d
+     - 
+     - SIGNOFF PASS at both levels in one ``make signoff``; the top's final DEF, netlist and slack report equal clean-d's byte for byte
+     - as clean-d
+   * - top eco-01
+     - Functional ECO of ``FREE_PAGES_LOW`` on clean-d's top, no repair before routing, dead gates reused within 150 um
+     - GDS, sign-off
+     - -0.035
+     - -0.043
+     - +0.071 / +0.050 (flow), +0.047 (sign-off)
+     - 
+     - 0 router violations; ``frozen`` failed on one reused gate moved, ``slack`` failed, goals: 543 cells added, 2,059 nets rerouted (failed)
+     - 1,010,815 um2
+   * - top eco-02 (clean-e)
+     - Repair before routing to 0.6 ns with start masters restored, reuse within 25 um
+     - GDS, sign-off, hand-off
+     - +0.206
+     - 0
+     - +0.069 / +0.050 (flow), +0.045 (sign-off)
+     - 
+     - 0 router violations; 30 checks passed, DRC, LVS, ``equiv`` and ``frozen`` among them; goals failed (645 cells added, 1,859 nets rerouted); own checks pass
+     - 1,011,824 um2
 
 Clean checkout
 --------------
 
-The release build is clean-d, ``make signoff`` from a fresh clone of ``aaa787e`` as one command (``signoff_clean_03.rst``). Release 1.1 was clean-c, a fresh clone of ``b3221c8`` (``signoff_clean_02.rst``), whose top equals final-04. Release 1.0 was clean-b, a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
+The release build of release 1.3 is clean-e, ``make signoff`` from a fresh clone of ``8c9286d`` as one command, with the ECO of commit ``67ee858`` built after it in the same build (``signoff_clean_04.rst``). Release 1.2 was clean-d, ``make signoff`` from a fresh clone of ``aaa787e`` as one command (``signoff_clean_03.rst``). Release 1.1 was clean-c, a fresh clone of ``b3221c8`` (``signoff_clean_02.rst``), whose top equals final-04. Release 1.0 was clean-b, a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
 
 ``make signoff`` ran once from a fresh clone of commit ``d8570f5`` into an empty build folder, at 8 threads, in 202 minutes. That commit had the quarter's inset rows, the smaller root buffer and the second ECO round, but not yet the ECO's buffer step. Its quarter equalled run final-03 figure for figure (setup +1.147 ns, hold +0.178 / +0.052 ns in the flow's report), and its top, built on those views, equalled place-10 and cts-10. Further on it reached +0.272 ns at global route and +0.021 ns routed and extracted, with hold +0.043 ns at the fast corner. Both sign-off runs in it ended SIGNOFF FAIL, for these reasons:
 
@@ -711,6 +738,8 @@ RTL freeze
 The RTL is frozen at commit ``ef0a0c6`` (register counters with a byte-wise carry select). The first full pass called for that one change: in the top's tree stage the path from the AXI request register through a 32-bit carry chain into the counters missed by 2.0 ns (run top cts-08). Every later run is built from the frozen RTL. From here an RTL change needs a reason from a report, a review or a failing test, and it is listed here with that reason. Coverage and mutants run in CI on both levels.
 
 RTL changes after the freeze, each with its reason:
+
+* Release 1.3 adds the register ``FREE_PAGES_LOW`` (the lowest count of free pages of each quarter), as a patch in ``eco/`` on the frozen RTL and an ECO on the routed top of release 1.2. Reason: a quarter with no free page stops its frame stream, and ``FREE_PAGES`` shows only the present count.
 
 * The page table registers the three row sums before they reach the ``rows_outstanding`` status total. Reason: the worst path at placement, +0.944 ns against the +1.0 ns margin (top place-10), ran from the match register ``stage_hit[35]`` through the sums and a 12-bit add into ``rows_outstanding[11]``. The status word lags by one cycle.
 * The register file decodes a write address in the cycle of the take and writes the register in the next. Reason: the second path class at placement, from ``u_axi_slave.req_addr`` through the decode and the byte merge into the counters (+1.018 ns, top place-10), and the six worst paths after the tree (+0.306 ns, top cts-10).
@@ -740,6 +769,9 @@ Records of the runs that decided something:
 * ``signoff_clean_02.rst``: the clean-checkout run of ``b3221c8`` (release 1.1), its verdicts and own checks
 * ``fbm_quarter_rc_01.rst``: the worst paths' slack split into clocks, cells and wires, the global route's added wire on short nets, the class estimate, the capacitance bound and the fill experiment
 * ``signoff_clean_03.rst``: the clean-checkout run of ``aaa787e`` (release 1.2), its verdicts and own checks
+* ``fbm_eco_01.rst``: the functional ECO of release 1.3, the changed registers, reused dead gates, the first attempt's moved cell and short path, and the repair before routing
+* ``signoff_clean_04.rst``: the clean-checkout run of ``8c9286d`` (release 1.2 rebuilt byte for byte) and the ECO of release 1.3 in the same build
 
+``fbm_eco_changes.png`` is the changed area of eco-02, with the cells that the ECO named in red (``make eco-image``).
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of clean-d (``make quarter-image-final``).
 ``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of clean-d from its merged GDS (``make top-image-gds``), which shows the quarters' own layout.
