@@ -5,7 +5,7 @@ Release 1.3 of Fribourg-FBM is release 1.2 with the register ``FREE_PAGES_LOW`` 
 
 The release run is clean-e (``runs/signoff_clean_04.rst``). ``make signoff`` of commit ``8c9286d`` from a clean checkout rebuilt release 1.2, whose top came out byte for byte as in its own build, and ``make eco-signoff`` of commit ``67ee858`` then built and signed off the ECO in the same build.
 
-**The release is not signed off.** The quarter and release 1.2's top give SIGNOFF PASS. The ECO passed 30 checks, equivalence, the frozen start, slack, DRC and LVS among them, and failed its own goals on cells added and nets rerouted, and ``record``, for which it had no figures yet. The capacitance half of the quarter's layer RC correlation still misses.
+**The release is not signed off.** The quarter and release 1.2's top give SIGNOFF PASS. The ECO passed 30 checks, equivalence, the frozen start, slack, DRC and LVS among them, and failed its own goals on cells added and nets rerouted, and ``record``, for which it had no figures yet. With its figures recorded from that run, ``record`` passed on the same build. The capacitance half of the quarter's layer RC correlation still misses.
 
 Contents
 --------

@@ -30,7 +30,7 @@ Verdicts
    * - the same checks with ``record``, after that
      -
      -
-     - RECORDRESULT
+     - ``record`` passed, 17 of 17 items, with the 9 other checks (SIGNOFF PARTIAL, as ``--only`` gives)
 
 The ECO's passed checks include ``equiv`` (the final netlist against the patched netlist), ``rtl`` (20 of 24,676 compare points on random cycles), ``frozen`` (7 of 7: ports, pins, pin order, outline, placement and clock tree, with the 30 new flops and leaf buffers excepted; 0 cells moved, removed or resized), ``slack`` (+0.206 ns setup, +0.045 ns hold), ``drc``, ``lvs``, ``ir`` (0.387%), ``bench``, ``coverage`` and ``mutants`` (29 of 30).
 
@@ -77,4 +77,4 @@ What was not run
 * ``signoff run --release`` was run on no level of this build.
 * The stricter antenna deck was not run.
 * The ECO's sign-off was not repeated whole after its figures were recorded. Only the checks that give the recorded figures ran again with ``record``.
-* ``make handoff`` ran after ``make eco-signoff`` on the same build, at commit ``67ee858``. HANDOFFRESULT
+* ``make handoff`` ran after ``make eco-signoff`` on the same build, at commit ``67ee858``. It wrote 38 files into ``build/handoff/`` and 38 into ``build/handoff_eco/``, each folder with its manifest (commit ``67ee858``, tree clean). The ECO top's reports give setup +0.206 ns at the slow corner and hold +0.045 ns at the typical corner, and release 1.2's top +0.752 ns and +0.010 ns at the fast corner. The files were not compared with the sign-off figures beyond those lines.

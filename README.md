@@ -7,7 +7,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 **Status: release 1.3, not signed off.** Release 1.3 is release 1.2 with one register more, `FREE_PAGES_LOW`, added as an ECO on release 1.2's routed top (`runs/fbm_eco_01.rst`). The figures below come from clean-e: one `make signoff` of commit `8c9286d` from a clean checkout into an empty build, which rebuilt release 1.2 byte for byte, followed in the same build by `make eco-signoff` of commit `67ee858` (`runs/signoff_clean_04.rst`). `doc/release.rst` is the release note.
 
 - The quarter (`fbm_quarter`) and release 1.2's top (`fbm`) give SIGNOFF PASS in that `make signoff` (29 and 31 checks). The top's hold is thin, +0.010 ns at the fast corner.
-- The ECO (`fbm_eco`, `signoff/fbm_eco.toml`) passed 30 checks, among them equivalence with the patched netlist, the frozen start (no start cell moved, removed or resized, clock tree changed only by the new flops and their leaf buffers), slack (+0.206 ns setup, +0.045 ns hold), DRC, LVS and IR drop. It failed its own two goals, 645 cells added against 560 and 1,859 nets rerouted against 1,350, set before its first run, and `record`, since the configuration had no recorded figures yet. Its figures are now recorded from that run, and both goal misses stand in `signoff/pending`.
+- The ECO (`fbm_eco`, `signoff/fbm_eco.toml`) passed 30 checks, among them equivalence with the patched netlist, the frozen start (no start cell moved, removed or resized, clock tree changed only by the new flops and their leaf buffers), slack (+0.206 ns setup, +0.045 ns hold), DRC, LVS and IR drop. It failed its own two goals, 645 cells added against 560 and 1,859 nets rerouted against 1,350, set before its first run, and `record`, since the configuration had no recorded figures yet. With its figures recorded from that run, `record` passed on the same build. Both goal misses stand in `signoff/pending`.
 - The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns).
 - The stage margins of both levels, flat timing, the floorplan checks, scan shift, the four-state check, the quarter's clock arrivals and the power sources check pass on release 1.2, and the own checks that read a layout pass on the ECO's layout too.
 
