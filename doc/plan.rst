@@ -722,4 +722,5 @@ Known weaknesses
 * At ``RETURN_DEPTH`` 8 the single-quarter rate is estimated at the bound of 6 cycles a row in the worst write phase, with no margin.
 * The SRAM read path has about 1.7 ns left before wire and skew. A read register moved away from its pin will fail setup.
 * The quarter budgets assume the top's boundary flops are clocked near the quarter's clock arrival. Sign-off does not check this, and the flat timing script is the only check of it.
+* Release 1.3's ECO leaves 282 gates of the replaced cones in place without loads, because release 1.2's placement is frozen. A new release from the patched RTL would not have them.
 * The spine width and the die size rest on an estimate of the cell area that is lower than the requirement's 16,000 cells per quarter.
