@@ -43,35 +43,38 @@ fbm_eco-synth: $(fbm_eco_DIR)/synth/synth.v
 
 .PHONY: eco-src fbm_eco-synth
 
-# CHANGED REGISTERS AND THEIR CONES
-# The registers whose next state differs between release 1.2's netlist and the patched one, and their fan-in
-# cones, written as data for the ECO script.
-fbm_eco_CONES := $(fbm_eco_DIR)/cones
+# PATCH NETLIST
+# The patch module is synthesized alone with the flow's cell lists, and eco_patch.py joins
+# its ports to the start database's registers as the map names them.
+fbm_eco_PATCH := $(fbm_eco_DIR)/patch
+fbm_eco_PATCH_RTL := eco/fbm_eco_free_pages_low.sv
+fbm_eco_PATCH_MAP := eco/fbm_eco_free_pages_low.map
 
-$(fbm_eco_CONES)/inputs.sha: $(fbm_eco_DIR)/synth/synth.v $(fbm_DIR)/synth/synth.v FORCE
-	$(call update_hash,$@,flow/scripts/eco_registers.tcl flow/scripts/eco_cones.py $(fbm_eco_DIR)/synth/synth.v \
-	    $(fbm_DIR)/synth/synth.v $(fbm_DIR)/synth/fbm_quarter_blackbox.v)
+$(fbm_eco_PATCH)/inputs.sha: $(TECH_DIR)/tech.done FORCE
+	$(call update_hash,$@,flow/scripts/eco_patch_synth.tcl flow/scripts/eco_patch.py $(fbm_eco_PATCH_RTL) $(fbm_eco_PATCH_MAP) \
+	    $(TECH_DIR)/inputs.sha)
 
-$(fbm_eco_CONES)/cones.tcl: $(fbm_eco_CONES)/inputs.sha
-	ECO_CONES_DIR=$(@D) BASE_NETLIST=$(fbm_DIR)/synth/synth.v NEW_NETLIST=$(fbm_eco_DIR)/synth/synth.v \
-	    QUARTER_STUB=$(fbm_DIR)/synth/fbm_quarter_blackbox.v $(YOSYS) -q -l $(@D)/netlists.log -c flow/scripts/eco_registers.tcl
-	python3 flow/scripts/eco_cones.py --liberty $(STDCELL_SLOW_LIB) --base $(@D)/base.json --new $(@D)/new.json \
-	    --changed $(@D)/changed.txt --out $@ | tee $(@D)/cones.log; exit $${PIPESTATUS[0]}
+$(fbm_eco_PATCH)/patch.tcl: $(fbm_eco_PATCH)/inputs.sha
+	PATCH_TOP=fbm_eco_free_pages_low PATCH_RTL=$(fbm_eco_PATCH_RTL) PATCH_DIR=$(@D) TECH_DIR=$(TECH_DIR) \
+	    $(YOSYS) -q -l $(@D)/synth.log -c flow/scripts/eco_patch_synth.tcl
+	python3 flow/scripts/eco_patch.py --liberty $(STDCELL_SLOW_LIB) --netlist $(@D)/patch.json --top fbm_eco_free_pages_low \
+	    --map $(fbm_eco_PATCH_MAP) --out $@ | tee $(@D)/patch.log; exit $${PIPESTATUS[0]}
+	grep -A30 "cells$$" $(@D)/stat.txt
 
-fbm_eco-cones: $(fbm_eco_CONES)/cones.tcl
+fbm_eco-patch: $(fbm_eco_PATCH)/patch.tcl
 
-.PHONY: fbm_eco-cones
+.PHONY: fbm_eco-patch
 
 # FUNCTIONAL STAGE
-# The cones are copied into the routed top, placed with every start cell locked, stitched into a scan chain,
+# The patch is stitched into the routed top, placed with every start cell locked, joined to a scan chain,
 # repaired and routed incrementally. The base flow's ECO rounds, wire order and final stage follow.
-$(fbm_eco_DIR)/functional/inputs.sha: $(fbm_eco_CONES)/cones.tcl $(fbm_eco_START) FORCE
+$(fbm_eco_DIR)/functional/inputs.sha: $(fbm_eco_PATCH)/patch.tcl $(fbm_eco_START) FORCE
 	$(call update_hash,$@,flow/scripts/fbm_eco.tcl flow/scripts/fbm_scan_chains.tcl flow/scripts/scan_chains.tcl \
-	    flow/scripts/parasitics.tcl $(FLOW_SCRIPTS) $(fbm_eco_SETTINGS) $(fbm_eco_SDC) flow/fbm_eco.mk $(fbm_eco_CONES)/cones.tcl \
+	    flow/scripts/parasitics.tcl $(FLOW_SCRIPTS) $(fbm_eco_SETTINGS) $(fbm_eco_SDC) flow/fbm_eco.mk $(fbm_eco_PATCH)/patch.tcl \
 	    $(TECH_DIR)/inputs.sha $(fbm_DIR)/final/inputs.sha)
 
 $(fbm_eco_DIR)/functional/functional.odb: $(fbm_eco_DIR)/functional/inputs.sha
-	$(fbm_eco_ENV) START_DB=$(fbm_eco_START) ECO_CONES=$(fbm_eco_CONES)/cones.tcl STITCH_LOG=$(fbm_eco_STITCH_LOG) \
+	$(fbm_eco_ENV) START_DB=$(fbm_eco_START) ECO_PATCH=$(fbm_eco_PATCH)/patch.tcl STITCH_LOG=$(fbm_eco_STITCH_LOG) \
 	    $(OPENROAD) -log $(@D)/functional.log flow/scripts/fbm_eco.tcl
 
 fbm_eco-functional: $(fbm_eco_DIR)/functional/functional.odb
@@ -136,7 +139,7 @@ eco-power-sources-check:
 	tclsh scripts/power_sources.tcl check $(POWER_SOURCES_GRID) signoff/fbm_eco.toml
 
 # SIGN-OFF OF THE ECO
-eco-signoff: eco-src fbm_eco-gds
+eco-signoff: eco-src fbm_eco-synth fbm_eco-gds
 	status=0; \
 	signoff run signoff/fbm_eco.toml --out $(BUILD)/signoff/fbm_eco || status=1; \
 	$(MAKE) -k eco-floorplan-check eco-flat-timing eco-check-scan eco-check-x eco-power-sources-check || status=1; \

@@ -3,15 +3,15 @@ source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] fbm_scan_chains.tcl]
 
 # START
-# Release 1.2's routed top, timed at both corners, and the cones that eco_cones.py wrote from the patched
-# netlist. Names in the database escape their brackets.
+# Release 1.2's routed top, timed at both corners, and the patch netlist that eco_patch.py wrote. Names in
+# the database escape their brackets.
 read_corner_libraries
 read_db $::env(START_DB)
 set ::clock_tree_built 1
 read_constraints
 apply_layer_rc
 apply_dont_use
-source $::env(ECO_CONES)
+source $::env(ECO_PATCH)
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -20,12 +20,59 @@ proc db_name {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 
+# A register of release 1.2 is named without the cell type that synthesis appended, so it is found by its
+# name up to the '$'.
+set register_insts [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set cut [string first {$} $name]
+    if {$cut > 0} {
+        dict lappend register_insts [string range $name 0 [expr {$cut - 1}]] $inst
+    }
+}
+
 proc find_inst {name} {
     set inst [$::block findInst [db_name $name]]
-    if {$inst eq "NULL"} {
-        error "no instance $name in the start database"
+    if {$inst ne "NULL"} {
+        return $inst
     }
-    return $inst
+    set key [db_name $name]
+    if {[dict exists $::register_insts $key] && [llength [dict get $::register_insts $key]] == 1} {
+        return [lindex [dict get $::register_insts $key] 0]
+    }
+    error "no single instance $name in the start database"
+}
+
+proc has_loads {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc unloaded_cells {block} {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+        set outputs 0
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            if {[$iterm getNet] ne "NULL" && [has_loads [$iterm getNet]]} {
+                set loaded 1
+            }
+        }
+        if {$outputs && !$loaded} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
 }
 
 proc net_pins {block} {
@@ -67,6 +114,8 @@ proc distance {a b} {
 }
 
 remove_fillers
+set start_unloaded [unloaded_cells $block]
+puts "cells without loads at the start: [llength $start_unloaded]"
 set start_insts [dict create]
 foreach inst [$block getInsts] {
     dict set start_insts [$inst getName] [[$inst getMaster] getName]
@@ -75,9 +124,9 @@ set before [net_pins $block]
 global_route -start_incremental
 
 # SOURCES
-# Each leaf of a cone is an existing net: a register's output, a quarter pin, a gate of release 1.2 with
-# the same cone, or the net behind an input port's buffer. Constants get tie cells of their own, and the
-# outputs of new registers get their nets when those are made.
+# Each input of the patch is the net on a pin of a register of release 1.2. A register that resets to one
+# is built on a reset-to-zero cell that holds the complement, so its Q is refused rather than read with the
+# wrong sense.
 set signal_net [dict create]
 set new_nets 0
 
@@ -94,30 +143,18 @@ set ties {}
 foreach source $eco_sources {
     lassign $source signal kind object pin
     switch $kind {
-        register - gate - block {
-            set iterm [[find_inst $object] findITerm $pin]
+        register {
+            set inst [find_inst $object]
+            if {$pin eq "Q" && [regexp {\$_DFFE?_[NP][NP]1} [$inst getName]]} {
+                error "[$inst getName] holds the complement of its register"
+            }
+            set iterm [$inst findITerm $pin]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
                 set net [signal_net $signal]
                 $iterm connect $net
             }
             dict set signal_net $signal $net
-        }
-        port {
-            set net [[$block findBTerm $object] getNet]
-            set loads {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend loads [$iterm getInst]
-                }
-            }
-            if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
-                set net [[single_output [lindex $loads 0]] getNet]
-            }
-            dict set signal_net $signal $net
-        }
-        new_register {
-            continue
         }
         constant {
             set master [expr {$object eq "1" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
@@ -132,12 +169,10 @@ foreach source $eco_sources {
 }
 
 # GATES
-# The copied gates take their names from the patched netlist with a prefix, since gate names of the two
-# syntheses collide.
 set new_gates {}
 foreach gate $eco_gates {
     lassign $gate name master connections
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco$name"]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_$name"]
     foreach {pin signal} $connections {
         [$inst findITerm $pin] connect [signal_net $signal]
     }
@@ -145,8 +180,8 @@ foreach gate $eco_gates {
 }
 
 # NEW REGISTERS
-# Each is a scan flop from the start, with the clock, reset and scan enable of an existing register that
-# the patched netlist clocks and resets alike. The clock leaf is chosen again once it is placed.
+# Each is a scan flop from the start, with the clock, reset and scan enable of the register that the map
+# names for the patch's clock and reset. The clock leaf is chosen again once it is placed.
 array set scan_pins {}
 foreach line [read_lines [file join $::env(TECH_DIR) scan_cells.txt]] {
     lassign $line cell scan_in scan_enable scan_out
@@ -169,55 +204,16 @@ foreach flop $eco_flops {
 }
 
 # DATA INPUTS
-set old_data_nets {}
+# A changed register's old data net stays as an input of the patch.
 foreach entry $eco_data_inputs {
     lassign $entry register pin signal
     set iterm [[find_inst $register] findITerm $pin]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
+    if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
-        lappend old_data_nets $old
     }
     $iterm connect [signal_net $signal]
 }
-puts "changed registers [llength $eco_changed], new registers [llength $new_flops], gates copied [llength $new_gates]"
-
-# DEAD GATES
-# The old cones of the changed registers now drive nothing. Their gates stay in place, because release
-# 1.2's placement is frozen, and serve as spares for the copied gates below.
-proc has_loads {net {ignored {}}} {
-    if {[llength [$net getBTerms]]} {
-        return 1
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![dict exists $ignored [[$iterm getInst] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-set dead [dict create]
-set queue $old_data_nets
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[has_loads $net $dead]} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential] || [$master isBlock] || ![dict exists $start_insts [$inst getName]]} continue
-        if {[dict exists $dead [$inst getName]]} continue
-        dict set dead [$inst getName] $inst
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                lappend queue [$input getNet]
-            }
-        }
-    }
-}
-puts "gates of the old cones left without loads: [dict size $dead]"
+puts "changed registers [llength $eco_changed], new registers [llength $new_flops], patch gates [llength $new_gates]"
 
 # PLACEMENT TARGETS
 # A new cell goes to the mean of the pins that it connects to, repeated so that chains of new cells
@@ -254,64 +250,9 @@ for {set round 0} {$round < 40} {incr round} {
     }
 }
 
-# SPARES
-# A copied gate takes over a dead gate of its master within reach, which keeps that gate's place and name.
-# Only a dead gate whose output no longer reaches any pin is taken, so that no remaining input is left on
-# a net without a driver.
-set spare_reach [expr {int(25 * $micron)}]
-set spares [dict create]
-dict for {name inst} $dead {
-    dict lappend spares [[$inst getMaster] getName] $inst
-}
-set reused 0
-set placed_gates {}
-foreach inst $new_gates {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $target [$inst getName]] || ![dict exists $spares $master]} {
-        lappend placed_gates $inst
-        continue
-    }
-    set point [dict get $target [$inst getName]]
-    set best ""
-    set best_distance $spare_reach
-    foreach spare [dict get $spares $master] {
-        set spare_output [[single_output $spare] getNet]
-        if {$spare_output ne "NULL" && [has_loads $spare_output]} continue
-        set gap [distance [inst_center $spare] $point]
-        if {$gap < $best_distance} {
-            set best $spare
-            set best_distance $gap
-        }
-    }
-    if {$best eq ""} {
-        lappend placed_gates $inst
-        continue
-    }
-    set old_output [[single_output $best] getNet]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        set pin [[$iterm getMTerm] getName]
-        $iterm disconnect
-        set spare_iterm [$best findITerm $pin]
-        if {[$spare_iterm getNet] ne "NULL"} {
-            $spare_iterm disconnect
-        }
-        $spare_iterm connect $net
-    }
-    if {$old_output ne "NULL" && [llength [$old_output getITerms]] == 0 && [llength [$old_output getBTerms]] == 0} {
-        odb::dbNet_destroy $old_output
-    }
-    dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $best]
-    dict unset dead [$best getName]
-    odb::dbInst_destroy $inst
-    incr reused
-}
-puts "copied gates placed on dead gates: $reused, new gates: [llength $placed_gates], dead gates left: [dict size $dead]"
-
 # LEGALIZATION
 # Every start cell is locked, so only the new cells move.
-foreach inst [concat $placed_gates $new_flops $ties] {
+foreach inst [concat $new_gates $new_flops $ties] {
     if {[dict exists $target [$inst getName]]} {
         $inst setLocation {*}[dict get $target [$inst getName]]
     } else {
@@ -334,7 +275,7 @@ proc legalize {} {
 }
 legalize
 set moved 0
-foreach inst [concat $placed_gates $new_flops $ties] {
+foreach inst [concat $new_gates $new_flops $ties] {
     set moved [expr {max($moved, [distance [inst_center $inst] [dict get $target [$inst getName]]])}]
 }
 puts [format "new cells legalized, largest move %.1f um" [expr {$moved / double($micron)}]]
@@ -563,6 +504,14 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cells added: $added"
+
+set unloaded [unloaded_cells $block]
+puts "cells without loads after the patch: [llength $unloaded]"
+foreach name $unloaded {
+    if {$name ni $start_unloaded} {
+        error "the patch left $name without loads"
+    }
+}
 
 # ROUTE
 set touched 0
