@@ -138,11 +138,33 @@ eco-check-x: $(ECO_SRC)/patched.done $(fbm_eco_DIR)/synth/synth.v
 eco-power-sources-check:
 	tclsh scripts/power_sources.tcl check $(POWER_SOURCES_GRID) signoff/fbm_eco.toml
 
+# No cell of the ECO may be left without loads. The bad case adds one such gate to a copy of the final
+# database.
+eco-unloaded-check: $(fbm_eco_DIR)/final/final.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	START_DB=$(fbm_eco_START) CHECK_DB=$< openroad -no_init -no_splash -exit scripts/unloaded_cells.tcl 2>&1 \
+	    | tee $(ECO_CHECK_DIR)/unloaded.log; exit $${PIPESTATUS[0]}
+
+eco-unloaded-check-bad: $(fbm_eco_DIR)/final/final.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	GOOD_DB=$< BAD_DB=$(ECO_CHECK_DIR)/unloaded_bad.odb openroad -no_init -no_splash -exit tests/cases/unloaded_bad.tcl \
+	    > $(ECO_CHECK_DIR)/unloaded_bad_db.log 2>&1
+	! START_DB=$(fbm_eco_START) CHECK_DB=$(ECO_CHECK_DIR)/unloaded_bad.odb openroad -no_init -no_splash -exit \
+	    scripts/unloaded_cells.tcl > $(ECO_CHECK_DIR)/unloaded_bad.log 2>&1
+	rm -f $(ECO_CHECK_DIR)/unloaded_bad.odb
+	cat $(ECO_CHECK_DIR)/unloaded_bad.log
+	grep -q "^FAIL  unloaded_bad_gate (sg13g2_inv_2) reaches no port, flop or block" $(ECO_CHECK_DIR)/unloaded_bad.log
+	grep -q "^FAIL  unloaded cells: 1 added" $(ECO_CHECK_DIR)/unloaded_bad.log
+
 # SIGN-OFF OF THE ECO
+eco-checks: fbm_eco-gds
+	$(MAKE) -k eco-floorplan-check eco-flat-timing eco-check-scan eco-check-x eco-power-sources-check eco-unloaded-check \
+	    eco-unloaded-check-bad
+
 eco-signoff: eco-src fbm_eco-synth fbm_eco-gds
 	status=0; \
 	signoff run signoff/fbm_eco.toml --out $(BUILD)/signoff/fbm_eco || status=1; \
-	$(MAKE) -k eco-floorplan-check eco-flat-timing eco-check-scan eco-check-x eco-power-sources-check || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # HAND-OFF OF THE ECO
@@ -154,7 +176,8 @@ ifeq ($(HANDOFF_DIR),$(BUILD)/handoff)
 handoff: eco-handoff
 endif
 
-.PHONY: eco-floorplan-check eco-flat-timing eco-check-scan eco-check-x eco-power-sources-check eco-signoff eco-handoff
+.PHONY: eco-floorplan-check eco-flat-timing eco-check-scan eco-check-x eco-power-sources-check eco-unloaded-check eco-unloaded-check-bad eco-checks \
+    eco-signoff eco-handoff
 
 # PICTURE OF THE CHANGED AREA
 # The cells that the ECO named (its gates, ties, leaf buffers and repairs, and the new flops) over the cells
