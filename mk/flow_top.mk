@@ -114,7 +114,7 @@ top-image-gds: $(fbm_DIR)/final/final.gds
 	    -r flow/scripts/gds_image.py
 
 top-early: $(fbm_DIR)/synth/synth.v
-	signoff run signoff/fbm.toml --early $(fbm_DIR)/synth/synth.v --out $(BUILD)/ci/signoff-top-early
+	signoff run signoff/fbm.toml --early $(fbm_DIR)/synth/synth.v -j $(FLOW_THREADS) --out $(BUILD)/ci/signoff-top-early
 
 .PHONY: top-margins top-final fbm-eco fbm-eco2 fbm-wire_order fbm-final fbm-gds fbm_quarter-views fbm-synth fbm-scan fbm-floorplan fbm-pdn fbm-global fbm-place fbm-cts fbm-grt fbm-drt \
     top top-route top-early top-floorplan-check top-floorplan-check-bad top-image top-image-route top-image-gds
