@@ -63,7 +63,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks, as CI runs them (`.ci/run`) |
+| `make test` | The landing checks, as CI runs them (`.ci/run`), in five branches side by side (17 minutes on 8 CPUs in run ci-g1, see `flow/README.rst`) |
 | `make quarter` | `fbm_quarter` through placement |
 | `make top` | `fbm` through placement, on the quarter's views |
 | `make quarter-final` | `fbm_quarter` to its GDS and views |
