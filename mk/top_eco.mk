@@ -180,7 +180,7 @@ endif
     eco-signoff eco-handoff
 
 # PICTURE OF THE CHANGED AREA
-# The cells that the ECO named (its gates, ties, leaf buffers and repairs, and the new flops) over the cells
+# The cells that the ECO named (its patch gates, leaf buffers and new flops) over the cells
 # of the band, from the final DEF.
 ECO_CELLS := ^(eco|u_regs\.free_pages_low|u_regs\.free_pages_loaded|u_regs\.write_free_pages_low)
 

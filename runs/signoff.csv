@@ -18,19 +18,19 @@ fbm,wire_length_um,3.97485e+06
 fbm_eco,bench_first_word_cycles,12
 fbm_eco,bench_single_cycles_per_row,4
 fbm_eco,bench_spread_cycles_per_row,4
-fbm_eco,cell_area_um2,1.01182e+06
+fbm_eco,cell_area_um2,1.00796e+06
 fbm_eco,core_area_um2,8.70747e+06
 fbm_eco,die_area_um2,8.70747e+06
 fbm_eco,excepted_endpoints,14
 fbm_eco,exceptions,9
-fbm_eco,hold_slack_ns,0.045438
+fbm_eco,hold_slack_ns,0.010451
 fbm_eco,max_delays_ns,10
 fbm_eco,period_ns,10
 fbm_eco,power_mw,90.2192
-fbm_eco,setup_slack_ns,0.206223
+fbm_eco,setup_slack_ns,0.681467
 fbm_eco,synth_cells,35864
 fbm_eco,timed_endpoints,35955
-fbm_eco,wire_length_um,4.07545e+06
+fbm_eco,wire_length_um,4.01514e+06
 fbm_quarter,bench_first_word_cycles,12
 fbm_quarter,bench_single_cycles_per_row,4
 fbm_quarter,bench_spread_cycles_per_row,4
