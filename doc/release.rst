@@ -11,7 +11,7 @@ Contents
 --------
 
 * Everything of release 1.2 below, unchanged.
-* ``eco/free_pages_low_rtl.patch`` and ``eco/free_pages_low_tb.patch``, which ``make eco-src`` applies to copies of ``rtl/`` and ``tb/`` in ``build/eco/``. The bench's new run ``low_water`` is an extra bench of the ECO's configuration.
+* ``eco/free_pages_low_rtl.patch`` and ``eco/free_pages_low_tb.patch``, which ``make eco-src`` applies to copies of ``rtl/`` and ``tb/`` in ``build/eco/``. The bench patch adds the register's checks to the runs ``workload``, ``credits`` and ``registers``, so the bench keeps its twelve runs.
 * The ECO flow: ``eco_registers.tcl`` and ``eco_cones.py`` find the changed registers and their cones, ``fbm_eco.tcl`` copies them into the routed top, and the base flow's ECO rounds and finish stage follow.
 * ``make handoff`` writes the ECO's views into ``build/handoff_eco/``, beside release 1.2's in ``build/handoff/``.
 * The register in *Fribourg-FBM interface* and in the integration notes.

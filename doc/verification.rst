@@ -16,7 +16,7 @@ Runs
    * - Run
      - Covers
    * - ``workload``
-     - Full write load on all four streams. ROIs over all quarters, then naming one quarter each in turn (R4), then mask 0011 (R1). ``FIGURE spread_cycles_per_row``. No ``fs_ready`` gap between frames (R6). The power workload
+     - Full write load on all four streams. ROIs over all quarters, then naming one quarter each in turn (R4), then mask 0011 (R1). ``FIGURE spread_cycles_per_row``. No ``fs_ready`` gap between frames (R6). The power workload. In the ECO's bench ``FREE_PAGES`` and ``FREE_PAGES_LOW`` are read in turn for as long as frames arrive, and every eighth access restarts random bytes of the mark with random strobes and random data in the other bytes. The frames and ROIs are those of release 1.2, so the power activity differs only by these accesses
    * - ``single``
      - All rows in one quarter under full write load. ``FIGURE single_cycles_per_row``. Both lanes compete after a ``go_ready`` stall
    * - ``latency``
@@ -26,7 +26,7 @@ Runs
    * - ``lag``
      - R5: quarter 3 runs 300 cycles late, with ROIs before, during and after its frame
    * - ``credits``
-     - R6: one free entry and new events in two quarters 0 to 5 cycles apart. Every page of every quarter in use and read back
+     - R6: one free entry and new events in two quarters 0 to 5 cycles apart. Every page of every quarter in use and read back. In the ECO's bench ``FREE_PAGES_LOW`` is restarted before the 31 events of every quarter are written back to back, polled while they are written and read, and must read 0x0101_0101 when they are held and after they are read
    * - ``age``
      - R9: ROI and release swept across the timeout. Timeout disabled. Late frames after a short claim
    * - ``overlap``
@@ -36,15 +36,15 @@ Runs
    * - ``mix``
      - Random ROIs, releases, unmatched ROIs, stream gaps and random ready on ``go_``, B and R
    * - ``registers``
-     - Reset values, access types, byte strobes, unmapped SLVERR, a write and a read waiting together, a counter write meeting an event. In the ECO's bench also ``FREE_PAGES_LOW`` (reset value, all 15 strobe patterns, unchanged by the unmapped writes), with 0x050 in place of 0x018 among the eight unmapped addresses
+     - Reset values, access types, byte strobes, unmapped SLVERR, a write and a read waiting together, a counter write meeting an event. In the ECO's bench also ``FREE_PAGES_LOW`` (reset value, all 15 strobe patterns, unchanged by the unmapped writes), with 0x050 in place of 0x018 among the eight unmapped addresses. Then, with the timeout off, the mark's read format, restarts with strobes while 6 pages of every quarter are held, one quarter's load down to all 32 pages taken (the 33rd frame must not start), a write swept across a rising count in 27 trials, and the first access after a core reset and after an AXI reset, each at its minimum length in traffic
    * - ``resets``
      - R7, R15, R17 and R18. Each reset alone in traffic at its minimum length (4 ``clk`` and 3 ``axi_clk`` cycles), both together in either order of release, and random start states. The sources run until the core reset acts, so transfers in its first four edges are checked against the model. A core reset at 40 steps through a gather, and the reset swept over every ``clk`` cycle of a write and of a read, with the first access after each reset. Then each reset alone at its minimum length in every ``clk`` cycle of a crossing write and read of ``PRESCALE`` and ``ROWS_SENT``, 1, 4 and 9 ns after a ``clk`` edge and with the response stalled. Every register bit is checked, the first access after each release must come at its earliest edge, no access may be replayed or answered unasked, and ``s_axi_bvalid`` and ``s_axi_rvalid`` must be 0 at every ``clk`` edge while ``axi_rst_n`` is low
-   * - ``low_water``
-     - ``FREE_PAGES_LOW`` (release 1.3, from ``eco/free_pages_low_tb.patch``). Read format and byte strobes while idle. Full write load on all four quarters (36 events back to back, claims once 22 are held, the mark must end at 10 or less in every byte), a restart with strobes while 6 pages are held, one quarter's load down to all 32 pages taken, where the 33rd frame must not start. 431 reads of the mark and 427 of ``FREE_PAGES`` during traffic are judged against the model, with each page take or free bounded by its handshake and the model's 16-cycle window. A write swept across a rising count in 27 trials. The first access after a core reset and after an AXI reset, each at its minimum length in traffic. Extra bench of the ECO's configuration, because the bench holds its twelve runs
    * - ``turn``
      - Both lanes of one quarter meet on one bank. ROIs name each quarter alone for 1,500 cycles under full write load, with 10% gaps in every stream to move the write's phase and ``go_ready`` at 60%. Every meeting is judged by the turn check, and the run fails with fewer than 4 judged turns on any bank of any quarter. Extra bench of the quarter
 
-All twelve runs of the design's bench take 7.2 s of simulation together, and ``turn`` takes 0.4 s.
+In the ECO's bench every read of ``FREE_PAGES`` and ``FREE_PAGES_LOW`` in ``workload``, ``credits`` and ``registers`` is judged against the model once the traffic is quiet. Each page take or free is bounded by its handshake and the model's 16-cycle window. A ``FREE_PAGES`` byte must lie between the counts that the bounds allow at its read, and a mark byte between the lowest count that may have been reached since the byte was restarted and the lowest that surely was, and never above a ``FREE_PAGES`` reading taken since then. Bits 7:6 of every mark byte must read 0.
+
+All twelve runs of the design's bench take 7.2 s of simulation together, and ``turn`` takes 0.4 s. The twelve runs of the ECO's bench take 4.4 s together, run one after another on one core from the build of ``signoff run signoff/fbm_eco.toml --only bench`` (best of three). Measured the same way, they took 4.0 s before the low-water checks moved into them, and the extra run ``low_water`` 0.5 s more. ``registers`` grew from 24,180 to 42,926 cycles (0.5 to 1.0 s).
 
 Results
 -------
@@ -71,11 +71,11 @@ Results
      - 29 of 30, 19 of 20 in control logic
      - ``signoff run signoff/fbm.toml --only mutants``
    * - ``FREE_PAGES_LOW`` (ECO)
-     - every byte within the model's bound at all 1,724 bytes read in traffic, 1,597 of them exactly; a copy of the RTL whose mark ignores the strobes fails ``low_water`` with 15 errors and ``registers`` with 14, and one that takes the 0 read before the first count after a reset fails ``low_water``
-     - ``signoff run signoff/fbm_eco.toml --only design,bench,coverage,mutants`` (run ``low_water``)
+     - every byte within the model's bound at all 2,480 mark bytes read (768 in ``workload``, 920 in ``credits``, 792 in ``registers``), 2,002 of them exactly, and at all 2,728 ``FREE_PAGES`` bytes. A copy of the RTL whose mark ignores the strobes fails ``workload`` with 196 errors and ``registers`` with 29. One whose mark never follows a lower count fails ``workload``, ``credits`` and ``registers``, and one that takes the 0 read before the first count after a reset fails ``workload`` and ``registers``
+     - ``signoff run signoff/fbm_eco.toml --only lock,design,bench,coverage,mutants`` (runs ``workload``, ``credits``, ``registers``)
    * - Coverage and mutants, ECO
-     - 99.8% of lines (985 of 987), 98.6% of branches; mutants 29 of 30, 19 of 20 in control logic, survivor top mutant 6 as in release 1.2
-     - ``signoff run signoff/fbm_eco.toml --only coverage,mutants``
+     - 99.8% of lines (985 of 987), 98.6% of branches (359 of 364), both by the twelve runs alone. Mutants 29 of 30, 19 of 20 in control logic. The survivors are mutant 6 (``rsp_rdata[3]`` on its hold path) and mutant 98 (the arbiter's turn in quarter 2), the same as with ``low_water`` as an extra bench
+     - ``signoff run signoff/fbm_eco.toml --only lock,design,bench,coverage,mutants``
    * - Bank arbiter turn
      - the lanes take turns at all 431 judged meetings, at least 12 on every bank of every quarter, and no lane is granted a bank that the write takes
      - ``signoff run signoff/fbm_quarter.toml --only coverage`` (run ``turn``)
@@ -108,7 +108,7 @@ Limits
 
 * The unknown-value rule of the checkers cannot fire under Verilator, which is two-state. The four-state check in Icarus covers the outputs after reset only, with every handshake input idle, because an unknown ``valid`` after reset is accepted as an unknown transfer by any valid/ready design.
 * Where the ports cannot tell which of two specified outcomes the design chose (a start 0 to 3 cycles after a release of its event, a claim within 16 cycles of a framing error), the model accepts either, and still checks every beat that leaves.
-* A write of ``FREE_PAGES_LOW`` that meets a lower count in its own cycle must leave the count (*Fribourg-FBM interface*, section "Requests that meet"). The ports cannot show that rule, because the interface gives no delay from the accept of a write to the edge that performs it, and a design in which the written value wins reads like a correct design that performs the write one cycle later. A copy of the RTL with that change passes ``low_water``.
-* ``low_water`` is an extra bench, which the command runs in its coverage and mutant checks, not in its bench check, and a release leaves out. The bench check sees the register through the ``registers`` run.
+* A write of ``FREE_PAGES_LOW`` that meets a lower count in its own cycle must leave the count (*Fribourg-FBM interface*, section "Requests that meet"). The ports cannot show that rule, because the interface gives no delay from the accept of a write to the edge that performs it, and a design in which the written value wins reads like a correct design that performs the write one cycle later. A copy of the RTL with that change passes ``registers``, where the sweep runs, with the write's step one cycle later.
+* A change of ``FREE_PAGES`` that lasts less than the model's window around its handshake need not reach the mark, because the bound takes the lowest count that may have been reached as its floor and only the counts that surely were as its ceiling. The ``workload`` bound is up to 4 pages wide for that reason, and the deep counts are judged within 1 page in ``credits`` and ``registers``.
 * The turn check needs the RTL's hierarchy. The netlist runs, the mutant builds and a release leave it out, and a run without it prints a note.
 * The scan ports are outside the bench. The scan shift simulation is zero-delay and two-state, with the SRAM outputs at 0.

@@ -42,7 +42,67 @@
      function automatic void push_config();
          note_c note;
          note = new_note(NoteConfig);
-@@ -1978,7 +1991,7 @@
+@@ -1111,6 +1124,10 @@
+         real figure;
+         base = event_base();
+         power_on();
++        watch_random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
++        void'(watch_random());
++        restart_marks(cycle - 12);
++        start_watch(1);
+         for (int k = 0; k < 40; k++)
+             plan_event(base + k);
+ 
+@@ -1143,10 +1160,12 @@
+         release_ready(cycle + 1);
+         while (frame_plan[0].size() > 0 || frame_loaded[0] || frame_loaded[3] || ready_events.size() > 0)
+             release_ready(cycle + 1);
++        stop_watch();
+         wait_quiet();
+         check_gaps("under full load");
+         check_counters("after the workload");
+         check_table("after the workload");
++        low_water_workload();
+     endtask
+ 
+     // RUN: SINGLE QUARTER
+@@ -1447,6 +1466,7 @@
+ 
+     task automatic run_credits();
+         int base;
++        int accept_cycle;
+         int fill [$];
+         logic [31:0] status;
+         base = event_base();
+@@ -1509,17 +1529,27 @@
+         wait_quiet();
+ 
+         // Every page of every quarter written, held and read
++        write_mark(32'h2020_2020, 4'hf, accept_cycle);
++        start_watch(0);
+         for (int k = 0; k < 31; k++)
+             plan_event(base + 400 + k);
+         wait_frames();
+         wait_cycles(40);
++        stop_watch();
+         check_table("with 31 events in every quarter");
+         expect_register(AddrStatus, 31, "with 31 events in every quarter");
++        expect_mark(32'h0101_0101, "with 31 events in every quarter");
++        start_watch(0);
+         for (int k = 0; k < 31; k++)
+             void'(roi_push(base + 400 + k, 4'b1111, 16'h0001 << (k % 16), cycle));
+         wait_quiet();
++        stop_watch();
+         expect_register(AddrFreePages, 32'h2020_2020, "after reading every page");
+         expect_register(AddrStatus, 0, "after reading every page");
++        expect_mark(32'h0101_0101, "after reading every page");
++        judge_marks("with every page of every quarter held");
++        $display("low-water mark: %0d mark bytes judged, %0d of them exactly, widest bound %0d pages; %0d FREE_PAGES bytes judged",
++                 marks_judged, marks_exact, widest_bound, counts_judged);
+         reg_write(AddrControl, 1);
+         check_counters("after the credit run");
+         check_table("after the credit run");
+@@ -1978,7 +2008,7 @@
          logic [31:0] pattern;
          int base;
          power_on();
@@ -51,7 +111,7 @@
  
          // Reset values
          expect_register(AddrId, IdValue, "after reset");
-@@ -1987,6 +2000,7 @@
+@@ -1987,6 +2017,7 @@
          expect_register(AddrTimeout, 32'h32, "after reset");
          expect_register(AddrStatus, 32'h0, "after reset");
          expect_register(AddrFreePages, 32'h2020_2020, "after reset");
@@ -59,7 +119,7 @@
          for (int k = 0; k < CounterTotal; k++)
              expect_register(AddrCounters + 12'(4 * k), 32'h0, "after reset");
  
-@@ -2002,6 +2016,7 @@
+@@ -2002,6 +2033,7 @@
              check_settings($sformatf("after writing %h everywhere", pattern));
              expect_register(AddrStatus, 32'h0, "after writes");
              expect_register(AddrFreePages, 32'h2020_2020, "after writes");
@@ -67,7 +127,7 @@
              for (int k = 0; k < CounterTotal; k++)
                  expect_register(AddrCounters + 12'(4 * k), pattern, "after writes");
          end
-@@ -2014,13 +2029,17 @@
+@@ -2014,13 +2046,17 @@
              if (writable_bits(address) == 0)
                  continue;
              for (int strobes = 1; strobes < 16; strobes++) begin
@@ -88,7 +148,7 @@
          end
  
          // Unmapped addresses and address bits 1:0
-@@ -2029,6 +2048,7 @@
+@@ -2029,6 +2065,7 @@
              reg_write(unmapped[k], 32'hdead_beef);
          end
          check_settings("after unmapped writes");
@@ -96,11 +156,19 @@
          for (int k = 0; k < CounterTotal; k++)
              expect_register(AddrCounters + 12'(4 * k), 32'h0, "after unmapped writes");
          for (int k = 1; k < 4; k++)
-@@ -2752,6 +2772,685 @@
+@@ -2118,6 +2155,7 @@
+                 fail("no single write delay explains ROWS_SENT in every trial, so a row counted with a write was lost");
+         end
+         go_ready_percent = 100;
++        low_water_registers(base);
+         reg_write(AddrControl, 1);
+         reg_write(AddrCounters + 12'(4 * CountRows), 0);
+         wait_quiet();
+@@ -2752,6 +2790,731 @@
          end
      endtask
  
-+    // RUN: LOW-WATER MARK
++    // FREE PAGE LOW-WATER MARK
 +
 +    localparam int NeverFreed = 32'h3fff_ffff;
 +    localparam int AccessSlack = 4;          // clk cycles between an accept and the edge that performs it, with margin
@@ -181,6 +249,64 @@
 +            read_pages(0, value);
 +            read_pages(1, value);
 +        end
++    endtask
++
++    // Watch during traffic
++    logic [31:0] watch_random_state;
++    bit          watching = 0;
++    bit          watch_restarts = 0;
++    int          watch_writes = 0;
++    int          lowest_mark_read = 32;
++
++    // The watch draws from a generator of its own, so that the workload's frames and ROIs
++    // stay those of the frozen bench.
++    function automatic logic [31:0] watch_random();
++        watch_random_state = watch_random_state ^ (watch_random_state << 13);
++        watch_random_state = watch_random_state ^ (watch_random_state >> 17);
++        watch_random_state = watch_random_state ^ (watch_random_state << 5);
++        return watch_random_state;
++    endfunction
++
++    // With restarts on, every eighth access restarts random bytes of the mark. A strobed byte
++    // gets bit 5 set, so it restarts, and the other bytes carry random data that the mark must
++    // ignore.
++    task automatic watch_marks();
++        int accept_cycle;
++        logic [31:0] value;
++        logic [31:0] data;
++        logic [3:0] strobes;
++        watching = 1;
++        for (int k = 0; low_busy; k++)
++            if (watch_restarts && k % 8 == 7) begin
++                data = watch_random();
++                strobes = 4'(watch_random() % 15 + 1);
++                for (int q = 0; q < 4; q++)
++                    if (strobes[q])
++                        data[8 * q + 5] = 1;
++                write_mark(data, strobes, accept_cycle);
++                watch_writes++;
++            end else begin
++                read_pages(k % 2, value);
++                if (k % 2 == 1)
++                    for (int q = 0; q < 4; q++)
++                        if (value[8 * q +: 8] < lowest_mark_read)
++                            lowest_mark_read = value[8 * q +: 8];
++            end
++        watching = 0;
++    endtask
++
++    task automatic start_watch(input bit restarts);
++        watch_restarts = restarts;
++        low_busy = 1;
++        fork
++            watch_marks();
++        join_none
++    endtask
++
++    task automatic stop_watch();
++        low_busy = 0;
++        while (watching)
++            @(posedge clk);
 +    endtask
 +
 +    // Claims every ready event with one to four rows in each quarter of the mask, once `hold`
@@ -602,25 +728,21 @@
 +        return 1;
 +    endfunction
 +
-+    task automatic run_low_water();
-+        int base;
++    // Part of the register run. The counter trials before it hold one page of every quarter
++    // at a time with the timeout off, which stays off here.
++    task automatic low_water_registers(input int base);
 +        int quarter;
 +        int accept_cycle;
 +        int release_cycle;
 +        logic [31:0] value;
-+        logic [31:0] kept;
 +        logic [31:0] wanted;
 +        axi_result_t result;
-+        base = event_base();
 +        quarter = seed % 4;
-+        power_on();
 +        @(posedge axi_clk);
 +        axi_parity = cycle % 2;
-+        restart_marks(cycle - 12);
 +
-+        // Reset value and read format
-+        expect_mark(32'h2020_2020, "at the first access after power-on");
-+        set_timeout(0, 63, 50);
++        // Read format and byte strobes
++        expect_register(AddrFreePagesLow, 32'h1f1f_1f1f, "after the counter trials");
 +        write_mark(32'hffff_ffff, 4'hf, accept_cycle);
 +        expect_mark(32'h2020_2020, "after writing ffffffff");
 +        write_mark(32'hd5e0_7fc8, 4'hf, accept_cycle);
@@ -633,41 +755,19 @@
 +        expect_mark(32'h2020_2020, "after restarting bytes 1 and 2");
 +        judge_marks("in the format checks");
 +
-+        // Full write load on all four quarters. Claims start once 22 events are held and then
-+        // drain the pages faster than the frames take them.
-+        for (int k = 0; k < 36; k++)
-+            plan_event(base + k);
-+        low_busy = 1;
-+        fork
-+            serve_low(22, 36, 4'b1111);
-+        join_none
-+        poll_pages();
-+        wait_frames();
-+        wait_quiet();
-+        check_gaps("under full load");
-+        check_table("after full load on all quarters");
-+        judge_marks("under full load on all quarters");
-+        read_pages(1, value);
-+        $display("full load on all quarters: FREE_PAGES_LOW %h", value);
-+        for (int q = 0; q < 4; q++)
-+            if (value[8 * q +: 8] > 32 - 22)
-+                fail($sformatf("full load held at least 22 pages in every quarter, and FREE_PAGES_LOW reads %h", value));
-+        expect_register(AddrFreePages, 32'h2020_2020, "after the pages have returned");
-+        expect_mark(value, "after the pages have returned");
-+        kept = value;
-+
 +        // Restart with byte strobes while 6 pages of every quarter are held
++        write_mark(32'h0811_0811, 4'hf, accept_cycle);
 +        for (int k = 0; k < 6; k++)
 +            plan_event(base + 100 + k);
 +        wait_frames();
 +        wait_quiet(24);
 +        expect_register(AddrFreePages, 32'h1a1a_1a1a, "with 6 pages held");
++        expect_mark(32'h0811_0811, "with 6 pages held");
 +        write_mark(32'h2020_2020, 4'b0101, accept_cycle);
-+        wanted = {kept[31:24], 8'h1a, kept[15:8], 8'h1a};
-+        expect_mark(wanted, "after restarting bytes 0 and 2 with 6 pages held");
++        expect_mark(32'h081a_081a, "after restarting bytes 0 and 2 with 6 pages held");
 +        release_all();
 +        wait_quiet(24);
-+        expect_mark(wanted, "after the 6 pages have returned");
++        expect_mark(32'h081a_081a, "after the 6 pages have returned");
 +        write_mark(32'h3f20_1f20, 4'b1010, accept_cycle);
 +        expect_mark(32'h201a_1f1a, "after writing bytes 1 and 3");
 +        judge_marks("after restarts with strobes");
@@ -775,29 +875,27 @@
 +        judge_marks("after a core reset in traffic");
 +        $display("low-water mark: %0d mark bytes judged, %0d of them exactly, widest bound %0d pages; %0d FREE_PAGES bytes judged",
 +                 marks_judged, marks_exact, widest_bound, counts_judged);
-+        check_counters("after the low-water run");
-+        check_table("after the low-water run");
++    endtask
++
++    // Part of the workload, after its own checks
++    task automatic low_water_workload();
++        logic [31:0] value;
++        judge_marks("under full load on all quarters");
++        read_pages(1, value);
++        $display("full load on all quarters: %0d restarts of the mark in traffic, lowest mark byte read %0d, FREE_PAGES_LOW %h at the end",
++                 watch_writes, lowest_mark_read, value);
++        $display("low-water mark: %0d mark bytes judged, %0d of them exactly, widest bound %0d pages; %0d FREE_PAGES bytes judged",
++                 marks_judged, marks_exact, widest_bound, counts_judged);
++        if (lowest_mark_read > 24)
++            fail($sformatf("the lowest mark byte read under full load is %0d, although claims wait for 8 held events", lowest_mark_read));
++        expect_register(AddrFreePages, 32'h2020_2020, "after the workload");
++        expect_mark(value, "after the pages have returned");
++        judge_marks("after the workload");
 +    endtask
 +
      // MAIN
  
      initial begin
-@@ -2764,6 +3463,7 @@
-             "leak":      watchdog_cycles = 20000;
-             "resets":    watchdog_cycles = 120000;
-             "registers": watchdog_cycles = 60000;
-+            "low_water": watchdog_cycles = 60000;
-             default:     watchdog_cycles = 40000;
-         endcase
- 
-@@ -2780,6 +3480,7 @@
-             "mix":       run_mix();
-             "registers": run_registers();
-             "resets":    run_resets();
-+            "low_water": run_low_water();
-             "turn":      run_turn();
-             default:     fail($sformatf("unknown test %s", test_name));
-         endcase
 --- a/tb/fbm_tb_pkg.sv
 +++ b/tb/fbm_tb_pkg.sv
 @@ -137,6 +137,7 @@
