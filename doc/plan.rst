@@ -703,7 +703,7 @@ The flow is our Yosys and OpenROAD Tcl, one script per stage, each writing a che
      - database
      - A sign-off configuration of its own
 
-**Functional ECO.** Release 1.3 adds ``FREE_PAGES_LOW`` to the routed top of release 1.2, because a released block changes only by ECO. The patched RTL is synthesized with the top's own scripts, the registers whose next state changed are found by comparing the two netlists, and their fan-in cones are copied into the final database with every start cell locked. The new flops join the core_clk tree on leaf buffers of their own, since the leaves around the register file drive the kit's limit of 8 sinks, and they enter one existing scan chain at one point. The ECO's sign-off configuration freezes ports, pins, outline, placement and the clock tree of the start, and the flow notes give the steps.
+**Functional ECO.** Release 1.4 adds ``FREE_PAGES_LOW`` to the routed top of release 1.2, because a released block changes only by ECO. Release 1.2 answers an access to 0x018 with zero data and an error, so the patch sits where the designs differ: one gate in front of each of the 25 changed response registers, the 0x018 decode and the mark with its 26 flops. It is written as a small module, synthesized alone with the flow's cell lists, and stitched into the final database through a map of register and pin names, with every start cell locked and no start gate removed, resized or left without loads. The new flops join the core_clk tree on leaf buffers of their own, since the leaves around the register file drive the kit's limit of 8 sinks, and they enter one existing scan chain at one point. The ECO's sign-off configuration freezes ports, pins, outline, placement and the clock tree of the start, and the flow notes give the steps. Release 1.3 made the same change by copying the changed registers' whole fan-in cones.
 
 CI runs the flow through global placement and fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
 
@@ -722,5 +722,5 @@ Known weaknesses
 * At ``RETURN_DEPTH`` 8 the single-quarter rate is estimated at the bound of 6 cycles a row in the worst write phase, with no margin.
 * The SRAM read path has about 1.7 ns left before wire and skew. A read register moved away from its pin will fail setup.
 * The quarter budgets assume the top's boundary flops are clocked near the quarter's clock arrival. Sign-off does not check this, and the flat timing script is the only check of it.
-* Release 1.3's ECO leaves 282 gates of the replaced cones in place without loads, because release 1.2's placement is frozen. A new release from the patched RTL would not have them.
+* The ECO's repair before routing works on every endpoint below its margin on the placement's estimate, so it also buffers a counter path of release 1.2 that passes once extracted.
 * The spine width and the die size rest on an estimate of the cell area that is lower than the requirement's 16,000 cells per quarter.

@@ -1,14 +1,85 @@
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 of Fribourg-FBM is release 1.2 with the register ``FREE_PAGES_LOW`` (0x018), which holds the lowest count of free pages of each quarter since the core reset or since it was last written. The register was added as an ECO on release 1.2's routed top, so that release 1.2 stays as it was and ``make`` still rebuilds it. The RTL and bench changes are patches in ``eco/``, the ECO is ``flow/scripts/fbm_eco.tcl``, and its sign-off configuration is ``signoff/fbm_eco.toml`` (``runs/fbm_eco_01.rst``).
+Release 1.4 of Fribourg-FBM is release 1.2 with the register ``FREE_PAGES_LOW`` (0x018), which holds the lowest count of free pages of each quarter since the core reset or since it was last written. The function is that of release 1.3. The ECO that adds it is new: release 1.3 copied the whole fan-in cones of the 25 changed registers and left 282 gates of the old cones without loads, and release 1.4 patches release 1.2's routed top where the two designs differ, with one gate in front of each changed register, the 0x018 decode and the mark (``runs/fbm_eco_02.rst``). No cell of release 1.2 is moved, removed, resized or left without loads.
+
+**The release is not signed off.** The release build is made by one ``make signoff`` from a clean checkout, followed by ``make release`` on the same build. Until that run is recorded here, the ECO's figures come from eco-03, on a copy of release 1.2's build. There the ECO passed 31 checks and missed its own goal on nets rerouted (996 against 700), since the detailed router re-laid nets along the band away from the patch. The capacitance half of the quarter's layer RC correlation still misses.
+
+Contents
+--------
+
+* Everything of release 1.2 below, unchanged.
+* ``eco/free_pages_low_rtl.patch`` and ``eco/free_pages_low_tb.patch``, which ``make eco-src`` applies to copies of ``rtl/`` and ``tb/`` in ``build/eco/``. The mark's checks are part of the bench's ``workload``, ``credits`` and ``registers`` runs, so a release judges them.
+* The ECO flow: ``eco/fbm_eco_free_pages_low.sv`` and its map, ``eco_patch_synth.tcl`` and ``eco_patch.py`` for the patch netlist, and ``fbm_eco.tcl``, which stitches it into the routed top. The base flow's ECO rounds and finish stage follow.
+* ``eco-unloaded-check``, which fails on a cell whose outputs reach no port, flop or block, unless the start had it so.
+* ``make signoff`` runs each level's sign-off beside the builds that follow it, and ``make release`` runs the release bars on the three configurations.
+* CI runs its checks in five branches side by side (17 minutes in run ci-g1).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (slow)
+     - Hold (fast)
+     - Cell area
+     - Power
+     - Verdict
+     - Run
+   * - ``fbm_quarter``
+     - +1.238 ns
+     - +0.052 ns
+     - 313,791 um2
+     - 14.43 mW
+     - SIGNOFF PASS
+     - clean-e
+   * - ``fbm`` (release 1.2)
+     - +0.752 ns
+     - +0.010 ns
+     - 1,004,361 um2
+     - 90.03 mW
+     - SIGNOFF PASS
+     - clean-e
+   * - ``fbm_eco`` (release 1.4)
+     - +0.681 ns
+     - +0.010 ns
+     - 1,007,955 um2
+     - 90.20 mW
+     - SIGNOFF FAIL on its goal of nets rerouted
+     - eco-03
+
+The ECO added 231 cells and rerouted 996 nets, against 645 and 1,859 in release 1.3.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure and cause
+   * - ECO goal (``fbm_eco:goals:nets_rerouted``)
+     - 996 nets rerouted against 700. 231 nets are new and 97 changed their pins, and the detailed router re-laid 686 others, most of them far from the patch. One attempt
+   * - Repair before routing
+     - Works on every endpoint below its margin on the placement's estimate, and so added 4 buffers on a counter path of release 1.2 that passes once extracted
+   * - Layer RC correlation (``fbm_quarter_rc_correlation``)
+     - As in release 1.2
+   * - Surviving mutants
+     - As in release 1.2. The write of ``FREE_PAGES_LOW`` that meets a lower count cannot be told at the ports from a write one cycle later, and a design that lets the written value win passes the bench
+
+Release 1.3
+-----------
+
+Release 1.3 of Fribourg-FBM is release 1.2 with the register ``FREE_PAGES_LOW`` (0x018), which holds the lowest count of free pages of each quarter since the core reset or since it was last written. The register was added as an ECO on release 1.2's routed top, so that release 1.2 stays as it was and ``make`` still rebuilds it. The RTL and bench changes are patches in ``eco/``, the ECO is ``flow/scripts/fbm_eco.tcl``, and its sign-off configuration is ``signoff/fbm_eco.toml`` (``runs/fbm_eco_01.rst``). Release 1.4 replaced that ECO, and release 1.3 is built from its own commit, ``67ee858``.
 
 The release run is clean-e (``runs/signoff_clean_04.rst``). ``make signoff`` of commit ``8c9286d`` from a clean checkout rebuilt release 1.2, whose top came out byte for byte as in its own build, and ``make eco-signoff`` of commit ``67ee858`` then built and signed off the ECO in the same build.
 
 **The release is not signed off.** The quarter and release 1.2's top give SIGNOFF PASS. The ECO passed 30 checks, equivalence, the frozen start, slack, DRC and LVS among them, and failed its own goals on cells added and nets rerouted, and ``record``, for which it had no figures yet. With its figures recorded from that run, ``record`` passed on the same build. The capacitance half of the quarter's layer RC correlation still misses.
 
-Contents
---------
+Contents of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
 
 * Everything of release 1.2 below, unchanged.
 * ``eco/free_pages_low_rtl.patch`` and ``eco/free_pages_low_tb.patch``, which ``make eco-src`` applies to copies of ``rtl/`` and ``tb/`` in ``build/eco/``. The bench patch adds the register's checks to the runs ``workload``, ``credits`` and ``registers``, so the bench keeps its twelve runs.
@@ -16,8 +87,8 @@ Contents
 * ``make handoff`` writes the ECO's views into ``build/handoff_eco/``, beside release 1.2's in ``build/handoff/``.
 * The register in *Fribourg-FBM interface* and in the integration notes.
 
-Results
--------
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +120,8 @@ Results
 
 The ECO added 645 cells and rerouted 1,859 nets, and moved, removed or resized no cell of release 1.2.
 
-Open items
-----------
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

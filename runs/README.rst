@@ -718,6 +718,15 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 
      - 0 router violations; 30 checks passed, DRC, LVS, ``equiv`` and ``frozen`` among them; goals failed (645 cells added, 1,859 nets rerouted); own checks pass
      - 1,011,824 um2
+   * - top eco-03
+     - ECO patched at its point of difference (178 gates, 26 flops), on a copy of clean-d's build
+     - GDS, sign-off
+     - +0.681
+     - 0
+     - +0.071 / +0.010 (sign-off)
+     - 
+     - 0 router violations; 31 checks passed, DRC, LVS, ``equiv`` and ``frozen`` among them; goals: 231 cells added (met), 996 nets rerouted (failed); own checks pass
+     - 1,007,955 um2
 
 Clean checkout
 --------------
@@ -771,7 +780,8 @@ Records of the runs that decided something:
 * ``signoff_clean_03.rst``: the clean-checkout run of ``aaa787e`` (release 1.2), its verdicts and own checks
 * ``fbm_eco_01.rst``: the functional ECO of release 1.3, the changed registers, reused dead gates, the first attempt's moved cell and short path, and the repair before routing
 * ``signoff_clean_04.rst``: the clean-checkout run of ``8c9286d`` (release 1.2 rebuilt byte for byte) and the ECO of release 1.3 in the same build
+* ``fbm_eco_02.rst``: the ECO of release 1.4 patched at its point of difference, its size against release 1.3's, and the nets that the router re-laid
 
-``fbm_eco_changes.png`` is the changed area of eco-02, with the cells that the ECO named in red (``make eco-image``).
+``fbm_eco_changes.png`` is the changed area of top eco-03, with the cells that the ECO named in red (``make eco-image``).
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of clean-d (``make quarter-image-final``).
 ``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of clean-d from its merged GDS (``make top-image-gds``), which shows the quarters' own layout.

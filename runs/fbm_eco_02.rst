@@ -54,7 +54,7 @@ The other failed item was the pending row of release 1.3 for ``cells_added``, un
 Nets rerouted
 ~~~~~~~~~~~~~
 
-A comparison of the start's and the final DEF gives 231 new nets, 97 nets with changed pins and 686 nets whose pins are the same and whose wires moved. Those 686 lie along the band, with a median distance of 1.15 mm to the nearest new cell. The patch's nets to the four free lists and the request registers cross the band, and the first detailed route began with 2,115 violations and cleared them in four passes, rerouting nets along their way:
+A comparison of the start's and the final DEF gives 231 new nets, 97 nets with changed pins and 686 nets whose pins are the same and whose wires moved. Only 153 of the 686 lie within 10 um of a new or changed route. The rest are spread along the band, with a median distance of 1.15 mm to the nearest new cell, and the nets with changed pins span at most 395 um, so most reroutes do not follow the patch's own wires. The first detailed route began with 2,115 violations and cleared them in four passes, and the router re-laid nets wherever its passes worked:
 
 ::
 
@@ -64,7 +64,7 @@ A comparison of the start's and the final DEF gives 231 new nets, 97 nets with c
    [INFO DRT-0199]   Number of violations = 7.
    [INFO DRT-0199]   Number of violations = 0.
 
-The goal assumed 0.74 extra reroutes per net with changed pins, as in release 1.3. Here it came to 2.1. The miss is listed in ``signoff/pending``.
+Release 1.3's ECO rerouted about 800 such nets as well. The goal assumed 0.74 extra reroutes per net with changed pins, as there, and here it came to 2.1. The miss is listed in ``signoff/pending``. The next attempt is to hold every other net as special wiring in a scratch routing session, route only the patch's nets, and splice their wires into the database.
 
 .. list-table::
    :header-rows: 1
