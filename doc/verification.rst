@@ -73,6 +73,9 @@ Results
    * - ``FREE_PAGES_LOW`` (ECO)
      - every byte within the model's bound at all 2,480 mark bytes read (768 in ``workload``, 920 in ``credits``, 792 in ``registers``), 2,002 of them exactly, and at all 2,728 ``FREE_PAGES`` bytes. A copy of the RTL whose mark ignores the strobes fails ``workload`` with 196 errors and ``registers`` with 29. One whose mark never follows a lower count fails ``workload``, ``credits`` and ``registers``, and one that takes the 0 read before the first count after a reset fails ``workload`` and ``registers``
      - ``signoff run signoff/fbm_eco.toml --only lock,design,bench,coverage,mutants`` (runs ``workload``, ``credits``, ``registers``)
+   * - ECO bench on the netlists
+     - every run passes on the patched synthesized netlist and on the final netlist of top eco-03, from three random starts and from all ones (24 of 24)
+     - ``signoff run signoff/fbm_eco.toml --only bench,gatesim,power`` on eco-03
    * - Coverage and mutants, ECO
      - 99.8% of lines (985 of 987), 98.6% of branches (359 of 364), both by the twelve runs alone. Mutants 29 of 30, 19 of 20 in control logic. The survivors are mutant 6 (``rsp_rdata[3]`` on its hold path) and mutant 98 (the arbiter's turn in quarter 2), the same as with ``low_water`` as an extra bench
      - ``signoff run signoff/fbm_eco.toml --only lock,design,bench,coverage,mutants``
