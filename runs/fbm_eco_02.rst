@@ -54,7 +54,13 @@ The other failed item was the pending row of release 1.3 for ``cells_added``, un
 Nets rerouted
 ~~~~~~~~~~~~~
 
-A comparison of the start's and the final DEF gives 231 new nets, 97 nets with changed pins and 686 nets whose pins are the same and whose wires moved. Only 153 of the 686 lie within 10 um of a new or changed route. The rest are spread along the band, with a median distance of 1.15 mm to the nearest new cell, and the nets with changed pins span at most 395 um, so most reroutes do not follow the patch's own wires. The first detailed route began with 2,115 violations and cleared them in four passes, and the router re-laid nets wherever its passes worked:
+A comparison of the start's and the final DEF gives 231 new nets, 97 nets with changed pins and 686 nets whose pins are the same and whose wires moved. Only 153 of the 686 lie within 10 um of a new or changed route, the nets with changed pins span at most 395 um, and the moved segments are spread over the whole band (x from 0 to 3.5 mm, y from 1.6 to 2.09 mm), so most reroutes do not follow the patch's wires. A probe of the ECO stage at 4 threads, with a DEF written after each routing step, placed the cause:
+
+* after ``global_route -end_incremental``: 0 nets of unchanged pins rerouted;
+* after the first ``detailed_route``: 680;
+* the antenna round and fill add the rest. The wire order stage changed no net, in the base or in the ECO.
+
+The first detailed route began with 2,115 violations and cleared them in four passes, with the same counts at 4 and at 8 threads:
 
 ::
 
@@ -64,7 +70,7 @@ A comparison of the start's and the final DEF gives 231 new nets, 97 nets with c
    [INFO DRT-0199]   Number of violations = 7.
    [INFO DRT-0199]   Number of violations = 0.
 
-Release 1.3's ECO rerouted about 800 such nets as well. The goal assumed 0.74 extra reroutes per net with changed pins, as there, and here it came to 2.1. The miss is listed in ``signoff/pending``. The next attempt is to hold every other net as special wiring in a scratch routing session, route only the patch's nets, and splice their wires into the database.
+The router works over the whole design, not only around the nets whose wires were removed, and re-lays nets wherever its passes meet a violation. Release 1.3's ECO rerouted about 800 such nets as well. The goal assumed 0.74 extra reroutes per net with changed pins, as there, and here it came to 2.1. The miss is listed in ``signoff/pending``. The next attempt is to hold every other net as special wiring in a scratch routing session, route only the patch's nets, and splice their wires into the database.
 
 .. list-table::
    :header-rows: 1
