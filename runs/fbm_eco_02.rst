@@ -70,7 +70,18 @@ The first detailed route began with 2,115 violations and cleared them in four pa
    [INFO DRT-0199]   Number of violations = 7.
    [INFO DRT-0199]   Number of violations = 0.
 
-The router works over the whole design, not only around the nets whose wires were removed, and re-lays nets wherever its passes meet a violation. Release 1.3's ECO rerouted about 800 such nets as well. The goal assumed 0.74 extra reroutes per net with changed pins, as there, and here it came to 2.1. The miss is listed in ``signoff/pending``. The next attempt is to hold every other net as special wiring in a scratch routing session, route only the patch's nets, and splice their wires into the database.
+A second probe routed release 1.2's final database again with no change at all (fill removed, ``global_route -start_incremental`` and ``-end_incremental``, ``detailed_route``). Its first pass found 849 violations in the router's own view of the start, which passes the kit's DRC, and it re-laid 535 nets:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 849.
+   [INFO DRT-0199]   Number of violations = 849.
+   [INFO DRT-0199]   Number of violations = 849.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   nets start 49851 final 49851 new 0 gone 0 changed pins 0 same pins rerouted 535
+
+So about 535 of the 686 come with any detailed route on this start, and about 150 are the patch's own, which matches the 153 that lie near its routes. Release 1.3's ECO rerouted about 800 nets of unchanged pins in the same way. The goal assumed 0.74 extra reroutes per net with changed pins, as there, and here it came to 2.1. The miss is listed in ``signoff/pending``. The next attempt is to hold every other net as special wiring in a scratch routing session, route only the patch's nets, and splice their wires into the database, or else to find and clear what the router flags in the start.
 
 .. list-table::
    :header-rows: 1
