@@ -81,7 +81,11 @@ A second probe routed release 1.2's final database again with no change at all (
    [INFO DRT-0199]   Number of violations = 0.
    nets start 49851 final 49851 new 0 gone 0 changed pins 0 same pins rerouted 535
 
-So about 535 of the 686 come with any detailed route on this start, and about 150 are the patch's own, which matches the 153 that lie near its routes. Release 1.3's ECO rerouted about 800 nets of unchanged pins in the same way. The goal assumed 0.74 extra reroutes per net with changed pins, as there, and here it came to 2.1. The miss is listed in ``signoff/pending``. The next attempt is to hold every other net as special wiring in a scratch routing session, route only the patch's nets, and splice their wires into the database, or else to find and clear what the router flags in the start.
+So about 535 of the 686 come with any detailed route on this start, and about 150 are the patch's own, which matches the 153 that lie near its routes. Release 1.3's ECO rerouted about 800 nets of unchanged pins in the same way. The goal assumed 0.74 extra reroutes per net with changed pins, as there, and here it came to 2.1. All 849 violations of the probe are metal spacing on Metal1 and Metal2 between a clock net and the supply rails or a clock buffer, on clock nets that carry the tree's double-spacing rule (608 of them name a ``clknet``). The kit's DRC passes these spots, and sign-off holds clock nets to the LEF's spacing.
+
+A second attempt, made in a scratch copy of the working build at 4 threads and not part of the release, took the non-default rule off the 681 clock nets that have one before the ECO's detailed route and put it back after the antenna round. The router's first pass then began with 1,246 violations, and a DEF comparison found 165 nets of unchanged pins rerouted against 686. Sign-off's ``frozen`` check still passed, but it counted 1,160 nets rerouted, because the clock nets whose rule was taken off come back with their wires written afresh, without the rule's taper marks. Setup (+0.619 ns in the flow's report) and hold (+0.011 ns) stayed as in eco-03.
+
+The miss is listed in ``signoff/pending``. The next attempt is to hold every other net as special wiring in a scratch routing session, route only the patch's nets, and splice their wires into the database.
 
 .. list-table::
    :header-rows: 1
