@@ -220,14 +220,14 @@ The top has 8 chains. Chain K runs from ``scan_in[K]`` through a group of the to
      - ``u_quarter3`` chain 1
      - 2,403
 
-The lengths are flops in the whole chain, the quarter's 1,408 or 1,409 included, on the final netlists of the clean-checkout build of ``aaa787e``, where the scan shift simulation passes through all 8 chains. From release 1.3 chain 0 holds the 26 flops of ``FREE_PAGES_LOW`` as well (2,432 flops), inserted at one point, and the other chains are unchanged (clean-e, and eco-03 for release 1.4). Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
+The lengths are flops in the whole chain, the quarter's 1,408 or 1,409 included, on the final netlists of the clean-checkout build of ``aaa787e``, where the scan shift simulation passes through all 8 chains. From release 1.3 chain 0 holds the 26 flops of ``FREE_PAGES_LOW`` as well (2,432 flops), inserted at one point, and the other chains are unchanged (clean-e, and clean-f for release 1.4). Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
 
 Release 1.4
 -----------
 
 Release 1.4 has one register more than release 1.2, ``FREE_PAGES_LOW`` at 0x018, which holds the lowest count of free pages of each quarter since the core reset or since it was last written (*Fribourg-FBM interface*, section "Register map"). Software that reads it during a run sees how close each quarter came to stopping its frame stream, since a quarter with no free page holds ``fsN_ready`` at 0. Writing 0x2020_2020 restarts all four marks. Address 0x018 answered SLVERR in release 1.2 and answers OKAY from release 1.3 on. Release 1.3 had the same register, and release 1.4 replaces it with a smaller change to the same layout.
 
-The change is an ECO on the routed top of release 1.2 (``runs/fbm_eco_02.rst``). The outline, the pins and the place and size of every cell of release 1.2 are unchanged, and so is the clock tree but for four leaf buffers that clock the 26 new flops. The quarter and its views are the same files. The ECO's top meets setup by +0.681 ns and hold by +0.010 ns at sign-off (eco-03), as release 1.2 does at the fast corner, and the port budgets are those of release 1.2. The ECO's views are written by ``make handoff`` into ``build/handoff_eco/``, beside those of release 1.2 in ``build/handoff/``, with the same names. Only the top's files differ.
+The change is an ECO on the routed top of release 1.2 (``runs/fbm_eco_02.rst``). The outline, the pins and the place and size of every cell of release 1.2 are unchanged, and so is the clock tree but for four leaf buffers that clock the 26 new flops. The quarter and its views are the same files. The ECO's top meets setup by +0.681 ns and hold by +0.010 ns at sign-off (clean-f, ``runs/signoff_clean_05.rst``), the same hold as release 1.2 at the fast corner, and the port budgets are those of release 1.2. The ECO's views are written by ``make handoff`` into ``build/handoff_eco/``, beside those of release 1.2 in ``build/handoff/``, with the same names. Only the top's files differ.
 
 Views
 -----
@@ -273,7 +273,7 @@ A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` 
 Open items
 ----------
 
-Release 1.4 is not signed off. The quarter and release 1.2's top give SIGNOFF PASS in the clean-checkout build clean-e, whose top equals that of release 1.2's own build. The ECO of release 1.4 passed every check of its configuration in eco-03 but its own goal on nets rerouted. The misses stand in ``signoff/pending`` with their figures and causes:
+Release 1.4 is not signed off. The quarter and release 1.2's top give SIGNOFF PASS in the clean-checkout build clean-f, whose top equals that of release 1.2's own build. The ECO of release 1.4 gives SIGNOFF OPEN there: it passed every check of its configuration but its own goal on nets rerouted. The misses stand in ``signoff/pending`` with their figures and causes:
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +283,6 @@ Release 1.4 is not signed off. The quarter and release 1.2's top give SIGNOFF PA
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
      - 53.8% of the quarter's nets over 100 um within 10% of extraction (median 0.994, total 0.998), after four attempts. The slack half passes (-0.067 ns against 0.3)
    * - ECO goal (``fbm_eco:goals:nets_rerouted``)
-     - 996 nets rerouted against 700
+     - 996 nets rerouted against 700, of which about 535 the router re-lays on any reroute of release 1.2's database
 
 The layer RC miss concerns the estimates before detailed routing, and the ECO's goal the size of the change, not the layout's correctness. Every level is timed on its extraction at sign-off.

@@ -3,7 +3,9 @@ Release 1.4
 
 Release 1.4 of Fribourg-FBM is release 1.2 with the register ``FREE_PAGES_LOW`` (0x018), which holds the lowest count of free pages of each quarter since the core reset or since it was last written. The function is that of release 1.3. The ECO that adds it is new: release 1.3 copied the whole fan-in cones of the 25 changed registers and left 282 gates of the old cones without loads, and release 1.4 patches release 1.2's routed top where the two designs differ, with one gate in front of each changed register, the 0x018 decode and the mark (``runs/fbm_eco_02.rst``). No cell of release 1.2 is moved, removed, resized or left without loads.
 
-**The release is not signed off.** The release build is made by one ``make signoff`` from a clean checkout, followed by ``make release`` on the same build. Until that run is recorded here, the ECO's figures come from eco-03, on a copy of release 1.2's build. There the ECO passed 31 checks and missed its own goal on nets rerouted (996 against 700), because the detailed router re-lays about 535 nets of release 1.2 on any reroute of its database, change or no change. The capacitance half of the quarter's layer RC correlation still misses.
+The release run is clean-f (``runs/signoff_clean_05.rst``): one ``make signoff`` of commit ``c181cb7`` from a clean checkout into an empty build, base and ECO in the same command, then ``make release`` and ``make handoff`` on that build. Release 1.2's quarter and top came out byte for byte as in their own build.
+
+**The release is not signed off.** The quarter and release 1.2's top give SIGNOFF PASS. The ECO gives SIGNOFF OPEN: it passed 31 checks, equivalence, the frozen start, slack, DRC, LVS and the bench that judges the mark among them, and missed its own goal on nets rerouted (996 against 700). The detailed router re-lays about 535 nets of release 1.2 on any reroute of its database, change or no change, and about 150 reroutes are the patch's own. The capacitance half of the quarter's layer RC correlation still misses.
 
 Contents
 --------
@@ -34,21 +36,21 @@ Results
      - 313,791 um2
      - 14.43 mW
      - SIGNOFF PASS
-     - clean-e
+     - clean-f
    * - ``fbm`` (release 1.2)
      - +0.752 ns
      - +0.010 ns
      - 1,004,361 um2
      - 90.03 mW
      - SIGNOFF PASS
-     - clean-e
+     - clean-f
    * - ``fbm_eco`` (release 1.4)
      - +0.681 ns
      - +0.010 ns
      - 1,007,955 um2
-     - 90.20 mW
-     - SIGNOFF FAIL on its goal of nets rerouted
-     - eco-03
+     - 90.21 mW
+     - SIGNOFF OPEN on its goal of nets rerouted
+     - clean-f
 
 The ECO added 231 cells and rerouted 996 nets, against 645 and 1,859 in release 1.3.
 
@@ -61,7 +63,7 @@ Open items
    * - Item
      - Figure and cause
    * - ECO goal (``fbm_eco:goals:nets_rerouted``)
-     - 996 nets rerouted against 700. 231 nets are new and 97 changed their pins, and the detailed router re-laid 686 others. Routed again with no change, release 1.2 loses 535 nets that way, so about 150 are the patch's own. One attempt
+     - 996 nets rerouted against 700. 231 nets are new and 97 changed their pins, and the detailed router re-laid 686 others. Routed again with no change, release 1.2 loses 535 nets that way, so about 150 are the patch's own. Two attempts
    * - Repair before routing
      - Works on every endpoint below its margin on the placement's estimate, and so added 4 buffers on a counter path of release 1.2 that passes once extracted
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)

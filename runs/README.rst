@@ -727,11 +727,20 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 
      - 0 router violations; 31 checks passed, DRC, LVS, ``equiv`` and ``frozen`` among them; goals: 231 cells added (met), 996 nets rerouted (failed); own checks pass
      - 1,007,955 um2
+   * - top eco-04 (clean-f)
+     - As eco-03, in the release build of ``c181cb7``
+     - GDS, sign-off, release
+     - +0.681
+     - 0
+     - +0.071 / +0.010 (sign-off)
+     - 
+     - final DEF, netlist and slack report equal eco-03's byte for byte; SIGNOFF OPEN, 31 checks passed, ``goals`` open on 996 nets rerouted; own checks pass
+     - 1,007,955 um2
 
 Clean checkout
 --------------
 
-The release build of release 1.3 is clean-e, ``make signoff`` from a fresh clone of ``8c9286d`` as one command, with the ECO of commit ``67ee858`` built after it in the same build (``signoff_clean_04.rst``). Release 1.2 was clean-d, ``make signoff`` from a fresh clone of ``aaa787e`` as one command (``signoff_clean_03.rst``). Release 1.1 was clean-c, a fresh clone of ``b3221c8`` (``signoff_clean_02.rst``), whose top equals final-04. Release 1.0 was clean-b, a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
+The release build of release 1.4 is clean-f, ``make signoff`` from a fresh clone of ``c181cb7`` as one command, base and ECO together, followed by ``make release`` (``signoff_clean_05.rst``). The release build of release 1.3 was clean-e, ``make signoff`` from a fresh clone of ``8c9286d`` as one command, with the ECO of commit ``67ee858`` built after it in the same build (``signoff_clean_04.rst``). Release 1.2 was clean-d, ``make signoff`` from a fresh clone of ``aaa787e`` as one command (``signoff_clean_03.rst``). Release 1.1 was clean-c, a fresh clone of ``b3221c8`` (``signoff_clean_02.rst``), whose top equals final-04. Release 1.0 was clean-b, a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
 
 ``make signoff`` ran once from a fresh clone of commit ``d8570f5`` into an empty build folder, at 8 threads, in 202 minutes. That commit had the quarter's inset rows, the smaller root buffer and the second ECO round, but not yet the ECO's buffer step. Its quarter equalled run final-03 figure for figure (setup +1.147 ns, hold +0.178 / +0.052 ns in the flow's report), and its top, built on those views, equalled place-10 and cts-10. Further on it reached +0.272 ns at global route and +0.021 ns routed and extracted, with hold +0.043 ns at the fast corner. Both sign-off runs in it ended SIGNOFF FAIL, for these reasons:
 
@@ -781,7 +790,8 @@ Records of the runs that decided something:
 * ``fbm_eco_01.rst``: the functional ECO of release 1.3, the changed registers, reused dead gates, the first attempt's moved cell and short path, and the repair before routing
 * ``signoff_clean_04.rst``: the clean-checkout run of ``8c9286d`` (release 1.2 rebuilt byte for byte) and the ECO of release 1.3 in the same build
 * ``fbm_eco_02.rst``: the ECO of release 1.4 patched at its point of difference, its size against release 1.3's, and the nets that the router re-laid
+* ``signoff_clean_05.rst``: the clean-checkout run of ``c181cb7`` (release 1.4), base and ECO in one ``make signoff``, and the release bars
 
-``fbm_eco_changes.png`` is the changed area of top eco-03, with the cells that the ECO named in red (``make eco-image``).
+``fbm_eco_changes.png`` is the changed area of top eco-03, whose final DEF equals clean-f's, with the cells that the ECO named in red (``make eco-image``).
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of clean-d (``make quarter-image-final``).
 ``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of clean-d from its merged GDS (``make top-image-gds``), which shows the quarters' own layout.

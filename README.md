@@ -4,39 +4,39 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 
 ![Routed top level from its GDS, release 1.2 (clean-checkout build of aaa787e)](runs/fbm_final.png)
 
-**Status: release 1.4 in preparation, not signed off.** Release 1.4 is release 1.2 with one register more, `FREE_PAGES_LOW`, added as an ECO on release 1.2's routed top at the point where the two designs differ (`runs/fbm_eco_02.rst`). It replaces release 1.3, which made the same change by copying whole logic cones. The ECO figures below come from eco-03, a build of commit `28668f1` on a copy of release 1.2's build, and the base figures from clean-e, one `make signoff` of commit `8c9286d` from a clean checkout, which rebuilt release 1.2 byte for byte (`runs/signoff_clean_04.rst`). `doc/release.rst` is the release note.
+**Status: release 1.4, not signed off.** Release 1.4 is release 1.2 with one register more, `FREE_PAGES_LOW`, added as an ECO on release 1.2's routed top at the point where the two designs differ (`runs/fbm_eco_02.rst`). It replaces release 1.3, which made the same change by copying whole logic cones. The figures below come from clean-f: one `make signoff` of commit `c181cb7` from a clean checkout into an empty build, which rebuilt release 1.2 byte for byte and built and signed off the ECO in the same command, followed by `make release` (`runs/signoff_clean_05.rst`). `doc/release.rst` is the release note.
 
-- The quarter (`fbm_quarter`) and release 1.2's top (`fbm`) give SIGNOFF PASS (29 and 31 checks in clean-e). The top's hold is thin, +0.010 ns at the fast corner.
-- The ECO (`fbm_eco`, `signoff/fbm_eco.toml`) passed 31 checks in eco-03, among them equivalence with the patched netlist, the frozen start (no start cell moved, removed or resized, clock tree changed only by the new flops and their leaf buffers), slack (+0.681 ns setup, +0.010 ns hold), DRC, LVS and IR drop. It added 231 cells against its goal of 270 and rerouted 996 nets against its goal of 700, both set from the patch before the first run. The nets miss stands in `signoff/pending`.
+- The quarter (`fbm_quarter`) and release 1.2's top (`fbm`) give SIGNOFF PASS (29 and 31 checks). The top's hold is thin, +0.010 ns at the fast corner.
+- The ECO (`fbm_eco`, `signoff/fbm_eco.toml`) gives SIGNOFF OPEN: 31 checks passed, among them equivalence with the patched netlist, the frozen start (no start cell moved, removed or resized, clock tree changed only by the new flops and their leaf buffers), slack (+0.681 ns setup, +0.010 ns hold), DRC, LVS, IR drop and the bench that judges the mark. It added 231 cells against its goal of 270 and rerouted 996 nets against its goal of 700, both set from the patch before the first run. The nets miss stands in `signoff/pending` after two attempts: the router re-lays about 535 nets of release 1.2 on any reroute of its database.
 - The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns).
-- The stage margins of both levels, flat timing, the floorplan checks, scan shift, the four-state check, the quarter's clock arrivals and the power sources check pass on release 1.2, and the own checks that read a layout pass on the ECO's layout too, with no cell left without loads.
+- The stage margins of both levels, flat timing, the floorplan checks, scan shift, the four-state check, the quarter's clock arrivals and the power sources check pass, and the own checks that read a layout pass on the ECO's layout too, with no cell left without loads.
 
 ## Targets and results
 
-All figures are from clean-e and, for the ECO, from eco-03, as the run column says. Release 1.2's figures equal those of its own build, clean-d.
+All figures are from clean-f unless the run column says otherwise. Release 1.2's figures equal those of its own build, clean-d.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 10 ns at slow, 1.08 V, 125 C | routed and extracted: quarter +1.238 ns, top +0.752 ns (clean-e), ECO top +0.681 ns (eco-03), at sign-off | clean-e, eco-03 |
-| Setup margin after placement | +1.0 ns | quarter +1.706 ns, top +1.033 ns | clean-e |
-| Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns, each covering the next stage's loss | quarter +1.321, +1.301, +1.238 ns; top +1.054, +0.481, +0.624 ns (both tables pass) | clean-e |
-| Hold | 0 or better at both corners | quarter +0.052 ns, top +0.010 ns (clean-e), ECO top +0.010 ns (eco-03), at sign-off | clean-e, eco-03 |
-| Flat timing across the hierarchy | 0 or better | setup +0.752 ns, hold +0.010 ns; boundary paths +1.895 / +0.066 ns (clean-e). ECO top: setup +0.681 ns, hold +0.010 ns, boundary +1.894 / +0.065 ns (eco-03) | clean-e, eco-03 |
-| Routing | no violation | 0 router violations; DRC and LVS pass at both levels (clean-e) and on the ECO (eco-03) | clean-e, eco-03 |
+| Core clock | 10 ns at slow, 1.08 V, 125 C | routed and extracted: quarter +1.238 ns, top +0.752 ns, ECO top +0.681 ns (sign-off) | clean-f |
+| Setup margin after placement | +1.0 ns | quarter +1.706 ns, top +1.033 ns | clean-f |
+| Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns, each covering the next stage's loss | quarter +1.321, +1.301, +1.238 ns; top +1.054, +0.481, +0.624 ns (both tables pass) | clean-f |
+| Hold | 0 or better at both corners | quarter +0.052 ns, top +0.010 ns, ECO top +0.010 ns (sign-off) | clean-f |
+| Flat timing across the hierarchy | 0 or better | setup +0.752 ns, hold +0.010 ns; boundary paths +1.895 / +0.066 ns. ECO top: setup +0.681 ns, hold +0.010 ns, boundary +1.894 / +0.065 ns | clean-f |
+| Routing | no violation | 0 router violations; DRC and LVS pass at both levels and on the ECO | clean-f |
 | Spread gather rate | one row every 4 cycles | 4.0 cycles per row | bench, test=workload |
 | Single-quarter gather rate | one row every 6 cycles or better | 4.0 cycles per row | bench, test=single |
 | First word after the ROI | within 14 cycles | 12 cycles | bench, test=latency |
-| Outline | 2:1, long side horizontal, at most 8.75 mm2 | 4,173.12 x 2,086.56 um, 8.71 mm2 | clean-e |
-| Channels between quarters | 30 um at most | 30.00 um | clean-e |
-| Quarter utilization | 56% | 58.2% on the final layout | clean-e |
-| Quarter size | 16,000 cells planned | 9,613 cells at synthesis at `RETURN_DEPTH` 14 | clean-e |
-| Top size | 15,000 cells planned | 35,330 cells at synthesis (35,864 with the ECO's RTL); the units that set it are in the plan | clean-e, eco-03 |
-| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | clean-e |
-| Static IR drop | 2% per rail, 1.0% per level | quarter 0.142%, top 0.386% (clean-e), ECO top 0.386% (eco-03), from the TopMetal2 strap ends | clean-e, eco-03 |
-| Layer RC correlation | every net over 100 um within 10%, slack within 0.3 ns | 53.8% of 2,741 nets within 10% (median 0.994, total 0.998), missed; slack within -0.067 ns, met | clean-e quarter |
-| Clock skew between `clk` and `axi_clk` pins | not set; the block allows 150 ps each way | timed as inter-clock uncertainty in both modes | clean-e |
-| Power | not set | quarter 14.43 mW, top 90.03 mW (clean-e), ECO top 90.20 mW (eco-03), workload at the typical corner | clean-e, eco-03 |
-| ECO | goals of `signoff/fbm_eco.toml` | 231 cells added (goal 270, met), 996 nets rerouted (goal 700, missed), 0 start cells moved, removed or resized, no cell left without loads | eco-03 |
+| Outline | 2:1, long side horizontal, at most 8.75 mm2 | 4,173.12 x 2,086.56 um, 8.71 mm2 | clean-f |
+| Channels between quarters | 30 um at most | 30.00 um | clean-f |
+| Quarter utilization | 56% | 58.2% on the final layout | clean-f |
+| Quarter size | 16,000 cells planned | 9,613 cells at synthesis at `RETURN_DEPTH` 14 | clean-f |
+| Top size | 15,000 cells planned | 35,330 cells at synthesis (35,864 with the ECO's RTL); the units that set it are in the plan | clean-f |
+| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | clean-f |
+| Static IR drop | 2% per rail, 1.0% per level | quarter 0.142%, top 0.386%, ECO top 0.386% (from the TopMetal2 strap ends) | clean-f |
+| Layer RC correlation | every net over 100 um within 10%, slack within 0.3 ns | 53.8% of 2,741 nets within 10% (median 0.994, total 0.998), missed; slack within -0.067 ns, met | clean-f quarter |
+| Clock skew between `clk` and `axi_clk` pins | not set; the block allows 150 ps each way | timed as inter-clock uncertainty in both modes | clean-f |
+| Power | not set | quarter 14.43 mW, top 90.03 mW, ECO top 90.21 mW (workload, typical corner) | clean-f |
+| ECO | goals of `signoff/fbm_eco.toml` | 231 cells added (goal 270, met), 996 nets rerouted (goal 700, missed), 0 start cells moved, removed or resized, no cell left without loads | clean-f |
 
 The bench figures come from `signoff run signoff/fbm.toml --only design,bench` on the RTL. Timing is at the slow corner (fast for hold) with 5% OCV and 0.3 ns setup uncertainty, with ideal clocks up to placement; `runs/README.rst` lists every run, and `doc/verification.rst` the bench, coverage and mutant results.
 
