@@ -5,7 +5,7 @@ Release 1.4 of Fribourg-FBM is release 1.2 with the register ``FREE_PAGES_LOW`` 
 
 The release run is clean-f (``runs/signoff_clean_05.rst``): one ``make signoff`` of commit ``c181cb7`` from a clean checkout into an empty build, base and ECO in the same command, then ``make release`` and ``make handoff`` on that build. Release 1.2's quarter and top came out byte for byte as in their own build.
 
-**The release is not signed off.** The quarter and release 1.2's top give SIGNOFF PASS. The ECO gives SIGNOFF OPEN: it passed 31 checks, equivalence, the frozen start, slack, DRC, LVS and the bench that judges the mark among them, and missed its own goal on nets rerouted (996 against 700). The detailed router re-lays about 535 nets of release 1.2 on any reroute of its database, change or no change, and about 150 reroutes are the patch's own. The capacitance half of the quarter's layer RC correlation still misses.
+**The release is not signed off.** The quarter and release 1.2's top give SIGNOFF PASS, in ``make signoff`` and at the release bars. The ECO gives SIGNOFF OPEN in ``make signoff``, and SIGNOFF FAIL at the release bars, where nothing may stay open: it passed 31 checks, equivalence, the frozen start, slack, DRC, LVS and the bench that judges the mark among them, and missed its own goal on nets rerouted (996 against 700). The detailed router re-lays about 535 nets of release 1.2 on any reroute of its database, change or no change, and about 150 reroutes are the patch's own. The capacitance half of the quarter's layer RC correlation still misses.
 
 Contents
 --------
@@ -52,7 +52,7 @@ Results
      - SIGNOFF OPEN on its goal of nets rerouted
      - clean-f
 
-The ECO added 231 cells and rerouted 996 nets, against 645 and 1,859 in release 1.3.
+The ECO added 231 cells and rerouted 996 nets, against 645 and 1,859 in release 1.3. ``make handoff`` wrote 38 files for release 1.2 and 38 for the ECO.
 
 Open items
 ----------

@@ -23,6 +23,11 @@ Verdicts
      - SIGNOFF PASS, 31 passed (DRC, LVS, slack and IR drop among them), ``record`` 18 of 18
      - SIGNOFF OPEN, 31 passed, ``goals`` open on ``nets_rerouted`` (996 against 700); ``record`` 18 of 18
 
+   * - ``make release`` (``signoff run --release``, each into its own folder)
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 31 passed (the kit's extra DRC rules are left out at a release of over 10,000 cells)
+     - SIGNOFF FAIL, 31 passed, ``goals`` failed on ``nets_rerouted`` (996 against 700), since nothing may stay open at a release
+
 The ECO's passed checks include ``equiv`` (the final netlist against the patched netlist), ``rtl``, ``frozen`` (7 of 7, 0 cells moved, removed or resized), ``slack`` (+0.681 ns setup, +0.010 ns hold), ``drc``, ``lvs``, ``ir`` (0.386%), ``bench`` (16 of 16, the mark judged in ``workload``, ``credits`` and ``registers``), ``gatesim`` (24 of 24), ``coverage`` and ``mutants`` (29 of 30). ``goals`` passed ``cells_added`` (231 against 270) and failed ``nets_rerouted``. The pending row's text in that commit still gave the first reading of the cause (long nets of the patch). The later commits give the cause found by the probes in ``fbm_eco_02.rst`` under the same key.
 
 Own checks
@@ -61,3 +66,12 @@ Own checks
    * - Cells without loads
      -
      - pass (482 at the start and at the end, all clock tree dummy loads); the bad case with one added gate fails, as it must
+
+Hand-off and what was not run
+-----------------------------
+
+``make handoff`` then wrote 38 files into ``build/handoff/`` and 38 into ``build/handoff_eco/``, each folder with its manifest (commit ``c181cb7``, tree clean). The files were not compared with the sign-off figures.
+
+* The stricter antenna deck was not run.
+* The release bars of the ECO include its bench, coverage and mutants without any extra bench, and they passed. The quarter's extra bench ``turn`` does not count at a release, and the quarter passed without it.
+* The commits after ``c181cb7`` change documents, run records, ``signoff/pending`` (the text of the ``nets_rerouted`` row) and the CI notes, and no input of any stage.

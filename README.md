@@ -6,8 +6,8 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 
 **Status: release 1.4, not signed off.** Release 1.4 is release 1.2 with one register more, `FREE_PAGES_LOW`, added as an ECO on release 1.2's routed top at the point where the two designs differ (`runs/fbm_eco_02.rst`). It replaces release 1.3, which made the same change by copying whole logic cones. The figures below come from clean-f: one `make signoff` of commit `c181cb7` from a clean checkout into an empty build, which rebuilt release 1.2 byte for byte and built and signed off the ECO in the same command, followed by `make release` (`runs/signoff_clean_05.rst`). `doc/release.rst` is the release note.
 
-- The quarter (`fbm_quarter`) and release 1.2's top (`fbm`) give SIGNOFF PASS (29 and 31 checks). The top's hold is thin, +0.010 ns at the fast corner.
-- The ECO (`fbm_eco`, `signoff/fbm_eco.toml`) gives SIGNOFF OPEN: 31 checks passed, among them equivalence with the patched netlist, the frozen start (no start cell moved, removed or resized, clock tree changed only by the new flops and their leaf buffers), slack (+0.681 ns setup, +0.010 ns hold), DRC, LVS, IR drop and the bench that judges the mark. It added 231 cells against its goal of 270 and rerouted 996 nets against its goal of 700, both set from the patch before the first run. The nets miss stands in `signoff/pending` after two attempts: the router re-lays about 535 nets of release 1.2 on any reroute of its database.
+- The quarter (`fbm_quarter`) and release 1.2's top (`fbm`) give SIGNOFF PASS (29 and 31 checks), at the release bars too. The top's hold is thin, +0.010 ns at the fast corner.
+- The ECO (`fbm_eco`, `signoff/fbm_eco.toml`) gives SIGNOFF OPEN: 31 checks passed, among them equivalence with the patched netlist, the frozen start (no start cell moved, removed or resized, clock tree changed only by the new flops and their leaf buffers), slack (+0.681 ns setup, +0.010 ns hold), DRC, LVS, IR drop and the bench that judges the mark. It added 231 cells against its goal of 270 and rerouted 996 nets against its goal of 700, both set from the patch before the first run. The nets miss stands in `signoff/pending` after two attempts: the router re-lays about 535 nets of release 1.2 on any reroute of its database. At the release bars, where nothing may stay open, the ECO gives SIGNOFF FAIL on that goal alone.
 - The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns).
 - The stage margins of both levels, flat timing, the floorplan checks, scan shift, the four-state check, the quarter's clock arrivals and the power sources check pass, and the own checks that read a layout pass on the ECO's layout too, with no cell left without loads.
 
