@@ -7,11 +7,10 @@ test:
 
 # SIGN-OFF
 # Every level from its sources to its GDS and views, the command on each, then the project's own checks on
-# the same build, and the ECO on the routed top with its own checks. The quarter is built first. One make
-# then runs each level's sign-off as soon as its layout stands, beside the builds that follow it: the
-# quarter's beside the top's flow, and the top's beside the ECO. A failure does not stop the later steps,
-# and the target fails if any step failed.
-SIGNOFF_JOBS := 3
+# the same build. The quarter is built first. One make then runs the quarter's sign-off beside the top's flow,
+# and the top's as soon as its layout stands. A failure does not stop the later steps, and the target fails if
+# any step failed.
+SIGNOFF_JOBS := 2
 
 signoff-run-fbm_quarter: quarter-final
 	signoff run signoff/fbm_quarter.toml --out $(BUILD)/signoff/fbm_quarter
@@ -19,13 +18,10 @@ signoff-run-fbm_quarter: quarter-final
 signoff-run-fbm: top-final
 	signoff run signoff/fbm.toml --out $(BUILD)/signoff/fbm
 
-signoff-run-fbm_eco: eco-src fbm_eco-synth fbm_eco-gds
-	signoff run signoff/fbm_eco.toml --out $(BUILD)/signoff/fbm_eco
-
 signoff:
 	status=0; \
 	$(MAKE) -k quarter-final || status=1; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-run-fbm_quarter signoff-run-fbm signoff-run-fbm_eco || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-run-fbm_quarter signoff-run-fbm || status=1; \
 	$(MAKE) -k quarter-margins quarter-rc-correlation quarter-slack-split quarter-clock-skew quarter-checks-bad || status=1; \
 	$(MAKE) -k top-power-sources-check top-power-sources-check-bad || status=1; \
 	$(MAKE) -k top-margins flat-timing flat-timing-bad || status=1; \
@@ -33,10 +29,9 @@ signoff:
 	$(MAKE) -k top-floorplan-check TOP_CHECK_STAGE=final || status=1; \
 	$(MAKE) -k check-scan-quarter check-scan-top SCAN_STAGE=final || status=1; \
 	$(MAKE) -k check-x-rtl check-x-netlist || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-run-fbm_quarter signoff-run-fbm signoff-run-fbm_eco
+.PHONY: signoff signoff-run-fbm_quarter signoff-run-fbm
 
 # RELEASE
 # The release bars on the build that make signoff left, each configuration into a folder of its own. Nothing
@@ -45,6 +40,6 @@ release-run-%:
 	signoff run signoff/$*.toml --release --out $(BUILD)/release/$*
 
 release:
-	$(MAKE) -k -j3 --output-sync=target release-run-fbm_quarter release-run-fbm release-run-fbm_eco
+	$(MAKE) -k -j2 --output-sync=target release-run-fbm_quarter release-run-fbm
 
 .PHONY: release

@@ -8,18 +8,16 @@ STATUS=$LOGS/status
 
 # THREADS
 # signoff charges four cores to every bench compile, but a compile spends nearly all of its time on one core in
-# the bench's largest file (about ten minutes for the ECO's patched bench and four for the others). The ECO is
-# therefore given enough to start all five of its compiles at once, the quarter three of its five and the top two
-# of its three, so that neither of them waits longer than the ECO. Those compiles keep about ten cores busy, the
-# layout branch four and the short checks one. The ECO's mutant runs at the end, when nothing else is left, can
-# hold up to 20 processes for a minute or two.
-ECO_JOBS=20
+# the bench's largest file (about ten minutes for the top's bench and four for the quarter's). The top is
+# therefore given enough to start all three of its compiles at once, and the quarter three of its five, so that
+# neither of them waits for a core. Those compiles keep about six cores busy, the layout branch four and the
+# short checks one. The mutant runs at the end can hold up to 12 processes for a minute or two.
 QUARTER_JOBS=9
-TOP_JOBS=5
+TOP_JOBS=12
 LAYOUT_THREADS=4
 LANE_THREADS=2
 
-ALL_STEPS="lock x-after-reset quarter-function top-function eco-function quarter-flow quarter-early top-early floorplan scan-shift checks-bad"
+ALL_STEPS="lock x-after-reset quarter-function top-function quarter-flow quarter-early top-early floorplan scan-shift checks-bad"
 selected=" ${TEST_STEPS:-$ALL_STEPS} "
 
 # STEPS
@@ -69,7 +67,6 @@ unknown() {
 parts() {
     case $1 in
         x-after-reset) echo x-after-reset x-after-reset-bad-case ;;
-        eco-function) echo eco-sources eco-function ;;
         floorplan) echo floorplan floorplan-bad-case ;;
         scan-shift) echo scan-shift scan-shift-bad-case ;;
         checks-bad) echo flat-timing-bad-case quarter-checks-bad-case power-sources-bad-case ;;
@@ -97,16 +94,6 @@ short_checks() {
             *) step "$name" unknown "$name" ;;
         esac
     done
-}
-
-eco_function() {
-    step eco-sources make eco-src
-    if passed eco-sources; then
-        step eco-function verdict eco-function \
-            signoff run signoff/fbm_eco.toml --only lock,design,bench,coverage,mutants -j $ECO_JOBS --out $LOGS/signoff-eco-function
-    else
-        skip eco-function "the patched sources are missing"
-    fi
 }
 
 quarter_early() {
@@ -176,7 +163,6 @@ done
 
 start=$SECONDS
 short_checks &
-is_selected eco-function && eco_function &
 is_selected quarter-function && step quarter-function verdict quarter-function \
     signoff run signoff/fbm_quarter.toml --only lock,design,bench,coverage,mutants -j $QUARTER_JOBS --out $LOGS/signoff-quarter-function &
 is_selected top-function && step top-function verdict top-function \

@@ -137,6 +137,7 @@ package fbm_tb_pkg;
         int beats_seen;
         int first_beat_time = -1;
         int last_beat_time = -1;
+        int beat_times [$];                  // handshake cycle of each beat, in order
         int next_beat [16];
     endclass
 
@@ -737,6 +738,7 @@ package fbm_tb_pkg;
             if (group.first_beat_time < 0)
                 group.first_beat_time = note.time_stamp;
             group.last_beat_time = note.time_stamp;
+            group.beat_times.push_back(note.time_stamp);
             if (group.next_beat[note.row] >= 4) begin
                 rows_checked++;
                 void'(pending_rows[key].pop_front());
