@@ -76,6 +76,15 @@ module fbm_page_table (
         return value & ~(prefix << 1);
     endfunction
 
+    function automatic logic [5:0] lowest_request(input logic [5:0] value);
+        logic [5:0] prefix;
+        prefix = value;
+        for (int shift = 1; shift < 6; shift = shift * 2) begin
+            prefix = prefix | (prefix << shift);
+        end
+        return value & ~(prefix << 1);
+    endfunction
+
     function automatic logic [31:0] lowest_page(input logic [31:0] value);
         logic [31:0] prefix;
         prefix = value;
@@ -145,34 +154,56 @@ module fbm_page_table (
     // REQUEST SELECT
     // ------------------------------------------------------------------
     logic        issue_ready;
+    logic [5:0]  request;
+    logic [5:0]  turn_mask;
+    logic [5:0]  request_after;
+    logic [5:0]  grant;
+    logic [5:0]  grant_above;
     logic        select_roi;
-    logic [3:0]  frame_first;
     logic [3:0]  select_frame;
     logic        select_any_frame;
     logic        select_reclaim;
     logic [1:0]  select_quarter;
 
     // A request is taken only while the second stage is idle, so the match works on registered
-    // entry state instead of the decision of the request ahead. One request every two cycles is
-    // far above the load.
+    // entry state instead of the decision of the request ahead.
     assign issue_ready = !stage_valid;
 
     // An ROI waits until every quarter that it names has room for one more work item.
-    assign select_roi = issue_ready && roi_valid && ((roi_quarter_mask & ~work_space) == 4'd0);
+    assign request[0] = roi_valid && ((roi_quarter_mask & ~work_space) == 4'd0);
+    assign request[4:1] = fe_valid;
+    assign request[5] = reclaim_valid;
 
-    assign frame_first[0] = fe_valid[0];
-    assign frame_first[1] = fe_valid[1] && !fe_valid[0];
-    assign frame_first[2] = fe_valid[2] && (fe_valid[1:0] == 2'd0);
-    assign frame_first[3] = fe_valid[3] && (fe_valid[2:0] == 3'd0);
+    // ROUND ROBIN
+    // The requesters take turns, starting after the one taken last, so each waits at most five
+    // requests whatever the ROI rate or the other quarters send.
+    assign request_after = request & turn_mask;
+    assign grant = (request_after != 6'd0) ? lowest_request(request_after) : lowest_request(request);
 
-    assign select_frame = (issue_ready && !select_roi) ? frame_first : 4'd0;
+    always_comb begin
+        grant_above = '0;
+        for (int r = 1; r < 6; r++) begin
+            grant_above[r] = grant_above[r-1] | grant[r-1];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            turn_mask <= '1;
+        end else if (issue_ready && (request != 6'd0)) begin
+            turn_mask <= grant_above;
+        end
+    end
+
+    assign select_roi = issue_ready && grant[0];
+    assign select_frame = issue_ready ? grant[4:1] : 4'd0;
     assign select_any_frame = (select_frame != 4'd0);
-    assign select_reclaim = issue_ready && !select_roi && (fe_valid == 4'd0) && reclaim_valid;
+    assign select_reclaim = issue_ready && grant[5];
 
     always_comb begin
         select_quarter = 2'd0;
         for (int q = 0; q < 4; q++) begin
-            if (frame_first[q]) begin
+            if (grant[q+1]) begin
                 select_quarter = 2'(q);
             end
         end
@@ -454,6 +485,7 @@ module fbm_page_table (
         logic [3:0][2:0] state_after;
         logic [3:0][2:0] state_next;
         logic [3:0]      field_live;
+        logic            age_restart;
         logic            age_enable;
         logic            age_clk;
         logic            event_clk;
@@ -521,8 +553,11 @@ module fbm_page_table (
         end
 
         // AGE
-        // A tick in the cycle between match and write counts, as it would for an entry written at its match.
-        assign age_enable = alloc_onehot[e] || (tick && entry_live[e] && (entry_age[e] != 6'd63));
+        // The age restarts at every frame start and frame end of the entry, so the timeout counts from the
+        // event's last frame. A tick in the cycle between match and write counts, as it would for an entry
+        // written at its match.
+        assign age_restart = alloc_onehot[e] || (stage_hit[e] && (join_write || (is_done && !stage_discard)));
+        assign age_enable = age_restart || (tick && entry_live[e] && (entry_age[e] != 6'd63));
 
         fbm_clock_gate u_age_gate (
             .clk         (clk),
@@ -535,7 +570,7 @@ module fbm_page_table (
             if (!rst_n) begin
                 entry_age[e] <= '0;
             end else begin
-                entry_age[e] <= alloc_onehot[e] ? {5'd0, tick} : entry_age[e] + 6'd1;
+                entry_age[e] <= age_restart ? {5'd0, tick} : entry_age[e] + 6'd1;
             end
         end
 

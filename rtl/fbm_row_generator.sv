@@ -37,27 +37,30 @@ module fbm_row_generator (
     logic [POINTER_WIDTH-1:0]               read_pointer;
     logic [POINTER_WIDTH:0]                 count;
     logic [QUEUE_DEPTH-1:0][ITEM_WIDTH-1:0] slot;
-    logic [QUEUE_DEPTH-1:0]                 slot_wait;
-    logic [QUEUE_DEPTH-1:0]                 slot_cancel;
     logic                                   queue_push;
     logic                                   queue_pop;
 
+    // PARKED ITEM
+    logic                  park_write;
+    logic                  parked_valid;
+    logic                  parked_ready;     // its frame has ended
+    logic                  parked_cancel;    // its frame ended in error
+    logic [ITEM_WIDTH-1:0] parked_item;
+    logic                  parked_frame_end;
+
     // CURRENT ITEM
     logic                  current_valid;
-    logic                  current_wait;
-    logic                  current_cancel;
     logic [ITEM_WIDTH-1:0] current_item;
 
     // SOURCE
     logic                  source_valid;
+    logic                  source_from_parked;
     logic                  source_from_queue;
     logic                  source_from_push;
     logic [ITEM_WIDTH-1:0] source_item;
-    logic                  source_wait;
     logic                  source_cancel;
     logic [4:0]            source_page;
     logic [15:0]           source_rows;
-    logic                  source_frame_end;
 
     // ISSUE
     logic             last_lane;
@@ -92,40 +95,77 @@ module fbm_row_generator (
         return value & ~(prefix << 1);
     endfunction
 
-    assign push_space = (count <= (POINTER_WIDTH + 1)'(QUEUE_DEPTH - 2));
+    // A parked item whose frame has ended is served before anything else is taken, so no second
+    // item can arrive to wait while it is still there.
+    assign push_space = (count <= (POINTER_WIDTH + 1)'(QUEUE_DEPTH - 2)) && !parked_ready;
+
+    // PARKED ITEM
+    // An item whose frame is still being written waits here, outside the queue, so the items behind
+    // it go on. A quarter writes one frame at a time, so at most one item waits.
+    assign park_write = push_valid && push_wait;
+    assign parked_frame_end = frame_end_valid && (frame_end_page == parked_item[4:0]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            parked_valid <= 1'b0;
+            parked_ready <= 1'b0;
+            parked_cancel <= 1'b0;
+        end else if (park_write) begin
+            parked_valid <= 1'b1;
+            parked_ready <= 1'b0;
+            parked_cancel <= 1'b0;
+        end else if (source_from_parked) begin
+            parked_valid <= 1'b0;
+            parked_ready <= 1'b0;
+            parked_cancel <= 1'b0;
+        end else if (parked_valid && !parked_ready && parked_frame_end) begin
+            parked_ready <= 1'b1;
+            parked_cancel <= frame_end_error;
+        end
+    end
+
+    logic park_clk;
+
+    fbm_clock_gate u_park_gate (
+        .clk         (clk),
+        .enable      (park_write),
+        .test_enable (scan_en),
+        .gated_clk   (park_clk)
+    );
+
+    always_ff @(posedge park_clk) begin
+        parked_item <= {push_event, push_rows, push_page};
+    end
 
     // SOURCE SELECT
     // An item goes straight to issue when nothing is ahead of it, so the first row of a claim
     // reaches the gc_ register in the cycle after the match.
-    assign source_from_queue = !current_valid && (count != '0);
-    assign source_from_push = !current_valid && (count == '0) && push_valid;
-    assign source_valid = current_valid || source_from_queue || source_from_push;
+    assign source_from_parked = !current_valid && parked_ready;
+    assign source_from_queue = !current_valid && !parked_ready && (count != '0);
+    assign source_from_push = !current_valid && !parked_ready && (count == '0) && push_valid && !push_wait;
+    assign source_valid = current_valid || source_from_parked || source_from_queue || source_from_push;
 
     always_comb begin
         if (current_valid) begin
             source_item = current_item;
-            source_wait = current_wait;
-            source_cancel = current_cancel;
-        end else if (source_from_queue) begin
+        end else if (parked_ready) begin
+            source_item = parked_item;
+        end else if (count != '0) begin
             source_item = slot[read_pointer];
-            source_wait = slot_wait[read_pointer];
-            source_cancel = slot_cancel[read_pointer];
         end else begin
             source_item = {push_event, push_rows, push_page};
-            source_wait = push_wait;
-            source_cancel = 1'b0;
         end
     end
 
+    assign source_cancel = source_from_parked && parked_cancel;
     assign source_page = source_item[4:0];
     assign source_rows = source_item[20:5];
-    assign source_frame_end = frame_end_valid && (frame_end_page == source_page);
 
     // LANE AND ROW
     // A lane's command credits are the four places of its flight list, free at reset.
     assign lane_ready[0] = (flight_count[0] != 3'd4);
     assign lane_ready[1] = (flight_count[1] != 3'd4);
-    assign issue = source_valid && !source_wait && !source_cancel && (lane_ready != 2'b00);
+    assign issue = source_valid && !source_cancel && (lane_ready != 2'b00);
     assign issue_lane = lane_ready[!last_lane] ? !last_lane : last_lane;
 
     assign row_onehot = lowest_row(source_rows);
@@ -148,19 +188,15 @@ module fbm_row_generator (
     // A cancelled item (its frame ended in error) is dropped, and its page counts as read.
     assign retire = source_valid && (source_cancel || (issue && (rows_left == 16'd0)));
 
-    assign queue_push = push_valid && !source_from_push;
+    assign queue_push = push_valid && !push_wait && !source_from_push;
     assign queue_pop = source_from_queue;
 
     // CURRENT ITEM
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             current_valid <= 1'b0;
-            current_wait <= 1'b0;
-            current_cancel <= 1'b0;
         end else begin
             current_valid <= source_valid && !retire;
-            current_wait <= source_wait && !source_frame_end;
-            current_cancel <= source_cancel || (source_wait && source_frame_end && frame_end_error);
         end
     end
 
@@ -190,12 +226,10 @@ module fbm_row_generator (
     // QUEUE SLOTS
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_slot
         logic                  slot_write;
-        logic                  slot_frame_end;
         logic                  slot_clk;
         logic [ITEM_WIDTH-1:0] slot_word;
 
         assign slot_write = queue_push && (write_pointer == POINTER_WIDTH'(i));
-        assign slot_frame_end = frame_end_valid && (frame_end_page == slot[i][4:0]);
 
         fbm_clock_gate u_slot_gate (
             .clk         (clk),
@@ -209,19 +243,6 @@ module fbm_row_generator (
         end
 
         assign slot[i] = slot_word;
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                slot_wait[i] <= 1'b0;
-                slot_cancel[i] <= 1'b0;
-            end else if (slot_write) begin
-                slot_wait[i] <= push_wait;
-                slot_cancel[i] <= 1'b0;
-            end else if (slot_wait[i] && slot_frame_end) begin
-                slot_wait[i] <= 1'b0;
-                slot_cancel[i] <= frame_end_error;
-            end
-        end
     end
 
     // LANE TURN
