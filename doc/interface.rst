@@ -119,7 +119,7 @@ ROI requests
      - in
      - Bit R selects row R of each selected quarter
 
-ROIs arrive in any event order, up to 30 us after the event's frames. Each accepted request is looked up by its event number in the page table and has exactly one of these outcomes:
+ROIs arrive in any event order, up to 30 us after the event's frames. Each accepted request is looked up by its event number in the page table, in the order accepted. A request that names quarters is looked up once each of them has room for more claimed work, and its outcome is decided at the lookup. It has exactly one of these outcomes:
 
 .. list-table::
    :header-rows: 1
@@ -142,10 +142,10 @@ ROIs arrive in any event order, up to 30 us after the event's frames. Each accep
 
 At a claim, each quarter is treated on its own:
 
-* Outside the quarter mask: its page is freed (at the end of its frame if it is still being written).
+* Outside the quarter mask: its page leaves the entry at once and is freed (at the end of its frame if it is still being written).
 * Named, with a complete page: the selected rows of that page are sent.
-* Named, with a frame in progress: the selected rows are sent after the frame ends. Other quarters and later ROIs are not held up. If that frame ends in a framing error, no row of that quarter is sent, its page is freed and the frame counts in ``FRAME_ERRORS`` only.
-* Named, with no page: nothing is sent for that quarter, and ``QUARTERS_MISSED`` counts it. A frame of the event that starts in that quarter after the claim is written and freed when it ends.
+* Named, with a frame in progress: the selected rows are sent after the frame ends. Other quarters, later ROIs and later rows of the same quarter are not held up, however long the frame source pauses. If that frame ends in a framing error, no row of that quarter is sent, its page is freed and the frame counts in ``FRAME_ERRORS`` only.
+* Named, with no page: nothing is sent for that quarter, and ``QUARTERS_MISSED`` counts it. A frame of the event that starts in that quarter after the claim, while the entry lives, is written and freed when it ends.
 
 A page is freed as soon as the last of its selected rows has been read from the SRAM. An entry is freed when none of its pages is held and no row of it is still to be read. A frame that starts after its event's entry has been freed (a quarter that lags behind a short claim, for example) opens a new, unclaimed entry, which only a release or the timeout frees. With ``TIMEOUT_ENABLE`` at 0 such a page is held until a release names its event, so the timeout must stay enabled in normal use.
 
@@ -182,7 +182,7 @@ Gather output
 
 Every selected row of every served quarter leaves exactly once, as four beats in beat order. Beats of different rows may interleave, and the order of rows is free. A beat that is offered stays offered, unchanged, until it is taken.
 
-Throughput and latency, under full write load on all four frame streams and with ``go_ready`` held at 1:
+Throughput under full write load on all four frame streams, and latency with no frame being written, both with ``go_ready`` held at 1:
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,7 @@ Throughput and latency, under full write load on all four frame streams and with
      - One row every 4 cycles (the output's own rate)
    * - All rows in one quarter
      - One row every 6 cycles or better
-   * - First word of the first selected row, with nothing contending
+   * - First word of the first selected row, with no other ROI, row or frame in flight
      - Leaves within 14 cycles of the ROI handshake, counted from the handshake edge to the ``go_`` handshake edge
 
 AXI4-Lite slave
@@ -232,7 +232,7 @@ Every access accepted by the slave gets exactly one response, unless ``axi_rst_n
 Register map
 ~~~~~~~~~~~~
 
-Counters are 32 bits and wrap. A write loads a counter with the written bytes. An event counted in the same cycle as the write is added to the written value, so no event is lost. The core reset clears every register to its reset value.
+Bits that a register's description does not name read 0, and writes to them are ignored. Counters are 32 bits and wrap. A write loads a counter with the written bytes. An event counted in the same cycle as the write is added to the written value, so no event is lost. The core reset clears every register to its reset value.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +261,7 @@ Counters are 32 bits and wrap. A write loads a counter with the written bytes. A
      - ``TIMEOUT``
      - RW
      - 0x0000_0032
-     - Bits 5:0. An unclaimed entry whose age has reached ``TIMEOUT`` is reclaimed while ``TIMEOUT_ENABLE`` is 1. Its pages are freed, a page still being written at the end of its frame. With ``TIMEOUT`` at 0 an unclaimed entry is reclaimed as soon as the timeout reaches it
+     - Bits 5:0. An unclaimed entry whose age has reached ``TIMEOUT`` is reclaimed while ``TIMEOUT_ENABLE`` is 1. The age restarts at 0 at every frame start and every frame end of the entry's event. The entry is reclaimed within 4 cycles of the tick that brings its age to ``TIMEOUT`` when the page table has no other request, within 16 cycles when others wait, and entries that expire together one every two cycles. Its pages are freed, a page still being written at the end of its frame. With ``TIMEOUT`` at 0 an unclaimed entry is reclaimed as soon as the timeout reaches it
    * - 0x010
      - ``STATUS``
      - RO
@@ -332,10 +332,12 @@ Any other address is unmapped.
 
 ``FREE_PAGES_LOW`` shows how close each quarter came to running out of pages, since a quarter with no free page holds ``fsN_ready`` at 0. A write loads bits 5:0 of each byte whose strobe is set, and from then on the byte follows ``FREE_PAGES`` byte N whenever that is lower. Writing 0x20 to a byte restarts its mark. ``FREE_PAGES`` reads 0 until the free lists load their first count, one cycle after a core reset, and the mark does not take that value, so the first access after a core reset reads 0x2020_2020 unless a frame has started since. An AXI reset leaves the mark as it is.
 
-With the reset values the age advances every 64 cycles (0.64 us), and an unclaimed entry is reclaimed 49 to 50 ticks after it was allocated, that is between 31.4 and 32.0 us. That is later than the latest ROI (30 us) and earlier than the 41 us that 32 pages hold at full load.
+With the reset values the age advances every 64 cycles (0.64 us), and an unclaimed entry is reclaimed 49 to 50 ticks after the last frame start or frame end of its event, that is between 31.4 and 32.0 us after the end of the event's last frame. An ROI up to 30 us after the event's frames therefore finds its entry. When the quarters write an event together at full load, each page is reclaimed about 33.3 us after its frame started, earlier than the 41 us that 32 pages hold. When one quarter starts its frame of an event more than about 7 us after another, the other quarter's page is held for more than 41 us, so at full load that quarter can run short of pages.
 
 Requests that meet
 ------------------
+
+The page table takes one request at a time, and at most one every two cycles. Its requesters are the ROI intake (once every quarter that the ROI names has room for more claimed work), the frame starts and frame ends of each quarter, in the order of that quarter's frames, and the timeout. They take turns in the order ROI, quarter 0, 1, 2, 3, timeout, starting after the one taken last, and the ROI comes first after a core reset. A waiting requester is therefore taken within six of the table's requests (12 cycles), whatever the ROI rate or the other quarters send.
 
 .. list-table::
    :header-rows: 1
@@ -357,13 +359,13 @@ Requests that meet
      - The ROI claims the entry at its lookup, and the timeout does not reclaim a claimed entry
    * - One entry
      - A release and the timeout
-     - Taken one at a time, the release first within a cycle. The first frees the entry and is counted (``ROI_RELEASES`` or ``TIMEOUTS``). A release that comes second finds no entry (``ROI_UNMATCHED``), and a timeout that comes second does nothing
+     - Taken one at a time in the page table's turn. The first frees the entry and is counted (``ROI_RELEASES`` or ``TIMEOUTS``). A release that comes second finds no entry (``ROI_UNMATCHED``), and a timeout that comes second does nothing
    * - One event
      - Frame starts of several quarters, in one cycle or apart
-     - They share one entry. Requests go through the page table one at a time, starts in quarter order within a cycle
+     - They share one entry. Requests go through the page table one at a time, in its turn
    * - One event
      - A frame start and an ROI in the same cycle
-     - Taken one at a time, the ROI first. The quarter's page then joins the claimed entry and is freed at its frame end, and the quarter counts as missed if the ROI names it
+     - Taken one at a time in the page table's turn. If the ROI comes first, the quarter's page joins the claimed entry and is freed at its frame end, and the quarter counts as missed if the ROI names it. If the start comes first, a named quarter's rows are sent after its frame ends
    * - One register
      - An AXI write and a counter event in the same cycle
      - The counter takes the written value plus the event

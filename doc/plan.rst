@@ -122,7 +122,7 @@ The table comes from ``make top-unit-sizes`` on the RTL of run final-02. It synt
      - 7,121
      - 1,320
      - 116,868
-     - Four row generators, each with a queue of four 37-bit work items and a current item, the rows left of that item, and for each lane a list of four commands in flight whose pages are counted down as their rows are read
+     - Four row generators, each with a queue of four 37-bit work items, a parked item that waits for its frame end and a current item, the rows left of that item, and for each lane a list of four commands in flight whose pages are counted down as their rows are read
    * - Register file
      - 3,188
      - 379
@@ -215,7 +215,7 @@ The credits are as follows:
 * Return credits. The quarter holds 4, preloaded at reset, one per slot of the top's capture FIFO for this quarter.
 * Page and entry credit. The writer holds at most one page and one entry credit. After reset, and after each ``fe_start_valid``, the top sends a new page as soon as its free map has one, and a new entry credit as soon as the page table has a free entry that is not promised to another writer.
 
-A row command reads the eight words of row ``gc_row`` of page ``gc_page`` and returns them as four beats. Beat b holds words 8r+2b (bits 63:0) and 8r+2b+1 (bits 127:64), tagged with ``gc_event`` and the row. Beats of one row leave in beat order, and rows of the two lanes may interleave.
+A row command reads the eight words of row ``gc_row`` of page ``gc_page`` and returns them as four beats. Beat b holds words 8r+2b (bits 63:0) and 8r+2b+1 (bits 127:64), tagged with ``gc_event`` and the row. Beats of one row leave in beat order, the rows of one lane in command order one after the other, and rows of the two lanes may interleave.
 
 Page lifecycle
 --------------
@@ -223,30 +223,30 @@ Page lifecycle
 A page moves through free, held by a writer, being written, complete, claimed with rows outstanding, and free again. The design obeys the rules below. Each closes a case in which a page could leak, which would stop a frame stream after about 30 occurrences, or in which a page could be read after reuse.
 
 #. A frame starts only when its writer holds a free page and an entry credit. Otherwise ``fs_ready`` stays low before the first beat. It does not fall inside a frame.
-#. A frame start looks up its event. Starts of one event in several quarters, in one cycle or apart, share one entry, and starts within one cycle go through the table in quarter order. A new event takes the writer's entry credit, and the top sends a fresh credit when an entry is free.
+#. A frame start looks up its event. Starts of one event in several quarters, in one cycle or apart, share one entry, and go through the table in its turn order. A new event takes the writer's entry credit, and the top sends a fresh credit when an entry is free.
 #. A second frame with the same event in one quarter does not replace the page record. The entry keeps its first page, ``DUPLICATE_FRAMES`` counts the frame, and the new page is freed at its frame end.
 #. A frame that ends with a framing error frees its page at its end, and the event keeps no page of that quarter.
 #. An ROI claims its entry at the match edge, and the timeout is blocked for an entry that the match has hit.
 #. At the claim, the pages of quarters outside the quarter mask are freed, and each named quarter's row count is loaded with its number of selected rows.
-#. A named quarter whose frame is in progress is served when the frame ends. Its generator waits, and the other quarters and later ROIs go on.
+#. A named quarter whose frame is in progress is served when the frame ends. Its work item waits in a parked place of the quarter's generator, outside the queue, so the generator's later items, the other quarters and later ROIs go on. A quarter writes one frame at a time, so at most one item of a quarter waits. Once its frame has ended, the parked item is served before the queue, and the generator takes no new item until it has been.
 #. A named quarter with no page at the claim is counted in ``QUARTERS_MISSED``. A page of the event that starts in that quarter after the claim is written and freed at its frame done.
 #. A page of a claimed entry is freed only when its row count reaches zero. The count falls on ``rd_``, which comes after the row's last SRAM read. A new frame therefore cannot overwrite a row that has not been read.
 #. A page's row count is the number of its selected rows not yet commanded plus its commands in flight. The first part lives in the quarter's generator, and the second in the lane's flight list of four entries, which is also the lane's set of command credits. Every ``rd_`` and every command updates them in the same cycle, in each quarter and lane on its own, so reports from four quarters in one cycle are not lost. This relies on each lane returning ``rd_`` in command order, which the read lane guarantees.
 #. A second ROI or a release for a claimed entry is dropped and counted in ``ROI_DROPPED``. An ROI or release with no entry is dropped and counted in ``ROI_UNMATCHED``.
 #. A release for an unclaimed entry frees all its pages and the entry.
-#. An unclaimed entry whose age reaches ``TIMEOUT`` is reclaimed while ``TIMEOUT_ENABLE`` is 1, and its pages are freed.
+#. An unclaimed entry whose age reaches ``TIMEOUT`` is reclaimed while ``TIMEOUT_ENABLE`` is 1, and its pages are freed. The age restarts at every frame start and frame end of the entry's event, so the timeout counts from the event's last frame and an ROI up to 30 us after it still finds the entry.
 #. Wherever a rule frees a page that is still being written, the page is freed at its frame end.
 #. An entry is free once none of its pages is held and no row of it is outstanding.
 
 Page table pipeline
 ~~~~~~~~~~~~~~~~~~~
 
-Requests reach the page table from the ROI intake, from each quarter's queue of frame reports (start and done, in arrival order) and from the timeout. One is picked per cycle, the ROI first, then frame reports in quarter order, then the timeout. The pipeline has two stages:
+Requests reach the page table from the ROI intake, from each quarter's queue of frame reports (start and done, in arrival order) and from the timeout. They take turns round-robin in the order ROI, quarters 0 to 3, timeout, starting after the requester taken last, and the ROI comes first after reset. An ROI requests only while every quarter that it names has room in its generator. The pipeline has two stages:
 
 * Match. The request's event is compared with all 36 entries, and the hit vector is registered. An ROI claims its entry at this edge, which blocks the timeout for it.
 * Decide and write. The hit entry is read, the outcome is decided, and the entry, the free maps, the work queues and the counters are written. A new entry is written here too, one edge after its match.
 
-A request enters the match only while the second stage is idle, so the table takes at most one request every two cycles. The match then reads registered entry state and needs no bypass from the second stage's decision. A row read that clears the last page of a claimed entry in the same cycle is seen by the match, so a request never revives an entry that is dying. The load is far lower than one request in two cycles: ROIs come at most one every four cycles at the full gather rate, and frame reports one every 16 cycles from all four quarters together. An isolated ROI is matched at edge 1 and its first row command is in the ``gc_`` register at edge 2.
+A request enters the match only while the second stage is idle, so the table takes at most one request every two cycles. The match then reads registered entry state and needs no bypass from the second stage's decision. A row read that clears the last page of a claimed entry in the same cycle is seen by the match, so a request never revives an entry that is dying. Releases, unmatched and dropped ROIs need no gather, and one-beat frames with framing errors report every two cycles, so the load can reach one request every two cycles. The turn bounds the wait of each requester to six requests (12 cycles) whatever the others send, so a quarter's start report, and with it the writer's next entry credit, is never held up for long. An isolated ROI is matched at edge 1 and its first row command is in the ``gc_`` register at edge 2.
 
 The page ownership rules are a memory protocol and are model-checked in Murphi (``make model``) with one model of the messages and one of the page table pipeline. The models, what they cover and what they leave out are described in the protocol model notes.
 
