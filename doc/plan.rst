@@ -213,7 +213,7 @@ The credits are as follows:
 
 * Command credits. The top holds 4 per lane, preloaded at reset, and each lane queues up to 4 row commands and takes them in order.
 * Return credits. The quarter holds 4, preloaded at reset, one per slot of the top's capture FIFO for this quarter.
-* Page and entry credit. The writer holds at most one page and one entry credit. After reset, and after each ``fe_start_valid``, the top sends a new page as soon as its free map has one, and a new entry credit as soon as the page table has a free entry that is not promised to another writer.
+* Page and entry credit. The writer holds at most one page and one entry credit. After reset, and after each ``fe_start_valid``, the top sends a new page as soon as its free map has one, and a new entry credit as soon as the page table has a free entry that is not promised to another writer and has taken the writer's last start report. A quarter's queue of frame reports therefore holds at most three (the end of the previous frame, and the start and end of the current one), and the four places of the queue never overflow.
 
 A row command reads the eight words of row ``gc_row`` of page ``gc_page`` and returns them as four beats. Beat b holds words 8r+2b (bits 63:0) and 8r+2b+1 (bits 127:64), tagged with ``gc_event`` and the row. Beats of one row leave in beat order, the rows of one lane in command order one after the other, and rows of the two lanes may interleave.
 
@@ -228,13 +228,13 @@ A page moves through free, held by a writer, being written, complete, claimed wi
 #. A frame that ends with a framing error frees its page at its end, and the event keeps no page of that quarter.
 #. An ROI claims its entry at the match edge, and the timeout is blocked for an entry that the match has hit.
 #. At the claim, the pages of quarters outside the quarter mask are freed, and each named quarter's row count is loaded with its number of selected rows.
-#. A named quarter whose frame is in progress is served when the frame ends. Its work item waits in a parked place of the quarter's generator, outside the queue, so the generator's later items, the other quarters and later ROIs go on. A quarter writes one frame at a time, so at most one item of a quarter waits. Once its frame has ended, the parked item is served before the queue, and the generator takes no new item until it has been.
+#. A named quarter whose frame is in progress is served when the frame ends. Its work item waits in a parked place of the quarter's generator, outside the queue, so the generator's later items, the other quarters and later ROIs go on. A quarter writes one frame at a time, so at most one item of a quarter waits. The page table's decision on the frame's end report releases the parked item, and it is then served before the queue. The generator takes no new item until it has been, which is ordinary backpressure of work that can be served. If the frame ends in a framing error, the parked item is dropped when its turn comes, its rows count as read, and its page is freed then.
 #. A named quarter with no page at the claim is counted in ``QUARTERS_MISSED``. A page of the event that starts in that quarter after the claim is written and freed at its frame done.
 #. A page of a claimed entry is freed only when its row count reaches zero. The count falls on ``rd_``, which comes after the row's last SRAM read. A new frame therefore cannot overwrite a row that has not been read.
 #. A page's row count is the number of its selected rows not yet commanded plus its commands in flight. The first part lives in the quarter's generator, and the second in the lane's flight list of four entries, which is also the lane's set of command credits. Every ``rd_`` and every command updates them in the same cycle, in each quarter and lane on its own, so reports from four quarters in one cycle are not lost. This relies on each lane returning ``rd_`` in command order, which the read lane guarantees.
 #. A second ROI or a release for a claimed entry is dropped and counted in ``ROI_DROPPED``. An ROI or release with no entry is dropped and counted in ``ROI_UNMATCHED``.
 #. A release for an unclaimed entry frees all its pages and the entry.
-#. An unclaimed entry whose age reaches ``TIMEOUT`` is reclaimed while ``TIMEOUT_ENABLE`` is 1, and its pages are freed. The age restarts at every frame start and frame end of the entry's event, so the timeout counts from the event's last frame and an ROI up to 30 us after it still finds the entry.
+#. An unclaimed entry whose age reaches ``TIMEOUT`` is reclaimed while ``TIMEOUT_ENABLE`` is 1, and its pages are freed. The age stays at 0 while a page of the entry is being written, so the timeout counts from the end of the event's last frame, however long a frame takes, and an ROI looked up within 30 us of it still finds the entry.
 #. Wherever a rule frees a page that is still being written, the page is freed at its frame end.
 #. An entry is free once none of its pages is held and no row of it is outstanding.
 

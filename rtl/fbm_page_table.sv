@@ -485,6 +485,7 @@ module fbm_page_table (
         logic [3:0][2:0] state_after;
         logic [3:0][2:0] state_next;
         logic [3:0]      field_live;
+        logic            writing;
         logic            age_restart;
         logic            age_enable;
         logic            age_clk;
@@ -553,10 +554,17 @@ module fbm_page_table (
         end
 
         // AGE
-        // The age restarts at every frame start and frame end of the entry, so the timeout counts from the
-        // event's last frame. A tick in the cycle between match and write counts, as it would for an entry
-        // written at its match.
-        assign age_restart = alloc_onehot[e] || (stage_hit[e] && (join_write || (is_done && !stage_discard)));
+        // The age stays at 0 while a page of the entry is being written, so the timeout counts from the end
+        // of the event's last frame. A tick in the cycle between match and write counts, as it would for an
+        // entry written at its match.
+        always_comb begin
+            writing = 1'b0;
+            for (int q = 0; q < 4; q++) begin
+                writing = writing | (entry_state[e][q] == WRITING);
+            end
+        end
+
+        assign age_restart = alloc_onehot[e] || writing;
         assign age_enable = age_restart || (tick && entry_live[e] && (entry_age[e] != 6'd63));
 
         fbm_clock_gate u_age_gate (
