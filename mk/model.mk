@@ -31,7 +31,8 @@ $(MODELS:%=model-%): model-%: model/%.m
 
 VARIANTS := claim_keeps_unnamed late_start_joins release_frees_claimed stale_entry_credit \
     duplicate_replaces no_request_stall quarter_start_stall stall_behind_start no_read_clear_view \
-    promise_during_allocation lost_read_report
+    promise_during_allocation lost_read_report wait_in_order fixed_order timeout_ignores_restart \
+    join_age_lag
 
 claim_keeps_unnamed_model := fbm_messages
 claim_keeps_unnamed_edit := -e '/free_page(q, s.page);/d'
@@ -60,7 +61,7 @@ no_request_stall_property := discarded frame end for a page with another owner
 
 quarter_start_stall_model := fbm_page_pipeline
 quarter_start_stall_edit := -e 's/  return !stage.valid;/  return true;/' \
-    -e 's/if issue & !select_roi & !select_frame & fe_count\[q\] > 0 then/if issue \& !select_roi \& !select_frame \& fe_count[q] > 0 \& !(stage.valid \& stage.kind = K_START \& stage.quarter = q) then/'
+    -e 's/return fe_count\[r - 1\] > 0;/return fe_count[r - 1] > 0 \& !(stage.valid \& stage.kind = K_START \& stage.quarter = r - 1);/'
 quarter_start_stall_property := one entry per event
 
 stall_behind_start_model := fbm_page_pipeline
@@ -78,6 +79,22 @@ promise_during_allocation_property := a promised entry is free
 lost_read_report_model := fbm_page_pipeline
 lost_read_report_edit := -e 's/if rows_of(q, flight\[q\]\[l\].page) = 0 then/if rows_of(q, flight[q][l].page) = 0 \& !(q = 1 \& rd[0][0]) then/'
 lost_read_report_property := every held page has a way back to the free map
+
+wait_in_order_model := fbm_page_pipeline
+wait_in_order_edit := -e 's/!parked\[q\]\.ready & queue_count/!parked[q].valid \& queue_count/'
+wait_in_order_property := a waiting item holds back an issuable one
+
+fixed_order_model := fbm_page_pipeline
+fixed_order_edit := -e 's/r := (turn + k) % REQUESTERS;/r := k - 1;/'
+fixed_order_property := a waiting request is granted within one round
+
+timeout_ignores_restart_model := fbm_page_pipeline
+timeout_ignores_restart_edit := -e 's/if record_live(view\[x\]) & !claimed_before\[x\] & expired\[x\] then/if record_live(view[x]) \& !claimed_before[x] then/'
+timeout_ignores_restart_property := timeout of an entry with a page being written
+
+join_age_lag_model := fbm_page_pipeline
+join_age_lag_edit := -e '/age_restart\[x\] := true;/d'
+join_age_lag_property := timeout of an entry with a page being written
 
 model-variants: $(VARIANTS:%=variant-%)
 

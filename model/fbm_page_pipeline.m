@@ -7,8 +7,10 @@ const
   EVENTS    : 2;
   LANES     : 1;         -- per quarter, one command in flight
   ROWS      : 1;         -- selected rows per named quarter
-  TIMEOUT   : 1;         -- ticks
+  TIMEOUT   : 2;         -- ticks, above the age that a tick gives a page in writing
   FE_DEPTH  : 3;         -- a done, a start and that start's done
+  QUEUE_DEPTH : 2;       -- 4 in the RTL, one place kept spare in both
+  REQUESTERS  : 4;       -- the ROI, a frame event queue per quarter, the timeout
   REPORTS      : 4;      -- 2 ^ (QUARTERS * LANES)
   PORT_CHOICES : 36;     -- 6 ^ QUARTERS
 
@@ -22,6 +24,9 @@ type
   age_t     : 0 .. TIMEOUT;
   mask_t    : 0 .. 3;
   depth_t   : 0 .. FE_DEPTH;
+  requester_t : 0 .. REQUESTERS - 1;
+  waiter_t    : 1 .. REQUESTERS - 1;    -- the requesters that hold their request
+  wait_t      : 0 .. REQUESTERS - 1;
 
   slot_state_t : enum { EMPTY, WRITING, COMPLETE, READING, WRITE_READ };
 
@@ -76,8 +81,19 @@ type
     page      : page_t;
     event     : event_t;
     rows_left : rows_t;
-    wait      : boolean;   -- frame still being written
-    cancel    : boolean;   -- frame ended with a framing error
+  end;
+
+  item_t : record
+    page  : page_t;
+    event : event_t;
+  end;
+
+  parked_t : record
+    valid  : boolean;
+    ready  : boolean;      -- its frame has ended
+    cancel : boolean;      -- its frame ended with a framing error
+    page   : page_t;
+    event  : event_t;
   end;
 
   flight_t : record
@@ -92,6 +108,7 @@ var
   stage          : stage_t;
   reclaim_valid  : boolean;
   reclaim_target : entry_t;
+  turn           : requester_t;    -- granted last
   promise_valid  : array [quarter_t] of boolean;
   promise_index  : array [quarter_t] of entry_t;
   record_discard : array [quarter_t] of boolean;
@@ -105,8 +122,11 @@ var
   fe_count  : array [quarter_t] of depth_t;
 
   -- GATHER
-  work   : array [quarter_t] of work_t;
-  flight : array [quarter_t] of array [lane_t] of flight_t;
+  current     : array [quarter_t] of work_t;
+  queue       : array [quarter_t] of array [0 .. QUEUE_DEPTH - 1] of item_t;
+  queue_count : array [quarter_t] of 0 .. QUEUE_DEPTH;
+  parked      : array [quarter_t] of parked_t;
+  flight      : array [quarter_t] of array [lane_t] of flight_t;
 
   -- QUARTERS
   writer : array [quarter_t] of writer_t;
@@ -114,6 +134,7 @@ var
 
   -- CHECKS ONLY
   free_at_end : array [quarter_t] of array [page_t] of boolean;
+  waited      : array [waiter_t] of wait_t;    -- grants to others while waiting
 
   -- CYCLE PHASE
   ports_done : boolean;    -- frame ports chosen, clock next
@@ -146,16 +167,41 @@ begin
   return !stage.valid;
 end;
 
--- The generator queue keeps one place spare for the item that the second stage pushes, so an ROI
--- counts that item as taken.
+-- A parked item whose frame has ended holds the space until it is taken, so no second item can
+-- come to wait in its quarter.
 function roi_space(mask : mask_t) : boolean;
 begin
   return forall q : quarter_t do
-           bit(mask, q) ->
-             !work[q].valid
-             & !(stage.valid & stage.kind = K_ROI & stage.hit_any & !stage.was_claimed
-                 & stage.mask != 0 & bit(stage.mask, q))
+           bit(mask, q) -> queue_count[q] <= QUEUE_DEPTH - 2 & !parked[q].ready
          endforall;
+end;
+
+-- Requester 0 is the ROI, 1 and 2 the frame event queues of quarters 0 and 1, 3 the timeout.
+function requesting(r : requester_t; roi : boolean) : boolean;
+begin
+  if r = 0 then
+    return roi;
+  elsif r <= QUARTERS then
+    return fe_count[r - 1] > 0;
+  else
+    return reclaim_valid;
+  endif;
+end;
+
+-- ROUND ROBIN
+-- The search starts after the requester granted last. REQUESTERS means none.
+function first_request(roi : boolean) : 0 .. REQUESTERS;
+var grant : 0 .. REQUESTERS;
+    r     : requester_t;
+begin
+  grant := REQUESTERS;
+  for k : 1 .. REQUESTERS do
+    r := (turn + k) % REQUESTERS;
+    if grant = REQUESTERS & requesting(r, roi) then
+      grant := r;
+    endif;
+  endfor;
+  return grant;
 end;
 
 function frame_legal(q : quarter_t; action : 0 .. 5) : boolean;
@@ -214,7 +260,13 @@ function rows_of(q : quarter_t; p : page_t) : 0 .. ROWS + LANES;
 var n : 0 .. ROWS + LANES;
 begin
   n := 0;
-  if work[q].valid & work[q].page = p then n := n + work[q].rows_left; endif;
+  if current[q].valid & current[q].page = p then n := n + current[q].rows_left; endif;
+  for i : 0 .. QUEUE_DEPTH - 1 do
+    if i < queue_count[q] then
+      if queue[q][i].page = p then n := n + ROWS; endif;
+    endif;
+  endfor;
+  if parked[q].valid & parked[q].page = p then n := n + ROWS; endif;
   for l : lane_t do
     if flight[q][l].valid & flight[q][l].page = p then n := n + 1; endif;
   endfor;
@@ -282,6 +334,10 @@ begin
   stage.valid := false;
   reclaim_valid := false;
   undefine reclaim_target;
+  turn := REQUESTERS - 1;
+  for r : waiter_t do
+    waited[r] := 0;
+  endfor;
   for q : quarter_t do
     promise_valid[q] := false;
     undefine promise_index[q];
@@ -294,8 +350,14 @@ begin
     endfor;
     undefine fe_queue[q];
     fe_count[q] := 0;
-    undefine work[q];
-    work[q].valid := false;
+    undefine current[q];
+    current[q].valid := false;
+    undefine queue[q];
+    queue_count[q] := 0;
+    undefine parked[q];
+    parked[q].valid := false;
+    parked[q].ready := false;
+    parked[q].cancel := false;
     for l : lane_t do
       undefine flight[q][l];
       flight[q][l].valid := false;
@@ -351,12 +413,13 @@ end;
 -- One firing is one clock edge. roi_choice 0 offers no ROI, otherwise an ROI for event e with
 -- mask roi_choice - 1. Bit LANES * q + l of reports is the rd_ of lane l in quarter q. An ROI is
 -- offered only in a cycle in which the table takes it, which leaves the intake queue out and keeps
--- the state count down.
+-- the state count down. An ROI that loses the round robin leaves the turn as it was, so holding it
+-- back loses no order of grants.
 
 ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS - 1 do
   rule "clock"
     ports_done
-    & (roi_choice != 0 -> issue_ready() & roi_space(roi_choice - 1))
+    & (roi_choice != 0 -> issue_ready() & roi_space(roi_choice - 1) & first_request(true) = 0)
     & (tick -> (exists x : entry_t do live(x) & table[x].age < TIMEOUT endexists)
                | (stage.valid & stage.kind = K_START & stage.alloc))
     & forall q : quarter_t do
@@ -371,6 +434,7 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
       claimed_before : array [entry_t] of boolean;
       expired        : array [entry_t] of boolean;
       allocating     : array [entry_t] of boolean;
+      age_restart    : array [entry_t] of boolean;
       push_work      : array [quarter_t] of boolean;
       push_wait      : array [quarter_t] of boolean;
       push_page      : array [quarter_t] of page_t;
@@ -384,6 +448,7 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
       start_pending  : array [quarter_t] of boolean;
       promised_before: array [quarter_t] of boolean;
       issue          : boolean;
+      grant          : 0 .. REQUESTERS;
       select_roi     : boolean;
       select_frame   : boolean;
       select_q       : quarter_t;
@@ -391,6 +456,14 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
       next           : stage_t;
       found          : boolean;
       reserve_done   : boolean;
+      from_parked    : boolean;
+      from_queue     : boolean;
+      from_push      : boolean;
+      source_valid   : boolean;
+      source_cancel  : boolean;
+      source         : work_t;
+      lane_free      : boolean;
+      issuable       : boolean;
       issued         : boolean;
       x              : entry_t;
       q2             : quarter_t;
@@ -403,12 +476,14 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
 
     -- REGISTERED VIEW
     issue := issue_ready();
+    grant := first_request(roi_choice != 0);
     for y : entry_t do
       view[y] := table[y];
       live_before[y] := live(y);
       claimed_before[y] := table[y].claimed;
       expired[y] := live(y) & table[y].age >= TIMEOUT;
       allocating[y] := stage.valid & stage.kind = K_START & stage.alloc & stage.hit = y;
+      age_restart[y] := exists q : quarter_t do table[y].slot[q].state = WRITING endexists;
     endfor;
     for q : quarter_t do
       push_work[q] := false;
@@ -446,6 +521,8 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
         elsif stage.kind = K_RECLAIM | stage.mask = 0 then
           -- ROI_RELEASES or TIMEOUTS
           x := stage.hit;
+          assert stage.kind = K_ROI | !exists q : quarter_t do table[x].slot[q].state = WRITING endexists
+            "timeout of an entry with a page being written";
           for q : quarter_t do
             alias s : table[x].slot[q] do
               switch s.state
@@ -528,6 +605,9 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
             table[x].slot[q2].page := stage.page;
             record_discard[q2] := false;
             record_index[q2] := x;
+            -- Hold the age in the join's own edge too. The registered entry shows the page in
+            -- writing only from the next edge, and a timeout matched there would find the old age.
+            age_restart[x] := true;
             cover "second quarter joins" true;
           endif;
         endif;
@@ -566,30 +646,101 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
 
     -- GATHER
     for q : quarter_t do
-      -- issue from the registered work item
+      -- source: the current item, a parked item whose frame has ended, the queue, the push
+      from_parked := !current[q].valid & parked[q].ready;
+      from_queue := !current[q].valid & !parked[q].ready & queue_count[q] > 0;
+      from_push := !current[q].valid & !parked[q].ready & queue_count[q] = 0
+                   & push_work[q] & !push_wait[q];
+      source_valid := current[q].valid | from_parked | from_queue | from_push;
+      source_cancel := from_parked & parked[q].cancel;
+      undefine source;
+      source.valid := source_valid;
+      if current[q].valid then
+        source := current[q];
+      elsif from_parked then
+        source.page := parked[q].page;
+        source.event := parked[q].event;
+        source.rows_left := ROWS;
+      elsif from_queue then
+        source.page := queue[q][0].page;
+        source.event := queue[q][0].event;
+        source.rows_left := ROWS;
+      elsif from_push then
+        source.page := push_page[q];
+        source.event := push_event[q];
+        source.rows_left := ROWS;
+      endif;
+
+      -- issue
+      lane_free := exists l : lane_t do !flight[q][l].valid endexists;
       issued := false;
-      if work[q].valid & !work[q].wait & !work[q].cancel then
+      if source_valid & !source_cancel then
         for l : lane_t do
           if !issued & !flight[q][l].valid then
             issued := true;
-            assert !(writer[q].writing & writer[q].page = work[q].page) "row command for a page being written";
-            assert !free_map[q][work[q].page] "row command for a free page";
-            assert tag[q][work[q].page] = work[q].event "row command reads another event";
+            assert !(writer[q].writing & writer[q].page = source.page) "row command for a page being written";
+            assert !free_map[q][source.page] "row command for a free page";
+            assert tag[q][source.page] = source.event "row command reads another event";
             flight[q][l].valid := true;
-            flight[q][l].page := work[q].page;
-            flight[q][l].event := work[q].event;
-            work[q].rows_left := work[q].rows_left - 1;
+            flight[q][l].page := source.page;
+            flight[q][l].event := source.event;
+            source.rows_left := source.rows_left - 1;
           endif;
         endfor;
       endif;
-      if work[q].valid & work[q].cancel then
-        pages_read[q][work[q].page] := true;
-        undefine work[q];
-        work[q].valid := false;
-        cover "waiting claim cancelled by a framing error" true;
-      elsif work[q].valid & work[q].rows_left = 0 then
-        undefine work[q];
-        work[q].valid := false;
+
+      -- Only a cancelled item in front can cost a free lane its cycle, never one that waits.
+      issuable := current[q].valid | (parked[q].ready & !parked[q].cancel) | queue_count[q] > 0
+                  | (push_work[q] & !push_wait[q]);
+      assert issued | !lane_free | !issuable | source_cancel "a waiting item holds back an issuable one";
+      cover "a later item passes a parked one" issued & from_push & parked[q].valid & !parked[q].ready;
+
+      -- retire
+      if source_cancel then
+        pages_read[q][source.page] := true;
+        cover "parked claim cancelled by a framing error" true;
+      endif;
+      undefine current[q];
+      current[q].valid := false;
+      if source_valid & !source_cancel then
+        if source.rows_left > 0 then
+          current[q] := source;
+        endif;
+      endif;
+
+      -- queue
+      if from_queue then
+        for i : 0 .. QUEUE_DEPTH - 2 do
+          queue[q][i] := queue[q][i + 1];
+        endfor;
+        undefine queue[q][QUEUE_DEPTH - 1];
+        queue_count[q] := queue_count[q] - 1;
+      endif;
+      if push_work[q] & !push_wait[q] & !from_push then
+        assert queue_count[q] < QUEUE_DEPTH "work queue overflow";
+        queue[q][queue_count[q]].page := push_page[q];
+        queue[q][queue_count[q]].event := push_event[q];
+        queue_count[q] := queue_count[q] + 1;
+      endif;
+
+      -- parked item
+      assert !frame_end[q] | (parked[q].valid & !parked[q].ready & parked[q].page = frame_end_page[q])
+        "frame end with no parked item";
+      if push_work[q] & push_wait[q] then
+        assert !parked[q].valid "two items wait in one quarter";
+        parked[q].valid := true;
+        parked[q].ready := false;
+        parked[q].cancel := false;
+        parked[q].page := push_page[q];
+        parked[q].event := push_event[q];
+      elsif from_parked then
+        undefine parked[q];
+        parked[q].valid := false;
+        parked[q].ready := false;
+        parked[q].cancel := false;
+      elsif frame_end[q] then
+        parked[q].ready := true;
+        parked[q].cancel := frame_end_err[q];
       endif;
 
       -- rd_ reports
@@ -605,23 +756,6 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
           undefine flight[q][l].event;
         endif;
       endfor;
-
-      if frame_end[q] then
-        assert work[q].valid & work[q].wait "frame end with no waiting work";
-        assert work[q].page = frame_end_page[q] "frame end for another page than the waiting work";
-        work[q].wait := false;
-        work[q].cancel := frame_end_err[q];
-      endif;
-
-      if push_work[q] then
-        assert !work[q].valid "work item without space";
-        work[q].valid := true;
-        work[q].page := push_page[q];
-        work[q].event := push_event[q];
-        work[q].rows_left := ROWS;
-        work[q].wait := push_wait[q];
-        work[q].cancel := false;
-      endif;
     endfor;
 
     cover "two quarters finish one entry in one cycle"
@@ -653,15 +787,26 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
     endfor;
 
     -- FIRST STAGE: SELECT
-    select_roi := issue & roi_choice != 0;
-    select_frame := false;
-    for q : quarter_t do
-      if issue & !select_roi & !select_frame & fe_count[q] > 0 then
-        select_frame := true;
-        select_q := q;
+    select_roi := issue & grant = 0;
+    select_frame := issue & grant >= 1 & grant <= QUARTERS;
+    if select_frame then
+      select_q := grant - 1;
+    endif;
+    select_reclaim := issue & grant = QUARTERS + 1;
+
+    -- Every requester that holds its request counts the grants that pass it by.
+    for r : waiter_t do
+      if !requesting(r, false) | (issue & grant = r) then
+        waited[r] := 0;
+      elsif issue & grant != REQUESTERS then
+        assert waited[r] < REQUESTERS - 1 "a waiting request is granted within one round";
+        waited[r] := waited[r] + 1;
       endif;
     endfor;
-    select_reclaim := issue & !select_roi & !select_frame & reclaim_valid;
+    cover "a request waits for every other requester" exists r : waiter_t do waited[r] = REQUESTERS - 1 endexists;
+    if issue & grant != REQUESTERS then
+      turn := grant;
+    endif;
 
     -- FIRST STAGE: MATCH
     undefine next;
@@ -735,11 +880,17 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
         next.hit := x;
         table[x].claimed := true;
       endif;
+      cover "timeout finds its candidate restarted"
+        record_live(view[x]) & !claimed_before[x] & !expired[x];
     endif;
 
     -- AGE
+    -- The age stays at 0, or 1 with a tick, while the registered entry has a page in writing.
     for y : entry_t do
-      if live_before[y] & tick & table[y].age < TIMEOUT then
+      if age_restart[y] then
+        cover "the age of an expired entry restarts" table[y].age = TIMEOUT;
+        table[y].age := tick ? 1 : 0;
+      elsif live_before[y] & tick & table[y].age < TIMEOUT then
         table[y].age := table[y].age + 1;
       endif;
     endfor;
@@ -845,20 +996,24 @@ invariant "an entry page holds its event"
     endforall
   endforall;
 
+function claimed_page(q : quarter_t; p : page_t; e : event_t; state : slot_state_t) : boolean;
+begin
+  return exists x : entry_t do
+           table[x].claimed & table[x].event = e
+           & table[x].slot[q].state = state & table[x].slot[q].page = p
+         endexists;
+end;
+
 invariant "rows are read only from a page of a claimed entry"
   forall q : quarter_t do
-    (work[q].valid ->
-       exists x : entry_t do
-         table[x].claimed & table[x].event = work[q].event
-         & (table[x].slot[q].state = READING | table[x].slot[q].state = WRITE_READ)
-         & table[x].slot[q].page = work[q].page
-       endexists)
+    (current[q].valid -> claimed_page(q, current[q].page, current[q].event, READING))
+    & (forall i : 0 .. QUEUE_DEPTH - 1 do
+         i < queue_count[q] -> claimed_page(q, queue[q][i].page, queue[q][i].event, READING)
+       endforall)
+    & (parked[q].valid ->
+         claimed_page(q, parked[q].page, parked[q].event, parked[q].ready ? READING : WRITE_READ))
     & forall l : lane_t do
-        flight[q][l].valid ->
-          exists x : entry_t do
-            table[x].claimed & table[x].event = flight[q][l].event
-            & table[x].slot[q].state = READING & table[x].slot[q].page = flight[q][l].page
-          endexists
+        flight[q][l].valid -> claimed_page(q, flight[q][l].page, flight[q][l].event, READING)
       endforall
   endforall;
 
@@ -885,8 +1040,7 @@ end;
 
 function rows_pending(q : quarter_t; p : page_t) : boolean;
 begin
-  return (work[q].valid & work[q].page = p)
-         | exists l : lane_t do flight[q][l].valid & flight[q][l].page = p endexists;
+  return rows_of(q, p) > 0;
 end;
 
 invariant "a page marked for its frame end has a frame end coming"
@@ -911,7 +1065,7 @@ begin
     case WRITING:
       return frame_open(q, s.page) & (table[x].claimed -> deciding(x));
     case WRITE_READ:
-      return frame_open(q, s.page) & work[q].valid & work[q].page = s.page & work[q].wait;
+      return frame_open(q, s.page) & parked[q].valid & !parked[q].ready & parked[q].page = s.page;
     case COMPLETE:
       return table[x].claimed -> deciding(x);
     case READING:
