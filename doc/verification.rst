@@ -109,11 +109,11 @@ Four mutants survive, and no test at the ports can catch them:
 Protocol models
 ---------------
 
-``make model`` checks the page ownership protocol in Murphi, as described in *Page ownership models*. The cycle model follows the page table and the row generators as built. The requesters take turns starting after the one granted last, a claim whose frame is being written waits in its generator's parked place while later items of the quarter issue, and an entry's age is held at 0 (1 in a tick cycle) while the entry has a page in writing. We added three checks for these:
+``make model`` checks the page ownership protocol in Murphi, as described in *Page ownership models*. The cycle model follows the page table and the row generators as built. The requesters take turns starting after the one granted last, a claim whose frame is being written waits in its generator's parked place while later items of the quarter issue, and an entry's age is held at 0 while the entry has a page in writing and at the edge where a frame start joins it. We added three checks for these:
 
 * A requester that holds its request (a frame event queue or the timeout) is granted before four other grants, one round of the model's four requesters.
 * A free lane is never left idle while an item that can issue waits behind a parked one.
-* The timeout never takes an entry with a page being written. The model's timeout is 2 ticks, so that the age of 1 that a tick gives such an entry stays below it.
+* The timeout never takes an entry with a page being written.
 
 Covers show a later item passing a parked one, a request waiting for all three others, the age of an expired entry restarting at a frame start, and a timeout candidate passed over because its age restarted.
 
@@ -141,11 +141,11 @@ Covers show a later item passing a parked one, a request waiting for all three o
 * ``wait_in_order``. An item that waits for its frame holds the queue behind it, as before the parked place.
 * ``fixed_order``. The table takes the ROI first, then the quarters in order, then the timeout. Releases every other cycle then hold a quarter's frame start past a round.
 * ``timeout_ignores_restart``. The timeout's match does not check the age again and takes an entry that a frame start has just joined.
-* ``join_age_lag``. The age is held only from the registered entry state, as in the RTL.
+* ``join_age_lag``. The age is held only from the registered entry state, so the timeout can take an entry at the edge after a frame start joins it.
 
 ``quarter_start_stall`` now puts its stall on the frame queue's request, because the fixed order that it edited is gone. The shortest trace of ``lost_read_report`` is now one cycle shorter, with the ROI after quarter 1's frame has ended, and the two last reports still meet in one cycle. The other traces changed in line numbers only.
 
-The RTL holds the age from the registered entry state only, so the edge at which a frame start joins an entry does not hold it. When the entry has already expired and its timeout is waiting, the timeout can be matched at the next edge and takes the entry while the new page is being written. That page is freed at its frame end, ``TIMEOUTS`` counts the entry, and an ROI for the event finds no entry. Ownership holds, but the interface's rule that the age stays at 0 while a page is being written does not. The trace in ``tests/cases/model_join_age_lag.txt`` runs as follows: quarter 0 writes event 1 and ends its frame, two ticks expire the entry, quarter 1 starts event 1 in the cycle of the second tick, its start joins the entry at the next edge, and the timeout takes the entry at the edge after. The model holds the age also at the join's own edge, as the RTL must (``stage_hit[e] && join_write`` in ``age_restart``), so it describes the design with that change.
+The trace of ``join_age_lag`` (``tests/cases/model_join_age_lag.txt``) runs as follows: quarter 0 writes event 1 and ends its frame, two ticks expire the entry, quarter 1 starts event 1 in the cycle of the second tick, its start joins the entry at the next edge, and the timeout takes the entry at the edge after, while the new page is being written. The RTL restarts the age at the join's own edge for this reason (``stage_hit[e] && join_write`` in ``age_restart``).
 
 Beyond what *Page ownership models* lists, the cycle model leaves out:
 

@@ -7,7 +7,7 @@ const
   EVENTS    : 2;
   LANES     : 1;         -- per quarter, one command in flight
   ROWS      : 1;         -- selected rows per named quarter
-  TIMEOUT   : 2;         -- ticks, above the age that a tick gives a page in writing
+  TIMEOUT   : 2;         -- ticks
   FE_DEPTH  : 3;         -- a done, a start and that start's done
   QUEUE_DEPTH : 2;       -- 4 in the RTL, one place kept spare in both
   REQUESTERS  : 4;       -- the ROI, a frame event queue per quarter, the timeout
@@ -587,7 +587,7 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
           x := stage.hit;
           assert !live(x) "promised entry already in use";
           table[x].event := stage.event;
-          table[x].age := tick ? 1 : 0;
+          table[x].age := 0;
           set_slot(x, q2, WRITING);
           table[x].slot[q2].page := stage.page;
           record_discard[q2] := false;
@@ -885,11 +885,11 @@ ruleset roi_choice : 0 .. 4; e : event_t; tick : boolean; reports : 0 .. REPORTS
     endif;
 
     -- AGE
-    -- The age stays at 0, or 1 with a tick, while the registered entry has a page in writing.
+    -- The age stays at 0 while the registered entry has a page in writing.
     for y : entry_t do
       if age_restart[y] then
         cover "the age of an expired entry restarts" table[y].age = TIMEOUT;
-        table[y].age := tick ? 1 : 0;
+        table[y].age := 0;
       elsif live_before[y] & tick & table[y].age < TIMEOUT then
         table[y].age := table[y].age + 1;
       endif;

@@ -555,8 +555,8 @@ module fbm_page_table (
 
         // AGE
         // The age stays at 0 while a page of the entry is being written, so the timeout counts from the end
-        // of the event's last frame. A tick in the cycle between match and write counts, as it would for an
-        // entry written at its match.
+        // of the event's last frame. A join restarts it at its own edge too, because the registered state
+        // shows the new page only from the next one, where the timeout could already match the old age.
         always_comb begin
             writing = 1'b0;
             for (int q = 0; q < 4; q++) begin
@@ -564,7 +564,7 @@ module fbm_page_table (
             end
         end
 
-        assign age_restart = alloc_onehot[e] || writing;
+        assign age_restart = alloc_onehot[e] || writing || (stage_hit[e] && join_write);
         assign age_enable = age_restart || (tick && entry_live[e] && (entry_age[e] != 6'd63));
 
         fbm_clock_gate u_age_gate (
@@ -578,7 +578,7 @@ module fbm_page_table (
             if (!rst_n) begin
                 entry_age[e] <= '0;
             end else begin
-                entry_age[e] <= age_restart ? {5'd0, tick} : entry_age[e] + 6'd1;
+                entry_age[e] <= age_restart ? 6'd0 : entry_age[e] + 6'd1;
             end
         end
 
