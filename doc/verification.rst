@@ -109,49 +109,7 @@ Four mutants survive, and no test at the ports can catch them:
 Protocol models
 ---------------
 
-``make model`` checks the page ownership protocol in Murphi, as described in *Page ownership models*. The cycle model follows the page table and the row generators as built. The requesters take turns starting after the one granted last, a claim whose frame is being written waits in its generator's parked place while later items of the quarter issue, and an entry's age is held at 0 while the entry has a page in writing and at the edge where a frame start joins it. We added three checks for these:
-
-* A requester that holds its request (a frame event queue or the timeout) is granted before four other grants, one round of the model's four requesters.
-* A free lane is never left idle while an item that can issue waits behind a parked one.
-* The timeout never takes an entry with a page being written.
-
-Covers show a later item passing a parked one, a request waiting for all three others, the age of an expired entry restarting at a frame start, and a timeout candidate passed over because its age restarted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Model
-     - States
-     - Rules fired
-     - Time on 4 threads
-     - Result
-   * - ``fbm_messages``
-     - 949,563
-     - 9,804,810
-     - 63 s
-     - no error, every cover hit, drain proved
-   * - ``fbm_page_pipeline``
-     - 2,160,855
-     - 14,462,074
-     - 115 s
-     - no error, all 15 covers hit
-
-``make model`` took 3 min 15 s with generation and compilation. ``make model-variants`` puts back 15 faults one at a time, and each fails on its own property (3 min 36 s, one thread each). Four of them are new:
-
-* ``wait_in_order``. An item that waits for its frame holds the queue behind it, as before the parked place.
-* ``fixed_order``. The table takes the ROI first, then the quarters in order, then the timeout. Releases every other cycle then hold a quarter's frame start past a round.
-* ``timeout_ignores_restart``. The timeout's match does not check the age again and takes an entry that a frame start has just joined.
-* ``join_age_lag``. The age is held only from the registered entry state, so the timeout can take an entry at the edge after a frame start joins it.
-
-``quarter_start_stall`` now puts its stall on the frame queue's request, because the fixed order that it edited is gone. The shortest trace of ``lost_read_report`` is now one cycle shorter, with the ROI after quarter 1's frame has ended, and the two last reports still meet in one cycle. The other traces changed in line numbers only.
-
-The trace of ``join_age_lag`` (``tests/cases/model_join_age_lag.txt``) runs as follows: quarter 0 writes event 1 and ends its frame, two ticks expire the entry, quarter 1 starts event 1 in the cycle of the second tick, its start joins the entry at the next edge, and the timeout takes the entry at the edge after, while the new page is being written. The RTL restarts the age at the join's own edge for this reason (``stage_hit[e] && join_write`` in ``age_restart``).
-
-Beyond what *Page ownership models* lists, the cycle model leaves out:
-
-* the ROI's own wait. An ROI is offered only in a cycle in which its turn comes, so the round is checked for the frame event queues and the timeout only
-* the generator queue's four places. The model has two and keeps one spare, as the RTL keeps one of its four
-* ages above 2 ticks, because the age saturates at the model's timeout
+``make model`` checks the page ownership protocol in Murphi, outside CI. *Page ownership models* describes both models, their checks, results and traces, and what they leave out. Each trace of a fault is a case for this bench, and that note names the bench case for each.
 
 Limits
 ------
