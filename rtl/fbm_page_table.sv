@@ -76,10 +76,10 @@ module fbm_page_table (
         return value & ~(prefix << 1);
     endfunction
 
-    function automatic logic [5:0] lowest_request(input logic [5:0] value);
-        logic [5:0] prefix;
+    function automatic logic [4:0] lowest_request(input logic [4:0] value);
+        logic [4:0] prefix;
         prefix = value;
-        for (int shift = 1; shift < 6; shift = shift * 2) begin
+        for (int shift = 1; shift < 5; shift = shift * 2) begin
             prefix = prefix | (prefix << shift);
         end
         return value & ~(prefix << 1);
@@ -156,7 +156,9 @@ module fbm_page_table (
     logic        issue_ready;
     logic [5:0]  request;
     logic [5:0]  turn_mask;
-    logic [5:0]  request_after;
+    logic [4:0]  other_after;
+    logic [4:0]  other_grant;
+    logic        roi_first;
     logic [5:0]  grant;
     logic [5:0]  grant_above;
     logic        select_roi;
@@ -176,9 +178,14 @@ module fbm_page_table (
 
     // ROUND ROBIN
     // The requesters take turns, starting after the one taken last, so each waits at most five
-    // requests whatever the ROI rate or the other quarters send.
-    assign request_after = request & turn_mask;
-    assign grant = (request_after != 6'd0) ? lowest_request(request_after) : lowest_request(request);
+    // requests whatever the ROI rate or the other quarters send. The choice among the frame queues
+    // and the timeout comes from registered state alone, and the ROI's own request, which runs
+    // through the intake queue and the work space, only gates it at the end.
+    assign other_after = request[5:1] & turn_mask[5:1];
+    assign other_grant = (other_after != 5'd0) ? lowest_request(other_after) : lowest_request(request[5:1]);
+    assign roi_first = turn_mask[0] || (other_after == 5'd0);
+    assign grant[0] = request[0] && roi_first;
+    assign grant[5:1] = grant[0] ? 5'd0 : other_grant;
 
     always_comb begin
         grant_above = '0;
@@ -203,7 +210,7 @@ module fbm_page_table (
     always_comb begin
         select_quarter = 2'd0;
         for (int q = 0; q < 4; q++) begin
-            if (grant[q+1]) begin
+            if (other_grant[q]) begin
                 select_quarter = 2'(q);
             end
         end
