@@ -391,6 +391,8 @@ module fbm_tb;
         int last_at;
         int not_before;
         int gap_percent;
+        int pause_after;                     // beat after which valid is held low, -1 for none
+        int pause_cycles;                    // 0 holds it while stream_hold is set
     } frame_plan_t;
 
     frame_plan_t frame_plan [4][$];
@@ -402,6 +404,11 @@ module fbm_tb;
     int          next_serial [4];
     bit          stream_started [4];
     int          ready_gaps [4];
+    int          gap_run [4];
+    int          widest_ready_gap [4];
+    bit          pausing [4];
+    int          pause_until [4];
+    bit          stream_hold [4];
     int          frames_sent [4];
     int          start_of [int];
     int          end_of [int];
@@ -411,13 +418,16 @@ module fbm_tb;
     int          ready_time [int];
 
     function automatic void plan_frame(int quarter, int event_number, int last_at = 127, int beats = 128,
-                                       int not_before = 0, int gap_percent = 0);
+                                       int not_before = 0, int gap_percent = 0, int pause_after = -1,
+                                       int pause_cycles = 0);
         frame_plan_t plan;
         plan.event_number = event_number;
         plan.beats = beats;
         plan.last_at = last_at;
         plan.not_before = not_before;
         plan.gap_percent = gap_percent;
+        plan.pause_after = pause_after;
+        plan.pause_cycles = pause_cycles;
         frame_plan[quarter].push_back(plan);
         if (event_frames.exists(event_number))
             event_frames[event_number]++;
@@ -449,14 +459,21 @@ module fbm_tb;
                 frame_loaded[q] = 0;
                 inside_frame[q] = 0;
                 beat_index[q] = 0;
+                pausing[q] = 0;
+                gap_run[q] = 0;
                 continue;
             end
 
             if (inside_frame[q] && !core_quiet && fs_ready[q] !== 1'b1)
                 fail($sformatf("fs%0d_ready low inside a frame, before beat %0d of event %0d",
                                q, beat_index[q], frame_now[q].event_number));
-            if (fs_valid[q] && !fs_ready[q] && !inside_frame[q] && stream_started[q] && !core_quiet)
+            if (fs_valid[q] && !fs_ready[q] && !inside_frame[q] && stream_started[q] && !core_quiet) begin
                 ready_gaps[q]++;
+                gap_run[q]++;
+                if (gap_run[q] > widest_ready_gap[q])
+                    widest_ready_gap[q] = gap_run[q];
+            end else
+                gap_run[q] = 0;
 
             if (fs_valid[q] && fs_ready[q]) begin
                 int key;
@@ -491,6 +508,10 @@ module fbm_tb;
                         ready_time[event_number] = cycle;
                     end
                 end
+                if (beat_index[q] == frame_now[q].pause_after) begin
+                    pausing[q] = 1;
+                    pause_until[q] = cycle + frame_now[q].pause_cycles;
+                end
                 beat_index[q]++;
                 if (beat_index[q] == frame_now[q].beats)
                     frame_loaded[q] = 0;
@@ -503,8 +524,11 @@ module fbm_tb;
                     beat_index[q] = 0;
                     frame_serial[q] = next_serial[q];
                     next_serial[q]++;
+                    pausing[q] = 0;
                 end
-                if (frame_loaded[q] && random_range(0, 99) >= frame_now[q].gap_percent) begin
+                if (pausing[q] && !((frame_now[q].pause_cycles == 0) ? stream_hold[q] : cycle < pause_until[q]))
+                    pausing[q] = 0;
+                if (frame_loaded[q] && !pausing[q] && random_range(0, 99) >= frame_now[q].gap_percent) begin
                     fs_valid[q] <= 1;
                     fs_data[q] <= pixel_word(frame_now[q].event_number, q, beat_index[q], frame_serial[q]);
                     fs_event[q] <= (beat_index[q] == 0) ? frame_now[q].event_number[15:0] : random_word();
@@ -588,7 +612,13 @@ module fbm_tb;
     int rows_out = 0;
     int row_cycles [$];
     int first_beat_cycle [int];
+    int row_first_beat [int];               // by event, quarter and row
+    int row_last_beat [int];
     int go_idle_cycles = 0;
+
+    function automatic int row_key(int event_number, int quarter, int row);
+        return (event_number << 6) | (quarter << 4) | row;
+    endfunction
 
     // Row timing
     int row_begin [int];
@@ -636,6 +666,10 @@ module fbm_tb;
             end
             if (!first_beat_cycle.exists(go_event))
                 first_beat_cycle[go_event] = cycle;
+            if (!row_first_beat.exists(row_key(go_event, go_quarter, go_row)))
+                row_first_beat[row_key(go_event, go_quarter, go_row)] = cycle;
+            if (go_beat == 3)
+                row_last_beat[row_key(go_event, go_quarter, go_row)] = cycle;
             track_beat();
         end
         if (go_valid !== 1'b1 || !armed)
@@ -1007,6 +1041,15 @@ module fbm_tb;
                     busy = 1;
         end while (busy);
     endtask
+
+    function automatic int last_end(int event_number);
+        int latest;
+        latest = -1;
+        for (int q = 0; q < 4; q++)
+            if (end_of.exists(event_number * 4 + q) && end_of[event_number * 4 + q] > latest)
+                latest = end_of[event_number * 4 + q];
+        return latest;
+    endfunction
 
     // An entry inside its timeout window is waited out, so that the table reads the same
     // at both ends.
@@ -1460,6 +1503,164 @@ module fbm_tb;
         check_table("after the lagging quarter");
         expect_register(AddrFreePages, 32'h2020_2020, "after the lagging quarter");
         expect_register(AddrStatus, 0, "after the lagging quarter");
+
+        // Claims that wait for a held frame
+        set_timeout(1, 63, 50);
+        wait_in_one_quarter();
+        wait_quiet();
+        wait_across_quarters(base + 100);
+        wait_quiet();
+        check_counters("after claims that waited for a held frame");
+        check_table("after claims that waited for a held frame");
+        expect_register(AddrFreePages, 32'h2020_2020, "after claims that waited for a held frame");
+        expect_register(AddrStatus, 0, "after claims that waited for a held frame");
+    endtask
+
+    // CLAIMS THAT WAIT FOR A HELD FRAME
+
+    // The source of quarter 0 holds fs0_valid low after beat 49 of a frame, for as long as the
+    // test keeps stream_hold set. A claim that names the frame's quarter waits for its end,
+    // and nothing else may wait with it.
+    localparam int HeldBeat = 49;
+    localparam int WaitAfterFrame = 200;     // watchdog for the waiting row, which has no bound of its own
+
+    task automatic hold_quarter_zero(input int event_number);
+        stream_hold[0] = 1;
+        plan_frame(0, event_number, 127, 128, 0, 0, HeldBeat);
+        while (!(pausing[0] && inside_frame[0] && frame_now[0].event_number == event_number))
+            @(posedge clk);
+    endtask
+
+    // Resume the held frame, then its row must leave once the frame has ended
+    task automatic release_quarter_zero(input int event_number);
+        int key;
+        int ended;
+        key = row_key(event_number, 0, 0);
+        if (row_first_beat.exists(key))
+            fail($sformatf("row 0 of event %0d quarter 0 left at cycle %0d, before its held frame ended", event_number,
+                           row_first_beat[key]));
+        stream_hold[0] = 0;
+        while (!end_of.exists(event_number * 4))
+            @(posedge clk);
+        ended = end_of[event_number * 4];
+        while (!row_last_beat.exists(key) && cycle < ended + WaitAfterFrame)
+            @(posedge clk);
+        if (!row_last_beat.exists(key))
+            fail($sformatf("row 0 of event %0d quarter 0 had not left %0d cycles after its frame ended", event_number,
+                           WaitAfterFrame));
+        else
+            $display("event %0d: frame resumed and ended at cycle %0d, its waiting row left %0d cycles later",
+                     event_number, ended, row_last_beat[key] - ended);
+    endtask
+
+    // Quarter 0 holds six complete events and is writing 5a00 when ROIs for all seven arrive
+    // back to back. The claim of 5a00 waits and the six rows behind it must leave at once.
+    task automatic wait_in_one_quarter();
+        int tags [7];
+        int first;
+        int deadline [7];
+        string leave_times;
+        for (int k = 1; k <= 6; k++)
+            plan_frame(0, 16'h5a00 + k);
+        hold_quarter_zero(16'h5a00);
+        wait_cycles(20);
+        for (int k = 0; k < 7; k++)
+            tags[k] = roi_push(16'h5a00 + k, 4'b0001, 16'h0001, cycle);
+        while (!roi_time.exists(tags[0]))
+            @(posedge clk);
+        first = roi_time[tags[0]];
+
+        // The row of ROI k (1 to 6) has the first-word bound of 14 cycles and one row time of
+        // 6 cycles in one quarter for itself and each row ahead of it, the held claim's slot
+        // counted as one. 6 more cycles cover the handshakes of the ROIs ahead.
+        for (int k = 1; k < 7; k++)
+            deadline[k] = first + 14 + 6 * k + 6;
+        wait_until(deadline[6] + 1);
+        for (int k = 1; k < 7; k++)
+            if (!roi_time.exists(tags[k]) || roi_time[tags[k]] != first + k)
+                fail($sformatf("ROI %0d of 7 behind the claim of held event 5a00 not accepted in cycle %0d, %s", k + 1,
+                               first + k, roi_time.exists(tags[k]) ? $sformatf("accepted %0d cycles after the first",
+                               roi_time[tags[k]] - first) : "still waiting"));
+        for (int k = 1; k < 7; k++) begin
+            int key;
+            key = row_key(16'h5a00 + k, 0, 0);
+            if (!row_last_beat.exists(key) || row_last_beat[key] > deadline[k])
+                fail($sformatf("row of event %0h behind held event 5a00 in quarter 0 %s, by %0d cycles after the first ROI expected",
+                               16'h5a00 + k, row_last_beat.exists(key) ? $sformatf("left %0d cycles after the first ROI",
+                               row_last_beat[key] - first) : "had not left", deadline[k] - first));
+        end
+        if (!pausing[0] || !inside_frame[0])
+            fail("the frame of event 5a00 in quarter 0 was not held while the rows behind it were judged");
+
+        wait_until(first + 150);
+        release_quarter_zero(16'h5a00);
+        wait_quiet(24);
+        leave_times = "";
+        for (int k = 1; k < 7; k++) begin
+            int key;
+            key = row_key(16'h5a00 + k, 0, 0);
+            leave_times = {leave_times, row_last_beat.exists(key) ? $sformatf(" %0d", row_last_beat[key] - first) : " -"};
+        end
+        $display("held event 5a00: rows of 5a01 to 5a06 left%s cycles after the first ROI", leave_times);
+    endtask
+
+    // Sixteen complete events in every quarter, and one more event, held in quarter 0 while
+    // quarters 1 to 3 complete it. The claim of the held event names all four quarters.
+    task automatic wait_across_quarters(input int base);
+        int held;
+        int tags [17];
+        int first;
+        int deadline;
+        int keys [$];
+        int accepted;
+        int left;
+        held = base + 16;
+        for (int k = 0; k < 16; k++)
+            plan_event(base + k);
+        plan_event(held, 4'b1110);
+        hold_quarter_zero(held);
+        while (!end_of.exists(held * 4 + 1) || !end_of.exists(held * 4 + 2) || !end_of.exists(held * 4 + 3))
+            @(posedge clk);
+        wait_cycles(20);
+
+        tags[0] = roi_push(held, 4'b1111, 16'h0001, cycle);
+        for (int q = 1; q < 4; q++)
+            keys.push_back(row_key(held, q, 0));
+        for (int k = 0; k < 16; k++) begin
+            tags[k + 1] = roi_push(base + k, (k < 8) ? 4'b0001 : 4'b1110, 16'h0001, cycle);
+            for (int q = (k < 8) ? 0 : 1; q < ((k < 8) ? 1 : 4); q++)
+                keys.push_back(row_key(base + k, q, 0));
+        end
+        while (!roi_time.exists(tags[0]))
+            @(posedge clk);
+        first = roi_time[tags[0]];
+
+        // 35 rows can leave while quarter 0 is held. Giving each the single-quarter row time
+        // of 6 cycles after the first-word bound of 14, from the last of 17 ROIs offered back
+        // to back, bounds both the intake and the rows: 16 + 14 + 6 * 35 = 240 cycles.
+        deadline = first + 16 + 14 + 6 * 35;
+        wait_until(deadline + 1);
+        accepted = 0;
+        foreach (tags[k])
+            if (roi_time.exists(tags[k]) && roi_time[tags[k]] <= deadline)
+                accepted++;
+        left = 0;
+        foreach (keys[i])
+            if (row_last_beat.exists(keys[i]) && row_last_beat[keys[i]] <= deadline)
+                left++;
+        $display("held event %0d in quarter 0: %0d of 17 ROIs accepted and %0d of %0d rows left within %0d cycles",
+                 held, accepted, left, keys.size(), deadline - first);
+        if (accepted != 17)
+            fail($sformatf("%0d of 17 ROIs accepted within %0d cycles while quarter 0 held the frame of event %0d",
+                           accepted, deadline - first, held));
+        if (left != keys.size())
+            fail($sformatf("%0d of %0d rows that did not wait for quarter 0 left within %0d cycles while it held event %0d",
+                           left, keys.size(), deadline - first, held));
+        if (!pausing[0] || !inside_frame[0])
+            fail($sformatf("the frame of event %0d in quarter 0 was not held while the other rows were judged", held));
+
+        wait_until(first + 300);
+        release_quarter_zero(held);
     endtask
 
     // RUN: ENTRY CREDITS
@@ -1553,6 +1754,221 @@ module fbm_tb;
         reg_write(AddrControl, 1);
         check_counters("after the credit run");
         check_table("after the credit run");
+
+        // Turns of the page table's requesters
+        set_timeout(1, 7, 63);
+        turns_under_rois(base + 600);
+        turns_under_short_frames(base + 700);
+        set_timeout(1, 7, 60);
+        timeout_turn(base + 800);
+        set_timeout(1, 63, 50);
+        check_counters("after the requesters' turns");
+        check_table("after the requesters' turns");
+    endtask
+
+    // PAGE TABLE TURNS
+
+    // Longest fsN_ready gap before a first beat while pages and entries are free. A frame
+    // start's report reaches the table in about 4 cycles and waits at most six slots (12
+    // cycles) for its turn. Its slot takes 2 cycles and the fresh entry credit crosses back
+    // to the writer in about 4, about 22 cycles in all. 40 leaves room for the end report
+    // of the previous frame queued ahead of the start.
+    localparam int CreditGap = 40;
+
+    bit roi_flood = 0;
+    int flood_count = 0;
+    bit short_frames = 0;
+    int short_count = 0;
+
+    function automatic void clear_gaps();
+        for (int q = 0; q < 4; q++) begin
+            ready_gaps[q] = 0;
+            widest_ready_gap[q] = 0;
+        end
+    endfunction
+
+    function automatic void judge_gaps(string what);
+        for (int q = 0; q < 4; q++)
+            if (widest_ready_gap[q] > CreditGap)
+                fail($sformatf("fs%0d_ready held low for %0d cycles before a first beat %s, %0d at most with pages and entries free",
+                               q, widest_ready_gap[q], what, CreditGap));
+        $display("longest fs_ready gaps before a first beat %s: %0d/%0d/%0d/%0d cycles", what,
+                 widest_ready_gap[0], widest_ready_gap[1], widest_ready_gap[2], widest_ready_gap[3]);
+    endfunction
+
+    // ROIs of events that have no entry, offered in every cycle
+    task automatic start_flood();
+        roi_flood = 1;
+        fork
+            while (roi_flood) begin
+                while (roi_plan.size() < 4) begin
+                    void'(roi_push(16'he000 + flood_count % 4096, 4'(random_word()), 16'(random_word()), cycle));
+                    flood_count++;
+                end
+                @(posedge clk);
+            end
+        join_none
+    endtask
+
+    task automatic stop_flood();
+        roi_flood = 0;
+        roi_plan.delete();
+        while (roi_valid)
+            @(posedge clk);
+    endtask
+
+    // One-beat frames of new events, back to back on fs0 and fs1. Each is a framing error
+    // that takes an entry at its start and frees it at its end.
+    task automatic start_short_frames();
+        short_frames = 1;
+        fork
+            while (short_frames) begin
+                for (int q = 0; q < 2; q++)
+                    while (frame_plan[q].size() < 2) begin
+                        plan_frame(q, 16'hc000 + short_count % 8192, 0, 1);
+                        short_count++;
+                    end
+                @(posedge clk);
+            end
+        join_none
+    endtask
+
+    task automatic stop_short_frames();
+        short_frames = 0;
+        for (int q = 0; q < 2; q++)
+            frame_plan[q].delete();
+        wait_frames();
+    endtask
+
+    function automatic bit frames_pending();
+        for (int q = 0; q < 4; q++)
+            if (frame_plan[q].size() > 0 || frame_loaded[q])
+                return 1;
+        return 0;
+    endfunction
+
+    // All four streams at full rate while the ROI intake always has a request. Each event
+    // spans four frames and is reclaimed 62 to 63 ticks of 8 cycles after its last frame
+    // report, so about 5 entries and 5 pages of each quarter are held at a time.
+    task automatic turns_under_rois(input int base);
+        int events;
+        int start;
+        int deadline;
+        int rois_before;
+        int frames_before [4];
+        longint expected;
+        logic [31:0] timeouts;
+        events = 40;
+        clear_gaps();
+        rois_before = roi_sent;
+        for (int q = 0; q < 4; q++)
+            frames_before[q] = frames_sent[q];
+        start_flood();
+        wait_cycles(8);
+        start = cycle;
+        for (int k = 0; k < events; k++)
+            plan_event(base + k);
+
+        // Every frame may lose one credit gap
+        deadline = start + events * (128 + CreditGap);
+        while (cycle < deadline && frames_pending())
+            @(posedge clk);
+        for (int q = 0; q < 4; q++)
+            if (frames_sent[q] - frames_before[q] != events)
+                fail($sformatf("fs%0d wrote %0d of %0d frames in %0d cycles while ROIs were offered in every cycle",
+                               q, frames_sent[q] - frames_before[q], events, cycle - start));
+        expected = model.low[CountTimeouts];
+        reg_read(AddrCounters + 12'(4 * CountTimeouts), timeouts);
+        $display("ROIs offered in every cycle: %0d accepted in %0d cycles, frames %0d/%0d/%0d/%0d, TIMEOUTS %0d (model at least %0d)",
+                 roi_sent - rois_before, cycle - start, frames_sent[0] - frames_before[0], frames_sent[1] - frames_before[1],
+                 frames_sent[2] - frames_before[2], frames_sent[3] - frames_before[3], timeouts, expected);
+        if (timeouts < expected)
+            fail($sformatf("TIMEOUTS reads %0d while ROIs were offered in every cycle, at least %0d expected", timeouts,
+                           expected));
+        judge_gaps("while ROIs were offered in every cycle");
+        stop_flood();
+        wait_frames();
+        wait_quiet();
+        check_counters("after ROIs offered in every cycle");
+        check_table("after ROIs offered in every cycle");
+    endtask
+
+    // One-beat frames on fs0 and fs1 beside 30 full frames on fs2 and fs3
+    task automatic turns_under_short_frames(input int base);
+        int start;
+        int deadline;
+        int short_before [2];
+        clear_gaps();
+        for (int q = 0; q < 2; q++)
+            short_before[q] = frames_sent[q];
+        start_short_frames();
+        wait_cycles(40);
+        start = cycle;
+        for (int k = 0; k < 30; k++) begin
+            plan_frame(2, base + k);
+            plan_frame(3, base + k);
+        end
+
+        deadline = start + 30 * (128 + CreditGap);
+        while (cycle < deadline && !(end_of.exists((base + 29) * 4 + 2) && end_of.exists((base + 29) * 4 + 3)))
+            @(posedge clk);
+        for (int q = 2; q < 4; q++)
+            if (!end_of.exists((base + 29) * 4 + q))
+                fail($sformatf("fs%0d had not written its 30 frames %0d cycles after they were offered, beside one-beat frames on fs0 and fs1",
+                               q, deadline - start));
+        judge_gaps("beside one-beat frames on fs0 and fs1");
+        $display("%0d and %0d one-beat frames on fs0 and fs1 in %0d cycles", frames_sent[0] - short_before[0],
+                 frames_sent[1] - short_before[1], cycle - start);
+        stop_short_frames();
+        $display("fs2 and fs3 wrote their 30 frames in %0d and %0d cycles", end_of[(base + 29) * 4 + 2] - start,
+                 end_of[(base + 29) * 4 + 3] - start);
+        wait_quiet();
+        check_counters("after one-beat frames beside full frames");
+        check_table("after one-beat frames beside full frames");
+    endtask
+
+    // An unclaimed entry of quarter 3 must be reclaimed while fs0 and fs1 keep the table busy
+    // with one-beat frames. With PRESCALE 7 and TIMEOUT 60 it expires 59 to 60 ticks of 8
+    // cycles after its frame end, at most 480 cycles. Its turn then comes within 12 cycles,
+    // and 100 cycles past expiry leave room for the free map and the register read.
+    task automatic timeout_turn(input int event_number);
+        int ended;
+        int deadline;
+        int freed_at;
+        logic [31:0] timeouts_before;
+        logic [31:0] timeouts_after;
+        logic [31:0] pages;
+        reg_read(AddrCounters + 12'(4 * CountTimeouts), timeouts_before);
+        plan_frame(3, event_number);
+        while (!end_of.exists(event_number * 4 + 3))
+            @(posedge clk);
+        ended = end_of[event_number * 4 + 3];
+        start_short_frames();
+        deadline = ended + 60 * 8 + 100;
+        freed_at = -1;
+        while (freed_at < 0 && cycle < ended + 4000) begin
+            reg_read(AddrFreePages, pages);
+            if (pages[31:24] == 32)
+                freed_at = cycle;
+        end
+        reg_read(AddrCounters + 12'(4 * CountTimeouts), timeouts_after);
+        if (freed_at < 0)
+            fail($sformatf("quarter 3's page of unclaimed event %0d still held %0d cycles after its frame ended, beside one-beat frames",
+                           event_number, cycle - ended));
+        else begin
+            $display("quarter 3's page of unclaimed event %0d came back %0d cycles after its frame ended, beside one-beat frames",
+                     event_number, freed_at - ended);
+            if (freed_at > deadline)
+                fail($sformatf("quarter 3's page of unclaimed event %0d came back %0d cycles after its frame ended, by %0d expected",
+                               event_number, freed_at - ended, deadline - ended));
+        end
+        if (timeouts_after != timeouts_before + 1)
+            fail($sformatf("TIMEOUTS rose by %0d after the unclaimed entry of event %0d expired, 1 expected", timeouts_after - timeouts_before,
+                           event_number));
+        stop_short_frames();
+        wait_quiet();
+        check_counters("after a timeout beside one-beat frames");
+        check_table("after a timeout beside one-beat frames");
     endtask
 
     // RUN: AGE, TIMEOUTS AND RELEASES
@@ -1566,8 +1982,12 @@ module fbm_tb;
         base = event_base();
         power_on();
 
-        // PRESCALE 15 and TIMEOUT 10 reclaim an entry 145 to 160 cycles after it was made,
-        // so claims and releases sweep that window and a little either side.
+        // Age restart at every frame report, with the reset values
+        age_restart(base + 400);
+
+        // PRESCALE 15 and TIMEOUT 10 reclaim an entry 145 to 160 cycles after the last frame
+        // report of its event, here its frame end, so claims and releases sweep that window and
+        // a little either side.
         set_timeout(1, 15, 10);
         offsets = '{120, 125, 180, 190};
         for (int k = 133; k <= 172; k++)
@@ -1610,13 +2030,13 @@ module fbm_tb;
                 int quarter;
                 event_number = waiting[k];
                 quarter = (event_number - base) % 4;
-                if (start_of.exists(event_number * 4 + quarter)) begin
+                if (end_of.exists(event_number * 4 + quarter)) begin
                     if (release_of[event_number])
                         void'(roi_push(event_number, 4'b0000, 16'h0000,
-                                       start_of[event_number * 4 + quarter] + age_of[event_number]));
+                                       end_of[event_number * 4 + quarter] + age_of[event_number]));
                     else
                         void'(roi_push(event_number, 4'b0001 << quarter, rows_with(4),
-                                       start_of[event_number * 4 + quarter] + age_of[event_number]));
+                                       end_of[event_number * 4 + quarter] + age_of[event_number]));
                     waiting.delete(k);
                     break;
                 end
@@ -1712,17 +2132,138 @@ module fbm_tb;
         check_counters("after a lagging frame after its claim");
         check_table("after a lagging frame after its claim");
 
-        // The reset values reclaim an unclaimed entry 31.4 to 32.0 us after it was made.
+        // The reset values reclaim an unclaimed entry 31.4 to 32.0 us after the last frame
+        // report of its event.
         set_timeout(1, 63, 50);
         plan_event(base + 300);
         plan_event(base + 301);
-        while (!start_of.exists((base + 301) * 4 + 3))
+        while (!end_of.exists((base + 301) * 4 + 3))
             @(posedge clk);
-        void'(roi_push(base + 300, 4'b0101, 16'h1248, start_of[(base + 300) * 4] + 3100));
+        void'(roi_push(base + 300, 4'b0101, 16'h1248, last_end(base + 300) + 3100));
         wait_cycles(3400);
         wait_quiet();
         check_counters("with the reset values of PRESCALE and TIMEOUT");
         check_table("with the reset values of PRESCALE and TIMEOUT");
+    endtask
+
+    // AGE RESTART
+
+    // With the reset values an unclaimed entry is reclaimed 49 to 50 ticks of 64 cycles after
+    // the last frame start or frame end of its event, 3,137 to 3,200 cycles. Each case offers
+    // its ROI either 3,000 cycles after the event's last frame end, when the entry must still
+    // be there, or 3,300 cycles after it, when it must be gone.
+    localparam int ClaimAfterEnd = 3000;
+    localparam int MissAfterEnd = 3300;
+
+    task automatic age_restart(input int base);
+        int skews [3];
+        int lengths [3];
+        int cases [$];
+        bit late [int];
+        int tag_of [int];
+        string what [int];
+        int at;
+        int claims;
+        int misses;
+        logic [31:0] counts_before [CounterTotal];
+        logic [31:0] counts_after [CounterTotal];
+        skews = '{50, 100, 400};
+        lengths = '{128, 171, 190};
+        wait_quiet();
+        for (int k = 0; k < CounterTotal; k++)
+            reg_read(AddrCounters + 12'(4 * k), counts_before[k]);
+
+        // Quarter 1 starts the event 50 to 400 cycles after quarter 0
+        at = cycle + 20;
+        for (int k = 0; k < 3; k++) begin
+            plan_frame(0, base + k, 127, 128, at);
+            plan_frame(1, base + k, 127, 128, at + skews[k]);
+            cases.push_back(base + k);
+            late[base + k] = 0;
+            at += skews[k] + 148;
+        end
+
+        // Quarter 1 alone, its frame stretched by idle cycles after beat 63
+        for (int k = 0; k < 3; k++) begin
+            plan_frame(1, base + 10 + k, 127, 128, at, 0, (lengths[k] > 128) ? 63 : -1, lengths[k] - 128);
+            cases.push_back(base + 10 + k);
+            late[base + 10 + k] = 0;
+            at += lengths[k] + 20;
+        end
+
+        // Unclaimed entries on the far side of the window
+        plan_frame(2, base + 20);
+        plan_frame(2, base + 21, 127, 128, cycle + 200);
+        plan_frame(3, base + 21, 127, 128, cycle + 500);
+        for (int k = 20; k < 22; k++) begin
+            cases.push_back(base + k);
+            late[base + k] = 1;
+        end
+        what[base + 20] = "quarter 2 alone";
+
+        while (tag_of.size() < cases.size()) begin
+            @(posedge clk);
+            foreach (cases[i])
+                if (!tag_of.exists(cases[i]) && ready_time.exists(cases[i]))
+                    tag_of[cases[i]] = roi_push(cases[i], late[cases[i]] ? 4'b1100 : 4'b0010, 16'h0001,
+                                                ready_time[cases[i]] + (late[cases[i]] ? MissAfterEnd : ClaimAfterEnd));
+        end
+        for (int k = 0; k < 3; k++) begin
+            int span;
+            what[base + k] = $sformatf("quarters 0 and 1 started %0d cycles apart",
+                                       start_of[(base + k) * 4 + 1] - start_of[(base + k) * 4]);
+            span = end_of[(base + 10 + k) * 4 + 1] - start_of[(base + 10 + k) * 4 + 1] + 1;
+            what[base + 10 + k] = $sformatf("quarter 1 alone, frame of %0d cycles", span);
+            if (span != lengths[k])
+                fail($sformatf("event %0d: the frame of quarter 1 took %0d cycles, %0d planned", base + 10 + k, span,
+                               lengths[k]));
+        end
+        what[base + 21] = $sformatf("quarters 2 and 3 started %0d cycles apart",
+                                    start_of[(base + 21) * 4 + 3] - start_of[(base + 21) * 4 + 2]);
+        foreach (cases[i])
+            while (!roi_time.exists(tag_of[cases[i]]))
+                @(posedge clk);
+        wait_cycles(100);
+
+        claims = 0;
+        misses = 0;
+        foreach (cases[i]) begin
+            int event_number;
+            int after_end;
+            bit left;
+            event_number = cases[i];
+            after_end = roi_time[tag_of[event_number]] - ready_time[event_number];
+            if (late[event_number]) begin
+                misses++;
+                left = row_first_beat.exists(row_key(event_number, 2, 0)) || row_first_beat.exists(row_key(event_number, 3, 0));
+                if (left)
+                    fail($sformatf("event %0d (%s): the ROI %0d cycles after the last frame end still found its entry",
+                                   event_number, what[event_number], after_end));
+            end else begin
+                claims++;
+                left = row_last_beat.exists(row_key(event_number, 1, 0));
+                if (!left)
+                    fail($sformatf("event %0d (%s): the ROI %0d cycles after the last frame end found no entry, so the age did not restart at that end",
+                                   event_number, what[event_number], after_end));
+            end
+            if (left)
+                $display("event %0d (%s): ROI %0d cycles after the last frame end, row sent", event_number,
+                         what[event_number], after_end);
+            else
+                $display("event %0d (%s): ROI %0d cycles after the last frame end, no row", event_number,
+                         what[event_number], after_end);
+        end
+
+        wait_quiet();
+        for (int k = 0; k < CounterTotal; k++)
+            reg_read(AddrCounters + 12'(4 * k), counts_after[k]);
+        if (counts_after[CountClaims] - counts_before[CountClaims] != claims || counts_after[CountUnmatched] - counts_before[CountUnmatched] != misses ||
+                counts_after[CountTimeouts] - counts_before[CountTimeouts] != misses)
+            fail($sformatf("ROI_CLAIMS, ROI_UNMATCHED and TIMEOUTS rose by %0d, %0d and %0d around the age restarts, %0d, %0d and %0d expected",
+                           counts_after[CountClaims] - counts_before[CountClaims], counts_after[CountUnmatched] - counts_before[CountUnmatched],
+                           counts_after[CountTimeouts] - counts_before[CountTimeouts], claims, misses, misses));
+        check_counters("after the age restarts");
+        check_table("after the age restarts");
     endtask
 
     // RUN: RELEASE AFTER A CLAIM
@@ -3527,6 +4068,7 @@ module fbm_tb;
             "leak":      watchdog_cycles = 20000;
             "resets":    watchdog_cycles = 120000;
             "registers": watchdog_cycles = 60000;
+            "credits":   watchdog_cycles = 60000;
             default:     watchdog_cycles = 40000;
         endcase
 

@@ -145,6 +145,8 @@ package fbm_tb_pkg;
         int event_number;
         int create_low;
         int create_high;
+        int report_low;                      // last frame start or end of the event, age restart
+        int report_high;
         frame_c page [4];
         frame_c frames [$];
         bit claimed;
@@ -377,12 +379,18 @@ package fbm_tb_pkg;
             return StateUnsure;
         endfunction
 
+        // The age of an entry restarts at every frame start and frame end of its event.
         function int earliest_timeout(entry_c entry);
-            return entry.create_low + (timeout - 1) * (prescale + 1) + 1 - AgeMargin;
+            return entry.report_low + (timeout - 1) * (prescale + 1) + 1 - AgeMargin;
         endfunction
 
         function int latest_timeout(entry_c entry);
-            return entry.create_high + timeout * (prescale + 1) + AgeMargin;
+            return entry.report_high + timeout * (prescale + 1) + AgeMargin;
+        endfunction
+
+        function void restart_age(entry_c entry, int at);
+            entry.report_low = at;
+            entry.report_high = at;
         endfunction
 
         function void expire(int now);
@@ -390,7 +398,8 @@ package fbm_tb_pkg;
             if (!timeout_enable)
                 return;
             for (int i = phantoms.size() - 1; i >= 0; i--)
-                if (now > phantoms[i].start_time + RaceCycles + timeout * (prescale + 1) + AgeMargin) begin
+                if (phantoms[i].end_time >= 0 &&
+                        now > phantoms[i].end_time + RaceCycles + timeout * (prescale + 1) + AgeMargin) begin
                     high[CountTimeouts]++;
                     loose_timeouts++;
                     phantoms.delete(i);
@@ -457,6 +466,7 @@ package fbm_tb_pkg;
                         old.gone = 0;
                         old.emptied = 0;
                         old.create_high = at;
+                        old.report_high = at;
                         live[note.event_number] = old;
                         entry = old;
                     end else if (old.released) begin
@@ -478,11 +488,13 @@ package fbm_tb_pkg;
                 entry.event_number = note.event_number;
                 entry.create_low = at;
                 entry.create_high = at;
+                restart_age(entry, at);
                 live[note.event_number] = entry;
                 entries.push_back(entry);
                 frame.role = RoleKept;
                 entry.page[note.quarter] = frame;
             end else if (!entry.claimed) begin
+                restart_age(entry, at);
                 if (entry.page[note.quarter] != null) begin
                     frame.role = RoleDuplicate;
                     count(CountDuplicates);
@@ -526,10 +538,18 @@ package fbm_tb_pkg;
             frame.end_time = note.time_stamp;
             frame.error = note.error;
             count(note.error ? CountFrameErrors : CountFrames);
+
+            entry = frame.entry;
+            if (entry != null && !entry.claimed && !entry.gone && live.exists(entry.event_number) &&
+                    live[entry.event_number] == entry) begin
+                if (timeout_enable && note.time_stamp >= earliest_timeout(entry))
+                    race($sformatf("frame end of event %0d in quarter %0d meets the timeout of its entry",
+                                                  frame.event_number, note.quarter));
+                restart_age(entry, note.time_stamp);
+            end
             if (!note.error)
                 return;
 
-            entry = frame.entry;
             if (frame.role == RoleRaced && entry.group[note.quarter] != null &&
                     entry.group[note.quarter].source == frame)
                 cancel_group(entry.group[note.quarter], note.time_stamp);
@@ -717,6 +737,9 @@ package fbm_tb_pkg;
                                               note.time_stamp, note.event_number, note.quarter, note.row));
                 return;
             end
+            if (group.source.end_time < 0 || group.source.end_time >= note.time_stamp)
+                fail($sformatf("beat at cycle %0d for event %0d quarter %0d row %0d before its frame ended",
+                                              note.time_stamp, note.event_number, note.quarter, note.row));
             if (note.beat != group.next_beat[note.row]) begin
                 fail($sformatf("beat %0d of event %0d quarter %0d row %0d at cycle %0d, beat %0d expected",
                                               note.beat, note.event_number, note.quarter, note.row, note.time_stamp,
