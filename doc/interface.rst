@@ -332,7 +332,7 @@ Any other address is unmapped.
 
 ``FREE_PAGES_LOW`` shows how close each quarter came to running out of pages, since a quarter with no free page holds ``fsN_ready`` at 0. A write loads bits 5:0 of each byte whose strobe is set, and from then on the byte follows ``FREE_PAGES`` byte N whenever that is lower. Writing 0x20 to a byte restarts its mark. ``FREE_PAGES`` reads 0 until the free lists load their first count, one cycle after a core reset, and the mark does not take that value, so the first access after a core reset reads 0x2020_2020 unless a frame has started since. An AXI reset leaves the mark as it is.
 
-With the reset values the age advances every 64 cycles (0.64 us). The page table takes a frame's end report within about 20 cycles of its last beat, and an unclaimed entry is reclaimed 49 to 50 ticks later, that is between 31.4 and 32.3 us after the last beat of the event's last frame. An ROI looked up within 30 us of the event's frames therefore finds its entry. Note that an ROI waits in the intake while a quarter that it or an ROI ahead of it names has no room for more claimed work, so an ROI accepted just under 30 us after the frames can be looked up after the reclaim when the gather is backed up. When the quarters write an event together at full load, each page is reclaimed about 33.3 us after its frame started, earlier than the 41 us that 32 pages hold. When one quarter starts its frame of an event more than about 7 us after another, the other quarter's page is held for more than 41 us, so at full load that quarter can run short of pages.
+With the reset values the age advances every 64 cycles (0.64 us). The page table takes a frame's end report within 20 cycles of its last beat, and an unclaimed entry is reclaimed 49 to 50 ticks later, that is between 31.4 and 32.3 us after the last beat of the event's last frame. An ROI looked up within 30 us of the event's frames therefore finds its entry. Note that an ROI waits in the intake while a quarter that it or an ROI ahead of it names has no room for more claimed work, so an ROI accepted just under 30 us after the frames can be looked up after the reclaim when the gather is backed up. When the quarters write an event together at full load, each page is reclaimed about 33.3 us after its frame started, earlier than the 41 us that 32 pages hold. When one quarter starts its frame of an event more than about 7 us after another, the other quarter's page is held for more than 41 us, so at full load that quarter can run short of pages.
 
 Requests that meet
 ------------------
