@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets and reported only faults they could show with a failing case. R14 to R17 were found by a second reading of the plan. The change that fixed R16 and R17 (resets on their own clocks, the port skew and the clock pins moved to the north edge) was reviewed in the same way, and R18 to R22 are its findings. Every fix below is in the specification.
+The plan was reviewed before any design work by reviewers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets and reported only faults they could show with a failing case. R14 to R17 were found by a second reading of the plan. The change that fixed R16 and R17 (resets on their own clocks, the port skew and the clock pins moved to the north edge) was reviewed in the same way, and R18 to R22 are its findings. The change to the page table's turn, the generator's parked item and the entry age was reviewed in the same way, and R23 to R32 are its findings. Every fix below is in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +122,56 @@ The plan was reviewed before any design work by reviewers who had no part in wri
      - low
      - Corrected
      - Documentation
+   * - R23
+     - Quarter 0 with ``go_ready`` low. A claim of E1 waits in the parked place for E1's frame. E1 ends and E2 starts while the generator is still on an earlier 16-row item, and a claim of E2 arrives while the E1 item still waits to be served, so the parked place is needed twice
+     - high
+     - A parked item whose frame has ended takes its quarter's room away until it is served, so the claim of E2 waits in the intake. This is backpressure of work that can be served, and a paused frame source holds up nothing
+     - Bench run ``test=lag`` (second claim behind a served one) and the cycle model's check that no item is parked while one waits
+   * - R24
+     - One stream sends one-beat frames with framing errors while releases arrive back to back. Under the turn, the quarter's queue of frame reports fills faster than it is served and a report is lost
+     - high
+     - As built, a writer's next entry credit waits until the table has taken its start report, so the queue holds at most three reports. The plan now states it
+     - Bench run ``test=credits`` (one-beat frames beside full-rate streams) and the cycle model's frame queue of three places, which must never overflow
+   * - R25
+     - An unclaimed entry expires while an ROI for it waits. The turn can give the timeout the slot first, and the interface row said that the ROI claims
+     - medium
+     - The row gives both outcomes by the table's turn
+     - Bench run ``test=age``, whose sweep of the ROI around a tick accepts exactly these two outcomes
+   * - R26
+     - An ROI accepted just under 30 us after its frames waits in the intake behind ROIs for a quarter whose queue is full, and is looked up after its entry has been reclaimed
+     - medium
+     - None in this design. The interface says that the 30 us count to the lookup and that a backed-up gather can delay it. Holding the timeout back for events that wait in the intake would close it
+     - Open
+   * - R27
+     - A claim waits for a frame that ends in a framing error. The page would be freed at its end while the parked item still reads it
+     - medium
+     - As built, the parked item is dropped when its turn comes, its rows count as read, and the page is freed only then. Rule 7 says so
+     - Bench run ``test=framing`` (claims that wait for a frame ending in error) and the cycle model's cover of a cancelled parked claim
+   * - R28
+     - ``TIMEOUT`` is lowered while 20 entries are older, so all expire at one tick while other requesters wait. The 16-cycle bound holds for the first entry only
+     - low
+     - The ``TIMEOUT`` row gives each further entry within 12 cycles of the one before when others wait
+     - Documentation, not tested
+   * - R29
+     - The reclaim window (31.4 to 32.0 us) left out the path of the end report and the table's turn, and the prescaler's phase was not given
+     - low
+     - The window is given from the last beat (31.4 to 32.3 us, the report taken within 20 cycles), and the ``PRESCALE`` row gives the phase after a reset and a write
+     - Bench run ``test=age``
+   * - R30
+     - A frame source pauses for 40 us inside a frame. No report comes meanwhile, so the entry is reclaimed while the page is written, and an ROI 1 us after the frame's end finds no entry
+     - low
+     - The age stays at 0 while a page of the entry is being written
+     - Bench run ``test=age`` (a pause of 4,000 cycles) and the cycle model's check that the timeout never takes an entry with a page being written
+   * - R31
+     - A claim parks just after the frame's end has passed the port, so a generator woken by the end pulse would never wake
+     - low
+     - The table's decision on the end report releases the parked item, and the claim and the report go through the table one at a time
+     - Bench run ``test=lag`` and the cycle model's check that a frame end finds its parked item
+   * - R32
+     - The bound of six requests on the table's turn cannot be seen at the ports
+     - low
+     - The bound stays in the interface for integrators. Its effects at the ports are bounded by the bench
+     - Bench run ``test=credits`` (frame gaps at most 40 cycles, expired entries reclaimed) and the cycle model's check of one round
 
 The ``--only`` entries are groups of the sign-off command, run on the configuration of the level concerned.
 
@@ -141,3 +191,5 @@ The reviewers also checked the following and found them sound:
 R17 rests on structure that simulation cannot show, because RTL simulation clears every flop of a reset at once and OpenSTA does not time clear-to-Q arcs. The flops that drive the other domain are the request registers (``req_valid``, ``req_write``, ``req_addr``, ``req_wdata``, ``req_wstrb``) on the AXI side, and ``response_valid``, ``rsp_error``, ``rsp_rdata`` and two stages of the core reset synchronizer on the core side. None of them has an asynchronous clear. ``response_valid`` is cleared through its D input by the synchronized core reset, and the others have no reset. Both synchronized resets are outputs of flops without a clear, so they too change only at an edge of their own clock, and no flop is cleared by the other domain's reset. Every change seen across the boundary therefore starts at a clock edge of the sending domain and runs on a flop-to-flop path between two related clocks, which static timing checks for setup and hold like any other crossing. The only asynchronous use of a reset port is the mask on ``s_axi_bvalid`` and ``s_axi_rvalid`` (R18), which drives the ports alone. The bench's sweep checks the outcomes at the ports.
 
 The reading of the changed plan also worked these cases and found them sound: a core reset alone in each phase of ``axi_clk`` and at the shortest length, the release and the first access after it, back-to-back core resets with a short gap, an AXI reset alone with an accept at its second edge or a response offered at its first, both resets together in either order, a torn write (a write is performed whole or not at all), a read after a write, the 150 ps skew in both directions against the budgets, crossing hold at the fast corner (about 0.4 ns of padding on some 85 bits), and scan shift with the synchronizers bypassed.
+
+The reading of the change to the turn, the parked item and the age also worked these cases and found them sound: a requester is matched within 11 cycles and decided within 12, a start report is taken within 24 cycles at full load and its credit returns within about 30, an isolated ROI leaves its first word at edge 12 (13 during a burst of timeouts), two quarters starting one new event back to back share the entry without a bypass, the claim at the match edge still blocks the timeout, the spread and single-quarter rates are unchanged, a parked item cannot starve its queue, rows of a parked claim are read only after the end report, a release or second ROI during a park is dropped, the lower end of the window is 31.4 us, the 33.3 us and 7 us figures, the 4 and 16-cycle reclaim bounds for one entry, and that the turn, the generator room, the lanes, the credits and ``go_ready`` form no cycle.

@@ -68,7 +68,7 @@ Top units
      - Function
    * - ROI intake
      - ``fbm_roi_intake``
-     - Port register and a short queue
+     - Port register and a short queue, with a copy of its head in a register of its own
    * - Page table
      - ``fbm_page_table``
      - 36 entries, each with event, per quarter a page and a state, a claim flag and a 6-bit saturating age. Matched associatively on the event. Allocation, claim, release and reclaim go through one pipeline. Holds the age and timeout logic
@@ -137,7 +137,7 @@ The table comes from ``make top-unit-sizes`` on the RTL of run final-02. It synt
      - 409
      - 152
      - 9,801
-     - Port register and a queue of four 36-bit requests
+     - Port register and a queue of four 36-bit requests. A 36-bit head register, loaded at the same edge as the slot when the queue is empty, lets the page table's request start from a flop
    * - Top module
      - 165
      - 164

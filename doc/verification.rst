@@ -16,7 +16,7 @@ Runs
    * - Run
      - Covers
    * - ``workload``
-     - Full write load on all four streams. ROIs over all quarters, then naming one quarter each in turn (R4), then mask 0011 (R1). ``FIGURE spread_cycles_per_row``. No ``fs_ready`` gap between frames (R6). The power workload. In the ECO's bench ``FREE_PAGES`` and ``FREE_PAGES_LOW`` are read in turn for as long as frames arrive, and every eighth access restarts random bytes of the mark with random strobes and random data in the other bytes. The frames and ROIs are those of release 1.2, so the power activity differs only by these accesses
+     - Full write load on all four streams. ROIs over all quarters, then naming one quarter each in turn (R4), then mask 0011 (R1). ``FIGURE spread_cycles_per_row``. No ``fs_ready`` gap between frames (R6). The power workload. ``FREE_PAGES`` and ``FREE_PAGES_LOW`` are read in turn for as long as frames arrive, and every eighth access restarts random bytes of the mark with random strobes and random data in the other bytes
    * - ``single``
      - All rows in one quarter under full write load. ``FIGURE single_cycles_per_row``. Both lanes compete after a ``go_ready`` stall
    * - ``latency``
@@ -26,7 +26,7 @@ Runs
    * - ``lag``
      - R5: quarter 3 runs 300 cycles late, with ROIs before, during and after its frame. Then the source of quarter 0 holds ``fs0_valid`` low after beat 49 of a frame that a claim names. The seven ROIs of that event and six complete events of quarter 0 must be accepted in seven consecutive cycles, and row k of the six must leave within 14 + 6k + 6 cycles of the first handshake. With 16 complete events in every quarter, 17 ROIs must be accepted and the 35 rows that do not wait must leave within 240 cycles. The held row must leave only after its frame ends
    * - ``credits``
-     - R6: one free entry and new events in two quarters 0 to 5 cycles apart. Every page of every quarter in use and read back. Then the page table's turns, with ``PRESCALE`` 7. All four streams write 40 events at full rate while an ROI of an unknown event is offered in every cycle, and fs2 and fs3 write 30 frames beside back-to-back one-beat frames on fs0 and fs1. Each batch must be written within 168 cycles a frame, no ``fs_ready`` gap before a first beat may exceed 40 cycles, and ``TIMEOUTS`` must reach the model's count. With ``TIMEOUT`` 60, an unclaimed page of quarter 3 must return to ``FREE_PAGES`` within 580 cycles of its frame end beside the one-beat frames. In the ECO's bench ``FREE_PAGES_LOW`` is restarted before the 31 events of every quarter are written back to back, polled while they are written and read, and must read 0x0101_0101 when they are held and after they are read
+     - R6: one free entry and new events in two quarters 0 to 5 cycles apart. Every page of every quarter in use and read back. Then the page table's turns, with ``PRESCALE`` 7. All four streams write 40 events at full rate while an ROI of an unknown event is offered in every cycle, and fs2 and fs3 write 30 frames beside back-to-back one-beat frames on fs0 and fs1. Each batch must be written within 168 cycles a frame, no ``fs_ready`` gap before a first beat may exceed 40 cycles, and ``TIMEOUTS`` must reach the model's count. With ``TIMEOUT`` 60, an unclaimed page of quarter 3 must return to ``FREE_PAGES`` within 580 cycles of its frame end beside the one-beat frames. ``FREE_PAGES_LOW`` is restarted before the 31 events of every quarter are written back to back, polled while they are written and read, and must read 0x0101_0101 when they are held and after they are read
    * - ``age``
      - R9: the age restart at every frame start and frame end, with the reset values. An ROI 3,000 cycles after the event's last frame end must claim its entry when two quarters started the event 50, 100 or 400 cycles apart and when one quarter's frame took 128, 171 or 190 cycles, and an ROI 3,300 cycles after it must find no entry. Then ROI and release swept across the timeout, counted from the frame end. Timeout disabled. Late frames after a short claim
    * - ``overlap``
@@ -36,13 +36,13 @@ Runs
    * - ``mix``
      - Random ROIs, releases, unmatched ROIs, stream gaps and random ready on ``go_``, B and R
    * - ``registers``
-     - Reset values, access types, byte strobes, unmapped SLVERR, a write and a read waiting together, a counter write meeting an event. In the ECO's bench also ``FREE_PAGES_LOW`` (reset value, all 15 strobe patterns, unchanged by the unmapped writes), with 0x050 in place of 0x018 among the eight unmapped addresses. Then, with the timeout off, the mark's read format, restarts with strobes while 6 pages of every quarter are held, one quarter's load down to all 32 pages taken (the 33rd frame must not start), a write swept across a rising count in 27 trials, and the first access after a core reset and after an AXI reset, each at its minimum length in traffic
+     - Reset values, access types, byte strobes, unmapped SLVERR, a write and a read waiting together, a counter write meeting an event. Also ``FREE_PAGES_LOW`` (reset value, all 15 strobe patterns, unchanged by the unmapped writes), with 0x050 among the eight unmapped addresses. Then, with the timeout off, the mark's read format, restarts with strobes while 6 pages of every quarter are held, one quarter's load down to all 32 pages taken (the 33rd frame must not start), a write swept across a rising count in 27 trials, and the first access after a core reset and after an AXI reset, each at its minimum length in traffic
    * - ``resets``
      - R7, R15, R17 and R18. Each reset alone in traffic at its minimum length (4 ``clk`` and 3 ``axi_clk`` cycles), both together in either order of release, and random start states. The sources run until the core reset acts, so transfers in its first four edges are checked against the model. A core reset at 40 steps through a gather, and the reset swept over every ``clk`` cycle of a write and of a read, with the first access after each reset. Then each reset alone at its minimum length in every ``clk`` cycle of a crossing write and read of ``PRESCALE`` and ``ROWS_SENT``, 1, 4 and 9 ns after a ``clk`` edge and with the response stalled. Every register bit is checked, the first access after each release must come at its earliest edge, no access may be replayed or answered unasked, and ``s_axi_bvalid`` and ``s_axi_rvalid`` must be 0 at every ``clk`` edge while ``axi_rst_n`` is low
    * - ``turn``
      - Both lanes of one quarter meet on one bank. ROIs name each quarter alone for 1,500 cycles under full write load, with 10% gaps in every stream to move the write's phase and ``go_ready`` at 60%. Every meeting is judged by the turn check, and the run fails with fewer than 4 judged turns on any bank of any quarter. Extra bench of the quarter
 
-In the ECO's bench every read of ``FREE_PAGES`` and ``FREE_PAGES_LOW`` in ``workload``, ``credits`` and ``registers`` is judged against the model once the traffic is quiet. Each page take or free is bounded by its handshake and the model's 16-cycle window. A ``FREE_PAGES`` byte must lie between the counts that the bounds allow at its read, and a mark byte between the lowest count that may have been reached since the byte was restarted and the lowest that surely was, and never above a ``FREE_PAGES`` reading taken since then. Bits 7:6 of every mark byte must read 0.
+Every read of ``FREE_PAGES`` and ``FREE_PAGES_LOW`` in ``workload``, ``credits`` and ``registers`` is judged against the model once the traffic is quiet. Each page take or free is bounded by its handshake and the model's 16-cycle window. A ``FREE_PAGES`` byte must lie between the counts that the bounds allow at its read, and a mark byte between the lowest count that may have been reached since the byte was restarted and the lowest that surely was, and never above a ``FREE_PAGES`` reading taken since then. Bits 7:6 of every mark byte must read 0.
 
 All twelve runs of the design's bench take 5.8 s of simulation together, and ``turn`` takes 0.4 s. The figure is the sum of the Verilator CPU times that sign-off reads, with the runs one after another on one core from the build of ``signoff run signoff/fbm.toml --only bench`` (best of eight). Measured the same way, the bench took 4.7 s before the held frame, the page table's turns and the age restart were added, and ``lag``, ``credits`` and ``age`` grew from 5,272, 13,904 and 14,356 cycles to 9,380, 25,322 and 19,672 cycles (0.13, 0.32 and 0.29 s to 0.25, 0.88 and 0.42 s). The twelve runs of the ECO's bench take 4.4 s together, run one after another on one core from the build of ``signoff run signoff/fbm_eco.toml --only bench`` (best of three). Measured the same way, they took 4.0 s before the low-water checks moved into them, and the extra run ``low_water`` 0.5 s more. ``registers`` grew from 24,180 to 42,926 cycles (0.5 to 1.0 s).
 

@@ -27,6 +27,9 @@ module fbm_roi_intake (
     logic       push;
 
     logic [DEPTH-1:0][WIDTH-1:0] slot;
+    logic [WIDTH-1:0]            port_word;
+    logic [WIDTH-1:0]            stay_word;
+    logic [WIDTH-1:0]            next_word;
     logic [WIDTH-1:0]            head_word;
 
     // QUEUE POINTERS
@@ -53,6 +56,8 @@ module fbm_roi_intake (
 
     // PORT REGISTERS
     // Every slot is loaded straight from the pins, so the slot that a beat lands in is its port register.
+    assign port_word = {roi_row_mask, roi_quarter_mask, roi_event};
+
     for (genvar i = 0; i < DEPTH; i++) begin : gen_slot
         logic             slot_clk;
         logic [WIDTH-1:0] slot_word;
@@ -65,15 +70,33 @@ module fbm_roi_intake (
         );
 
         always_ff @(posedge slot_clk) begin
-            slot_word <= {roi_row_mask, roi_quarter_mask, roi_event};
+            slot_word <= port_word;
         end
 
         assign slot[i] = slot_word;
     end
 
     // HEAD
+    // A copy of the head in a register of its own, so that the page table's request and match start
+    // from a flop and not from the slot mux behind the read pointer. Both candidates for the next head
+    // are ready early, and the late take only picks one of them.
+    logic head_clk;
+
+    assign stay_word = (count == 3'd0) ? port_word : slot[read_pointer];
+    assign next_word = (count == 3'd1) ? port_word : slot[read_pointer + 2'd1];
+
+    fbm_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (push || head_taken),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        head_word <= head_taken ? next_word : stay_word;
+    end
+
     assign head_valid = (count != 3'd0);
-    assign head_word = slot[read_pointer];
     assign head_event = head_word[15:0];
     assign head_quarter_mask = head_word[19:16];
     assign head_row_mask = head_word[35:20];
