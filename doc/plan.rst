@@ -98,7 +98,7 @@ Size of the top
 
 The requirements estimate 15,000 cells at the top. The top's netlist holds 34,912 cells at synthesis and 42,476 cells after placement (run place-10), while the quarter holds 12,925 placed cells at ``RETURN_DEPTH`` 14 against its 16,000. We therefore plan the top from its function, unit by unit.
 
-The table comes from ``make top-unit-sizes`` on the RTL of run final-02. It synthesizes the top with the liberty and don't-use list of the flow, keeps every unit as a module of its own and flattens it inside. Because ABC cannot optimize across a unit boundary, the total is 5.5% above the flow's flat netlist in cells (36,819 against 34,912) and 2.4% in area (653,971 against 638,379 um2). The flop count is the same in both (7,937). Cells exclude the four quarters, and area is at the slow corner's Liberty.
+The table comes from ``make top-unit-sizes`` on the RTL of the top's build wk-g. It synthesizes the top with the liberty and don't-use list of the flow, keeps every unit as a module of its own and flattens it inside. Because ABC cannot optimize across a unit boundary, the total is 4.4% above the flow's flat netlist in cells (38,141 against 36,527) and 2.1% in area (675,425 against 661,440 um2). The flop count is the same in both (8,160). Cells exclude the four quarters, and area is at the slow corner's Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -109,9 +109,9 @@ The table comes from ``make top-unit-sizes`` on the RTL of run final-02. It synt
      - Area (um2)
      - What sets the size
    * - Page table
-     - 16,358
-     - 2,903
-     - 267,994
+     - 16,819
+     - 2,927
+     - 273,428
      - 36 entries of 56 bits (16-bit event, claim flag, 6-bit age, and per quarter a 5-bit page and a 3-bit state) make 2,016 flops. Each entry compares its event with the request in the match cycle and has its own next-state, age and timeout logic for four page fields, and a 36-way mux reads the hit entry into the pipeline. Four frame event queues of four 23-bit records add 368 flops, and the per-quarter read and clear maps of 32 pages add 256
    * - Output merge
      - 7,275
@@ -119,24 +119,24 @@ The table comes from ``make top-unit-sizes`` on the RTL of run final-02. It synt
      - 175,693
      - Four capture FIFOs, one per quarter, of four beats of 150 bits (128 data, 16 event, 4 row and 2 beat) make 2,400 flops, each FIFO with a four-way read mux. The output and skid registers hold 152 bits each
    * - Gather sequencer
-     - 7,121
-     - 1,320
-     - 116,868
+     - 7,016
+     - 1,444
+     - 122,263
      - Four row generators, each with a queue of four 37-bit work items, a parked item that waits for its frame end and a current item, the rows left of that item, and for each lane a list of four commands in flight whose pages are counted down as their rows are read
    * - Register file
-     - 3,188
-     - 379
-     - 43,294
-     - Ten writable 32-bit event counters (320 flops) with byte-wise carry-select incrementers, the control registers and the read mux
+     - 3,595
+     - 418
+     - 48,193
+     - Ten writable 32-bit event counters (320 flops) with byte-wise carry-select incrementers, the control registers, the low-water mark of free pages and the read mux
    * - Free-page lists (4)
-     - 1,993
+     - 2,063
      - 180
-     - 25,329
+     - 25,474
      - Per quarter a 32-bit free map that takes any number of frees per cycle, a lowest-free search and a free count
    * - ROI intake
-     - 409
-     - 152
-     - 9,801
+     - 891
+     - 188
+     - 15,298
      - Port register and a queue of four 36-bit requests. A 36-bit head register, loaded at the same edge as the slot when the queue is empty, lets the page table's request start from a flop
    * - Top module
      - 165
@@ -144,19 +144,19 @@ The table comes from ``make top-unit-sizes`` on the RTL of run final-02. It synt
      - 8,041
      - The registers that face the quarters on ``fe_`` and ``rd_`` (frame start, frame done and row read done of four quarters)
    * - AXI4-Lite slave
-     - 296
-     - 90
-     - 6,675
+     - 297
+     - 88
+     - 6,617
      - The request registers (address, write data and strobes), the read data register, the handshake state and the view of the core reset
    * - Reset synchronizers (2)
-     - 14
-     - 4
-     - 276
+     - 20
+     - 6
+     - 417
      - Two stages each with the test-mode bypass
    * - Total
-     - 36,819
-     - 7,937
-     - 653,971
+     - 38,141
+     - 8,160
+     - 675,425
      -
 
 The page table, the output merge and the gather sequencer hold 86% of the area. The 15,000-cell estimate is about the size of the page table alone, and the capture FIFOs and the per-quarter work queues come on top of it. The placed netlist is 22% larger than the synthesized one. The planned size of the top is 37,000 cells at synthesis and 43,000 placed, and that of the block about 95,000 placed cells (four quarters of 12,925 and the top), against the 79,000 of the requirements.

@@ -36,6 +36,7 @@ module fbm_row_generator (
     logic [POINTER_WIDTH-1:0]               write_pointer;
     logic [POINTER_WIDTH-1:0]               read_pointer;
     logic [POINTER_WIDTH:0]                 count;
+    logic [POINTER_WIDTH:0]                 count_next;
     logic [QUEUE_DEPTH-1:0][ITEM_WIDTH-1:0] slot;
     logic                                   queue_push;
     logic                                   queue_pop;
@@ -44,6 +45,7 @@ module fbm_row_generator (
     logic                  park_write;
     logic                  parked_valid;
     logic                  parked_ready;     // its frame has ended
+    logic                  parked_ready_next;
     logic                  parked_cancel;    // its frame ended in error
     logic [ITEM_WIDTH-1:0] parked_item;
     logic                  parked_frame_end;
@@ -95,15 +97,33 @@ module fbm_row_generator (
         return value & ~(prefix << 1);
     endfunction
 
+    // SPACE
     // A parked item whose frame has ended is served before anything else is taken, so no second
-    // item can arrive to wait while it is still there.
-    assign push_space = (count <= (POINTER_WIDTH + 1)'(QUEUE_DEPTH - 2)) && !parked_ready;
+    // item can arrive to wait while it is still there. The flag is registered from the next state,
+    // because the page table that reads it is placed far from most generators along the band.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            push_space <= 1'b1;
+        end else begin
+            push_space <= (count_next <= (POINTER_WIDTH + 1)'(QUEUE_DEPTH - 2)) && !parked_ready_next;
+        end
+    end
 
     // PARKED ITEM
     // An item whose frame is still being written waits here, outside the queue, so the items behind
     // it go on. A quarter writes one frame at a time, so at most one item waits.
     assign park_write = push_valid && push_wait;
     assign parked_frame_end = frame_end_valid && (frame_end_page == parked_item[4:0]);
+
+    always_comb begin
+        if (park_write || source_from_parked) begin
+            parked_ready_next = 1'b0;
+        end else if (parked_valid && !parked_ready && parked_frame_end) begin
+            parked_ready_next = 1'b1;
+        end else begin
+            parked_ready_next = parked_ready;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -207,6 +227,8 @@ module fbm_row_generator (
     end
 
     // QUEUE POINTERS
+    assign count_next = count + {{POINTER_WIDTH{1'b0}}, queue_push} - {{POINTER_WIDTH{1'b0}}, queue_pop};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= '0;
@@ -219,7 +241,7 @@ module fbm_row_generator (
             if (queue_pop) begin
                 read_pointer <= read_pointer + 1'b1;
             end
-            count <= count + {{POINTER_WIDTH{1'b0}}, queue_push} - {{POINTER_WIDTH{1'b0}}, queue_pop};
+            count <= count_next;
         end
     end
 
