@@ -1510,6 +1510,8 @@ module fbm_tb;
         wait_quiet();
         wait_across_quarters(base + 100);
         wait_quiet();
+        claims_behind_backlog(base + 200);
+        held_claim_behind_backlog(base + 210);
         check_counters("after claims that waited for a held frame");
         check_table("after claims that waited for a held frame");
         expect_register(AddrFreePages, 32'h2020_2020, "after claims that waited for a held frame");
@@ -1661,6 +1663,131 @@ module fbm_tb;
 
         wait_until(first + 300);
         release_quarter_zero(held);
+    endtask
+
+    // CLAIMS THAT WAIT BEHIND A BACKLOG
+
+    // Every row of the listed events of quarter 0 must have left, and the quarter's pages and
+    // rows must all be back.
+    task automatic expect_quarter_drained(input int events [$], input string what);
+        logic [31:0] status;
+        logic [31:0] pages;
+        int missing;
+        missing = 0;
+        foreach (events[i])
+            for (int r = 0; r < 16; r++)
+                if (!row_last_beat.exists(row_key(events[i], 0, r)))
+                    missing++;
+        if (missing != 0)
+            fail($sformatf("%0d of %0d rows of quarter 0 never left %s", missing, 16 * events.size(), what));
+        reg_read(AddrStatus, status);
+        reg_read(AddrFreePages, pages);
+        if (status[19:8] != 0)
+            fail($sformatf("STATUS shows %0d rows outstanding %s", status[19:8], what));
+        if (pages[7:0] != 8'h20)
+            fail($sformatf("FREE_PAGES byte 0 reads %02h %s, 20 expected", pages[7:0], what));
+    endtask
+
+    // With go_ready held low, claim A of a complete page of quarter 0 is being served when
+    // the claim of E1 arrives during E1's frame. E2's frame follows at once, and its claim
+    // arrives while E1's claim is waiting to be served. The quarter keeps one waiting claim,
+    // so the claim of E2 must stay in the intake until E1's rows are under way.
+    task automatic claims_behind_backlog(input int base);
+        int served;
+        int first;
+        int second;
+        int first_tag;
+        int second_tag;
+        int events [$];
+        served = base;
+        first = base + 1;
+        second = base + 2;
+        plan_frame(0, served);
+        wait_frames();
+        wait_cycles(20);
+
+        go_ready_percent = 0;
+        void'(roi_push(served, 4'b0001, 16'hffff, cycle));
+        plan_frame(0, first, 127, 128, cycle + 20);
+        plan_frame(0, second);
+        while (!start_of.exists(first * 4))
+            @(posedge clk);
+        first_tag = roi_push(first, 4'b0001, 16'hffff, start_of[first * 4] + 40);
+        while (!start_of.exists(second * 4))
+            @(posedge clk);
+        second_tag = roi_push(second, 4'b0001, 16'hffff, start_of[second * 4] + 40);
+        wait_frames();
+        wait_cycles(100);
+        if (roi_time.exists(first_tag) && roi_time.exists(second_tag))
+            $display("backlog in quarter 0: E1 claimed %0d cycles after its start, E2 started %0d cycles after E1 ended and claimed %0d cycles after its start",
+                     roi_time[first_tag] - start_of[first * 4], start_of[second * 4] - end_of[first * 4],
+                     roi_time[second_tag] - start_of[second * 4]);
+
+        go_ready_percent = 100;
+        wait_quiet();
+        events = '{served, first, second};
+        expect_quarter_drained(events, "after two claims that waited behind a backlog");
+    endtask
+
+    // The same backlog, with E1's frame held in mid-frame. Later claims of quarter 0 and
+    // claims of the other quarters must be served while it is held.
+    task automatic held_claim_behind_backlog(input int base);
+        int served;
+        int held;
+        int later;
+        int released;
+        int deadline;
+        int keys [$];
+        int left;
+        int events [$];
+        served = base;
+        held = base + 1;
+        later = base + 2;
+        plan_frame(0, served);
+        plan_frame(0, later);
+        for (int q = 1; q < 4; q++)
+            plan_frame(q, base + 2 + q);
+        wait_frames();
+        wait_cycles(20);
+
+        go_ready_percent = 0;
+        void'(roi_push(served, 4'b0001, 16'hffff, cycle));
+        hold_quarter_zero(held);
+        wait_cycles(20);
+        void'(roi_push(held, 4'b0001, 16'hffff, cycle));
+        void'(roi_push(later, 4'b0001, 16'h0f00, cycle));
+        for (int r = 8; r < 12; r++)
+            keys.push_back(row_key(later, 0, r));
+        for (int q = 1; q < 4; q++) begin
+            void'(roi_push(base + 2 + q, 4'b0001 << q, 16'h000f, cycle));
+            for (int r = 0; r < 4; r++)
+                keys.push_back(row_key(base + 2 + q, q, r));
+        end
+        for (int r = 0; r < 16; r++)
+            keys.push_back(row_key(served, 0, r));
+        wait_cycles(100);
+
+        // Each row gets the single-quarter row time of 6 cycles after the first-word bound
+        go_ready_percent = 100;
+        released = cycle;
+        deadline = released + 14 + 6 * keys.size();
+        wait_until(deadline + 1);
+        left = 0;
+        foreach (keys[i])
+            if (row_last_beat.exists(keys[i]) && row_last_beat[keys[i]] <= deadline)
+                left++;
+        $display("held event %0d behind a backlog: %0d of %0d other rows left within %0d cycles of go_ready", held, left,
+                 keys.size(), deadline - released);
+        if (left != keys.size())
+            fail($sformatf("%0d of %0d rows that did not wait for held event %0d left within %0d cycles of go_ready", left,
+                           keys.size(), held, deadline - released));
+        if (!pausing[0] || !inside_frame[0])
+            fail($sformatf("the frame of event %0d in quarter 0 was not held while the other rows were judged", held));
+
+        release_quarter_zero(held);
+        wait_quiet();
+        events = '{served, held};
+        expect_quarter_drained(events, "after a held claim behind a backlog");
     endtask
 
     // RUN: ENTRY CREDITS
@@ -1928,9 +2055,9 @@ module fbm_tb;
     endtask
 
     // An unclaimed entry of quarter 3 must be reclaimed while fs0 and fs1 keep the table busy
-    // with one-beat frames. With PRESCALE 7 and TIMEOUT 60 it expires 59 to 60 ticks of 8
-    // cycles after its frame end, at most 480 cycles. Its turn then comes within 12 cycles,
-    // and 100 cycles past expiry leave room for the free map and the register read.
+    // with one-beat frames. With PRESCALE 7 and TIMEOUT 60 it is reclaimed at most 516 cycles
+    // after its last beat (the end report within 20, 60 ticks of 8 and the reclaim within 16),
+    // and 64 more cycles leave room for the free map and the register read.
     task automatic timeout_turn(input int event_number);
         int ended;
         int deadline;
@@ -1985,14 +2112,14 @@ module fbm_tb;
         // Age restart at every frame report, with the reset values
         age_restart(base + 400);
 
-        // PRESCALE 15 and TIMEOUT 10 reclaim an entry 145 to 160 cycles after the last frame
-        // report of its event, here its frame end, so claims and releases sweep that window and
-        // a little either side.
+        // PRESCALE 15 and TIMEOUT 10 reclaim an entry 145 to 196 cycles after the last beat
+        // of its event, and an ROI from 129 cycles on may meet the timeout. Claims and
+        // releases sweep that window and a little either side.
         set_timeout(1, 15, 10);
-        offsets = '{120, 125, 180, 190};
-        for (int k = 133; k <= 172; k++)
+        offsets = '{120, 125, 200, 210, 1120, 1210};
+        for (int k = 129; k <= 196; k++)
             offsets.push_back(k);
-        for (int k = 133; k <= 172; k++)
+        for (int k = 129; k <= 196; k++)
             offsets.push_back(1000 + k);
         for (int k = offsets.size() - 1; k > 0; k--) begin
             int other;
@@ -2046,6 +2173,8 @@ module fbm_tb;
         wait_cycles(1500);
         go_ready_percent = 100;
         wait_quiet();
+        $display("age sweep: %0d claims met the timeout, %0d took their entry and %0d found it reclaimed",
+                 model.raced_taken + model.raced_lost, model.raced_taken, model.raced_lost);
         check_counters("after the age sweep");
         check_table("after the age sweep");
 
@@ -2132,14 +2261,14 @@ module fbm_tb;
         check_counters("after a lagging frame after its claim");
         check_table("after a lagging frame after its claim");
 
-        // The reset values reclaim an unclaimed entry 31.4 to 32.0 us after the last frame
-        // report of its event.
+        // With the reset values an ROI 3,060 cycles after the last frame end still comes before
+        // the window in which it may meet the timeout, and the other entry times out.
         set_timeout(1, 63, 50);
         plan_event(base + 300);
         plan_event(base + 301);
         while (!end_of.exists((base + 301) * 4 + 3))
             @(posedge clk);
-        void'(roi_push(base + 300, 4'b0101, 16'h1248, last_end(base + 300) + 3100));
+        void'(roi_push(base + 300, 4'b0101, 16'h1248, last_end(base + 300) + 3060));
         wait_cycles(3400);
         wait_quiet();
         check_counters("with the reset values of PRESCALE and TIMEOUT");
@@ -2148,21 +2277,25 @@ module fbm_tb;
 
     // AGE RESTART
 
-    // With the reset values an unclaimed entry is reclaimed 49 to 50 ticks of 64 cycles after
-    // the last frame start or frame end of its event, 3,137 to 3,200 cycles. Each case offers
-    // its ROI either 3,000 cycles after the event's last frame end, when the entry must still
-    // be there, or 3,300 cycles after it, when it must be gone.
+    // With the reset values an unclaimed entry is reclaimed 3,137 to 3,236 cycles after the
+    // last beat of its event, and an ROI may meet the timeout from 3,073 cycles on. Each case
+    // offers its ROI either 3,000 cycles after the event's last frame end, when the entry must
+    // still be there, or 3,300 cycles after it, when it must be gone.
     localparam int ClaimAfterEnd = 3000;
     localparam int MissAfterEnd = 3300;
+    localparam int LongPause = 4000;         // longer than the timeout, in mid-frame
 
     task automatic age_restart(input int base);
         int skews [3];
         int lengths [3];
         int cases [$];
         bit late [int];
+        logic [3:0] quarters_of [int];
+        logic [15:0] rows_of [int];
         int tag_of [int];
         string what [int];
         int at;
+        int paused_span;
         int claims;
         int misses;
         logic [31:0] counts_before [CounterTotal];
@@ -2191,6 +2324,15 @@ module fbm_tb;
             at += lengths[k] + 20;
         end
 
+        // Quarter 1 holds its frame for longer than the timeout after quarter 0 has written the
+        // event, and the entry must be kept while it waits
+        plan_frame(0, base + 30, 127, 128, at);
+        plan_frame(1, base + 30, 127, 128, at + 148, 0, 63, LongPause);
+        cases.push_back(base + 30);
+        late[base + 30] = 0;
+        quarters_of[base + 30] = 4'b0011;
+        rows_of[base + 30] = 16'h8001;
+
         // Unclaimed entries on the far side of the window
         plan_frame(2, base + 20);
         plan_frame(2, base + 21, 127, 128, cycle + 200);
@@ -2201,11 +2343,16 @@ module fbm_tb;
         end
         what[base + 20] = "quarter 2 alone";
 
+        foreach (cases[i])
+            if (!quarters_of.exists(cases[i])) begin
+                quarters_of[cases[i]] = late[cases[i]] ? 4'b1100 : 4'b0010;
+                rows_of[cases[i]] = 16'h0001;
+            end
         while (tag_of.size() < cases.size()) begin
             @(posedge clk);
             foreach (cases[i])
                 if (!tag_of.exists(cases[i]) && ready_time.exists(cases[i]))
-                    tag_of[cases[i]] = roi_push(cases[i], late[cases[i]] ? 4'b1100 : 4'b0010, 16'h0001,
+                    tag_of[cases[i]] = roi_push(cases[i], quarters_of[cases[i]], rows_of[cases[i]],
                                                 ready_time[cases[i]] + (late[cases[i]] ? MissAfterEnd : ClaimAfterEnd));
         end
         for (int k = 0; k < 3; k++) begin
@@ -2220,6 +2367,11 @@ module fbm_tb;
         end
         what[base + 21] = $sformatf("quarters 2 and 3 started %0d cycles apart",
                                     start_of[(base + 21) * 4 + 3] - start_of[(base + 21) * 4 + 2]);
+        paused_span = end_of[(base + 30) * 4 + 1] - start_of[(base + 30) * 4 + 1] + 1;
+        what[base + 30] = $sformatf("quarter 1 after quarter 0, frame of %0d cycles", paused_span);
+        if (paused_span != 128 + LongPause)
+            fail($sformatf("event %0d: the frame of quarter 1 took %0d cycles, %0d planned", base + 30, paused_span,
+                           128 + LongPause));
         foreach (cases[i])
             while (!roi_time.exists(tag_of[cases[i]]))
                 @(posedge clk);
@@ -2241,9 +2393,12 @@ module fbm_tb;
                                    event_number, what[event_number], after_end));
             end else begin
                 claims++;
-                left = row_last_beat.exists(row_key(event_number, 1, 0));
+                left = 1;
+                for (int q = 0; q < 4; q++)
+                    if (quarters_of[event_number][q] && !row_last_beat.exists(row_key(event_number, q, 0)))
+                        left = 0;
                 if (!left)
-                    fail($sformatf("event %0d (%s): the ROI %0d cycles after the last frame end found no entry, so the age did not restart at that end",
+                    fail($sformatf("event %0d (%s): the ROI %0d cycles after the last frame end found no entry, so the age did not count from that end",
                                    event_number, what[event_number], after_end));
             end
             if (left)
@@ -2431,6 +2586,7 @@ module fbm_tb;
         wait_quiet();
         check_counters("after claims that met a framing error");
         check_table("after claims that met a framing error");
+        claim_meets_early_last(base + 110);
 
         // A frame into a claimed entry counts as a duplicate only while the page of its
         // quarter is held, here by go_ready held low
@@ -2476,6 +2632,45 @@ module fbm_tb;
         check_counters("after one-beat frames");
         check_table("after one-beat frames");
         expect_register(AddrFreePages, 32'h2020_2020, "after one-beat frames");
+    endtask
+
+    // A claim of every row of quarter 0 waits for its frame, which ends with last on beat 40.
+    // The frame counts as an error and not as a missed quarter, no row may leave, and the
+    // page must come back.
+    task automatic claim_meets_early_last(input int event_number);
+        logic [31:0] errors [2];
+        logic [31:0] missed [2];
+        logic [31:0] status;
+        logic [31:0] pages;
+        int sent;
+        reg_read(AddrCounters + 12'(4 * CountFrameErrors), errors[0]);
+        reg_read(AddrCounters + 12'(4 * CountMissed), missed[0]);
+        plan_frame(0, event_number, 40, 41);
+        while (!start_of.exists(event_number * 4))
+            @(posedge clk);
+        void'(roi_push(event_number, 4'b0001, 16'hffff, start_of[event_number * 4] + 20));
+        wait_frames();
+        wait_quiet(32);
+
+        sent = 0;
+        for (int r = 0; r < 16; r++)
+            if (row_first_beat.exists(row_key(event_number, 0, r)))
+                sent++;
+        if (sent != 0)
+            fail($sformatf("%0d rows of event %0d left quarter 0 after its frame ended with last on beat 40", sent,
+                           event_number));
+        reg_read(AddrCounters + 12'(4 * CountFrameErrors), errors[1]);
+        reg_read(AddrCounters + 12'(4 * CountMissed), missed[1]);
+        if (errors[1] - errors[0] != 1 || missed[1] != missed[0])
+            fail($sformatf("FRAME_ERRORS and QUARTERS_MISSED rose by %0d and %0d for the claim of event %0d that met last on beat 40, 1 and 0 expected",
+                           errors[1] - errors[0], missed[1] - missed[0], event_number));
+        reg_read(AddrStatus, status);
+        reg_read(AddrFreePages, pages);
+        if (status[19:8] != 0 || pages[7:0] != 8'h20)
+            fail($sformatf("STATUS reads %h and FREE_PAGES %h after the claim of event %0d met last on beat 40, no rows and byte 0 at 20 expected",
+                           status, pages, event_number));
+        check_counters("after a claim that met last on beat 40");
+        check_table("after a claim that met last on beat 40");
     endtask
 
     // RUN: RANDOM MIX WITH BACKPRESSURE

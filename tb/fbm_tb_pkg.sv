@@ -5,7 +5,10 @@ package fbm_tb_pkg;
     // A frame start and an ROI for one event that reach the ports closer than this may
     // meet the page table in either order, so the model accepts either outcome.
     localparam int RaceCycles = 16;
-    localparam int AgeMargin = 12;
+
+    // Timeout window
+    localparam int ReportCycles = 20;        // last beat to the table taking the frame end report
+    localparam int ReclaimCycles = 16;       // tick to reclaim, with other requests waiting
 
     // Most beats of one quarter that can be read from the SRAM but not yet taken on go_:
     // two return buffers of up to 14 words, the qr_ register, four capture slots and the
@@ -192,6 +195,8 @@ package fbm_tb_pkg;
         int either_dropped;
         int either_released;                 // releases that met the timeout of their entry
         int loose_timeouts;
+        int raced_taken;                     // claims that met the timeout, by outcome
+        int raced_lost;
         int beats_checked;
         int rows_checked;
         int processed_until;
@@ -379,13 +384,30 @@ package fbm_tb_pkg;
             return StateUnsure;
         endfunction
 
-        // The age of an entry restarts at every frame start and frame end of its event.
+        // The age of an entry restarts at every frame start and frame end of its event and
+        // stays at 0 while a frame of the event is being written. The table takes the end
+        // report within ReportCycles of the last beat, and TIMEOUT ticks later the entry is
+        // reclaimed within ReclaimCycles of the tick.
         function int earliest_timeout(entry_c entry);
-            return entry.report_low + (timeout - 1) * (prescale + 1) + 1 - AgeMargin;
+            return entry.report_low + (timeout - 1) * (prescale + 1) + 1;
         endfunction
 
         function int latest_timeout(entry_c entry);
-            return entry.report_high + timeout * (prescale + 1) + AgeMargin;
+            return entry.report_high + ReportCycles + timeout * (prescale + 1) + ReclaimCycles;
+        endfunction
+
+        // An ROI or release accepted while the age may be one below TIMEOUT can meet the
+        // timeout, and either may go first, so this window opens one tick before the earliest
+        // reclaim.
+        function int earliest_meeting(entry_c entry);
+            return earliest_timeout(entry) - (prescale + 1);
+        endfunction
+
+        function bit writing(entry_c entry);
+            foreach (entry.frames[i])
+                if (entry.frames[i].end_time < 0 && entry.frames[i].role != RoleLate)
+                    return 1;
+            return 0;
         endfunction
 
         function void restart_age(entry_c entry, int at);
@@ -399,7 +421,7 @@ package fbm_tb_pkg;
                 return;
             for (int i = phantoms.size() - 1; i >= 0; i--)
                 if (phantoms[i].end_time >= 0 &&
-                        now > phantoms[i].end_time + RaceCycles + timeout * (prescale + 1) + AgeMargin) begin
+                        now > phantoms[i].end_time + RaceCycles + ReportCycles + timeout * (prescale + 1) + ReclaimCycles) begin
                     high[CountTimeouts]++;
                     loose_timeouts++;
                     phantoms.delete(i);
@@ -407,7 +429,7 @@ package fbm_tb_pkg;
             foreach (live[key]) begin
                 entry_c entry;
                 entry = live[key];
-                if (!entry.claimed && now > latest_timeout(entry))
+                if (!entry.claimed && !writing(entry) && now > latest_timeout(entry))
                     expired.push_back(entry);
             end
             foreach (expired[i]) begin
@@ -542,8 +564,9 @@ package fbm_tb_pkg;
             entry = frame.entry;
             if (entry != null && !entry.claimed && !entry.gone && live.exists(entry.event_number) &&
                     live[entry.event_number] == entry) begin
-                if (timeout_enable && note.time_stamp >= earliest_timeout(entry))
-                    race($sformatf("frame end of event %0d in quarter %0d meets the timeout of its entry",
+                if (frame.role == RoleDuplicate && !writing(entry) && timeout_enable &&
+                        note.time_stamp >= earliest_timeout(entry))
+                    race($sformatf("duplicate frame of event %0d in quarter %0d spans the timeout of its entry",
                                                   frame.event_number, note.quarter));
                 restart_age(entry, note.time_stamp);
             end
@@ -654,7 +677,7 @@ package fbm_tb_pkg;
             if (entry.create_high > at - RaceCycles)
                 race($sformatf("ROI for event %0d comes close to the start that made its entry", note.event_number));
 
-            raced = timeout_enable && at >= earliest_timeout(entry);
+            raced = timeout_enable && !writing(entry) && at >= earliest_meeting(entry);
 
             // A release and the timeout are taken one at a time. Either the release frees the
             // entry (ROI_RELEASES), or the timeout does and the release finds no entry
@@ -791,7 +814,9 @@ package fbm_tb_pkg;
                     if (taken) begin
                         count(CountClaims);
                         count(CountMissed, entry.missed);
+                        raced_taken++;
                     end else begin
+                        raced_lost++;
                         count(CountUnmatched);
                         count(CountTimeouts);
                     end
