@@ -24,15 +24,15 @@ Runs
    * - ``leak``
      - R2: 100 us of one-quarter ROIs, then full free maps and an empty table
    * - ``lag``
-     - R5: quarter 3 runs 300 cycles late, with ROIs before, during and after its frame. Then the source of quarter 0 holds ``fs0_valid`` low after beat 49 of a frame that a claim names. The seven ROIs of that event and six complete events of quarter 0 must be accepted in seven consecutive cycles, and row k of the six must leave within 14 + 6k + 6 cycles of the first handshake. With 16 complete events in every quarter, 17 ROIs must be accepted and the 35 rows that do not wait must leave within 240 cycles. The held row must leave only after its frame ends
+     - R5: quarter 3 runs 300 cycles late, with ROIs before, during and after its frame. Then the source of quarter 0 holds ``fs0_valid`` low after beat 49 of a frame that a claim names. The seven ROIs of that event and six complete events of quarter 0 must be accepted in seven consecutive cycles, and row k of the six must leave within 14 + 6k + 6 cycles of the first handshake. With 16 complete events in every quarter, 17 ROIs must be accepted and the 35 rows that do not wait must leave within 240 cycles. The held row must leave only after its frame ends. Then ``go_ready`` is held low behind a claim of 16 rows in quarter 0 while two events of that quarter are claimed during their frames, the second after the first frame has ended, and every row must leave once with ``FREE_PAGES`` byte 0 and ``STATUS`` bits 19:8 back at 0x20 and 0. With the first frame held instead, a later claim of quarter 0 and claims of the other quarters must leave within 14 cycles plus 6 a row after ``go_ready`` rises
    * - ``credits``
      - R6: one free entry and new events in two quarters 0 to 5 cycles apart. Every page of every quarter in use and read back. Then the page table's turns, with ``PRESCALE`` 7. All four streams write 40 events at full rate while an ROI of an unknown event is offered in every cycle, and fs2 and fs3 write 30 frames beside back-to-back one-beat frames on fs0 and fs1. Each batch must be written within 168 cycles a frame, no ``fs_ready`` gap before a first beat may exceed 40 cycles, and ``TIMEOUTS`` must reach the model's count. With ``TIMEOUT`` 60, an unclaimed page of quarter 3 must return to ``FREE_PAGES`` within 580 cycles of its frame end beside the one-beat frames. In the ECO's bench ``FREE_PAGES_LOW`` is restarted before the 31 events of every quarter are written back to back, polled while they are written and read, and must read 0x0101_0101 when they are held and after they are read
    * - ``age``
-     - R9: the age restart at every frame start and frame end, with the reset values. An ROI 3,000 cycles after the event's last frame end must claim its entry when two quarters started the event 50, 100 or 400 cycles apart and when one quarter's frame took 128, 171 or 190 cycles, and an ROI 3,300 cycles after it must find no entry. Then ROI and release swept across the timeout, counted from the frame end. Timeout disabled. Late frames after a short claim
+     - R9: the age restart at every frame start and frame end, with the reset values. An ROI 3,000 cycles after the event's last frame end must claim its entry when two quarters started the event 50, 100 or 400 cycles apart and when one quarter's frame took 128, 171 or 190 cycles or was held for 4,000 cycles in mid-frame, and an ROI 3,300 cycles after it must find no entry. Then ROI and release swept across the whole timeout window and a little either side, counted from the frame end, where a claim must either take its entry or find it reclaimed and send nothing. Timeout disabled. Late frames after a short claim
    * - ``overlap``
      - R8: release 1, 20 and 200 cycles after a claim. A release on the cycle after a claim
    * - ``framing``
-     - Early and missing ``last``, duplicates (R14), claims that wait for a frame ending in error, a one-beat frame followed by the next frame
+     - Early and missing ``last``, duplicates (R14), claims that wait for a frame ending in error, a one-beat frame followed by the next frame. A claim of every row of quarter 0 that meets ``last`` on beat 40 must send nothing, count in ``FRAME_ERRORS`` and not in ``QUARTERS_MISSED``, and give the page back
    * - ``mix``
      - Random ROIs, releases, unmatched ROIs, stream gaps and random ready on ``go_``, B and R
    * - ``registers``
@@ -44,7 +44,7 @@ Runs
 
 In the ECO's bench every read of ``FREE_PAGES`` and ``FREE_PAGES_LOW`` in ``workload``, ``credits`` and ``registers`` is judged against the model once the traffic is quiet. Each page take or free is bounded by its handshake and the model's 16-cycle window. A ``FREE_PAGES`` byte must lie between the counts that the bounds allow at its read, and a mark byte between the lowest count that may have been reached since the byte was restarted and the lowest that surely was, and never above a ``FREE_PAGES`` reading taken since then. Bits 7:6 of every mark byte must read 0.
 
-All twelve runs of the design's bench take 5.8 s of simulation together, and ``turn`` takes 0.4 s. The figure is the sum of the Verilator CPU times that sign-off reads, with the runs one after another on one core from the build of ``signoff run signoff/fbm.toml --only bench`` (best of eight). Measured the same way, the bench took 4.7 s before the held frame, the page table's turns and the age restart were added, and ``lag``, ``credits`` and ``age`` grew from 5,272, 13,904 and 14,356 cycles to 9,380, 25,322 and 19,672 cycles (0.13, 0.32 and 0.29 s to 0.25, 0.88 and 0.42 s). The twelve runs of the ECO's bench take 4.4 s together, run one after another on one core from the build of ``signoff run signoff/fbm_eco.toml --only bench`` (best of three). Measured the same way, they took 4.0 s before the low-water checks moved into them, and the extra run ``low_water`` 0.5 s more. ``registers`` grew from 24,180 to 42,926 cycles (0.5 to 1.0 s).
+All twelve runs of the design's bench take 5.2 s of simulation together, and ``turn`` takes 0.4 s. The figure is the sum of the Verilator CPU times that sign-off reads, with the runs one after another on one core from the build of ``signoff run signoff/fbm.toml --only bench``. The machine was shared, so each run counts with its best of fourteen. Measured the same way on a build of the previous bench with the same flags, the bench took 5.1 s before the frame held for 4,000 cycles, the claims behind a backlog, the claim that meets ``last`` on beat 40 and the whole timeout window were added. ``lag``, ``age`` and ``framing`` grew from 9,380, 19,672 and 7,826 cycles to 11,046, 25,824 and 8,080 cycles (0.21, 0.43 and 0.18 s to 0.25, 0.56 and 0.19 s). The twelve runs of the ECO's bench take 4.4 s together, run one after another on one core from the build of ``signoff run signoff/fbm_eco.toml --only bench`` (best of three). Measured the same way, they took 4.0 s before the low-water checks moved into them, and the extra run ``low_water`` 0.5 s more. ``registers`` grew from 24,180 to 42,926 cycles (0.5 to 1.0 s).
 
 Results
 -------
@@ -119,6 +119,7 @@ Limits
 * A write of ``FREE_PAGES_LOW`` that meets a lower count in its own cycle must leave the count (*Fribourg-FBM interface*, section "Requests that meet"). The ports cannot show that rule, because the interface gives no delay from the accept of a write to the edge that performs it, and a design in which the written value wins reads like a correct design that performs the write one cycle later. A copy of the RTL with that change passes ``registers``, where the sweep runs, with the write's step one cycle later.
 * A change of ``FREE_PAGES`` that lasts less than the model's window around its handshake need not reach the mark, because the bound takes the lowest count that may have been reached as its floor and only the counts that surely were as its ceiling. The ``workload`` bound is up to 4 pages wide for that reason, and the deep counts are judged within 1 page in ``credits`` and ``registers``.
 * The interface sets no latency for the rows of a claim that waited for its frame, so ``lag`` only requires them within 200 cycles of the frame end.
-* The bench counts the age of an entry from the handshake of the last frame beat, while the table restarts it when it takes the frame's report, some cycles later. The model allows 12 cycles either side of the window, which holds while the table is lightly loaded, as in ``age``.
+* The bench counts the age of an entry from the handshake of the last frame beat, while the table restarts it when it takes the frame's report, up to 20 cycles later, and reclaims up to 16 cycles after the tick. The model therefore expects the reclaim from ``TIMEOUT`` - 1 ticks to ``TIMEOUT`` ticks and 36 cycles after that beat (3,137 to 3,236 cycles with the reset values). An ROI or release accepted from one tick before that window may find the age one below ``TIMEOUT``, so the model takes either outcome for it.
+* The sweep in ``age`` judges the claims that meet the timeout by the sum of the counters and by the rows of each entry, not by the counters of each claim. Two opposite faults in one sweep could therefore cancel.
 * The turn check needs the RTL's hierarchy. The netlist runs, the mutant builds and a release leave it out, and a run without it prints a note.
 * The scan ports are outside the bench. The scan shift simulation is zero-delay and two-state, with the SRAM outputs at 0.
