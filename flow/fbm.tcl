@@ -61,8 +61,10 @@ set hold_margin 0.05
 set electrical_margin 15             ;# percent under the slew and capacitance limits, as in the quarter
 
 # GLOBAL ROUTE
-# The band is the only routing area, since the quarters block every signal layer up to TopMetal1.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The band is the only routing area, since the quarters block every signal layer up to TopMetal1. The page
+# table straddles the middle of the die, where the clock root and the go_ pins are, and at 0.5 on Metal3 its
+# east-west nets overflowed a 200 um column there, or were detoured by over 5 mm.
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set grt_setup_margin 0.6
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
