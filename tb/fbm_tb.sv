@@ -2273,6 +2273,18 @@ module fbm_tb;
         wait_quiet();
         check_counters("with the reset values of PRESCALE and TIMEOUT");
         check_table("with the reset values of PRESCALE and TIMEOUT");
+
+        // Every entry through the timeout, from an empty table after a core reset. The ports do
+        // not show which entry an event takes. If entries are handed out lowest first, one to
+        // each writer ahead of its frame, the held event takes entry 21 with 20 background
+        // events and entry 35 with 32, held in quarter 1 and then in quarter 2. The reset
+        // falls 1 ns after an edge, clear of the last read's response.
+        wait_cycles(1);
+        #1;
+        power_on();
+        every_entry_times_out(base + 500, 5, 1, 1, 15, 56);
+        every_entry_times_out(base + 800, 8, 2, 3, 27, 54);
+        set_timeout(1, 63, 50);
     endtask
 
     // AGE RESTART
@@ -2419,6 +2431,247 @@ module fbm_tb;
                            counts_after[CountTimeouts] - counts_before[CountTimeouts], claims, misses, misses));
         check_counters("after the age restarts");
         check_table("after the age restarts");
+    endtask
+
+    // EVERY ENTRY THROUGH THE TIMEOUT
+
+    localparam int TableEntries = 36;
+    localparam int TogetherCycles = 12;      // a second entry that reaches TIMEOUT on the same tick
+    localparam int HoldMargin = 600;         // held frame's pause beyond the timeout
+
+    // Reclaim window of an unclaimed entry whose event's last frame ended at `ended`, with the
+    // PRESCALE and TIMEOUT in force
+    function automatic int reclaim_earliest(int ended);
+        return ended + (int'(mirror_timeout[5:0]) - 1) * (int'(mirror_prescale[15:0]) + 1) + 1;
+    endfunction
+
+    function automatic int reclaim_latest(int ended);
+        return ended + ReportCycles + int'(mirror_timeout[5:0]) * (int'(mirror_prescale[15:0]) + 1) + ReclaimCycles +
+               TogetherCycles;
+    endfunction
+
+    // Entries of `events` surely reclaimed before `from`, and those that may be by `upto`
+    function automatic void reclaim_counts(int events [$], int from, int upto, output int sure, output int may);
+        sure = 0;
+        may = 0;
+        foreach (events[i])
+            if (ready_time.exists(events[i])) begin
+                if (reclaim_latest(ready_time[events[i]]) < from)
+                    sure++;
+                if (reclaim_earliest(ready_time[events[i]]) <= upto)
+                    may++;
+            end
+    endfunction
+
+    // Latest reclaim of the entries of `events`, or -1 while one of them still has a frame to end
+    function automatic int last_reclaim(int events [$]);
+        int last;
+        last = 0;
+        foreach (events[i]) begin
+            if (!ready_time.exists(events[i]))
+                return -1;
+            if (reclaim_latest(ready_time[events[i]]) > last)
+                last = reclaim_latest(ready_time[events[i]]);
+        end
+        return last;
+    endfunction
+
+    // Unclaimed events of one quarter each, `backgrounds` in every quarter, are followed by one
+    // event that quarter `holder` opens and holds in mid-frame for longer than the timeout. The
+    // other quarters write a frame of it and open one event more each. When that fills the
+    // table, another quarter offers one more event, which must wait for a reclaim. TIMEOUTS is
+    // polled throughout and must stay between the entries surely reclaimed and those that may
+    // be. While the frame is held, every other entry must be gone and the held one kept.
+    task automatic every_entry_times_out(input int base, input int backgrounds, input int holder, input int rank,
+                                         input int prescale, input int timeout);
+        int held;
+        int waiting;
+        int spare;
+        int hold_cycles;
+        int opened;
+        bit full;
+        int events [$];
+        int others [$];
+        int at;
+        int offset [4];
+        int deadline;
+        int last_latest;
+        bit full_checked;
+        bit held_checked;
+        int sure;
+        int may;
+        int polls;
+        int earliest [$];
+        int latest [$];
+        int started;
+        int last_start;
+        logic [31:0] timeouts_start;
+        logic [31:0] value;
+        logic [31:0] pages;
+        axi_result_t result;
+        held = base + 100;
+        waiting = base + 200;
+        spare = (holder == 0) ? 1 : 0;
+        hold_cycles = timeout * (prescale + 1) + HoldMargin;
+        opened = 4 * backgrounds + 4;
+        full = opened == TableEntries;
+
+        wait_quiet();
+        set_timeout(1, prescale, timeout);
+        reg_read(AddrCounters + 12'(4 * CountTimeouts), timeouts_start);
+
+        // Background events, 32 cycles apart over the quarters, with the holder in place `rank`
+        at = 0;
+        for (int q = 0; q < 4; q++)
+            if (q != holder) begin
+                offset[q] = 32 * (at + int'(at >= rank));
+                at++;
+            end
+        offset[holder] = 32 * rank;
+        at = cycle + 8;
+        for (int k = 0; k < backgrounds; k++)
+            for (int q = 0; q < 4; q++) begin
+                plan_frame(q, base + 4 * k + q, 127, 128, (k == 0) ? at + offset[q] : 0);
+                events.push_back(base + 4 * k + q);
+            end
+        plan_frame(holder, held, 127, 128, 0, 0, 63, hold_cycles);
+
+        // The other quarters join the held event only once it has its entry, so that none of
+        // them opens it.
+        while (!start_of.exists(held * 4 + holder))
+            @(posedge clk);
+        wait_cycles(RaceCycles + 8);
+        for (int q = 0; q < 4; q++)
+            if (q != holder) begin
+                plan_frame(q, held);
+                plan_frame(q, base + 4 * backgrounds + q);
+                events.push_back(base + 4 * backgrounds + q);
+            end
+        others = events;
+        events.push_back(held);
+        if (full) begin
+            plan_frame(spare, waiting);
+            events.push_back(waiting);
+        end
+        deadline = cycle + hold_cycles + 2 * timeout * (prescale + 1) + 2000;
+
+        // Poll
+        full_checked = 0;
+        held_checked = 0;
+        polls = 0;
+        forever begin
+            last_latest = last_reclaim(events);
+            if (last_latest >= 0 && cycle > last_latest + AccessSlack)
+                break;
+            if (cycle > deadline) begin
+                fail($sformatf("table of %0d entries: not every event has ended and had its timeout by cycle %0d", opened,
+                               deadline));
+                break;
+            end
+
+            axi_access(0, AddrCounters + 12'(4 * CountTimeouts), 0, 0, result);
+            value = result.data - timeouts_start;
+            reclaim_counts(events, result.accept_cycle, result.accept_cycle + AccessSlack, sure, may);
+            polls++;
+            if (result.aborted || result.resp != 0)
+                fail($sformatf("read of TIMEOUTS answered %0d", result.resp));
+            else if (value < sure || value > may)
+                fail($sformatf("table of %0d entries: TIMEOUTS rose by %0d at cycle %0d, the entries' windows give %0d..%0d",
+                               opened, value, result.accept_cycle, sure, may));
+            read_pages(0, pages);
+
+            // Full count, before any entry can have been reclaimed
+            started = int'(start_of.exists(held * 4 + holder));
+            last_start = started ? start_of[held * 4 + holder] : 0;
+            foreach (others[i])
+                if (start_of.exists(others[i] * 4 + (others[i] - base) % 4)) begin
+                    started++;
+                    if (start_of[others[i] * 4 + (others[i] - base) % 4] > last_start)
+                        last_start = start_of[others[i] * 4 + (others[i] - base) % 4];
+                end
+            if (!full_checked && started == opened && cycle > last_start + 2 * RaceCycles) begin
+                axi_access(0, AddrStatus, 0, 0, result);
+                reclaim_counts(events, 0, result.accept_cycle + AccessSlack, sure, may);
+                if (may > 0)
+                    fail($sformatf("table of %0d entries: full count read at cycle %0d, after the earliest reclaim, so it was not checked",
+                                   opened, result.accept_cycle));
+                else if (result.data !== opened)
+                    fail($sformatf("STATUS reads %h with %0d unclaimed events written, %h expected", result.data, opened,
+                                   opened));
+                $display("table of %0d entries: STATUS %h at cycle %0d", opened, result.data, result.accept_cycle);
+                full_checked = 1;
+            end
+
+            // Held frame
+            if (!held_checked && pausing[holder] && cycle + 60 >= pause_until[holder]) begin
+                fail($sformatf("table of %0d entries: the frame of event %0d resumed before the other entries had their timeout, so the held entry was not checked",
+                               opened, held));
+                held_checked = 1;
+            end
+            last_latest = last_reclaim(others);
+            if (!held_checked && pausing[holder] && last_latest >= 0 && cycle > last_latest + AccessSlack) begin
+                bit wait_live;
+                logic [31:0] status;
+                wait_live = full && start_of.exists(waiting * 4 + spare) &&
+                            !(ready_time.exists(waiting) && reclaim_earliest(ready_time[waiting]) <= cycle + 40);
+                if (full && !wait_live)
+                    fail($sformatf("table of %0d entries: event %0d not surely held at cycle %0d, so the held entry was not checked",
+                                   opened, waiting, cycle));
+                axi_access(0, AddrCounters + 12'(4 * CountTimeouts), 0, 0, result);
+                reg_read(AddrStatus, status);
+                read_pages(0, pages);
+                if (result.data - timeouts_start != others.size() || status != 1 + wait_live)
+                    fail($sformatf("event %0d held in mid-frame in quarter %0d for %0d cycles: TIMEOUTS rose by %0d and STATUS reads %h, %0d and %h expected",
+                                   held, holder, cycle - start_of[held * 4 + holder], result.data - timeouts_start, status,
+                                   others.size(), 1 + wait_live));
+                for (int q = 0; q < 4; q++)
+                    if (pages[8 * q +: 8] != 31 - (wait_live && q == spare))
+                        fail($sformatf("event %0d held in mid-frame in quarter %0d: FREE_PAGES byte %0d reads %0d, %0d expected",
+                                       held, holder, q, pages[8 * q +: 8], 31 - (wait_live && q == spare)));
+                $display("table of %0d entries: event %0d kept %0d cycles after its frame started in quarter %0d, TIMEOUTS +%0d, STATUS %h, FREE_PAGES %h",
+                         opened, held, cycle - start_of[held * 4 + holder], holder, result.data - timeouts_start, status, pages);
+                held_checked = 1;
+            end
+        end
+        if (!full_checked)
+            fail($sformatf("table of %0d entries: the full count was never read", opened));
+        if (!held_checked)
+            fail($sformatf("table of %0d entries: the held entry was never checked", opened));
+
+        // The waiting event starts only after a reclaim, and at the latest once four entries are free
+        if (full) begin
+            foreach (others[i]) begin
+                earliest.push_back(reclaim_earliest(ready_time[others[i]]));
+                latest.push_back(reclaim_latest(ready_time[others[i]]));
+            end
+            earliest.sort();
+            latest.sort();
+            if (!start_of.exists(waiting * 4 + spare))
+                fail($sformatf("fs%0d never started event %0d after the table of %0d entries filled", spare, waiting, opened));
+            else begin
+                $display("table of %0d entries: fs%0d offered event %0d from cycle %0d and started it at cycle %0d, first reclaim possible from cycle %0d",
+                         opened, spare, waiting, end_of[(base + 4 * backgrounds + spare) * 4 + spare] + 1,
+                         start_of[waiting * 4 + spare], earliest[0]);
+                if (start_of[waiting * 4 + spare] < earliest[0])
+                    fail($sformatf("fs%0d started event %0d at cycle %0d with %0d entries held, before any could be reclaimed at cycle %0d",
+                                   spare, waiting, start_of[waiting * 4 + spare], opened, earliest[0]));
+                if (start_of[waiting * 4 + spare] > latest[3] + CreditGap)
+                    fail($sformatf("fs%0d started event %0d at cycle %0d, after four entries were free by cycle %0d",
+                                   spare, waiting, start_of[waiting * 4 + spare], latest[3]));
+            end
+        end
+
+        wait_quiet();
+        reg_read(AddrCounters + 12'(4 * CountTimeouts), value);
+        if (value - timeouts_start != events.size())
+            fail($sformatf("TIMEOUTS rose by %0d after a table of %0d entries expired, %0d expected", value - timeouts_start, opened,
+                           events.size()));
+        expect_register(AddrStatus, 0, $sformatf("after a table of %0d entries expired", opened));
+        expect_register(AddrFreePages, 32'h2020_2020, $sformatf("after a table of %0d entries expired", opened));
+        judge_marks($sformatf("while a table of %0d entries expired", opened));
+        $display("table of %0d entries: %0d TIMEOUTS reads, %0d reclaims", opened, polls, value - timeouts_start);
+        check_counters($sformatf("after a table of %0d entries expired", opened));
+        check_table($sformatf("after a table of %0d entries expired", opened));
     endtask
 
     // RUN: RELEASE AFTER A CLAIM
@@ -4264,6 +4517,7 @@ module fbm_tb;
             "resets":    watchdog_cycles = 120000;
             "registers": watchdog_cycles = 60000;
             "credits":   watchdog_cycles = 60000;
+            "age":       watchdog_cycles = 50000;
             default:     watchdog_cycles = 40000;
         endcase
 
