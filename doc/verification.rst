@@ -28,7 +28,7 @@ Runs
    * - ``credits``
      - R6: one free entry and new events in two quarters 0 to 5 cycles apart. Every page of every quarter in use and read back. Then the page table's turns, with ``PRESCALE`` 7. All four streams write 40 events at full rate while an ROI of an unknown event is offered in every cycle, and fs2 and fs3 write 30 frames beside back-to-back one-beat frames on fs0 and fs1. Each batch must be written within 168 cycles a frame, no ``fs_ready`` gap before a first beat may exceed 40 cycles, and ``TIMEOUTS`` must reach the model's count. With ``TIMEOUT`` 60, an unclaimed page of quarter 3 must return to ``FREE_PAGES`` within 580 cycles of its frame end beside the one-beat frames. ``FREE_PAGES_LOW`` is restarted before the 31 events of every quarter are written back to back, polled while they are written and read, and must read 0x0101_0101 when they are held and after they are read
    * - ``age``
-     - R9: the age restart at every frame start and frame end, with the reset values. An ROI 3,000 cycles after the event's last frame end must claim its entry when two quarters started the event 50, 100 or 400 cycles apart and when one quarter's frame took 128, 171 or 190 cycles or was held for 4,000 cycles in mid-frame, and an ROI 3,300 cycles after it must find no entry. Then ROI and release swept across the whole timeout window and a little either side, counted from the frame end, where a claim must either take its entry or find it reclaimed and send nothing. Timeout disabled. Late frames after a short claim
+     - R9: the age restart at every frame start and frame end, with the reset values. An ROI 3,000 cycles after the event's last frame end must claim its entry when two quarters started the event 50, 100 or 400 cycles apart and when one quarter's frame took 128, 171 or 190 cycles or was held for 4,000 cycles in mid-frame, and an ROI 3,300 cycles after it must find no entry. Then ROI and release swept across the whole timeout window and a little either side, counted from the frame end, where a claim must either take its entry or find it reclaimed and send nothing. Timeout disabled. Late frames after a short claim. Last, every entry goes through the timeout, from an empty table after a core reset. Unclaimed events of one quarter each fill 20 and then 32 entries, and one event of all four quarters follows, with its frame held in mid-frame for 600 cycles beyond the timeout (in quarter 1, then in quarter 2). Three more events bring the table to 24 and to 36 entries, ``STATUS`` must read that count, and an event that fs0 offers to the full table must not start before the first reclaim can come. ``TIMEOUTS`` is polled throughout and must lie between the entries that must have been reclaimed and those that may have been, each counted from its event's last frame end (``PRESCALE`` 15 and ``TIMEOUT`` 56, then 27 and 54). While the frame is held, ``TIMEOUTS``, ``STATUS`` and ``FREE_PAGES`` must show every other entry gone and the held one kept. At the end ``FREE_PAGES`` must read 0x20 in every byte and ``STATUS`` 0
    * - ``overlap``
      - R8: release 1, 20 and 200 cycles after a claim. A release on the cycle after a claim
    * - ``framing``
@@ -44,7 +44,7 @@ Runs
 
 Every read of ``FREE_PAGES`` and ``FREE_PAGES_LOW`` in ``workload``, ``credits`` and ``registers`` is judged against the model once the traffic is quiet. Each page take or free is bounded by its handshake and the model's 16-cycle window. A ``FREE_PAGES`` byte must lie between the counts that the bounds allow at its read, and a mark byte between the lowest count that may have been reached since the byte was restarted and the lowest that surely was, and never above a ``FREE_PAGES`` reading taken since then. Bits 7:6 of every mark byte must read 0.
 
-All twelve runs of the design's bench take 5.2 s of simulation together, and ``turn`` takes 0.4 s. The figure is the sum of the Verilator CPU times that sign-off reads, with the runs one after another on one core from the build of ``signoff run signoff/fbm.toml --only bench``. The machine was shared, so each run counts with its best of fourteen. Measured the same way on a build of the previous bench with the same flags, the bench took 5.1 s before the frame held for 4,000 cycles, the claims behind a backlog, the claim that meets ``last`` on beat 40 and the whole timeout window were added. ``lag``, ``age`` and ``framing`` grew from 9,380, 19,672 and 7,826 cycles to 11,046, 25,824 and 8,080 cycles (0.21, 0.43 and 0.18 s to 0.25, 0.56 and 0.19 s). The twelve runs of the ECO's bench take 4.4 s together, run one after another on one core from the build of ``signoff run signoff/fbm_eco.toml --only bench`` (best of three). Measured the same way, they took 4.0 s before the low-water checks moved into them, and the extra run ``low_water`` 0.5 s more. ``registers`` grew from 24,180 to 42,926 cycles (0.5 to 1.0 s).
+All twelve runs of the design's bench take 5.8 s of simulation together, and ``turn`` takes 0.4 s. The figure is the sum of the Verilator CPU times that sign-off reads, with the runs one after another on one core from the build of ``signoff run signoff/fbm.toml --only bench``. The machine was shared, so each run counts with its best of thirty. Measured the same way on a build of the previous bench with the same flags, the bench took 5.4 s before every entry was put through the timeout. ``age`` grew from 25,824 to 34,646 cycles (0.59 to 0.83 s), and the runs that did not change took 0.2 s more together in the new build. The twelve runs of the ECO's bench take 4.4 s together, run one after another on one core from the build of ``signoff run signoff/fbm_eco.toml --only bench`` (best of three). Measured the same way, they took 4.0 s before the low-water checks moved into them, and the extra run ``low_water`` 0.5 s more. ``registers`` grew from 24,180 to 42,926 cycles (0.5 to 1.0 s).
 
 Results
 -------
@@ -102,7 +102,7 @@ Four mutants survive, and no test at the ports can catch them:
 
 * The lost resets of ``request_valid`` and ``done_valid`` in the read lane. The mutant ties the flop's asynchronous reset inactive, but the flop still clocks during reset and its input is already 0 there, so it clears at the first clock edge of any reset of the specified length. No port can differ afterwards.
 * ``rsp_rdata[3]`` of the register file inverted on its hold path (top mutant 6). The register is loaded at the ``clk`` edge after the request arrives, and the response lasts two ``clk`` cycles, whose only ``axi_clk`` edge is the next one. The slave therefore always samples the value loaded at that edge, before the hold path has acted, because ``axi_clk`` is a fixed divide-by-two of ``clk``.
-* The bank arbiter's turn between the two lanes (``lane1_first``), in the quarter (mutant 98) and again at the top (mutant 97, bank 3 of quarter 2). The lanes read banks on either side of the write, so they meet on one bank only now and then, and each such meeting costs the losing lane one cycle. The order of rows is free, and no bound that the specification supports separates a fair turn from an unfair one at the ports.
+* The bank arbiter's turn between the two lanes (``lane1_first``), in the quarter (mutant 98) and again at the top (mutant 99, bank 3 of quarter 2). The lanes read banks on either side of the write, so they meet on one bank only now and then, and each such meeting costs the losing lane one cycle. The order of rows is free, and no bound that the specification supports separates a fair turn from an unfair one at the ports.
 
   The turn itself is checked inside the quarters by the run ``turn``. With the change of mutant 98 written into a copy of the arbiter, that run fails with 505 violations in all four quarters, while the model and the port checks find nothing. The mutant still survives in sign-off, because the command builds each mutant as one flattened module without internal names. The turn check then has no arbiter to bind to, and the run passes with a note that the turn was not judged. ``signoff run signoff/fbm_quarter.toml --only mutants`` gives the same survivors with ``turn`` as without it. So did the top's mutant run with ``turn`` added, so the top does not list the run.
 
@@ -120,6 +120,7 @@ Limits
 * A change of ``FREE_PAGES`` that lasts less than the model's window around its handshake need not reach the mark, because the bound takes the lowest count that may have been reached as its floor and only the counts that surely were as its ceiling. The ``workload`` bound is up to 4 pages wide for that reason, and the deep counts are judged within 1 page in ``credits`` and ``registers``.
 * The interface sets no latency for the rows of a claim that waited for its frame, so ``lag`` only requires them within 200 cycles of the frame end.
 * The bench counts the age of an entry from the handshake of the last frame beat, while the table restarts it when it takes the frame's report, up to 20 cycles later, and reclaims up to 16 cycles after the tick. The model therefore expects the reclaim from ``TIMEOUT`` - 1 ticks to ``TIMEOUT`` ticks and 36 cycles after that beat (3,137 to 3,236 cycles with the reset values). An ROI or release accepted from one tick before that window may find the age one below ``TIMEOUT``, so the model takes either outcome for it.
+* The ports do not show which entry an event takes. The held event in ``age`` sits on entries 21 and 35 if free entries are handed out lowest first, one to each writer ahead of its frame. The interface leaves that order open, and the mutant run bears it out, because mutants 1 and 96, which change the age of entries 21 and 35 only, fail ``age``. With another order the checks still hold, but the held frame would fall on other entries. The polled ``TIMEOUTS`` of that case allows 12 cycles beyond the model's window, for a second entry that reaches ``TIMEOUT`` on the same tick.
 * The sweep in ``age`` judges the claims that meet the timeout by the sum of the counters and by the rows of each entry, not by the counters of each claim. Two opposite faults in one sweep could therefore cancel.
 * The turn check needs the RTL's hierarchy. The netlist runs, the mutant builds and a release leave it out, and a run without it prints a note.
 * The scan ports are outside the bench. The scan shift simulation is zero-delay and two-state, with the SRAM outputs at 0.
