@@ -190,44 +190,50 @@ The top has 8 chains. Chain K runs from ``scan_in[K]`` through a group of the to
    * - 0
      - ``axi_clk``, lockup latch, ``core_clk``
      - ``u_quarter0`` chain 0
-     - 2,406
+     - 2,430
    * - 1
      - ``core_clk``
      - ``u_quarter0`` chain 1
-     - 2,405
+     - 2,429
    * - 2
      - ``core_clk``
      - ``u_quarter1`` chain 0
-     - 2,404
+     - 2,428
    * - 3
      - ``core_clk``
      - ``u_quarter1`` chain 1
-     - 2,405
+     - 2,429
    * - 4
      - ``core_clk``
      - ``u_quarter2`` chain 0
-     - 2,404
+     - 2,428
    * - 5
      - ``core_clk``
      - ``u_quarter2`` chain 1
-     - 2,405
+     - 2,429
    * - 6
      - ``core_clk``
      - ``u_quarter3`` chain 0
-     - 2,404
+     - 2,428
    * - 7
      - ``core_clk``
      - ``u_quarter3`` chain 1
-     - 2,403
+     - 2,427
 
-The lengths are flops in the whole chain, the quarter's 1,408 or 1,409 included, on the final netlists of the clean-checkout build of ``aaa787e``, where the scan shift simulation passes through all 8 chains. From release 1.3 chain 0 holds the 26 flops of ``FREE_PAGES_LOW`` as well (2,432 flops), inserted at one point, and the other chains are unchanged (clean-e, and clean-f for release 1.4). Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
+The lengths are flops in the whole chain, the quarter's 1,408 or 1,409 included, on the final netlists of release 1.5 (wk-g), where the scan shift simulation passes through all 8 chains. Sign-off times the ``func`` and ``shift`` modes only, so a capture cycle with ``test_mode`` at 1 is not timed.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 has one register more than release 1.2, ``FREE_PAGES_LOW`` at 0x018, which holds the lowest count of free pages of each quarter since the core reset or since it was last written (*Fribourg-FBM interface*, section "Register map"). Software that reads it during a run sees how close each quarter came to stopping its frame stream, since a quarter with no free page holds ``fsN_ready`` at 0. Writing 0x2020_2020 restarts all four marks. Address 0x018 answered SLVERR in release 1.2 and answers OKAY from release 1.3 on. Release 1.3 had the same register, and release 1.4 replaces it with a smaller change to the same layout.
+Release 1.5 changes what is seen at the ports in three places (*Fribourg-FBM interface*, sections "ROI requests", "Register map" and "Requests that meet"):
 
-The change is an ECO on the routed top of release 1.2 (``runs/fbm_eco_02.rst``). The outline, the pins and the place and size of every cell of release 1.2 are unchanged, and so is the clock tree but for four leaf buffers that clock the 26 new flops. The quarter and its views are the same files. The ECO's top meets setup by +0.681 ns and hold by +0.010 ns at sign-off (clean-f, ``runs/signoff_clean_05.rst``), the same hold as release 1.2 at the fast corner, and the port budgets are those of release 1.2. The ECO's views are written by ``make handoff`` into ``build/handoff_eco/``, beside those of release 1.2 in ``build/handoff/``, with the same names. Only the top's files differ.
+* A claim that names a quarter whose frame of the event is still being written no longer holds up later ROIs or other work of that quarter. A frame source may pause in mid-frame for any time without stopping the gather of the block.
+* The page table takes the ROI, the frame reports of each quarter and the timeout in turn, so a high ROI rate, unmatched ROIs or short frames with framing errors in some quarters no longer stop the other quarters' frames or the timeout. Where an ROI or a release meets the timeout or a frame start, the outcome now follows that turn. The interface gives both outcomes.
+* An unclaimed entry's age is held at 0 while one of its pages is being written, so the timeout counts from the end of the event's last frame. With the reset values an ROI looked up within 30 us of the event's frames finds its entry, whatever the skew between the quarters. A quarter that starts its frame of an event more than about 7 us after another holds the other's page for more than the 41 us that 32 pages cover at full load.
+
+``FREE_PAGES_LOW`` (0x018) is part of the RTL, with the behaviour of release 1.4. The top is laid out again, so its netlist, views and timing differ from release 1.4's. The outline, the pins, the port budgets, the power sources and the quarter and its views are unchanged. The flow's extraction gives the top +0.738 ns of setup and +0.050 ns of hold (wk-g, ``runs/fbm_route_05.rst``). Its sign-off run had not ended when this was written.
+
+Release 1.4 added ``FREE_PAGES_LOW`` as an ECO on release 1.2's routed top. That ECO is built from commit ``c181cb7``.
 
 Views
 -----
@@ -273,7 +279,7 @@ A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` 
 Open items
 ----------
 
-Release 1.4 is not signed off. The quarter and release 1.2's top give SIGNOFF PASS in the clean-checkout build clean-f, whose top equals that of release 1.2's own build. The ECO of release 1.4 gives SIGNOFF OPEN there: it passed every check of its configuration but its own goal on nets rerouted. The misses stand in ``signoff/pending`` with their figures and causes:
+Release 1.5 is not signed off. The sign-off runs of the quarter and of the top in the working build wk-g had not ended when this was written. The misses stand in ``signoff/pending`` with their figures and causes:
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +288,5 @@ Release 1.4 is not signed off. The quarter and release 1.2's top give SIGNOFF PA
      - Figure
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
      - 53.8% of the quarter's nets over 100 um within 10% of extraction (median 0.994, total 0.998), after four attempts. The slack half passes (-0.067 ns against 0.3)
-   * - ECO goal (``fbm_eco:goals:nets_rerouted``)
-     - 996 nets rerouted against 700, of which about 535 the router re-lays on any reroute of release 1.2's database
 
-The layer RC miss concerns the estimates before detailed routing, and the ECO's goal the size of the change, not the layout's correctness. Every level is timed on its extraction at sign-off.
+The layer RC miss concerns the estimates before detailed routing, not the layout's correctness. Every level is timed on its extraction at sign-off.

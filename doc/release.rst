@@ -1,5 +1,72 @@
-Release 1.4
+Release 1.5
 ===========
+
+Release 1.5 of Fribourg-FBM mends three faults of the top's page table and gather sequencer and lays the top out again. ``FREE_PAGES_LOW`` is now part of ``rtl/`` and ``tb/``, with the behaviour of release 1.4. The quarter is unchanged.
+
+* A claim that waits for a frame in progress waits in a parked place of its quarter's generator, so later work of that quarter, the other quarters and the ROI intake go on (a paused frame source held up every later ROI before).
+* The page table serves the ROI, the frame reports of each quarter and the timeout in turn, each within six of its requests (the ROI always came first, and frame reports in quarter order before the timeout).
+* An entry's age is held at 0 while one of its pages is being written, so the timeout counts from the end of the event's last frame (it counted from the first frame start, and an ROI 30 us after a later frame could find no entry).
+
+The interface and the plan state the new rules, and the design review of the change (R23 to R32) and the cycle model follow them. The bench has a test for each fault, which fails on release 1.4's RTL, and tests for the review's cases.
+
+The figures come from the working build wk-g (``runs/fbm_route_05.rst``), in which the quarter and the top were built from an empty build folder on a new machine. The top took seven runs: two changes of timing paths that the new logic had put under the stage margins (a head register in the ROI intake and a registered work space flag in each generator, besides the turn's structure), and a lower Metal3 adjustment in the global route, where the page table's nets across the middle of the band overflowed. No clean-checkout ``make signoff`` of release 1.5 has been run.
+
+**The release is not signed off.** The sign-off runs of the quarter and of the top in wk-g had not ended when this note was written.
+
+Contents
+--------
+
+* The RTL and bench of release 1.4's ECO folded into ``rtl/`` and ``tb/``, with the three mends, the intake's head register and the generators' registered space flag.
+* ``flow/fbm.tcl``: Metal3 adjustment 0.3 at the top's global route.
+* The ECO flow of release 1.4 stays in the tree, outside ``make signoff``, ``make release``, ``make handoff`` and CI. It runs at commit ``c181cb7``.
+* CI runs four branches, without the ECO's function check.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (slow)
+     - Hold (fast)
+     - Cell area
+     - Power
+     - Verdict
+     - Run
+   * - ``fbm_quarter``
+     - +1.238 ns
+     - +0.052 ns
+     - 313,791 um2
+     - 14.43 mW
+     - run not ended
+     - wk-g
+   * - ``fbm``
+     - +0.738 ns (flow)
+     - +0.050 ns (flow)
+     - not yet measured
+     - not yet measured
+     - run not ended
+     - wk-g-7
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure and cause
+   * - Release build
+     - No clean-checkout ``make signoff``, ``make release`` or ``make handoff`` of release 1.5 has been run
+   * - Layer RC correlation (``fbm_quarter_rc_correlation``)
+     - As in release 1.2
+   * - ROI late in the intake (review R26)
+     - An ROI accepted just under 30 us after its frames can be looked up after its entry is reclaimed when the gather is backed up. The interface says so
+
+
+Release 1.4
+-----------
 
 Release 1.4 of Fribourg-FBM is release 1.2 with the register ``FREE_PAGES_LOW`` (0x018), which holds the lowest count of free pages of each quarter since the core reset or since it was last written. The function is that of release 1.3. The ECO that adds it is new: release 1.3 copied the whole fan-in cones of the 25 changed registers and left 282 gates of the old cones without loads, and release 1.4 patches release 1.2's routed top where the two designs differ, with one gate in front of each changed register, the 0x018 decode and the mark (``runs/fbm_eco_02.rst``). No cell of release 1.2 is moved, removed, resized or left without loads.
 
@@ -7,18 +74,18 @@ The release run is clean-f (``runs/signoff_clean_05.rst``): one ``make signoff``
 
 **The release is not signed off.** The quarter and release 1.2's top give SIGNOFF PASS, in ``make signoff`` and at the release bars. The ECO gives SIGNOFF OPEN in ``make signoff``, and SIGNOFF FAIL at the release bars, where nothing may stay open: it passed 31 checks, equivalence, the frozen start, slack, DRC, LVS and the bench that judges the mark among them, and missed its own goal on nets rerouted (996 against 700). The detailed router re-lays about 535 nets of release 1.2 on any reroute of its database, change or no change, and about 150 reroutes are the patch's own. The capacitance half of the quarter's layer RC correlation still misses.
 
-Contents
---------
+Contents of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
 
-* Everything of release 1.2 below, unchanged.
+* Everything of release 1.2 below, unchanged. Release 1.4 is built from commit ``c181cb7``.
 * ``eco/free_pages_low_rtl.patch`` and ``eco/free_pages_low_tb.patch``, which ``make eco-src`` applies to copies of ``rtl/`` and ``tb/`` in ``build/eco/``. The mark's checks are part of the bench's ``workload``, ``credits`` and ``registers`` runs, so a release judges them.
 * The ECO flow: ``eco/fbm_eco_free_pages_low.sv`` and its map, ``eco_patch_synth.tcl`` and ``eco_patch.py`` for the patch netlist, and ``fbm_eco.tcl``, which stitches it into the routed top. The base flow's ECO rounds and finish stage follow.
 * ``eco-unloaded-check``, which fails on a cell whose outputs reach no port, flop or block, unless the start had it so.
 * ``make signoff`` runs each level's sign-off beside the builds that follow it, and ``make release`` runs the release bars on the three configurations.
 * CI runs its checks in five branches side by side (17 minutes in run ci-g1).
 
-Results
--------
+Results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +121,8 @@ Results
 
 The ECO added 231 cells and rerouted 996 nets, against 645 and 1,859 in release 1.3. ``make handoff`` wrote 38 files for release 1.2 and 38 for the ECO.
 
-Open items
-----------
+Open items of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -68,17 +68,8 @@ Results
      - 28 of 30, 19 of 20 in control logic
      - ``signoff run signoff/fbm_quarter.toml --only mutants``
    * - Mutants, top
-     - 29 of 30, 19 of 20 in control logic
+     - 29 of 30, 19 of 20 in control logic, on the RTL of release 1.5 with the bench that puts all 36 entries through the timeout. Survivors 6 and 99
      - ``signoff run signoff/fbm.toml --only mutants``
-   * - ``FREE_PAGES_LOW`` (ECO)
-     - every byte within the model's bound at all 2,480 mark bytes read (768 in ``workload``, 920 in ``credits``, 792 in ``registers``), 2,002 of them exactly, and at all 2,728 ``FREE_PAGES`` bytes. A copy of the RTL whose mark ignores the strobes fails ``workload`` with 196 errors and ``registers`` with 29. One whose mark never follows a lower count fails ``workload``, ``credits`` and ``registers``, and one that takes the 0 read before the first count after a reset fails ``workload`` and ``registers``
-     - ``signoff run signoff/fbm_eco.toml --only lock,design,bench,coverage,mutants`` (runs ``workload``, ``credits``, ``registers``)
-   * - ECO bench on the netlists
-     - every run passes on the patched synthesized netlist and on the final netlist of top eco-03, from three random starts and from all ones (24 of 24)
-     - ``signoff run signoff/fbm_eco.toml --only bench,gatesim,power`` on eco-03
-   * - Coverage and mutants, ECO
-     - 99.8% of lines (985 of 987), 98.6% of branches (359 of 364), both by the twelve runs alone. Mutants 29 of 30, 19 of 20 in control logic. The survivors are mutant 6 (``rsp_rdata[3]`` on its hold path) and mutant 98 (the arbiter's turn in quarter 2), the same as with ``low_water`` as an extra bench
-     - ``signoff run signoff/fbm_eco.toml --only lock,design,bench,coverage,mutants``
    * - Bank arbiter turn
      - the lanes take turns at all 431 judged meetings, at least 12 on every bank of every quarter, and no lane is granted a bank that the write takes
      - ``signoff run signoff/fbm_quarter.toml --only coverage`` (run ``turn``)
@@ -86,10 +77,10 @@ Results
      - no control output unknown, on the RTL and both synthesized netlists
      - ``make check-x-rtl``, ``make check-x-netlist``
    * - Scan shift
-     - every chain shifts its length exactly, both levels, on the final netlists of quarter final-04 and top final-02
+     - every chain shifts its length exactly, both levels, on the final netlists of the quarter and top wk-g-7 (2,427 to 2,430 flops a chain at the top)
      - ``make check-scan-quarter SCAN_STAGE=final``, ``make check-scan-top SCAN_STAGE=final``
    * - Flat timing
-     - setup +0.260 ns; hold -0.057 ns at the fast corner at 3 endpoints, all on the port path from ``scan_in[7]`` (top final-02 with quarter final-04), failing
+     - setup +0.738 ns, hold +0.036 ns at the fast corner, boundary paths +1.952 / +0.074 ns (top wk-g-7 with the quarter of wk-g), passing
      - ``make flat-timing``
    * - Final netlist against the RTL, top
      - equal in functional mode; 31 of 24,505 compare points (``u_free_list0.free_count`` and others) rest on 20,000 random cycles, not on a proof (top final-02)

@@ -736,11 +736,83 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 
      - final DEF, netlist and slack report equal eco-03's byte for byte; SIGNOFF OPEN, 31 checks passed, ``goals`` open on 996 nets rerouted; own checks pass
      - 1,007,955 um2
+   * - quarter wk-g
+     - Release 1.5's build of the unchanged quarter, on a new machine
+     - GDS, views, sign-off
+     - +1.238
+     - 0
+     - +0.052 (sign-off)
+     - 
+     - sign-off run not ended
+     - 313,791 um2 (58.2%)
+   * - top wk-g-1
+     - Page table turn, parked claim, held age; ``FREE_PAGES_LOW`` in the RTL
+     - global route, stopped
+     - +0.485 (tree)
+     - 0
+     - 
+     - 
+     - not routed
+     - 
+   * - top wk-g-2
+     - ROI request gates the turn at the end
+     - global route failed
+     - +0.634 (tree)
+     - 0
+     - 
+     - 6 (GRT-0116)
+     - not routed
+     - 
+   * - top wk-g-3
+     - ROI intake head register
+     - placement, stopped
+     - +0.986
+     - 0
+     - 
+     - not routed
+     - not routed
+     - 
+   * - top wk-g-4
+     - Work space flag registered in each generator
+     - detailed route, stopped
+     - -8.084 (global route, detoured nets)
+     - -60.250
+     - 
+     - 0 after 30 iterations
+     - not run
+     - 
+   * - top wk-g-5
+     - Routability-driven placement
+     - placement, stopped
+     - 
+     - 
+     - 
+     - not routed
+     - not run
+     - 
+   * - top wk-g-6
+     - Placement density 0.50
+     - global route, stopped
+     - +0.957 (tree)
+     - 0
+     - 
+     - not converging after 63 iterations
+     - not run
+     - 
+   * - top wk-g-7
+     - Metal3 adjustment 0.3, density 0.60
+     - GDS, views, sign-off
+     - +0.738 (flow)
+     - 0
+     - +0.050 (flow)
+     - 0
+     - 0 router violations; sign-off not ended
+     - 
 
 Clean checkout
 --------------
 
-The release build of release 1.4 is clean-f, ``make signoff`` from a fresh clone of ``c181cb7`` as one command, base and ECO together, followed by ``make release`` (``signoff_clean_05.rst``). The release build of release 1.3 was clean-e, ``make signoff`` from a fresh clone of ``8c9286d`` as one command, with the ECO of commit ``67ee858`` built after it in the same build (``signoff_clean_04.rst``). Release 1.2 was clean-d, ``make signoff`` from a fresh clone of ``aaa787e`` as one command (``signoff_clean_03.rst``). Release 1.1 was clean-c, a fresh clone of ``b3221c8`` (``signoff_clean_02.rst``), whose top equals final-04. Release 1.0 was clean-b, a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
+Release 1.5 has no clean-checkout build yet. Its figures come from the working build wk-g, in which the quarter and the top were built from an empty build folder on a new machine (``fbm_route_05.rst``). The release build of release 1.4 is clean-f, ``make signoff`` from a fresh clone of ``c181cb7`` as one command, base and ECO together, followed by ``make release`` (``signoff_clean_05.rst``). The release build of release 1.3 was clean-e, ``make signoff`` from a fresh clone of ``8c9286d`` as one command, with the ECO of commit ``67ee858`` built after it in the same build (``signoff_clean_04.rst``). Release 1.2 was clean-d, ``make signoff`` from a fresh clone of ``aaa787e`` as one command (``signoff_clean_03.rst``). Release 1.1 was clean-c, a fresh clone of ``b3221c8`` (``signoff_clean_02.rst``), whose top equals final-04. Release 1.0 was clean-b, a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
 
 ``make signoff`` ran once from a fresh clone of commit ``d8570f5`` into an empty build folder, at 8 threads, in 202 minutes. That commit had the quarter's inset rows, the smaller root buffer and the second ECO round, but not yet the ECO's buffer step. Its quarter equalled run final-03 figure for figure (setup +1.147 ns, hold +0.178 / +0.052 ns in the flow's report), and its top, built on those views, equalled place-10 and cts-10. Further on it reached +0.272 ns at global route and +0.021 ns routed and extracted, with hold +0.043 ns at the fast corner. Both sign-off runs in it ended SIGNOFF FAIL, for these reasons:
 
@@ -763,6 +835,9 @@ RTL changes after the freeze, each with its reason:
 * The register file decodes a write address in the cycle of the take and writes the register in the next. Reason: the second path class at placement, from ``u_axi_slave.req_addr`` through the decode and the byte merge into the counters (+1.018 ns, top place-10), and the six worst paths after the tree (+0.306 ns, top cts-10).
 * Both reset synchronizers assert and release on their own clocks, the flops that drive the other clock domain are reset through their D inputs or have no reset, and the AXI slave samples an earlier stage of the core reset. Reason: review case R17 (a torn register write when a reset asserts next to a clock edge).
 * The ``axi_rst_n`` port masks ``s_axi_bvalid`` and ``s_axi_rvalid``. Reason: review case R18 (a response valid during the AXI reset).
+* Release 1.5 takes ``FREE_PAGES_LOW`` into ``rtl/`` and ``tb/``, since the top is laid out again. Reason: the ECO of release 1.4 is no longer needed once the top has a new layout.
+* The page table serves the ROI, the frame reports of each quarter and the timeout round-robin, a claim whose frame is still being written waits in a parked place of its generator, and an entry's age is held at 0 while one of its pages is being written. Reason: a claim waiting for a paused frame held up every later ROI, a fixed priority starved frame reports and the timeout under a high ROI rate or short frames, and the age counted from a frame start lost ROIs within 30 us of a later frame (design review R23 to R32 for the change).
+* The ROI intake keeps its head in a register of its own, and each generator registers its work space flag. Reason: the paths from the intake's slot mux and from the generators' counts into the page table's match held the top's tree-stage and placement margins under their targets (``fbm_route_05.rst``).
 
 Records of the runs that decided something:
 
@@ -791,7 +866,8 @@ Records of the runs that decided something:
 * ``signoff_clean_04.rst``: the clean-checkout run of ``8c9286d`` (release 1.2 rebuilt byte for byte) and the ECO of release 1.3 in the same build
 * ``fbm_eco_02.rst``: the ECO of release 1.4 patched at its point of difference, its size against release 1.3's, and the nets that the router re-laid
 * ``signoff_clean_05.rst``: the clean-checkout run of ``c181cb7`` (release 1.4), base and ECO in one ``make signoff``, and the release bars
+* ``fbm_route_05.rst``: release 1.5's top, the paths that the new page table logic put under the margins, the congestion across the middle of the band, and wk-g-7
 
 ``fbm_eco_changes.png`` is the changed area of top eco-03, whose final DEF equals clean-f's, with the cells that the ECO named in red (``make eco-image``).
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of clean-d (``make quarter-image-final``).
-``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of clean-d from its merged GDS (``make top-image-gds``), which shows the quarters' own layout.
+``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of wk-g-7 from its merged GDS (``make top-image-gds``), which shows the quarters' own layout.

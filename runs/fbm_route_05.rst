@@ -1,0 +1,117 @@
+Top wk-g: the page table's turn, the parked claim and the held age on a new top layout
+======================================================================================
+
+Release 1.5 changes the top's RTL: the page table serves its requesters round-robin, a claim whose frame is still being written waits in a parked place of its generator, an entry's age is held at 0 while one of its pages is being written, and ``FREE_PAGES_LOW`` is part of ``rtl/``. The quarter is unchanged. These runs were made in the working build wk-g, on a new machine, with the quarter built from the same commit in the same build (81 minutes at 8 threads), and the top at 8 threads from its synthesis on.
+
+Runs
+----
+
+Each top run started again from synthesis or placement after a change, and each was stopped once it had decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Place
+     - Tree
+     - Global route
+     - Outcome
+   * - wk-g-1
+     - RTL of the three mends
+     - +1.018
+     - +0.485
+     - +0.317 before repair
+     - stopped: tree-stage margin under +0.6 ns
+   * - wk-g-2
+     - ROI request gates the turn at the end
+     - +1.121
+     - +0.634
+     - overflow 6 (GRT-0116)
+     - failed at global route
+   * - wk-g-3
+     - ROI intake head register
+     - +0.986
+     -
+     -
+     - stopped: placement margin under +1.0 ns
+   * - wk-g-4
+     - work space flag registered in each generator
+     - +1.053
+     - +1.039
+     - -8.084 after repair
+     - stopped in detailed route: nets detoured by over 5 mm
+   * - wk-g-5
+     - routability-driven placement
+     -
+     -
+     -
+     - stopped: the placer saw no congestion to act on
+   * - wk-g-6
+     - placement density 0.50
+     - +1.123
+     - +0.957
+     - not converging after 63 iterations
+     - stopped
+   * - wk-g-7
+     - Metal3 adjustment 0.3, density 0.60 again
+     - +1.053
+     - +1.039
+     - +0.425 before repair
+     - see below
+
+Slacks are the worst setup slack at the slow corner, with ideal clocks at placement.
+
+Timing paths
+------------
+
+wk-g-1 missed the tree-stage margin on a path from the ROI intake's read pointer into the page table's promise and match registers::
+
+     0.446    5.217 v u_roi_intake.read_pointer[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+     0.653    5.870 v hold21800/X (sg13g2_dlygate4sd3_1)
+     ...
+                     13.565 ^ u_page_table.stage_was_claimed$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+     0.485   slack (MET)
+
+The path runs through the slot mux of the intake queue, the check of the work space of the named quarters, the turn, the event mux in front of the 36 comparators and the hit. The turn had put its priority logic behind the ROI's own request. The hold cell sits on the read pointer because the pointer also feeds the scan input of its chain neighbour, whose clock arrives late, and the hold repair buffered the whole net.
+
+* wk-g-2 computes the choice among the frame queues and the timeout from registered state alone, and lets the ROI's request gate it at the end. The grants are the same for all 64 requests and 64 turn states (checked by enumeration). The tree stage reached +0.634 ns on the same path.
+* wk-g-3 gives the intake a head register, loaded with the next head at every edge, so the request starts from a flop. The worst path then started at a generator's queue count, whose work space flag crossed the band to the page table (0.33 pF on one buffer), +0.986 ns at placement.
+* wk-g-4 registers that flag in each generator from the next state. Placement and the tree stage then passed with +1.053 and +1.039 ns.
+
+Congestion
+----------
+
+From wk-g-2 on, the global route struggled in the band. wk-g-2 failed with overflow 6. wk-g-4 removed its overflow in 30 extra iterations, but the slack after repair read -8.084 ns at ``u_output_merge.output_word[144]``, behind one buffer that drove 1.385 pF. A global route of wk-g-4's tree-stage database, made by hand, reported the cause::
+
+   [INFO GRT-0237] Net u_page_table.gen_entry\[25\].gen_field\[0\].page_enable global route wire length: 5752.80um
+    Wire capacitance: 1.063
+
+The two pins of that net lie 185 um apart. 15 nets over 100 um carried more than 0.6 pF against a median of 0.18 fF per um. Routability-driven placement (wk-g-5) found a weighted congestion of 1.0021 against its target of 1.01 and inflated nothing, because the placer does not see the router's layer adjustments. A lower placement density (wk-g-6) spread the band and did not help: the global route had not converged after 63 extra iterations. A route of that database with three iterations and congestion allowed put 433 of 444 overflow units in the horizontal direction, in a column of about 200 um at x 2,038 to 2,240 um, over the whole height of the band (y 1,584 to 2,066 um). Its nets were mostly the page table's entry fields. The page table straddles the middle of the die, where the clock root and the ``go_`` pins are, so every one of its east-west nets crosses that column, and the flow's adjustment of 0.5 on Metal3, the lower horizontal layer, left half its tracks to the router.
+
+wk-g-7 takes the Metal3 adjustment to 0.3 and the density back to 0.60. The global route converged in 7 extra iterations and 41 s, with no overflow, and read +0.425 ns before repair (release 1.2: +0.481 ns at the end of the stage).
+
+wk-g-7
+------
+
+The run went on to the GDS and the hand-off views. The tree stage took 1,671 hold cells and the global route 18 more, and detailed routing ended with no violation. The routed top was timed on its extraction at each step (slow corner for setup, fast corner for hold, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup
+     - Hold
+   * - detailed route
+     - +0.756
+     - -0.059 at 201 endpoints
+   * - first ECO round (151 hold cells)
+     - +0.738
+     - +0.018
+   * - second ECO round (13 hold cells, 3 buffers), final
+     - +0.738
+     - +0.050
+
+The own checks on this layout pass: stage margins (+1.053, +1.039, +0.573, +0.738 ns), flat timing (setup +0.738 ns at ``u_page_table.stage_hit[16]`` into a page gate, hold +0.036 ns at the fast corner, boundary paths +1.952 / +0.074 ns), the floorplan check, scan shift through all 8 chains (2,427 to 2,430 flops), the four-state check on the netlists and the power sources check, and each bad case fails as it must.
+
+The sign-off runs of this layout and of the quarter in wk-g had not ended when this record was written.
