@@ -231,7 +231,7 @@ Release 1.5 changes what is seen at the ports in three places (*Fribourg-FBM int
 * The page table takes the ROI, the frame reports of each quarter and the timeout in turn, so a high ROI rate, unmatched ROIs or short frames with framing errors in some quarters no longer stop the other quarters' frames or the timeout. Where an ROI or a release meets the timeout or a frame start, the outcome now follows that turn. The interface gives both outcomes.
 * An unclaimed entry's age is held at 0 while one of its pages is being written, so the timeout counts from the end of the event's last frame. With the reset values an ROI looked up within 30 us of the event's frames finds its entry, whatever the skew between the quarters. A quarter that starts its frame of an event more than about 7 us after another holds the other's page for more than the 41 us that 32 pages cover at full load.
 
-``FREE_PAGES_LOW`` (0x018) is part of the RTL, with the behaviour of release 1.4. The top is laid out again, so its netlist, views and timing differ from release 1.4's. The outline, the pins, the port budgets, the power sources and the quarter and its views are unchanged. The flow's extraction gives the top +0.738 ns of setup and +0.050 ns of hold (wk-g, ``runs/fbm_route_05.rst``). Its sign-off run had not ended when this was written.
+``FREE_PAGES_LOW`` (0x018) is part of the RTL, with the behaviour of release 1.4. The top is laid out again, so its netlist, views and timing differ from release 1.4's. The outline, the pins, the port budgets, the power sources and the quarter and its views are unchanged. The top meets setup by +0.738 ns and hold by +0.045 ns at sign-off (wk-g, ``runs/fbm_route_05.rst``).
 
 Release 1.4 added ``FREE_PAGES_LOW`` as an ECO on release 1.2's routed top. That ECO is built from commit ``c181cb7``.
 
@@ -279,7 +279,7 @@ A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` 
 Open items
 ----------
 
-Release 1.5 is not signed off. The sign-off runs of the quarter and of the top in the working build wk-g had not ended when this was written. The misses stand in ``signoff/pending`` with their figures and causes:
+Release 1.5 is not signed off. The quarter gives SIGNOFF PASS in the working build wk-g. The top's sign-off run failed ``clocks`` on one clock pin at the typical corner, and its DRC, LVS, IR drop, gate-level simulation, mutants and ``record`` had not ended when this was written. The misses stand in ``signoff/pending`` with their figures and causes:
 
 .. list-table::
    :header-rows: 1
@@ -288,5 +288,7 @@ Release 1.5 is not signed off. The sign-off runs of the quarter and of the top i
      - Figure
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
      - 53.8% of the quarter's nets over 100 um within 10% of extraction (median 0.994, total 0.998), after four attempts. The slack half passes (-0.067 ns against 0.3)
+   * - Clock slew at the typical corner (``fbm:clocks:slew/*/typ_1p20V_25C``)
+     - 150.57 ps against 150 ps at the clock pin of ``u_output_merge.qr_credit[2]``, 1 of 8,161 clock pins
 
 The layer RC miss concerns the estimates before detailed routing, not the layout's correctness. Every level is timed on its extraction at sign-off.

@@ -11,7 +11,7 @@ The interface and the plan state the new rules, and the design review of the cha
 
 The figures come from the working build wk-g (``runs/fbm_route_05.rst``), in which the quarter and the top were built from an empty build folder on a new machine. The top took seven runs: two changes of timing paths that the new logic had put under the stage margins (a head register in the ROI intake and a registered work space flag in each generator, besides the turn's structure), and a lower Metal3 adjustment in the global route, where the page table's nets across the middle of the band overflowed. No clean-checkout ``make signoff`` of release 1.5 has been run.
 
-**The release is not signed off.** The sign-off runs of the quarter and of the top in wk-g had not ended when this note was written.
+**The release is not signed off.** The quarter gives SIGNOFF PASS in wk-g. The top's sign-off run failed ``clocks`` on one clock pin at the typical corner (150.57 ps against 150 ps), and its DRC, LVS, IR drop, gate-level simulation, mutants and ``record`` had not ended when this note was written. Its other checks passed, slack (+0.738 ns, hold +0.045 ns) among them.
 
 Contents
 --------
@@ -38,15 +38,15 @@ Results
      - +1.238 ns
      - +0.052 ns
      - 313,791 um2
-     - 14.43 mW
-     - run not ended
+     - 14.36 mW
+     - SIGNOFF PASS
      - wk-g
    * - ``fbm``
-     - +0.738 ns (flow)
-     - +0.050 ns (flow)
-     - not yet measured
-     - not yet measured
-     - run not ended
+     - +0.738 ns
+     - +0.045 ns
+     - not ended
+     - not ended
+     - not signed off: ``clocks`` fails on one pin (150.57 ps against 150 at the typical corner); DRC, LVS, IR, gate-level simulation, mutants and ``record`` not ended
      - wk-g-7
 
 Open items
@@ -63,6 +63,10 @@ Open items
      - As in release 1.2
    * - ROI late in the intake (review R26)
      - An ROI accepted just under 30 us after its frames can be looked up after its entry is reclaimed when the gather is backed up. The interface says so
+   * - Clock slew at the typical corner (``fbm:clocks:slew/*/typ_1p20V_25C``)
+     - 150.57 ps against 150 at one clock pin. The flow repairs clock slew at the slow and fast corners only. No attempt yet
+   * - Top's record
+     - The figures of ``runs/signoff.csv`` are release 1.2's, and the new layout moves several of them by more than 2%. They are renewed with ``signoff run --record`` once the top's run is complete
 
 
 Release 1.4

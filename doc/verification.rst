@@ -62,7 +62,7 @@ Results
      - 4.0, 4.0 and 12 cycles
      - ``test=workload``, ``test=single``, ``test=latency``
    * - Coverage
-     - 99.8% of lines, 98.6% of branches (top)
+     - passes at both levels in wk-g. The top leaves 5 points uncovered: the frame writer's default case, the top two carry selects of the counters and the two test-mode bypasses of the reset synchronizer
      - ``--only coverage``
    * - Mutants, quarter
      - 28 of 30, 19 of 20 in control logic
@@ -83,7 +83,7 @@ Results
      - setup +0.738 ns, hold +0.036 ns at the fast corner, boundary paths +1.952 / +0.074 ns (top wk-g-7 with the quarter of wk-g), passing
      - ``make flat-timing``
    * - Final netlist against the RTL, top
-     - equal in functional mode; 31 of 24,505 compare points (``u_free_list0.free_count`` and others) rest on 20,000 random cycles, not on a proof (top final-02)
+     - equal in functional mode; 20 of 25,174 compare points (``u_free_list0.free_count`` and others) rest on 20,000 random cycles, not on a proof (top wk-g-7)
      - ``signoff run signoff/fbm.toml --only rtl``
 
 Surviving mutants

@@ -743,7 +743,7 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 0
      - +0.052 (sign-off)
      - 
-     - sign-off run not ended
+     - SIGNOFF PASS (29 checks)
      - 313,791 um2 (58.2%)
    * - top wk-g-1
      - Page table turn, parked claim, held age; ``FREE_PAGES_LOW`` in the RTL
@@ -802,11 +802,11 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
    * - top wk-g-7
      - Metal3 adjustment 0.3, density 0.60
      - GDS, views, sign-off
-     - +0.738 (flow)
+     - +0.738
      - 0
-     - +0.050 (flow)
+     - +0.171 / +0.045 (sign-off)
      - 0
-     - 0 router violations; sign-off not ended
+     - 0 router violations; ``clocks`` failed on one typical-corner clock slew (150.57 ps against 150); DRC and LVS not ended
      - 
 
 Clean checkout
