@@ -7,7 +7,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 **Status: release 1.5, not signed off.** Release 1.5 mends three faults of the top's page table and gather sequencer and lays the top out again. The page table serves the ROI, each quarter's frame reports and the timeout in turn, a claim whose frame is still being written waits in a parked place of its quarter's generator without holding up later work, and an entry's age is held at 0 while one of its pages is being written, so the timeout counts from the end of the event's last frame. `FREE_PAGES_LOW` is now part of `rtl/`, so release 1.4's ECO is no longer needed. Its patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. The quarter is unchanged. The figures below come from the working build wk-g, in which the quarter and then the top were built from a clean build folder at 8 threads, the top in seven runs (`runs/fbm_route_05.rst`). No clean-checkout `make signoff` of release 1.5 has been run yet. `doc/release.rst` is the release note.
 
 - The quarter gives SIGNOFF PASS in wk-g (29 checks, `record` among them, so its figures are within 2% of release 1.2's).
-- The top (run wk-g-7) is not signed off. Its sign-off run had passed 22 checks when this was written, among them equivalence, the bench (16/16), coverage, slack (setup +0.738 ns, hold +0.045 ns at the fast corner), electrical, routing and power, and had failed `clocks` on one pin: 150.57 ps of clock slew at the typical corner at `u_output_merge.qr_credit[2]`, against 150 ps (listed in `signoff/pending`; the flow repairs clock slew at the slow and fast corners only). DRC, LVS, IR drop, gate-level simulation, mutants and `record` had not ended.
+- The top (run wk-g-7) is not signed off. Its sign-off run had passed 24 checks when this was written, among them equivalence, the bench (16/16), coverage, slack (setup +0.738 ns, hold +0.045 ns at the fast corner), electrical, routing, power, gate-level simulation (24/24) and IR drop (0.38%), and had failed `clocks` on one pin: 150.57 ps of clock slew at the typical corner at `u_output_merge.qr_credit[2]`, against 150 ps (listed in `signoff/pending`; the flow repairs clock slew at the slow and fast corners only). DRC, LVS, mutants and `record` had not ended.
 - The project's own checks on the top pass: stage margins, flat timing (setup +0.738 ns, hold +0.036 ns), the floorplan, scan shift through all 8 chains, the four-state check and the power sources.
 - The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns).
 
@@ -32,7 +32,7 @@ All figures are from the working build wk-g (quarter, and top run wk-g-7) unless
 | Quarter size | 16,000 cells planned | 9,613 cells at synthesis at `RETURN_DEPTH` 14 | wk-g |
 | Top size | 15,000 cells planned | 36,527 cells at synthesis, the quarters aside; the units that set it are in the plan | wk-g |
 | Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | wk-g |
-| Static IR drop | 2% per rail, 1.0% per level | quarter 0.142%, top not ended (from the TopMetal2 strap ends) | wk-g |
+| Static IR drop | 2% per rail, 1.0% per level | quarter 0.142%, top 0.38% on VDD, 0.36% on VSS (from the TopMetal2 strap ends) | wk-g |
 | Layer RC correlation | every net over 100 um within 10%, slack within 0.3 ns | 53.8% of 2,741 nets within 10% (median 0.994, total 0.998), missed; slack within -0.067 ns, met | wk-g quarter |
 | Clock skew between `clk` and `axi_clk` pins | not set; the block allows 150 ps each way | timed as inter-clock uncertainty in both modes | wk-g |
 | Power | not set | quarter 14.36 mW, top not ended (workload, typical corner) | wk-g |
