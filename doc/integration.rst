@@ -279,7 +279,7 @@ A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` 
 Open items
 ----------
 
-Release 1.5 is not signed off. The quarter gives SIGNOFF PASS in the working build wk-g. The top's sign-off run failed ``clocks`` on one clock pin at the typical corner, and its DRC, LVS, mutants and ``record`` had not ended when this was written. The misses stand in ``signoff/pending`` with their figures and causes:
+Release 1.5 is not signed off. The quarter gives SIGNOFF PASS in the working build wk-g. The top's sign-off run failed ``clocks`` on one clock pin at the typical corner, and its DRC, LVS and ``record`` had not ended when this was written. The misses stand in ``signoff/pending`` with their figures and causes:
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,7 @@ The interface and the plan state the new rules, and the design review of the cha
 
 The figures come from the working build wk-g (``runs/fbm_route_05.rst``), in which the quarter and the top were built from an empty build folder on a new machine. The top took seven runs: two changes of timing paths that the new logic had put under the stage margins (a head register in the ROI intake and a registered work space flag in each generator, besides the turn's structure), and a lower Metal3 adjustment in the global route, where the page table's nets across the middle of the band overflowed. No clean-checkout ``make signoff`` of release 1.5 has been run.
 
-**The release is not signed off.** The quarter gives SIGNOFF PASS in wk-g. The top's sign-off run failed ``clocks`` on one clock pin at the typical corner (150.57 ps against 150 ps), and its DRC, LVS, mutants and ``record`` had not ended when this note was written. Its other checks passed, slack (+0.738 ns, hold +0.045 ns), gate-level simulation and IR drop (0.38%) among them.
+**The release is not signed off.** The quarter gives SIGNOFF PASS in wk-g. The top's sign-off run failed ``clocks`` on one clock pin at the typical corner (150.57 ps against 150 ps), and its DRC, LVS and ``record`` had not ended when this note was written. Its other checks passed, slack (+0.738 ns, hold +0.045 ns), gate-level simulation and IR drop (0.38%) among them.
 
 Contents
 --------
@@ -46,7 +46,7 @@ Results
      - +0.045 ns
      - not ended
      - not ended
-     - not signed off: ``clocks`` fails on one pin (150.57 ps against 150 at the typical corner); DRC, LVS, mutants and ``record`` not ended
+     - not signed off: ``clocks`` fails on one pin (150.57 ps against 150 at the typical corner); DRC, LVS and ``record`` not ended
      - wk-g-7
 
 Open items

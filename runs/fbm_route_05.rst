@@ -114,8 +114,8 @@ The run went on to the GDS and the hand-off views. The tree stage took 1,671 hol
 
 The own checks on this layout pass: stage margins (+1.053, +1.039, +0.573, +0.738 ns), flat timing (setup +0.738 ns at ``u_page_table.stage_hit[16]`` into a page gate, hold +0.036 ns at the fast corner, boundary paths +1.952 / +0.074 ns), the floorplan check, scan shift through all 8 chains (2,427 to 2,430 flops), the four-state check on the netlists and the power sources check, and each bad case fails as it must.
 
-Sign-off of the quarter in wk-g gives SIGNOFF PASS (29 checks, ``record`` within 2% of release 1.2). Sign-off of this top had passed 24 checks when this record was written, slack among them (setup +0.738 ns at the slow corner, hold +0.045 ns at the fast corner), and failed ``clocks``::
+Sign-off of the quarter in wk-g gives SIGNOFF PASS (29 checks, ``record`` within 2% of release 1.2). Sign-off of this top had passed 25 checks when this record was written, slack among them (setup +0.738 ns at the slow corner, hold +0.045 ns at the fast corner), and failed ``clocks``::
 
    fail slew/func/typ_1p20V_25C: 150.57 ps (at most 150), u_output_merge.qr_credit[2]$_DFF_PN0_/CLK; 1 of 8161 pins over
 
-The tree stage and the ECO rounds repair slew at the slow and fast corners, and sign-off judges clock slew at the typical corner, which no step of the flow reads. The miss is listed in ``signoff/pending``. DRC, LVS, mutants and ``record`` had not ended. ``record`` will fail, because ``runs/signoff.csv`` still holds release 1.2's figures.
+The tree stage and the ECO rounds repair slew at the slow and fast corners, and sign-off judges clock slew at the typical corner, which no step of the flow reads. The miss is listed in ``signoff/pending``. DRC, LVS and ``record`` had not ended. ``record`` will fail, because ``runs/signoff.csv`` still holds release 1.2's figures.

@@ -7,7 +7,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 **Status: release 1.5, not signed off.** Release 1.5 mends three faults of the top's page table and gather sequencer and lays the top out again. The page table serves the ROI, each quarter's frame reports and the timeout in turn, a claim whose frame is still being written waits in a parked place of its quarter's generator without holding up later work, and an entry's age is held at 0 while one of its pages is being written, so the timeout counts from the end of the event's last frame. `FREE_PAGES_LOW` is now part of `rtl/`, so release 1.4's ECO is no longer needed. Its patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. The quarter is unchanged. The figures below come from the working build wk-g, in which the quarter and then the top were built from a clean build folder at 8 threads, the top in seven runs (`runs/fbm_route_05.rst`). No clean-checkout `make signoff` of release 1.5 has been run yet. `doc/release.rst` is the release note.
 
 - The quarter gives SIGNOFF PASS in wk-g (29 checks, `record` among them, so its figures are within 2% of release 1.2's).
-- The top (run wk-g-7) is not signed off. Its sign-off run had passed 24 checks when this was written, among them equivalence, the bench (16/16), coverage, slack (setup +0.738 ns, hold +0.045 ns at the fast corner), electrical, routing, power, gate-level simulation (24/24) and IR drop (0.38%), and had failed `clocks` on one pin: 150.57 ps of clock slew at the typical corner at `u_output_merge.qr_credit[2]`, against 150 ps (listed in `signoff/pending`; the flow repairs clock slew at the slow and fast corners only). DRC, LVS, mutants and `record` had not ended.
+- The top (run wk-g-7) is not signed off. Its sign-off run had passed 25 checks when this was written, among them equivalence, the bench (16/16), coverage, slack (setup +0.738 ns, hold +0.045 ns at the fast corner), electrical, routing, power, gate-level simulation (24/24), IR drop (0.38%) and mutants (survivors 6 and 99), and had failed `clocks` on one pin: 150.57 ps of clock slew at the typical corner at `u_output_merge.qr_credit[2]`, against 150 ps (listed in `signoff/pending`; the flow repairs clock slew at the slow and fast corners only). DRC, LVS and `record` had not ended.
 - The project's own checks on the top pass: stage margins, flat timing (setup +0.738 ns, hold +0.036 ns), the floorplan, scan shift through all 8 chains, the four-state check and the power sources.
 - The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns).
 
