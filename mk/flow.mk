@@ -102,8 +102,8 @@ endef
 # database unchanged when its extraction shows nothing to repair.
 define finish_stages
 $$(eval $$(call openroad_stage,$(1),drt,grt/grt.odb,drt.tcl))
-$$(eval $$(call openroad_stage,$(1),eco,drt/drt.odb,eco.tcl extract.tcl parasitics.tcl))
-$$(eval $$(call openroad_stage,$(1),eco2,eco/eco.odb,eco.tcl extract.tcl parasitics.tcl))
+$$(eval $$(call openroad_stage,$(1),eco,drt/drt.odb,eco.tcl extract.tcl clock_slew.tcl parasitics.tcl))
+$$(eval $$(call openroad_stage,$(1),eco2,eco/eco.odb,eco.tcl extract.tcl clock_slew.tcl parasitics.tcl))
 
 # The extractor orders each routed wire into a tree before it builds the RC network, and it can leave a path
 # of a connected net out of that tree, which sign-off then reads as partial parasitics (net16834 in top

@@ -9,6 +9,15 @@ set ::env(EXTRACT_STAGE) $stage
 exec openroad -no_init -no_splash -threads $::env(THREADS) -exit \
     [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
 
+# Sign-off holds every register clock pin to 150 ps of slew at the typical corner, which no stage times.
+# In top wk-g-7 a register 500 um from its branch buffer had 150.57 ps there. The typical corner is timed in a
+# session of its own, which lists each register clock pin over the target.
+set clock_slew_target 0.140          ;# ns, 10 ps under sign-off's limit
+set ::env(CLOCK_SLEW_TARGET) $clock_slew_target
+exec openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+    [file join [file dirname [info script]] clock_slew.tcl] >@ stdout 2>@ stderr
+set slow_clock_pins [read_lines [stage_path $stage clock_slew.txt]]
+
 load_stage_corners $::env(UPSTREAM_STAGE)
 foreach corner {slow fast} {
     read_spef -corner $corner [stage_path $stage ${stage}_$corner.spef]
@@ -29,8 +38,9 @@ foreach {corner side} {slow max slow min fast min} {
     }
 }
 puts "routed design: $electrical electrical violations, $timing timing checks below 0"
+puts "register clock pins over the typical corner's slew target: [llength $slow_clock_pins]"
 
-if {$electrical == 0 && $timing == 0} {
+if {$electrical == 0 && $timing == 0 && [llength $slow_clock_pins] == 0} {
     puts "nothing to repair"
     save_stage $stage
     exit
@@ -62,6 +72,32 @@ foreach inst [$block getInsts] {
 set eco_setup_margin 0.0
 remove_fillers
 global_route -start_incremental
+
+# Each register clock pin over the typical target gets a leaf buffer of its own beside it, fed from the
+# clock net that drove it, as the quarter's tree stage does for registers on branch nets.
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set given 0
+foreach row $slow_clock_pins {
+    lassign [split $row \t] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "no instance $inst_name, read from [stage_path $stage clock_slew.txt]"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $leaf_master ${stage}_clock_sink_$given]
+    set leaf_net [odb::dbNet_create $block ${stage}_clock_sink_net_$given]
+    $leaf_net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    $iterm connect $leaf_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr given
+}
+puts "register clock pins given a leaf buffer: $given"
+
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 
 # ELECTRICAL VIOLATIONS LEFT
