@@ -119,3 +119,48 @@ Sign-off of the quarter in wk-g gives SIGNOFF PASS (29 checks, ``record`` within
    fail slew/func/typ_1p20V_25C: 150.57 ps (at most 150), u_output_merge.qr_credit[2]$_DFF_PN0_/CLK; 1 of 8161 pins over
 
 The tree stage and the ECO rounds repair slew at the slow and fast corners, and sign-off judges clock slew at the typical corner, which no step of the flow reads. The miss is listed in ``signoff/pending``. DRC, LVS and ``record`` had not ended. ``record`` will fail, because ``runs/signoff.csv`` still holds release 1.2's figures.
+
+wk-g-8: clock slew at the typical corner
+----------------------------------------
+
+The failing pin hangs straight on a branch net of the core tree, ``clknet_6_59_0_clk_regs``, driven by an ``sg13g2_buf_8`` at (2264, 1635) um. The register sits 500 um away at (2763, 1748) um, beside three leaf buffers, a dummy load and one other register on the same net (0.155 pF of wire)::
+
+   Driver pins
+    clkbuf_6_59_0_clk_regs/X output (sg13g2_buf_8) (2264, 1635)
+   Load pins
+    ...
+    u_output_merge.qr_credit[2]$_DFF_PN0_/CLK input (sg13g2_sdfrbpq_1) 0.0029-0.0030 (2763, 1748)
+
+The quarter's tree stage gives such registers a leaf buffer of their own, and the top's does not. Every stage of the flow also times only the slow and the fast corner, so nothing saw the typical corner that sign-off judges. Each ECO round now times its extraction at the typical corner in a session of its own (``flow/scripts/clock_slew.tcl``) and gives every register clock pin over 140 ps a leaf buffer beside it, before the round's repair (``flow/README.rst``, ECO). The check of the list was first run on the quarter's routed database, where it counted an antenna diode on a clock net as a register clock pin. It now takes only pins that the timer calls register clocks, which gives 8,161 pins at the top, the number that sign-off counts.
+
+wk-g-8 reran the quarter's and the top's finish stages in the same build with that change. The quarter had no pin over 140 ps (its worst is 76 ps at sign-off), and its final database, GDS and views came out byte for byte as before, so its sign-off run stands. In the top, the first ECO round buffered the one pin, and the second found none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - wk-g-7
+     - wk-g-8
+   * - pins over 140 ps at the typical corner, first round
+     - not timed
+     - 1 (leaf buffer given)
+   * - pins over 140 ps, second round
+     - not timed
+     - 0
+   * - ``u_output_merge.qr_credit[2]`` clock pin slew, typical corner
+     - 150.57 ps
+     - 29.3 ps
+   * - nets rerouted, first and second round
+     - 311, 30
+     - 313, 28
+   * - hold cells, first and second round
+     - 151, 13
+     - 151, 12
+   * - final setup, slow corner
+     - +0.738 ns
+     - +0.738 ns
+   * - final hold, slow and fast corner
+     - +0.173 / +0.050 ns
+     - +0.174 / +0.050 ns
+
+Clock pins that are not register clock pins are still over 150 ps at the typical corner and are not judged by sign-off: the four quarter ``clk`` pins (180 to 311 ps, each a 0.133 pF pin fed by an ``sg13g2_buf_4`` leaf up to 580 um away) and four clock gates of the ROI intake and the output merge (150 to 181 ps). Their delays are in the flat timing. A tree stage that gives these pins and the registers on branch nets a driver of their own is the next change to the top's flow.
