@@ -279,7 +279,7 @@ A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` 
 Open items
 ----------
 
-Release 1.5 is not signed off. The quarter gives SIGNOFF PASS in the working build wk-g. The top's sign-off run failed ``clocks`` on one clock pin at the typical corner, and its DRC, LVS and ``record`` had not ended when this was written. The misses stand in ``signoff/pending`` with their figures and causes:
+Release 1.5 is not signed off. The quarter gives SIGNOFF PASS in the working build wk-g. The top's sign-off run on wk-g-8 passed 29 checks, DRC and LVS among them, and failed ``clocks`` only on the pending row of an earlier run's clock slew, which is now removed. No single full run of the top has given SIGNOFF PASS yet. The miss that stays stands in ``signoff/pending`` with its figure and cause:
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,7 @@ Release 1.5 is not signed off. The quarter gives SIGNOFF PASS in the working bui
      - Figure
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
      - 53.8% of the quarter's nets over 100 um within 10% of extraction (median 0.994, total 0.998), after four attempts. The slack half passes (-0.067 ns against 0.3)
-   * - Clock slew at the typical corner (``fbm:clocks:slew/*/typ_1p20V_25C``)
-     - 150.57 ps against 150 ps at the clock pin of ``u_output_merge.qr_credit[2]``, 1 of 8,161 clock pins
+
+At the typical corner the top drives the four quarter ``clk`` pins with 180 to 311 ps of slew (each pin is 0.133 pF, fed by an ``sg13g2_buf_4``). Sign-off holds only register clock pins to 150 ps, and the quarters' views and the flat timing include the effect, but a chip that reuses the quarter should not expect a sharper edge at its ``clk`` pin.
 
 The layer RC miss concerns the estimates before detailed routing, not the layout's correctness. Every level is timed on its extraction at sign-off.

@@ -77,13 +77,13 @@ Results
      - no control output unknown, on the RTL and both synthesized netlists
      - ``make check-x-rtl``, ``make check-x-netlist``
    * - Scan shift
-     - every chain shifts its length exactly, both levels, on the final netlists of the quarter and top wk-g-7 (2,427 to 2,430 flops a chain at the top)
+     - every chain shifts its length exactly, both levels, on the final netlists of the quarter and top wk-g-8 (2,427 to 2,430 flops a chain at the top)
      - ``make check-scan-quarter SCAN_STAGE=final``, ``make check-scan-top SCAN_STAGE=final``
    * - Flat timing
-     - setup +0.738 ns, hold +0.036 ns at the fast corner, boundary paths +1.952 / +0.074 ns (top wk-g-7 with the quarter of wk-g), passing
+     - setup +0.738 ns, hold +0.036 ns at the fast corner, boundary paths +1.952 / +0.074 ns (top wk-g-8 with the quarter of wk-g), passing
      - ``make flat-timing``
    * - Final netlist against the RTL, top
-     - equal in functional mode; 20 of 25,174 compare points (``u_free_list0.free_count`` and others) rest on 20,000 random cycles, not on a proof (top wk-g-7)
+     - equal in functional mode; 20 of 25,174 compare points (``u_free_list0.free_count`` and others) rest on 20,000 random cycles, not on a proof (top wk-g-8)
      - ``signoff run signoff/fbm.toml --only rtl``
 
 Surviving mutants

@@ -164,3 +164,12 @@ wk-g-8 reran the quarter's and the top's finish stages in the same build with th
      - +0.174 / +0.050 ns
 
 Clock pins that are not register clock pins are still over 150 ps at the typical corner and are not judged by sign-off: the four quarter ``clk`` pins (180 to 311 ps, each a 0.133 pF pin fed by an ``sg13g2_buf_4`` leaf up to 580 um away) and four clock gates of the ROI intake and the output merge (150 to 181 ps). Their delays are in the flat timing. A tree stage that gives these pins and the registers on branch nets a driver of their own is the next change to the top's flow.
+
+The own checks on wk-g-8 give the same figures as on wk-g-7: stage margins +1.053, +1.039, +0.573, +0.738 ns, flat timing +0.738 / +0.036 ns (boundary +1.952 / +0.074 ns), chains of 2,427 to 2,430 flops that each shift exactly, and the floorplan, four-state and power-source checks pass.
+
+The top's sign-off run on wk-g-8 (``--record``, 7 cores, 2 h 8 min) passed 29 checks. Among them are DRC (the main and extra rules, 0 markers), LVS, now that the quarter's sign-off run on the same GDS had passed, slack (+0.738 ns, hold +0.045 ns at the fast corner), IR drop (0.387% on VDD, 0.369% on VSS), gate-level simulation (24/24) and mutants (survivors 6 and 99). It wrote 16 figures to ``runs/signoff.csv`` and failed one check::
+
+   FAIL  clocks       16 of 17 items passed, 6079 s
+           fail pending/slew/*/typ_1p20V_25C: nothing fails under the pending row fbm:clocks:slew/*/typ_1p20V_25C: remove the row
+
+The worst register clock pin in that run had 114.7 ps at the typical corner (``clock_slew_ps``). The row was removed.
