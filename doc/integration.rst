@@ -279,7 +279,7 @@ A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` 
 Open items
 ----------
 
-Release 1.5 is not signed off. The quarter gives SIGNOFF PASS in the working build wk-g. The top's sign-off run on wk-g-8 passed 29 checks, DRC and LVS among them, and failed ``clocks`` only on the pending row of an earlier run's clock slew, which is now removed. No single full run of the top has given SIGNOFF PASS yet. The miss that stays stands in ``signoff/pending`` with its figure and cause:
+Release 1.5 is not signed off. In the clean-checkout build clean-g both levels give SIGNOFF PASS, the top with DRC and LVS, and the project's own checks pass except one. That miss stands in ``signoff/pending`` with its figure and cause:
 
 .. list-table::
    :header-rows: 1

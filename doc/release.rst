@@ -9,9 +9,9 @@ Release 1.5 of Fribourg-FBM mends three faults of the top's page table and gathe
 
 The interface and the plan state the new rules, and the design review of the change (R23 to R32) and the cycle model follow them. The bench has a test for each fault, which fails on release 1.4's RTL, and tests for the review's cases.
 
-The figures come from the working build wk-g (``runs/fbm_route_05.rst``), in which the quarter and the top were built from an empty build folder on a new machine. The top took eight runs: two changes of timing paths that the new logic had put under the stage margins (a head register in the ROI intake and a registered work space flag in each generator, besides the turn's structure), a lower Metal3 adjustment in the global route, where the page table's nets across the middle of the band overflowed, and a step in the ECO rounds for clock slew at the typical corner. The clean-checkout ``make signoff`` of release 1.5 (clean-g) had not ended when this note was written.
+The figures come from the working build wk-g (``runs/fbm_route_05.rst``), in which the quarter and the top were built from an empty build folder on a new machine. The top took eight runs: two changes of timing paths that the new logic had put under the stage margins (a head register in the ROI intake and a registered work space flag in each generator, besides the turn's structure), a lower Metal3 adjustment in the global route, where the page table's nets across the middle of the band overflowed, and a step in the ECO rounds for clock slew at the typical corner. The clean-checkout ``make signoff`` of release 1.5 (clean-g, ``runs/signoff_clean_06.rst``) rebuilt both levels as in wk-g, the top byte for byte.
 
-**The release is not signed off.** The quarter gives SIGNOFF PASS in wk-g. The top's sign-off run on wk-g-8 passed 29 checks, DRC, LVS, slack (+0.738 ns, hold +0.045 ns), gate-level simulation and IR drop (0.387%) among them. It failed ``clocks`` only on the pending row of wk-g-7's typical-corner clock slew, which had nothing left under it (the worst register clock pin now has 114.7 ps). The row is removed, and ``record`` was written from this run. No single full run of the top has given SIGNOFF PASS yet, and the quarter's layer RC correlation still misses in its capacitance half.
+**The release is not signed off**, because the quarter's layer RC correlation still misses in its capacitance half. In clean-g both levels give SIGNOFF PASS, the quarter with 28 checks and the top with 30 (DRC, LVS, slack +0.738 ns, hold +0.045 ns, gate-level simulation, IR drop 0.387% and ``record`` among them), and every other own check passes. The worst register clock pin of the top has 114.7 ps at the typical corner, against 150.57 ps in wk-g-7.
 
 Contents
 --------
@@ -41,14 +41,14 @@ Results
      - 313,791 um2
      - 14.36 mW
      - SIGNOFF PASS
-     - wk-g
+     - wk-g, clean-g
    * - ``fbm``
      - +0.738 ns
      - +0.045 ns
      - 1,031,967 um2
      - 89.44 mW with the quarters
-     - 29 checks passed; ``clocks`` failed on its stale pending row alone, and passes with ``--only clocks`` after the row's removal
-     - wk-g-8
+     - SIGNOFF PASS
+     - clean-g (wk-g-8's layout)
 
 Open items
 ----------
@@ -59,15 +59,13 @@ Open items
    * - Item
      - Figure and cause
    * - Release build
-     - The clean-checkout ``make signoff`` (clean-g) had not ended when this note was written. ``make handoff`` ran on wk-g-8 (38 files), and ``make release`` has not been run
+     - ``make handoff`` ran on wk-g-8 (38 files), whose databases clean-g rebuilt. ``make release`` has not been run
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
      - As in release 1.2
    * - ROI late in the intake (review R26)
      - An ROI accepted just under 30 us after its frames can be looked up after its entry is reclaimed when the gather is backed up. The interface says so
    * - Clock pins that sign-off does not judge
      - At the typical corner the four quarter ``clk`` pins have 180 to 311 ps of slew and four clock gates 150 to 181 ps. Sign-off holds only register clock pins to 150 ps, and flat timing includes these delays. The top's tree stage gives neither these pins nor registers on branch nets a driver of their own, as the quarter's does
-   * - Top's record
-     - Written from wk-g-8 with ``signoff run --record``, and not yet compared by a full run
 
 
 Release 1.4

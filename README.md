@@ -4,16 +4,15 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 
 ![Routed top level from its GDS, release 1.5 (working build wk-g, run wk-g-8)](runs/fbm_final.png)
 
-**Status: release 1.5, not signed off.** Release 1.5 mends three faults of the top's page table and gather sequencer and lays the top out again. The page table serves the ROI, each quarter's frame reports and the timeout in turn, a claim whose frame is still being written waits in a parked place of its quarter's generator without holding up later work, and an entry's age is held at 0 while one of its pages is being written, so the timeout counts from the end of the event's last frame. `FREE_PAGES_LOW` is now part of `rtl/`, so release 1.4's ECO is no longer needed. Its patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. The quarter is unchanged. The figures below come from the working build wk-g, in which the quarter and then the top were built from a clean build folder at 8 threads, the top in eight runs (`runs/fbm_route_05.rst`). The last run, wk-g-8, added a step to the ECO rounds that gives each register clock pin over 140 ps of slew at the typical corner a leaf buffer of its own. No clean-checkout `make signoff` of release 1.5 had ended when this was written. `doc/release.rst` is the release note.
+**Status: release 1.5, not signed off.** Release 1.5 mends three faults of the top's page table and gather sequencer and lays the top out again. The page table serves the ROI, each quarter's frame reports and the timeout in turn, a claim whose frame is still being written waits in a parked place of its quarter's generator without holding up later work, and an entry's age is held at 0 while one of its pages is being written, so the timeout counts from the end of the event's last frame. `FREE_PAGES_LOW` is now part of `rtl/`, so release 1.4's ECO is no longer needed. Its patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. The quarter is unchanged. The figures below come from the working build wk-g, in which the quarter and then the top were built from a clean build folder at 8 threads, the top in eight runs (`runs/fbm_route_05.rst`). The last run, wk-g-8, added a step to the ECO rounds that gives each register clock pin over 140 ps of slew at the typical corner a leaf buffer of its own. `make signoff` from a clean checkout of `c8e768a` (clean-g, `runs/signoff_clean_06.rst`) rebuilt both levels as in wk-g, the top byte for byte. `doc/release.rst` is the release note.
 
-- The quarter gives SIGNOFF PASS in wk-g (29 checks, `record` among them, so its figures are within 2% of release 1.2's).
-- The top (run wk-g-8) passes every check of its sign-off run but one: 29 checks passed, DRC and LVS among them, and `clocks` failed only because its pending row for the typical-corner clock slew of wk-g-7 no longer had anything under it. That row is now removed, and `signoff run --only clocks` on the same build passes. The worst register clock pin now has 114.7 ps at the typical corner, against 150.57 ps in wk-g-7. `record` was written from this run (`--record`), so it has not yet been compared in a full run.
-- The project's own checks on the top pass: stage margins, flat timing (setup +0.738 ns, hold +0.036 ns), the floorplan, scan shift through all 8 chains, the four-state check and the power sources.
-- The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns).
+- Both levels give SIGNOFF PASS in clean-g: the quarter with 28 checks and the top with 30, DRC, LVS and `record` among them (`lock` is not applicable in a clone outside the project's folder).
+- The project's own checks pass in the same run: stage margins, flat timing (setup +0.738 ns, hold +0.036 ns), the floorplan, scan shift through all 8 chains, the four-state check and the power sources.
+- The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns). This miss alone keeps the design from being signed off.
 
 ## Targets and results
 
-All figures are from the working build wk-g (quarter, and top run wk-g-8) unless the run column says otherwise. The quarter's figures equal those of release 1.2.
+All figures are from the working build wk-g (quarter, and top run wk-g-8), whose layouts clean-g rebuilt with the same figures, unless the run column says otherwise. The quarter's figures equal those of release 1.2.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -22,7 +21,7 @@ All figures are from the working build wk-g (quarter, and top run wk-g-8) unless
 | Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns, each covering the next stage's loss | quarter +1.321, +1.301, +1.238 ns; top +1.039, +0.573, +0.738 ns (both tables pass) | wk-g |
 | Hold | 0 or better at both corners | quarter +0.052 ns, top +0.045 ns (sign-off) | wk-g |
 | Flat timing across the hierarchy | 0 or better | setup +0.738 ns, hold +0.036 ns; boundary paths +1.952 / +0.074 ns | wk-g |
-| Routing | no violation | 0 router violations; DRC and LVS pass at both levels | wk-g |
+| Routing | no violation | 0 router violations; DRC and LVS pass at both levels | wk-g, clean-g |
 | Spread gather rate | one row every 4 cycles | 4.0 cycles per row | bench, test=workload |
 | Single-quarter gather rate | one row every 6 cycles or better | 4.0 cycles per row | bench, test=single |
 | First word after the ROI | within 14 cycles | 12 cycles | bench, test=latency |
