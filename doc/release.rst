@@ -59,7 +59,7 @@ Open items
    * - Item
      - Figure and cause
    * - Release build
-     - ``make handoff`` ran on wk-g-8 (38 files), whose databases clean-g rebuilt. ``make release`` has not been run
+     - ``make release`` on clean-g gave SIGNOFF PASS at both levels (quarter 28 checks, top 30). ``make handoff`` ran on wk-g-8 (38 files), whose databases clean-g rebuilt, and not on clean-g
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
      - As in release 1.2
    * - ROI late in the intake (review R26)

@@ -6,7 +6,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 
 **Status: release 1.5, not signed off.** Release 1.5 mends three faults of the top's page table and gather sequencer and lays the top out again. The page table serves the ROI, each quarter's frame reports and the timeout in turn, a claim whose frame is still being written waits in a parked place of its quarter's generator without holding up later work, and an entry's age is held at 0 while one of its pages is being written, so the timeout counts from the end of the event's last frame. `FREE_PAGES_LOW` is now part of `rtl/`, so release 1.4's ECO is no longer needed. Its patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. The quarter is unchanged. The figures below come from the working build wk-g, in which the quarter and then the top were built from a clean build folder at 8 threads, the top in eight runs (`runs/fbm_route_05.rst`). The last run, wk-g-8, added a step to the ECO rounds that gives each register clock pin over 140 ps of slew at the typical corner a leaf buffer of its own. `make signoff` from a clean checkout of `c8e768a` (clean-g, `runs/signoff_clean_06.rst`) rebuilt both levels as in wk-g, the top byte for byte. `doc/release.rst` is the release note.
 
-- Both levels give SIGNOFF PASS in clean-g: the quarter with 28 checks and the top with 30, DRC, LVS and `record` among them (`lock` is not applicable in a clone outside the project's folder).
+- Both levels give SIGNOFF PASS in clean-g: the quarter with 28 checks and the top with 30, DRC, LVS and `record` among them (`lock` is not applicable in a clone outside the project's folder). `make release` on the same build passes the release bars at both levels.
 - The project's own checks pass in the same run: stage margins, flat timing (setup +0.738 ns, hold +0.036 ns), the floorplan, scan shift through all 8 chains, the four-state check and the power sources.
 - The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns). This miss alone keeps the design from being signed off.
 
