@@ -248,7 +248,7 @@ Requests reach the page table from the ROI intake, from each quarter's queue of 
 
 A request enters the match only while the second stage is idle, so the table takes at most one request every two cycles. The match then reads registered entry state and needs no bypass from the second stage's decision. A row read that clears the last page of a claimed entry in the same cycle is seen by the match, so a request never revives an entry that is dying. Releases, unmatched and dropped ROIs need no gather, and one-beat frames with framing errors report every two cycles, so the load can reach one request every two cycles. The turn bounds the wait of each requester to six requests (12 cycles) whatever the others send, so a quarter's start report, and with it the writer's next entry credit, is never held up for long. An isolated ROI is matched at edge 1 and its first row command is in the ``gc_`` register at edge 2.
 
-The page ownership rules are a memory protocol and are model-checked in Murphi (``make model``) with one model of the messages and one of the page table pipeline. The pipeline model follows the table's turn among its requesters (four at the model's two quarters), the parked item of each generator and the age held while a page of the entry is being written. In our last run on 4 threads it explored 2,160,855 states in 115 s and the message model 949,563 states in 63 s, both without error. The pipeline model also holds the age in the edge at which a frame start joins the entry, which the RTL does not yet do, and the verification notes give the case in which the RTL's timeout then takes an entry during its frame. The models, what they cover and what they leave out are described in the protocol model notes.
+The page ownership rules are a memory protocol and are model-checked in Murphi (``make model``) with one model of the messages and one of the page table pipeline. The pipeline model follows the table's turn among its requesters (four at the model's two quarters), the parked item of each generator and the age held while a page of the entry is being written. The pipeline model, like the RTL, also holds the age at the edge at which a frame start joins the entry. The models, what they cover, what they leave out and the figures of their last run are given in the protocol model notes.
 
 Latency
 -------
