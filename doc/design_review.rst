@@ -135,13 +135,13 @@ The plan was reviewed before any design work by reviewers who had no part in wri
    * - R25
      - An unclaimed entry expires while an ROI for it waits. The turn can give the timeout the slot first, and the interface row said that the ROI claims
      - medium
-     - The row gives both outcomes by the table's turn
-     - Bench run ``test=age``, whose sweep of the ROI around a tick accepts exactly these two outcomes
+     - The timeout passes over an entry that an ROI in the intake names, so a waiting ROI claims it. The interface row gives the one cycle in which the timeout still comes first
+     - Bench run ``test=age``, whose sweep of the ROI around a tick accepts the claim or, in that cycle, the reclaim, and whose late ROIs behind a backlog must claim
    * - R26
      - An ROI accepted just under 30 us after its frames waits in the intake behind ROIs for a quarter whose queue is full, and is looked up after its entry has been reclaimed
      - medium
-     - None in this design. The interface says that the 30 us count to the lookup and that a backed-up gather can delay it. Holding the timeout back for events that wait in the intake would close it
-     - Open
+     - The timeout passes over every entry whose event an ROI in the intake names, from the ROI's handshake to its lookup
+     - Bench run ``test=age``, whose late ROIs behind twelve claims and behind ``go_ready`` held low fail on release 1.5's RTL
    * - R27
      - A claim waits for a frame that ends in a framing error. The page would be freed at its end while the parked item still reads it
      - medium

@@ -119,7 +119,7 @@ ROI requests
      - in
      - Bit R selects row R of each selected quarter
 
-ROIs arrive in any event order, up to 30 us after the event's frames. Each accepted request is looked up by its event number in the page table, in the order accepted. A request that names quarters is looked up once each of them has room for more claimed work, and its outcome is decided at the lookup. It has exactly one of these outcomes:
+ROIs arrive in any event order, up to 30 us after the event's frames. Each accepted request is looked up by its event number in the page table, in the order accepted. A request that names quarters is looked up once each of them has room for more claimed work, and its outcome is decided at the lookup. The timeout passes over every entry whose event a request in the intake names, from the edge at which the request is accepted until its lookup, so the entry is still there at the lookup however long the request waits (with ``go_ready`` held at 0, for example). It has exactly one of these outcomes:
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +261,7 @@ Bits that a register's description does not name read 0, and writes to them are 
      - ``TIMEOUT``
      - RW
      - 0x0000_0032
-     - Bits 5:0. An unclaimed entry whose age has reached ``TIMEOUT`` is reclaimed while ``TIMEOUT_ENABLE`` is 1. The age stays at 0 while a page of the entry is being written, so it counts from the end of the event's last frame. The entry is reclaimed within 4 cycles of the tick that brings its age to ``TIMEOUT`` when the page table has no other request, and within 16 cycles when others wait. Entries that expire together go one every two cycles when nothing else waits, and each within 12 cycles of the one before when others wait. Its pages are freed, a page still being written at the end of its frame. With ``TIMEOUT`` at 0 an unclaimed entry is reclaimed as soon as the timeout reaches it
+     - Bits 5:0. An unclaimed entry whose age has reached ``TIMEOUT``, and whose event no ROI in the intake names, is reclaimed while ``TIMEOUT_ENABLE`` is 1. The age stays at 0 while a page of the entry is being written, so it counts from the end of the event's last frame. The entry is reclaimed within 4 cycles of the tick that brings its age to ``TIMEOUT`` when the page table has no other request, and within 16 cycles when others wait. Entries that expire together go one every two cycles when nothing else waits, and each within 12 cycles of the one before when others wait. Its pages are freed, a page still being written at the end of its frame. With ``TIMEOUT`` at 0 an unclaimed entry is reclaimed as soon as the timeout reaches it
    * - 0x010
      - ``STATUS``
      - RO
@@ -332,7 +332,7 @@ Any other address is unmapped.
 
 ``FREE_PAGES_LOW`` shows how close each quarter came to running out of pages, since a quarter with no free page holds ``fsN_ready`` at 0. A write loads bits 5:0 of each byte whose strobe is set, and from then on the byte follows ``FREE_PAGES`` byte N whenever that is lower. Writing 0x20 to a byte restarts its mark. ``FREE_PAGES`` reads 0 until the free lists load their first count, one cycle after a core reset, and the mark does not take that value, so the first access after a core reset reads 0x2020_2020 unless a frame has started since. An AXI reset leaves the mark as it is.
 
-With the reset values the age advances every 64 cycles (0.64 us). The page table takes a frame's end report within 20 cycles of its last beat, and an unclaimed entry is reclaimed 49 to 50 ticks later, that is between 31.4 and 32.3 us after the last beat of the event's last frame. An ROI looked up within 30 us of the event's frames therefore finds its entry. Note that an ROI waits in the intake while a quarter that it or an ROI ahead of it names has no room for more claimed work, so an ROI accepted just under 30 us after the frames can be looked up after the reclaim when the gather is backed up. When the quarters write an event together at full load, each page is reclaimed about 33.3 us after its frame started, earlier than the 41 us that 32 pages hold. When one quarter starts its frame of an event more than about 7 us after another, the other quarter's page is held for more than 41 us, so at full load that quarter can run short of pages.
+With the reset values the age advances every 64 cycles (0.64 us). The page table takes a frame's end report within 20 cycles of its last beat, and an unclaimed entry is reclaimed 49 to 50 ticks later, that is between 31.4 and 32.3 us after the last beat of the event's last frame. An ROI accepted within 30 us of the event's frames therefore finds its entry, whenever its lookup comes. When the quarters write an event together at full load, each page is reclaimed about 33.3 us after its frame started, earlier than the 41 us that 32 pages hold. When one quarter starts its frame of an event more than about 7 us after another, the other quarter's page is held for more than 41 us, so at full load that quarter can run short of pages.
 
 Requests that meet
 ------------------
@@ -355,8 +355,11 @@ The page table takes one request at a time, and at most one every two cycles. It
      - A release and the rows of a claimed entry
      - The release is dropped (``ROI_DROPPED``) and the rows are sent
    * - One entry
-     - An ROI and the timeout, in the same cycle or with the age one below ``TIMEOUT``
-     - Taken one at a time in the page table's turn. If the ROI comes first, it claims the entry at its lookup, and the timeout does not reclaim a claimed entry. If the timeout comes first, the entry is reclaimed and counted in ``TIMEOUTS``, and the ROI finds no entry (``ROI_UNMATCHED``)
+     - An ROI in the intake and the timeout
+     - The timeout passes over the entry. The ROI claims it at its lookup, and the timeout does not reclaim a claimed entry
+   * - One entry
+     - An ROI handshake in the cycle in which the timeout's request is taken
+     - The entry is reclaimed and counted in ``TIMEOUTS``, and the ROI finds no entry (``ROI_UNMATCHED``). One cycle earlier, the ROI is in the intake and keeps the entry
    * - One entry
      - A release and the timeout
      - Taken one at a time in the page table's turn. The first frees the entry and is counted (``ROI_RELEASES`` or ``TIMEOUTS``). A release that comes second finds no entry (``ROI_UNMATCHED``), and a timeout that comes second does nothing

@@ -98,7 +98,7 @@ Size of the top
 
 The requirements estimate 15,000 cells at the top. The top's netlist holds 34,912 cells at synthesis and 42,476 cells after placement (run place-10), while the quarter holds 12,925 placed cells at ``RETURN_DEPTH`` 14 against its 16,000. We therefore plan the top from its function, unit by unit.
 
-The table comes from ``make top-unit-sizes`` on the RTL of the top's build wk-g. It synthesizes the top with the liberty and don't-use list of the flow, keeps every unit as a module of its own and flattens it inside. Because ABC cannot optimize across a unit boundary, the total is 4.4% above the flow's flat netlist in cells (38,141 against 36,527) and 2.1% in area (675,425 against 661,440 um2). The flop count is the same in both (8,160). Cells exclude the four quarters, and area is at the slow corner's Liberty.
+The table comes from ``make top-unit-sizes`` on the RTL of the top's build wk-h. It synthesizes the top with the liberty and don't-use list of the flow, keeps every unit as a module of its own and flattens it inside. Because ABC cannot optimize across a unit boundary, the total is 7.1% above the flow's flat netlist in cells (42,786 against 39,931) and 2.5% in area (721,953 against 704,380 um2). The flop count is the same in both (8,160). Cells exclude the four quarters, and area is at the slow corner's Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -109,10 +109,10 @@ The table comes from ``make top-unit-sizes`` on the RTL of the top's build wk-g.
      - Area (um2)
      - What sets the size
    * - Page table
-     - 16,819
+     - 21,523
      - 2,927
-     - 273,428
-     - 36 entries of 56 bits (16-bit event, claim flag, 6-bit age, and per quarter a 5-bit page and a 3-bit state) make 2,016 flops. Each entry compares its event with the request in the match cycle and has its own next-state, age and timeout logic for four page fields, and a 36-way mux reads the hit entry into the pipeline. Four frame event queues of four 23-bit records add 368 flops, and the per-quarter read and clear maps of 32 pages add 256
+     - 319,898
+     - 36 entries of 56 bits (16-bit event, claim flag, 6-bit age, and per quarter a 5-bit page and a 3-bit state) make 2,016 flops. Each entry compares its event with the request in the match cycle and with the four ROIs that the intake holds, and has its own next-state, age and timeout logic for four page fields, and a 36-way mux reads the hit entry into the pipeline. The comparators against the intake are 144 of 16 bits, one for each entry and place. Four frame event queues of four 23-bit records add 368 flops, and the per-quarter read and clear maps of 32 pages add 256
    * - Output merge
      - 7,275
      - 2,745
@@ -124,9 +124,9 @@ The table comes from ``make top-unit-sizes`` on the RTL of the top's build wk-g.
      - 122,263
      - Four row generators, each with a queue of four 37-bit work items, a parked item that waits for its frame end and a current item, the rows left of that item, and for each lane a list of four commands in flight whose pages are counted down as their rows are read
    * - Register file
-     - 3,595
+     - 3,601
      - 418
-     - 48,193
+     - 48,562
      - Ten writable 32-bit event counters (320 flops) with byte-wise carry-select incrementers, the control registers, the low-water mark of free pages and the read mux
    * - Free-page lists (4)
      - 2,063
@@ -134,9 +134,9 @@ The table comes from ``make top-unit-sizes`` on the RTL of the top's build wk-g.
      - 25,474
      - Per quarter a 32-bit free map that takes any number of frees per cycle, a lowest-free search and a free count
    * - ROI intake
-     - 891
+     - 833
      - 188
-     - 15,298
+     - 15,009
      - Port register and a queue of four 36-bit requests. A 36-bit head register, loaded at the same edge as the slot when the queue is empty, lets the page table's request start from a flop
    * - Top module
      - 165
@@ -154,9 +154,9 @@ The table comes from ``make top-unit-sizes`` on the RTL of the top's build wk-g.
      - 417
      - Two stages each with the test-mode bypass
    * - Total
-     - 38,141
+     - 42,786
      - 8,160
-     - 675,425
+     - 721,953
      -
 
 The page table, the output merge and the gather sequencer hold 86% of the area. The 15,000-cell estimate is about the size of the page table alone, and the capture FIFOs and the per-quarter work queues come on top of it. The placed netlist is 22% larger than the synthesized one. The planned size of the top is 37,000 cells at synthesis and 43,000 placed, and that of the block about 95,000 placed cells (four quarters of 12,925 and the top), against the 79,000 of the requirements.
@@ -234,7 +234,7 @@ A page moves through free, held by a writer, being written, complete, claimed wi
 #. A page's row count is the number of its selected rows not yet commanded plus its commands in flight. The first part lives in the quarter's generator, and the second in the lane's flight list of four entries, which is also the lane's set of command credits. Every ``rd_`` and every command updates them in the same cycle, in each quarter and lane on its own, so reports from four quarters in one cycle are not lost. This relies on each lane returning ``rd_`` in command order, which the read lane guarantees.
 #. A second ROI or a release for a claimed entry is dropped and counted in ``ROI_DROPPED``. An ROI or release with no entry is dropped and counted in ``ROI_UNMATCHED``.
 #. A release for an unclaimed entry frees all its pages and the entry.
-#. An unclaimed entry whose age reaches ``TIMEOUT`` is reclaimed while ``TIMEOUT_ENABLE`` is 1, and its pages are freed. The age stays at 0 while a page of the entry is being written, so the timeout counts from the end of the event's last frame, however long a frame takes, and an ROI looked up within 30 us of it still finds the entry.
+#. An unclaimed entry whose age reaches ``TIMEOUT`` is reclaimed while ``TIMEOUT_ENABLE`` is 1, and its pages are freed. The age stays at 0 while a page of the entry is being written, so the timeout counts from the end of the event's last frame, however long a frame takes. The timeout also passes over an entry whose event an ROI in the intake names, so an ROI accepted within 30 us of the frames finds the entry however long it waits for work space.
 #. Wherever a rule frees a page that is still being written, the page is freed at its frame end.
 #. An entry is free once none of its pages is held and no row of it is outstanding.
 

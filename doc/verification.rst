@@ -28,7 +28,7 @@ Runs
    * - ``credits``
      - R6: one free entry and new events in two quarters 0 to 5 cycles apart. Every page of every quarter in use and read back. Then the page table's turns, with ``PRESCALE`` 7. All four streams write 40 events at full rate while an ROI of an unknown event is offered in every cycle, and fs2 and fs3 write 30 frames beside back-to-back one-beat frames on fs0 and fs1. Each batch must be written within 168 cycles a frame, no ``fs_ready`` gap before a first beat may exceed 40 cycles, and ``TIMEOUTS`` must reach the model's count. With ``TIMEOUT`` 60, an unclaimed page of quarter 3 must return to ``FREE_PAGES`` within 580 cycles of its frame end beside the one-beat frames. ``FREE_PAGES_LOW`` is restarted before the 31 events of every quarter are written back to back, polled while they are written and read, and must read 0x0101_0101 when they are held and after they are read
    * - ``age``
-     - R9: the age restart at every frame start and frame end, with the reset values. An ROI 3,000 cycles after the event's last frame end must claim its entry when two quarters started the event 50, 100 or 400 cycles apart and when one quarter's frame took 128, 171 or 190 cycles or was held for 4,000 cycles in mid-frame, and an ROI 3,300 cycles after it must find no entry. Then ROI and release swept across the whole timeout window and a little either side, counted from the frame end, where a claim must either take its entry or find it reclaimed and send nothing. Timeout disabled. Late frames after a short claim. Last, every entry goes through the timeout, from an empty table after a core reset. Unclaimed events of one quarter each fill 20 and then 32 entries, and one event of all four quarters follows, with its frame held in mid-frame for 600 cycles beyond the timeout (in quarter 1, then in quarter 2). Three more events bring the table to 24 and to 36 entries, ``STATUS`` must read that count, and an event that fs0 offers to the full table must not start before the first reclaim can come. ``TIMEOUTS`` is polled throughout and must lie between the entries that must have been reclaimed and those that may have been, each counted from its event's last frame end (``PRESCALE`` 15 and ``TIMEOUT`` 56, then 27 and 54). While the frame is held, ``TIMEOUTS``, ``STATUS`` and ``FREE_PAGES`` must show every other entry gone and the held one kept. At the end ``FREE_PAGES`` must read 0x20 in every byte and ``STATUS`` 0
+     - The run starts with R26, with the reset values: fs0 writes event E and twelve more events back to back, ROIs of all rows of the twelve are offered from 2,648 cycles after E's last beat, and E's ROI (row 0) from 2,940. Its handshake must come within 3,000 cycles of E's last beat, it must still wait in the intake when E's reclaim window opens (the sum of the four ROI outcome counters, read over AXI, lies below the ROIs accepted), and row 0 of E must leave with ``ROI_CLAIMS`` up by 13 and ``ROI_UNMATCHED`` and ``TIMEOUTS`` unchanged. Then the same with ``go_ready`` held low from 2,600 to 3,500 cycles after an event's last beat behind six claims of quarter 0, where the late ROI (accepted at 2,900) must still wait past the latest reclaim and its rows must leave. Beside it an event of fs1 that no ROI names must be reclaimed, by ``TIMEOUTS`` and ``FREE_PAGES``, within the window of 3,137 to 3,236 cycles after its last beat while ROIs of other events wait in the intake. Then R9, after a power-on reset: the age restart at every frame start and frame end, with the reset values. An ROI 3,000 cycles after the event's last frame end must claim its entry when two quarters started the event 50, 100 or 400 cycles apart and when one quarter's frame took 128, 171 or 190 cycles or was held for 4,000 cycles in mid-frame, and an ROI 3,300 cycles after it must find no entry. Then ROI and release swept across the whole timeout window and a little either side, counted from the frame end, where a claim must either take its entry or find it reclaimed and send nothing. Timeout disabled. Late frames after a short claim. Last, every entry goes through the timeout, from an empty table after a core reset. Unclaimed events of one quarter each fill 20 and then 32 entries, and one event of all four quarters follows, with its frame held in mid-frame for 600 cycles beyond the timeout (in quarter 1, then in quarter 2). Three more events bring the table to 24 and to 36 entries, ``STATUS`` must read that count, and an event that fs0 offers to the full table must not start before the first reclaim can come. ``TIMEOUTS`` is polled throughout and must lie between the entries that must have been reclaimed and those that may have been, each counted from its event's last frame end (``PRESCALE`` 15 and ``TIMEOUT`` 56, then 27 and 54). While the frame is held, ``TIMEOUTS``, ``STATUS`` and ``FREE_PAGES`` must show every other entry gone and the held one kept. At the end ``FREE_PAGES`` must read 0x20 in every byte and ``STATUS`` 0
    * - ``overlap``
      - R8: release 1, 20 and 200 cycles after a claim. A release on the cycle after a claim
    * - ``framing``
@@ -44,7 +44,7 @@ Runs
 
 Every read of ``FREE_PAGES`` and ``FREE_PAGES_LOW`` in ``workload``, ``credits`` and ``registers`` is judged against the model once the traffic is quiet. Each page take or free is bounded by its handshake and the model's 16-cycle window. A ``FREE_PAGES`` byte must lie between the counts that the bounds allow at its read, and a mark byte between the lowest count that may have been reached since the byte was restarted and the lowest that surely was, and never above a ``FREE_PAGES`` reading taken since then. Bits 7:6 of every mark byte must read 0.
 
-All twelve runs of the design's bench take 5.8 s of simulation together, and ``turn`` takes 0.4 s. The figure is the sum of the Verilator CPU times that sign-off reads, with the runs one after another on one core from the build of ``signoff run signoff/fbm.toml --only bench``. The machine was shared, so each run counts with its best of thirty. Measured the same way on a build of the previous bench with the same flags, the bench took 5.4 s before every entry was put through the timeout. ``age`` grew from 25,824 to 34,646 cycles (0.59 to 0.83 s), and the runs that did not change took 0.2 s more together in the new build. The twelve runs of the ECO's bench take 4.4 s together, run one after another on one core from the build of ``signoff run signoff/fbm_eco.toml --only bench`` (best of three). Measured the same way, they took 4.0 s before the low-water checks moved into them, and the extra run ``low_water`` 0.5 s more. ``registers`` grew from 24,180 to 42,926 cycles (0.5 to 1.0 s).
+All twelve runs of the design's bench take 5.8 s of simulation together, and ``turn`` takes 0.4 s. The figure is the sum of the Verilator CPU times that sign-off reads, with the runs one after another on one core from the build of ``signoff run signoff/fbm.toml --only bench``. The machine was shared, so each run counts with its best of thirty. Measured the same way on a build of the previous bench with the same flags, the bench took 5.4 s before every entry was put through the timeout. ``age`` grew from 25,824 to 34,646 cycles (0.59 to 0.83 s), and the runs that did not change took 0.2 s more together in the new build. The twelve runs of the ECO's bench take 4.4 s together, run one after another on one core from the build of ``signoff run signoff/fbm_eco.toml --only bench`` (best of three). Measured the same way, they took 4.0 s before the low-water checks moved into them, and the extra run ``low_water`` 0.5 s more. ``registers`` grew from 24,180 to 42,926 cycles (0.5 to 1.0 s). The R26 case at the start of ``age`` adds about 8,900 cycles to it, which was not measured as above.
 
 Results
 -------
@@ -110,7 +110,7 @@ Limits
 * A write of ``FREE_PAGES_LOW`` that meets a lower count in its own cycle must leave the count (*Fribourg-FBM interface*, section "Requests that meet"). The ports cannot show that rule, because the interface gives no delay from the accept of a write to the edge that performs it, and a design in which the written value wins reads like a correct design that performs the write one cycle later. A copy of the RTL with that change passes ``registers``, where the sweep runs, with the write's step one cycle later.
 * A change of ``FREE_PAGES`` that lasts less than the model's window around its handshake need not reach the mark, because the bound takes the lowest count that may have been reached as its floor and only the counts that surely were as its ceiling. The ``workload`` bound is up to 4 pages wide for that reason, and the deep counts are judged within 1 page in ``credits`` and ``registers``.
 * The interface sets no latency for the rows of a claim that waited for its frame, so ``lag`` only requires them within 200 cycles of the frame end.
-* The bench counts the age of an entry from the handshake of the last frame beat, while the table restarts it when it takes the frame's report, up to 20 cycles later, and reclaims up to 16 cycles after the tick. The model therefore expects the reclaim from ``TIMEOUT`` - 1 ticks to ``TIMEOUT`` ticks and 36 cycles after that beat (3,137 to 3,236 cycles with the reset values). An ROI or release accepted from one tick before that window may find the age one below ``TIMEOUT``, so the model takes either outcome for it.
+* The bench counts the age of an entry from the handshake of the last frame beat, while the table restarts it when it takes the frame's report, up to 20 cycles later, and reclaims up to 16 cycles after the tick. The model therefore expects the reclaim from ``TIMEOUT`` - 1 ticks to ``TIMEOUT`` ticks and 36 cycles after that beat (3,137 to 3,236 cycles with the reset values). An ROI or release accepted from one tick before that window may find the age one below ``TIMEOUT``, so the model takes either outcome for it. The interface now gives the reclaim to such an ROI only when its handshake falls in the cycle in which the timeout's request is taken, but the ports do not show that cycle, so the sweep cannot tell an ROI that the timeout passed over from one that it took a few cycles late.
 * The ports do not show which entry an event takes. The held event in ``age`` sits on entries 21 and 35 if free entries are handed out lowest first, one to each writer ahead of its frame. The interface leaves that order open, and the mutant run bears it out, because mutants 1 and 96, which change the age of entries 21 and 35 only, fail ``age``. With another order the checks still hold, but the held frame would fall on other entries. The polled ``TIMEOUTS`` of that case allows 12 cycles beyond the model's window, for a second entry that reaches ``TIMEOUT`` on the same tick.
 * The sweep in ``age`` judges the claims that meet the timeout by the sum of the counters and by the rows of each entry, not by the counters of each claim. Two opposite faults in one sweep could therefore cancel.
 * The turn check needs the RTL's hierarchy. The netlist runs, the mutant builds and a release leave it out, and a run without it prints a note.

@@ -250,6 +250,8 @@ module fbm (
     logic [3:0]   head_quarter_mask;
     logic [15:0]  head_row_mask;
     logic         head_taken;
+    logic [3:0]   held_valid;
+    logic [63:0]  held_event;
 
     fbm_roi_intake u_roi_intake (
         .clk               (clk),
@@ -264,7 +266,9 @@ module fbm (
         .head_event        (head_event),
         .head_quarter_mask (head_quarter_mask),
         .head_row_mask     (head_row_mask),
-        .head_taken        (head_taken)
+        .head_taken        (head_taken),
+        .held_valid        (held_valid),
+        .held_event        (held_event)
     );
 
     // PAGE TABLE
@@ -293,6 +297,8 @@ module fbm (
         .roi_quarter_mask     (head_quarter_mask),
         .roi_row_mask         (head_row_mask),
         .roi_taken            (head_taken),
+        .held_valid           (held_valid),
+        .held_event           (held_event),
         .start_valid          (start_valid),
         .start_event          (start_event),
         .start_page           (start_page),

@@ -13,6 +13,8 @@ module fbm_page_table (
     input  logic [3:0]   roi_quarter_mask,
     input  logic [15:0]  roi_row_mask,
     output logic         roi_taken,
+    input  logic [3:0]   held_valid,
+    input  logic [63:0]  held_event,
 
     input  logic [3:0]   start_valid,
     input  logic [63:0]  start_event,
@@ -140,6 +142,7 @@ module fbm_page_table (
     logic [15:0]         tick_count;
     logic                tick;
     logic [ENTRIES-1:0]  expired;
+    logic [ENTRIES-1:0]  named;
     logic [ENTRIES-1:0]  candidate;
     logic                reclaim_valid;
     logic [ENTRIES-1:0]  reclaim_target;
@@ -271,7 +274,7 @@ module fbm_page_table (
         end else if (match_done) begin
             hit = record_hit;
         end else if (select_reclaim && timeout_enable) begin
-            hit = reclaim_target & entry_live_after & ~entry_claimed & expired;
+            hit = reclaim_target & entry_live_after & ~entry_claimed & ~named & expired;
         end
     end
 
@@ -710,7 +713,20 @@ module fbm_page_table (
         assign expired[e] = (entry_age[e] >= timeout);
     end
 
-    assign candidate = entry_live & ~entry_claimed & expired & {ENTRIES{timeout_enable}};
+    // An entry that an ROI in the intake names is kept, however long that ROI waits for work space, because
+    // the ROI was accepted in time and its lookup must still find the entry.
+    always_comb begin
+        named = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            for (int s = 0; s < 4; s++) begin
+                if (held_valid[s] && (entry_event[e] == held_event[16*s+:16])) begin
+                    named[e] = 1'b1;
+                end
+            end
+        end
+    end
+
+    assign candidate = entry_live & ~entry_claimed & ~named & expired & {ENTRIES{timeout_enable}};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

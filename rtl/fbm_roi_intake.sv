@@ -14,7 +14,10 @@ module fbm_roi_intake (
     output logic [15:0] head_event,
     output logic [3:0]  head_quarter_mask,
     output logic [15:0] head_row_mask,
-    input  logic        head_taken
+    input  logic        head_taken,
+
+    output logic [3:0]  held_valid,
+    output logic [63:0] held_event
 );
 
     localparam int DEPTH = 4;
@@ -74,6 +77,16 @@ module fbm_roi_intake (
         end
 
         assign slot[i] = slot_word;
+    end
+
+    // HELD EVENTS
+    // Every accepted ROI still in the queue, the head included, so the page table can keep its entry from the timeout.
+    for (genvar i = 0; i < DEPTH; i++) begin : gen_held
+        logic [1:0] place;
+
+        assign place = 2'(i) - read_pointer;
+        assign held_valid[i] = ({1'b0, place} < count);
+        assign held_event[16*i+15:16*i] = slot[i][15:0];
     end
 
     // HEAD

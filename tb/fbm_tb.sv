@@ -2674,6 +2674,294 @@ module fbm_tb;
         check_table($sformatf("after a table of %0d entries expired", opened));
     endtask
 
+    // RUN: LATE ROIS BEHIND A BACKLOG
+
+    // An ROI accepted within 30 us of its event's last beat must find the entry, however long
+    // it then waits in the intake. Each case offers the late ROI behind ROIs of later events
+    // of the same quarter, so that it is still waiting when the timeout would have reclaimed
+    // an entry that no ROI names.
+    localparam int LateRoiCycles = 3000;     // ROI handshake after the event's last beat
+    localparam int BacklogOffer = 2647;      // not_before of the backlog ROIs, after the last beat
+    localparam int PageSlack = 64;           // reclaim to FREE_PAGES, as in timeout_turn
+    localparam int HeldBacklog = 6;          // events claimed ahead of the late ROI with go_ready low
+
+    // Latest reclaim of an entry that expires alone
+    function automatic int reclaim_alone(int ended);
+        return reclaim_latest(ended) - TogetherCycles;
+    endfunction
+
+    function automatic int accepted_before(int edge_cycle);
+        int total;
+        total = 0;
+        foreach (roi_time[tag])
+            if (roi_time[tag] < edge_cycle)
+                total++;
+        return total;
+    endfunction
+
+    function automatic int rows_missing(int event_number, int quarter, logic [15:0] rows);
+        int missing;
+        missing = 0;
+        for (int r = 0; r < 16; r++)
+            if (rows[r] && !row_last_beat.exists(row_key(event_number, quarter, r)))
+                missing++;
+        return missing;
+    endfunction
+
+    task automatic read_counters(output logic [31:0] value [CounterTotal]);
+        for (int k = 0; k < CounterTotal; k++)
+            reg_read(AddrCounters + 12'(4 * k), value[k]);
+    endtask
+
+    // ROIs looked up so far. The four outcome counters are read one after another, so their
+    // sum is no less than the lookups made by the edge that performs the first read.
+    task automatic read_lookups(output int total, output int accept_cycle);
+        int outcomes [4];
+        axi_result_t result;
+        outcomes = '{CountClaims, CountReleases, CountDropped, CountUnmatched};
+        total = 0;
+        accept_cycle = -1;
+        foreach (outcomes[i]) begin
+            axi_access(0, AddrCounters + 12'(4 * outcomes[i]), 0, 0, result);
+            if (result.aborted || result.resp != 0)
+                fail($sformatf("read of %s answered %0d", counter_name(outcomes[i]), result.resp));
+            if (i == 0)
+                accept_cycle = result.accept_cycle;
+            total += result.data;
+        end
+    endtask
+
+    // An ROI accepted before `accepted_by` must still be waiting after `read_after`
+    task automatic expect_waiting(input int accepted_by, input int read_after, input string what);
+        int lookups;
+        int accept_cycle;
+        int accepted;
+        wait_until(read_after + 1);
+        read_lookups(lookups, accept_cycle);
+        accepted = accepted_before(accepted_by);
+        $display("%s: %0d ROIs accepted by cycle %0d, %0d looked up at cycle %0d", what, accepted, accepted_by, lookups,
+                 accept_cycle);
+        if (lookups >= accepted)
+            fail($sformatf("%s: all %0d ROIs accepted by cycle %0d had been looked up at cycle %0d, so none waited in the intake",
+                           what, accepted, accepted_by, accept_cycle));
+    endtask
+
+    task automatic expect_rises(input logic [31:0] counts_before [CounterTotal], input int claims, input int unmatched,
+                                input int timeouts, input string what);
+        logic [31:0] counts_after [CounterTotal];
+        logic [31:0] rise [CounterTotal];
+        read_counters(counts_after);
+        for (int k = 0; k < CounterTotal; k++)
+            rise[k] = counts_after[k] - counts_before[k];
+        $display("counters %s: claims +%0d, unmatched +%0d, timeouts +%0d, rows +%0d", what, rise[CountClaims],
+                 rise[CountUnmatched], rise[CountTimeouts], rise[CountRows]);
+        if (rise[CountClaims] != claims || rise[CountUnmatched] != unmatched || rise[CountTimeouts] != timeouts)
+            fail($sformatf("ROI_CLAIMS, ROI_UNMATCHED and TIMEOUTS rose by %0d, %0d and %0d %s, %0d, %0d and %0d expected",
+                           rise[CountClaims], rise[CountUnmatched], rise[CountTimeouts], what, claims, unmatched, timeouts));
+    endtask
+
+    task automatic expect_late_accept(input int tag, input int event_number, input int ended);
+        while (!roi_time.exists(tag))
+            @(posedge clk);
+        $display("event %0d: ROI accepted %0d cycles after its last beat", event_number, roi_time[tag] - ended);
+        if (roi_time[tag] - ended >= LateRoiCycles)
+            fail($sformatf("event %0d: the ROI was accepted %0d cycles after its last beat, so the case does not test an ROI within %0d",
+                           event_number, roi_time[tag] - ended, LateRoiCycles));
+    endtask
+
+    // Twelve later events of quarter 0 are claimed first, and the ROI of event `base` comes
+    // 2,940 cycles after its last beat, while their rows still fill the quarter.
+    task automatic late_roi_behind_claims(input int base);
+        int ended;
+        int tag;
+        int missing;
+        logic [31:0] counts_before [CounterTotal];
+        wait_quiet();
+        read_counters(counts_before);
+
+        for (int k = 0; k <= 12; k++)
+            plan_frame(0, base + k);
+        while (!end_of.exists(base * 4))
+            @(posedge clk);
+        ended = end_of[base * 4];
+        // The source raises roi_valid at the edge after not_before, so the backlog is offered
+        // from cycle 2,648 after the last beat and the late ROI from cycle 2,940.
+        for (int k = 1; k <= 12; k++)
+            void'(roi_push(base + k, 4'b0001, 16'hffff, ended + BacklogOffer));
+        tag = roi_push(base, 4'b0001, 16'h0001, ended + 2939);
+        wait_frames();
+        $display("event %0d and twelve more written in quarter 0 in %0d cycles", base,
+                 end_of[(base + 12) * 4] - start_of[base * 4] + 1);
+
+        expect_late_accept(tag, base, ended);
+        expect_waiting(roi_time[tag] + 1, reclaim_earliest(ended), $sformatf("event %0d behind twelve claims", base));
+
+        wait_quiet();
+        missing = 0;
+        for (int k = 1; k <= 12; k++)
+            missing += rows_missing(base + k, 0, 16'hffff);
+        if (missing != 0)
+            fail($sformatf("%0d of 192 rows of events %0d to %0d never left", missing, base + 1, base + 12));
+        if (rows_missing(base, 0, 16'h0001) != 0)
+            fail($sformatf("row 0 of event %0d in quarter 0 never left, its ROI accepted %0d cycles after the last beat",
+                           base, roi_time[tag] - ended));
+        else
+            $display("event %0d: row 0 left %0d cycles after the last beat", base,
+                     row_last_beat[row_key(base, 0, 0)] - ended);
+        expect_rises(counts_before, 13, 0, 0, "around a late ROI behind twelve claims");
+        check_counters("after a late ROI behind twelve claims");
+        check_table("after a late ROI behind twelve claims");
+    endtask
+
+    // TIMEOUTS and FREE_PAGES byte `quarter` are read in turn across the reclaim window of an
+    // unnamed event, and each reading is judged by the cycle that accepted it.
+    task automatic watch_reclaim(input int event_number, input int quarter, input int ended,
+                                 input logic [31:0] timeouts_before);
+        int earliest;
+        int latest;
+        int count_clear;
+        int count_set;
+        int page_clear;
+        int page_set;
+        axi_result_t result;
+        earliest = reclaim_earliest(ended);
+        latest = reclaim_alone(ended);
+        count_clear = -1;
+        count_set = -1;
+        page_clear = -1;
+        page_set = -1;
+        wait_until(earliest - 60);
+        while (cycle < latest + PageSlack + 16) begin
+            axi_access(0, AddrCounters + 12'(4 * CountTimeouts), 0, 0, result);
+            if (result.data - timeouts_before == 0) begin
+                if (count_set >= 0)
+                    fail($sformatf("TIMEOUTS fell back at cycle %0d", result.accept_cycle));
+                count_clear = result.accept_cycle;
+            end else if (result.data - timeouts_before == 1) begin
+                if (count_set < 0)
+                    count_set = result.accept_cycle;
+            end else
+                fail($sformatf("TIMEOUTS rose by %0d while one unnamed entry expired", result.data - timeouts_before));
+
+            axi_access(0, AddrFreePages, 0, 0, result);
+            if (result.data[8 * quarter +: 8] == 31) begin
+                if (page_set >= 0)
+                    fail($sformatf("FREE_PAGES byte %0d fell back to 31 at cycle %0d", quarter, result.accept_cycle));
+                page_clear = result.accept_cycle;
+            end else if (result.data[8 * quarter +: 8] == 32) begin
+                if (page_set < 0)
+                    page_set = result.accept_cycle;
+            end else
+                fail($sformatf("FREE_PAGES byte %0d reads %0d while only event %0d holds a page of it", quarter,
+                               result.data[8 * quarter +: 8], event_number));
+        end
+
+        $display("event %0d: TIMEOUTS rose between reads %0d and %0d cycles after its last beat, the page came back between %0d and %0d, reclaim window %0d to %0d",
+                 event_number, count_clear - ended, count_set - ended, page_clear - ended, page_set - ended,
+                 earliest - ended, latest - ended);
+        if (count_clear < 0 || page_clear < 0)
+            fail($sformatf("event %0d: reclaimed before the first read %0d cycles after its last beat, window from %0d",
+                           event_number, earliest - 60 - ended, earliest - ended));
+        if (count_set < 0)
+            fail($sformatf("event %0d: TIMEOUTS had not risen %0d cycles after its last beat", event_number, cycle - ended));
+        else if (count_set + AccessSlack < earliest)
+            fail($sformatf("event %0d: TIMEOUTS had risen at a read accepted %0d cycles after its last beat, before the window from %0d",
+                           event_number, count_set - ended, earliest - ended));
+        if (count_clear > latest)
+            fail($sformatf("event %0d: TIMEOUTS had not risen at a read accepted %0d cycles after its last beat, window up to %0d",
+                           event_number, count_clear - ended, latest - ended));
+        if (page_set < 0)
+            fail($sformatf("event %0d: the page of quarter %0d had not come back %0d cycles after its last beat",
+                           event_number, quarter, cycle - ended));
+        else if (page_set + AccessSlack < earliest)
+            fail($sformatf("event %0d: the page of quarter %0d was back at a read accepted %0d cycles after its last beat, before the window from %0d",
+                           event_number, quarter, page_set - ended, earliest - ended));
+        if (page_clear > latest + PageSlack)
+            fail($sformatf("event %0d: the page of quarter %0d was still held at a read accepted %0d cycles after its last beat, by %0d expected",
+                           event_number, quarter, page_clear - ended, latest + PageSlack - ended));
+    endtask
+
+    // The same backlog, shorter, with go_ready held low from before the ROIs until 35 us
+    // after the late event's last beat. Event `base` + 20 of quarter 1 gets no ROI, and its
+    // reclaim window falls while the ROIs wait.
+    task automatic late_roi_held_output(input int base);
+        int unnamed;
+        int start;
+        int ended;
+        int unnamed_end;
+        int tag;
+        int released;
+        int waiting_rows;
+        int deadline;
+        int missing;
+        logic [31:0] counts_before [CounterTotal];
+        unnamed = base + 20;
+        wait_quiet();
+        read_counters(counts_before);
+
+        start = cycle + 10;
+        plan_frame(1, unnamed, 127, 128, start);
+        plan_frame(0, base, 127, 128, start + 150);
+        for (int k = 1; k <= HeldBacklog; k++)
+            plan_frame(0, base + k);
+        while (!end_of.exists(base * 4) || !end_of.exists(unnamed * 4 + 1))
+            @(posedge clk);
+        ended = end_of[base * 4];
+        unnamed_end = end_of[unnamed * 4 + 1];
+        for (int k = 1; k <= HeldBacklog; k++)
+            void'(roi_push(base + k, 4'b0001, 16'hffff, ended + BacklogOffer));
+        tag = roi_push(base, 4'b0001, 16'h8001, ended + 2899);
+
+        wait_until(ended + 2600);
+        go_ready_percent = 0;
+        watch_reclaim(unnamed, 1, unnamed_end, counts_before[CountTimeouts]);
+        expect_waiting(reclaim_earliest(unnamed_end), reclaim_alone(unnamed_end) + AccessSlack,
+                       $sformatf("reclaim of unnamed event %0d", unnamed));
+        expect_late_accept(tag, base, ended);
+        expect_waiting(roi_time[tag] + 1, reclaim_alone(ended) + AccessSlack,
+                       $sformatf("event %0d with go_ready low", base));
+
+        // Rows left after go_ready returns
+        wait_until(ended + 3500);
+        go_ready_percent = 100;
+        released = cycle;
+        waiting_rows = rows_missing(base, 0, 16'h8001);
+        for (int k = 1; k <= HeldBacklog; k++)
+            waiting_rows += rows_missing(base + k, 0, 16'hffff);
+        deadline = released + HeldBacklog + 1 + 14 + 6 * waiting_rows;
+        wait_until(deadline + 1);
+        missing = rows_missing(base, 0, 16'h8001);
+        for (int k = 1; k <= HeldBacklog; k++)
+            missing += rows_missing(base + k, 0, 16'hffff);
+        $display("go_ready back %0d cycles after the last beat of event %0d with %0d rows waiting, %0d not left within %0d cycles",
+                 released - ended, base, waiting_rows, missing, deadline - released);
+        if (missing != 0)
+            fail($sformatf("%0d of %0d rows waiting behind go_ready had not left %0d cycles after it returned", missing,
+                           waiting_rows, deadline - released));
+        if (rows_missing(base, 0, 16'h8001) == 0)
+            $display("event %0d: rows 0 and 15 left %0d and %0d cycles after the last beat", base,
+                     row_last_beat[row_key(base, 0, 0)] - ended, row_last_beat[row_key(base, 0, 15)] - ended);
+
+        wait_quiet();
+        expect_rises(counts_before, HeldBacklog + 1, 0, 1, "around a late ROI behind go_ready held low and an unnamed event");
+        check_counters("after a late ROI behind go_ready held low");
+        check_table("after a late ROI behind go_ready held low");
+    endtask
+
+    // Runs ahead of the age sweeps in the same simulation, so its events are kept apart from theirs and the AXI
+    // port is left idle before their power-on reset.
+    task automatic run_backlog();
+        int base;
+        base = event_base() + 20000;
+        power_on();
+        check_settings("after power-on");
+        late_roi_behind_claims(base);
+        late_roi_held_output(base + 100);
+        expect_register(AddrFreePages, 32'h2020_2020, "after the late ROIs");
+        expect_register(AddrStatus, 0, "after the late ROIs");
+        wait_cycles(20);
+    endtask
+
     // RUN: RELEASE AFTER A CLAIM
 
     task automatic run_overlap();
@@ -4528,7 +4816,10 @@ module fbm_tb;
             "leak":      run_leak();
             "lag":       run_lag();
             "credits":   run_credits();
-            "age":       run_age();
+            "age": begin
+                run_backlog();
+                run_age();
+            end
             "overlap":   run_overlap();
             "framing":   run_framing();
             "mix":       run_mix();
