@@ -1,3 +1,59 @@
+Release 1.6
+===========
+
+Release 1.6 of Fribourg-FBM keeps an entry from the timeout while an ROI in the intake names its event, so an ROI accepted within 30 us of its event's frames finds its entry however long it waits for work space or for ``go_ready``. Each page table entry compares its event with the four places of the ROI intake. Nothing else in the function changes, and the quarter is that of release 1.5.
+
+The bench run ``age`` starts with the case, which fails on release 1.5's RTL. The top was laid out again from its synthesis in the working build wk-h, a copy of wk-g in which only the top's stages ran (``runs/fbm_route_06.rst``).
+
+**The release is not signed off**, because the quarter's layer RC correlation still misses in its capacitance half. It has no SIGNOFF PASS yet either. When this note was written, the top's sign-off run on wk-h-1 had passed 20 checks, the bench (16 of 16 items), slack (setup +0.815 ns, hold +0.045 ns), clocks and routing among them, and its LVS had passed 10 of 11 items and stopped at the quarter, whose sign-off had to be run again because its bench runs the top's RTL and bench. That run had passed 15 checks, LVS among them. DRC, coverage, mutants, gate-level simulation, power and IR drop had not ended at either level. The project's own checks pass on wk-h-1.
+
+Contents
+--------
+
+* ``rtl/fbm_page_table.sv`` and ``rtl/fbm_roi_intake.sv``: the named entries and the intake's places.
+* ``tb/fbm_tb.sv``: the late ROIs behind a backlog, at the start of ``age``.
+* The ECO flow of release 1.4 stays in the tree, outside ``make signoff``, ``make release``, ``make handoff`` and CI. It runs at commit ``c181cb7``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (slow)
+     - Hold (fast)
+     - Sign-off
+     - Run
+   * - ``fbm_quarter``
+     - +1.238 ns
+     - +0.052 ns
+     - release 1.5's SIGNOFF PASS; the run on release 1.6's bench had not ended
+     - wk-g, wk-h
+   * - ``fbm``
+     - +0.815 ns
+     - +0.045 ns
+     - 20 checks passed, LVS waiting for the quarter, the rest not ended
+     - wk-h-1
+
+Flat timing across the hierarchy gives setup +0.815 ns and hold +0.045 ns, with boundary paths at +1.442 and +0.062 ns.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure and cause
+   * - Clean checkout
+     - ``make signoff`` from a clean checkout of this release has not been run. wk-h rebuilt the top from its synthesis, and the quarter's stages, whose inputs did not change, were taken from wk-g, which clean-g rebuilt
+   * - Layer RC correlation (``fbm_quarter_rc_correlation``)
+     - As in release 1.2
+   * - Clock pins that sign-off does not judge
+     - At the typical corner the four quarter ``clk`` pins had 180 to 311 ps of slew and four clock gates 150 to 181 ps in wk-g-8, and they were not measured again in wk-h. Sign-off holds only register clock pins to 150 ps, and flat timing includes these delays. The top's tree stage gives neither these pins nor registers on branch nets a driver of their own, as the quarter's does
+
+
 Release 1.5
 ===========
 
@@ -62,8 +118,6 @@ Open items
      - ``make release`` on clean-g gave SIGNOFF PASS at both levels (quarter 28 checks, top 30). ``make handoff`` ran on wk-g-8 (38 files), whose databases clean-g rebuilt, and not on clean-g
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
      - As in release 1.2
-   * - ROI late in the intake (review R26)
-     - An ROI accepted just under 30 us after its frames can be looked up after its entry is reclaimed when the gather is backed up. The interface says so
    * - Clock pins that sign-off does not judge
      - At the typical corner the four quarter ``clk`` pins have 180 to 311 ps of slew and four clock gates 150 to 181 ps. Sign-off holds only register clock pins to 150 ps, and flat timing includes these delays. The top's tree stage gives neither these pins nor registers on branch nets a driver of their own, as the quarter's does
 

@@ -826,11 +826,20 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 0
      - 0; SIGNOFF PASS at both levels; own checks pass but the layer RC capacitance half
      - top's databases equal wk-g-8's
+   * - top wk-h-1
+     - The timeout passes over entries that an ROI in the intake names (release 1.6), from synthesis in a copy of wk-g
+     - GDS, views, sign-off, own checks
+     - +0.815
+     - 0
+     - +0.151 / +0.045 (sign-off)
+     - 0
+     - 0 router violations; sign-off had passed 20 checks when recorded, LVS 10 of 11 items (waiting for the quarter), DRC not ended
+     - 39,931 cells at synthesis
 
 Clean checkout
 --------------
 
-Release 1.5's clean-checkout build is clean-g, ``make signoff`` from a fresh clone of ``c8e768a`` into an empty build folder at 8 threads (``signoff_clean_06.rst``). Both levels give SIGNOFF PASS there, and the top's databases equal wk-g-8's byte for byte. The release build of release 1.4 is clean-f, ``make signoff`` from a fresh clone of ``c181cb7`` as one command, base and ECO together, followed by ``make release`` (``signoff_clean_05.rst``). The release build of release 1.3 was clean-e, ``make signoff`` from a fresh clone of ``8c9286d`` as one command, with the ECO of commit ``67ee858`` built after it in the same build (``signoff_clean_04.rst``). Release 1.2 was clean-d, ``make signoff`` from a fresh clone of ``aaa787e`` as one command (``signoff_clean_03.rst``). Release 1.1 was clean-c, a fresh clone of ``b3221c8`` (``signoff_clean_02.rst``), whose top equals final-04. Release 1.0 was clean-b, a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
+Release 1.6 has no clean-checkout build yet. Its top was built in wk-h, a copy of wk-g in which only the top's stages ran again (``fbm_route_06.rst``). Release 1.5's clean-checkout build is clean-g, ``make signoff`` from a fresh clone of ``c8e768a`` into an empty build folder at 8 threads (``signoff_clean_06.rst``). Both levels give SIGNOFF PASS there, and the top's databases equal wk-g-8's byte for byte. The release build of release 1.4 is clean-f, ``make signoff`` from a fresh clone of ``c181cb7`` as one command, base and ECO together, followed by ``make release`` (``signoff_clean_05.rst``). The release build of release 1.3 was clean-e, ``make signoff`` from a fresh clone of ``8c9286d`` as one command, with the ECO of commit ``67ee858`` built after it in the same build (``signoff_clean_04.rst``). Release 1.2 was clean-d, ``make signoff`` from a fresh clone of ``aaa787e`` as one command (``signoff_clean_03.rst``). Release 1.1 was clean-c, a fresh clone of ``b3221c8`` (``signoff_clean_02.rst``), whose top equals final-04. Release 1.0 was clean-b, a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
 
 ``make signoff`` ran once from a fresh clone of commit ``d8570f5`` into an empty build folder, at 8 threads, in 202 minutes. That commit had the quarter's inset rows, the smaller root buffer and the second ECO round, but not yet the ECO's buffer step. Its quarter equalled run final-03 figure for figure (setup +1.147 ns, hold +0.178 / +0.052 ns in the flow's report), and its top, built on those views, equalled place-10 and cts-10. Further on it reached +0.272 ns at global route and +0.021 ns routed and extracted, with hold +0.043 ns at the fast corner. Both sign-off runs in it ended SIGNOFF FAIL, for these reasons:
 
@@ -856,6 +865,7 @@ RTL changes after the freeze, each with its reason:
 * Release 1.5 takes ``FREE_PAGES_LOW`` into ``rtl/`` and ``tb/``, since the top is laid out again. Reason: the ECO of release 1.4 is no longer needed once the top has a new layout.
 * The page table serves the ROI, the frame reports of each quarter and the timeout round-robin, a claim whose frame is still being written waits in a parked place of its generator, and an entry's age is held at 0 while one of its pages is being written. Reason: a claim waiting for a paused frame held up every later ROI, a fixed priority starved frame reports and the timeout under a high ROI rate or short frames, and the age counted from a frame start lost ROIs within 30 us of a later frame (design review R23 to R32 for the change).
 * The ROI intake keeps its head in a register of its own, and each generator registers its work space flag. Reason: the paths from the intake's slot mux and from the generators' counts into the page table's match held the top's tree-stage and placement margins under their targets (``fbm_route_05.rst``).
+* The page table compares every entry's event with the four places of the ROI intake, and the timeout passes over an entry that one of them names. Reason: an ROI accepted within 30 us of its frames lost its entry while it waited in the intake behind ROIs of quarters with no work space (review case R26, ``fbm_route_06.rst``).
 
 Records of the runs that decided something:
 
@@ -886,7 +896,8 @@ Records of the runs that decided something:
 * ``signoff_clean_05.rst``: the clean-checkout run of ``c181cb7`` (release 1.4), base and ECO in one ``make signoff``, and the release bars
 * ``fbm_route_05.rst``: release 1.5's top, the paths that the new page table logic put under the margins, the congestion across the middle of the band, wk-g-7, and the typical-corner clock slew step of wk-g-8
 * ``signoff_clean_06.rst``: the clean-checkout run of ``c8e768a`` (release 1.5), SIGNOFF PASS at both levels and the own checks
+* ``fbm_route_06.rst``: release 1.6's top, the late ROI behind a backlog and its test, wk-h-1
 
 ``fbm_eco_changes.png`` is the changed area of top eco-03, whose final DEF equals clean-f's, with the cells that the ECO named in red (``make eco-image``).
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of clean-d (``make quarter-image-final``).
-``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of wk-g-8 from its merged GDS (``make top-image-gds``), which shows the quarters' own layout.
+``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of wk-h-1 from its merged GDS (``make top-image-gds``), which shows the quarters' own layout.

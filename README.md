@@ -2,39 +2,41 @@
 
 Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator, in IHP SG13G2 at 100 MHz. Four quarters each take a 64-bit frame stream and write every event's frame into a 128-word page of their four 1024x64 SRAMs. The top keeps a page table of events, takes region-of-interest requests that arrive late and out of order, gathers the selected rows out through one 128-bit stream and frees each page as soon as its last selected row has been read. An AXI4-Lite port on a 50 MHz clock holds the control and status registers.
 
-![Routed top level from its GDS, release 1.5 (working build wk-g, run wk-g-8)](runs/fbm_final.png)
+![Routed top level from its GDS, release 1.6 (working build wk-h, run wk-h-1)](runs/fbm_final.png)
 
-**Status: release 1.5, not signed off.** Release 1.5 mends three faults of the top's page table and gather sequencer and lays the top out again. The page table serves the ROI, each quarter's frame reports and the timeout in turn, a claim whose frame is still being written waits in a parked place of its quarter's generator without holding up later work, and an entry's age is held at 0 while one of its pages is being written, so the timeout counts from the end of the event's last frame. `FREE_PAGES_LOW` is now part of `rtl/`, so release 1.4's ECO is no longer needed. Its patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. The quarter is unchanged. The figures below come from the working build wk-g, in which the quarter and then the top were built from a clean build folder at 8 threads, the top in eight runs (`runs/fbm_route_05.rst`). The last run, wk-g-8, added a step to the ECO rounds that gives each register clock pin over 140 ps of slew at the typical corner a leaf buffer of its own. `make signoff` from a clean checkout of `c8e768a` (clean-g, `runs/signoff_clean_06.rst`) rebuilt both levels as in wk-g, the top byte for byte. `doc/release.rst` is the release note.
+**Status: release 1.6, not signed off.** Release 1.6 keeps an entry from the timeout while an ROI in the ROI intake names its event, so an ROI accepted within 30 us of its event's frames finds its entry however long it waits in the intake. Each page table entry compares its event with the intake's four places. The top was laid out again from its synthesis in the working build wk-h, a copy of release 1.5's build wk-g in which only the top's stages ran (`runs/fbm_route_06.rst`). The quarter is that of release 1.5. Release 1.4's ECO patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. `doc/release.rst` is the release note.
 
-- Both levels give SIGNOFF PASS in clean-g: the quarter with 28 checks and the top with 30, DRC, LVS and `record` among them (`lock` is not applicable in a clone outside the project's folder). `make release` on the same build passes the release bars at both levels.
-- The project's own checks pass in the same run: stage margins, flat timing (setup +0.738 ns, hold +0.036 ns), the floorplan, scan shift through all 8 chains, the four-state check and the power sources.
+- The top's sign-off run on wk-h-1 (`signoff run signoff/fbm.toml --record`) had passed 20 checks when this was written, among them the bench (16 of 16 items, with the new case in `age`), slack (setup +0.815 ns, hold +0.045 ns), clocks, routing and electrical. Its LVS passed 10 of 11 items and stopped at the quarter (`inside/fbm_quarter`): the quarter's bench runs the top's RTL and bench, so the quarter's sign-off had to be run again, and that run had not ended. The top's DRC, coverage, mutants, gate-level simulation, power, IR drop and `record` had not ended either, so release 1.6 has no SIGNOFF PASS yet.
+- The quarter's new sign-off run had passed 15 checks, LVS and slack among them, and its bench, coverage, mutants, gate-level simulation and DRC had not ended.
+- The project's own checks on wk-h-1 pass: stage margins, flat timing (setup +0.815 ns, hold +0.045 ns), the floorplan, scan shift through all 8 chains, the four-state checks on the RTL and the netlists, and the power sources.
 - The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns). This miss alone keeps the design from being signed off.
+- Release 1.6 has not been rebuilt from a clean checkout. Release 1.5 was (clean-g, `runs/signoff_clean_06.rst`), and release 1.6 changes only the top's RTL and bench.
 
 ## Targets and results
 
-All figures are from the working build wk-g (quarter, and top run wk-g-8), whose layouts clean-g rebuilt with the same figures, unless the run column says otherwise. The quarter's figures equal those of release 1.2.
+The quarter's figures are from the working build wk-g, whose quarter clean-g rebuilt with the same figures, and equal those of release 1.2. The top's are from run wk-h-1 of release 1.6.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 10 ns at slow, 1.08 V, 125 C | routed and extracted: quarter +1.238 ns, top +0.738 ns (sign-off) | wk-g |
-| Setup margin after placement | +1.0 ns | quarter +1.706 ns, top +1.053 ns | wk-g |
-| Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns, each covering the next stage's loss | quarter +1.321, +1.301, +1.238 ns; top +1.039, +0.573, +0.738 ns (both tables pass) | wk-g |
-| Hold | 0 or better at both corners | quarter +0.052 ns, top +0.045 ns (sign-off) | wk-g |
-| Flat timing across the hierarchy | 0 or better | setup +0.738 ns, hold +0.036 ns; boundary paths +1.952 / +0.074 ns | wk-g |
-| Routing | no violation | 0 router violations; DRC and LVS pass at both levels | wk-g, clean-g |
+| Core clock | 10 ns at slow, 1.08 V, 125 C | routed and extracted: quarter +1.238 ns, top +0.815 ns (sign-off) | wk-g, wk-h-1 |
+| Setup margin after placement | +1.0 ns | quarter +1.706 ns, top +1.121 ns | wk-g, wk-h-1 |
+| Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns, each covering the next stage's loss | quarter +1.321, +1.301, +1.238 ns; top +0.946, +0.552, +0.815 ns (both tables pass) | wk-g, wk-h-1 |
+| Hold | 0 or better at both corners | quarter +0.052 ns, top +0.045 ns (sign-off) | wk-g, wk-h-1 |
+| Flat timing across the hierarchy | 0 or better | setup +0.815 ns, hold +0.045 ns; boundary paths +1.442 / +0.062 ns | wk-h-1 |
+| Routing | no violation | 0 router violations at both levels; quarter DRC and LVS pass; top LVS 10 of 11 items (the quarter's item waits for its new sign-off run), top DRC not ended | wk-g, wk-h-1 |
 | Spread gather rate | one row every 4 cycles | 4.0 cycles per row | bench, test=workload |
 | Single-quarter gather rate | one row every 6 cycles or better | 4.0 cycles per row | bench, test=single |
 | First word after the ROI | within 14 cycles | 12 cycles | bench, test=latency |
-| Outline | 2:1, long side horizontal, at most 8.75 mm2 | 4,173.12 x 2,086.56 um, 8.71 mm2 | wk-g |
-| Channels between quarters | 30 um at most | 30.00 um | wk-g |
+| Outline | 2:1, long side horizontal, at most 8.75 mm2 | 4,173.12 x 2,086.56 um, 8.71 mm2 | wk-h-1 |
+| Channels between quarters | 30 um at most | 30.00 um | wk-h-1 |
 | Quarter utilization | 56% | 58.2% on the final layout | wk-g |
 | Quarter size | 16,000 cells planned | 9,613 cells at synthesis at `RETURN_DEPTH` 14 | wk-g |
-| Top size | 15,000 cells planned | 36,527 cells at synthesis, the quarters aside; the units that set it are in the plan | wk-g |
-| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | wk-g |
-| Static IR drop | 2% per rail, 1.0% per level | quarter 0.142%, top 0.387% on VDD, 0.369% on VSS (from the TopMetal2 strap ends) | wk-g |
+| Top size | 15,000 cells planned | 39,931 cells at synthesis, the quarters aside; the units that set it are in the plan | wk-h-1 |
+| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | wk-g, wk-h-1 |
+| Static IR drop | 2% per rail, 1.0% per level | quarter 0.142%; top 0.387% on VDD and 0.369% on VSS on release 1.5's layout, not yet measured on wk-h-1 (from the TopMetal2 strap ends) | wk-g, wk-g-8 |
 | Layer RC correlation | every net over 100 um within 10%, slack within 0.3 ns | 53.8% of 2,741 nets within 10% (median 0.994, total 0.998), missed; slack within -0.067 ns, met | wk-g quarter |
 | Clock skew between `clk` and `axi_clk` pins | not set; the block allows 150 ps each way | timed as inter-clock uncertainty in both modes | wk-g |
-| Power | not set | quarter 14.36 mW, top 89.44 mW with its four quarters (workload, typical corner) | wk-g |
+| Power | not set | quarter 14.36 mW; top 89.44 mW with its four quarters on release 1.5's layout, not yet measured on wk-h-1 (workload, typical corner) | wk-g, wk-g-8 |
 
 The bench figures come from `signoff run signoff/fbm.toml --only design,bench` on the RTL. Timing is at the slow corner (fast for hold) with 5% OCV and 0.3 ns setup uncertainty, with ideal clocks up to placement; `runs/README.rst` lists every run, and `doc/verification.rst` the bench, coverage and mutant results.
 
