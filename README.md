@@ -6,7 +6,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 
 **Status: release 1.6, not signed off.** Release 1.6 keeps an entry from the timeout while an ROI in the ROI intake names its event, so an ROI accepted within 30 us of its event's frames finds its entry however long it waits in the intake. Each page table entry compares its event with the intake's four places. The top was laid out again from its synthesis in the working build wk-h, a copy of release 1.5's build wk-g in which only the top's stages ran (`runs/fbm_route_06.rst`). The quarter is that of release 1.5. Release 1.4's ECO patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. `doc/release.rst` is the release note.
 
-- The top's sign-off run on wk-h-1 (`signoff run signoff/fbm.toml --record`) had passed 25 checks when this was written, among them the bench (16 of 16 items, with the new case in `age`), coverage, gate-level simulation (24 of 24), slack (setup +0.815 ns, hold +0.045 ns), clocks, routing, electrical, power and IR drop. Its LVS passed 10 of 11 items and stopped at the quarter (`inside/fbm_quarter`): the quarter's bench runs the top's RTL and bench, so the quarter's sign-off had to be run again, and that run had not ended. The top's DRC, mutants and `record` had not ended either, so release 1.6 has no SIGNOFF PASS yet.
+- The top's sign-off run on wk-h-1 (`signoff run signoff/fbm.toml --record`) had passed 26 checks when this was written, among them the bench (16 of 16 items, with the new case in `age`), coverage, mutants (survivors 6 and 99, as before), gate-level simulation (24 of 24), slack (setup +0.815 ns, hold +0.045 ns), clocks, routing, electrical, power and IR drop. Its LVS passed 10 of 11 items and stopped at the quarter (`inside/fbm_quarter`): the quarter's bench runs the top's RTL and bench, so the quarter's sign-off had to be run again, and that run had not ended. The top's DRC and `record` had not ended either, so release 1.6 has no SIGNOFF PASS yet.
 - The quarter's new sign-off run had passed 15 checks, LVS and slack among them, and its bench, coverage, mutants, gate-level simulation and DRC had not ended.
 - The project's own checks on wk-h-1 pass: stage margins, flat timing (setup +0.815 ns, hold +0.045 ns), the floorplan, scan shift through all 8 chains, the four-state checks on the RTL and the netlists, and the power sources.
 - The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns). This miss alone keeps the design from being signed off.
