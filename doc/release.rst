@@ -5,7 +5,7 @@ Release 1.6 of Fribourg-FBM keeps an entry from the timeout while an ROI in the 
 
 The bench run ``age`` starts with the case, which fails on release 1.5's RTL. The top was laid out again from its synthesis in the working build wk-h, a copy of wk-g in which only the top's stages ran (``runs/fbm_route_06.rst``).
 
-**The release is not signed off**, because the quarter's layer RC correlation still misses in its capacitance half. It has no SIGNOFF PASS yet either. When this note was written, the top's sign-off run on wk-h-1 had passed 26 checks, the bench (16 of 16 items), mutants (survivors 6 and 99), gate-level simulation, slack (setup +0.815 ns, hold +0.045 ns), clocks, routing and IR drop (0.393% on VDD) among them, and its LVS had passed 10 of 11 items and stopped at the quarter, whose sign-off had to be run again because its bench runs the top's RTL and bench. That run had passed 15 checks, LVS among them. At the top DRC and ``record`` had not ended, and at the quarter its bench, coverage, mutants, gate-level simulation and DRC. The project's own checks pass on wk-h-1.
+**The release is not signed off**, because the quarter's layer RC correlation still misses in its capacitance half. It has no SIGNOFF PASS yet either. When this note was written, the top's sign-off run on wk-h-1 had passed 26 checks, the bench (16 of 16 items), mutants (survivors 6 and 99), gate-level simulation, slack (setup +0.815 ns, hold +0.045 ns), clocks, routing and IR drop (0.393% on VDD) among them, and its LVS had passed 10 of 11 items and stopped at the quarter, whose sign-off had to be run again because its bench runs the top's RTL and bench. That run then gave SIGNOFF PASS (29 checks), after the top's LVS had read the quarter's report. At the top DRC and ``record`` had not ended. The project's own checks pass on wk-h-1.
 
 Contents
 --------
@@ -28,8 +28,8 @@ Results
    * - ``fbm_quarter``
      - +1.238 ns
      - +0.052 ns
-     - release 1.5's SIGNOFF PASS; the run on release 1.6's bench had not ended
-     - wk-g, wk-h
+     - SIGNOFF PASS, 29 checks, on release 1.6's bench
+     - wk-h
    * - ``fbm``
      - +0.815 ns
      - +0.045 ns

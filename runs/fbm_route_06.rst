@@ -80,4 +80,4 @@ Four attempts at the top's sign-off were stopped early, each by a cause that cou
 * The case joined after the age sweeps failed ``gatesim`` on ``age`` (see above).
 * A run without ``--record`` was stopped, since ``record`` compares with release 1.5's figures.
 
-The last top run (``--record``, 9 cores, beside the quarter's run on 6) had passed these checks when this record was written: lock, design, size, antenna, structure, equiv, placement, grid, crossings, macros, parasitics, electrical, slack (42 items, setup +0.815 ns at the slow corner, hold +0.045 ns at the fast corner), corners, bench (16 of 16 items), routing, exceptions, constrained, clocks, sdc, coverage, rtl, gate-level simulation (24 of 24 items), power, IR drop (0.393% on VDD, 0.363% on VSS) and mutants (survivors 6 and 99, the two of release 1.5). LVS passed 10 of 11 items and gave the error above again, because the quarter's run had not yet passed its LVS when the top's LVS ended. DRC and ``record`` had not ended. The quarter's run had passed 15 checks, LVS (10 of 10 items) and slack among them, and its bench, coverage, mutants, gate-level simulation and DRC had not ended. The bench compiles took 20 to 40 minutes each with both runs side by side.
+The last top run (``--record``, 9 cores, beside the quarter's run on 6) had passed these checks when this record was written: lock, design, size, antenna, structure, equiv, placement, grid, crossings, macros, parasitics, electrical, slack (42 items, setup +0.815 ns at the slow corner, hold +0.045 ns at the fast corner), corners, bench (16 of 16 items), routing, exceptions, constrained, clocks, sdc, coverage, rtl, gate-level simulation (24 of 24 items), power, IR drop (0.393% on VDD, 0.363% on VSS) and mutants (survivors 6 and 99, the two of release 1.5). LVS passed 10 of 11 items and gave the error above again, because the quarter's run had not yet passed its LVS when the top's LVS ended. DRC and ``record`` had not ended. The quarter's run then ended with SIGNOFF PASS (29 checks, 8,026 s, bench 15 of 15 items, ``record`` 17 of 17 within the limits of release 1.5's figures, which it equals). The top's LVS item for the quarter must therefore be run again. The bench compiles took 20 to 40 minutes each with both runs side by side.

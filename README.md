@@ -7,7 +7,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 **Status: release 1.6, not signed off.** Release 1.6 keeps an entry from the timeout while an ROI in the ROI intake names its event, so an ROI accepted within 30 us of its event's frames finds its entry however long it waits in the intake. Each page table entry compares its event with the intake's four places. The top was laid out again from its synthesis in the working build wk-h, a copy of release 1.5's build wk-g in which only the top's stages ran (`runs/fbm_route_06.rst`). The quarter is that of release 1.5. Release 1.4's ECO patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. `doc/release.rst` is the release note.
 
 - The top's sign-off run on wk-h-1 (`signoff run signoff/fbm.toml --record`) had passed 26 checks when this was written, among them the bench (16 of 16 items, with the new case in `age`), coverage, mutants (survivors 6 and 99, as before), gate-level simulation (24 of 24), slack (setup +0.815 ns, hold +0.045 ns), clocks, routing, electrical, power and IR drop. Its LVS passed 10 of 11 items and stopped at the quarter (`inside/fbm_quarter`): the quarter's bench runs the top's RTL and bench, so the quarter's sign-off had to be run again, and that run had not ended. The top's DRC and `record` had not ended either, so release 1.6 has no SIGNOFF PASS yet.
-- The quarter's new sign-off run had passed 15 checks, LVS and slack among them, and its bench, coverage, mutants, gate-level simulation and DRC had not ended.
+- The quarter's sign-off, run again on release 1.6's bench in wk-h, gives SIGNOFF PASS with 29 checks, DRC, LVS, the bench (15 of 15 items) and `record` among them. It ended after the top's LVS had read the quarter's report, so the top's LVS item for the quarter still has to be run again.
 - The project's own checks on wk-h-1 pass: stage margins, flat timing (setup +0.815 ns, hold +0.045 ns), the floorplan, scan shift through all 8 chains, the four-state checks on the RTL and the netlists, and the power sources.
 - The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns). This miss alone keeps the design from being signed off.
 - Release 1.6 has not been rebuilt from a clean checkout. Release 1.5 was (clean-g, `runs/signoff_clean_06.rst`), and release 1.6 changes only the top's RTL and bench.
@@ -23,7 +23,7 @@ The quarter's figures are from the working build wk-g, whose quarter clean-g reb
 | Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns, each covering the next stage's loss | quarter +1.321, +1.301, +1.238 ns; top +0.946, +0.552, +0.815 ns (both tables pass) | wk-g, wk-h-1 |
 | Hold | 0 or better at both corners | quarter +0.052 ns, top +0.045 ns (sign-off) | wk-g, wk-h-1 |
 | Flat timing across the hierarchy | 0 or better | setup +0.815 ns, hold +0.045 ns; boundary paths +1.442 / +0.062 ns | wk-h-1 |
-| Routing | no violation | 0 router violations at both levels; quarter DRC and LVS pass; top LVS 10 of 11 items (the quarter's item waits for its new sign-off run), top DRC not ended | wk-g, wk-h-1 |
+| Routing | no violation | 0 router violations at both levels; quarter DRC and LVS pass; top LVS 10 of 11 items (the quarter's item was read before the quarter's new run passed), top DRC not ended | wk-h, wk-h-1 |
 | Spread gather rate | one row every 4 cycles | 4.0 cycles per row | bench, test=workload |
 | Single-quarter gather rate | one row every 6 cycles or better | 4.0 cycles per row | bench, test=single |
 | First word after the ROI | within 14 cycles | 12 cycles | bench, test=latency |
