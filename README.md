@@ -9,7 +9,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 - The top's sign-off run on wk-h-1 (`signoff run signoff/fbm.toml --record`) had passed 26 checks when this was written, among them the bench (16 of 16 items, with the new case in `age`), coverage, mutants (survivors 6 and 99, as before), gate-level simulation (24 of 24), slack (setup +0.815 ns, hold +0.045 ns), clocks, routing, electrical, power and IR drop. Its LVS passed 10 of 11 items and stopped at the quarter (`inside/fbm_quarter`): the quarter's bench runs the top's RTL and bench, so the quarter's sign-off had to be run again, and that run had not ended. The top's DRC and `record` had not ended either, so release 1.6 has no SIGNOFF PASS yet.
 - The quarter's sign-off, run again on release 1.6's bench in wk-h, gives SIGNOFF PASS with 29 checks, DRC, LVS, the bench (15 of 15 items) and `record` among them. It ended after the top's LVS had read the quarter's report, so the top's LVS item for the quarter still has to be run again.
 - The project's own checks on wk-h-1 pass: stage margins, flat timing (setup +0.815 ns, hold +0.045 ns), the floorplan, scan shift through all 8 chains, the four-state checks on the RTL and the netlists, and the power sources.
-- The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns). This miss alone keeps the design from being signed off.
+- The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns). This miss keeps the design from being signed off even once the top's sign-off passes.
 - Release 1.6 has not been rebuilt from a clean checkout. Release 1.5 was (clean-g, `runs/signoff_clean_06.rst`), and release 1.6 changes only the top's RTL and bench.
 
 ## Targets and results
