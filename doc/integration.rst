@@ -289,6 +289,6 @@ Release 1.5 is not signed off. In the clean-checkout build clean-g both levels g
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
      - 53.8% of the quarter's nets over 100 um within 10% of extraction (median 0.994, total 0.998), after four attempts. The slack half passes (-0.067 ns against 0.3)
 
-At the typical corner the top drives the four quarter ``clk`` pins with 180 to 311 ps of slew (each pin is 0.133 pF, fed by an ``sg13g2_buf_4``). Sign-off holds only register clock pins to 150 ps, and the quarters' views and the flat timing include the effect, but a chip that reuses the quarter should not expect a sharper edge at its ``clk`` pin.
+At the typical corner the top drives the ``clk`` pins of ``u_quarter0`` and ``u_quarter3`` with 297 and 339 ps of slew, and those of ``u_quarter1`` and ``u_quarter2`` with 57 and 88 ps (run wk-h-1, ``make top-clock-pins``). Each of the first two shares an ``sg13g2_buf_4`` leaf with the delay buffer that feeds the next quarter, and each pin is 0.133 pF. Sign-off holds only register clock pins to 150 ps, and the quarters' views and the flat timing include the effect, but a chip that reuses the quarter should not expect a sharper edge at its ``clk`` pin.
 
 The layer RC miss concerns the estimates before detailed routing, not the layout's correctness. Every level is timed on its extraction at sign-off.

@@ -51,7 +51,7 @@ Open items
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
      - As in release 1.2
    * - Clock pins that sign-off does not judge
-     - At the typical corner the four quarter ``clk`` pins had 180 to 311 ps of slew and four clock gates 150 to 181 ps in wk-g-8, and they were not measured again in wk-h. Sign-off holds only register clock pins to 150 ps, and flat timing includes these delays. The top's tree stage gives neither these pins nor registers on branch nets a driver of their own, as the quarter's does
+     - At the typical corner 11 of the top's 11,970 clock net input pins are over 150 ps in wk-h-1 (``make top-clock-pins``): the ``clk`` pins of two quarters (297 and 339 ps), the two delay buffers and one inverter load that share their ``sg13g2_buf_4`` leaves (202 to 276 ps), four clock gates of the page table (202 to 209 ps) and two leaf buffers (152 ps). Sign-off holds only register clock pins to 150 ps, and flat timing includes these delays. The top's tree stage gives neither these pins nor registers on branch nets a driver of their own, as the quarter's does
 
 
 Release 1.5

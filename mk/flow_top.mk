@@ -174,3 +174,16 @@ top-unit-sizes:
 	    FLAT_STAT=$(fbm_DIR)/synth/stat.txt $(YOSYS) -q -l $(UNIT_SIZES_DIR)/units.log -c scripts/unit_sizes.tcl
 
 .PHONY: top-unit-sizes
+
+# TOP CLOCK PINS
+# Clock net input pins over 150 ps at the typical corner on the top's last ECO extraction, tree cells, clock
+# gates and quarter pins included. It reads the eco2 stage as it stands and starts no stage.
+CLOCK_PINS_DIR ?= $(BUILD)/clock_pins
+
+top-clock-pins:
+	@mkdir -p $(CLOCK_PINS_DIR)
+	$(fbm_ENV) STAGE=eco2 UPSTREAM_STAGE=eco CLOCK_PIN_LIMIT=0.150 \
+	    $(CHECK_OPENROAD) -log $(CLOCK_PINS_DIR)/clock_pins.log scripts/clock_pins.tcl > $(CLOCK_PINS_DIR)/clock_pins.txt
+	grep -A1000 "^typical corner:" $(CLOCK_PINS_DIR)/clock_pins.txt
+
+.PHONY: top-clock-pins

@@ -81,3 +81,16 @@ Four attempts at the top's sign-off were stopped early, each by a cause that cou
 * A run without ``--record`` was stopped, since ``record`` compares with release 1.5's figures.
 
 The last top run (``--record``, 9 cores, beside the quarter's run on 6) had passed these checks when this record was written: lock, design, size, antenna, structure, equiv, placement, grid, crossings, macros, parasitics, electrical, slack (42 items, setup +0.815 ns at the slow corner, hold +0.045 ns at the fast corner), corners, bench (16 of 16 items), routing, exceptions, constrained, clocks, sdc, coverage, rtl, gate-level simulation (24 of 24 items), power, IR drop (0.393% on VDD, 0.363% on VSS) and mutants (survivors 6 and 99, the two of release 1.5). LVS passed 10 of 11 items and gave the error above again, because the quarter's run had not yet passed its LVS when the top's LVS ended. DRC and ``record`` had not ended. The quarter's run then ended with SIGNOFF PASS (29 checks, 8,026 s, bench 15 of 15 items, ``record`` 17 of 17 within the limits of release 1.5's figures, which it equals). The top's LVS item for the quarter must therefore be run again. The bench compiles took 20 to 40 minutes each with both runs side by side.
+
+Clock pins at the typical corner
+--------------------------------
+
+Sign-off judges register clock pins, and the last ECO round found none over 140 ps at the typical corner. ``make top-clock-pins`` reads the same extraction and lists every input pin on a clock net over 150 ps, tree cells, clock gates and quarter pins included::
+
+   typical corner: 11 of 11970 clock net input pins over 150 ps
+   u_quarter3/clk	fbm_quarter	338.8
+   u_quarter0/clk	fbm_quarter	296.8
+   delaybuf_44_core_clk/A	sg13g2_buf_16	275.9
+   delaybuf_194_core_clk/A	sg13g2_buf_16	238.7
+
+The two quarter pins each share an ``sg13g2_buf_4`` leaf (``clkbuf_leaf_52_clk`` and ``clkbuf_leaf_69_clk``) with the delay buffer that leads to the next quarter's pin. The rest are four clock gates of the page table's frame event slots (202 to 209 ps), one inverter load (202 ps) and two leaf buffers (152 ps). In wk-g-8 the four quarter pins had 180 to 311 ps. Nothing was changed for this in wk-h.
