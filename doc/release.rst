@@ -5,7 +5,7 @@ Release 1.6 of Fribourg-FBM keeps an entry from the timeout while an ROI in the 
 
 The bench run ``age`` starts with the case, which fails on release 1.5's RTL. The top was laid out again from its synthesis in the working build wk-h, a copy of wk-g in which only the top's stages ran (``runs/fbm_route_06.rst``).
 
-**The release is not signed off**, because the quarter's layer RC correlation still misses in its capacitance half. It has no SIGNOFF PASS yet either. When this note was written, the top's sign-off run on wk-h-1 had passed 26 checks, the bench (16 of 16 items), mutants (survivors 6 and 99), gate-level simulation, slack (setup +0.815 ns, hold +0.045 ns), clocks, routing and IR drop (0.393% on VDD) among them, and its LVS had passed 10 of 11 items and stopped at the quarter, whose sign-off had to be run again because its bench runs the top's RTL and bench. That run then gave SIGNOFF PASS (29 checks), after the top's LVS had read the quarter's report. At the top DRC and ``record`` had not ended. The project's own checks pass on wk-h-1.
+**The release is not signed off**, because the quarter's layer RC correlation still misses in its capacitance half. Both levels give SIGNOFF PASS on wk-h: the quarter with 29 checks on the new bench (its bench is the top's bench around one quarter, so its run had to be repeated), and the top with 30 checks, among them the bench (16 of 16 items), mutants (survivors 6 and 99, as in release 1.5), gate-level simulation (24 of 24), slack (setup +0.815 ns, hold +0.045 ns), DRC, LVS, power (90.39 mW) and IR drop (0.404% on VDD, 0.375% on VSS). ``runs/signoff.csv`` holds the top's figures of that run. The project's own checks pass on wk-h-1, the layer RC correlation aside.
 
 Contents
 --------
@@ -33,7 +33,7 @@ Results
    * - ``fbm``
      - +0.815 ns
      - +0.045 ns
-     - 26 checks passed, LVS waiting for the quarter, DRC and ``record`` not ended
+     - SIGNOFF PASS, 30 checks
      - wk-h-1
 
 Flat timing across the hierarchy gives setup +0.815 ns and hold +0.045 ns, with boundary paths at +1.442 and +0.062 ns.

@@ -833,7 +833,7 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 0
      - +0.151 / +0.045 (sign-off)
      - 0
-     - 0 router violations; sign-off had passed 26 checks when recorded (mutant survivors 6 and 99), IR drop 0.393%, LVS 10 of 11 items (waiting for the quarter), DRC not ended
+     - 0; SIGNOFF PASS, 30 checks (mutant survivors 6 and 99), IR drop 0.404%, 90.39 mW; quarter SIGNOFF PASS again on the new bench
      - 39,931 cells at synthesis
 
 Clean checkout

@@ -80,7 +80,48 @@ Four attempts at the top's sign-off were stopped early, each by a cause that cou
 * The case joined after the age sweeps failed ``gatesim`` on ``age`` (see above).
 * A run without ``--record`` was stopped, since ``record`` compares with release 1.5's figures.
 
-The last top run (``--record``, 9 cores, beside the quarter's run on 6) had passed these checks when this record was written: lock, design, size, antenna, structure, equiv, placement, grid, crossings, macros, parasitics, electrical, slack (42 items, setup +0.815 ns at the slow corner, hold +0.045 ns at the fast corner), corners, bench (16 of 16 items), routing, exceptions, constrained, clocks, sdc, coverage, rtl, gate-level simulation (24 of 24 items), power, IR drop (0.393% on VDD, 0.363% on VSS) and mutants (survivors 6 and 99, the two of release 1.5). LVS passed 10 of 11 items and gave the error above again, because the quarter's run had not yet passed its LVS when the top's LVS ended. DRC and ``record`` had not ended. The quarter's run then ended with SIGNOFF PASS (29 checks, 8,026 s, bench 15 of 15 items, ``record`` 17 of 17 within the limits of release 1.5's figures, which it equals). The top's LVS item for the quarter must therefore be run again. The bench compiles took 20 to 40 minutes each with both runs side by side.
+The fifth top run (``--record``, 9 cores, beside the quarter's run on 6) passed 26 checks, gave the LVS error above again, because the quarter's run had not yet passed its LVS when the top's LVS ended, and was ended by a stop of the machine before DRC and ``record``. The quarter's run ended with SIGNOFF PASS (29 checks, 8,026 s, bench 15 of 15 items, ``record`` 17 of 17 within the limits of release 1.5's figures, which it equals). The bench compiles took 20 to 40 minutes each with both runs side by side.
+
+The sixth top run, ``signoff run signoff/fbm.toml -j 13 --record``, on the same databases and with the quarter's new report in place, took 5,076 s to its last check::
+
+   PASS  lvs          10 of 10 items passed, 2388 s
+           note: black boxes, not checked inside: fbm_quarter (passed in .../signoff/fbm_quarter/report.json)
+   PASS  mutants      2 of 2 items passed, 3431 s
+   PASS  ir           2 of 2 items passed, 3634 s
+   PASS  drc          3 of 3 items passed, 5076 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS fbm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``record`` wrote the run's 16 figures to ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - wk-g-8 (release 1.5)
+     - wk-h-1
+   * - ``synth_cells``
+     - 36,527
+     - 39,931
+   * - ``cell_area_um2``
+     - 1,031,967
+     - 1,075,447
+   * - ``wire_length_um``
+     - 4,042,660
+     - 4,358,614
+   * - ``setup_slack_ns`` / ``hold_slack_ns``
+     - +0.738 / +0.045
+     - +0.815 / +0.045
+   * - ``power_mw`` (workload, typical corner, quarters included)
+     - 89.44
+     - 90.39
+   * - IR drop, VDD / VSS
+     - 0.387% / 0.369%
+     - 0.404% / 0.375%
+
+The survivors of ``mutants`` are those of release 1.5 (6 in the register read mux, 99 in the bank arbiter of ``u_quarter2``). Coverage is 99.8% of lines and 98.7% of branches.
+
+In wk-g-8 the main and the extra rules left no marker. Here the extra rules leave one, ``M4.d`` (Metal4 area under 0.144 um2), on a 0.2 x 0.57 um Metal4 patch inside ``u_quarter3`` at (3781.58, 24.63). Sign-off does not count it, because the quarter is checked as a black box on the strength of its own passing run. The layout that sign-off checks at the top holds the quarter's metal only near the top's own shapes, and there the via stack that the patch extends is left out. In the merged GDS (``build/fbm/final/final.gds``) the patch joins the Metal4 of a Via3 and a Via4, about 0.146 um2 together, and the quarter's own DRC passes on the same shapes.
 
 Clock pins at the typical corner
 --------------------------------

@@ -6,10 +6,10 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 
 **Status: release 1.6, not signed off.** Release 1.6 keeps an entry from the timeout while an ROI in the ROI intake names its event, so an ROI accepted within 30 us of its event's frames finds its entry however long it waits in the intake. Each page table entry compares its event with the intake's four places. The top was laid out again from its synthesis in the working build wk-h, a copy of release 1.5's build wk-g in which only the top's stages ran (`runs/fbm_route_06.rst`). The quarter is that of release 1.5. Release 1.4's ECO patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. `doc/release.rst` is the release note.
 
-- The top's sign-off run on wk-h-1 (`signoff run signoff/fbm.toml --record`) had passed 26 checks when this was written, among them the bench (16 of 16 items, with the new case in `age`), coverage, mutants (survivors 6 and 99, as before), gate-level simulation (24 of 24), slack (setup +0.815 ns, hold +0.045 ns), clocks, routing, electrical, power and IR drop. Its LVS passed 10 of 11 items and stopped at the quarter (`inside/fbm_quarter`): the quarter's bench runs the top's RTL and bench, so the quarter's sign-off had to be run again, and that run had not ended. The top's DRC and `record` had not ended either, so release 1.6 has no SIGNOFF PASS yet.
-- The quarter's sign-off, run again on release 1.6's bench in wk-h, gives SIGNOFF PASS with 29 checks, DRC, LVS, the bench (15 of 15 items) and `record` among them. It ended after the top's LVS had read the quarter's report, so the top's LVS item for the quarter still has to be run again.
+- The top's sign-off on wk-h-1 (`signoff run signoff/fbm.toml --record`) gives SIGNOFF PASS with 30 checks: the bench (16 of 16 items, with the new case in `age`), coverage, mutants (survivors 6 and 99, as in release 1.5), gate-level simulation (24 of 24), slack (setup +0.815 ns, hold +0.045 ns), DRC, LVS, `levels`, power and IR drop among them. Its figures are in `runs/signoff.csv`.
+- The quarter's sign-off, run again on release 1.6's bench in wk-h (its bench is the top's bench around one quarter), gives SIGNOFF PASS with 29 checks, DRC, LVS, the bench (15 of 15 items) and `record` among them.
 - The project's own checks on wk-h-1 pass: stage margins, flat timing (setup +0.815 ns, hold +0.045 ns), the floorplan, scan shift through all 8 chains, the four-state checks on the RTL and the netlists, and the power sources.
-- The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns). This miss keeps the design from being signed off even once the top's sign-off passes.
+- The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns). This miss keeps the design from being signed off although both levels give SIGNOFF PASS.
 - Release 1.6 has not been rebuilt from a clean checkout. Release 1.5 was (clean-g, `runs/signoff_clean_06.rst`), and release 1.6 changes only the top's RTL and bench.
 
 ## Targets and results
@@ -23,7 +23,7 @@ The quarter's figures are from the working build wk-g, whose quarter clean-g reb
 | Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns, each covering the next stage's loss | quarter +1.321, +1.301, +1.238 ns; top +0.946, +0.552, +0.815 ns (both tables pass) | wk-g, wk-h-1 |
 | Hold | 0 or better at both corners | quarter +0.052 ns, top +0.045 ns (sign-off) | wk-g, wk-h-1 |
 | Flat timing across the hierarchy | 0 or better | setup +0.815 ns, hold +0.045 ns; boundary paths +1.442 / +0.062 ns | wk-h-1 |
-| Routing | no violation | 0 router violations at both levels; quarter DRC and LVS pass; top LVS 10 of 11 items (the quarter's item was read before the quarter's new run passed), top DRC not ended | wk-h, wk-h-1 |
+| Routing | no violation | 0 router violations at both levels; DRC and LVS pass at both levels | wk-h, wk-h-1 |
 | Spread gather rate | one row every 4 cycles | 4.0 cycles per row | bench, test=workload |
 | Single-quarter gather rate | one row every 6 cycles or better | 4.0 cycles per row | bench, test=single |
 | First word after the ROI | within 14 cycles | 12 cycles | bench, test=latency |
@@ -33,10 +33,10 @@ The quarter's figures are from the working build wk-g, whose quarter clean-g reb
 | Quarter size | 16,000 cells planned | 9,613 cells at synthesis at `RETURN_DEPTH` 14 | wk-g |
 | Top size | 15,000 cells planned | 39,931 cells at synthesis, the quarters aside; the units that set it are in the plan | wk-h-1 |
 | Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | wk-g, wk-h-1 |
-| Static IR drop | 2% per rail, 1.0% per level | quarter 0.142%, top 0.393% on VDD and 0.363% on VSS (from the TopMetal2 strap ends) | wk-g, wk-h-1 |
+| Static IR drop | 2% per rail, 1.0% per level | quarter 0.142%, top 0.404% on VDD and 0.375% on VSS (from the TopMetal2 strap ends) | wk-g, wk-h-1 |
 | Layer RC correlation | every net over 100 um within 10%, slack within 0.3 ns | 53.8% of 2,741 nets within 10% (median 0.994, total 0.998), missed; slack within -0.067 ns, met | wk-g quarter |
 | Clock skew between `clk` and `axi_clk` pins | not set; the block allows 150 ps each way | timed as inter-clock uncertainty in both modes | wk-g |
-| Power | not set | quarter 14.36 mW; top 89.44 mW with its four quarters on release 1.5's layout, not yet measured on wk-h-1 (workload, typical corner) | wk-g, wk-g-8 |
+| Power | not set | quarter 14.36 mW; top 90.39 mW with its four quarters (workload, typical corner) | wk-g, wk-h-1 |
 
 The bench figures come from `signoff run signoff/fbm.toml --only design,bench` on the RTL. Timing is at the slow corner (fast for hold) with 5% OCV and 0.3 ns setup uncertainty, with ideal clocks up to placement; `runs/README.rst` lists every run, and `doc/verification.rst` the bench, coverage and mutant results.
 
