@@ -36,7 +36,7 @@ Results
      - SIGNOFF PASS, 30 checks
      - wk-h-1
 
-Flat timing across the hierarchy gives setup +0.815 ns and hold +0.045 ns, with boundary paths at +1.442 and +0.062 ns.
+Flat timing across the hierarchy gives setup +0.815 ns and hold +0.045 ns, with boundary paths at +1.442 and +0.062 ns. ``make handoff`` on wk-h wrote its 38 files from a clean tree at commit ``07456e7``.
 
 Open items
 ----------

@@ -123,6 +123,8 @@ The survivors of ``mutants`` are those of release 1.5 (6 in the register read mu
 
 In wk-g-8 the main and the extra rules left no marker. Here the extra rules leave one, ``M4.d`` (Metal4 area under 0.144 um2), on a 0.2 x 0.57 um Metal4 patch inside ``u_quarter3`` at (3781.58, 24.63). Sign-off does not count it, because the quarter is checked as a black box on the strength of its own passing run. The layout that sign-off checks at the top (``drc/checked.gds`` of the run) holds only part of the quarter's metal, and the via stack that the patch extends is not in it. In the merged GDS (``build/fbm/final/final.gds``) the patch joins the Metal4 of a Via3 and a Via4, about 0.146 um2 together by the shapes' coordinates, and the quarter's own DRC passes on the same shapes. The kit's deck (``run_drc.py``, flat, all rules but density), run once on a 40 x 40 um window around the marker cut from each GDS, found no marker more than 1.5 um inside the window's edges in the merged GDS, and this one ``M4.d`` marker in ``checked.gds``. The cutting and counting were done by hand and are not in the tree.
 
+``make handoff`` then ran on wk-h from a clean tree at commit ``07456e7`` and wrote 38 files into ``build/handoff/``, with the top's timing summary in both modes at all three corners (shift, fast corner: hold +0.0447 ns).
+
 Clock pins at the typical corner
 --------------------------------
 
