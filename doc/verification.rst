@@ -44,7 +44,7 @@ Runs
 
 Every read of ``FREE_PAGES`` and ``FREE_PAGES_LOW`` in ``workload``, ``credits`` and ``registers`` is judged against the model once the traffic is quiet. Each page take or free is bounded by its handshake and the model's 16-cycle window. A ``FREE_PAGES`` byte must lie between the counts that the bounds allow at its read, and a mark byte between the lowest count that may have been reached since the byte was restarted and the lowest that surely was, and never above a ``FREE_PAGES`` reading taken since then. Bits 7:6 of every mark byte must read 0.
 
-All twelve runs of the design's bench take 5.8 s of simulation together, and ``turn`` takes 0.4 s. The figure is the sum of the Verilator CPU times that sign-off reads, with the runs one after another on one core from the build of ``signoff run signoff/fbm.toml --only bench``. The machine was shared, so each run counts with its best of thirty. Measured the same way on a build of the previous bench with the same flags, the bench took 5.4 s before every entry was put through the timeout. ``age`` grew from 25,824 to 34,646 cycles (0.59 to 0.83 s), and the runs that did not change took 0.2 s more together in the new build. The twelve runs of the ECO's bench take 4.4 s together, run one after another on one core from the build of ``signoff run signoff/fbm_eco.toml --only bench`` (best of three). Measured the same way, they took 4.0 s before the low-water checks moved into them, and the extra run ``low_water`` 0.5 s more. ``registers`` grew from 24,180 to 42,926 cycles (0.5 to 1.0 s). The R26 case at the start of ``age`` adds about 8,900 cycles to it, which was not measured as above.
+All twelve runs of the design's bench take 5.8 s of simulation together, and ``turn`` takes 0.4 s. The figure is the sum of the Verilator CPU times that sign-off reads, with the runs one after another on one core from the build of ``signoff run signoff/fbm.toml --only bench``. The machine was shared, so each run counts with its best of thirty. Measured the same way on a build of the previous bench with the same flags, the bench took 5.4 s before every entry was put through the timeout. ``age`` grew from 25,824 to 34,646 cycles (0.59 to 0.83 s), and the runs that did not change took 0.2 s more together in the new build. The twelve runs of the ECO's bench take 4.4 s together, run one after another on one core from the build of ``signoff run signoff/fbm_eco.toml --only bench`` (best of three). Measured the same way, they took 4.0 s before the low-water checks moved into them, and the extra run ``low_water`` 0.5 s more. ``registers`` grew from 24,180 to 42,926 cycles (0.5 to 1.0 s). With the R26 case at its start, ``age`` runs 43,538 cycles (top sign-off run on wk-h-1), 8,892 more than before, and its time was not measured as above.
 
 Results
 -------
