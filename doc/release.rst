@@ -36,7 +36,7 @@ Results
      - SIGNOFF PASS, 30 checks
      - wk-h-1
 
-Flat timing across the hierarchy gives setup +0.815 ns and hold +0.045 ns, with boundary paths at +1.442 and +0.062 ns. ``make handoff`` on wk-h wrote its 38 files from a clean tree at commit ``07456e7``.
+Flat timing across the hierarchy gives setup +0.815 ns and hold +0.045 ns, with boundary paths at +1.442 and +0.062 ns. ``make handoff`` on wk-h wrote its 38 files from a clean tree at commit ``07456e7``, and ``make release`` there gave SIGNOFF PASS at the release bars on both levels (quarter 29 checks, top 31, ``record`` 18 of 18).
 
 Open items
 ----------
@@ -47,7 +47,7 @@ Open items
    * - Item
      - Figure and cause
    * - Clean checkout
-     - ``make signoff`` from a clean checkout of this release has not been run. wk-h rebuilt the top from its synthesis, and the quarter's stages, whose inputs did not change, were taken from wk-g, which clean-g rebuilt
+     - ``make signoff`` of ``30abec7`` from a clean checkout (clean-h, ``runs/signoff_clean_07.rst``) rebuilt the quarter exactly. The top's detailed placement mirrored one cell more than in wk-h-1 from the same database, so the top's layout differs from wk-h-1's. It passed every sign-off check but ``record``, which read release 1.5's figures in that commit, with setup +0.870 ns and hold +0.040 ns. The mirroring step is not deterministic in the installed OpenROAD
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
      - As in release 1.2
    * - Clock pins that sign-off does not judge

@@ -835,11 +835,20 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 0
      - 0; SIGNOFF PASS, 30 checks (mutant survivors 6 and 99), IR drop 0.404%, 90.39 mW; quarter SIGNOFF PASS again on the new bench
      - 39,931 cells at synthesis
+   * - clean-h
+     - ``make signoff`` from a fresh clone of ``30abec7`` (release 1.6)
+     - GDS, views, sign-off, own checks
+     - +0.870 (top), +1.238 (quarter)
+     - 0
+     - +0.040 / +0.052 (sign-off)
+     - 0
+     - 0; quarter SIGNOFF PASS; top every check but ``record`` (release 1.5's figures in that commit); own checks pass but the layer RC capacitance half
+     - quarter equals wk-h's; top placement mirrored one cell more than wk-h-1
 
 Clean checkout
 --------------
 
-Release 1.6 has no clean-checkout build yet. Its top was built in wk-h, a copy of wk-g in which only the top's stages ran again (``fbm_route_06.rst``). Release 1.5's clean-checkout build is clean-g, ``make signoff`` from a fresh clone of ``c8e768a`` into an empty build folder at 8 threads (``signoff_clean_06.rst``). Both levels give SIGNOFF PASS there, and the top's databases equal wk-g-8's byte for byte. The release build of release 1.4 is clean-f, ``make signoff`` from a fresh clone of ``c181cb7`` as one command, base and ECO together, followed by ``make release`` (``signoff_clean_05.rst``). The release build of release 1.3 was clean-e, ``make signoff`` from a fresh clone of ``8c9286d`` as one command, with the ECO of commit ``67ee858`` built after it in the same build (``signoff_clean_04.rst``). Release 1.2 was clean-d, ``make signoff`` from a fresh clone of ``aaa787e`` as one command (``signoff_clean_03.rst``). Release 1.1 was clean-c, a fresh clone of ``b3221c8`` (``signoff_clean_02.rst``), whose top equals final-04. Release 1.0 was clean-b, a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
+Release 1.6's clean-checkout build is clean-h, ``make signoff`` from a fresh clone of ``30abec7`` into an empty build folder at 8 threads (``signoff_clean_07.rst``). Its quarter equals wk-h's, and its top differs from wk-h-1 from detailed placement on, because the mirroring step flipped one cell more. The quarter gives SIGNOFF PASS there, and the top passes every check but ``record``, which compared it with release 1.5's figures. Release 1.5's clean-checkout build is clean-g, ``make signoff`` from a fresh clone of ``c8e768a`` into an empty build folder at 8 threads (``signoff_clean_06.rst``). Both levels give SIGNOFF PASS there, and the top's databases equal wk-g-8's byte for byte. The release build of release 1.4 is clean-f, ``make signoff`` from a fresh clone of ``c181cb7`` as one command, base and ECO together, followed by ``make release`` (``signoff_clean_05.rst``). The release build of release 1.3 was clean-e, ``make signoff`` from a fresh clone of ``8c9286d`` as one command, with the ECO of commit ``67ee858`` built after it in the same build (``signoff_clean_04.rst``). Release 1.2 was clean-d, ``make signoff`` from a fresh clone of ``aaa787e`` as one command (``signoff_clean_03.rst``). Release 1.1 was clean-c, a fresh clone of ``b3221c8`` (``signoff_clean_02.rst``), whose top equals final-04. Release 1.0 was clean-b, a fresh clone of ``df09129`` (``signoff_clean_01.rst``). The earlier clean-checkout run of ``d8570f5`` follows.
 
 ``make signoff`` ran once from a fresh clone of commit ``d8570f5`` into an empty build folder, at 8 threads, in 202 minutes. That commit had the quarter's inset rows, the smaller root buffer and the second ECO round, but not yet the ECO's buffer step. Its quarter equalled run final-03 figure for figure (setup +1.147 ns, hold +0.178 / +0.052 ns in the flow's report), and its top, built on those views, equalled place-10 and cts-10. Further on it reached +0.272 ns at global route and +0.021 ns routed and extracted, with hold +0.043 ns at the fast corner. Both sign-off runs in it ended SIGNOFF FAIL, for these reasons:
 
@@ -896,7 +905,8 @@ Records of the runs that decided something:
 * ``signoff_clean_05.rst``: the clean-checkout run of ``c181cb7`` (release 1.4), base and ECO in one ``make signoff``, and the release bars
 * ``fbm_route_05.rst``: release 1.5's top, the paths that the new page table logic put under the margins, the congestion across the middle of the band, wk-g-7, and the typical-corner clock slew step of wk-g-8
 * ``signoff_clean_06.rst``: the clean-checkout run of ``c8e768a`` (release 1.5), SIGNOFF PASS at both levels and the own checks
-* ``fbm_route_06.rst``: release 1.6's top, the late ROI behind a backlog and its test, wk-h-1
+* ``fbm_route_06.rst``: release 1.6's top, the late ROI behind a backlog and its test, wk-h-1, its sign-off and the typical-corner clock pins
+* ``signoff_clean_07.rst``: the clean-checkout run of ``30abec7`` (release 1.6), the placement step that did not repeat, and the verdicts
 
 ``fbm_eco_changes.png`` is the changed area of top eco-03, whose final DEF equals clean-f's, with the cells that the ECO named in red (``make eco-image``).
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of clean-d (``make quarter-image-final``).
