@@ -47,7 +47,7 @@ Open items
    * - Item
      - Figure and cause
    * - Clean checkout
-     - ``make signoff`` of ``30abec7`` from a clean checkout (clean-h, ``runs/signoff_clean_07.rst``) rebuilt the quarter exactly. The top's detailed placement mirrored one cell more than in wk-h-1 from the same database, so the top's layout differs from wk-h-1's. It passed every sign-off check but ``record``, which read release 1.5's figures in that commit, with setup +0.870 ns and hold +0.040 ns. The mirroring step is not deterministic in the installed OpenROAD
+     - ``make signoff`` of ``30abec7`` from a clean checkout (clean-h, ``runs/signoff_clean_07.rst``) rebuilt the quarter exactly. The top's detailed placement mirrored one cell more than in wk-h-1 from the same database, so the top's layout differs from wk-h-1's. It passed every sign-off check but ``record``, which read release 1.5's figures in that commit, with setup +0.870 ns and hold +0.040 ns, and ``make release`` on that build, with wk-h-1's figures recorded, gave SIGNOFF PASS at both levels (quarter 28 checks, top 30). The mirroring step is not deterministic in the installed OpenROAD
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
      - As in release 1.2
    * - Clock pins that sign-off does not judge

@@ -842,7 +842,7 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 0
      - +0.040 / +0.052 (sign-off)
      - 0
-     - 0; quarter SIGNOFF PASS; top every check but ``record`` (release 1.5's figures in that commit); own checks pass but the layer RC capacitance half
+     - 0; quarter SIGNOFF PASS; top every check but ``record`` (release 1.5's figures in that commit); own checks pass but the layer RC capacitance half; ``make release`` at ``8047dd3`` SIGNOFF PASS at both levels
      - quarter equals wk-h's; top placement mirrored one cell more than wk-h-1
 
 Clean checkout

@@ -53,3 +53,5 @@ The project's own checks in the same run (stage margins at both levels, flat tim
    FAIL  rc correlation: 1265 of 2741 nets over 100 um outside 10%
 
 ``make signoff`` therefore exited 2.
+
+The clone was then brought to ``8047dd3``, whose later commits change only documents, run records, ``runs/signoff.csv`` (wk-h-1's figures) and a report target that no stage reads. ``make release`` ran on the same build from 18:26 to 19:10 and gave SIGNOFF PASS at the release bars at both levels: quarter 28 checks (``record`` 17 of 17), top 30 (``record`` 18 of 18, so clean-h's figures lie within 2% of wk-h-1's as sign-off measures them). ``lock`` was N/A in both, as above. ``make handoff`` was not run on this build.

@@ -11,7 +11,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 - The project's own checks on wk-h-1 pass: stage margins, flat timing (setup +0.815 ns, hold +0.045 ns), the floorplan, scan shift through all 8 chains, the four-state checks on the RTL and the netlists, and the power sources.
 - The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns). This miss keeps the design from being signed off although both levels give SIGNOFF PASS.
 - `make signoff` from a clean checkout of release 1.6 (clean-h, `runs/signoff_clean_07.rst`) rebuilt the quarter exactly and gave SIGNOFF PASS on it. The top's mirroring step in detailed placement flipped one cell more than in wk-h-1, so its layout differs from there on. It passed every sign-off check but `record`, which compared it with release 1.5's figures held in that commit, and its figures lie within 2% of wk-h-1's (setup +0.870 ns, hold +0.040 ns). The same own checks pass and miss as in wk-h.
-- The release bars (`make release`) give SIGNOFF PASS at both levels on wk-h (quarter 29 checks, top 31).
+- The release bars (`make release`) give SIGNOFF PASS at both levels on wk-h (quarter 29 checks, top 31) and on clean-h (quarter 28, top 30, with `record` against wk-h-1's figures).
 
 ## Targets and results
 
