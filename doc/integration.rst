@@ -229,7 +229,7 @@ Release 1.5 changes what is seen at the ports in three places (*Fribourg-FBM int
 
 * A claim that names a quarter whose frame of the event is still being written no longer holds up later ROIs or other work of that quarter. A frame source may pause in mid-frame for any time without stopping the gather of the block.
 * The page table takes the ROI, the frame reports of each quarter and the timeout in turn, so a high ROI rate, unmatched ROIs or short frames with framing errors in some quarters no longer stop the other quarters' frames or the timeout. Where an ROI or a release meets the timeout or a frame start, the outcome now follows that turn. The interface gives both outcomes.
-* An unclaimed entry's age is held at 0 while one of its pages is being written, so the timeout counts from the end of the event's last frame. With the reset values an ROI looked up within 30 us of the event's frames finds its entry, whatever the skew between the quarters. A quarter that starts its frame of an event more than about 7 us after another holds the other's page for more than the 41 us that 32 pages cover at full load.
+* An unclaimed entry's age is held at 0 while one of its pages is being written, so the timeout counts from the end of the event's last frame. With the reset values an ROI accepted within 30 us of the event's frames finds its entry, however long it then waits in the intake and whatever the skew between the quarters. A quarter that starts its frame of an event more than about 7 us after another holds the other's page for more than the 41 us that 32 pages cover at full load.
 
 ``FREE_PAGES_LOW`` (0x018) is part of the RTL, with the behaviour of release 1.4. The top is laid out again, so its netlist, views and timing differ from release 1.4's. The outline, the pins, the port budgets, the power sources and the quarter and its views are unchanged. The top meets setup by +0.738 ns and hold by +0.045 ns at sign-off (wk-g, ``runs/fbm_route_05.rst``).
 

@@ -96,7 +96,7 @@ The 36 entries leave 32 for events when each of the four writers holds an entry 
 Size of the top
 ~~~~~~~~~~~~~~~
 
-The requirements estimate 15,000 cells at the top. The top's netlist holds 34,912 cells at synthesis and 42,476 cells after placement (run place-10), while the quarter holds 12,925 placed cells at ``RETURN_DEPTH`` 14 against its 16,000. We therefore plan the top from its function, unit by unit.
+The requirements estimate 15,000 cells at the top. The top's netlist holds 39,931 cells at synthesis and 47,964 cells after placement, the quarters aside (run top wk-h-1), while the quarter holds 13,213 placed cells at ``RETURN_DEPTH`` 14 against its 16,000 (run quarter wk-g). We therefore plan the top from its function, unit by unit.
 
 The table comes from ``make top-unit-sizes`` on the RTL of the top's build wk-h. It synthesizes the top with the liberty and don't-use list of the flow, keeps every unit as a module of its own and flattens it inside. Because ABC cannot optimize across a unit boundary, the total is 7.1% above the flow's flat netlist in cells (42,786 against 39,931) and 2.5% in area (721,953 against 704,380 um2). The flop count is the same in both (8,160). Cells exclude the four quarters, and area is at the slow corner's Liberty.
 
@@ -159,7 +159,7 @@ The table comes from ``make top-unit-sizes`` on the RTL of the top's build wk-h.
      - 721,953
      -
 
-The page table, the output merge and the gather sequencer hold 86% of the area. The 15,000-cell estimate is about the size of the page table alone, and the capture FIFOs and the per-quarter work queues come on top of it. The placed netlist is 22% larger than the synthesized one. The planned size of the top is 37,000 cells at synthesis and 43,000 placed, and that of the block about 95,000 placed cells (four quarters of 12,925 and the top), against the 79,000 of the requirements.
+The page table, the output merge and the gather sequencer hold 86% of the area. The page table alone is 43% above the 15,000 cells estimated for the whole top, and the capture FIFOs and the per-quarter work queues come on top of it. Placement adds 20% to the synthesized netlist, nearly all of it buffers and tie cells. The planned size of the top is therefore 40,000 cells at synthesis and 48,000 placed, and that of the block about 101,000 placed cells (four quarters and the top), against the 79,000 of the requirements.
 
 Quarter ports
 -------------
@@ -603,7 +603,7 @@ The floorplan scripts recomputed these sizes from the synthesized netlists:
      - 464.94 um high
      - top final-03
 
-The band is denser than planned because the top holds about 35,600 cells at synthesis against the 15,000 estimated. The quarter holds 12,925 placed cells (run place-08) against the 16,000 estimated, and its width comes close to the plan only because the outline is sized for the growth to the final layout (port buffers, repair, the clock tree, hold cells and diodes).
+The band is denser than planned because the top holds more than twice the 15,000 cells estimated (see `Size of the top`_). The quarter is below its 16,000-cell estimate, and its width comes close to the plan only because the outline is sized for the growth to the final layout (port buffers, repair, the clock tree, hold cells and diodes).
 
 .. list-table:: Pins per edge (planned)
    :header-rows: 1
