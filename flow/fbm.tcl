@@ -66,8 +66,9 @@ set electrical_margin 15             ;# percent under the slew and capacitance l
 # east-west nets overflowed a 200 um column there, or were detoured by over 5 mm.
 set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set grt_setup_margin 0.6
-set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
+set diode_input_span 100.0           ;# um, quarter inputs on shorter nets take no diode
+set diode_load_span 0.0              ;# every gate that a quarter output drives
 
 # DETAILED ROUTE AND FILL
 # Decap cells break M1.b on this kit, so the rows are filled with plain fill cells.

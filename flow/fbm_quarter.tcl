@@ -64,6 +64,8 @@ set sram_hold_uncertainty 0.15       ;# at the SRAM clock pins until detailed ro
 # layers are Metal2, Metal4 and TopMetal1, so Metal2 keeps more than the 0.35 that suits a square block.
 set layer_adjustments {Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_iterations 5
+set diode_input_span 0.0             ;# every SRAM input
+set diode_load_span 100.0            ;# um, the read registers at A_DOUT stand within it
 
 # DETAILED ROUTE AND FILL
 # Decap cells break M1.b on this kit, so the rows are filled with plain fill cells.

@@ -7,9 +7,9 @@ test:
 
 # SIGN-OFF
 # Every level from its sources to its GDS and views, the command on each, then the project's own checks on
-# the same build. The quarter is built first. One make then runs the quarter's sign-off beside the top's flow,
-# and the top's as soon as its layout stands. A failure does not stop the later steps, and the target fails if
-# any step failed.
+# the same build. The quarter is built first. One make then runs the quarter's sign-off and antenna check
+# beside the top's flow, and the top's as soon as its layout stands. A failure does not stop the later steps,
+# and the target fails if any step failed.
 SIGNOFF_JOBS := 2
 
 signoff-run-fbm_quarter: quarter-final
@@ -21,7 +21,9 @@ signoff-run-fbm: top-final
 signoff:
 	status=0; \
 	$(MAKE) -k quarter-final || status=1; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-run-fbm_quarter signoff-run-fbm || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-run-fbm_quarter antenna-gds-fbm_quarter \
+	    signoff-run-fbm antenna-gds-fbm || status=1; \
+	$(MAKE) -k antenna-gds-bad || status=1; \
 	$(MAKE) -k quarter-margins quarter-rc-correlation quarter-slack-split quarter-clock-skew quarter-checks-bad || status=1; \
 	$(MAKE) -k top-power-sources-check top-power-sources-check-bad || status=1; \
 	$(MAKE) -k top-margins flat-timing flat-timing-bad || status=1; \

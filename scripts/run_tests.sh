@@ -69,7 +69,7 @@ parts() {
         x-after-reset) echo x-after-reset x-after-reset-bad-case ;;
         floorplan) echo floorplan floorplan-bad-case ;;
         scan-shift) echo scan-shift scan-shift-bad-case ;;
-        checks-bad) echo flat-timing-bad-case quarter-checks-bad-case power-sources-bad-case ;;
+        checks-bad) echo flat-timing-bad-case quarter-checks-bad-case power-sources-bad-case antenna-bad-case ;;
         *) echo "$1" ;;
     esac
 }
@@ -87,6 +87,7 @@ short_checks() {
         step flat-timing-bad-case make FLAT_THREADS=1 flat-timing-bad
         step quarter-checks-bad-case make quarter-checks-bad
         step power-sources-bad-case make top-power-sources-check-bad
+        step antenna-bad-case make THREADS=1 antenna-gds-bad
     fi
     for name in $selected; do
         case " $ALL_STEPS " in

@@ -14,14 +14,7 @@ detailed_route {*}$route_options
 
 # ANTENNAS
 # Detailed routing can leave a net longer than its guide, so antennas are checked again on the wires.
-set diode ""
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] eq "CORE_ANTENNACELL"} {
-            set diode [$master getName]
-        }
-    }
-}
+set diode [[diode_master] getName]
 set rounds 0
 while {[check_antennas] > 0 && $rounds < $antenna_iterations} {
     repair_antennas $diode

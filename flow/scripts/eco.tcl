@@ -192,6 +192,9 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "delay cells put in front of hold endpoints left by repair: $mended"
 
+# A hold cell in front of a block pin leaves that pin without its diode.
+place_block_diodes $stage $diode_input_span $diode_load_span
+
 # Only new and resized cells are legalized. In run eco-02 a free legalization moved every cell a little,
 # 699 nets lost their wires, and the incremental global route stopped on congestion (GRT-0232).
 set locked {}
@@ -227,14 +230,7 @@ set route_options [list -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_options
 
 # The rerouted nets can break antenna rules again, as sign-off found on A_DIN[46] after eco-01.
-set diode ""
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] eq "CORE_ANTENNACELL"} {
-            set diode [$master getName]
-        }
-    }
-}
+set diode [[diode_master] getName]
 set rounds 0
 while {[check_antennas] > 0 && $rounds < $antenna_iterations} {
     repair_antennas $diode

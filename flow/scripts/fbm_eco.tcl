@@ -495,6 +495,7 @@ foreach name [dict keys $start_insts] {
         error "repair removed the start cell $name"
     }
 }
+place_block_diodes functional $diode_input_span $diode_load_span
 legalize
 
 set added 0
@@ -531,14 +532,7 @@ set drc_report [stage_path functional drc.rpt]
 set route_options [list -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_options
 
-set diode ""
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] eq "CORE_ANTENNACELL"} {
-            set diode [$master getName]
-        }
-    }
-}
+set diode [[diode_master] getName]
 set rounds 0
 while {[check_antennas] > 0 && $rounds < $antenna_iterations} {
     repair_antennas $diode

@@ -15,6 +15,10 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# DIODES AT THE SRAMS
+place_block_diodes grt $diode_input_span $diode_load_span
+detailed_placement
+
 # GLOBAL ROUTE
 # An overflow stops the stage. The congestion report is kept for the DRC viewer, with the database that
 # produced it.
@@ -40,23 +44,12 @@ repair_timing -setup -setup_margin $grt_setup_margin
 repair_hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_hold -hold_margin $hold_margin
+place_block_diodes grt_repair $diode_input_span $diode_load_span
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
 # ANTENNAS
-# The diode is found by its LEF class.
-set diode ""
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] eq "CORE_ANTENNACELL"} {
-            set diode [$master getName]
-        }
-    }
-}
-if {$diode eq ""} {
-    error "no antenna cell in the libraries"
-}
-repair_antennas $diode -iterations $antenna_iterations
+repair_antennas [[diode_master] getName] -iterations $antenna_iterations
 check_antennas -report_file [stage_path grt antenna.rpt]
 check_placement -verbose
 global_connect

@@ -250,6 +250,119 @@ proc macro_instances {} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# DIODES AT HARDENED BLOCKS
+# check_antennas cannot tell which metal inside a hardened block joins its pin, so a gate can break the rule
+# in the GDS while the check passes: in the top, hold cells driven by quarter outputs reached 431 against
+# 200 on Metal4, and in the quarter an SRAM address pin reached 230. Every block input, and every gate that
+# a block output drives, gets a diode beside it where its net has none within diode_reach. Nets shorter
+# than the level's span are left out, as are nets driven by a tie cell, whose output diffusion lies beside
+# the pin. Called again after each repair that splits such a net, it adds only the missing diodes.
+set diode_reach 25.0                 ;# um from the pin or gate to a diode that counts as beside it
+set diode_gap 2.0                    ;# um between a block edge and a new diode
+
+proc diode_master {} {
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] eq "CORE_ANTENNACELL"} {
+                return $master
+            }
+        }
+    }
+    error "no antenna cell in the libraries"
+}
+
+proc tie_driven {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach mterm [[[$iterm getInst] getMaster] getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+                return 0
+            }
+        }
+        return 1
+    }
+    return 0
+}
+
+proc has_diode_near {net x y reach} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+        lassign [$inst getLocation] diode_x diode_y
+        if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc place_block_diodes {prefix input_span load_span} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set reach [expr {round($::diode_reach * $micron)}]
+    set gap [expr {round($::diode_gap * $micron)}]
+    set master [diode_master]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set pin_name [$mterm getName]
+        }
+    }
+    set width [$master getWidth]
+    set height [$master getHeight]
+
+    set sites {}
+    foreach macro [macro_instances] {
+        set macro_box [$macro getBBox]
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [tie_driven $net]} continue
+            set span [$net getTermBBox]
+            set span [expr {[$span dx] + [$span dy]}]
+            if {[$iterm isInputSignal]} {
+                if {$span < $input_span * $micron} continue
+                # Just outside the block edge nearest to the pin.
+                set box [$iterm getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {[has_diode_near $net $x $y $reach]} continue
+                set edges [list \
+                    [expr {$x - [$macro_box xMin]}] west \
+                    [expr {[$macro_box xMax] - $x}] east \
+                    [expr {$y - [$macro_box yMin]}] south \
+                    [expr {[$macro_box yMax] - $y}] north]
+                switch [lindex [lsort -integer -stride 2 -index 0 $edges] 1] {
+                    west {set x [expr {[$macro_box xMin] - $gap - $width}]}
+                    east {set x [expr {[$macro_box xMax] + $gap}]}
+                    south {set y [expr {[$macro_box yMin] - $gap - $height}]}
+                    north {set y [expr {[$macro_box yMax] + $gap}]}
+                }
+                lappend sites $net $x $y
+            } elseif {[$iterm isOutputSignal]} {
+                if {$span < $load_span * $micron} continue
+                foreach load [$net getITerms] {
+                    if {$load eq $iterm || ![$load isInputSignal]} continue
+                    set inst [$load getInst]
+                    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+                    set box [$inst getBBox]
+                    if {[has_diode_near $net [$box xMax] [$box yMin] $reach]} continue
+                    lappend sites $net [$box xMax] [$box yMin]
+                }
+            }
+        }
+    }
+
+    set count 0
+    foreach {net x y} $sites {
+        set diode [odb::dbInst_create $block $master ${prefix}_block_diode_$count]
+        [$diode findITerm $pin_name] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr count
+    }
+    puts "diodes beside block pins and the gates that blocks drive: $count"
+    return $count
+}
+
 # PORTS
 # Every signal port is held to its planned edge, over the spine between the SRAM pin edges.
 proc place_ports {args} {
