@@ -21,11 +21,11 @@ antenna_run = rm -f $(ANTENNA_DIR)/$(1).txt; \
     python3 scripts/antenna_report.py $(ANTENNA_DIR)/$(1).lyrdb $(ANTENNA_DIR)/$(1).log $(1) > $(ANTENNA_DIR)/$(1).txt; \
     status=$$?; cat $(ANTENNA_DIR)/$(1).txt; exit $$status
 
-antenna-gds-fbm_quarter: $(ANTENNA_DECK) $(fbm_quarter_DIR)/final/final.gds
-	$(call antenna_run,fbm_quarter,$(fbm_quarter_DIR)/final/final.gds,fbm_quarter)
+antenna-gds-fbm_quarter: $(ANTENNA_DECK) $(BUILD)/fbm_quarter/final/final.gds
+	$(call antenna_run,fbm_quarter,$(BUILD)/fbm_quarter/final/final.gds,fbm_quarter)
 
-antenna-gds-fbm: $(ANTENNA_DECK) $(fbm_DIR)/final/final.gds
-	$(call antenna_run,fbm,$(fbm_DIR)/final/final.gds,fbm)
+antenna-gds-fbm: $(ANTENNA_DECK) $(BUILD)/fbm/final/final.gds
+	$(call antenna_run,fbm,$(BUILD)/fbm/final/final.gds,fbm)
 
 antenna-gds: antenna-gds-fbm_quarter antenna-gds-fbm
 

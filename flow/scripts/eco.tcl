@@ -192,8 +192,14 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "delay cells put in front of hold endpoints left by repair: $mended"
 
-# A hold cell in front of a block pin leaves that pin without its diode.
-place_block_diodes $stage $diode_input_span $diode_load_span
+# A hold cell in front of a block pin leaves that pin without its diode. Legalization in front of the crowded
+# SRAM pin edges left 113 of the global route's diodes 25 to 75 um from their pins in quarter wk-i, and with
+# the 25 um reach each ECO round added those 113 again, which broke the slew and fanout limits on the write
+# data nets. Here a diode within 100 um counts, and repair_design runs again after any new diode.
+set diode_reach 100.0
+if {[place_block_diodes $stage $diode_input_span $diode_load_span] > 0} {
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+}
 
 # Only new and resized cells are legalized. In run eco-02 a free legalization moved every cell a little,
 # 699 nets lost their wires, and the incremental global route stopped on congestion (GRT-0232).
