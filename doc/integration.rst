@@ -12,6 +12,8 @@ The block is a 2:1 rectangle with its long side horizontal, 4,173.12 by 2,086.56
 
 Signals use Metal1 to TopMetal1 and power uses TopMetal2. The abstract obstructs every layer that the block occupies, so the chip cannot route over the block.
 
+The hand-off LEF has no antenna values, so the chip's ``check_antennas`` cannot see the gates behind the block's inputs or the metal inside the block that joins its output drivers to the pins. The chip should put a diode beside every input pin of the block and beside every gate that a block output drives, as the block itself does at its quarters and SRAMs, and check the merged GDS with a deck that counts a diode only from the metal that joins it (``make antenna-gds`` does this for the block).
+
 .. list-table::
    :header-rows: 1
 

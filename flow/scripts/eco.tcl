@@ -201,6 +201,70 @@ if {[place_block_diodes $stage $diode_input_span $diode_load_span] > 0} {
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 }
 
+# FANOUT LEFT
+# repair_design leaves nets whose diodes take them over the kit's fanout limit of 8, which the timer counts
+# (net7485 in quarter wk-j: five gates and four diodes of repair_antennas, three of them beside one gate
+# 480 um from the driver). On each such net the farthest diode from the driver, with every load within
+# 10 um of it, gets a buffer of its own, so that each diode stays on the net of the gate beside it.
+set micron [$block getDbUnitsPerMicron]
+set fanout_report [stage_path $stage fanout.drv]
+report_check_types -max_fanout -violators > $fanout_report
+set split 0
+foreach line [read_lines $fanout_report] {
+    if {![string match *VIOLATED* $line]} continue
+    set name [lindex $line 0]
+    set slash [string last / $name]
+    set inst [$block findInst [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+        error "no instance for $name, read from $fanout_report"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    lassign [$inst getLocation] driver_x driver_y
+    set farthest ""
+    set distance -1
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads $iterm
+        set load [$iterm getInst]
+        if {[[$load getMaster] getType] ne "CORE_ANTENNACELL"} continue
+        lassign [$load getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $distance} {
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            set farthest $load
+        }
+    }
+    if {$farthest eq ""} {
+        error "net [$net getName] is over its fanout limit without a diode"
+    }
+    lassign [$farthest getLocation] diode_x diode_y
+    set group {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $diode_x) + abs($y - $diode_y) <= 10.0 * $micron} {
+            lappend group $iterm
+        }
+    }
+    if {[llength $group] < 2 || [llength $group] == [llength $loads]} {
+        error "net [$net getName] is over its fanout limit and its diodes cannot be split off"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $electrical_buffer] ${stage}_fanout_$split]
+    set group_net [odb::dbNet_create $block ${stage}_fanout_net_$split]
+    foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $group_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    $buffer setLocation $diode_x $diode_y
+    $buffer setPlacementStatus PLACED
+    incr split
+}
+puts "diode groups given a buffer on nets over the fanout limit: $split"
+
 # Only new and resized cells are legalized. In run eco-02 a free legalization moved every cell a little,
 # 699 nets lost their wires, and the incremental global route stopped on congestion (GRT-0232).
 set locked {}
