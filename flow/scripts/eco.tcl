@@ -202,95 +202,108 @@ if {[place_block_diodes $stage $diode_input_span $diode_load_span] > 0} {
 }
 
 # FANOUT LEFT
-# repair_design leaves nets whose diodes take them over the kit's fanout limit of 8, which the timer counts
-# (net7485 in quarter wk-j: five gates and four diodes of repair_antennas, three of them beside one gate
-# 480 um from the driver). On each such net the farthest diode from the driver, with every load within
-# 10 um of it, gets a buffer of its own, so that each diode stays on the net of the gate beside it.
-set micron [$block getDbUnitsPerMicron]
-set fanout_report [stage_path $stage fanout.drv]
-report_check_types -max_fanout -violators > $fanout_report
-set split 0
-foreach line [read_lines $fanout_report] {
-    if {![string match *VIOLATED* $line]} continue
-    set name [lindex $line 0]
-    set slash [string last / $name]
-    set inst [$block findInst [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    }
-    if {$inst eq "NULL"} {
-        error "no instance for $name, read from $fanout_report"
-    }
-    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-    lassign [$inst getLocation] driver_x driver_y
-    set farthest ""
-    set distance -1
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lappend loads $iterm
-        set load [$iterm getInst]
-        if {[[$load getMaster] getType] ne "CORE_ANTENNACELL"} continue
-        lassign [$load getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $distance} {
-            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-            set farthest $load
+# Diodes can take a net over the kit's fanout limit of 8, which the timer counts (net7485 in quarter wk-j:
+# five gates and four diodes of repair_antennas, three of them beside one gate 480 um from the driver). On
+# each such net the farthest diode from the driver, with every load within 10 um of it, moves to a buffer
+# placed at the driver. The long branch then keeps its diodes and the diodes stay beside their gate.
+proc split_diode_fanout {stage report} {
+    global electrical_buffer
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    report_check_types -max_fanout -violators > $report
+    set split 0
+    foreach line [read_lines $report] {
+        if {![string match *VIOLATED* $line]} continue
+        set name [lindex $line 0]
+        set slash [string last / $name]
+        set inst [$block findInst [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
         }
-    }
-    if {$farthest eq ""} {
-        error "net [$net getName] is over its fanout limit without a diode"
-    }
-    lassign [$farthest getLocation] diode_x diode_y
-    set group {}
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        if {abs($x - $diode_x) + abs($y - $diode_y) <= 10.0 * $micron} {
-            lappend group $iterm
+        if {$inst eq "NULL"} {
+            error "no instance for $name, read from $report"
         }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+        lassign [$inst getLocation] driver_x driver_y
+        set farthest ""
+        set distance -1
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend loads $iterm
+            set load [$iterm getInst]
+            if {[[$load getMaster] getType] ne "CORE_ANTENNACELL"} continue
+            lassign [$load getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $distance} {
+                set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+                set farthest $load
+            }
+        }
+        if {$farthest eq ""} {
+            error "net [$net getName] is over its fanout limit without a diode"
+        }
+        lassign [$farthest getLocation] diode_x diode_y
+        set group {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - $diode_x) + abs($y - $diode_y) <= 10.0 * $micron} {
+                lappend group $iterm
+            }
+        }
+        if {[llength $group] < 2 || [llength $group] == [llength $loads]} {
+            error "net [$net getName] is over its fanout limit and its diodes cannot be split off"
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $electrical_buffer] ${stage}_fanout_$split]
+        set group_net [odb::dbNet_create $block ${stage}_fanout_net_$split]
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $group_net
+        $buffer setLocation $driver_x $driver_y
+        $buffer setPlacementStatus PLACED
+        incr split
     }
-    if {[llength $group] < 2 || [llength $group] == [llength $loads]} {
-        error "net [$net getName] is over its fanout limit and its diodes cannot be split off"
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $electrical_buffer] ${stage}_fanout_$split]
-    set group_net [odb::dbNet_create $block ${stage}_fanout_net_$split]
-    foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $group_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $group_net
-    $buffer setLocation $diode_x $diode_y
-    $buffer setPlacementStatus PLACED
-    incr split
+    return $split
 }
-puts "diode groups given a buffer on nets over the fanout limit: $split"
+
+puts "diode groups given a buffer on nets over the fanout limit: [split_diode_fanout $stage [stage_path $stage fanout.drv]]"
 
 # Only new and resized cells are legalized. In run eco-02 a free legalization moved every cell a little,
 # 699 nets lost their wires, and the incremental global route stopped on congestion (GRT-0232).
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-puts "cells held in place during legalization: [llength $locked]"
-
-set touched 0
-dict for {name pins} [net_pins $block] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+proc legalize_new_cells {masters} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-    incr touched
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "cells held in place during legalization: [llength $locked]"
 }
-puts "nets rerouted: $touched"
+
+proc drop_changed_wires {before} {
+    set block [ord::get_db_block]
+    set touched 0
+    dict for {name pins} [net_pins $block] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+    puts "nets rerouted: $touched"
+}
+
+legalize_new_cells $masters
+drop_changed_wires $before
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
@@ -302,8 +315,27 @@ detailed_route {*}$route_options
 # The rerouted nets can break antenna rules again, as sign-off found on A_DIN[46] after eco-01.
 set diode [[diode_master] getName]
 set rounds 0
-while {[check_antennas] > 0 && $rounds < $antenna_iterations} {
-    repair_antennas $diode
+while {$rounds < $antenna_iterations} {
+    if {[check_antennas] > 0} {
+        repair_antennas $diode
+    } else {
+        # The diodes of repair_antennas can take a net over the fanout limit, as on net7485 in quarter wk-j.
+        set before [net_pins $block]
+        set masters [dict create]
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+        global_route -start_incremental
+        set split [split_diode_fanout $stage [stage_path $stage fanout_routed_$rounds.drv]]
+        puts "diode groups given a buffer after antenna repair: $split"
+        if {$split == 0} {
+            global_route -end_incremental
+            break
+        }
+        legalize_new_cells $masters
+        drop_changed_wires $before
+        global_route -end_incremental
+    }
     detailed_route {*}$route_options
     incr rounds
 }
