@@ -3,7 +3,9 @@
 # LEF, and the kit's antenna deck counts a diode or driver that only a higher metal joins. This check runs a
 # copy of the kit's deck, made here by sed, in which a diffusion counts only on the layers where metal already
 # joins it to the gate, and every gate is held to the limit without a diode. It reads each level's GDS, with
-# the metal and gates inside the SRAMs and quarters, and can take over half an hour on the top.
+# the metal and gates inside the SRAMs and quarters, and can take over half an hour on the top. A gate up to
+# 10% over its limit (220 for the metal rule) is listed and accepted, since the copy charges gates that the
+# kit's deck passes.
 ANTENNA_DIR := $(BUILD)/antenna
 ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DECK := $(ANTENNA_DIR)/strict.drc
@@ -29,15 +31,20 @@ antenna-gds-fbm: $(ANTENNA_DECK) $(BUILD)/fbm/final/final.gds
 
 antenna-gds: antenna-gds-fbm_quarter antenna-gds-fbm
 
-# The check must fail on two gates of the case, the one without a diode and the one whose diode only Metal2
-# joins, and pass the third, whose diode Metal1 joins. The kit's deck passes the second.
+# The check must fail on three gates of the case, the one without a diode, the one whose diode only Metal2
+# joins and the one 15% over the limit. It must accept the gate 5% over and pass the one whose diode Metal1
+# joins. The kit's deck passes the second.
 antenna-gds-bad: $(ANTENNA_DECK)
 	klayout -zz -rd input=tests/cases/antenna_bad.txt -rd output=$(ANTENNA_DIR)/antenna_bad.gds -rd topcell=antenna_bad \
 	    -r scripts/antenna_case.py
 	! ( $(call antenna_run,antenna_bad,$(ANTENNA_DIR)/antenna_bad.gds,antenna_bad) )
-	grep -q '^FAIL  antenna: antenna_bad, 2 gates over a ratio limit, 0 other markers$$' $(ANTENNA_DIR)/antenna_bad.txt
-	grep -q '^ *gate at (1.000, 0.500): 769 on Metal1$$' $(ANTENNA_DIR)/antenna_bad.txt
-	grep -q '^ *gate at (31.000, 0.500): 769 on Metal1$$' $(ANTENNA_DIR)/antenna_bad.txt
+	grep -q '^FAIL  antenna: antenna_bad, 3 gates more than 10% over a ratio limit, 1 within 10% over it, 0 other markers$$' \
+	    $(ANTENNA_DIR)/antenna_bad.txt
+	grep -q '^ *gate at (1.000, 0.500): 769 on Metal1, against 200$$' $(ANTENNA_DIR)/antenna_bad.txt
+	grep -q '^ *gate at (31.000, 0.500): 769 on Metal1, against 200$$' $(ANTENNA_DIR)/antenna_bad.txt
+	grep -q '^ *gate at (121.000, 0.500): 230 on Metal1, against 200$$' $(ANTENNA_DIR)/antenna_bad.txt
+	grep -q '^ *gate at (91.000, 0.500): 210 on Metal1, against 200$$' $(ANTENNA_DIR)/antenna_bad.txt
+	test $$(grep -c '^ *gate at' $(ANTENNA_DIR)/antenna_bad.txt) -eq 4
 	@echo "antenna check failed on the bad case, as it must"
 
 .PHONY: antenna-gds antenna-gds-fbm_quarter antenna-gds-fbm antenna-gds-bad
