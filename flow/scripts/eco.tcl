@@ -40,7 +40,38 @@ foreach {corner side} {slow max slow min fast min} {
 puts "routed design: $electrical electrical violations, $timing timing checks below 0"
 puts "register clock pins over the typical corner's slew target: [llength $slow_clock_pins]"
 
-if {$electrical == 0 && $timing == 0 && [llength $slow_clock_pins] == 0} {
+# PORT DIODES
+# In the quarter every gate behind an input port gets a diode beside it. The top's wires reach that gate
+# through the pin, out of the top's check_antennas, and the top's own diode at the pin can be legalized far
+# from it. In top wk-i the diodes at gc_row[0], gc_row[1] and gc_event[12] of u_quarter3 stood 60 um away,
+# and the hold cells behind those pins read 282 to 381 on Metal4 in the GDS. The top's input ports are left
+# to the chip.
+proc port_gate_sites {} {
+    set block [ord::get_db_block]
+    set reach [expr {round(25.0 * [$block getDbUnitsPerMicron])}]
+    set sites {}
+    if {[$block getName] ne "fbm_quarter"} {
+        return $sites
+    }
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            set box [$inst getBBox]
+            if {[has_diode_near $net [$box xMax] [$box yMin] $reach]} continue
+            lappend sites $net [$box xMax] [$box yMin]
+        }
+    }
+    return $sites
+}
+
+set port_sites [port_gate_sites]
+puts "gates behind input ports without a diode: [expr {[llength $port_sites] / 3}]"
+
+if {$electrical == 0 && $timing == 0 && [llength $slow_clock_pins] == 0 && [llength $port_sites] == 0} {
     puts "nothing to repair"
     save_stage $stage
     exit
@@ -197,7 +228,17 @@ puts "delay cells put in front of hold endpoints left by repair: $mended"
 # the 25 um reach each ECO round added those 113 again, which broke the slew and fanout limits on the write
 # data nets. Here a diode within 100 um counts, and repair_design runs again after any new diode.
 set diode_reach 100.0
-if {[place_block_diodes $stage $diode_input_span $diode_load_span] > 0} {
+set added [place_block_diodes $stage $diode_input_span $diode_load_span]
+set port_diodes 0
+foreach {net x y} [port_gate_sites] {
+    set diode [odb::dbInst_create $block [diode_master] ${stage}_port_diode_$port_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr port_diodes
+}
+puts "diodes beside gates behind input ports: $port_diodes"
+if {$added + $port_diodes > 0} {
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 }
 
