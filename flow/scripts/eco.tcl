@@ -245,8 +245,8 @@ if {$added + $port_diodes > 0} {
 # FANOUT LEFT
 # Diodes can take a net over the kit's fanout limit of 8, which the timer counts (net7485 in quarter wk-j:
 # five gates and four diodes of repair_antennas, three of them beside one gate 480 um from the driver). On
-# each such net the farthest diode from the driver, with every load within 10 um of it, moves to a buffer
-# placed at the driver. The long branch then keeps its diodes and the diodes stay beside their gate.
+# each such net every load at least half as far from the driver as the farthest diode moves to a buffer
+# placed at the driver, so that the far branch keeps its diodes beside the gates that they protect.
 proc split_diode_fanout {stage report} {
     global electrical_buffer
     set block [ord::get_db_block]
@@ -283,11 +283,10 @@ proc split_diode_fanout {stage report} {
         if {$farthest eq ""} {
             error "net [$net getName] is over its fanout limit without a diode"
         }
-        lassign [$farthest getLocation] diode_x diode_y
         set group {}
         foreach iterm $loads {
             lassign [[$iterm getInst] getLocation] x y
-            if {abs($x - $diode_x) + abs($y - $diode_y) <= 10.0 * $micron} {
+            if {abs($x - $driver_x) + abs($y - $driver_y) >= $distance / 2} {
                 lappend group $iterm
             }
         }
