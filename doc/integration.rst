@@ -12,7 +12,7 @@ The block is a 2:1 rectangle with its long side horizontal, 4,173.12 by 2,086.56
 
 Signals use Metal1 to TopMetal1 and power uses TopMetal2. The abstract obstructs every layer that the block occupies, so the chip cannot route over the block.
 
-The hand-off LEF has no antenna values, so the chip's ``check_antennas`` cannot see the gates behind the block's inputs or the metal inside the block that joins its output drivers to the pins. The chip should put a diode beside every input pin of the block and beside every gate that a block output drives, as the block itself does at its quarters and SRAMs, and check the merged GDS with a deck that counts a diode only from the metal that joins it (``make antenna-gds`` does this for the block).
+The hand-off LEF has no antenna values, so the chip's ``check_antennas`` cannot see the gates behind the block's inputs or the metal inside the block that joins its output drivers to the pins. The chip should put a diode beside every input pin of the block and beside every gate that a block output drives, as the top does at its quarters and SRAMs, and check the merged GDS with a deck that counts a diode only from the metal that joins it (``make antenna-gds`` does this for the block). Inside the block only the quarters give each gate behind an input port a diode of its own. The top's input ports reach its port buffers and hold cells without one.
 
 .. list-table::
    :header-rows: 1
