@@ -1,3 +1,63 @@
+Release 1.7
+===========
+
+Release 1.7 of Fribourg-FBM puts antenna diodes at the hardened blocks, so that the GDS meets the kit's antenna rules inside the SRAMs and quarters, where ``check_antennas`` on the database cannot see. The function, the ports, the outline and the port budgets are those of release 1.6. Both levels were laid out again in the working build wk-j (``runs/fbm_route_07.rst``).
+
+* Every SRAM input gets an ``sg13g2_antennanp`` beside it, apart from the pins that a tie cell drives, and so does every gate that an SRAM output drives on a net of 100 um or more.
+* At the top every gate that a quarter output drives gets one, and so does every quarter input on a net of 100 um or more.
+* In the quarter's ECO rounds every gate behind an input port gets one.
+* The ECO rounds count a diode within 100 um of its pin, repair slew and capacitance after new diodes, and split a diode group off any net that the diodes take over the fanout limit.
+* ``make antenna-gds`` runs a stricter copy of the kit's antenna deck on each level's GDS. A gate up to 10% over its limit is listed and accepted.
+
+**The release is not signed off**, because the quarter's layer RC correlation still misses in its capacitance half and the quarter's utilization is now 59.0%, over the 56% to 59% that its floorplan check accepts. The quarter gives SIGNOFF PASS on wk-j-3 with 27 checks. The top's run gave SIGNOFF FAIL with 26 checks passed, slack among them, and failed ``drc``, ``lvs`` and ``levels`` without judging the layout: it started before the quarter's run had ended, so ``levels`` and ``lvs`` found no passing run of the quarter, and the kernel killed one DRC deck for lack of memory. Those checks were started again and did not end within this release's work, so the top has no DRC or LVS result. ``make antenna-gds`` passes at both levels, with no gate more than 10% over its limit.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (slow)
+     - Hold (fast)
+     - Sign-off
+     - GDS antenna check
+     - Run
+   * - ``fbm_quarter``
+     - +1.131 ns
+     - +0.052 ns
+     - SIGNOFF PASS, 27 checks
+     - PASS, 2 gates at 202
+     - wk-j-3
+   * - ``fbm``
+     - +0.794 ns
+     - +0.008 ns
+     - SIGNOFF FAIL, 26 checks passed; ``drc``, ``lvs`` and ``levels`` did not judge the layout
+     - PASS, 8 gates at 201 or 202
+     - top wk-j-3
+
+Flat timing across the hierarchy gives setup +0.794 ns and hold +0.002 ns, with boundary paths at +1.693 and +0.044 ns. ``make release`` and ``make handoff`` were not run on this release, and it has not been built from a clean checkout.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure and cause
+   * - Quarter utilization (``fbm_quarter_utilization``)
+     - 59.0% on the final layout (318,184 um2 of cells in 539,160 um2), against 56% to 59%. The 658 diodes take 3,581 um2. A growth allowance of 21% in place of 20% would widen the quarter by 2.88 um, within the top's side columns. This is an estimate and has not been run
+   * - Layer RC correlation (``fbm_quarter_rc_correlation``)
+     - 53.8% of the quarter's nets over 100 um within 10% in wk-j-3, as in release 1.2. The slack half passes (-0.196 ns)
+   * - Top DRC, LVS and levels
+     - Not judged on release 1.7 (see above). The top's power and IR drop in that run (33.65 mW, 0.368% and 0.379%) leave out the quarters
+   * - Clean checkout
+     - Release 1.7 was built only in the working build wk-j, in which each stage ran again from the one whose script changed. The mirroring step of the top's detailed placement is not deterministic in the installed OpenROAD (clean-h of release 1.6)
+   * - Gates within 10% of the antenna limit
+     - The GDS check accepts gates up to 220 against 200. The quarter has two at 202 (``hold7242/A``, on an internal net that no block pin joins) and the top eight at 201 or 202
+
+
 Release 1.6
 ===========
 

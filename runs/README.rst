@@ -844,6 +844,60 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 0
      - 0; quarter SIGNOFF PASS; top every check but ``record`` (release 1.5's figures in that commit); own checks pass but the layer RC capacitance half; ``make release`` at ``8047dd3`` SIGNOFF PASS at both levels
      - quarter equals wk-h's; top placement mirrored one cell more than wk-h-1
+   * - wk-i
+     - Diodes at SRAM inputs and at the gates that SRAM outputs drive (release 1.7), from synthesis
+     - GDS
+     - +1.203
+     - 0
+     - +0.188 / +0.056
+     - 0
+     - 0 router violations; 15 slew and fanout violations left by ECO rounds that added 113 diodes again each
+     - 
+   * - top wk-i-1
+     - The top on wk-i's quarter, diodes at the quarters
+     - GDS
+     - +0.759
+     - 0
+     - +0.140 / +0.030
+     - 0
+     - 0; GDS antenna check: 6 gates inside ``u_quarter3`` at 282 to 381
+     - 
+   * - wk-j-1
+     - ECO rounds count a diode within 100 um and repair after new diodes; run twice, the second time with a fanout split before the route only
+     - GDS, views
+     - +1.129
+     - 0
+     - +0.135 / +0.052
+     - 0
+     - 0; fanout 9 against 8 on one net; GDS antenna check passes
+     - 
+   * - wk-j-2
+     - Diode groups split off nets over the fanout limit
+     - GDS, views
+     - +1.129
+     - 0
+     - +0.137 / +0.053
+     - 0
+     - 0; no electrical violation
+     - 
+   * - wk-j-3
+     - Diodes beside the gates behind input ports
+     - GDS, views, sign-off, own checks
+     - +1.131
+     - 0
+     - +0.122 / +0.052 (sign-off +0.052)
+     - 0
+     - 0; SIGNOFF PASS, 27 checks; GDS antenna check passes (2 gates at 202); utilization 59.0% misses
+     - 318,184 um2 (59.0%)
+   * - top wk-j-3
+     - The top on wk-j-3's quarter (release 1.7)
+     - GDS, views, sign-off, own checks
+     - +0.794
+     - 0
+     - +0.101 / +0.008
+     - 0
+     - 0; SIGNOFF FAIL, 26 passed, with ``drc`` (one deck killed for memory), ``lvs`` and ``levels`` (the quarter's run had not ended) unjudged; GDS antenna check passes (8 gates at 201 or 202)
+     - 
 
 Clean checkout
 --------------
@@ -906,8 +960,9 @@ Records of the runs that decided something:
 * ``fbm_route_05.rst``: release 1.5's top, the paths that the new page table logic put under the margins, the congestion across the middle of the band, wk-g-7, and the typical-corner clock slew step of wk-g-8
 * ``signoff_clean_06.rst``: the clean-checkout run of ``c8e768a`` (release 1.5), SIGNOFF PASS at both levels and the own checks
 * ``fbm_route_06.rst``: release 1.6's top, the late ROI behind a backlog and its test, wk-h-1, its sign-off and the typical-corner clock pins
+* ``fbm_route_07.rst``: release 1.7, the diodes at the blocks, the ECO rounds' fanout split and the antenna check on the GDS, wk-i to wk-j-3
 * ``signoff_clean_07.rst``: the clean-checkout run of ``30abec7`` (release 1.6), the placement step that did not repeat, and the verdicts
 
 ``fbm_eco_changes.png`` is the changed area of top eco-03, whose final DEF equals clean-f's, with the cells that the ECO named in red (``make eco-image``).
 ``fbm_quarter_place.png`` is the placed quarter of place-06 (``make quarter-image``), and ``fbm_quarter_route.png`` the routed quarter of clean-d (``make quarter-image-final``).
-``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of wk-h-1 from its merged GDS (``make top-image-gds``), which shows the quarters' own layout.
+``fbm_cts.png`` is the top after cts-06 (``make top-image-route TOP_IMAGE_STAGE=cts``), and ``fbm_final.png`` the routed top of top wk-j-3 from its merged GDS (``make top-image-gds``), which shows the quarters' own layout.

@@ -83,3 +83,24 @@ wk-i and wk-j are working builds of this release. Each step ran again from the s
 The first attempt at wk-j-3 stopped in its first ECO round: on ``g_lane[0].u_lane.current_page[0]`` (seven gates and two diodes of ``repair_antennas``) no load stood within 10 um of the farthest diode, and the split then grouped loads by their distance from the driver instead.
 
 The quarter's 658 diodes take 3,581 um2, and its utilization on the final layout rose to 59.0% (318,184 um2 of cells in 539,160 um2), just over the 56% to 59% that the floorplan check accepts. It stands in ``signoff/pending`` as ``fbm_quarter_utilization``.
+
+Sign-off
+--------
+
+The quarter's run on wk-j-3 (``signoff run signoff/fbm_quarter.toml --record -j 6``) ended with::
+
+   SIGNOFF PASS fbm_quarter: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+
+The top's run on top wk-j-3 (``signoff run signoff/fbm.toml --record``) ended with::
+
+   ERROR lvs          10 of 11 items passed, 1867 s
+           error inside/fbm_quarter: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   ERROR drc          2 of 3 items passed, 7222 s
+           error run: klayout exited with -9: no output; see /var/cache/fbm-wk-j/build/signoff/fbm/drc/extra4.log
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail fbm_quarter: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL fbm (not signed off): 26 passed; failed: drc, lvs, levels; not applicable: lock, frozen, rebuilt, faults, record
+
+The top's run was started while the quarter's run was still on its DRC, so the quarter's report did not yet exist when ``levels`` and ``lvs`` looked for it. The kernel log shows the out-of-memory kill of a 17.5 GB KLayout of the DRC. Slack passed at +0.794 ns setup and +0.008 ns hold, and power and IR drop passed without the quarters' power (33.65 mW, 0.368% on VDD and 0.379% on VSS). The layout itself was not judged by either check. Note that ``make signoff`` also runs the two levels' sign-off side by side, and only the top's longer flow has so far kept its run behind the quarter's. ``drc``, ``lvs`` and ``levels``, and ``power`` and ``ir``, were started again with their own output folders after the quarter's run had passed, and had not ended when this record was written.
+
+The project's own checks on wk-j-3 all pass but two: stage margins at both levels, flat timing (setup +0.794 ns, hold +0.002 ns, boundary +1.693 / +0.044 ns), the top's floorplan, the power sources, scan shift, the four-state checks, ``make antenna-gds`` at both levels and every bad case. The quarter's floorplan check misses on utilization (59.0%), and the layer RC correlation on its capacitance half (53.8%, slack half -0.196 ns).

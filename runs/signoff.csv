@@ -34,15 +34,15 @@ fbm_eco,wire_length_um,4.01514e+06
 fbm_quarter,bench_first_word_cycles,12
 fbm_quarter,bench_single_cycles_per_row,4
 fbm_quarter,bench_spread_cycles_per_row,4
-fbm_quarter,cell_area_um2,313791
+fbm_quarter,cell_area_um2,318184
 fbm_quarter,core_area_um2,1.59494e+06
 fbm_quarter,die_area_um2,1.60252e+06
 fbm_quarter,excepted_endpoints,0
 fbm_quarter,exceptions,4
-fbm_quarter,hold_slack_ns,0.051829
+fbm_quarter,hold_slack_ns,0.052024
 fbm_quarter,period_ns,10
-fbm_quarter,power_mw,14.4297
-fbm_quarter,setup_slack_ns,1.23844
+fbm_quarter,power_mw,14.4535
+fbm_quarter,setup_slack_ns,1.13133
 fbm_quarter,synth_cells,9613
 fbm_quarter,timed_endpoints,12640
-fbm_quarter,wire_length_um,1.30771e+06
+fbm_quarter,wire_length_um,1.32318e+06

@@ -2,42 +2,44 @@
 
 Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator, in IHP SG13G2 at 100 MHz. Four quarters each take a 64-bit frame stream and write every event's frame into a 128-word page of their four 1024x64 SRAMs. The top keeps a page table of events, takes region-of-interest requests that arrive late and out of order, gathers the selected rows out through one 128-bit stream and frees each page as soon as its last selected row has been read. An AXI4-Lite port on a 50 MHz clock holds the control and status registers.
 
-![Routed top level from its GDS, release 1.6 (working build wk-h, run wk-h-1)](runs/fbm_final.png)
+![Routed top level from its GDS, release 1.7 (working build wk-j, run top wk-j-3)](runs/fbm_final.png)
 
-**Status: release 1.6, not signed off.** Release 1.6 keeps an entry from the timeout while an ROI in the ROI intake names its event, so an ROI accepted within 30 us of its event's frames finds its entry however long it waits in the intake. Each page table entry compares its event with the intake's four places. The top was laid out again from its synthesis in the working build wk-h, a copy of release 1.5's build wk-g in which only the top's stages ran (`runs/fbm_route_06.rst`). The quarter is that of release 1.5. Release 1.4's ECO patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. `doc/release.rst` is the release note.
+**Status: release 1.7, not signed off.** Release 1.7 puts antenna diodes at the hardened blocks. Every SRAM input and every gate that an SRAM or a quarter output drives gets a diode beside it, and so does every gate behind a quarter input port and, at the top, every quarter input on a net of 100 um or more. The function is that of release 1.6. Both levels were laid out again in the working build wk-j (`runs/fbm_route_07.rst`). Sign-off's antenna check is `check_antennas` on the database, which sees an SRAM or a quarter only through its LEF. `make antenna-gds` therefore checks each level's GDS with a stricter copy of the kit's antenna deck, which sees the metal and gates inside the blocks. Release 1.4's ECO patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. `doc/release.rst` is the release note.
 
-- The top's sign-off on wk-h-1 (`signoff run signoff/fbm.toml --record`) gives SIGNOFF PASS with 30 checks: the bench (16 of 16 items, with the new case in `age`), coverage, mutants (survivors 6 and 99, as in release 1.5), gate-level simulation (24 of 24), slack (setup +0.815 ns, hold +0.045 ns), DRC, LVS, `levels`, power and IR drop among them. Its figures are in `runs/signoff.csv`.
-- The quarter's sign-off, run again on release 1.6's bench in wk-h (its bench is the top's bench around one quarter), gives SIGNOFF PASS with 29 checks, DRC, LVS, the bench (15 of 15 items) and `record` among them.
-- The project's own checks on wk-h-1 pass: stage margins, flat timing (setup +0.815 ns, hold +0.045 ns), the floorplan, scan shift through all 8 chains, the four-state checks on the RTL and the netlists, and the power sources.
-- The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.067 ns). This miss keeps the design from being signed off although both levels give SIGNOFF PASS.
-- `make signoff` from a clean checkout of release 1.6 (clean-h, `runs/signoff_clean_07.rst`) rebuilt the quarter exactly and gave SIGNOFF PASS on it. The top's mirroring step in detailed placement flipped one cell more than in wk-h-1, so its layout differs from there on. It passed every sign-off check but `record`, which compared it with release 1.5's figures held in that commit, and its figures lie within 2% of wk-h-1's (setup +0.870 ns, hold +0.040 ns). The same own checks pass and miss as in wk-h.
-- The release bars (`make release`) give SIGNOFF PASS at both levels on wk-h (quarter 29 checks, top 31) and on clean-h (quarter 28, top 30, with `record` against wk-h-1's figures).
+- The quarter's sign-off on wk-j-3 (`signoff run signoff/fbm_quarter.toml --record`) gives SIGNOFF PASS with 27 checks, DRC, LVS, the bench (15 of 15 items), mutants, gate-level simulation (24 of 24), slack (setup +1.131 ns, hold +0.052 ns) and IR drop (0.163%) among them.
+- The top's sign-off on top wk-j-3 (`signoff run signoff/fbm.toml --record`) gives SIGNOFF FAIL with 26 checks passed, among them the bench (16 of 16 items), coverage, mutants (survivors 6 and 99, as in release 1.6), gate-level simulation (24 of 24), slack (setup +0.794 ns, hold +0.008 ns), routing, antenna and equivalence. `drc`, `lvs` and `levels` failed without judging the layout. The run started before the quarter's own run had ended, so `levels` found no passing run of the quarter on its GDS and `lvs` could not take the quarter as clean, and the kernel killed one DRC deck's KLayout for lack of memory. For the same reason its power and IR drop (33.65 mW, 0.368% on VDD and 0.379% on VSS) leave out the quarters. The run of `drc`, `lvs` and `levels` again, and of `power` and `ir`, did not end within this release's work, so release 1.7 has no DRC or LVS result at the top. `runs/signoff.csv` holds the quarter's figures of wk-j-3 and still release 1.6's figures for the top.
+- `make antenna-gds` passes at both levels on wk-j-3. No gate is more than 10% over its limit. The quarter has two gates at 202 on Metal4 (`hold7242/A`, an internal net) and the top has eight at 201 or 202, which the check lists and accepts.
+- The project's own checks on wk-j-3 pass, apart from two misses that stand in `signoff/pending`: stage margins at both levels, flat timing (setup +0.794 ns, hold +0.002 ns), the top's floorplan, scan shift through all 8 chains, the four-state checks on the RTL and the netlists, the power sources, and the bad cases of each check.
+- The quarter's utilization on the final layout is 59.0%, just over the 56% to 59% that its floorplan check accepts, because of the 658 diodes (3,581 um2). A 21% growth allowance in the floorplan would widen the quarter by 2.88 um and keep the top's outline. That is an estimate and has not been run.
+- The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction in wk-j-3, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.196 ns).
+- Release 1.7 has not been built from a clean checkout. The last clean-checkout build is clean-h, of release 1.6 (`runs/signoff_clean_07.rst`).
 
 ## Targets and results
 
-The quarter's figures are from the working build wk-g, whose quarter clean-g rebuilt with the same figures, and equal those of release 1.2. The top's are from run wk-h-1 of release 1.6.
+The figures are from the working build wk-j of release 1.7, runs wk-j-3 (quarter) and top wk-j-3.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 10 ns at slow, 1.08 V, 125 C | routed and extracted: quarter +1.238 ns, top +0.815 ns (sign-off) | wk-g, wk-h-1 |
-| Setup margin after placement | +1.0 ns | quarter +1.706 ns, top +1.121 ns | wk-g, wk-h-1 |
-| Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns, each covering the next stage's loss | quarter +1.321, +1.301, +1.238 ns; top +0.946, +0.552, +0.815 ns (both tables pass) | wk-g, wk-h-1 |
-| Hold | 0 or better at both corners | quarter +0.052 ns, top +0.045 ns (sign-off) | wk-g, wk-h-1 |
-| Flat timing across the hierarchy | 0 or better | setup +0.815 ns, hold +0.045 ns; boundary paths +1.442 / +0.062 ns | wk-h-1 |
-| Routing | no violation | 0 router violations at both levels; DRC and LVS pass at both levels | wk-h, wk-h-1 |
+| Core clock | 10 ns at slow, 1.08 V, 125 C | routed and extracted: quarter +1.131 ns, top +0.794 ns (sign-off) | wk-j-3, top wk-j-3 |
+| Setup margin after placement | +1.0 ns | quarter +1.706 ns, top +1.006 ns | wk-j-3, top wk-j-3 |
+| Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns, each covering the next stage's loss | quarter +1.321, +1.294, +1.131 ns; top +1.005, +0.615, +0.794 ns (both tables pass) | wk-j-3, top wk-j-3 |
+| Hold | 0 or better at both corners | quarter +0.052 ns, top +0.008 ns (sign-off) | wk-j-3, top wk-j-3 |
+| Flat timing across the hierarchy | 0 or better | setup +0.794 ns, hold +0.002 ns; boundary paths +1.693 / +0.044 ns | top wk-j-3 |
+| Routing | no violation | 0 router violations at both levels; DRC and LVS pass in the quarter and did not run to an end at the top | wk-j-3, top wk-j-3 |
+| Antennas in the GDS (`make antenna-gds`) | the kit's limits, a diode counted only from the metal that joins it | no gate more than 10% over; quarter 2 gates at 202, top 8 at 201 or 202 against 200 | wk-j-3, top wk-j-3 |
 | Spread gather rate | one row every 4 cycles | 4.0 cycles per row | bench, test=workload |
 | Single-quarter gather rate | one row every 6 cycles or better | 4.0 cycles per row | bench, test=single |
 | First word after the ROI | within 14 cycles | 12 cycles | bench, test=latency |
-| Outline | 2:1, long side horizontal, at most 8.75 mm2 | 4,173.12 x 2,086.56 um, 8.71 mm2 | wk-h-1 |
-| Channels between quarters | 30 um at most | 30.00 um | wk-h-1 |
-| Quarter utilization | 56% | 58.2% on the final layout | wk-g |
-| Quarter size | 16,000 cells planned | 9,613 cells at synthesis at `RETURN_DEPTH` 14 | wk-g |
-| Top size | 15,000 cells planned | 39,931 cells at synthesis, the quarters aside; the units that set it are in the plan | wk-h-1 |
-| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | wk-g, wk-h-1 |
-| Static IR drop | 2% per rail, 1.0% per level | quarter 0.142%, top 0.404% on VDD and 0.375% on VSS (from the TopMetal2 strap ends) | wk-g, wk-h-1 |
-| Layer RC correlation | every net over 100 um within 10%, slack within 0.3 ns | 53.8% of 2,741 nets within 10% (median 0.994, total 0.998), missed; slack within -0.067 ns, met | wk-g quarter |
+| Outline | 2:1, long side horizontal, at most 8.75 mm2 | 4,173.12 x 2,086.56 um, 8.71 mm2 | top wk-j-3 |
+| Channels between quarters | 30 um at most | 30.00 um | top wk-j-3 |
+| Quarter utilization | 56% | 59.0% on the final layout, over the 56% to 59% that the floorplan check accepts (missed) | wk-j-3 |
+| Quarter size | 16,000 cells planned | 9,613 cells at synthesis at `RETURN_DEPTH` 14 | wk-j-3 |
+| Top size | 15,000 cells planned | 39,931 cells at synthesis, the quarters aside; the units that set it are in the plan | top wk-j-3 |
+| Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | wk-j-3, top wk-j-3 |
+| Static IR drop | 2% per rail, 1.0% per level | quarter 0.163%, top 0.368% on VDD and 0.379% on VSS without the quarters' current (from the TopMetal2 strap ends) | wk-j-3, top wk-j-3 |
+| Layer RC correlation | every net over 100 um within 10%, slack within 0.3 ns | 53.8% of 2,725 nets within 10% (median 0.992, total 0.990), missed; slack within -0.196 ns, met | wk-j-3 |
 | Clock skew between `clk` and `axi_clk` pins | not set; the block allows 150 ps each way | timed as inter-clock uncertainty in both modes | wk-g |
-| Power | not set | quarter 14.36 mW; top 90.39 mW with its four quarters (workload, typical corner) | wk-g, wk-h-1 |
+| Power | not set | quarter 14.45 mW; top 33.65 mW without its quarters (workload, typical corner) | wk-j-3, top wk-j-3 |
 
 The bench figures come from `signoff run signoff/fbm.toml --only design,bench` on the RTL. Timing is at the slow corner (fast for hold) with 5% OCV and 0.3 ns setup uncertainty, with ideal clocks up to placement; `runs/README.rst` lists every run, and `doc/verification.rst` the bench, coverage and mutant results.
 
