@@ -281,7 +281,7 @@ A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` 
 Open items
 ----------
 
-Release 1.5 is not signed off. In the clean-checkout build clean-g both levels give SIGNOFF PASS, the top with DRC and LVS, and the project's own checks pass except one. That miss stands in ``signoff/pending`` with its figure and cause:
+Release 1.7 is not signed off. The items below stand in ``signoff/pending`` with their figures and causes, and the top's DRC, LVS and ``levels`` have not been judged on release 1.7's layout (``runs/fbm_route_07.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +289,9 @@ Release 1.5 is not signed off. In the clean-checkout build clean-g both levels g
    * - Item
      - Figure
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
-     - 53.8% of the quarter's nets over 100 um within 10% of extraction (median 0.994, total 0.998), after four attempts. The slack half passes (-0.067 ns against 0.3)
+     - 53.8% of the quarter's nets over 100 um within 10% of extraction (median 0.992), after four attempts. The slack half passes (-0.196 ns against 0.3)
+   * - Quarter utilization (``fbm_quarter_utilization``)
+     - 59.0% on the final layout against 56% to 59%, after the antenna diodes of release 1.7
 
 At the typical corner the top drives the ``clk`` pins of ``u_quarter0`` and ``u_quarter3`` with 297 and 339 ps of slew, and those of ``u_quarter1`` and ``u_quarter2`` with 57 and 88 ps (run wk-h-1, ``make top-clock-pins``). Each of the first two shares an ``sg13g2_buf_4`` leaf with the delay buffer that feeds the next quarter, and each pin is 0.133 pF. Sign-off holds only register clock pins to 150 ps, and the quarters' views and the flat timing include the effect, but a chip that reuses the quarter should not expect a sharper edge at its ``clk`` pin.
 
