@@ -281,7 +281,7 @@ A reused quarter expects the port budgets of its SDC (4.0 ns outside on ``fs_`` 
 Open items
 ----------
 
-Release 1.7 is not signed off. The items below stand in ``signoff/pending`` with their figures and causes, and the top's DRC, LVS and ``levels`` have not been judged on release 1.7's layout (``runs/fbm_route_07.rst``):
+Release 1.7 is not signed off. The items below stand in ``signoff/pending`` with their figures and causes, and the top's DRC and ``levels`` have not been judged on release 1.7's layout (``runs/fbm_route_07.rst``):
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ Release 1.7 of Fribourg-FBM puts antenna diodes at the hardened blocks, so that 
 * The ECO rounds count a diode within 100 um of its pin, repair slew and capacitance after new diodes, and split a diode group off any net that the diodes take over the fanout limit.
 * ``make antenna-gds`` runs a stricter copy of the kit's antenna deck on each level's GDS. A gate up to 10% over its limit is listed and accepted.
 
-**The release is not signed off**, because the quarter's layer RC correlation still misses in its capacitance half and the quarter's utilization is now 59.0%, over the 56% to 59% that its floorplan check accepts. The quarter gives SIGNOFF PASS on wk-j-3 with 27 checks. The top's run gave SIGNOFF FAIL with 26 checks passed, slack among them, and failed ``drc``, ``lvs`` and ``levels`` without judging the layout: it started before the quarter's run had ended, so ``levels`` and ``lvs`` found no passing run of the quarter, and the kernel killed one DRC deck for lack of memory. Those checks were started again and did not end within this release's work, so the top has no DRC or LVS result. ``make antenna-gds`` passes at both levels, with no gate more than 10% over its limit.
+**The release is not signed off**, because the quarter's layer RC correlation still misses in its capacitance half and the quarter's utilization is now 59.0%, over the 56% to 59% that its floorplan check accepts. The quarter gives SIGNOFF PASS on wk-j-3 with 27 checks. The top's run gave SIGNOFF FAIL with 26 checks passed, slack among them, and failed ``drc``, ``lvs`` and ``levels`` without judging the layout: it started before the quarter's run had ended, so ``levels`` and ``lvs`` found no passing run of the quarter, and the kernel killed one DRC deck for lack of memory. Started again after the quarter's run, ``lvs`` passes, and ``power`` and ``ir`` pass at 91.47 mW and 0.391% with the quarters. ``drc`` and ``levels`` did not end within this release's work, so the top has no DRC result. ``make antenna-gds`` passes at both levels, with no gate more than 10% over its limit.
 
 Results
 -------
@@ -32,7 +32,7 @@ Results
    * - ``fbm``
      - +0.794 ns
      - +0.008 ns
-     - SIGNOFF FAIL, 26 checks passed; ``drc``, ``lvs`` and ``levels`` did not judge the layout
+     - SIGNOFF FAIL, 26 checks passed; ``lvs`` passes when run again, ``drc`` and ``levels`` not judged
      - PASS, 8 gates at 201 or 202
      - top wk-j-3
 
@@ -50,8 +50,8 @@ Open items
      - 59.0% on the final layout (318,184 um2 of cells in 539,160 um2), against 56% to 59%. The 658 diodes take 3,581 um2. A growth allowance of 21% in place of 20% would widen the quarter by 2.88 um, within the top's side columns. This is an estimate and has not been run
    * - Layer RC correlation (``fbm_quarter_rc_correlation``)
      - 53.8% of the quarter's nets over 100 um within 10% in wk-j-3, as in release 1.2. The slack half passes (-0.196 ns)
-   * - Top DRC, LVS and levels
-     - Not judged on release 1.7 (see above). The top's power and IR drop in that run (33.65 mW, 0.368% and 0.379%) leave out the quarters
+   * - Top DRC and levels
+     - Not judged on release 1.7 (see above)
    * - Clean checkout
      - Release 1.7 was built only in the working build wk-j, in which each stage ran again from the one whose script changed. The mirroring step of the top's detailed placement is not deterministic in the installed OpenROAD (clean-h of release 1.6)
    * - Gates within 10% of the antenna limit

@@ -896,7 +896,7 @@ Every run below is at full size, with 5% derates and 0.3 ns setup uncertainty. W
      - 0
      - +0.101 / +0.008
      - 0
-     - 0; SIGNOFF FAIL, 26 passed, with ``drc`` (one deck killed for memory), ``lvs`` and ``levels`` (the quarter's run had not ended) unjudged; GDS antenna check passes (8 gates at 201 or 202)
+     - 0; SIGNOFF FAIL, 26 passed, with ``drc`` (one deck killed for memory), ``lvs`` and ``levels`` (the quarter's run had not ended) unjudged, ``lvs`` passes when run again; GDS antenna check passes (8 gates at 201 or 202)
      - 
 
 Clean checkout

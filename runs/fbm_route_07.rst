@@ -101,6 +101,6 @@ The top's run on top wk-j-3 (``signoff run signoff/fbm.toml --record``) ended wi
            fail fbm_quarter: no run of its own has judged this GDS; see 'signoff help levels'
    SIGNOFF FAIL fbm (not signed off): 26 passed; failed: drc, lvs, levels; not applicable: lock, frozen, rebuilt, faults, record
 
-The top's run was started while the quarter's run was still on its DRC, so the quarter's report did not yet exist when ``levels`` and ``lvs`` looked for it. The kernel log shows the out-of-memory kill of a 17.5 GB KLayout of the DRC. Slack passed at +0.794 ns setup and +0.008 ns hold, and power and IR drop passed without the quarters' power (33.65 mW, 0.368% on VDD and 0.379% on VSS). The layout itself was not judged by either check. Note that ``make signoff`` also runs the two levels' sign-off side by side, and only the top's longer flow has so far kept its run behind the quarter's. ``drc``, ``lvs`` and ``levels``, and ``power`` and ``ir``, were started again with their own output folders after the quarter's run had passed, and had not ended when this record was written.
+The top's run was started while the quarter's run was still on its DRC, so the quarter's report did not yet exist when ``levels`` and ``lvs`` looked for it. The kernel log shows the out-of-memory kill of a 17.5 GB KLayout of the DRC. Slack passed at +0.794 ns setup and +0.008 ns hold, and power and IR drop passed without the quarters' power (33.65 mW, 0.368% on VDD and 0.379% on VSS). The layout itself was not judged by either check. Note that ``make signoff`` also runs the two levels' sign-off side by side, and only the top's longer flow has so far kept its run behind the quarter's. ``drc``, ``lvs`` and ``levels``, and ``power`` and ``ir``, were started again with their own output folders after the quarter's run had passed. There ``lvs`` passes (10 of 10 items, the quarter taken as clean from its own report), and ``power`` and ``ir`` pass with each quarter at the 14.45 mW of its own run: 91.47 mW, 0.379% on VDD and 0.391% on VSS. ``drc`` and ``levels`` had not ended when this record was written.
 
 The project's own checks on wk-j-3 all pass but two: stage margins at both levels, flat timing (setup +0.794 ns, hold +0.002 ns, boundary +1.693 / +0.044 ns), the top's floorplan, the power sources, scan shift, the four-state checks, ``make antenna-gds`` at both levels and every bad case. The quarter's floorplan check misses on utilization (59.0%), and the layer RC correlation on its capacitance half (53.8%, slack half -0.196 ns).

@@ -7,7 +7,7 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 **Status: release 1.7, not signed off.** Release 1.7 puts antenna diodes at the hardened blocks. Every SRAM input and every gate that an SRAM or a quarter output drives gets a diode beside it, and so does every gate behind a quarter input port and, at the top, every quarter input on a net of 100 um or more. The function is that of release 1.6. Both levels were laid out again in the working build wk-j (`runs/fbm_route_07.rst`). Sign-off's antenna check is `check_antennas` on the database, which sees an SRAM or a quarter only through its LEF. `make antenna-gds` therefore checks each level's GDS with a stricter copy of the kit's antenna deck, which sees the metal and gates inside the blocks. Release 1.4's ECO patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. `doc/release.rst` is the release note.
 
 - The quarter's sign-off on wk-j-3 (`signoff run signoff/fbm_quarter.toml --record`) gives SIGNOFF PASS with 27 checks, DRC, LVS, the bench (15 of 15 items), mutants, gate-level simulation (24 of 24), slack (setup +1.131 ns, hold +0.052 ns) and IR drop (0.163%) among them.
-- The top's sign-off on top wk-j-3 (`signoff run signoff/fbm.toml --record`) gives SIGNOFF FAIL with 26 checks passed, among them the bench (16 of 16 items), coverage, mutants (survivors 6 and 99, as in release 1.6), gate-level simulation (24 of 24), slack (setup +0.794 ns, hold +0.008 ns), routing, antenna and equivalence. `drc`, `lvs` and `levels` failed without judging the layout. The run started before the quarter's own run had ended, so `levels` found no passing run of the quarter on its GDS and `lvs` could not take the quarter as clean, and the kernel killed one DRC deck's KLayout for lack of memory. For the same reason its power and IR drop (33.65 mW, 0.368% on VDD and 0.379% on VSS) leave out the quarters. The run of `drc`, `lvs` and `levels` again, and of `power` and `ir`, did not end within this release's work, so release 1.7 has no DRC or LVS result at the top. `runs/signoff.csv` holds the quarter's figures of wk-j-3 and still release 1.6's figures for the top.
+- The top's sign-off on top wk-j-3 (`signoff run signoff/fbm.toml --record`) gives SIGNOFF FAIL with 26 checks passed, among them the bench (16 of 16 items), coverage, mutants (survivors 6 and 99, as in release 1.6), gate-level simulation (24 of 24), slack (setup +0.794 ns, hold +0.008 ns), routing, antenna and equivalence. `drc`, `lvs` and `levels` failed without judging the layout. The run started before the quarter's own run had ended, so `levels` found no passing run of the quarter on its GDS and `lvs` could not take the quarter as clean, and the kernel killed one DRC deck's KLayout for lack of memory. For the same reason its power and IR drop (33.65 mW, 0.368% and 0.379%) left out the quarters. Run again after the quarter's run, with their own output folders, `lvs` passes (10 of 10 items, the quarter taken as clean from its own run), and `power` and `ir` pass at 91.47 mW and 0.379% on VDD and 0.391% on VSS with the quarters. `drc` and `levels` did not end within this release's work, so release 1.7 has no DRC result at the top. `runs/signoff.csv` holds the quarter's figures of wk-j-3 and still release 1.6's figures for the top.
 - `make antenna-gds` passes at both levels on wk-j-3. No gate is more than 10% over its limit. The quarter has two gates at 202 on Metal4 (`hold7242/A`, an internal net) and the top has eight at 201 or 202, which the check lists and accepts.
 - The project's own checks on wk-j-3 pass, apart from two misses that stand in `signoff/pending`: stage margins at both levels, flat timing (setup +0.794 ns, hold +0.002 ns), the top's floorplan, scan shift through all 8 chains, the four-state checks on the RTL and the netlists, the power sources, and the bad cases of each check.
 - The quarter's utilization on the final layout is 59.0%, just over the 56% to 59% that its floorplan check accepts, because of the 658 diodes (3,581 um2). A 21% growth allowance in the floorplan would widen the quarter by 2.88 um and keep the top's outline. That is an estimate and has not been run.
@@ -25,7 +25,7 @@ The figures are from the working build wk-j of release 1.7, runs wk-j-3 (quarter
 | Setup margins after the tree and global route, routed | +0.6, +0.3, 0 ns, each covering the next stage's loss | quarter +1.321, +1.294, +1.131 ns; top +1.005, +0.615, +0.794 ns (both tables pass) | wk-j-3, top wk-j-3 |
 | Hold | 0 or better at both corners | quarter +0.052 ns, top +0.008 ns (sign-off) | wk-j-3, top wk-j-3 |
 | Flat timing across the hierarchy | 0 or better | setup +0.794 ns, hold +0.002 ns; boundary paths +1.693 / +0.044 ns | top wk-j-3 |
-| Routing | no violation | 0 router violations at both levels; DRC and LVS pass in the quarter and did not run to an end at the top | wk-j-3, top wk-j-3 |
+| Routing | no violation | 0 router violations at both levels; DRC and LVS pass in the quarter; LVS passes at the top, whose DRC did not run to an end | wk-j-3, top wk-j-3 |
 | Antennas in the GDS (`make antenna-gds`) | the kit's limits, a diode counted only from the metal that joins it | no gate more than 10% over; quarter 2 gates at 202, top 8 at 201 or 202 against 200 | wk-j-3, top wk-j-3 |
 | Spread gather rate | one row every 4 cycles | 4.0 cycles per row | bench, test=workload |
 | Single-quarter gather rate | one row every 6 cycles or better | 4.0 cycles per row | bench, test=single |
@@ -36,10 +36,10 @@ The figures are from the working build wk-j of release 1.7, runs wk-j-3 (quarter
 | Quarter size | 16,000 cells planned | 9,613 cells at synthesis at `RETURN_DEPTH` 14 | wk-j-3 |
 | Top size | 15,000 cells planned | 39,931 cells at synthesis, the quarters aside; the units that set it are in the plan | top wk-j-3 |
 | Layers | quarter Metal1 to TopMetal1, top adds TopMetal2 for power | both routed within them | wk-j-3, top wk-j-3 |
-| Static IR drop | 2% per rail, 1.0% per level | quarter 0.163%, top 0.368% on VDD and 0.379% on VSS without the quarters' current (from the TopMetal2 strap ends) | wk-j-3, top wk-j-3 |
+| Static IR drop | 2% per rail, 1.0% per level | quarter 0.163%, top 0.379% on VDD and 0.391% on VSS (from the TopMetal2 strap ends) | wk-j-3, top wk-j-3 |
 | Layer RC correlation | every net over 100 um within 10%, slack within 0.3 ns | 53.8% of 2,725 nets within 10% (median 0.992, total 0.990), missed; slack within -0.196 ns, met | wk-j-3 |
 | Clock skew between `clk` and `axi_clk` pins | not set; the block allows 150 ps each way | timed as inter-clock uncertainty in both modes | wk-g |
-| Power | not set | quarter 14.45 mW; top 33.65 mW without its quarters (workload, typical corner) | wk-j-3, top wk-j-3 |
+| Power | not set | quarter 14.45 mW; top 91.47 mW with its four quarters (workload, typical corner) | wk-j-3, top wk-j-3 |
 
 The bench figures come from `signoff run signoff/fbm.toml --only design,bench` on the RTL. Timing is at the slow corner (fast for hold) with 5% OCV and 0.3 ns setup uncertainty, with ideal clocks up to placement; `runs/README.rst` lists every run, and `doc/verification.rst` the bench, coverage and mutant results.
 
