@@ -17,7 +17,7 @@ TOP_JOBS=12
 LAYOUT_THREADS=4
 LANE_THREADS=2
 
-ALL_STEPS="lock x-after-reset quarter-function top-function quarter-flow quarter-early top-early floorplan scan-shift checks-bad"
+ALL_STEPS="lock signoff-order x-after-reset quarter-function top-function quarter-flow quarter-early top-early floorplan scan-shift checks-bad"
 selected=" ${TEST_STEPS:-$ALL_STEPS} "
 
 # STEPS
@@ -78,6 +78,9 @@ parts() {
 short_checks() {
     if is_selected lock; then
         step lock signoff lock
+    fi
+    if is_selected signoff-order; then
+        step signoff-order scripts/check_signoff_order.sh
     fi
     if is_selected x-after-reset; then
         step x-after-reset make check-x-rtl
