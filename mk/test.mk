@@ -52,12 +52,18 @@ signoff:
 .PHONY: signoff signoff-levels signoff-quarter-level signoff-top-level signoff-run-fbm_quarter signoff-run-fbm
 
 # RELEASE
-# The release bars on the build that make signoff left, each configuration into a folder of its own. Nothing
-# is rebuilt here.
+# The release bars on the build that make signoff left, each configuration into a folder of its own, one level
+# after the other for the same reasons as above. Nothing is rebuilt here. RECORD=--record writes each level's
+# figures to runs/signoff.csv.
+RECORD ?=
+
 release-run-%:
-	signoff run signoff/$*.toml --release --out $(BUILD)/release/$*
+	signoff run signoff/$*.toml --release $(RECORD) --out $(BUILD)/release/$*
 
 release:
-	$(MAKE) -k -j2 --output-sync=target release-run-fbm_quarter release-run-fbm
+	status=0; \
+	$(MAKE) -k release-run-fbm_quarter || status=1; \
+	$(MAKE) -k release-run-fbm || status=1; \
+	exit $$status
 
 .PHONY: release
