@@ -53,12 +53,9 @@ signoff:
 
 # RELEASE
 # The release bars on the build that make signoff left, each configuration into a folder of its own, one level
-# after the other for the same reasons as above. Nothing is rebuilt here. RECORD=--record writes each level's
-# figures to runs/signoff.csv.
-RECORD ?=
-
+# after the other for the same reasons as above. Nothing is rebuilt here.
 release-run-%:
-	signoff run signoff/$*.toml --release $(RECORD) --out $(BUILD)/release/$*
+	signoff run signoff/$*.toml --release --out $(BUILD)/release/$*
 
 release:
 	status=0; \

@@ -74,7 +74,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | `make top-final` | `fbm` to its GDS and hand-off views |
 | `make handoff` | Both levels' GDS, LEF, Liberty, netlists, SPEF, SDC per mode and timing reports in `build/handoff/`, with a manifest |
 | `make signoff` | Both levels from a clean checkout, the command on each beside the builds that follow it, and the project's own checks |
-| `make release` | The release bars (`signoff run --release`) on both configurations of the build that `make signoff` left, the quarter first; `RECORD=--record` also writes their figures to `runs/signoff.csv` |
+| `make release` | The release bars (`signoff run --release`) on both configurations of the build that `make signoff` left, the quarter first |
 | `make model` | The Murphi models, outside CI |
 
 `build/` holds every result. Each stage reruns when the content of one of its inputs changes.
