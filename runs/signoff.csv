@@ -2,19 +2,19 @@ name,figure,value
 fbm,bench_first_word_cycles,12
 fbm,bench_single_cycles_per_row,4
 fbm,bench_spread_cycles_per_row,4
-fbm,cell_area_um2,1.07545e+06
+fbm,cell_area_um2,1.08597e+06
 fbm,core_area_um2,8.70747e+06
 fbm,die_area_um2,8.70747e+06
 fbm,excepted_endpoints,14
 fbm,exceptions,9
-fbm,hold_slack_ns,0.044735
+fbm,hold_slack_ns,0.00837
 fbm,max_delays_ns,10
 fbm,period_ns,10
-fbm,power_mw,90.3899
-fbm,setup_slack_ns,0.814976
+fbm,power_mw,91.4651
+fbm,setup_slack_ns,0.793844
 fbm,synth_cells,39931
 fbm,timed_endpoints,36611
-fbm,wire_length_um,4.35861e+06
+fbm,wire_length_um,4.41768e+06
 fbm_eco,bench_first_word_cycles,12
 fbm_eco,bench_single_cycles_per_row,4
 fbm_eco,bench_spread_cycles_per_row,4
