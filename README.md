@@ -6,17 +6,14 @@ Fribourg-FBM is the frame buffer manager of a vertex-detector data concentrator,
 
 **Status: release 1.7, not signed off.** Release 1.7 puts antenna diodes at the hardened blocks. Every SRAM input and every gate that an SRAM or a quarter output drives gets a diode beside it, and so does every gate behind a quarter input port and, at the top, every quarter input on a net of 100 um or more. The function is that of release 1.6. Both levels were laid out again in the working build wk-j (`runs/fbm_route_07.rst`). Sign-off's antenna check is `check_antennas` on the database, which sees an SRAM or a quarter only through its LEF. `make antenna-gds` therefore checks each level's GDS with a stricter copy of the kit's antenna deck, which sees the metal and gates inside the blocks. Release 1.4's ECO patches, scripts and configuration stay in `eco/` and `flow/`, outside the build and CI, and run at commit `c181cb7`. `doc/release.rst` is the release note.
 
-- The quarter's sign-off on wk-j-3 (`signoff run signoff/fbm_quarter.toml --record`) gives SIGNOFF PASS with 27 checks, DRC, LVS, the bench (15 of 15 items), mutants, gate-level simulation (24 of 24), slack (setup +1.131 ns, hold +0.052 ns) and IR drop (0.163%) among them.
-- The top's sign-off on top wk-j-3 (`signoff run signoff/fbm.toml --record`) gives SIGNOFF FAIL with 26 checks passed, among them the bench (16 of 16 items), coverage, mutants (survivors 6 and 99, as in release 1.6), gate-level simulation (24 of 24), slack (setup +0.794 ns, hold +0.008 ns), routing, antenna and equivalence. `drc`, `lvs` and `levels` failed without judging the layout. The run started before the quarter's own run had ended, so `levels` found no passing run of the quarter on its GDS and `lvs` could not take the quarter as clean, and the kernel killed one DRC deck's KLayout for lack of memory. For the same reason its power and IR drop (33.65 mW, 0.368% and 0.379%) left out the quarters. Run again after the quarter's run, with their own output folders, `lvs` passes (10 of 10 items, the quarter taken as clean from its own run), and `power` and `ir` pass at 91.47 mW and 0.379% on VDD and 0.391% on VSS with the quarters. `drc` and `levels` did not end within this release's work, so release 1.7 has no DRC result at the top. `runs/signoff.csv` holds the quarter's figures of wk-j-3 and still release 1.6's figures for the top.
-- `make antenna-gds` passes at both levels on wk-j-3. No gate is more than 10% over its limit. The quarter has two gates at 202 on Metal4 (`hold7242/A`, an internal net) and the top has eight at 201 or 202, which the check lists and accepts.
-- The project's own checks on wk-j-3 pass, apart from two misses that stand in `signoff/pending`: stage margins at both levels, flat timing (setup +0.794 ns, hold +0.002 ns), the top's floorplan, scan shift through all 8 chains, the four-state checks on the RTL and the netlists, the power sources, and the bad cases of each check.
-- The quarter's utilization on the final layout is 59.0%, just over the 56% to 59% that its floorplan check accepts, because of the 658 diodes (3,581 um2). A 21% growth allowance in the floorplan would widen the quarter by 2.88 um and keep the top's outline. That is an estimate and has not been run.
-- The quarter's layer RC correlation misses in its capacitance half: 53.8% of its nets over 100 um lie within 10% of extraction in wk-j-3, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.196 ns).
-- Release 1.7 has not been built from a clean checkout. The last clean-checkout build is clean-h, of release 1.6 (`runs/signoff_clean_07.rst`).
+- Clean checkout clean-i: `make signoff` of `ee8dbef` from a fresh clone into an empty build (07:12 to 11:03, 8 threads). The quarter gives SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, `drc`, `lvs`, `levels` and `record` among them (setup +0.794 ns, hold +0.008 ns, 91.47 mW, IR drop 0.391%). `make antenna-gds` passes at both levels (quarter 2 gates at 202, top 8 at 201 or 202, none over 220). The project's own checks pass apart from the two listed misses below, so `make signoff` exited 2.
+- On the same build, the quarter's release run (`make release-run-fbm_quarter`) gives SIGNOFF PASS with 29 checks, and `make handoff` ended without error. The top's release run (`make release-run-fbm`) was not run before this release landed, so the top has no result at the release bars on clean-i. `runs/signoff.csv` holds clean-i's figures, the top's from `signoff run --record` on that build with the figure checks only. The run record of clean-i is not yet written; the figures above are from its log.
+- The quarter's utilization on the final layout is 59.0% in clean-i, just over the 56% to 59% that its floorplan check accepts, because of the 658 diodes (3,581 um2). A 21% growth allowance would widen the quarter by 2.88 um and keep the top's outline. That is an estimate and has not been run.
+- The quarter's layer RC correlation misses in its capacitance half: 53.8% of its 2,725 nets over 100 um lie within 10% of extraction in clean-i, and no per-layer table can put more than 57.7% of them there (`runs/fbm_quarter_rc_01.rst`). It stands in `signoff/pending` after four attempts. The slack half passes (-0.196 ns).
 
 ## Targets and results
 
-The figures are from the working build wk-j of release 1.7, runs wk-j-3 (quarter) and top wk-j-3.
+The figures are from the working build wk-j of release 1.7, runs wk-j-3 (quarter) and top wk-j-3. The clean-checkout build clean-i gave the same slack, margins, power, IR drop, antenna and utilization figures, and its top DRC passes.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
